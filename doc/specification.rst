@@ -1,0 +1,591 @@
+Utena-SPM specification
+=======================
+
+Utena-SPM is the stereo event-matching engine of the vision processor. Two
+320x240 event sensors feed it through two sensor-link PHYs on the west edge.
+Every event updates the time surface of its own sensor. The left sensor is the
+reference, so each left event also gathers a 5x5 window around its pixel from
+both surfaces, scores 16 disparities by the sum of absolute differences, picks
+the minimum and refines it by a parabolic fit. The result leaves on the east
+edge as a 64-bit depth event on AXI4-Stream. Right events only update their
+surface.
+
+The block is one flat level, ``utena_spm``, in ASAP7 at 1.0625 GHz (941 ps),
+with 20 SRAM macros (``fakeram7_256x256``) and two PHY macros (``slink_phy``).
+Ports and registers are listed in the interface document (Utena-SPM interface).
+This document gives the operation, the sizes and margins, and the physical
+plan.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - drives
+   * - ``clk``
+     - ``clk``
+     - 941 ps
+     - 10 ns
+     - engine, SRAMs, both PHYs
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - register-ring node
+
+The two clocks are asynchronous. Each domain has its own active-low reset pin
+(``core_rst_n``, ``ring_rst_n``). The pin is asynchronous and passes a
+two-stage synchronizer (``sync_2ff``) in its own domain. Every flop of the
+domain then resets synchronously from the synchronizer's output, so a reset
+lasts at least two cycles of its clock after the pin rises.
+
+Core reset alone
+   The intakes, FIFOs, scheduler, store pipeline, cost array and output packer
+   return to their reset state. ``pop`` and ``m_axis_tvalid`` are low and
+   ``lane_ctrl`` of both PHYs is 0 while it lasts. The ring node keeps working,
+   and reads of core counters return the last snapshot taken before the reset.
+   When the reset ends, the store writes 0 to addresses 0 to 239 of all 20
+   macros, one address per cycle (240 cycles), and the core asks the ring node
+   for a fresh copy of the settings. The intakes pop their PHYs only when both
+   the clear and the copy are done. Words presented by a PHY in the meantime
+   wait in the PHY.
+
+Ring reset alone
+   The ring node returns to its reset state. ``ring_out_frame`` and
+   ``ring_out_data`` are 0 while the reset lasts, so no frame passes, and
+   ``ring_in_*`` is ignored. Every register returns to its reset value. When
+   the reset ends, the whole register set is copied to the core again. The
+   engine keeps running on its current copy until the new copy lands, and a
+   changed ``tick_shift`` then clears the surfaces (see Time below).
+
+Modes
+   In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both clocks
+   run at 100 MHz and ``scan_en`` and ``test_mode`` are 1. ``scan_en`` holds
+   ``pop``, ``lane_ctrl`` and every SRAM chip enable inactive. Scan chains 0
+   to 7 hold the core domain's flops and chain 8 the ring domain's.
+   ``scan_out`` is 0 while ``test_mode`` is 0. The RTL declares the scan ports
+   and ties ``scan_out`` to 0; the chains are stitched in the layout.
+
+Clock gates sit at each bank channel, at the cost array and at the intakes,
+behind the ``clock_gate`` wrapper, whose test enable is ``scan_en``.
+
+Event words and time
+--------------------
+
+A PHY delivers 32-bit words. Both sensors share one time base, counted in
+units of 1 us at the sensors.
+
+.. list-table:: Event word (bit 31 = 0)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 30:22
+     - column x, 0 to 319
+   * - 21:14
+     - row y, 0 to 239
+   * - 13
+     - polarity (not used by the matching)
+   * - 12:0
+     - low timestamp, timestamp bits 12:0
+
+.. list-table:: Time-high word (bit 31 = 1)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 30:19
+     - reserved, ignored
+   * - 18:0
+     - timestamp bits 31:13
+
+A sensor sends a time-high word at least every 8,192 us, whenever bit 13 of
+its timestamp moves. The full 32-bit timestamp of an event word is the last
+time-high value of its own stream joined to its low timestamp. An intake
+discards event words until it has seen a time-high word since the end of a
+core reset or since ``link_up`` last rose. It also discards event words with x
+of 320 or more or y of 240 or more. Both kinds are counted in ``DROP_COUNT``.
+
+Coarse stamp
+   The coarse stamp of a timestamp is the tick count ``t >> tick_shift``
+   modulo 256, where ``tick_shift`` is a register from 7 to 12 (reset value
+   10). The stored value 0 means empty, so a coarse stamp of 0 is stored as 1.
+   An entry written at coarse stamp 0 therefore reads one tick younger than it
+   is, and a gather at coarse stamp 0 reads it at age 255, which falls in the
+   newer-than-now band below and counts as age 0.
+
+Age and the newer-than-now band
+   The age of an entry is ``(now - stored) mod 256``, where ``now`` is the
+   coarse stamp of the left event that gathers it. The top F = 16 ticks (ages
+   240 to 255) mean that the entry is newer than the left event, because the
+   two links can skew, and read as age 0. Ages 96 to 239, and empty entries,
+   give the surface value 0. The design allows the two sensors' streams, in
+   merged order, to differ by at most F = 16 ticks; a larger skew can change
+   results but never breaks the store.
+
+Decay table
+   The surface value of an entry of age a (after the band above) is
+   ``255 - floor(85 * a / 32)`` for a from 0 to 95, and 0 from 96 on. Age 0
+   gives 255 and age 95 gives 3.
+
+Scrubber time and the stale rule
+   The scrubber keeps the scrubber time S, a 24-bit tick count
+   (``t >> tick_shift``, not reduced modulo 256). S moves only when an event or
+   a time-high word reaches the head of the merged arrival order, and then to
+   the larger of S and that word's tick count N (compared as signed 24-bit
+   differences). An entry is stale when ``(S - stored) mod 256`` is 112 or
+   more. Every write to a surface word, scrub or update, writes 0 over the
+   stale entries of that word.
+
+   A stale entry is at least 112 ticks older than S, and a later left event is
+   at most F = 16 ticks older than S, so the entry's age at any later gather is
+   96 or more and its value is 0 already. Clearing it therefore never changes a
+   result, and an update and a scrub of the same word leave it the same in
+   either order.
+
+Scrub passes and the time rules
+   A scrub pass visits addresses 0 to 239 of all ten macros of a surface. The
+   scrubber records S when a pass of both surfaces starts (P_start) and, when
+   both have finished, sets P_done to P_start. An entry that survives a pass
+   started at P_start is younger than P_start - 112. The head of the merged
+   order, with tick count N, obeys two rules before it may start a slot or, for
+   a time-high word, leave the queue:
+
+   1. If ``N - S`` is 112 or more (a single step of 112 ticks or more, after an
+      idle link, a link loss or lost words), the slots drain and both surfaces
+      are cleared to 0 as after a reset. S and P_done are then set to N.
+   2. Otherwise S moves to N, and if ``S - P_done`` is more than 128, the
+      slots wait while the scrubber runs alone until a pass that started after
+      the move has finished.
+
+   Under both rules every entry is less than 128 + 112 = 240 ticks older than
+   S at any gather, so no entry wraps into the newer-than-now band. With
+   ``tick_shift`` 7 or more, one time-high period is at most 64 ticks, so rule 1
+   fires only after lost words, link loss or more than 112 ticks of silence on
+   both links, when every entry reads 0 anyway. A scrub pass takes about 1,000
+   cycles (1 us) when the scrubber runs alone and at most 2,000 cycles under
+   full traffic, a small fraction of one tick (128 us at ``tick_shift`` 7), so
+   rule 2 never holds the slots in steady traffic.
+
+Changing ``tick_shift``
+   When a settings copy brings a ``tick_shift`` that differs from the one in
+   use, the slots drain, both surfaces are cleared as after a reset, and the
+   new value is used from the next head on. S and P_done are set from that
+   head. This also covers a ring reset alone that returns ``tick_shift`` to its
+   reset value.
+
+After a reset or a clear, S is undefined until the next head arrives, which
+sets S and P_done to its own tick count.
+
+Time-surface store
+------------------
+
+Each sensor has five banks of two macros. Row y lives in bank ``y mod 5``, so
+the five rows of any window lie in five different banks. Within a bank, even
+32-pixel word columns sit in macro 0 and odd ones in macro 1, at address
+``(y div 5) * 5 + (word div 2)``. A row has ten words, so addresses 0 to 239
+are used. Pixel x of a word sits in bits ``8*(x mod 32) + 7 : 8*(x mod 32)``.
+
+Window
+   The left window is columns x-2 to x+2 and the right window x-2 to x+17 of
+   rows y-2 to y+2. Both lie in the word columns ``wb`` and ``wb + 1`` with
+   ``wb = 0`` for x below 2 and ``wb = (x - 2) div 32`` otherwise. One gather
+   read cycle reads both macros of all ten banks of both surfaces. Pixels
+   outside the image (columns below 0 or from 320 on, rows below 0 or from 240
+   on) read as empty. Word column 10 does not exist, so a window that reaches
+   it reads empty there and the macro is not read from that row group.
+
+Slots
+   The store runs in slots. A slot carries a left event, a right event or one
+   of each. Its accesses take place at its cycles p0 to p3, counted from the
+   first SRAM clock edge after the slot starts. Each macro is accessed at most
+   once a cycle.
+
+   .. list-table::
+      :header-rows: 1
+
+      * - slot cycle
+        - left banks
+        - right banks
+      * - p0
+        - scrub read (all 10 macros, one address)
+        - right update read (one macro)
+      * - p1
+        - gather read (both macros, all banks)
+        - gather read (both macros, all banks)
+      * - p2
+        - scrub write (the words read at p0)
+        - right update write (one macro)
+      * - p3
+        - left update write (one macro)
+        - scrub read in even slots, scrub write in odd slots
+
+   The right update writes the event's coarse stamp into its pixel. The left
+   update writes the left event's stamp into its pixel, using the word read by
+   the gather. Every write also clears stale entries.
+
+Merged arrival order
+   Each event and time-high word is stamped with the cycle in which it reached
+   its intake's port register. The two streams are merged in that order, with
+   right before left when both reach their port registers in the same cycle.
+   Time-high words take part in the order but need no slot: at the head they
+   obey the time rules and leave the queue in one cycle.
+
+Slot start
+   A slot starts in the cycle after its first event is ready at the scheduler,
+   never on a free-running boundary. It takes the first event in merged order
+   and also the next one if that comes from the other sensor and is ready.
+   A slot that carries a left event starts only when the output packer has room
+   for its result, counting results still in the pipeline. Nothing behind a
+   waiting left event overtakes it, so right traffic then waits and
+   back-pressures its PHY. A slot with a left event occupies the cost array for
+   ``ceil(16 / DPC)`` cycles, so the next slot with a left event starts at least
+   ``max(4, ceil(16 / DPC))`` cycles later. A right-only slot lasts 4 cycles.
+
+Left slot during a right-only slot
+   A left event that becomes ready during a right-only slot starts its own
+   slot at once, left-only, without waiting for the right-only slot to end.
+   If its p1 falls on the right-only slot's p2, the right update write moves to
+   the left slot's p2, and the right event's stamp is forwarded into the
+   gathered right window. A scrub access of the right-only slot that meets the
+   left slot's accesses is dropped. No other slots overlap.
+
+Forwarding
+   A right event's update reaches a gather of the same slot, or of an
+   overlapping left slot, only when the right event comes first in merged
+   order. It is then forwarded: if the right pixel lies in the right window,
+   the gathered value is its coarse stamp. The left event's own pixel is in its
+   left window at age 0, whatever the surface held.
+
+Scrubbing
+   The scrubber visits one address of all ten macros of a surface per scrub
+   read and writes the words back, cleared of stale entries, at the next scrub
+   write of that surface. A scrub write is dropped for a macro whose word an
+   update wrote since the scrub read it; that update has cleared the word
+   already. When no slot is running, the scrubber works alone and uses any
+   free cycle. A scrub access that would collide with a starting slot is
+   dropped and retried. The scrubber never affects a result (see the stale
+   rule).
+
+Clear
+   After a core reset, on a ``tick_shift`` change and under time rule 1, the
+   store writes 0 to addresses 0 to 239 of all 20 macros, one address per
+   cycle. Slots wait until the clear is done.
+
+Same word, same cycle
+   Updates of one word by successive slots are ordered by the slots: each
+   slot's write lands before the next slot's read of that word. Two events of
+   one slot come from different sensors, so they never share a surface word.
+   A left event whose window holds its own earlier pixel sees the earlier
+   stamp, except for its own centre pixel, which reads age 0.
+
+Window cost, minimum and fit
+----------------------------
+
+The window cost follows equation 1 of "An FPGA stereo matching unit based on
+fuzzy logic" (section 3.1, Correlation computation), applied to surface values
+V: for disparity z from 0 to 15,
+
+``C(z) = sum over u, v from -2 to 2 of | VL(x+u, y+v) - VR(x+u+z, y+v) |``
+
+C fits in 13 bits (at most 25 x 255 = 6,375). The minimum cost wins, and equal
+costs go to the smaller disparity. Let d be the winner. For d from 1 to 14,
+with ``a = C(d-1) - C(d)`` (at least 1) and ``b = C(d+1) - C(d)`` (at least 0),
+the fraction is ``q = trunc(8 * (a - b) / (a + b))``, from -7 to 8, truncated
+toward zero. For d = 0 and d = 15 the fraction is 0. A flat cost gives d = 0
+and fraction 0. The disparity is reported in 4.4 format as ``16 * d + q``
+(0 to 232).
+
+Depth event
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:55
+     - column x of the left event
+   * - 54:47
+     - row y of the left event
+   * - 46:39
+     - disparity, 4.4 format
+   * - 38:26
+     - minimum cost C(d)
+   * - 25:0
+     - timestamp bits 25:0 of the left event
+
+Every left event inside the image that reaches the head of the merged order
+gives exactly one depth event, in merged order.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - Event intake (x2)
+     - ``event_intake``
+     - PHY port registers, pop, decode, time-high, FIFO, arrival stamp
+   * - Time-surface store
+     - ``surface_store``, ``surface_bank`` (x10), ``slot_scheduler``,
+       ``surface_scrubber``, ``surface_sram``
+     - merge, slots, time rules, addresses, read registers,
+       read-modify-write, scrub, clear
+   * - Patch-gather crossbar
+     - ``window_extract`` (in each bank), ``lane_rotate``
+     - cut the window from the two words at the bank, then turn banks into row
+       lanes -2 to +2
+   * - Decay units
+     - ``decay_unit``
+     - age to an 8-bit surface value
+   * - Cost array
+     - ``cost_array``, ``subpixel_fit``
+     - SAD of DPC disparities a cycle, minimum, parabola
+   * - Output packer
+     - ``output_packer``
+     - depth event, output FIFO, AXI4-Stream
+   * - Register ring
+     - ``ring_node``, ``ring_registers``
+     - frames, registers, crossings to and from the core domain
+
+The window is cut at the bank, so only 160 bits of right window and 40 bits of
+left window leave each bank tile.
+
+The sizing parameter ``DISP_PER_CYCLE`` (DPC) is 4, within 2 to 8. The cost
+array evaluates DPC disparities a cycle in G = ``ceil(16 / DPC)`` groups, each
+in two pipeline stages, the second keeping a running minimum. Latency counts
+from the cycle a word is valid at the PHY to the cycle ``m_axis_tvalid`` shows
+its result. With no contention, and with a right event one or two cycles ahead
+(which at most starts a right-only slot that the left slot overlaps), the
+latency is 13 + G cycles.
+
+.. list-table:: Pipeline edges, with no contention
+   :header-rows: 1
+
+   * - edge
+     - DPC 2
+     - DPC 4
+     - DPC 8
+   * - intake port register
+     - 1
+     - 1
+     - 1
+   * - decode, FIFO (bypassed when empty)
+     - 2
+     - 2
+     - 2
+   * - transport to the scheduler
+     - 3
+     - 3
+     - 3
+   * - slot start, addresses to the banks
+     - 4
+     - 4
+     - 4
+   * - SRAM p0 (right update read), p1 (gather read)
+     - 5, 6
+     - 5, 6
+     - 5, 6
+   * - read register
+     - 7
+     - 7
+     - 7
+   * - window cut at the bank
+     - 8
+     - 8
+     - 8
+   * - lane rotation and decay
+     - 9
+     - 9
+     - 9
+   * - disparity groups, two stages each
+     - 10 to 18
+     - 10 to 14
+     - 10 to 12
+   * - parabolic fit
+     - 19, 20
+     - 15, 16
+     - 13, 14
+   * - output register (latency)
+     - 21
+     - 17
+     - 15
+
+A slot with a left event lasts ``max(4, ceil(16 / DPC))`` cycles, so the store
+sustains one left and one right event every four cycles (265 M events/s per
+sensor) at DPC 4 to 8, and the cost array sets the rate below 4.
+
+PHY port timing
+---------------
+
+A pop launched at edge n is taken by the PHY at edge n+1, and the next word is
+registered at edge n+2, so one intake moves one word every three cycles at
+most (354 M words/s, above the PHY's 250 M words/s). The pop decision comes
+from a register fed from the port registers, never from ``rx_valid``
+combinationally. The intake pops only while ``link_up`` is 1 and its FIFO has
+room for the word and the two words that may already be on their way.
+
+The PHY's Liberty view carries, at SS, TT and FF alike:
+
+* ``rx_word``, ``rx_valid``, ``link_up``: two rising-edge arcs from ``clk``, one
+  of 612 ps (the latest change, used for setup) and one of 90 ps (the earliest
+  change, the PHY's internal insertion, used for hold);
+* ``pop``, ``lane_ctrl``: setup 612 ps and hold 90 ps to ``clk``.
+
+The fast-corner run (FF, minimum RC) times hold at the PHY outputs, on the
+90 ps arc. The slow-corner run (SS, maximum RC) times setup on the 612 ps arcs.
+
+Clock offset
+   Let the PHY ``clk`` pin be clocked o ps ahead of its port registers, and
+   let ``d`` be the wire and buffer delay between them. With 28 ps of setup
+   and 8 ps of hold uncertainty, about 50 ps of flop clock-to-output at SS and
+   25 ps at FF, and 20 ps of flop setup and 10 ps of hold:
+
+   * setup into the PHY (SS): 941 - 612 - 28 - 50 - o - d, so 251 - o - d;
+   * setup from the PHY (SS): 941 - 612 - 28 - 20 + o - d, so 281 + o - d;
+   * hold into the PHY (FF): 25 + d + o - 90 - 8, so o + d - 73;
+   * hold from the PHY (FF): 90 - o + d - 10 - 8, so 72 - o + d.
+
+   Both holds are met without padding for o from 73 - d to 72 + d. We choose
+   o = 70 ps, which leaves about 180 ps of setup each way for the port wiring
+   and needs at most a few picoseconds of hold padding into the PHY, against
+   the 70 ps of padding (about 140 ps of SS delay) that a balanced pin would
+   need.
+
+Register ring
+-------------
+
+The ring carries frames of bytes on ``ring_in_data`` with ``ring_in_frame``
+high on the first byte. The node passes every byte on to ``ring_out_*`` one
+``ring_clk`` cycle later. A frame is three bytes: a header
+``{write, node[6:0]}``, a register address and a data byte. A frame for this
+node (node 1, the parameter ``NODE_ID``) is acted on: a write stores the data
+byte and passes the frame unchanged, and a read passes the frame with the data
+byte replaced by the register's value. Frames for other nodes, bytes after the
+third and bytes outside a frame pass unchanged. A frame strobe before the third
+byte starts a new frame. The registers are listed in the interface document.
+
+Settings crossing
+   The settings (``tick_shift`` and both ``lane_ctrl`` bytes) live in the ring
+   domain and reach the core by a four-phase request and acknowledge: the ring
+   side holds the 20 bits stable, raises a request, and the core loads them
+   when its synchronized request is high and its acknowledge low. The ring side
+   copies again after every settings write and after either domain leaves
+   reset; it learns the core's reset through a synchronized ``core_active``
+   flag.
+
+Counter snapshots
+   The core's status and counters reach the ring the same way, as a snapshot
+   that the ring side requests continuously. A read returns the last complete
+   snapshot, so the two counter bytes of one snapshot always belong together.
+
+Every crossing and asynchronous input is bounded by ``set_max_delay`` with
+hold cut: one core period for crossing data and 5 ns for the reset pins.
+
+Floorplan
+---------
+
+The outline is derived after the first synthesis: core area = (macro area +
+standard-cell area) / 0.53, width to height 4:3. A bank tile is the bank's two
+macros facing each other across a channel: the west macro mirrored (MY, pins
+east) and the east macro unmirrored (R0, pins west). The channel holds the
+bank's address, read and write-merge registers, its window cut and the hold
+buffers of its SRAM inputs, at no more than 60% placement density. Tiles stand
+back to back in three rows of four slots.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - slots, west to east
+   * - north
+     - left banks 0, 1, 2, 3
+   * - middle
+     - left bank 4, right bank 4, then the cost array with decay and lane
+       rotation and the packer (two slots)
+   * - south
+     - right banks 0, 1, 2, 3
+
+The PHYs sit against the west edge, the left PHY in the north-west and the
+right PHY in the south-west, each with its 8 um halo and its intake just east
+of the halo. The scheduler sits between the two intakes, west of the middle
+row, the packer against the east edge beside the AXI pins, and the ring node
+at the middle of the south edge. Macros keep R0 or MY. No cell goes into a PHY
+halo, and no foreign signal wire crosses a PHY or its halo on M1 to M7.
+
+Power grid and clock tree
+-------------------------
+
+Signals use M1 to M7. The mesh runs on M8 (horizontal) and M9 (vertical).
+Cell rails on M1 and M2 rise through M5 straps, which also reach the SRAMs' M4
+supply pins. M8 straps cross each PHY's M7 supply pins. The block is fed from
+a bump array of 50 um pitch per rail, VDD and VSS staggered, with one VDD and
+one VSS bump over each PHY, given to sign-off as points on the straps under
+each 16 um pad. Over each PHY, its halo and its intake, M8 and M9 run about
+2 um wide at 15 um pitch or closer. The drop budget is 2% of each rail at every
+pin, with each SRAM at 3 mW and each PHY at 30 mA.
+
+One tree serves ``clk``. The SRAM clock pins join the register tree after it
+is built, about 40 ps ahead of their bank registers, because reads have some
+500 ps to spare and the 50 ps hold at the SRAM inputs would otherwise take
+several buffers on each of 5,320 inputs. The PHY ``clk`` pins are clocked
+70 ps ahead of their port registers (see Clock offset). Vt mix: LVT for the
+base, SLVT only where repair needs it, at most 32% of cells.
+
+Unit boundaries
+---------------
+
+All core units run on ``clk`` with the synchronous active-high reset ``rst``
+from the core synchronizer. Flat vectors are packed with index 0 in the low
+bits. ``bank`` runs 0 to 4, ``lane`` 0 to 4 for rows y-2 to y+2, and the pixel
+index 0 for the leftmost column of a window.
+
+Intake to store (one set per sensor)
+   ``head_valid``, ``head_marker`` (1 for a time-high word), ``head_x[8:0]``,
+   ``head_y[7:0]``, ``head_time[31:0]`` (full timestamp), ``head_arrival[7:0]``
+   (the shared arrival counter ``arrival_count`` when the word reached the
+   port register) from a register, and ``head_take`` back, which removes the
+   head in that cycle. A word valid at the PHY in cycle 0 is at the head after
+   edge 3 when the FIFO is empty. ``engine_run`` from the store allows popping.
+   ``drop_pulse`` marks a discarded event word.
+
+Store to crossbar (after edge 8)
+   ``win_valid``; ``win_left[5*5*8-1:0]`` (bank-major, five pixels per bank,
+   stored stamps) and ``win_right[5*20*8-1:0]`` (twenty pixels per bank), with
+   borders masked to 0, forwarding applied and the left centre pixel replaced
+   by the event's stored stamp; ``win_row_phase[2:0]`` = y mod 5; ``win_now[7:0]``
+   (the left event's coarse stamp); ``win_x[8:0]``, ``win_y[7:0]``,
+   ``win_time[25:0]``.
+
+Crossbar and decay to cost array (after edge 9)
+   ``lane_valid``, ``lane_left_value[5*5*8-1:0]`` and
+   ``lane_right_value[5*20*8-1:0]`` (lane-major surface values), ``lane_x``,
+   ``lane_y``, ``lane_time``.
+
+Cost array to fit to packer
+   ``cost_valid`` with the winner, its two neighbour costs, x, y and time;
+   then ``fit_valid`` with ``fit_event[63:0]``, the packed depth event, into
+   the output packer.
+
+Output room
+   The packer gives ``out_room``, a register that is 1 when one more left
+   slot's result has a guaranteed place in its eight-entry FIFO, counting
+   results in flight. The store pulses ``left_slot_start`` when a slot with a
+   left event starts.
+
+Ring to core
+   ``cfg_tick_shift[3:0]``, ``cfg_lane_ctrl_left[7:0]``,
+   ``cfg_lane_ctrl_right[7:0]``, ``cfg_valid`` (a copy has landed since the
+   core reset) and ``cfg_load`` (one-cycle pulse when a copy lands), all in the
+   core domain. Core to ring: ``stat_link_up[1:0]``, ``stat_running``,
+   ``stat_event_count[15:0]``, ``stat_drop_count[7:0]``, sampled by the
+   snapshot crossing.

@@ -1,0 +1,127 @@
+Utena-SPM verification plan
+===========================
+
+The block is verified by one self-checking testbench (``utena_spm_tb``) run in
+the simulator, against depth events computed by the reference model (the
+Python package in ``model/``). The model and the testbench are written from
+the specification, not from the RTL.
+
+Reference model
+---------------
+
+The model processes the words of both sensors in merged arrival order, one at
+a time. A right event writes its coarse stamp into the right surface. A left
+event gathers its window from both surfaces as they stand, with its own
+centre pixel at age 0, scores the 16 disparities, picks the minimum, fits the
+fraction and emits the depth event, and then writes its stamp into the left
+surface. This sequential order is exactly what the slots, forwarding and the
+left-during-right overlap implement. The scrubber and time rules 1 and 2 are
+absent from the model, because the specification shows that they never change
+a result while the two streams stay within F = 16 ticks of each other in
+merged order; every case keeps to that bound.
+
+The model also follows ``tick_shift`` commands (which clear both surfaces),
+core resets (which clear everything, including the time-high state of both
+intakes), link losses (which clear the time-high state of one intake) and the
+discarding of event words outside the image or before a time-high word.
+
+Case files
+----------
+
+``model/make_cases.py`` writes every case into ``tests/cases/`` (generated
+files, committed with their generator). A case ``NAME`` has two files.
+
+``NAME.stim``
+   One line per item, three hexadecimal fields separated by a space:
+   ``CYCLE SIDE VALUE``. ``CYCLE`` is the planned cycle, counted from the
+   case's start, in which the PHY first presents the word (or the command
+   takes effect). ``SIDE`` is 0 for a left word, 1 for a right word and 2 for a
+   command. Lines are sorted by cycle, and within a cycle right words come
+   before left words. For a command, ``VALUE`` holds the command code in bits
+   31:24 and its argument in bits 23:0:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - code
+        - command
+        - argument
+      * - 0x01
+        - set ``tick_shift`` by a ring write
+        - the written value
+      * - 0x02
+        - left link down
+        - cycles
+      * - 0x03
+        - right link down
+        - cycles
+      * - 0x04
+        - core reset
+        - cycles
+      * - 0x05
+        - ring reset
+        - cycles
+      * - 0x06
+        - hold ``m_axis_tready`` low
+        - cycles
+      * - 0x07
+        - segment mark: outputs up to here are checked as a prefix only
+        - 0
+
+``NAME.expect``
+   One line per depth event, 16 hexadecimal digits, in output order. A line
+   ``SEGMENT`` separates segments: the depth events of a segment that ends in
+   a core reset are checked as a prefix (the reset may drop the last ones),
+   and the next segment is checked exactly from the first output after the
+   reset.
+
+A word is on time when the PHY model presents it in its planned cycle. Each
+side's words are planned at least three cycles apart, and the cases keep the
+average rate within one word per four cycles per side and leave gaps after
+resets, clears and ``tick_shift`` changes, so that in a correct design every
+word is on time and the merged order is the planned order. The testbench
+fails a run in which a word that the model's order depends on is presented
+late.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+   * - ``test=workload``
+     - both sensors at one event every four cycles for 4,000 events each;
+       prints ``FIGURE left_meps`` and ``FIGURE right_meps`` from the cycles
+       between the first and last word taken and ``+period_ns``
+   * - ``test=latency``
+     - isolated left events, alone and with a right event one and two cycles
+       ahead; prints ``FIGURE latency_cycles``, the worst over them
+   * - ``test=stalls``
+     - random ``m_axis_tready`` at a lower word rate gives the same depth
+       events as without back-pressure
+   * - ``test=core_reset``
+     - a core reset alone in mid-traffic, a ring write during it, a word in
+       the first cycle after it, read-back of the written register; the first
+       window after the reset sees cleared surfaces
+   * - ``test=ring_reset``
+     - a ring reset alone in mid-traffic, with a ring frame in the first cycle
+       after it; a ``tick_shift`` that returns to its reset value clears both
+       surfaces
+   * - ``test=ring``
+     - register reads and writes, frames for other nodes, abandoned frames,
+       the ``tick_shift`` limits, a ``tick_shift`` change while events flow
+   * - ``test=borders``
+     - image borders, word boundaries, same-cycle arrivals, right-then-left
+       and left-then-right in one slot, a left event during a right-only slot,
+       an event's own pixels in its window
+   * - ``test=time``
+     - long idle with time-high words only, time wrap, a step of 112 ticks or
+       more, one quiet time-high period at ``tick_shift`` 7, a long output
+       stall, a right event far ahead of a queued left event
+   * - ``test=links``
+     - event words before the first time-high word, words outside the image,
+       link loss and recovery on each side
+   * - ``test=random +seed=1``
+     - mixed random traffic on both sensors within the skew bound
