@@ -1,0 +1,91 @@
+# Layout rules, included by the top Makefile
+
+LAYOUT_DIR ?= build/layout
+LAYOUT_NETLIST ?= build/synth/utena_spm.v
+LAYOUT_SDC ?= constraints/utena_spm_func.sdc
+PHY_LEF ?= views/slink_phy.lef
+PHY_LIB ?= views/slink_phy_ss.lib
+
+layout_env := LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
+  PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB)
+layout_lef_dir = $(FLOW_HOME)/platforms/asap7/lef
+layout_lefs = $(layout_lef_dir)/asap7_tech_1x_201209.lef \
+  $(layout_lef_dir)/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(layout_lef_dir)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(layout_lef_dir)/fakeram7_256x256.lef \
+  $(PHY_LEF)
+
+.PHONY: floorplan place layout-pictures check-floorplan
+
+floorplan: $(LAYOUT_DIR)/2_scan.odb
+place: $(LAYOUT_DIR)/4_place.odb layout-pictures
+
+# Stages
+# Every stage runs on each call, but returns at once when the hash of its
+# inputs matches the one stored beside its database. Dates are not used,
+# because build/ may come back from an earlier session.
+# $(call layout_stage,SCRIPT,INPUTS)
+define layout_stage
+@hash='$(call content_hash,$(2))'; \
+if [ -f $@ ] && [ "$$(cat $@.sha256 2>/dev/null)" = "$$hash" ]; then echo "$(1): up to date"; exit 0; fi; \
+mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports; \
+rm -f $@.sha256; \
+echo "$(1): log in $(LAYOUT_DIR)/logs/$(1).log"; \
+start=$$(date +%s); \
+$(layout_env) $(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1 \
+  || { tail -n 30 $(LAYOUT_DIR)/logs/$(1).log; echo "$(1): failed"; exit 1; }; \
+seconds=$$(( $$(date +%s) - start )); \
+echo "$(1): $$seconds s"; \
+echo "$(1) $$seconds" >> $(LAYOUT_DIR)/logs/seconds.txt; \
+echo "$$hash" > $@.sha256
+endef
+
+floorplan_inputs := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(PHY_LEF) $(PHY_LIB) flow/floorplan.tcl flow/settings.tcl
+$(LAYOUT_DIR)/2_floorplan.odb: $(floorplan_inputs) FORCE
+	$(call layout_stage,floorplan,$(floorplan_inputs))
+
+pdn_inputs := $(LAYOUT_DIR)/2_floorplan.odb flow/pdn.tcl flow/settings.tcl
+$(LAYOUT_DIR)/2_pdn.odb: $(pdn_inputs) FORCE
+	$(call layout_stage,pdn,$(pdn_inputs))
+
+scan_swap_inputs := $(LAYOUT_DIR)/2_pdn.odb flow/scan_swap.tcl flow/settings.tcl
+$(LAYOUT_DIR)/2_scan.odb: $(scan_swap_inputs) FORCE
+	$(call layout_stage,scan_swap,$(scan_swap_inputs))
+
+global_place_inputs := $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_SDC) $(PHY_LIB) flow/global_place.tcl flow/settings.tcl
+$(LAYOUT_DIR)/3_global.odb: $(global_place_inputs) FORCE
+	$(call layout_stage,global_place,$(global_place_inputs))
+
+scan_stitch_inputs := $(LAYOUT_DIR)/3_global.odb $(LAYOUT_SDC) $(PHY_LIB) flow/scan_stitch.tcl flow/settings.tcl
+$(LAYOUT_DIR)/3_stitch.odb: $(scan_stitch_inputs) FORCE
+	$(call layout_stage,scan_stitch,$(scan_stitch_inputs))
+
+detail_place_inputs := $(LAYOUT_DIR)/3_stitch.odb $(LAYOUT_SDC) $(PHY_LIB) flow/detail_place.tcl flow/settings.tcl
+$(LAYOUT_DIR)/4_place.odb: $(detail_place_inputs) FORCE
+	$(call layout_stage,detail_place,$(detail_place_inputs))
+
+$(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v: $(LAYOUT_DIR)/4_place.odb
+
+# Pictures
+layout-pictures: $(LAYOUT_DIR)/4_place.odb
+	@$(layout_env) PICTURE_DEF=$(LAYOUT_DIR)/4_place.def PICTURE_PNG=$(LAYOUT_DIR)/place.png \
+	  CONGESTION_PNG=$(LAYOUT_DIR)/congestion.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+
+# Floorplan check
+# The check must first reject the bad case, with every miss that the case
+# was written to show, before its verdict on the real layout counts.
+check_floorplan = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(layout_lefs) --def
+
+check-floorplan: $(LAYOUT_DIR)/4_place.odb
+	@mkdir -p $(LAYOUT_DIR)/reports
+	@if $(check_floorplan) tests/cases/floorplan_bad.def > $(LAYOUT_DIR)/reports/floorplan_bad.rpt; then \
+	  echo "check_floorplan passed the bad case"; exit 1; fi
+	@while read -r miss; do \
+	  grep -qF -- "$$miss" $(LAYOUT_DIR)/reports/floorplan_bad.rpt \
+	    || { echo "check_floorplan missed in the bad case: $$miss"; exit 1; }; \
+	done < tests/cases/floorplan_bad.misses
+	@echo "check_floorplan rejects the bad case"
+	@$(check_floorplan) $(LAYOUT_DIR)/4_place.def > $(LAYOUT_DIR)/reports/floorplan_check.rpt; \
+	  status=$$?; cat $(LAYOUT_DIR)/reports/floorplan_check.rpt; exit $$status

@@ -1,0 +1,191 @@
+# Layout settings for utena_spm, by stage
+
+# Inputs
+set design utena_spm
+set layout_dir $::env(LAYOUT_DIR)
+set report_dir $layout_dir/reports
+set netlist $::env(LAYOUT_NETLIST)
+set constraints $::env(LAYOUT_SDC)
+set phy_lef $::env(PHY_LEF)
+set phy_liberty $::env(PHY_LIB)
+set threads 8
+
+# Platform
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set sram_master fakeram7_256x256
+set phy_master slink_phy
+set sram_lef $platform/lef/$sram_master.lef
+set sram_liberty $platform/lib/NLDM/$sram_master.lib
+set cell_liberty_groups {AO_LVT INVBUF_LVT OA_LVT SIMPLE_LVT SEQ_LVT AO_SLVT INVBUF_SLVT OA_SLVT SIMPLE_SLVT SEQ_SLVT}
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_low_master TIELOx1_ASAP7_75t_L
+set and_master AND2x2_ASAP7_75t_L
+
+# Floorplan
+set target_utilization 0.53
+set aspect_ratio 0.75
+set core_margin 4.32
+set channel_width 22.0
+set bank_rows 3
+set bank_slots 4
+set sram_halo_x 1.08
+set sram_halo_y 0.54
+set phy_halo 8.0
+set intake_width 16.0
+set packer_width 20.0
+set tap_distance 25
+set row_min_width 14.0
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set ring_pin_span 40.0
+
+# Power grid
+set rail_width 0.018
+set strap_m5_width 0.12
+set strap_m5_pitch 10.8
+set strap_m6_width 0.288
+set strap_m6_pitch 10.8
+set strap_m7_width 0.544
+set strap_m7_pitch 21.6
+set mesh_width 2.0
+set mesh_pitch 15.0
+set mesh_m8_m9_cut_pitch 0.114
+set strap_m6_m7_cut_pitch {0.34 0.08}
+
+# Scan
+set scan_enable_port scan_en
+set test_mode_port test_mode
+set core_chains 8
+set ring_chain 8
+set ring_clock ring_clk
+set core_clock clk
+set synchronizer_first_stage *stage1*
+set chain_balance 2
+
+# Placement
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* SDF* ICG*}
+set signal_min_layer M2
+set signal_max_layer M7
+set supply_layers {M8 M9}
+set place_density 0.60
+set placed_utilization_min 0.48
+set placed_utilization_max 0.65
+set detail_max_displacement 20
+
+# Reports
+set report_paths 10
+set congestion_layers {M2 M3 M4 M5 M6 M7}
+
+# Shared steps
+
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+# Bank macros are named u_store/u_left_bank_3/u_sram_odd/u_ram, or
+# u_store/g_bank[3].u_left_bank/u_sram_odd/u_ram where a generate loop
+# builds the banks. Returns {side index half}, or nothing for other names.
+proc bank_of {name} {
+  set name [plain_name $name]
+  if {[regexp {u_(left|right)_bank_([0-9]+)/u_sram_(even|odd)/} $name -> side index half] ||
+      [regexp {\[([0-9]+)\]\.u_(left|right)_bank/u_sram_(even|odd)/} $name -> index side half]} {
+    return [list $side $index $half]
+  }
+  return {}
+}
+
+proc read_libraries {} {
+  foreach group $::cell_liberty_groups {
+    foreach file [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_SS_nldm_2*.lib*] {
+      read_liberty $file
+    }
+  }
+  read_liberty $::sram_liberty
+  read_liberty $::phy_liberty
+}
+
+proc read_physical {} {
+  read_lef $::tech_lef
+  foreach lef $::cell_lefs {
+    read_lef $lef
+  }
+  read_lef $::sram_lef
+  read_lef $::phy_lef
+}
+
+# The constraints must match every object they name, so warnings from
+# reading them stop the run here instead of passing silently.
+proc read_constraints {} {
+  with_output_to_variable log { read_sdc $::constraints }
+  puts -nonewline $log
+  if {[regexp {\[(WARNING|ERROR) STA-[0-9]+\]} $log]} {
+    error "constraints $::constraints name objects that do not exist or do nothing"
+  }
+  source $::platform/setRC.tcl
+}
+
+proc open_stage {database} {
+  set_thread_count $::threads
+  read_libraries
+  read_db $::layout_dir/$database
+  read_constraints
+}
+
+proc block_macros {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [plain_name [$inst getName]]
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} {
+      error "macro $name is not placed"
+    }
+    if {[$inst getOrient] ni {R0 MY}} {
+      error "macro $name has orientation [$inst getOrient], only R0 and MY are allowed"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      error "macro $name is off the manufacturing grid"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      error "macro $name lies outside the core"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        error "macros $name and $other overlap"
+      }
+    }
+    lappend boxes $name $box
+  }
+}
+
+proc write_report {name command} {
+  with_output_to_variable text { uplevel 1 $command }
+  set file [open $::report_dir/$name.rpt w]
+  puts -nonewline $file $text
+  close $file
+  puts -nonewline $text
+  return $text
+}

@@ -1,0 +1,49 @@
+# Placed layout with one fault of each kind that the floorplan check looks for
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN utena_spm ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 200000 150000 ) ;
+ROW ROW_0 asap7sc7p5t 4320 4320 N DO 3500 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 4320 4590 FS DO 3500 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 4320 145350 N DO 3500 BY 1 STEP 54 0 ;
+COMPONENTS 8 ;
+    - u_phy_left slink_phy + FIXED ( 12366 30000 ) N ;
+    - u_store/u_left_bank_0/u_sram_even/u_ram fakeram7_256x256 + FIXED ( 80000 20000 ) FS ;
+    - u_store/u_left_bank_0/u_sram_odd/u_ram fakeram7_256x256 + FIXED ( 140000 20000 ) FN ;
+    - u_intake_left/port_valid_reg DFFHQNx1_ASAP7_75t_L + PLACED ( 60000 50000 ) N ;
+    - u_core_reset_sync/stage1_reg SDFHx1_ASAP7_75t_L + PLACED ( 120000 4320 ) N ;
+    - u_ring/in_frame_reg SDFHx1_ASAP7_75t_L + PLACED ( 125000 4320 ) N ;
+    - scan_out_gate_0 AND2x2_ASAP7_75t_L + PLACED ( 130000 4320 ) N ;
+    - TAP_0 TAPCELL_ASAP7_75t_L + FIXED ( 4320 4320 ) N ;
+END COMPONENTS
+PINS 6 ;
+    - clk + NET clk + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -150 -12 ) ( 150 12 ) + PLACED ( 200000 75000 ) N ;
+    - m_axis_tdata[0] + NET m_axis_tdata[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M4 ( -150 -12 ) ( 150 12 ) + PLACED ( 0 75000 ) N ;
+    - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 -150 ) ( 12 150 ) + PLACED ( 120000 0 ) N ;
+    - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
+      + PORT + LAYER M5 ( -12 -150 ) ( 12 150 ) + PLACED ( 130000 0 ) N ;
+    - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
+      + PORT + LAYER M9 ( -12 -150 ) ( 12 150 ) + PLACED ( 135000 0 ) N ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT + LAYER M9 ( -1000 -1000 ) ( 1000 1000 ) + FIXED ( 100000 75000 ) N ;
+END PINS
+SPECIALNETS 2 ;
+    - VDD ( * VDD ) + ROUTED M9 2000 + SHAPE STRIPE ( 100000 0 ) ( 100000 150000 ) + USE POWER ;
+    - VSS ( * VSS ) + ROUTED M8 2000 + SHAPE STRIPE ( 0 80000 ) ( 200000 80000 ) + USE GROUND ;
+END SPECIALNETS
+NETS 7 ;
+    - clk ( PIN clk ) ( u_core_reset_sync/stage1_reg CLK ) ( u_ring/in_frame_reg CLK ) ( u_intake_left/port_valid_reg CLK ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) ( u_ring/in_frame_reg SI ) + USE SIGNAL ;
+    - frame ( u_ring/in_frame_reg QN ) ( u_core_reset_sync/stage1_reg SI ) + USE SIGNAL
+      + ROUTED M8 ( 125000 4320 ) ( 120000 * ) ;
+    - reset_stage ( u_core_reset_sync/stage1_reg QN ) ( scan_out_gate_0 A ) + USE SIGNAL ;
+    - test_mode ( PIN test_mode ) ( scan_out_gate_0 B ) + USE SIGNAL ;
+    - scan_out[0] ( scan_out_gate_0 Y ) ( PIN scan_out[0] ) + USE SIGNAL ;
+    - m_axis_tdata[0] ( PIN m_axis_tdata[0] ) ( u_intake_left/port_valid_reg QN ) + USE SIGNAL ;
+END NETS
+END DESIGN
