@@ -1,0 +1,86 @@
+# Utena-SPM build and checks
+
+TOP := utena_spm
+BUILD := build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC := constraints/utena_spm_func.sdc
+SIGNOFF_CONFIG := signoff/utena_spm.toml
+
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+LAYOUT_DIR ?= $(BUILD)/layout
+PLACED_NETLIST := $(LAYOUT_DIR)/4_place.v
+PLACED_DEF := $(LAYOUT_DIR)/4_place.def
+
+include tools/tools.mk
+
+# Content stamps
+# build/ may come back from an earlier session with any dates, so a stage is
+# redone only when the hash of its inputs differs from the one stored beside
+# its output, or when that output is missing.
+content_hash = $(firstword $(shell { echo '$(TOOL_VERSIONS)'; sha256sum $(1) 2>/dev/null; } | sha256sum))
+stale = $(if $(and $(wildcard $(1)),$(filter $(2),$(file < $(1).sha256))),,FORCE)
+
+include flow/layout.mk
+
+.PHONY: all ci check-tools synth eqcheck early early-synth bench signoff FORCE
+.DEFAULT_GOAL := all
+
+all: synth
+
+# Synthesis
+synth_inputs := $(RTL) $(FUNC_SDC) design.json tools/synth.tcl views/slink_phy_ss.lib views/slink_phy.lef
+synth_hash := $(call content_hash,$(synth_inputs))
+
+synth: $(SYNTH_NETLIST)
+	@cat $(SYNTH_DIR)/summary.txt
+
+$(SYNTH_NETLIST): $(call stale,$(SYNTH_NETLIST),$(synth_hash))
+	rm -rf $@ $@.sha256 $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(FUNC_SDC),$(RTL))
+	echo $(synth_hash) > $@.sha256
+
+# Equivalence
+# The last netlist of the flow is proved against the RTL: the placed one once
+# it exists, else the synthesized one.
+equiv_netlist = $(if $(wildcard $(PLACED_NETLIST)),$(PLACED_NETLIST),$(SYNTH_NETLIST))
+equiv_dir := $(BUILD)/eqcheck
+equiv_hash = $(call content_hash,$(equiv_netlist) $(RTL) $(SYNTH_NETLIST) tools/tools.mk tools/eqcheck.yaml tools/strip_ports.py)
+
+eqcheck: $(equiv_dir)/passed
+
+$(equiv_dir)/passed: $(call stale,$(equiv_dir)/passed,$(equiv_hash)) | $(equiv_netlist) $(SYNTH_NETLIST)
+	rm -f $@ $@.sha256
+	$(call prove_equivalence,$(realpath $(BUILD))/eqcheck/run,$(equiv_netlist),$(SYNTH_DIR)/stages,$(RTL))
+	echo $(equiv_netlist) > $@
+	echo $(equiv_hash) > $@.sha256
+
+# Sign-off
+early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+
+# Continuous integration
+ci:
+	$(MAKE) check-tools
+	$(MAKE) synth
+	$(MAKE) bench
+	$(MAKE) floorplan
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) eqcheck
+	$(MAKE) early
+
+FORCE:
