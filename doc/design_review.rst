@@ -1,0 +1,164 @@
+Utena-SPM design review
+=======================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was later worked through
+the plan and the requirements. Each row below gives the failing case, its
+severity, the fix now in the specification (or the reason for none), and the
+test or run that shows the fix holds. Severity is serious where a requirement
+or a sign-off target would be missed or a result would be wrong.
+
+Bench runs are named as the testbench names them (``test=NAME``). The status
+of each run is in the README and in ``tb/pending``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - SRAMs start unknown and a core reset cleared nothing, so a window read
+       from all-ones content saw every pixel at age 11.
+     - serious
+     - After a core reset all 240 addresses of all 20 macros are written 0,
+       and the PHYs are popped only after that.
+     - ``test=core_reset`` (first window after the reset); sign-off gatesim
+       from all-ones and random starts
+   * - 2
+     - With ``tick_shift`` 3, time moved by up to 1,024 ticks between
+       time-high words, so an entry 300 ticks old read as 44.
+     - serious
+     - ``tick_shift`` is at least 7 (see case 1 of the second review), event
+       words before the first time-high word are dropped, and the scrubber
+       time follows the merged order.
+     - ``test=time`` (long idle), ``test=links`` (events before the first
+       time-high word)
+   * - 3
+     - With the output full, a later right event could start a slot ahead of
+       a waiting left event and change its window, and a tie applied a right
+       event a slot late.
+     - serious
+     - Both streams merge in arrival order, right first on a tie. Nothing
+       overtakes a waiting left event.
+     - ``test=stalls`` (same events with random ``m_axis_tready``),
+       ``test=borders`` (same-cycle arrivals)
+   * - 4
+     - A right event one cycle ahead of a left event started a right-only slot
+       and delayed the left event to 23 cycles.
+     - serious
+     - The unloaded path is 17 cycles at DPC 4, and a left event now starts
+       during a right-only slot (case 5 of the second review).
+     - ``test=latency`` with a right event one and two cycles ahead
+   * - 5
+     - A right event one tick newer than the left event read as age 255 and
+       lost the true disparity.
+     - serious
+     - The top F = 16 ages read as age 0.
+     - ``test=borders``, ``test=random``
+   * - 6
+     - A core reset alone cleared the settings toggle, so a ring write during
+       it never reached the engine.
+     - serious
+     - Settings cross by request and acknowledge and are copied again when
+       either domain leaves reset.
+     - ``test=core_reset`` (ring write during the reset, read-back after)
+   * - 7
+     - ``scan_out`` gated by ``scan_en`` made a 10 ns port-to-port path with
+       5 ns at each end in ``shift``.
+     - serious
+     - ``scan_out`` is forced low by ``test_mode``.
+     - sign-off timing in ``shift`` (not run yet)
+   * - 8
+     - At DPC 2 the pipeline took 24 cycles against the limit of 21.
+     - serious
+     - The pipeline was cut to 13 + ceil(16 / DPC) cycles (21 at DPC 2).
+     - latency run of a DPC 2 build (not run yet)
+   * - 9
+     - Each PHY draws 4.2 W/mm2, and its pins read 3.4 to 7% of drop on a
+       plain 50 um bump grid.
+     - serious
+     - One bump of each rail over each PHY, bumps given as points, M8 and M9
+       about 2 um wide at 15 um pitch or closer over the PHY.
+     - sign-off ir and the drop at each PHY pin (not run yet)
+   * - 10
+     - A right bank channel of 12 to 15 um had to hold about 760 to 880 um2
+       of logic, 60 to 87% of it before the tree.
+     - serious
+     - The channel width follows from its logic at 60% density (about 22 um).
+     - trial placement: density and overflow per channel
+   * - 11
+     - The units add up to 72,000 to 88,000 cells with hold buffers, not
+       50,000.
+     - minor
+     - The outline is sized from the synthesized area, and the SRAM clock pins
+       are clocked early to cut hold buffers.
+     - cell count at first synthesis and after the clock tree
+   * - 12
+     - With the PHY ``clk`` pin balanced, FF hold padding on ``pop`` and
+       ``lane_ctrl`` left about 80 ps of the 301 ps at SS.
+     - minor
+     - The PHY pin is clocked 70 ps ahead of its port registers.
+     - sign-off setup at SS and hold at FF on the PHY ports (not run yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - At ``tick_shift`` 6 one quiet time-high period is 128 ticks, so an
+       entry kept at age 127 reads as age 255 after it, inside the
+       newer-than-now band, and scores as brand new.
+     - serious
+     - ``tick_shift`` is at least 7 (a write of less stores 7), so one period
+       is at most 64 ticks. Entries 112 ticks older than the scrubber time are
+       stale and cleared, and time rules 1 and 2 keep every entry under 240
+       ticks old.
+     - ``test=time`` (one quiet period at ``tick_shift`` 7), ``test=ring``
+       (the clamp)
+   * - 14
+     - After a long output stall or link loss the scrubber's time stood still
+       while entries aged past 256 ticks and looked young again.
+     - serious
+     - The scrubber keeps a 24-bit time. A step of 112 ticks or more clears
+       both surfaces, and more than 128 ticks since the last finished pass
+       holds the slots for a pass at the new time.
+     - ``test=time`` (long output stall, large step), ``test=links``
+   * - 15
+     - The scrubber followed the newest time on either stream, so a right
+       event queued behind a waiting left event could make the scrubber
+       erase entries that the left event still needed.
+     - serious
+     - The scrubber time moves only when a word reaches the head of the
+       merged order.
+     - ``test=time`` (a right event far ahead of a queued left event)
+   * - 16
+     - A ``tick_shift`` change, also by a ring reset alone, left stamps in the
+       old unit, so old entries read as new.
+     - serious
+     - A changed ``tick_shift`` drains the slots and clears both surfaces
+       before it applies.
+     - ``test=ring`` (change while events flow), ``test=ring_reset``
+   * - 17
+     - At DPC 2 and 3 a left event that follows a right-only slot waits up to
+       7 cycles, so the latency reaches 24 to 28 cycles.
+     - serious
+     - A left event starts its slot during a right-only slot. When its gather
+       meets the right write, the write moves one cycle later and its stamp is
+       forwarded into the gather.
+     - ``test=latency`` at DPC 4; the latency run of a DPC 2 build is not run
+       yet
