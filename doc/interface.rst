@@ -170,8 +170,8 @@ listed read 0 and ignore writes.
      - ``STATUS``
      - read
      - 0x00
-     - 0 left ``link_up``, 1 right ``link_up``, 2 engine running (clear done
-       and settings loaded); snapshot
+     - 0 left ``link_up``, 1 right ``link_up``, 2 intakes may pop (clear
+       done, settings loaded, and the merge is not holding pops); snapshot
    * - 0x05
      - ``EVENT_COUNT_LO``
      - read

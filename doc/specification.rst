@@ -134,13 +134,15 @@ Decay table
    gives 255 and age 95 gives 3.
 
 Scrubber time and the stale rule
-   The scrubber keeps the scrubber time S, a 24-bit tick count
-   (``t >> tick_shift``, not reduced modulo 256). S moves only when an event or
-   a time-high word reaches the head of the merged arrival order, and then to
-   the larger of S and that word's tick count N (compared as signed 24-bit
-   differences). An entry is stale when ``(S - stored) mod 256`` is 112 or
-   more. Every write to a surface word, scrub or update, writes 0 over the
-   stale entries of that word.
+   The scrubber keeps the scrubber time S, a tick count that is not reduced
+   modulo 256. It is held as the 32-bit timestamp of the tick's start, and
+   every comparison is a signed 32-bit difference, which stays right across
+   the timestamp's wrap. S moves only when an event or a time-high word
+   reaches the head of the merged arrival order, and then to the larger of S
+   and that word's tick N. An entry is stale when ``(S - stored) mod 256`` is
+   112 or more, where a stored 1 counts as coarse stamp 0. Every write to a
+   surface word, scrub or update, writes 0 over the stale entries of that
+   word.
 
    A stale entry is at least 112 ticks older than S, and a later left event is
    at most F = 16 ticks older than S, so the entry's age at any later gather is
@@ -167,9 +169,9 @@ Scrub passes and the time rules
    S at any gather, so no entry wraps into the newer-than-now band. With
    ``tick_shift`` 7 or more, one time-high period is at most 64 ticks, so rule 1
    fires only after lost words, link loss or more than 112 ticks of silence on
-   both links, when every entry reads 0 anyway. A scrub pass takes about 1,000
-   cycles (1 us) when the scrubber runs alone and at most 2,000 cycles under
-   full traffic, a small fraction of one tick (128 us at ``tick_shift`` 7), so
+   both links, when every entry reads 0 anyway. A scrub pass takes about 1,200
+   cycles (1.1 us) when the scrubber runs alone and at most about 1,900 cycles
+   under full traffic, a small fraction of one tick (128 us at ``tick_shift`` 7), so
    rule 2 never holds the slots in steady traffic.
 
 Changing ``tick_shift``
@@ -230,16 +232,27 @@ Slots
    the gather. Every write also clears stale entries.
 
 Merged arrival order
-   Each event and time-high word is stamped with the cycle in which it reached
-   its intake's port register. The two streams are merged in that order, with
-   right before left when both reach their port registers in the same cycle.
-   Time-high words take part in the order but need no slot: at the head they
-   obey the time rules and leave the queue in one cycle.
+   Each event and time-high word is stamped with the cycle in which its intake
+   takes it from its port register. Without back-pressure that is the cycle
+   after the word reached the port register, the same for both intakes. The
+   two streams are merged in that order, with right before left when both
+   are taken in the same cycle. Time-high words take part in the order but
+   need no slot: at the head they obey the time rules and leave the queue in
+   one cycle.
+
+   Stamps are 8 bits, counted from a base that no waiting word precedes. To
+   keep the comparison exact, the intakes stop popping while the oldest
+   waiting word was stamped 126 or more cycles ago, which happens only during
+   long output stalls, clears and rule 2 waits.
 
 Slot start
    A slot starts in the cycle after its first event is ready at the scheduler,
    never on a free-running boundary. It takes the first event in merged order
-   and also the next one if that comes from the other sensor and is ready.
+   and also the next one if that comes from the other sensor, is ready, and no
+   word of the first event's sensor can still arrive between the two: a right
+   event stamped at most three cycles after a left one, or a left event at
+   most two cycles after a right one, since pops on one side are three cycles
+   apart. The second event must also not move the scrubber time.
    A slot that carries a left event starts only when the output packer has room
    for its result, counting results still in the pipeline. Nothing behind a
    waiting left event overtakes it, so right traffic then waits and
@@ -250,6 +263,8 @@ Slot start
 Left slot during a right-only slot
    A left event that becomes ready during a right-only slot starts its own
    slot at once, left-only, without waiting for the right-only slot to end.
+   A left event that was already waiting when the right-only slot started
+   pairs with the next right event instead, which keeps the full rate.
    If its p1 falls on the right-only slot's p2, the right update write moves to
    the left slot's p2, and the right event's stamp is forwarded into the
    gathered right window. A scrub access of the right-only slot that meets the
@@ -263,14 +278,19 @@ Forwarding
    left window at age 0, whatever the surface held.
 
 Scrubbing
-   The scrubber visits one address of all ten macros of a surface per scrub
-   read and writes the words back, cleared of stale entries, at the next scrub
-   write of that surface. A scrub write is dropped for a macro whose word an
+   A scrub step reads one address of one macro in all five banks of a surface
+   and writes the words back, cleared of stale entries, at the next scrub
+   write of that surface. A left step writes back two cycles after its read,
+   from the read registers. A right step holds its words in a 256-bit register
+   per bank until the p3 of the next slot. A pass starts only when S has moved
+   since the last pass started. A pass takes about 1,200 cycles when the
+   scrubber runs alone and at most about 1,900 under full traffic. A scrub write is dropped for a macro whose word an
    update wrote since the scrub read it; that update has cleared the word
    already. When no slot is running, the scrubber works alone and uses any
    free cycle. A scrub access that would collide with a starting slot is
-   dropped and retried. The scrubber never affects a result (see the stale
-   rule).
+   dropped and retried. The right scrubber also keeps off the macro that a
+   waiting right event could read at the next edge, except while rule 2 holds
+   the slots. The scrubber never affects a result (see the stale rule).
 
 Clear
    After a core reset, on a ``tick_shift`` change and under time rule 1, the
@@ -432,7 +452,8 @@ registered at edge n+2, so one intake moves one word every three cycles at
 most (354 M words/s, above the PHY's 250 M words/s). The pop decision comes
 from a register fed from the port registers, never from ``rx_valid``
 combinationally. The intake pops only while ``link_up`` is 1 and its FIFO has
-room for the word and the two words that may already be on their way.
+room. It writes the word into its FIFO at the edge that launches the pop, so
+no word is ever on its way.
 
 The PHY's Liberty view carries, at SS, TT and FF alike:
 

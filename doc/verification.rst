@@ -15,10 +15,14 @@ event gathers its window from both surfaces as they stand, with its own
 centre pixel at age 0, scores the 16 disparities, picks the minimum, fits the
 fraction and emits the depth event, and then writes its stamp into the left
 surface. This sequential order is exactly what the slots, forwarding and the
-left-during-right overlap implement. The scrubber and time rules 1 and 2 are
-absent from the model, because the specification shows that they never change
-a result while the two streams stay within F = 16 ticks of each other in
-merged order; every case keeps to that bound.
+left-during-right overlap implement. The scrubber and time rule 2 are absent
+from the model, because the specification shows that they never change a
+result while the two streams stay within F = 16 ticks of each other in merged
+order; every case keeps to that bound. In their place each stored entry keeps
+its full tick count, and an entry 112 or more ticks older than the event that
+gathers it reads as empty, which is what the scrubber guarantees. Time rule 1
+is modelled, because an entry written at coarse stamp 0 is stored as 1, and
+after a step of 112 ticks it could otherwise still read a small value.
 
 The model also follows ``tick_shift`` commands (which clear both surfaces),
 core resets (which clear everything, including the time-high state of both

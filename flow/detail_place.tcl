@@ -10,6 +10,12 @@ set_routing_layers -signal $signal_min_layer-$signal_max_layer
 estimate_parasitics -placement
 repair_design
 
+# Setup repair
+# Long transport wires between the bank tiles, the scheduler and the cost
+# array are sized and buffered here, so placed timing judges the logic and not
+# minimum-size drivers left from synthesis.
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
+
 # Legalization
 detailed_placement -max_displacement $detail_max_displacement
 optimize_mirroring
