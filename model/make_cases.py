@@ -24,6 +24,7 @@ LARGE_STEP = 64
 LARGE_STEP_QUIET = 1500
 LINK_QUIET = 20
 STALL_QUIET = 600
+STALL_TAKEN = 100
 COMMAND_SETTLE = 100
 SKEW_LIMIT = 16
 PASS_LAG_LIMIT = 128
@@ -38,8 +39,12 @@ class PlanError(Exception):
 
 # Timing rules of a case
 
-def check_plan(items):
-    """Return every way in which a case breaks the planning rules (empty when it keeps them)."""
+def check_plan(items, skew_exempt=()):
+    """Return every way in which a case breaks the planning rules (empty when it keeps them).
+
+    skew_exempt holds the (cycle, side) of events planned beyond the skew bound
+    on purpose, whose case shows that no later result depends on them.
+    """
     problems = []
 
     def problem(cycle, text):
@@ -108,7 +113,12 @@ def check_plan(items):
             sides = {side for side, _ in held}
             left_events = [value for side, value in held
                            if side == LEFT and not is_time_high(value)]
-            if len(sides) > 1 and left_events:
+            # Words planned in the first STALL_TAKEN cycles of a stall are still
+            # taken on time, because the intakes hold their pops only once the
+            # oldest waiting word is 126 cycles old and each FIFO has 16 places.
+            late = [word_cycle for _, word_cycle, _, _ in words
+                    if cycle + STALL_TAKEN <= word_cycle < cycle + argument + STALL_QUIET]
+            if len(sides) > 1 and left_events and (late or len(left_events) > 16):
                 problem(cycle, "both sides and left events during or after an output stall")
 
     # Replay for the time rules
@@ -158,7 +168,7 @@ def check_plan(items):
         other = last_tick[1 - side]
         if not is_time_high(value) and other is not None:
             apart = max(tick_difference(other[0], tick), tick_difference(tick, other[1]), 0)
-            if apart > SKEW_LIMIT:
+            if apart > SKEW_LIMIT and (cycle, side) not in skew_exempt:
                 problem(cycle, f"side {side} event at tick {tick} is {apart} ticks "
                                "from the other stream")
         latest = tick if last_tick[side] is None else max_tick(last_tick[side][0], tick)
@@ -224,6 +234,7 @@ class Case:
         self.high = [None, None]
         self.latest = [0, 0]
         self.recent = (deque(maxlen=RATE_WORDS), deque(maxlen=RATE_WORDS))
+        self.skew_exempt = set()
 
     # Placement
 
@@ -881,6 +892,31 @@ def time_rules():
     case.event(cycle + 4, LEFT, corner_x, corner_y, at_tick(zero + 96, tick_shift, 5))
     case.event(cycle + 8, RIGHT, corner_x + 4, corner_y, at_tick(zero + 112, tick_shift, 5))
     case.event(cycle + 12, LEFT, corner_x + 1, corner_y, at_tick(zero + 96, tick_shift, 40))
+
+    # A left event waits for output room while a right event 98 ticks newer
+    # queues behind it. The scrubber time must not move past the waiting event,
+    # or its entries 42 ticks old would be cleared before it gathers them.
+    queued_x, queued_y = 120, 200
+    start = zero + 160
+    cycle += 2000
+    both_time_high(cycle, start - 48)
+    case.event(cycle + 8, RIGHT, queued_x + 3, queued_y, at_tick(start - 40, tick_shift))
+    case.event(cycle + 8, LEFT, queued_x - 1, queued_y, at_tick(start - 40, tick_shift))
+    cycle += 40
+    both_time_high(cycle, start)
+    hold = cycle + LARGE_STEP_QUIET
+    case.command(hold, HOLD_READY, 600)
+    for index in range(8):
+        case.event(hold + 4 + 4 * index, LEFT, *filler.pick(case.random),
+                   at_tick(start + 1, tick_shift, index))
+    case.event(hold + 36, LEFT, queued_x, queued_y, at_tick(start + 2, tick_shift))
+    for index, ahead in enumerate((32, 64, 96)):
+        case.time_high(hold + 40 + 4 * index, RIGHT, at_tick(start + ahead, tick_shift))
+    case.event(hold + 52, RIGHT, queued_x + 5, queued_y, at_tick(start + 100, tick_shift))
+    case.skew_exempt.add((hold + 52, RIGHT))
+    cycle = hold + 40 + LARGE_STEP_QUIET + 100
+    case.time_high(cycle, LEFT, at_tick(start + 96, tick_shift))
+    case.event(cycle + 4, LEFT, queued_x + 1, queued_y, at_tick(start + 100, tick_shift, 3))
     return case
 
 
@@ -890,7 +926,7 @@ CASES = [workload, latency, stalls, core_reset, ring_reset, ring, borders, time_
 
 def build(case):
     items = case.sorted_items()
-    problems = check_plan(items)
+    problems = check_plan(items, case.skew_exempt)
     if problems:
         shown = "\n  ".join(problems[:20])
         raise PlanError(f"{case.name}: {len(problems)} planning problems\n  {shown}")
