@@ -7,7 +7,7 @@ from pathlib import Path
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from make_cases import CASE_DIR, check_plan  # noqa: E402
+from make_cases import CASE_DIR, CASES, check_plan  # noqa: E402
 from utena_model import (  # noqa: E402
     CORE_RESET, HOLD_READY, LEFT, LEFT_LINK_DOWN, RIGHT, RING_RESET, SEGMENT, SEGMENT_MARK,
     SET_TICK_SHIFT, UtenaModel, command_word, decay, event_word, expected_lines, fit_disparity,
@@ -306,12 +306,13 @@ class FormatTest(unittest.TestCase):
 
 class CommittedCaseTest(unittest.TestCase):
     def test_every_case_matches_the_model(self):
+        skew_exempt = {case.name: case.skew_exempt for case in (make() for make in CASES)}
         for name in CASE_NAMES:
             with self.subTest(case=name):
                 stim = Path(CASE_DIR, f"{name}.stim").read_text()
                 expect = Path(CASE_DIR, f"{name}.expect").read_text()
                 items = parse_stim(stim)
-                self.assertEqual(check_plan(items), [])
+                self.assertEqual(check_plan(items, skew_exempt[name]), [])
                 model_lines = format_expect(expected_lines(items)).splitlines()
                 case_lines = expect.splitlines()
                 self.assertEqual(len(model_lines), len(case_lines), f"{name}.expect length")
