@@ -2,8 +2,8 @@
 // swept in groups of DISP_PER_CYCLE, one group a cycle, each group taking
 // two stages: the absolute differences summed along each lane, then the
 // total over the lanes and a running minimum that keeps the cost of its
-// neighbours on either side. The winner and both neighbour costs are ready
-// one cycle after the last group's second stage.
+// neighbours on either side. The winner and both neighbour costs leave with
+// cost_valid from the last group's second stage.
 module cost_array #(
   parameter int DISP_PER_CYCLE = 4
 ) (
@@ -35,7 +35,7 @@ module cost_array #(
   localparam int GROUPS = (DISPARITIES + DPC - 1) / DPC;
   localparam int GROUP_WIDTH = $clog2(GROUPS);
   localparam int SLICE = DPC + COLUMNS - 1;
-  localparam int ROW_WIDTH = 11;
+  localparam int ROW_WIDTH = $clog2(COLUMNS * 255 + 1);
 
   typedef logic [ROW_WIDTH-1:0] row_cost_t;
   typedef logic [COST_WIDTH-1:0] cost_t;
@@ -72,6 +72,8 @@ module cost_array #(
   endfunction
 
   // Sweep control
+  // lane_valid must not return before the last group has started, because the
+  // group counter does not restart.
   assign sum_active = lane_valid || sum_group != '0;
 
   always_ff @(posedge clk) begin
@@ -127,6 +129,8 @@ module cost_array #(
     .gated_clk   (sum_clk)
   );
 
+  // The event fields follow the sweep because the lane registers can take the
+  // next window before this result leaves.
   always_ff @(posedge sum_clk) begin
     for (int shift = 0; shift < DPC; shift++) begin
       for (int row = 0; row < ROWS; row++) begin
@@ -152,8 +156,8 @@ module cost_array #(
   end
 
   // Winner of the group and the running minimum
-  // The running minimum comes from smaller disparities, so a total must be
-  // strictly lower to replace it, and likewise against earlier shifts.
+  // A total replaces the running minimum or an earlier shift only when it is
+  // strictly lower, because those belong to smaller disparities.
   always_comb begin
     for (int shift = 0; shift < DPC; shift++) begin
       for (int other = 0; other < DPC; other++) begin
@@ -186,7 +190,11 @@ module cost_array #(
     for (int shift = 0; shift < DPC; shift++) begin
       best_next |= {COST_WIDTH{wins[shift]}} & total[shift];
       disparity_next |= {4{wins[shift]}} & 4'(int'(search_group) * DPC + shift);
-      before_next |= {COST_WIDTH{wins[shift]}} & (shift == 0 ? tail : total[shift == 0 ? 0 : shift - 1]);
+      if (shift == 0) begin
+        before_next |= {COST_WIDTH{wins[shift]}} & tail;
+      end else begin
+        before_next |= {COST_WIDTH{wins[shift]}} & total[shift - 1];
+      end
       if (shift < DPC - 1) begin
         after_next |= {COST_WIDTH{wins[shift]}} & total[shift + 1];
       end
@@ -200,6 +208,8 @@ module cost_array #(
     .gated_clk   (search_clk)
   );
 
+  // The outputs change again with the next event's first group and must be
+  // taken in the cost_valid cycle.
   always_ff @(posedge search_clk) begin
     cost_best <= best_next;
     cost_disparity <= disparity_next;

@@ -12,7 +12,7 @@ module decay_unit (
 
   assign age = now - stored;
 
-  // Only ages below 96 reach the table, so seven bits of age are enough
+  // Seven bits of age are enough because ages of 96 and more never use the slope
   assign fade = 8'((13'(age[6:0]) * 13'd85) >> 5);
 
   always_comb begin

@@ -1,8 +1,8 @@
 // Patch-gather crossbar and decay. The five bank rows of each window are
 // turned into lanes, lane 0 holding row y-2 and lane 4 row y+2, using the
 // row phase y mod 5 of the left event. Every pixel then passes a decay unit
-// against the event's coarse time, and the lane registers load only when a
-// new window arrives, so they hold it while the cost array sweeps.
+// against the event's coarse time. The lane registers load only when a new
+// window arrives and hold it for the whole sweep of the cost array.
 module lane_rotate (
   input  logic         clk,
   input  logic         rst,

@@ -2,8 +2,8 @@
 // straight into the output register when the queue is empty and the register
 // is free, and into the queue otherwise. The queue holds one entry fewer than
 // the output FIFO depth, because the output register counts as its head.
-// Results are counted from their slot's start to their transfer, so out_room
-// only promises a place that is really there.
+// Results are counted from their slot's start to their transfer, which keeps
+// out_room from promising a place that is not there.
 module output_packer (
   input  logic        clk,
   input  logic        rst,

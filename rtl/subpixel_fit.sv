@@ -20,7 +20,7 @@ module subpixel_fit (
 );
 
   localparam int COST_WIDTH = utena_pkg::COST_WIDTH;
-  localparam int PRODUCT_WIDTH = COST_WIDTH + 5;
+  localparam int PRODUCT_WIDTH = COST_WIDTH + 4;
 
   logic [COST_WIDTH-1:0] spread;
   logic [COST_WIDTH:0] curvature;
@@ -60,12 +60,12 @@ module subpixel_fit (
   // Fraction by parallel compare
   always_comb begin
     for (int multiple = 1; multiple <= 8; multiple++) begin
-      reached[multiple] = {2'b0, step_spread, 3'b0} >= PRODUCT_WIDTH'(step_curvature) * PRODUCT_WIDTH'(multiple);
+      reached[multiple] = {1'b0, step_spread, 3'b0} >= PRODUCT_WIDTH'(step_curvature) * PRODUCT_WIDTH'(multiple);
     end
   end
 
   // Thermometer to binary
-  // The spread never exceeds the curvature, so the count runs from 0 to 8.
+  // The count runs from 0 to 8 because the spread never exceeds the curvature.
   assign magnitude[3] = reached[8];
   assign magnitude[2] = reached[4] && !reached[8];
   assign magnitude[1] = (reached[2] && !reached[4]) || (reached[6] && !reached[8]);
