@@ -89,3 +89,10 @@ check-floorplan: $(LAYOUT_DIR)/4_place.odb
 	@echo "check_floorplan rejects the bad case"
 	@$(check_floorplan) $(LAYOUT_DIR)/4_place.def > $(LAYOUT_DIR)/reports/floorplan_check.rpt; \
 	  status=$$?; cat $(LAYOUT_DIR)/reports/floorplan_check.rpt; exit $$status
+
+# Pictures for the documents, reduced to keep the repository small
+.PHONY: doc-pictures
+doc-pictures: layout-pictures
+	mkdir -p doc/images
+	convert $(LAYOUT_DIR)/place.png -resize 800x doc/images/placed.png
+	convert $(LAYOUT_DIR)/congestion.png -resize 800x -colors 64 doc/images/congestion.png
