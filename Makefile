@@ -26,7 +26,7 @@ stale = $(if $(and $(wildcard $(1)),$(filter $(2),$(file < $(1).sha256))),,FORCE
 
 include flow/layout.mk
 
-.PHONY: all ci check-tools synth eqcheck early early-synth bench signoff FORCE
+.PHONY: all ci check-tools model-check synth eqcheck early early-synth bench signoff FORCE
 .DEFAULT_GOAL := all
 
 all: synth
@@ -59,6 +59,10 @@ $(equiv_dir)/passed: $(call stale,$(equiv_dir)/passed,$(equiv_hash)) | $(equiv_n
 	echo $(equiv_netlist) > $@
 	echo $(equiv_hash) > $@.sha256
 
+# Reference model self-check, including every committed case against the model
+model-check:
+	python3 model/test_model.py
+
 # Sign-off
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
@@ -75,6 +79,7 @@ signoff:
 # Continuous integration
 ci:
 	$(MAKE) check-tools
+	$(MAKE) model-check
 	$(MAKE) synth
 	$(MAKE) bench
 	$(MAKE) floorplan
