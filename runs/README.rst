@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is a run that decided something. Timing is at SS (0.63 V, 100 C)
+with 5% OCV derates, 28 ps setup and 8 ps hold uncertainty, scan flops and
+clock gates in place, and ideal clocks, since no clock tree is built yet.
+Overflow is the global route's at placement. DRC counts come from routing,
+which no run has reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - area um2
+     - record
+   * - R1
+     - RTL before 6efc5e7
+     - synthesis
+     - +4 (estimate)
+     -
+     -
+     -
+     -
+     - 9,443 cells, 74,380 total
+     - first-synthesis
+   * - R2
+     - RTL before 6efc5e7
+     - placement
+     - -16.7
+     - -104.7
+     - +6.4
+     - none
+     - not run
+     - 76,856
+     - trial-placement
+   * - R3
+     - 6efc5e7
+     - placement
+     - -83.3
+     - -9,461.8
+     - +6.3
+     - not kept
+     - not run
+     - not kept
+     - trial-placement
+   * - R4
+     - 6efc5e7, long-wire buffering
+     - placement
+     - -200.9
+     - -21,025.9
+     - +6.3
+     - not kept
+     - not run
+     - 76,834
+     - trial-placement
+   * - R5
+     - c806aba (setup repair at placement)
+     - placement
+     - -8.3
+     - -18.3
+     - +6.4
+     - none
+     - not run
+     - 76,891
+     - trial-placement

@@ -1,0 +1,100 @@
+# Utena-SPM
+
+Utena-SPM is the stereo event-matching engine of an event-camera vision
+processor. Two 320x240 event sensors feed it through two sensor-link PHYs on
+the west edge. Every event updates its sensor's time surface, held in 20
+SRAMs, and every left event gathers a 5x5 window from both surfaces, scores 16
+disparities by the sum of absolute differences, takes the minimum and refines
+it by a parabolic fit. Results leave on the east edge as 64-bit depth events
+on AXI4-Stream. The block is one flat level, `utena_spm`, in ASAP7 at
+1.0625 GHz (941 ps), with about 64,000 cells, 20 `fakeram7_256x256` macros
+and two `slink_phy` macros.
+
+![Placed layout, run R5](doc/images/placed.png)
+
+Placed layout of run R5 (commit c806aba): the PHYs against the west edge with
+their halos, left banks in the north row, right banks in the south row, left
+bank 4 and right bank 4 in the middle row beside the cost array. The
+congestion estimate of the same run is in `doc/images/congestion.png`.
+
+## Targets and results
+
+Timing figures are at SS with 5% OCV and 28 ps setup uncertainty, scan flops
+and clock gates in place, after placement with ideal clocks. No clock tree or
+routing has been built yet.
+
+| target | specification's limit | measured | run |
+|---|---|---|---|
+| core clock setup, placed | 941 ps, WNS no worse than -47 ps at placement | WNS -8.3 ps, TNS -18.3 ps | R5 |
+| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | bench `test=workload`, commit of this README |
+| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4) | bench `test=latency`, same |
+| cells | about 50,000 planned, 100,000 ceiling | 63,778 (63,404 logic) | R5 synthesis |
+| starting utilization | 53% at 4:3 | core 436.3 x 328.3 um, 53.7% placed | R5 |
+| SLVT share | at most 32% of cells | 9.9% after synthesis | R5 |
+| channel density | at most 60% | 27 to 45% | R5 |
+| global-route overflow | none | none | R5 |
+| mutants | 26 of 30, 14 of 20 in control | pass | `signoff --only mutants` on this commit |
+| hold, SS and FF | no violation | not run (no clock tree) | |
+| PHY port paths, 612 ps | met at SS and FF | not run (no clock tree) | |
+| static IR drop | at most 2% per rail, PHY pins included | not run | |
+| DRC, LVS, antennas | clean | not run | |
+| coverage | 90% of lines and branches | not run | |
+
+Closed: the RTL, the testbench and reference model, the constraints of both
+modes, and the flow through placement on the designed floorplan, which meets
+the trial's timing bound. Open: clock tree, routing, GDS and the whole
+sign-off run, coverage, IR drop and the hand-off views. The design is not
+signed off.
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls after installing what it
+needs. It runs the reference model's self-check, synthesis, the testbench and
+mutants under sign-off (`signoff run signoff/utena_spm.toml --only
+lock,design,bench,mutants`), the flow through placement, the floorplan and
+scan check, the equivalence proof of the placed netlist against the RTL, and
+the early sign-off on the placed DEF. It takes about 15 minutes on 8 cores.
+
+| target | what it does |
+|---|---|
+| `make synth` | synthesis into `build/synth/utena_spm.v` |
+| `make floorplan`, `make place` | floorplan, power grid, scan swap, placement and scan stitch into `build/layout/` |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make eqcheck` | proves the last netlist equal to the RTL |
+| `make bench` | the testbench and mutants under sign-off |
+| `make early` | early sign-off on the placed DEF |
+| `make doc-pictures` | the pictures in `doc/images/` |
+
+Stages are redone when the content of their inputs changes, not their dates.
+
+The installed `signoff` command is the project's sign-off, and only its
+SIGNOFF PASS counts as signed off. Open items stand in `signoff/pending`. The
+block is a single flat level, so there is no hierarchy and no flat timing
+across levels to add.
+
+The team's tools, their versions and which one runs each step are in
+`tools/README.rst`. The ASAP7 platform is read from `$FLOW_HOME`
+(`/opt/orfs/flow` by default).
+
+## Documents
+
+- `doc/specification.rst`: the specification, with the floorplan and clocking
+- `doc/interface.rst`: ports, registers and the outcome where requests meet
+- `doc/integration.rst`: integration notes
+- `doc/design_review.rst`: the review table and the test or run for each finding
+- `doc/verification.rst`: the reference model, the case files and the bench runs
+- `runs/`: the table of runs and a record of each run that decided something
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | the testbench and the package that feeds the PHY models |
+| `views/` | PHY abstract, timing views and simulation model, SRAM model |
+| `model/` | reference model and the generator of `tests/cases/` |
+| `constraints/` | one SDC per mode |
+| `flow/` | one layout script per stage, settings and the make rules |
+| `scripts/` | the floorplan check and the PHY view generator |
+| `tools/` | tool settings, the synthesis script and the equivalence job |
+| `signoff/` | sign-off configuration, locked limits and open items |
