@@ -26,7 +26,7 @@ stale = $(if $(and $(wildcard $(1)),$(filter $(2),$(file < $(1).sha256))),,FORCE
 
 include flow/layout.mk
 
-.PHONY: all ci check-tools model-check synth eqcheck early early-synth bench signoff FORCE
+.PHONY: all ci check-tools model-check dpc-builds synth eqcheck early early-synth bench signoff FORCE
 .DEFAULT_GOAL := all
 
 all: synth
@@ -63,6 +63,10 @@ $(equiv_dir)/passed: $(call stale,$(equiv_dir)/passed,$(equiv_hash)) | $(equiv_n
 model-check:
 	python3 model/test_model.py
 
+# Latency and rate of builds at DISP_PER_CYCLE 2 and 8
+dpc-builds:
+	scripts/dpc_builds.sh
+
 # Sign-off
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
@@ -82,6 +86,7 @@ ci:
 	$(MAKE) model-check
 	$(MAKE) synth
 	$(MAKE) bench
+	$(MAKE) dpc-builds
 	$(MAKE) floorplan
 	$(MAKE) place
 	$(MAKE) check-floorplan

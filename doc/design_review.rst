@@ -79,7 +79,8 @@ First review
      - At DPC 2 the pipeline took 24 cycles against the limit of 21.
      - serious
      - The pipeline was cut to 13 + ceil(16 / DPC) cycles (21 at DPC 2).
-     - latency run of a DPC 2 build (not run yet)
+     - ``make dpc-builds``: latency run of DPC 2 and 8 builds (21 and 15
+       cycles)
    * - 9
      - Each PHY draws 4.2 W/mm2, and its pins read 3.4 to 7% of drop on a
        plain 50 um bump grid.
@@ -104,7 +105,7 @@ First review
      - With the PHY ``clk`` pin balanced, FF hold padding on ``pop`` and
        ``lane_ctrl`` left about 80 ps of the 301 ps at SS.
      - minor
-     - The PHY pin is clocked 70 ps ahead of its port registers.
+     - The PHY pin is clocked 68 ps ahead of its port registers.
      - sign-off setup at SS and hold at FF on the PHY ports (not run yet)
 
 Second review
@@ -160,5 +161,5 @@ Second review
      - A left event starts its slot during a right-only slot. When its gather
        meets the right write, the write moves one cycle later and its stamp is
        forwarded into the gather.
-     - ``test=latency`` at DPC 4; the latency run of a DPC 2 build is not run
-       yet
+     - ``test=latency`` at DPC 4 (17 cycles); ``make dpc-builds``, the
+       latency run of a DPC 2 build (21 cycles)

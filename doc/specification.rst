@@ -467,20 +467,23 @@ The fast-corner run (FF, minimum RC) times hold at the PHY outputs, on the
 
 Clock offset
    Let the PHY ``clk`` pin be clocked o ps ahead of its port registers, and
-   let ``d`` be the wire and buffer delay between them. With 28 ps of setup
-   and 8 ps of hold uncertainty, about 50 ps of flop clock-to-output at SS and
-   25 ps at FF, and 20 ps of flop setup and 10 ps of hold:
+   let ``d`` be the wire and buffer delay between them. The PHY's three views
+   carry the same figures, so sign-off takes them as typical-only and derates
+   the PHY's own arcs by 10% (612 ps reads 673 ps late, 90 ps reads 81 ps
+   early). With 28 ps of setup and 8 ps of hold uncertainty, about 52 ps of
+   flop clock-to-output at SS and 24 ps at FF after the 5% derates, and 20 ps
+   of flop setup and 10 ps of hold:
 
-   * setup into the PHY (SS): 941 - 612 - 28 - 50 - o - d, so 251 - o - d;
-   * setup from the PHY (SS): 941 - 612 - 28 - 20 + o - d, so 281 + o - d;
-   * hold into the PHY (FF): 25 + d + o - 90 - 8, so o + d - 73;
-   * hold from the PHY (FF): 90 - o + d - 10 - 8, so 72 - o + d.
+   * setup into the PHY (SS): 941 - 28 - 52 - d - 612 - o, so 249 - o - d;
+   * setup from the PHY (SS): 941 - 28 - 20 - 673 + o - d, so 220 + o - d;
+   * hold into the PHY (FF): 24 + d + o - 90 - 8, so o + d - 74;
+   * hold from the PHY (FF): 81 - o + d - 10 - 8, so 63 - o + d.
 
-   Both holds are met without padding for o from 73 - d to 72 + d. We choose
-   o = 70 ps, which leaves about 180 ps of setup each way for the port wiring
-   and needs at most a few picoseconds of hold padding into the PHY, against
-   the 70 ps of padding (about 140 ps of SS delay) that a balanced pin would
-   need.
+   Both holds are met for o from 74 - d to 63 + d, which needs d of at least
+   6 ps. We choose o = 68 ps. That leaves about 180 ps of setup into the PHY
+   and 290 ps out of it for the port wiring, and at most a few picoseconds of
+   hold padding on either side, against about 70 ps of padding (about 140 ps
+   of SS delay) that a balanced pin would need on ``pop`` and ``lane_ctrl``.
 
 Register ring
 -------------
@@ -559,7 +562,7 @@ One tree serves ``clk``. The SRAM clock pins join the register tree after it
 is built, about 40 ps ahead of their bank registers, because reads have some
 500 ps to spare and the 50 ps hold at the SRAM inputs would otherwise take
 several buffers on each of 5,320 inputs. The PHY ``clk`` pins are clocked
-70 ps ahead of their port registers (see Clock offset). Vt mix: LVT for the
+68 ps ahead of their port registers (see Clock offset). Vt mix: LVT for the
 base, SLVT only where repair needs it, at most 32% of cells.
 
 Unit boundaries

@@ -129,3 +129,13 @@ Runs
        link loss and recovery on each side
    * - ``test=random +seed=1``
      - mixed random traffic on both sensors within the skew bound
+
+Builds at other sizes
+---------------------
+
+``make dpc-builds`` builds the design at DPC 2 and 8 with the same testbench,
+told the size by ``+dpc``. It runs the latency run on ``latency_slow``, whose
+warm-up traffic is one event per 8 cycles per side, and at DPC 8 also the
+workload. Below DPC 4 the workload is not run, because a slot with a left
+event then lasts ``ceil(16 / DPC)`` cycles and the design cannot take one left
+event every four cycles by construction (133 M events/s at DPC 2).

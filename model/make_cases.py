@@ -389,14 +389,14 @@ def workload():
     return case
 
 
-def latency():
-    case = Case("latency", 5)
+def latency(name="latency", step=4):
+    case = Case(name, 5)
     tick_shift = TICK_SHIFT_RESET
     clock = Clock(0, at_tick(0xA08, tick_shift), 0.8)
     open_case(case, clock)
 
     region = Region(180, 50, 40, 20)
-    traffic(case, FIRST_EVENT_CYCLE, 1240, clock, region, match=0.85)
+    traffic(case, FIRST_EVENT_CYCLE, 1240, clock, region, step=step, match=0.85)
 
     # Isolated left events, alone or behind a right event one or two cycles ahead
     cycle = 1600
@@ -920,8 +920,10 @@ def time_rules():
     return case
 
 
+# latency_slow has its warm-up traffic at one event per 8 cycles, which a build
+# at DISP_PER_CYCLE 2 sustains.
 CASES = [workload, latency, stalls, core_reset, ring_reset, ring, borders, time_rules, links,
-         lambda: random_traffic(1)]
+         lambda: random_traffic(1), lambda: latency("latency_slow", 8)]
 
 
 def build(case):

@@ -16,7 +16,7 @@ from utena_model import (  # noqa: E402
 )
 
 CASE_NAMES = ["workload", "latency", "stalls", "core_reset", "ring_reset", "ring", "borders",
-              "time", "links", "random_1"]
+              "time", "links", "random_1", "latency_slow"]
 
 
 def started(time=0x1000 << 10):

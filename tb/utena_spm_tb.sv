@@ -22,7 +22,8 @@ module utena_spm_tb;
   localparam logic [7:0] REG_DROP_COUNT = 8'h07;
   localparam logic [7:0] REG_PARAMS = 8'h08;
   localparam logic [7:0] IDENT_VALUE = 8'h5A;
-  localparam logic [7:0] PARAMS_VALUE = 8'h04;
+  // A build at another size names it with +dpc=N, since the bench sets no parameter
+  logic [7:0] params_value = 8'h04;
   localparam logic [7:0] TICK_SHIFT_RESET = 8'h0A;
 
   localparam int COMMAND_TICK_SHIFT = 1;
@@ -293,7 +294,7 @@ module utena_spm_tb;
       REG_LANE_CTRL_LEFT: value = reg_lane_left;
       REG_LANE_CTRL_RIGHT: value = reg_lane_right;
       REG_STATUS, REG_EVENT_COUNT_LO, REG_EVENT_COUNT_HI, REG_DROP_COUNT: return 1'b0;
-      REG_PARAMS: value = PARAMS_VALUE;
+      REG_PARAMS: value = params_value;
       default: value = 8'h00;
     endcase
     return 1'b1;
@@ -800,7 +801,7 @@ module utena_spm_tb;
     ring_write(REG_IDENT, 8'h00);
     read_expect(REG_IDENT, IDENT_VALUE, "IDENT after a write");
     ring_write(REG_PARAMS, 8'hFF);
-    read_expect(REG_PARAMS, PARAMS_VALUE, "PARAMS after a write");
+    read_expect(REG_PARAMS, params_value, "PARAMS after a write");
     ring_write(8'h20, 8'h77);
     read_expect(8'h20, 8'h00, "unlisted address 20 after a write");
 
@@ -1090,9 +1091,11 @@ module utena_spm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("dpc=%d", params_value));
     known_test = test_name inside {"workload", "latency", "stalls", "core_reset", "ring_reset",
                                    "ring", "borders", "time", "links", "random"};
     case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
+    void'($value$plusargs("case=%s", case_name));
     random_ready = test_name == "stalls";
     random_state = 32'h9E37_79B9 ^ 32'(seed);
     if (random_state == 0)

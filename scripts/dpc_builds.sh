@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Latency and sustained rate of builds at DISP_PER_CYCLE 2 and 8.
+# The bench sets no parameter, so each build gets a copy of the top level
+# whose default is changed, and the bench is told the size by +dpc.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/dpc
+files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+status=0
+
+for size in ${DPC_SIZES:-2 8}; do
+  folder=$out/$size
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  sed "s/parameter int DISP_PER_CYCLE = 4/parameter int DISP_PER_CYCLE = $size/" rtl/utena_spm.sv > "$folder/utena_spm.sv"
+  grep -q "DISP_PER_CYCLE = $size" "$folder/utena_spm.sv" || { echo "DPC $size: no parameter default to change"; exit 1; }
+
+  sources=""
+  for file in $files; do
+    [ "$file" = rtl/utena_spm.sv ] && file=$folder/utena_spm.sv
+    sources="$sources $file"
+  done
+  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+    -j 4 --Mdir "$folder/obj" --top-module utena_spm_tb -o bench \
+    tb/slink_phy_feed_pkg.sv tb/cells/ICGx1_ASAP7_75t_L.sv views/fakeram7_256x256_model.sv \
+    views/slink_phy_model.sv $sources tb/utena_spm_tb.sv > "$folder/build.log" 2>&1 \
+    || { tail -n 20 "$folder/build.log"; exit 1; }
+
+  # Below DPC 4 the cost array holds a left event for more than four cycles,
+  # so the workload's one event every four cycles is more than the build can
+  # take, and the latency case with slower warm-up traffic is used.
+  limit=$(( 13 + (16 + size - 1) / size ))
+  tests="latency workload"
+  [ "$size" -lt 4 ] && tests="latency"
+  for test in $tests; do
+    log=$folder/$test.log
+    timeout 600 "$folder/obj/bench" +test=$test +case=${test/latency/latency_slow} +dpc=$size +period_ns=0.941 > "$log" 2>&1 || true
+    # The simulator's own report follows the bench's last line
+    if ! grep -qx 'BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
+      echo "DPC $size $test: failed, see $log"
+      status=1
+      continue
+    fi
+    grep '^FIGURE' "$log" | sed "s/^/DPC $size $test: /"
+  done
+
+  latency=$(awk '$1 == "FIGURE" && $2 == "latency_cycles" {print $3}' "$folder/latency.log")
+  if [ -z "$latency" ]; then
+    echo "DPC $size: no latency figure"
+    status=1
+  elif [ "$latency" -gt 21 ]; then
+    echo "DPC $size: latency $latency cycles is over 21"
+    status=1
+  else
+    echo "DPC $size: latency $latency cycles, expected at most $limit"
+  fi
+done
+exit $status
