@@ -52,3 +52,10 @@ sed -e "s|@LIBERTY@|$(foreach lib,$(equiv_libraries),'$(lib)',)|; s|,\]|]|" \
 cd $(1) && $(EQUIV) --config job.yaml > equivalence.log 2>&1 || { tail -n 20 equivalence.log; exit 1; }
 tail -n 1 $(1)/equivalence.log
 endef
+
+# Four-state simulation
+# $(call four_state,FILE_LIST,LOG)
+define four_state
+$(SIM) sim -f $(1) --top four_state_tb --seed 1 > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
+grep -qx 'FOUR-STATE PASS' $(2) || { tail -n 20 $(2); exit 1; }
+endef
