@@ -26,7 +26,7 @@ stale = $(if $(and $(wildcard $(1)),$(filter $(2),$(file < $(1).sha256))),,FORCE
 
 include flow/layout.mk
 
-.PHONY: all ci check-tools model-check dpc-builds synth eqcheck early early-synth bench signoff FORCE
+.PHONY: all ci check-tools model-check four-state dpc-builds synth eqcheck early early-synth bench signoff FORCE
 .DEFAULT_GOAL := all
 
 all: synth
@@ -63,6 +63,19 @@ $(equiv_dir)/passed: $(call stale,$(equiv_dir)/passed,$(equiv_hash)) | $(equiv_n
 model-check:
 	python3 model/test_model.py
 
+# Four-state run: no control output is unknown after each reset
+# The PHY stub gives way to the PHY model, and the kit's clock gate to its
+# function, since this run takes no cells from the libraries.
+four_state_files := tb/slink_phy_feed_pkg.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
+  views/fakeram7_256x256_model.sv views/slink_phy_model.sv \
+  $(filter-out rtl/slink_phy.sv,$(RTL)) tb/four_state_tb.sv
+
+four-state:
+	mkdir -p $(BUILD)/four_state
+	printf '%s\n' $(four_state_files) > $(BUILD)/four_state/files.f
+	$(call four_state,$(BUILD)/four_state/files.f,$(BUILD)/four_state/run.log)
+	tail -n 1 $(BUILD)/four_state/run.log
+
 # Latency and rate of builds at DISP_PER_CYCLE 2 and 8
 dpc-builds:
 	scripts/dpc_builds.sh
@@ -87,6 +100,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) bench
 	$(MAKE) dpc-builds
+	$(MAKE) four-state
 	$(MAKE) floorplan
 	$(MAKE) place
 	$(MAKE) check-floorplan
