@@ -33,7 +33,7 @@ equiv_libraries = $(sort $(wildcard $(asap7_lib_dir)/asap7sc7p5t_*_LVT_SS_nldm_2
   $(sort $(wildcard $(asap7_lib_dir)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*)) \
   $(asap7_lib_dir)/fakeram7_256x256.lib \
   $(abspath views/slink_phy_ss.lib)
-equiv_template := tools/eqcheck.yaml
+equiv_template := tools/equivalence.yaml
 
 # $(call prove_equivalence,RUN_DIR,NETLIST,STAGES_DIR,SOURCES)
 # The run folder must be a real path with the inputs one level down, and the
