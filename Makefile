@@ -26,7 +26,7 @@ stale = $(if $(and $(wildcard $(1)),$(filter $(2),$(file < $(1).sha256))),,FORCE
 
 include flow/layout.mk
 
-.PHONY: all ci check-tools model-check four-state dpc-builds synth eqcheck early early-synth bench signoff FORCE
+.PHONY: all ci check-tools model-check four-state dpc-builds synth equiv early early-synth bench signoff FORCE
 .DEFAULT_GOAL := all
 
 all: synth
@@ -48,14 +48,14 @@ $(SYNTH_NETLIST): $(call stale,$(SYNTH_NETLIST),$(synth_hash))
 # The last netlist of the flow is proved against the RTL: the placed one once
 # it exists, else the synthesized one.
 equiv_netlist = $(if $(wildcard $(PLACED_NETLIST)),$(PLACED_NETLIST),$(SYNTH_NETLIST))
-equiv_dir := $(BUILD)/eqcheck
-equiv_hash = $(call content_hash,$(equiv_netlist) $(RTL) $(SYNTH_NETLIST) tools/tools.mk tools/eqcheck.yaml tools/strip_ports.py)
+equiv_dir := $(BUILD)/equiv
+equiv_hash = $(call content_hash,$(equiv_netlist) $(RTL) $(SYNTH_NETLIST) tools/tools.mk tools/equivalence.yaml tools/strip_ports.py)
 
-eqcheck: $(equiv_dir)/passed
+equiv: $(equiv_dir)/passed
 
 $(equiv_dir)/passed: $(call stale,$(equiv_dir)/passed,$(equiv_hash)) | $(equiv_netlist) $(SYNTH_NETLIST)
 	rm -f $@ $@.sha256
-	$(call prove_equivalence,$(realpath $(BUILD))/eqcheck/run,$(equiv_netlist),$(SYNTH_DIR)/stages,$(RTL))
+	$(call prove_equivalence,$(realpath $(BUILD))/equiv/run,$(equiv_netlist),$(SYNTH_DIR)/stages,$(RTL))
 	echo $(equiv_netlist) > $@
 	echo $(equiv_hash) > $@.sha256
 
@@ -104,7 +104,7 @@ ci:
 	$(MAKE) floorplan
 	$(MAKE) place
 	$(MAKE) check-floorplan
-	$(MAKE) eqcheck
+	$(MAKE) equiv
 	$(MAKE) early
 
 FORCE:

@@ -27,7 +27,7 @@ routing has been built yet.
 |---|---|---|---|
 | core clock setup, placed | 941 ps, WNS no worse than -47 ps at placement | WNS -8.3 ps, TNS -18.3 ps | R5 |
 | sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | bench `test=workload`, commit of this README |
-| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4) | bench `test=latency`, same |
+| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | bench `test=latency`, same; `make dpc-builds` |
 | cells | about 50,000 planned, 100,000 ceiling | 63,778 (63,404 logic) | R5 synthesis |
 | starting utilization | 53% at 4:3 | core 436.3 x 328.3 um, 53.7% placed | R5 |
 | SLVT share | at most 32% of cells | 9.9% after synthesis | R5 |
@@ -38,7 +38,8 @@ routing has been built yet.
 | PHY port paths, 612 ps | met at SS and FF | not run (no clock tree) | |
 | static IR drop | at most 2% per rail, PHY pins included | not run | |
 | DRC, LVS, antennas | clean | not run | |
-| coverage | 90% of lines and branches | not run | |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | `signoff --only coverage` on commit 1b64ca2 |
+| control outputs after each reset, four-state | none unknown | none unknown | `make four-state` |
 
 Closed: the RTL, the testbench and reference model, the constraints of both
 modes, and the flow through placement on the designed floorplan, which meets
@@ -53,16 +54,20 @@ needs. It runs the reference model's self-check, synthesis, the testbench and
 mutants under sign-off (`signoff run signoff/utena_spm.toml --only
 lock,design,bench,mutants`), the flow through placement, the floorplan and
 scan check, the equivalence proof of the placed netlist against the RTL, and
-the early sign-off on the placed DEF. It takes about 15 minutes on 8 cores.
+the early sign-off on the placed DEF, the builds at DPC 2 and 8 and the
+four-state run. It takes about 20 minutes on 8 cores.
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis into `build/synth/utena_spm.v` |
 | `make floorplan`, `make place` | floorplan, power grid, scan swap, placement and scan stitch into `build/layout/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make eqcheck` | proves the last netlist equal to the RTL |
+| `make equiv` | proves the last netlist equal to the RTL |
 | `make bench` | the testbench and mutants under sign-off |
 | `make early` | early sign-off on the placed DEF |
+| `make dpc-builds` | latency and rate of builds at DPC 2 and 8 |
+| `make four-state` | four-state run of the resets |
+| `make model-check` | the reference model's self-check against every case |
 | `make doc-pictures` | the pictures in `doc/images/` |
 
 Stages are redone when the content of their inputs changes, not their dates.
