@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
-      "constraints/utena_spm_func.sdc",
-      "constraints/utena_spm_shift.sdc"
+      "constraints/utena_spm_func.sdc"
     ]
   },
   "goal": {
