@@ -67,7 +67,8 @@
       "+test=borders",
       "+test=time",
       "+test=links",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=scrub +shift_cycles=3000"
     ]
   },
   "spec": "doc/specification.rst",

@@ -129,6 +129,45 @@ Runs
        link loss and recovery on each side
    * - ``test=random +seed=1``
      - mixed random traffic on both sensors within the skew bound
+   * - ``test=scrub +shift_cycles=3000``
+     - entries in every macro of both surfaces at addresses 85 and 170 left
+       untouched through more than 256 ticks, a core reset over young
+       entries, a quiet right stream while the left moves the scrubber time,
+       3,000 cycles of ``scan_en`` in a quiet gap (no pop, ``lane_ctrl`` at 0,
+       results unchanged after it), and 300 ticks of time-high words at
+       ``tick_shift`` 12, which stay on time only if scrub passes end
+
+Every run fails when a word is presented later than planned, except the first
+time-high word of each side after a core reset.
+
+Mutants
+-------
+
+The sign-off mutant run catches 45 of the 50 drawn mutants. Five survive,
+each in logic whose effect the specification keeps away from every result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - place
+     - why no output differs
+   * - ``surface_scrubber.sv``, the left scrubber's free-cycle choice
+     - it adds a second read of one macro when the scrubber has free cycles;
+       passes take as long, and the extra write-back is dropped where an
+       update wrote the word
+   * - ``surface_sram.sv``, chip enable held off by ``scan_en``
+     - in shift mode only scrub accesses can reach the macro, and they leave
+       it as a correct design would
+   * - ``surface_scrubber.sv``, the rule 2 threshold update
+     - it lets a time-high word pass rule 2 one cycle early, which changes a
+       result only if an event gathers more than 128 ticks past the last
+       finished pass, which the cases never plan
+   * - ``surface_scrubber.sv``, the right pass's last address
+     - the address idles at 240 instead of stopping, while the pass still ends
+   * - ``slot_scheduler.sv``, a time-high word taken while slots may not run
+     - it matters only during a settings load or a clear, when the cases plan
+       no words; its lasting effect is a lagging scrubber time, which can only
+       start a clear that changes no result
 
 Builds at other sizes
 ---------------------

@@ -29,6 +29,14 @@ COMMAND_SETTLE = 100
 SKEW_LIMIT = 16
 PASS_LAG_LIMIT = 128
 TWO_PASS_CYCLES = 4000
+SCRUB_TRAFFIC_CYCLES = 16000
+SHIFT_GAP = 5000
+SHIFT_HOLD = 200
+# Room for two passes alone, the one running at a move and the one that starts
+# after it, where the planning rules count on one
+SCRUB_GAP = 2600
+PACE_STEPS = 150
+PACE_CYCLES = 41
 
 RANK = {RIGHT: 0, LEFT: 1, COMMAND: 2}
 
@@ -920,10 +928,119 @@ def time_rules():
     return case
 
 
+def scrub():
+    case = Case("scrub", 29)
+    clock = Clock(0, at_tick(0x1D8, TICK_SHIFT_RESET), 3.0)
+    open_case(case, clock)
+    tick_shift = 7
+    case.command(120, SET_TICK_SHIFT, tick_shift)
+    cycle = 120 + CLEAR_QUIET
+
+    def both_time_high(cycle, tick):
+        for side in (RIGHT, LEFT):
+            case.time_high(cycle, side, at_tick(tick, tick_shift))
+
+    # Entries in every macro of every bank, at addresses 85 and 170, which
+    # between them hold each address bit at 0 and at 1
+    first = 0x3F << 6
+    both_time_high(cycle, first)
+    cycle += 40
+    rows = [5 * (address // 5) + bank for address in (85, 170) for bank in range(5)]
+    for y in rows:
+        for word in (0, 1):
+            for side, column in ((RIGHT, 20), (LEFT, 8)):
+                case.event(cycle, side, 32 * word + column, y, at_tick(first + 1, tick_shift, y))
+            cycle += 4
+
+    # Time wraps in steps of one period, so only the scrubber can clear them
+    for step in range(1, 5):
+        cycle += SCRUB_GAP
+        both_time_high(cycle, first + 64 * step)
+    cycle += SCRUB_GAP
+    for y in rows:
+        for word in (0, 1):
+            case.event(cycle, LEFT, 32 * word + 9, y, at_tick(first + 258, tick_shift, y))
+            cycle += 4
+
+    # A core reset while the same addresses hold young entries on both sides
+    for y in rows:
+        for word in (0, 1):
+            case.event(cycle, RIGHT, 32 * word + 20, y, at_tick(first + 258, tick_shift, 200 + y))
+            cycle += 4
+    reset = cycle + 200
+    case.command(reset - 2, SEGMENT_MARK)
+    case.command(reset, CORE_RESET, 20)
+    both_time_high(reset + 20, first + 256)
+    cycle = reset + 20 + CLEAR_QUIET
+    for y in rows:
+        for word in (0, 1):
+            case.event(cycle, LEFT, 32 * word + 10, y, at_tick(first + 259, tick_shift, y))
+            cycle += 4
+
+    # The right stream stays in an old period while the left one moves on.
+    # Rule 1 counts from the scrubber time, never from a quiet stream's time.
+    start = first + 320
+    probe = Region(200, 100, 6, 3)
+    cycle += SCRUB_GAP
+    both_time_high(cycle, start)
+    cycle += 40
+    for index in range(6):
+        case.event(cycle, LEFT, *probe.pick(case.random), at_tick(start + 30, tick_shift, index))
+        cycle += 4
+    cycle += SCRUB_GAP
+    case.time_high(cycle, LEFT, at_tick(start + 64, tick_shift))
+    cycle += 40
+    for index in range(6):
+        case.event(cycle, LEFT, *probe.pick(case.random), at_tick(start + 79, tick_shift, index))
+        cycle += 4
+    cycle += SCRUB_GAP
+    case.time_high(cycle, LEFT, at_tick(start + 128, tick_shift))
+    case.time_high(cycle + 8, RIGHT, at_tick(start + 128, tick_shift))
+    cycle += 40
+    for index in range(6):
+        case.event(cycle, LEFT, *probe.pick(case.random), at_tick(start + 133, tick_shift, index))
+        cycle += 4
+
+    # Traffic with time running at 33 cycles a tick, nearly as fast as the
+    # planning rules allow. Words come every five cycles per side, because a pair
+    # whose second event moves the scrubber time takes two slots, which ticks
+    # this short make common.
+    cycle += SCRUB_GAP
+    clock = Clock(cycle, at_tick(start + 134, tick_shift), 3.9)
+    cycle = case.sync(cycle, clock(cycle)) + 8
+    region = Region(150, 60, 60, 40)
+    traffic(case, cycle, cycle + SCRUB_TRAFFIC_CYCLES, clock, region, step=5, left_offset=2,
+            match=0.8, jitter=100)
+    cycle += SCRUB_TRAFFIC_CYCLES
+
+    # Shift mode in the quiet gap, then traffic over the same region. The time
+    # barely moves, so the entries from before the gap still count. The bench
+    # keeps scan_en high for a while after the time-high words behind the gap.
+    clock.set_rate(cycle, 0.05)
+    cycle += SHIFT_GAP
+    for side in (RIGHT, LEFT):
+        case.time_high(cycle, side, case.next_time(side, clock(cycle)))
+    cycle += SHIFT_HOLD
+    traffic(case, cycle, cycle + 1500, clock, region, match=0.8, jitter=20)
+    cycle += 1500
+
+    # Time-high words alone at tick_shift 12, two ticks apart, 300 ticks in all.
+    # They pass rule 2 on time only while scrub passes run back to back and end.
+    tick_shift = 12
+    cycle += COMMAND_SETTLE
+    case.command(cycle, SET_TICK_SHIFT, tick_shift)
+    cycle += CLEAR_QUIET
+    tick = (max(case.latest) >> tick_shift) + 2
+    for index in range(PACE_STEPS):
+        both_time_high(cycle, tick + 2 * index)
+        cycle += PACE_CYCLES
+    return case
+
+
 # latency_slow has its warm-up traffic at one event per 8 cycles, which a build
 # at DISP_PER_CYCLE 2 sustains.
 CASES = [workload, latency, stalls, core_reset, ring_reset, ring, borders, time_rules, links,
-         lambda: random_traffic(1), lambda: latency("latency_slow", 8)]
+         lambda: random_traffic(1), lambda: latency("latency_slow", 8), scrub]
 
 
 def build(case):

@@ -91,6 +91,7 @@ module utena_spm_tb;
   int seed = 1;
   real period_ns = 0.0;
   bit random_ready = 1'b0;
+  longint shift_cycles = 0;
   logic [31:0] random_state = 32'h1;
 
   // Clocks
@@ -488,6 +489,43 @@ module utena_spm_tb;
   int core_resets = 0;
   longint cycle_limit = 3 * WATCHDOG_CYCLES;
 
+  // Shift mode
+  // scan_en is raised in the first quiet gap of the case that is long enough
+  // for the slots and the scrubber to have finished before it falls, since a
+  // shift in mid-access leaves the access undone. It falls SHIFT_OVERLAP
+  // cycles after the gap's end, so the first words behind it wait unpopped.
+  localparam int SHIFT_MARGIN = 600;
+  localparam int SHIFT_OVERLAP = 100;
+  longint shift_from = -1;
+  longint shift_until = -1;
+
+  function automatic bit in_shift(longint cycle);
+    return shift_from >= 0 && cycle >= shift_from && cycle < shift_until;
+  endfunction
+
+  function automatic void plan_shift();
+    longint planned[$];
+    longint gap;
+
+    for (int side = 0; side < 2; side++)
+      foreach (case_plan[side][i])
+        planned.push_back(case_plan[side][i]);
+    foreach (commands[i])
+      planned.push_back(commands[i].cycle);
+    planned.sort();
+    for (int i = 1; i < planned.size(); i++) begin
+      gap = planned[i] - planned[i - 1];
+      if (gap >= shift_cycles + SHIFT_MARGIN - SHIFT_OVERLAP) begin
+        shift_until = origin + planned[i] + SHIFT_OVERLAP;
+        shift_from = shift_until - shift_cycles;
+        $display("scan_en high from case cycle %0d to %0d", shift_from - origin, shift_until - origin);
+        return;
+      end
+    end
+    fail($sformatf("no quiet gap of %0d cycles for %0d cycles of shift mode",
+                   shift_cycles + SHIFT_MARGIN - SHIFT_OVERLAP, shift_cycles));
+  endfunction
+
   // Intake view, for DROP_COUNT and for telling which words were discarded
   bit seen_time_high[2] = '{1'b0, 1'b0};
   longint drops_since_reset = 0;
@@ -612,6 +650,8 @@ module utena_spm_tb;
     end else
       m_axis_tready = 1'b1;
 
+    scan_en = in_shift(cycle);
+
     if (cycle < RESET_SETTLE)
       return;
 
@@ -665,6 +705,8 @@ module utena_spm_tb;
     last_pop[side] = record.cycle;
     if (in_pop_quiet(record.cycle))
       fail($sformatf("%s pop during a core reset or the clear after it", side_name(side)));
+    if (in_shift(record.cycle - 1) && in_shift(record.cycle - 2))
+      fail($sformatf("%s pop while scan_en was high", side_name(side)));
     if (!link_at(side, record.cycle - 2))
       fail($sformatf("%s pop while link_up was low", side_name(side)));
     if (!record.has_word) begin
@@ -730,6 +772,8 @@ module utena_spm_tb;
       end
       if (cycle_now > RESET_SETTLE && in_reset_hold(cycle_now - 1) && lane_ctrl_seen[side] !== 8'h00)
         fail($sformatf("%s lane_ctrl is %02h during a core reset", side_name(side), lane_ctrl_seen[side]));
+      if (in_shift(cycle_now - 1) && in_shift(cycle_now - 2) && lane_ctrl_seen[side] !== 8'h00)
+        fail($sformatf("%s lane_ctrl is %02h while scan_en is high", side_name(side), lane_ctrl_seen[side]));
     end
   endfunction
 
@@ -889,6 +933,8 @@ module utena_spm_tb;
         plan_link_down(commands[i].code == COMMAND_LEFT_DOWN ? LEFT : RIGHT,
                        origin + commands[i].cycle, origin + commands[i].cycle + commands[i].argument);
     case_started = 1'b1;
+    if (shift_cycles > 0)
+      plan_shift();
     cycle_limit = origin + last_case_cycle + WATCHDOG_CYCLES + 2 * SNAPSHOT_CYCLES + 4000;
   endtask
 
@@ -989,6 +1035,9 @@ module utena_spm_tb;
         late++;
         if (excused(side, i))
           continue;
+        // The cases are planned so that a correct design takes every word on time.
+        fail($sformatf("%s %s planned in case cycle %0d was shown late in %0d",
+                       side_name(side), describe_word(word.value), word.plan - origin, word.shown - origin));
         while (first < words[other].size() && words[other][first].plan < word.plan)
           first++;
         for (int j = first; j < words[other].size(); j++) begin
@@ -1092,8 +1141,9 @@ module utena_spm_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("dpc=%d", params_value));
+    void'($value$plusargs("shift_cycles=%d", shift_cycles));
     known_test = test_name inside {"workload", "latency", "stalls", "core_reset", "ring_reset",
-                                   "ring", "borders", "time", "links", "random"};
+                                   "ring", "borders", "time", "links", "random", "scrub"};
     case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
     void'($value$plusargs("case=%s", case_name));
     random_ready = test_name == "stalls";
