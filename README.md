@@ -41,11 +41,12 @@ routing has been built yet.
 | coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | `signoff --only coverage` on commit 1b64ca2 |
 | control outputs after each reset, four-state | none unknown | none unknown | `make four-state` |
 
-Closed: the RTL, the testbench and reference model, the constraints of both
-modes, and the flow through placement on the designed floorplan, which meets
-the trial's timing bound. Open: clock tree, routing, GDS and the whole
-sign-off run, coverage, IR drop and the hand-off views. The design is not
-signed off.
+Closed: the RTL, the testbench and reference model with coverage and
+mutants, the constraints of both modes, and the flow through placement on the
+designed floorplan, which meets the trial's timing bound. Open: the clock
+tree, routing, GDS, the whole sign-off run in both modes, IR drop, the scan
+shift simulation and the hand-off views. The RTL is not frozen yet, and the
+design is not signed off.
 
 ## Building and testing
 
