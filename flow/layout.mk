@@ -96,3 +96,35 @@ doc-pictures: layout-pictures
 	mkdir -p doc/images
 	convert $(LAYOUT_DIR)/place.png -resize 800x doc/images/placed.png
 	convert $(LAYOUT_DIR)/congestion.png -resize 800x -colors 64 doc/images/congestion.png
+
+# Clock tree and routing
+# The fast corner reads the PHY's FF view; the SRAM has one view for both.
+# settings.tcl is an input of every stage, so after a change to it these
+# targets redo placement too, unless make is given -o $(LAYOUT_DIR)/4_place.odb.
+PHY_FAST_LIB ?= views/slink_phy_ff.lib
+layout_env += PHY_FAST_LIB=$(PHY_FAST_LIB)
+
+.PHONY: cts global-route route finish
+
+cts: $(LAYOUT_DIR)/5_cts.odb
+global-route: $(LAYOUT_DIR)/5_1_global_route.odb
+route: $(LAYOUT_DIR)/5_2_route.odb
+finish: $(LAYOUT_DIR)/6_final.odb
+
+cts_inputs := $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC) $(PHY_LIB) $(PHY_FAST_LIB) flow/cts.tcl flow/settings.tcl
+$(LAYOUT_DIR)/5_cts.odb: $(cts_inputs) FORCE
+	$(call layout_stage,cts,$(cts_inputs))
+
+global_route_inputs := $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_SDC) $(PHY_LIB) $(PHY_FAST_LIB) flow/global_route.tcl flow/settings.tcl
+$(LAYOUT_DIR)/5_1_global_route.odb: $(global_route_inputs) FORCE
+	$(call layout_stage,global_route,$(global_route_inputs))
+
+detail_route_inputs := $(LAYOUT_DIR)/5_1_global_route.odb $(LAYOUT_SDC) $(PHY_LIB) $(PHY_FAST_LIB) flow/detail_route.tcl flow/settings.tcl
+$(LAYOUT_DIR)/5_2_route.odb: $(detail_route_inputs) FORCE
+	$(call layout_stage,detail_route,$(detail_route_inputs))
+
+finish_inputs := $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_SDC) $(PHY_LIB) $(PHY_FAST_LIB) flow/finish.tcl flow/settings.tcl
+$(LAYOUT_DIR)/6_final.odb: $(finish_inputs) FORCE
+	$(call layout_stage,finish,$(finish_inputs))
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb

@@ -189,3 +189,156 @@ proc write_report {name command} {
   puts -nonewline $text
   return $text
 }
+
+# Corners
+set phy_fast_liberty $::env(PHY_FAST_LIB)
+
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach {corner process} {slow SS fast FF} {
+    foreach group $::cell_liberty_groups {
+      foreach file [glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${process}_nldm_2*.lib*] {
+        read_liberty -corner $corner $file
+      }
+    }
+    read_liberty -corner $corner $::sram_liberty
+  }
+  read_liberty -corner slow $::phy_liberty
+  read_liberty -corner fast $::phy_fast_liberty
+}
+
+proc open_corners {database} {
+  set_thread_count $::threads
+  read_corner_libraries
+  read_db $::layout_dir/$database
+  read_constraints
+}
+
+# Clock tree
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set sram_clock_lead 40
+set phy_clock_lead 68
+set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
+proc register_clock_pins {pins} {
+  set clock_pins {}
+  foreach cell [get_cells -of_objects [get_pins $pins]] {
+    if {![[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
+      lappend clock_pins {*}[get_pins -of_objects $cell -filter "is_clock"]
+    }
+  }
+  return $clock_pins
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Macro clock groups as {name clock_pins registers lead}: each bank's two
+# SRAMs with the registers that drive their inputs, and each PHY with its
+# port registers, which capture rx_word, rx_valid and link_up and launch pop
+# and lane_ctrl.
+proc macro_clock_groups {} {
+  set banks {}
+  foreach inst [block_macros $::sram_master] {
+    set pin [plain_name [$inst getName]]/clk
+    lassign [bank_of $pin] side index half
+    dict lappend banks ${side}_bank_$index $pin
+  }
+  set groups {}
+  dict for {bank pins} $banks {
+    set inputs [get_pins -of_objects [get_cells -of_objects [get_pins $pins]] -filter "direction == input"]
+    set registers [register_clock_pins [get_fanin -to $inputs -startpoints_only]]
+    lappend groups $bank $pins $registers $::sram_clock_lead
+  }
+  foreach inst [block_macros $::phy_master] {
+    set phy [plain_name [$inst getName]]
+    set port_pins [concat \
+      [get_fanin -to [get_pins "$phy/pop $phy/lane_ctrl*"] -startpoints_only] \
+      [get_fanout -from [get_pins "$phy/rx_word* $phy/rx_valid $phy/link_up"] -endpoints_only]]
+    lappend groups $phy [list $phy/clk] [register_clock_pins $port_pins] $::phy_clock_lead
+  }
+  return $groups
+}
+
+# Macro leads at the slow corner
+proc report_macro_leads {stage groups} {
+  write_report ${stage}_macro_clocks {
+    puts [format "%-14s %-22s %-20s %9s %9s %9s %9s" group "tree net" buffer registers macro lead aim]
+    foreach {group pins registers lead} $groups {
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $pins 0]]] -filter "direction == output"]
+      set buffer [get_cells -of_objects $driver]
+      set input [get_pins -of_objects $buffer -filter "direction == input"]
+      set register_arrival [mean_arrival $registers]
+      set macro_arrival [mean_arrival [get_pins $pins]]
+      puts [format "%-14s %-22s %-20s %9.1f %9.1f %9.1f %9.1f" $group \
+        [get_full_name [get_nets -of_objects $input]] [get_property $buffer ref_name] \
+        $register_arrival $macro_arrival [expr {$register_arrival - $macro_arrival}] $lead]
+    }
+  }
+}
+
+# Routing
+set clock_min_layer M4
+
+# Finish
+set fill_masters {}
+foreach threshold {L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${cell}_ASAP7_75t_$threshold
+  }
+}
+set extraction_rules $platform/rcx_patterns.rules
+
+# Reports after the tree
+proc report_corners {stage} {
+  write_report ${stage}_timing {
+    foreach corner {slow fast} {
+      foreach side {max min} {
+        puts "$corner $side"
+        report_checks -path_delay $side -scenes $corner -format end -group_path_count 1 -digits 1
+      }
+    }
+    report_tns -max -digits 1
+    report_tns -min -digits 1
+  }
+  write_report ${stage}_paths {
+    report_checks -path_delay max -scenes slow -group_path_count $::report_paths -sort_by_slack -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -scenes fast -group_path_count $::report_paths -sort_by_slack -fields {slew cap fanout} -digits 1
+  }
+  write_report ${stage}_skew {
+    report_clock_latency -digits 1
+    report_clock_skew -digits 1
+    report_clock_skew -hold -digits 1
+  }
+}
+
+# Size and threshold mix
+proc report_size {stage {hold_buffers {}}} {
+  set cells 0
+  set fast_cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getName] in [concat [list $::tap_master] $::fill_masters]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr fast_cells
+    }
+  }
+  write_report ${stage}_area {
+    report_design_area
+    report_cell_usage
+    if {$hold_buffers ne ""} {
+      puts "hold buffers added $hold_buffers"
+    }
+    puts [format "SLVT %d of %d cells, %.1f%%" $fast_cells $cells [expr {100.0 * $fast_cells / $cells}]]
+  }
+}

@@ -1,0 +1,30 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+open_corners 5_2_route.odb
+file mkdir $report_dir
+
+set_propagated_clock [all_clocks]
+
+# Fill
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# Final database
+write_db $layout_dir/6_final.odb
+write_def $layout_dir/6_final.def
+write_verilog -remove_cells [concat [list $tap_master] $fill_masters] $layout_dir/6_final.v
+
+# Parasitics
+# The platform has one set of rules, so both corners read the same file.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $layout_dir/6_final.spef
+read_spef $layout_dir/6_final.spef
+
+# Reports
+report_corners final
+report_macro_leads final [macro_clock_groups]
+report_size final
+drt::check_drc -output_file $report_dir/final_drc.rpt
