@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is a run that decided something. Timing is at SS (0.63 V, 100 C)
-with 5% OCV derates, 28 ps setup and 8 ps hold uncertainty, scan flops and
-clock gates in place, and ideal clocks, since no clock tree is built yet.
-Overflow is the global route's at placement. DRC counts come from routing,
-which no run has reached.
+with 5% OCV derates, 28 ps setup and 8 ps hold uncertainty, and scan flops and
+clock gates in place; hold is also given at FF where a clock tree exists.
+Overflow is the global route's. R1 to R5 stop at placement, with ideal
+clocks; R6 has a built clock tree and extracted parasitics, timed by the
+flow itself, not by sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +71,13 @@ which no run has reached.
      - not run
      - 76,891
      - trial-placement
+   * - R6
+     - 41b534d
+     - routed, finish
+     - +14.5
+     - 0
+     - +14.4 (SS), +4.1 (FF)
+     - none
+     - 225
+     - 77,608
+     - first-routed-pass

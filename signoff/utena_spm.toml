@@ -1,10 +1,10 @@
-include = "signoff/utena_spm.limits.toml"
+include = ["signoff/utena_spm.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/synth/utena_spm.v"
-def = "build/layout/final.def"
-gds = "build/layout/final.gds"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
 
 # Modes
 
@@ -33,3 +33,42 @@ model = ["views/slink_phy_model.sv"]
 [[timing.analog_port]]
 name = ["lane_left_*", "lane_right_*"]
 reason = "differential sensor lanes end at the PHY lane pins and carry no digital timing"
+
+# Power
+# Each SRAM is taken as accessed every cycle, as the specification's drop
+# budget does; the PHY's 30 mA is in its own timing views.
+
+[power.macro_mw]
+fakeram7_256x256 = 3.0
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into a two-stage synchronizer of its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the synchronizer flops take their scan inputs and the tester holds both reset pins high"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers/settings_request*", "u_registers/settings_ack*", "u_registers/core_active*", "u_registers/snapshot_request*", "u_registers/snapshot_ack*"]
+reason = "request, acknowledge and core-active flags of the four-phase handshakes between clk and ring_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers/ring_settings*", "u_registers/core_snapshot*"]
+reason = "settings and counter snapshots held stable while their request is high, loaded after the synchronized request"
+
+# Scan
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and the scan_out gates are added in the layout; the RTL declares the ports and ties scan_out low"
