@@ -26,7 +26,7 @@ stale = $(if $(and $(wildcard $(1)),$(filter $(2),$(file < $(1).sha256))),,FORCE
 
 include flow/layout.mk
 
-.PHONY: all ci check-tools model-check four-state dpc-builds bumps synth equiv early early-synth bench signoff FORCE
+.PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts synth equiv early early-synth bench signoff FORCE
 .DEFAULT_GOAL := all
 
 all: synth
@@ -79,6 +79,12 @@ four-state:
 # Latency and rate of builds at DISP_PER_CYCLE 2 and 8
 dpc-builds:
 	scripts/dpc_builds.sh
+
+# PHY keep-outs on the routed layout
+# The check must first reject the bad case before its verdict counts.
+check-keepouts: $(BUILD)/layout/6_final.def
+	! python3 scripts/check_keepouts.py tests/cases/keepout_bad.def > /dev/null
+	python3 scripts/check_keepouts.py $<
 
 # Bump feed points of the power grid, from the final layout
 bumps: $(BUILD)/layout/6_final.def
