@@ -100,8 +100,12 @@ early-synth: $(SYNTH_NETLIST)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/bench
 
+# The whole sign-off: the layout to GDS, the command itself, then the
+# project's own checks of what it does not measure
 signoff:
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	$(MAKE) synth finish gds bumps
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full
+	$(MAKE) check-keepouts four-state dpc-builds
 
 # Continuous integration
 ci:

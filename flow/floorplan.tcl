@@ -144,7 +144,7 @@ foreach row_banks $slots {
       continue
     }
     set west_x [snap $slot_x $site_width up]
-    set east_x [snap [expr {$slot_x + $tile_width - $sram_width}] $site_width down]
+    set east_x [snap [expr {$slot_x + $tile_width - $sram_width - $macro_spacing}] $site_width down]
     place_at [dict get $bank_macros $bank even] $west_x $y $west_orient $sram_halo_x $sram_halo_y
     place_at [dict get $bank_macros $bank odd] $east_x $y $east_orient $sram_halo_x $sram_halo_y
   }

@@ -128,3 +128,30 @@ $(LAYOUT_DIR)/6_final.odb: $(finish_inputs) FORCE
 	$(call layout_stage,finish,$(finish_inputs))
 
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
+
+# GDS
+# The cells' layouts come from the platform's GDS files and the layer map
+# from its .lyt, both read where they lie. The SRAM and the PHY have no
+# layout and stream as empty cells.
+PYTHON_EXE ?= python3
+layout_platform = $(FLOW_HOME)/platforms/asap7
+layout_lyt = $(layout_platform)/KLayout/asap7.lyt
+layout_cell_gds = $(layout_platform)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(layout_platform)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+.PHONY: gds
+gds: $(LAYOUT_DIR)/6_final.gds
+
+gds_inputs := $(LAYOUT_DIR)/6_final.def flow/gds.py $(layout_lefs) $(layout_cell_gds) $(layout_lyt)
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb FORCE
+	@hash='$(call content_hash,$(gds_inputs))'; \
+	if [ -f $@ ] && [ "$$(cat $@.sha256 2>/dev/null)" = "$$hash" ]; then echo "gds: up to date"; exit 0; fi; \
+	mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports; \
+	rm -f $@.sha256; \
+	echo "gds: log in $(LAYOUT_DIR)/logs/gds.log"; \
+	$(PYTHON_EXE) flow/gds.py --def $(LAYOUT_DIR)/6_final.def --lyt $(layout_lyt) \
+	  --lef $(layout_lefs) --gds $(layout_cell_gds) --black-box fakeram7_256x256 slink_phy \
+	  --routing-layers M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 --top $(TOP) \
+	  --report $(LAYOUT_DIR)/reports/gds.rpt --output $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
+	  || { tail -n 30 $(LAYOUT_DIR)/logs/gds.log; echo "gds: failed"; exit 1; }; \
+	echo "$$hash" > $@.sha256

@@ -31,6 +31,9 @@ set target_utilization 0.53
 set aspect_ratio 0.75
 set core_margin 4.32
 set channel_width 22.0
+# Tiles stand back to back; the SRAMs' M4 obstructions count as wide metal and
+# need 72 nm between neighbouring tiles.
+set macro_spacing 0.072
 set bank_rows 3
 set bank_slots 4
 set sram_halo_x 1.08

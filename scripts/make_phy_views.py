@@ -123,8 +123,11 @@ def write_lef(path):
     lines.append("  OBS")
     for layer in ("M1", "M2", "M3"):
         lines += [f"    LAYER {layer} ;", rect(0, 0, WIDTH, HEIGHT)]
+    # The pin layer's obstruction lies one track from the pins, nearer than
+    # the wide-metal spacing that the router would ask of a shape this size.
+    # Rated at the layer's minimum width, it needs only the plain spacing.
     strip = PIN_LENGTH + PIN_CLEAR
-    lines += ["    LAYER M4 ;", rect(strip, 0, WIDTH - strip, HEIGHT)]
+    lines += [f"    LAYER M4 DESIGNRULEWIDTH {M4_WIDTH:.3f} ;", rect(strip, 0, WIDTH - strip, HEIGHT)]
     for low, high in edge_gaps([y for _, y in west]):
         lines.append(rect(0, low, strip, high))
     for low, high in edge_gaps([y for _, y in east]):
