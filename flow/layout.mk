@@ -155,3 +155,12 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb FORCE
 	  --report $(LAYOUT_DIR)/reports/gds.rpt --output $@ > $(LAYOUT_DIR)/logs/gds.log 2>&1 \
 	  || { tail -n 30 $(LAYOUT_DIR)/logs/gds.log; echo "gds: failed"; exit 1; }; \
 	echo "$$hash" > $@.sha256
+
+# Routed layout picture for the documents
+.PHONY: routed-picture
+routed-picture: $(LAYOUT_DIR)/6_final.odb
+	@$(layout_env) PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE_PNG=$(LAYOUT_DIR)/routed.png \
+	  CONGESTION_PNG=$(LAYOUT_DIR)/routed_congestion.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/routed_picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/routed_picture.log; exit 1; }
+	convert $(LAYOUT_DIR)/routed.png -resize 800x doc/images/routed.png

@@ -81,3 +81,13 @@ flow itself, not by sign-off.
      - 225
      - 77,608
      - first-routed-pass
+   * - R7
+     - b5d585c
+     - routed, finish, GDS
+     - +18.1
+     - 0
+     - +15.0 (SS), +5.3 (FF)
+     - 2 edges, one track each
+     - 0
+     - 77,628
+     - clean-route-and-gds

@@ -10,43 +10,47 @@ on AXI4-Stream. The block is one flat level, `utena_spm`, in ASAP7 at
 1.0625 GHz (941 ps), with about 64,000 cells, 20 `fakeram7_256x256` macros
 and two `slink_phy` macros.
 
-![Placed layout, run R5](doc/images/placed.png)
+![Routed layout, run R7](doc/images/routed.png)
 
-Placed layout of run R5 (commit c806aba): the PHYs against the west edge with
+Routed layout of run R7 (commit b5d585c): the PHYs against the west edge with
 their halos, left banks in the north row, right banks in the south row, left
-bank 4 and right bank 4 in the middle row beside the cost array. The
-congestion estimate of the same run is in `doc/images/congestion.png`.
+bank 4 and right bank 4 in the middle row beside the cost array. The placed
+layout and the placement's congestion estimate of the same run are in
+`doc/images/placed.png` and `doc/images/congestion.png`.
 
 ## Targets and results
 
-Timing figures are at SS with 5% OCV and 28 ps setup uncertainty, scan flops
-and clock gates in place, after placement with ideal clocks. No clock tree or
-routing has been built yet.
+Timing is at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold
+uncertainty; hold also at FF. The routed figures of R7 come from the flow's
+own timing with extracted parasitics, not from sign-off, whose whole run has
+not been made yet.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| core clock setup, placed | 941 ps, WNS no worse than -47 ps at placement | WNS -8.3 ps, TNS -18.3 ps | R5 |
-| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | bench `test=workload`, commit of this README |
-| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | bench `test=latency`, same; `make dpc-builds` |
-| cells | about 50,000 planned, 100,000 ceiling | 63,778 (63,404 logic) | R5 synthesis |
-| starting utilization | 53% at 4:3 | core 436.3 x 328.3 um, 53.7% placed | R5 |
-| SLVT share | at most 32% of cells | 9.9% after synthesis | R5 |
+| core clock setup | 941 ps at SS | +18.1 ps routed; +12.8 ps placed before the tree | R7 |
+| hold | no violation at SS and FF | +15.0 ps at SS, +5.3 ps at FF, routed | R7 |
+| PHY port paths | 612 ps each way at SS and FF | met within the routed timing above | R7 |
+| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | bench `test=workload`, commit b5d585c |
+| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | bench `test=latency`; `make dpc-builds`, commit b5d585c |
+| cells | about 50,000 planned, 100,000 ceiling | 63,778 synthesized (63,404 logic); 75,776 routed without taps and fill | R5, R7 |
+| starting utilization | 53% at 4:3 | core 436.3 x 328.3 um; 53.7% placed, 54% routed | R7 |
+| SLVT share | at most 32% of cells | 15.6% routed | R7 |
 | channel density | at most 60% | 27 to 45% | R5 |
-| global-route overflow | none | none | R5 |
-| mutants | 26 of 30, 14 of 20 in control | pass | `signoff --only mutants` on this commit |
-| hold, SS and FF | no violation | not run (no clock tree) | |
-| PHY port paths, 612 ps | met at SS and FF | not run (no clock tree) | |
-| static IR drop | at most 2% per rail, PHY pins included | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | `signoff --only coverage` on commit 1b64ca2 |
+| router violations | none | 0 | R7 |
+| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | `make check-keepouts` on R7 |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | `signoff --only coverage`, commit 1b64ca2 |
+| mutants | 26 of 30, 14 of 20 in control | 45 of 50 caught; the 5 survivors are listed in the verification plan | `signoff --only mutants`, commit d91427a |
 | control outputs after each reset, four-state | none unknown | none unknown | `make four-state` |
+| static IR drop | at most 2% per rail, PHY pins included | not run | |
+| DRC and LVS of the GDS | clean | not run on R7 | |
 
 Closed: the RTL, the testbench and reference model with coverage and
-mutants, the constraints of both modes, and the flow through placement on the
-designed floorplan, which meets the trial's timing bound. Open: the clock
-tree, routing, GDS, the whole sign-off run in both modes, IR drop, the scan
-shift simulation and the hand-off views. The RTL is not frozen yet, and the
-design is not signed off.
+mutants, the constraints of both modes, the flow through placement on the
+designed floorplan, and a first pass through the clock tree and routing to a
+GDS with timing met and no router violation. Open: the whole sign-off run in
+both modes (timing, IR drop, DRC, LVS and the rest), the scan shift
+simulation of the routed netlist and the hand-off views. The RTL is not frozen
+yet, and the design is not signed off.
 
 ## Building and testing
 
@@ -69,7 +73,10 @@ four-state run. It takes about 20 minutes on 8 cores.
 | `make dpc-builds` | latency and rate of builds at DPC 2 and 8 |
 | `make four-state` | four-state run of the resets |
 | `make model-check` | the reference model's self-check against every case |
-| `make doc-pictures` | the pictures in `doc/images/` |
+| `make cts`, `make route`, `make finish`, `make gds` | clock tree, routing, fill and the GDS |
+| `make check-keepouts` | PHY keep-outs of the routed layout |
+| `make signoff` | the whole sign-off on a rebuilt GDS, then the project's own checks |
+| `make doc-pictures`, `make routed-picture` | the pictures in `doc/images/` |
 
 Stages are redone when the content of their inputs changes, not their dates.
 
