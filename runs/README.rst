@@ -91,3 +91,13 @@ flow itself, not by sign-off.
      - 0
      - 77,628
      - clean-route-and-gds
+   * - R8
+     - b5d585c, sign-off timing
+     - routed (R7)
+     - +26.7 (func)
+     - 0 (func)
+     - +18.4 (SS), +1.7 (FF) in func; -65.2 in shift
+     -
+     -
+     -
+     - signoff-timing-r7

@@ -21,15 +21,16 @@ layout and the placement's congestion estimate of the same run are in
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold
-uncertainty; hold also at FF. The routed figures of R7 come from the flow's
-own timing with extracted parasitics, not from sign-off, whose whole run has
-not been made yet.
+uncertainty; hold also at FF. Run R8 is sign-off's timing group alone on the
+routed layout of R7; the whole sign-off run has not been made yet.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| core clock setup | 941 ps at SS | +18.1 ps routed; +12.8 ps placed before the tree | R7 |
-| hold | no violation at SS and FF | +15.0 ps at SS, +5.3 ps at FF, routed | R7 |
-| PHY port paths | 612 ps each way at SS and FF | met within the routed timing above | R7 |
+| core clock setup | 941 ps at SS | sign-off +26.7 ps in func; +12.8 ps placed before the tree | R8, R7 |
+| hold | no violation at SS and FF, both modes | sign-off func +18.4 ps at SS, +1.7 ps at FF; shift -65.2 ps at 9 `scan_in` endpoints | R8 |
+| PHY port paths | 612 ps each way at SS and FF | met within the func figures above | R8 |
+| clock skew, port skew, clock slew | sign-off's clock limits | 70.5 ps, 32.5 ps, 27 ps at SS; clocks check passes | R8 |
+| port buffers | a buffer at each switching port | 22 ports without one | R8 |
 | sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | bench `test=workload`, commit b5d585c |
 | latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | bench `test=latency`; `make dpc-builds`, commit b5d585c |
 | cells | about 50,000 planned, 100,000 ceiling | 63,778 synthesized (63,404 logic); 75,776 routed without taps and fill | R5, R7 |
@@ -47,9 +48,11 @@ not been made yet.
 Closed: the RTL, the testbench and reference model with coverage and
 mutants, the constraints of both modes, the flow through placement on the
 designed floorplan, and a first pass through the clock tree and routing to a
-GDS with timing met and no router violation. Open: the whole sign-off run in
-both modes (timing, IR drop, DRC, LVS and the rest), the scan shift
-simulation of the routed netlist and the hand-off views. The RTL is not frozen
+GDS with timing met and no router violation. Open: hold in scan shift at the
+`scan_in` ports and the port buffers (both in `signoff/pending`), the whole
+sign-off run (IR drop, DRC, LVS, gate-level simulation, equivalence of the
+routed netlist and the rest), the scan shift simulation of the routed netlist
+and the hand-off views. The RTL is not frozen
 yet, and the design is not signed off.
 
 ## Building and testing
