@@ -74,7 +74,7 @@ First review
        5 ns at each end in ``shift``.
      - serious
      - ``scan_out`` is forced low by ``test_mode``.
-     - sign-off timing in ``shift`` (not run yet)
+     - sign-off timing in ``shift`` (run R8: setup +662 ps at SS)
    * - 8
      - At DPC 2 the pipeline took 24 cycles against the limit of 21.
      - serious
@@ -93,20 +93,23 @@ First review
        of logic, 60 to 87% of it before the tree.
      - serious
      - The channel width follows from its logic at 60% density (about 22 um).
-     - trial placement: density and overflow per channel
+     - trial placement: density and overflow per channel (run R5: 27 to
+       45%, no overflow)
    * - 11
      - The units add up to 72,000 to 88,000 cells with hold buffers, not
        50,000.
      - minor
      - The outline is sized from the synthesized area, and the SRAM clock pins
        are clocked early to cut hold buffers.
-     - cell count at first synthesis and after the clock tree
+     - cell count at first synthesis (64,389, run R1) and after the clock
+       tree (3,658 hold cells, run R7)
    * - 12
      - With the PHY ``clk`` pin balanced, FF hold padding on ``pop`` and
        ``lane_ctrl`` left about 80 ps of the 301 ps at SS.
      - minor
      - The PHY pin is clocked 68 ps ahead of its port registers.
-     - sign-off setup at SS and hold at FF on the PHY ports (not run yet)
+     - sign-off setup at SS and hold at FF on the PHY ports (run R8: met,
+       with 1.7 ps of FF hold on the thinnest functional path)
 
 Second review
 -------------
