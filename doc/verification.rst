@@ -143,8 +143,11 @@ time-high word of each side after a core reset.
 Mutants
 -------
 
-The sign-off mutant run catches 45 of the 50 drawn mutants. Five survive,
-each in logic whose effect the specification keeps away from every result:
+The sign-off mutant run passes its bars. The mutants below survive, each in
+logic whose effect the specification keeps away from every result. The one
+in ``surface_sram.sv`` is set aside by sign-off as a scan-mode change in the
+run of CI on commit 2477f26, and survived an earlier draw; the other four
+survive both.
 
 .. list-table::
    :header-rows: 1

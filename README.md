@@ -31,8 +31,8 @@ routed layout of R7; the whole sign-off run has not been made yet.
 | PHY port paths | 612 ps each way at SS and FF | met within the func figures above | R8 |
 | clock skew, port skew, clock slew | sign-off's clock limits | 70.5 ps, 32.5 ps, 27 ps at SS; clocks check passes | R8 |
 | port buffers | a buffer at each switching port | 22 ports without one | R8 |
-| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | bench `test=workload`, commit b5d585c |
-| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | bench `test=latency`; `make dpc-builds`, commit b5d585c |
+| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | bench `test=workload`, CI on commit 2477f26 |
+| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | bench `test=latency` and `make dpc-builds`, CI on commit 2477f26 |
 | cells | about 50,000 planned, 100,000 ceiling | 63,778 synthesized (63,404 logic); 75,776 routed without taps and fill | R5, R7 |
 | starting utilization | 53% at 4:3 | core 436.3 x 328.3 um; 53.7% placed, 54% routed | R7 |
 | SLVT share | at most 32% of cells | 15.6% routed | R7 |
@@ -40,7 +40,7 @@ routed layout of R7; the whole sign-off run has not been made yet.
 | router violations | none | 0 | R7 |
 | PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | `make check-keepouts` on R7 |
 | coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | `signoff --only coverage`, commit 1b64ca2 |
-| mutants | 26 of 30, 14 of 20 in control | 45 of 50 caught; the 5 survivors are listed in the verification plan | `signoff --only mutants`, commit d91427a |
+| mutants | 26 of 30, 14 of 20 in control | pass, 4 survivors, each listed with its reason in the verification plan | CI on commit 2477f26 |
 | control outputs after each reset, four-state | none unknown | none unknown | `make four-state` |
 | static IR drop | at most 2% per rail, PHY pins included | not run | |
 | DRC and LVS of the GDS | clean | not run on R7 | |
