@@ -63,31 +63,32 @@ $(equiv_dir)/passed: $(call stale,$(equiv_dir)/passed,$(equiv_hash)) | $(equiv_n
 model-check:
 	python3 model/test_model.py
 
-# Four-state run: no control output is unknown after each reset
+# Sources of the project's own simulations
 # The PHY stub gives way to the PHY model, and the kit's clock gate to its
-# function, since this run takes no cells from the libraries.
-four_state_files := tb/slink_phy_feed_pkg.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
+# function, since these runs take no cells from the libraries.
+simulation_files := tb/slink_phy_feed_pkg.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
   views/fakeram7_256x256_model.sv views/slink_phy_model.sv \
-  $(filter-out rtl/slink_phy.sv,$(RTL)) tb/four_state_tb.sv
+  $(filter-out rtl/slink_phy.sv,$(RTL))
 
+# Four-state run: no control output is unknown after each reset
 four-state:
 	mkdir -p $(BUILD)/four_state
-	printf '%s\n' $(four_state_files) > $(BUILD)/four_state/files.f
+	printf '%s\n' $(simulation_files) tb/four_state_tb.sv > $(BUILD)/four_state/files.f
 	$(call four_state,$(BUILD)/four_state/files.f,$(BUILD)/four_state/run.log)
 	tail -n 1 $(BUILD)/four_state/run.log
 
 # Latency and rate of builds at DISP_PER_CYCLE 2 and 8
 dpc-builds:
-	scripts/dpc_builds.sh
+	SIMULATION_FILES="$(simulation_files)" scripts/dpc_builds.sh
 
 # PHY keep-outs on the routed layout
 # The check must first reject the bad case before its verdict counts.
-check-keepouts: $(BUILD)/layout/6_final.def
+check-keepouts: $(LAYOUT_DIR)/6_final.def
 	! python3 scripts/check_keepouts.py tests/cases/keepout_bad.def > /dev/null
 	python3 scripts/check_keepouts.py $<
 
 # Bump feed points of the power grid, from the final layout
-bumps: $(BUILD)/layout/6_final.def
+bumps: $(LAYOUT_DIR)/6_final.def
 	python3 scripts/bump_sources.py $< signoff/bumps.toml
 
 # Sign-off

@@ -5,8 +5,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# The simulation sources, PHY and SRAM models included, come from the Makefile
 out=build/dpc
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+files=${SIMULATION_FILES:?run through make dpc-builds, which names the sources}
 status=0
 
 for size in ${DPC_SIZES:-2 8}; do
@@ -23,8 +24,7 @@ for size in ${DPC_SIZES:-2 8}; do
   done
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -j 4 --Mdir "$folder/obj" --top-module utena_spm_tb -o bench \
-    tb/slink_phy_feed_pkg.sv tb/cells/ICGx1_ASAP7_75t_L.sv views/fakeram7_256x256_model.sv \
-    views/slink_phy_model.sv $sources tb/utena_spm_tb.sv > "$folder/build.log" 2>&1 \
+    $sources tb/utena_spm_tb.sv > "$folder/build.log" 2>&1 \
     || { tail -n 20 "$folder/build.log"; exit 1; }
 
   # Below DPC 4 the cost array holds a left event for more than four cycles,
