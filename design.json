@@ -81,6 +81,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
+      "constraints/utena_spm_flow.sdc",
       "constraints/utena_spm_func.sdc"
     ]
   },

@@ -6,6 +6,15 @@ file mkdir $report_dir
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_min_layer-$signal_max_layer
 
+# Port buffers
+# Each digital input and output gets a buffer of its own at its pin, so that
+# the ports present one known load and drive to the outside whatever the logic
+# behind them. The sensor lanes go straight to the PHYs and get none.
+set lane_nets [get_nets {lane_left_* lane_right_*}]
+set_dont_touch $lane_nets
+buffer_ports -inputs -outputs
+unset_dont_touch $lane_nets
+
 # Electrical repair, scan enable tree included
 estimate_parasitics -placement
 repair_design

@@ -2,7 +2,9 @@
 
 LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/utena_spm.v
-LAYOUT_SDC ?= constraints/utena_spm_func.sdc
+LAYOUT_SDC ?= constraints/utena_spm_flow.sdc
+# The flow's constraints read the functional ones and free the test controls.
+LAYOUT_SDC_FILES ?= $(LAYOUT_SDC) constraints/utena_spm_func.sdc
 PHY_LEF ?= views/slink_phy.lef
 PHY_LIB ?= views/slink_phy_ss.lib
 
@@ -40,7 +42,7 @@ echo "$(1) $$seconds" >> $(LAYOUT_DIR)/logs/seconds.txt; \
 echo "$$hash" > $@.sha256
 endef
 
-floorplan_inputs := $(LAYOUT_NETLIST) $(LAYOUT_SDC) $(PHY_LEF) $(PHY_LIB) flow/floorplan.tcl flow/settings.tcl
+floorplan_inputs := $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) $(PHY_LEF) $(PHY_LIB) flow/floorplan.tcl flow/settings.tcl
 $(LAYOUT_DIR)/2_floorplan.odb: $(floorplan_inputs) FORCE
 	$(call layout_stage,floorplan,$(floorplan_inputs))
 
@@ -52,15 +54,15 @@ scan_swap_inputs := $(LAYOUT_DIR)/2_pdn.odb flow/scan_swap.tcl flow/settings.tcl
 $(LAYOUT_DIR)/2_scan.odb: $(scan_swap_inputs) FORCE
 	$(call layout_stage,scan_swap,$(scan_swap_inputs))
 
-global_place_inputs := $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_SDC) $(PHY_LIB) flow/global_place.tcl flow/settings.tcl
+global_place_inputs := $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) flow/global_place.tcl flow/settings.tcl
 $(LAYOUT_DIR)/3_global.odb: $(global_place_inputs) FORCE
 	$(call layout_stage,global_place,$(global_place_inputs))
 
-scan_stitch_inputs := $(LAYOUT_DIR)/3_global.odb $(LAYOUT_SDC) $(PHY_LIB) flow/scan_stitch.tcl flow/settings.tcl
+scan_stitch_inputs := $(LAYOUT_DIR)/3_global.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) flow/scan_stitch.tcl flow/settings.tcl
 $(LAYOUT_DIR)/3_stitch.odb: $(scan_stitch_inputs) FORCE
 	$(call layout_stage,scan_stitch,$(scan_stitch_inputs))
 
-detail_place_inputs := $(LAYOUT_DIR)/3_stitch.odb $(LAYOUT_SDC) $(PHY_LIB) flow/detail_place.tcl flow/settings.tcl
+detail_place_inputs := $(LAYOUT_DIR)/3_stitch.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) flow/detail_place.tcl flow/settings.tcl
 $(LAYOUT_DIR)/4_place.odb: $(detail_place_inputs) FORCE
 	$(call layout_stage,detail_place,$(detail_place_inputs))
 
@@ -111,19 +113,19 @@ global-route: $(LAYOUT_DIR)/5_1_global_route.odb
 route: $(LAYOUT_DIR)/5_2_route.odb
 finish: $(LAYOUT_DIR)/6_final.odb
 
-cts_inputs := $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC) $(PHY_LIB) $(PHY_FAST_LIB) flow/cts.tcl flow/settings.tcl
+cts_inputs := $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/cts.tcl flow/settings.tcl
 $(LAYOUT_DIR)/5_cts.odb: $(cts_inputs) FORCE
 	$(call layout_stage,cts,$(cts_inputs))
 
-global_route_inputs := $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_SDC) $(PHY_LIB) $(PHY_FAST_LIB) flow/global_route.tcl flow/settings.tcl
+global_route_inputs := $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/global_route.tcl flow/settings.tcl
 $(LAYOUT_DIR)/5_1_global_route.odb: $(global_route_inputs) FORCE
 	$(call layout_stage,global_route,$(global_route_inputs))
 
-detail_route_inputs := $(LAYOUT_DIR)/5_1_global_route.odb $(LAYOUT_SDC) $(PHY_LIB) $(PHY_FAST_LIB) flow/detail_route.tcl flow/settings.tcl
+detail_route_inputs := $(LAYOUT_DIR)/5_1_global_route.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/detail_route.tcl flow/settings.tcl
 $(LAYOUT_DIR)/5_2_route.odb: $(detail_route_inputs) FORCE
 	$(call layout_stage,detail_route,$(detail_route_inputs))
 
-finish_inputs := $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_SDC) $(PHY_LIB) $(PHY_FAST_LIB) flow/finish.tcl flow/settings.tcl
+finish_inputs := $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/finish.tcl flow/settings.tcl
 $(LAYOUT_DIR)/6_final.odb: $(finish_inputs) FORCE
 	$(call layout_stage,finish,$(finish_inputs))
 
@@ -164,3 +166,4 @@ routed-picture: $(LAYOUT_DIR)/6_final.odb
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/routed_picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/routed_picture.log; exit 1; }
 	convert $(LAYOUT_DIR)/routed.png -resize 800x doc/images/routed.png
+

@@ -225,9 +225,14 @@ set sram_clock_lead 40
 set phy_clock_lead 68
 set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 
-proc register_clock_pins {pins} {
+proc register_clock_pins {points} {
   set clock_pins {}
-  foreach cell [get_cells -of_objects [get_pins $pins]] {
+  # Ports among the startpoints, such as the test controls, have no clock pin.
+  set pins [lmap point $points {
+    if {[get_property $point is_port]} continue
+    set point
+  }]
+  foreach cell [get_cells -of_objects $pins] {
     if {![[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} {
       lappend clock_pins {*}[get_pins -of_objects $cell -filter "is_clock"]
     }
