@@ -167,3 +167,20 @@ routed-picture: $(LAYOUT_DIR)/6_final.odb
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/routed_picture.log; exit 1; }
 	convert $(LAYOUT_DIR)/routed.png -resize 800x doc/images/routed.png
 
+# Targets of the routed block that sign-off does not measure
+# The check must first fail on a damaged copy, with each miss that the damage
+# was made to show, before its verdict on the real block counts.
+.PHONY: metrics
+metrics: $(LAYOUT_DIR)/6_final.odb
+	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
+	@rm -f $(LAYOUT_DIR)/reports/metrics_bad.rpt $(LAYOUT_DIR)/reports/metrics.rpt
+	@if $(layout_env) METRICS_DAMAGE=tests/cases/metrics_damage.tcl METRICS_REPORT=$(LAYOUT_DIR)/reports/metrics_bad.rpt \
+	  $(PNR) $(PNR_FLAGS) flow/metrics.tcl > $(LAYOUT_DIR)/logs/metrics_bad.log 2>&1; then \
+	  echo "metrics passed the damaged copy"; exit 1; fi
+	@while read -r miss; do \
+	  grep -qF -- "$$miss" $(LAYOUT_DIR)/reports/metrics_bad.rpt 2>/dev/null \
+	    || { echo "metrics missed in the damaged copy: $$miss"; tail -n 5 $(LAYOUT_DIR)/logs/metrics_bad.log; exit 1; }; \
+	done < tests/cases/metrics_bad.misses
+	@echo "metrics rejects the damaged copy"
+	@$(layout_env) $(PNR) $(PNR_FLAGS) flow/metrics.tcl > $(LAYOUT_DIR)/logs/metrics.log 2>&1; \
+	  status=$$?; cat $(LAYOUT_DIR)/reports/metrics.rpt 2>/dev/null || tail -n 20 $(LAYOUT_DIR)/logs/metrics.log; exit $$status

@@ -1,0 +1,118 @@
+# Targets of the routed block that sign-off does not measure
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+open_stage 6_final.odb
+read_spef $layout_dir/6_final.spef
+set_propagated_clock [all_clocks]
+file mkdir $report_dir
+
+# A damaged copy, to see the checks fail
+if {[info exists ::env(METRICS_DAMAGE)]} {
+  source $::env(METRICS_DAMAGE)
+}
+
+set block [ord::get_db_block]
+set misses {}
+set lines {}
+
+# Limits
+# Utilization stays in the placement window of the floorplan, fill excluded.
+# SLVT is the specification's 32% of cells. Skew and insertion are the
+# specification's clock tree figures at SS, over the registers of each clock,
+# with the SRAM and PHY clock pins left out because they are offset on purpose.
+set slvt_max_pct 32.0
+set skew_max_ps 94.0
+set insertion_max_ps 470.0
+
+# Utilization
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set used 0.0
+set cells 0
+set slvt_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $fill_masters} {
+    continue
+  }
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  if {[$master isBlock] || [$master getName] eq $tap_master} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt_cells
+  }
+}
+set utilization [expr {100.0 * $used / $core_area}]
+lappend lines [format "utilization %.1f%% of the core (window %.0f%% to %.0f%%)" \
+  $utilization [expr {100 * $placed_utilization_min}] [expr {100 * $placed_utilization_max}]]
+if {$utilization < 100 * $placed_utilization_min || $utilization > 100 * $placed_utilization_max} {
+  lappend misses [format "utilization %.1f%% is outside the window" $utilization]
+}
+
+# Vt mix
+if {$cells == 0} {
+  error "no standard cells in the block"
+}
+set slvt_pct [expr {100.0 * $slvt_cells / $cells}]
+lappend lines [format "SLVT %d of %d cells, %.1f%% (at most %.0f%%)" $slvt_cells $cells $slvt_pct $slvt_max_pct]
+if {$slvt_pct > $slvt_max_pct} {
+  lappend misses [format "SLVT %.1f%% of cells is over %.0f%%" $slvt_pct $slvt_max_pct]
+}
+
+# Clock arrivals at the registers
+foreach clock [list $core_clock $ring_clock] {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [list $arrival [get_full_name $pin]]
+  }
+  if {[llength $arrivals] == 0} {
+    error "no registers on $clock"
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] earliest earliest_pin
+  lassign [lindex $arrivals end] latest latest_pin
+  set total 0.0
+  foreach entry $arrivals {
+    set total [expr {$total + [lindex $entry 0]}]
+  }
+  set skew [expr {$latest - $earliest}]
+  lappend lines [format "%s: %d registers, insertion %.1f to %.1f ps, mean %.1f, skew %.1f ps (at most %.0f and %.0f)" \
+    $clock [llength $arrivals] $earliest $latest [expr {$total / [llength $arrivals]}] $skew $insertion_max_ps $skew_max_ps]
+  lappend lines "  earliest $earliest_pin"
+  lappend lines "  latest $latest_pin"
+  if {$skew > $skew_max_ps} {
+    lappend misses [format "%s skew %.1f ps is over %.0f" $clock $skew $skew_max_ps]
+  }
+  if {$latest > $insertion_max_ps} {
+    lappend misses [format "%s insertion %.1f ps is over %.0f" $clock $latest $insertion_max_ps]
+  }
+}
+
+# Verdict
+set report_file $report_dir/metrics.rpt
+if {[info exists ::env(METRICS_REPORT)]} {
+  set report_file $::env(METRICS_REPORT)
+}
+set report [open $report_file w]
+foreach line [concat $lines [lmap miss $misses {string cat "miss: " $miss}]] {
+  puts $line
+  puts $report $line
+}
+set verdict [expr {[llength $misses] == 0 ? "METRICS PASS" : "METRICS FAIL"}]
+puts $verdict
+puts $report $verdict
+close $report
+if {[llength $misses] > 0} {
+  exit 1
+}
