@@ -59,3 +59,9 @@ define four_state
 $(SIM) sim -f $(1) --top four_state_tb --seed 1 > $(2) 2>&1 || { tail -n 20 $(2); exit 1; }
 grep -qx 'FOUR-STATE PASS' $(2) || { tail -n 20 $(2); exit 1; }
 endef
+
+# Scan shift of a netlist on the kit's cell models, without their timing
+# $(call scan_shift,FILE_LIST,INCLUDE_DIR,LOG)
+define scan_shift
+$(SIM) sim -f $(1) +incdir+$(2) --top scan_shift_tb --seed 1 -nospecify --threads 4 > $(3) 2>&1
+endef
