@@ -1,0 +1,50 @@
+# Scan shift of the routed netlist, included by the top Makefile
+
+SCAN_DIR := $(BUILD)/scan
+scan_netlist := $(LAYOUT_DIR)/6_final.v
+scan_cell_models = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+scan_sources := tb/slink_phy_feed_pkg.sv views/fakeram7_256x256_model.sv views/slink_phy_model.sv
+scan_verdict = if [ $$status -eq 0 ] && tail -n 1 $(1) | grep -qx 'SCAN SHIFT PASS'; then \
+  echo 'SCAN SHIFT PASS'; else echo 'SCAN SHIFT FAIL'; exit 1; fi
+
+.PHONY: scan-shift
+
+# The kit's models name only the RVT cells, so each file is copied under the
+# LVT and SLVT names that the netlist uses. The netlist is copied first, so
+# a layout run that rewrites it cannot change it between trace and run.
+# The check must fail on the damaged copy, on exactly the chains it broke,
+# before its verdict on the real netlist counts.
+scan-shift: $(scan_netlist)
+	@test -n '$(scan_cell_models)' || { echo "no cell models under $(FLOW_HOME)"; echo 'SCAN SHIFT FAIL'; exit 1; }
+	@rm -rf $(SCAN_DIR)
+	@mkdir -p $(SCAN_DIR)/cells $(SCAN_DIR)/damaged $(SCAN_DIR)/final
+	@cp $(scan_netlist) $(SCAN_DIR)/final/netlist.v
+	@for model in $(scan_cell_models); do \
+	  for vt in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model > $(SCAN_DIR)/cells/$$(basename $$model .v)_$$vt.v || exit 1; \
+	  done; \
+	done
+
+	@python3 scripts/scan_chains.py damage $(SCAN_DIR)/final/netlist.v $(SCAN_DIR)/damaged/netlist.v \
+	  > $(SCAN_DIR)/damaged/broken_chains.txt
+	@for run in damaged final; do \
+	  python3 scripts/scan_chains.py trace $(SCAN_DIR)/$$run/netlist.v $(SCAN_DIR)/$$run \
+	    > $(SCAN_DIR)/$$run/trace.log || { cat $(SCAN_DIR)/$$run/trace.log; echo 'SCAN SHIFT FAIL'; exit 1; }; \
+	  { ls $(SCAN_DIR)/cells/*.v; \
+	    printf '%s\n' $(scan_sources) $(SCAN_DIR)/$$run/netlist.v tb/scan_shift_tb.sv; } > $(SCAN_DIR)/$$run/files.f; \
+	done
+
+	@if $(call scan_shift,$(SCAN_DIR)/damaged/files.f,$(SCAN_DIR)/damaged,$(SCAN_DIR)/damaged/run.log); then \
+	  echo "scan shift passed the damaged netlist"; echo 'SCAN SHIFT FAIL'; exit 1; fi
+	@tail -n 1 $(SCAN_DIR)/damaged/run.log | grep -qx 'SCAN SHIFT FAIL' \
+	  || { tail -n 20 $(SCAN_DIR)/damaged/run.log; echo "scan shift did not finish on the damaged netlist"; echo 'SCAN SHIFT FAIL'; exit 1; }
+	@grep -E '^chain [0-9]+ .*FAIL' $(SCAN_DIR)/damaged/run.log | cut -d ' ' -f 2 | paste -sd ' ' \
+	  | diff -q - $(SCAN_DIR)/damaged/broken_chains.txt > /dev/null \
+	  || { cat $(SCAN_DIR)/damaged/run.log; echo "scan shift failed other chains than the damaged $$(cat $(SCAN_DIR)/damaged/broken_chains.txt)"; \
+	       echo 'SCAN SHIFT FAIL'; exit 1; }
+	@echo "Damaged netlist fails on chains $$(cat $(SCAN_DIR)/damaged/broken_chains.txt), as it must"
+
+	@cat $(SCAN_DIR)/final/trace.log
+	@$(call scan_shift,$(SCAN_DIR)/final/files.f,$(SCAN_DIR)/final,$(SCAN_DIR)/final/run.log); status=$$?; \
+	  tail -n 40 $(SCAN_DIR)/final/run.log | grep -vx 'SCAN SHIFT [A-Z]*'; \
+	  $(call scan_verdict,$(SCAN_DIR)/final/run.log)
