@@ -562,8 +562,15 @@ One tree serves ``clk``. The SRAM clock pins join the register tree after it
 is built, about 40 ps ahead of their bank registers, because reads have some
 500 ps to spare and the 50 ps hold at the SRAM inputs would otherwise take
 several buffers on each of 5,320 inputs. The PHY ``clk`` pins are clocked
-68 ps ahead of their port registers (see Clock offset). Vt mix: LVT for the
-base, SLVT only where repair needs it, at most 32% of cells.
+68 ps ahead of their port registers (see Clock offset). At SS the tree
+reaches the registers of ``clk`` within 470 ps, half the period, so that the
+chip's tree can balance the block against its neighbours with buffers alone,
+and keeps them within 94 ps of each other, a tenth of the period, because a
+wider spread costs hold buffers between distant registers and moves the port
+registers away from the mean arrival that the port budgets count from. The SRAM and PHY clock pins are left out of both figures, because
+they are offset on purpose. Vt mix: LVT for the base, SLVT only where repair
+needs it, at most 32% of cells. ``make metrics`` measures these figures and
+the utilization on the routed block.
 
 Unit boundaries
 ---------------
