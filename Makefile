@@ -25,6 +25,7 @@ content_hash = $(firstword $(shell { echo '$(TOOL_VERSIONS)'; sha256sum $(1) 2>/
 stale = $(if $(and $(wildcard $(1)),$(filter $(2),$(file < $(1).sha256))),,FORCE)
 
 include flow/layout.mk
+include flow/handoff.mk
 include scripts/scan.mk
 
 .PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts synth equiv early early-synth bench signoff FORCE

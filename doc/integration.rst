@@ -61,3 +61,72 @@ Hand-off views are the GDS, the block's LEF abstract and its Liberty timing
 model at SS, TT and FF, the PHY views, the netlist, the SPEF and the
 constraints of both modes. Figures that depend on the SRAM view are estimates,
 because that view is typical-only and is derated by 10% at every corner.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the block into ``build/handoff/``. It
+takes them from the final layout as ``make finish gds`` left it and does not
+rebuild that layout, so the views describe the run that made them. The first
+line of ``manifest.txt`` names the commit of that run, and the other lines give
+the SHA-256 of each file. If the layout changes while the views are written,
+the target fails and must be run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``utena_spm.lef``
+     - abstract with the signal pins on the block's edges (M4 on the east and
+       west, M5 on the north and south), VDD and VSS on their M8 and M9
+       straps, and obstructions covering M1 to M7
+   * - ``utena_spm_ss.lib``, ``utena_spm_tt.lib``, ``utena_spm_ff.lib``
+     - timing model of the cell ``utena_spm`` at each corner
+   * - ``utena_spm.v``
+     - final netlist without tap, fill and decap cells
+   * - ``utena_spm.spef``
+     - parasitics of the routed block, for every corner
+   * - ``utena_spm.sdc``, ``utena_spm_shift.sdc``
+     - constraints of the functional and scan shift modes, which source the
+       sign-off helper for the port budgets
+   * - ``slink_phy.lef``, ``slink_phy_ss.lib``, ``slink_phy_tt.lib``,
+       ``slink_phy_ff.lib``
+     - the PHY's abstract and timing views, as the block was timed with them
+   * - ``utena_spm.gds``
+     - layout, with the SRAMs and PHYs as empty cells
+   * - ``manifest.txt``
+     - commit and SHA-256 of the files above
+
+The abstract is the router's own, from which we remove the cover of the
+implant layers, M8 and M9, and to which we add the M8 straps as shapes of the
+supply pins. The chip then sees the mesh as VDD and VSS metal it can connect
+to, instead of a blocked area.
+
+Each timing model is written in a session that loads one corner only,
+because with several corners loaded the FF model would carry the SS
+clock-to-output and hide hold misses at the chip. The SS model reads the SS
+cell libraries and ``views/slink_phy_ss.lib``, the TT and FF models the
+matching ones, and all three read the SRAM's single view and the same SPEF,
+since the platform has one set of extraction rules. They are timed with
+``constraints/utena_spm_views.sdc``. It holds the functional clocks, derates,
+case analysis and port budgets, but no uncertainty, driving cell or load,
+which the chip adds itself. The models drop every exception with ``-to``, so
+that file cuts the reset pins with ``-from`` alone and declares ``clk`` and
+``ring_clk`` asynchronous. Each model has clock-to-output arcs on the 74
+AXI4-Stream and ring outputs, setup and hold on the 10 AXI4-Stream and ring
+inputs, and the clock tree and period of both clocks. The resets, test
+controls and scan ports have no arcs, and the lane pins only their
+capacitance.
+
+Note that the models' setup, hold, pulse width and period checks include the
+block's derates, while their clock-to-output and clock tree arcs do not. The
+chip's own derates and uncertainty apply to the models as to any cell.
+
+``make handoff`` then reads every view back in a fresh session. The abstract
+is read with the technology LEF, and each model alone. Both must carry exactly
+the 128 ports of the netlist, every signal pin must have a shape on the edge
+on M1 to M7, and the obstructions must be on M1 to M7 only. The FF
+clock-to-output of ``m_axis_tvalid`` must be smaller than the SS one. Before
+its verdict counts, the same check must reject the SS model given as the FF
+model.
