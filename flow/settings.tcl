@@ -223,7 +223,9 @@ set clock_wire_layer M5
 set clock_max_skew 30
 set sram_clock_lead 40
 set phy_clock_lead 68
-set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# A buffer below x4 drives two SRAM clock pins with an edge over the 320 ps
+# slew limit at SS, so the lead is set by the tree net it hangs on instead.
+set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 proc register_clock_pins {points} {
   set clock_pins {}
