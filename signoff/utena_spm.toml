@@ -50,12 +50,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each into a two-stage synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the synchronizer flops take their scan inputs and the tester holds both reset pins high"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_registers/settings_request*", "u_registers/settings_ack*", "u_registers/core_active*", "u_registers/snapshot_request*", "u_registers/snapshot_ack*"]
 reason = "request, acknowledge and core-active flags of the four-phase handshakes between clk and ring_clk"
