@@ -101,3 +101,23 @@ flow itself, not by sign-off.
      -
      -
      - signoff-timing-r7
+   * - R9
+     - 9f62e6d
+     - routed, finish, GDS
+     - +18.1
+     - 0
+     - +17.7 (SS), +4.6 (FF)
+     - 2 edges, one track each
+     - 0
+     - 77,570
+     - shift-hold-and-port-buffers
+   * - R10
+     - a235329
+     - routed, finish, GDS
+     - +24.0
+     - 0
+     - +18.4 (SS), +4.6 (FF)
+     - 2 edges, one track each
+     - 0
+     - 77,584
+     - shift-hold-and-port-buffers
