@@ -14,9 +14,9 @@ from ``scan_in`` to the first flop of each chain, or from flop to flop along
 the chains, so hold was never repaired on them. The flow now reads its own
 constraints, which source the functional ones, free the test controls, give
 the scan ports the shift budgets and bound the controls' trees to one core
-period. Hold repair after the tree then found 654 endpoints, most of them
-scan inputs between neighbouring flops behind different clock gates, and
-added 2,556 buffers (R9).
+period. Hold repair after the tree then found 654 endpoints, the worst of
+them scan inputs (-48 ps at ``u_cost/cost_x[6]``), and added 2,556 buffers
+(R9).
 
 The first try also bounded ``test_mode`` to ``scan_out[8]`` at 941 ps, against
 the 5 ns output budget of the ring domain, which set a required time of
