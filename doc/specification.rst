@@ -16,6 +16,10 @@ Ports and registers are listed in the interface document (Utena-SPM interface).
 This document gives the operation, the sizes and margins, and the physical
 plan.
 
+The RTL is frozen at commit ddbd628. From then on a change to it needs a
+reason from a report, a review or a failing test, and its commit message
+names that reason.
+
 Clocks, resets and modes
 ------------------------
 
