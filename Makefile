@@ -28,7 +28,7 @@ include flow/layout.mk
 include flow/handoff.mk
 include scripts/scan.mk
 
-.PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts synth equiv early early-synth bench signoff FORCE
+.PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth bench signoff FORCE
 .DEFAULT_GOAL := all
 
 all: synth
@@ -101,14 +101,31 @@ early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/bench
+
+# Static drop at the PHY supply pins, from the whole sign-off run's files
+# The check must first reject a damaged copy of those files.
+SIGNOFF_OUT := $(BUILD)/signoff/full
+phy_ir_dir := $(BUILD)/phy_ir
+
+phy-ir:
+	@rm -rf $(phy_ir_dir)
+	@mkdir -p $(phy_ir_dir)
+	@python3 scripts/phy_ir.py damage $(SIGNOFF_OUT) $(phy_ir_dir)/damaged
+	@if python3 scripts/phy_ir.py check $(phy_ir_dir)/damaged $(LAYOUT_DIR)/6_final.def \
+	  > $(phy_ir_dir)/damaged.log; then echo "phy_ir passed the damaged files"; exit 1; fi
+	@grep -q "VDD: drop .* is over" $(phy_ir_dir)/damaged.log && grep -q "no power in" $(phy_ir_dir)/damaged.log \
+	  || { cat $(phy_ir_dir)/damaged.log; echo "phy_ir missed a fault of the damaged files"; exit 1; }
+	@echo "phy_ir rejects the damaged files"
+	@python3 scripts/phy_ir.py check $(SIGNOFF_OUT) $(LAYOUT_DIR)/6_final.def > $(phy_ir_dir)/phy_ir.rpt; \
+	  status=$$?; cat $(phy_ir_dir)/phy_ir.rpt; exit $$status
 
 # The whole sign-off: the layout to GDS, the command itself, then the
 # project's own checks of what it does not measure
 signoff:
 	$(MAKE) synth finish gds bumps
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/full
-	$(MAKE) check-keepouts four-state dpc-builds
+	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT)
+	$(MAKE) check-keepouts metrics scan-shift phy-ir four-state dpc-builds handoff
 
 # Continuous integration
 ci:

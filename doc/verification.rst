@@ -181,3 +181,54 @@ warm-up traffic is one event per 8 cycles per side, and at DPC 8 also the
 workload. Below DPC 4 the workload is not run, because a slot with a left
 event then lasts ``ceil(16 / DPC)`` cycles and the design cannot take one left
 event every four cycles by construction (133 M events/s at DPC 2).
+
+Checks of the netlist and the layout
+------------------------------------
+
+Sign-off checks the testbench on the synthesized and the final netlist, the
+equivalence, timing, power, IR drop and the decks. The project's own scripts
+cover what it does not measure. Each must first fail on a bad input that is
+built or committed for it, before its verdict on the real design counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - what it checks
+     - bad input it must reject
+   * - ``make four-state``
+     - four-state RTL run in which no control output is unknown after each
+       reset
+     - a packer that leaves ``tvalid`` unknown
+   * - ``make scan-shift``
+     - the nine chains of the routed netlist traced from ``scan_out`` back to
+       ``scan_in``, then a flush and a pseudo-random pattern through each,
+       which must reach ``scan_out`` after exactly the traced length and with
+       the traced inversion parity (zero delay, no capture)
+     - a copy with two chains crossed, one scan enable tied off and one
+       extra inverter, which must fail on exactly the broken chains
+   * - ``make metrics``
+     - utilization, SLVT share, and clock insertion and skew at the registers
+       of each clock at SS, on the final database and its SPEF
+     - a damaged copy with four extra PHYs, every cell SLVT and one register
+       behind twelve buffers
+   * - ``make check-keepouts``
+     - no cell in a PHY or its 8 um halo, and no foreign signal wire over
+       them on M1 to M7
+     - ``tests/cases/keepout_bad.def``
+   * - ``make phy-ir``
+     - the worst static drop on each PHY's VDD and VSS pins, from sign-off's
+       voltage files, and the 30 mA that sign-off's power gives each PHY
+     - a copy of those files with every VDD node 3% low and one PHY's power
+       left out
+   * - ``make handoff``
+     - the hand-off views read back in fresh sessions, with the ports of the
+       netlist, and the FF clock-to-output below the SS one
+     - the SS model given as the FF model
+   * - ``make dpc-builds``
+     - latency and rate at DPC 2 and 8
+     - none: the figures are held to the specification's limits
+
+The scan shift run does not check capture, and runs without timing. The
+static checks of scan (no chain ends on a synchronizer's first stage, eight
+balanced core chains and one ring chain) are in ``make check-floorplan``.
