@@ -121,3 +121,13 @@ flow itself, not by sign-off.
      - 0
      - 77,584
      - shift-hold-and-port-buffers
+   * - R11
+     - ab2daa8, whole sign-off
+     - routed (R10)
+     - +23.3
+     - 0
+     - +16.7 (SS), +4.1 (FF), both modes
+     -
+     - 0 beyond stock rules
+     -
+     - whole-signoff-r10
