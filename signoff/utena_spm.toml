@@ -35,11 +35,10 @@ name = ["lane_left_*", "lane_right_*"]
 reason = "differential sensor lanes end at the PHY lane pins and carry no digital timing"
 
 # Power
-# Each SRAM is taken as accessed every cycle, as the specification's drop
-# budget does; the PHY's 30 mA is in its own timing views.
-
-[power.macro_mw]
-fakeram7_256x256 = 3.0
+# The specification's drop budget takes each SRAM at 3 mW, accessed every
+# cycle. The SRAM view already draws 1.345 pJ on each clock edge, 2.9 mW at
+# 1.0625 GHz, and 0.13 mW of leakage, so no power is added to it. The PHY's
+# 30 mA is in its own timing views.
 
 # Crossings
 
