@@ -10,57 +10,58 @@ on AXI4-Stream. The block is one flat level, `utena_spm`, in ASAP7 at
 1.0625 GHz (941 ps), with about 64,000 cells, 20 `fakeram7_256x256` macros
 and two `slink_phy` macros.
 
-![Routed layout, run R7](doc/images/routed.png)
+![Routed layout, run R10](doc/images/routed.png)
 
-Routed layout of run R7 (commit b5d585c): the PHYs against the west edge with
+Routed layout of run R10 (commit a235329): the PHYs against the west edge with
 their halos, left banks in the north row, right banks in the south row, left
 bank 4 and right bank 4 in the middle row beside the cost array. The placed
-layout and the placement's congestion estimate of the same run are in
+layout and the placement's congestion estimate of an earlier run are in
 `doc/images/placed.png` and `doc/images/congestion.png`.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold
-uncertainty; hold also at FF. Run R8 is sign-off's timing group alone on the
-routed layout of R7; the whole sign-off run has not been made yet.
+uncertainty; hold also at FF. Run R11 is the first whole sign-off run, on the
+routed layout of R10: `SIGNOFF FAIL`, with 26 checks passed and `gatesim` and
+`ir` failed. Both misses are listed in `signoff/pending`. The design is not
+signed off.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| core clock setup | 941 ps at SS | sign-off +26.7 ps in func; +12.8 ps placed before the tree | R8, R7 |
-| hold | no violation at SS and FF, both modes | sign-off func +18.4 ps at SS, +1.7 ps at FF; shift -65.2 ps at 9 `scan_in` endpoints | R8 |
-| PHY port paths | 612 ps each way at SS and FF | met within the func figures above | R8 |
-| clock skew, port skew, clock slew | sign-off's clock limits | 70.5 ps, 32.5 ps, 27 ps at SS; clocks check passes | R8 |
-| port buffers | a buffer at each switching port | 22 ports without one | R8 |
-| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | bench `test=workload`, CI on commit 2477f26 |
-| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | bench `test=latency` and `make dpc-builds`, CI on commit 2477f26 |
-| cells | about 50,000 planned, 100,000 ceiling | 63,778 synthesized (63,404 logic); 75,776 routed without taps and fill | R5, R7 |
-| starting utilization | 53% at 4:3 | core 436.3 x 328.3 um; 53.7% placed, 54% routed | R7 |
-| SLVT share | at most 32% of cells | 15.6% routed | R7 |
-| channel density | at most 60% | 27 to 45% | R5 |
-| router violations | none | 0 | R7 |
-| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | `make check-keepouts` on R7 |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | `signoff --only coverage`, commit 1b64ca2 |
-| mutants | 26 of 30, 14 of 20 in control | pass, 4 survivors, each listed with its reason in the verification plan | CI on commit 2477f26 |
+| core clock setup | 941 ps at SS | +23.3 ps (`u_intake_right/pop` to `u_phy_right/pop`) | R11 |
+| hold | no violation at SS and FF, both modes | +16.7 ps at SS, +4.1 ps at FF, func and shift | R11 |
+| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R11 |
+| clock skew, port skew, clock slew | sign-off's clock limits | 39.7 ps, 17.2 ps, 25.3 ps at SS; clocks check passes | R11 |
+| clock insertion and skew at the registers | at most 470 ps and 94 ps at SS | 368 to 414 ps, 46.0 ps (`make metrics`) | R10 |
+| port buffers | a buffer at each switching port | every port | R11 |
+| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | R11 (bench) |
+| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | R11 (bench), `make dpc-builds` |
+| cells | about 50,000 planned, 100,000 ceiling | 63,778 synthesized (63,404 logic); 75,023 placed without taps and fill | R11 |
+| starting utilization | 53% at 4:3 | core 436.3 x 328.3 um, die 445.0 x 337.0 um; 54.2% routed | R11 |
+| SLVT share | at most 32% of cells | 22.9% | R10 (`make metrics`) |
+| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R11 |
+| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | `make check-keepouts` on R10 |
+| static IR drop | at most 2% per rail, PHY pins included | 4.54% VDD, 5.51% VSS, worst at the PHY pins | R11, `make phy-ir` |
+| gate-level simulation | the bench passes on both netlists | all but the scrub run on the routed netlist | R11 |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | R11 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | R11 |
+| scan shift through every chain | flush and pattern pass | 8 chains of 1,550 and one of 100 pass | `make scan-shift` on R10 |
 | control outputs after each reset, four-state | none unknown | none unknown | `make four-state` |
-| static IR drop | at most 2% per rail, PHY pins included | not run | |
-| DRC and LVS of the GDS | clean | not run on R7 | |
 
-Closed: the RTL, the testbench and reference model with coverage and
-mutants, the constraints of both modes, the flow through placement on the
-designed floorplan, and a first pass through the clock tree and routing to a
-GDS with timing met and no router violation. Open: hold in scan shift at the
-`scan_in` ports and the port buffers (both in `signoff/pending`), the whole
-sign-off run (IR drop, DRC, LVS, gate-level simulation, equivalence of the
-routed netlist and the rest), the scan shift simulation of the routed netlist
-and the hand-off views. The RTL is not frozen
-yet, and the design is not signed off.
+The RTL is frozen at commit ddbd628 (see the specification). Closed: the RTL,
+the testbench and reference model with coverage and mutants, the constraints
+of both modes, the flow from synthesis to GDS with timing met in both modes
+and no DRC violation, the project's own checks and the hand-off views. Open:
+the static drop at the PHY supply pins and across the mesh, and the scrub run
+on the routed netlist, whose `scan_en` window shifts the chains (see
+`runs/whole-signoff-r10.rst`).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the reference model's self-check, synthesis, the testbench and
-mutants under sign-off (`signoff run signoff/utena_spm.toml --only
-lock,design,bench,mutants`), the flow through placement, the floorplan and
+needs. It runs the reference model's self-check, synthesis, the testbench,
+mutants and coverage under sign-off (`signoff run signoff/utena_spm.toml
+--only lock,design,bench,mutants,coverage`), the flow through placement, the floorplan and
 scan check, the equivalence proof of the placed netlist against the RTL, and
 the early sign-off on the placed DEF, the builds at DPC 2 and 8 and the
 four-state run. It takes about 20 minutes on 8 cores.
@@ -78,6 +79,10 @@ four-state run. It takes about 20 minutes on 8 cores.
 | `make model-check` | the reference model's self-check against every case |
 | `make cts`, `make route`, `make finish`, `make gds` | clock tree, routing, fill and the GDS |
 | `make check-keepouts` | PHY keep-outs of the routed layout |
+| `make metrics` | utilization, SLVT share, clock insertion and skew of the routed layout |
+| `make scan-shift` | flush and pattern through every scan chain of the routed netlist |
+| `make phy-ir` | static drop at the PHY supply pins, from the whole sign-off run's files |
+| `make handoff` | the block's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS and the PHY views in `build/handoff/` |
 | `make signoff` | the whole sign-off on a rebuilt GDS, then the project's own checks |
 | `make doc-pictures`, `make routed-picture` | the pictures in `doc/images/` |
 
@@ -109,8 +114,8 @@ The team's tools, their versions and which one runs each step are in
 | `tb/` | the testbench and the package that feeds the PHY models |
 | `views/` | PHY abstract, timing views and simulation model, SRAM model |
 | `model/` | reference model and the generator of `tests/cases/` |
-| `constraints/` | one SDC per mode |
+| `constraints/` | one SDC per mode, the flow's constraints and those of the timing views |
 | `flow/` | one layout script per stage, settings and the make rules |
-| `scripts/` | the floorplan check and the PHY view generator |
+| `scripts/` | the floorplan, keep-out, scan chain, hand-off and PHY drop checks, the bump and PHY view generators |
 | `tools/` | tool settings, the synthesis script and the equivalence job |
 | `signoff/` | sign-off configuration, locked limits and open items |
