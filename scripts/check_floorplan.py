@@ -403,15 +403,20 @@ def check_scan(design, macros, settings, misses):
             misses.append(f"scan: {plain(name)} and {plain(successor[key])} share one scan source")
         successor[key] = name
 
+    # Each scan_out is driven by its AND gate, through the port's buffers
     ends = {}
-    for name, component in components.items():
-        net = pin_net.get((name, "Y"))
-        if net is None or not component["master"].startswith("AND2"):
+    for port in design["pins"]:
+        if not port.startswith("scan_out"):
             continue
-        ports = [pin for owner, pin in nets[net]["connections"] if owner == "PIN" and pin.startswith("scan_out")]
-        if ports:
-            inputs = [source(name, pin, "data") for pin in ("A", "B")]
-            ends[ports[0]] = inputs
+        net = pin_net.get(("PIN", port))
+        for _ in range(8):
+            owner, pin = driver.get(net, (None, None))
+            if owner in components and components[owner]["master"].startswith("BUF"):
+                net = pin_net.get((owner, "A"))
+                continue
+            break
+        if owner in components and components[owner]["master"].startswith("AND2"):
+            ends[port] = [source(owner, pin, "data") for pin in ("A", "B")]
 
     chains = {}
     chained = set()
