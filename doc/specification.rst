@@ -555,12 +555,22 @@ Power grid and clock tree
 
 Signals use M1 to M7. The mesh runs on M8 (horizontal) and M9 (vertical).
 Cell rails on M1 and M2 rise through M5 straps, which also reach the SRAMs' M4
-supply pins. M8 straps cross each PHY's M7 supply pins. The block is fed from
-a bump array of 50 um pitch per rail, VDD and VSS staggered, with one VDD and
-one VSS bump over each PHY, given to sign-off as points on the straps under
-each 16 um pad. Over each PHY, its halo and its intake, M8 and M9 run about
-2 um wide at 15 um pitch or closer. The drop budget is 2% of each rail at every
-pin, with each SRAM at 3 mW and each PHY at 30 mA.
+supply pins. M8 straps cross each PHY's M7 supply pins. The drop budget is 2%
+of each rail at every pin, with each SRAM at 3 mW and each PHY at 30 mA.
+
+Sign-off draws each PHY's 30 mA at the middles of its M7 supply pins, four of
+each rail, 0.54 um wide and as tall as the PHY, so the drop there is set by
+the length of pin between that point and the nearest M8 strap of its rail, and
+by the path from there to a bump. M8 and M9 therefore run 2 um wide with a
+strap of each rail every 6 um over the whole block, the densest mesh at that
+width, since wide straps on M8 and M9 need 1 um of spacing. A strap of each
+rail then passes within 0.7 um of the pin middles of both PHYs. With straps
+every 15 um, the nearest one lay 5 to 8 um along the pins, and the PHY pins
+dropped 4.5 to 5.5% (run R11).
+
+The block is fed from a bump array of 50 um pitch per rail, VDD and VSS
+staggered, with one VDD and one VSS bump over each PHY, given to sign-off as
+points on the straps under each 16 um pad.
 
 One tree serves ``clk``. The SRAM clock pins join the register tree after it
 is built, about 40 ps ahead of their bank registers, because reads have some

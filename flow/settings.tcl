@@ -56,7 +56,9 @@ set strap_m6_pitch 10.8
 set strap_m7_width 0.544
 set strap_m7_pitch 21.6
 set mesh_width 2.0
-set mesh_pitch 15.0
+# A strap of each rail every 6 um, the densest at 2 um width, so that one
+# passes within 0.7 um of the middles of the PHY supply pins
+set mesh_pitch 6.0
 set mesh_m8_m9_cut_pitch 0.114
 set strap_m6_m7_cut_pitch {0.34 0.08}
 
