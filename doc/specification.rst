@@ -569,8 +569,15 @@ every 15 um, the nearest one lay 5 to 8 um along the pins, and the PHY pins
 dropped 4.5 to 5.5% (run R11).
 
 The block is fed from a bump array of 50 um pitch per rail, VDD and VSS
-staggered, with one VDD and one VSS bump over each PHY, given to sign-off as
-points on the straps under each 16 um pad.
+staggered by half a pitch both ways, so that bumps of the two rails stand
+35 um apart. The array is aligned to the PHYs: a VSS bump stands at the height
+of each PHY's pin middles, over its VSS pins 30 and 40 um from its west edge,
+and VDD bumps stand 25 um above and below it, over its VDD pins at 5 and
+15 um, so that two VDD and three VSS bumps lie over each PHY. Both PHYs share
+one column, and their pin middles differ in height by 0.88 um more than four
+pitches, so the array stands midway between the two alignments. Each bump is
+given to sign-off as the points on the straps of its rail under its 16 um pad,
+at the pad's centre line. The PHY pins then drop at most 1.77% (run R12).
 
 One tree serves ``clk``. The SRAM clock pins join the register tree after it
 is built, about 40 ps ahead of their bank registers, because reads have some

@@ -4,9 +4,15 @@
 Usage: bump_sources.py FINAL.def OUT.toml
 
 The block is fed from a bump array of 50 um pitch per rail, VDD and VSS
-staggered by half a pitch in both directions, with one VDD and one VSS bump
-over each PHY. Each bump feeds the M9 straps of its net that lie under its
-16 um pad, at the pad's centre line.
+staggered by half a pitch in both directions, so that neighbouring bumps of
+the two rails stand 35 um apart. The array is aligned to the PHYs, which
+draw 30 mA each through the middles of their M7 supply pins: a VSS bump
+stands at the height of the pin middles, over the PHY's VSS pins at 30 and
+40 um, and VDD bumps stand 25 um above and below it, over the VDD pins at 5
+and 15 um. Both PHYs share one column, and their pin middles differ in height
+by a little more than four pitches, so the array takes the mean of the two
+offsets. Each bump feeds the M9 straps of its net that lie under its 16 um
+pad, at the pad's centre line.
 """
 
 import re
@@ -16,6 +22,12 @@ PITCH = 50.0
 PAD = 16.0
 LAYER = "M9"
 PHY_MASTER = "slink_phy"
+PHY_WIDTH = 45.0
+PHY_HEIGHT = 110.0
+# The PHY's supply pins run its whole height; sign-off draws its current at
+# their middles. VSS pins stand at 10, 20, 30 and 40 um from its west edge.
+PHY_PIN_MIDDLE = 55.0
+PHY_VSS_X = 35.0
 
 
 def read_def(path):
@@ -46,21 +58,30 @@ def read_def(path):
     return die, straps, phys
 
 
+def array_offset(phys):
+    """Offset of the VSS sites from the origin, in x and y, aligned to the PHYs."""
+    x = phys[0][1] + PHY_VSS_X
+    residues = [(y + PHY_PIN_MIDDLE) % PITCH for _, _, y in phys]
+    base = residues[0]
+    unwrapped = [base + ((r - base + PITCH / 2) % PITCH - PITCH / 2) for r in residues]
+    return x % PITCH, (sum(unwrapped) / len(unwrapped)) % PITCH
+
+
 def bumps(die, phys):
     width, height = die[2] - die[0], die[3] - die[1]
-    grid = {"VDD": [], "VSS": []}
-    for net, offset in (("VDD", PITCH / 4), ("VSS", 3 * PITCH / 4)):
-        y = offset
-        while y < height:
-            x = offset
-            while x < width:
-                grid[net].append((x, y))
-                x += PITCH
-            y += PITCH
-    # One bump of each rail over each PHY body (45 x 110 um), 30 um apart
-    for _, x, y in phys:
-        grid["VDD"].append((x + 22.5, y + 40.0))
-        grid["VSS"].append((x + 22.5, y + 70.0))
+    vss_x, vss_y = array_offset(phys)
+    grid = {}
+    for net, (x_start, y_start) in (("VSS", (vss_x, vss_y)),
+                                    ("VDD", ((vss_x + PITCH / 2) % PITCH, (vss_y + PITCH / 2) % PITCH))):
+        grid[net] = [(x_start + PITCH * i, y_start + PITCH * j)
+                     for i in range(int(width // PITCH) + 1)
+                     for j in range(int(height // PITCH) + 1)
+                     if x_start + PITCH * i < width and y_start + PITCH * j < height]
+    for name, x, y in phys:
+        over = {net: sum(1 for bx, by in centres
+                         if x <= bx <= x + PHY_WIDTH and y <= by <= y + PHY_HEIGHT)
+                for net, centres in grid.items()}
+        print(f"{name}: {over['VDD']} VDD and {over['VSS']} VSS bumps over its body")
     return grid
 
 
