@@ -68,7 +68,8 @@
       "+test=time",
       "+test=links",
       "+test=random +seed=1",
-      "+test=scrub +shift_cycles=3000"
+      "+test=scrub +shift_cycles=3000",
+      "+test=scan_reset +shift_cycles=3000"
     ]
   },
   "spec": "doc/specification.rst",

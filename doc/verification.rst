@@ -136,6 +136,14 @@ Runs
        3,000 cycles of ``scan_en`` in a quiet gap (no pop, ``lane_ctrl`` at 0,
        results unchanged after it), and 300 ticks of time-high words at
        ``tick_shift`` 12, which stay on time only if scrub passes end
+   * - ``test=scan_reset +shift_cycles=3000``
+     - 3,000 cycles of ``scan_en`` and ``test_mode`` in a quiet gap, as in
+       the shift mode, ended inside a ring reset and a longer core reset that
+       start 98 cycles before ``scan_en`` falls; no pop and ``lane_ctrl`` at
+       0 throughout the shift, then traffic with the results of a block fresh
+       from reset. The other port rules are not judged from the shift's start
+       until 48 cycles after it ends, the time both resets take to reach a
+       netlist's scrambled flops. Unlike ``scrub``, it holds for netlists.
 
 Every run fails when a word is presented later than planned, except the first
 time-high word of each side after a core reset.

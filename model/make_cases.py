@@ -32,6 +32,10 @@ TWO_PASS_CYCLES = 4000
 SCRUB_TRAFFIC_CYCLES = 16000
 SHIFT_GAP = 5000
 SHIFT_HOLD = 200
+# Resets that end shift mode in scan_reset: each outlasts the end of the shift
+# and the bench's settling time after it
+SCAN_CORE_RESET = 300
+SCAN_RING_RESET = 600
 # Room for two passes alone, the one running at a move and the one that starts
 # after it, where the planning rules count on one
 SCRUB_GAP = 2600
@@ -1037,10 +1041,40 @@ def scrub():
     return case
 
 
+def scan_reset():
+    """Shift mode in a quiet gap, ended inside resets of both domains.
+
+    The bench raises scan_en and test_mode in the gap and lowers them
+    SHIFT_OVERLAP cycles after the gap's end, where a ring reset and a core
+    reset have started. In a netlist the shift scrambles every flop of both
+    domains, so only the resets can bring the block back; both last well past
+    the end of the shift, and the ring reset ends after the core reset.
+    """
+    case = Case("scan_reset", 31)
+    clock = Clock(0, at_tick(0x2C6, TICK_SHIFT_RESET), 3.0)
+    open_case(case, clock)
+    region = Region(180, 120, 40, 30)
+    x, y = region.centre()
+    traffic(case, FIRST_EVENT_CYCLE, 4000, clock, region)
+
+    # The gap ends at the mark; the resets start two cycles later
+    reset = 4000 + SHIFT_GAP
+    case.command(reset - 2, SEGMENT_MARK)
+    case.command(reset, RING_RESET, SCAN_RING_RESET)
+    case.command(reset + 1, CORE_RESET, SCAN_CORE_RESET)
+    core_end = reset + 1 + SCAN_CORE_RESET
+    for side in (RIGHT, LEFT):
+        case.time_high(core_end, side, case.next_time(side, clock(core_end)))
+    restart = reset + SCAN_RING_RESET + CLEAR_QUIET
+    restart = case.lead_event(restart, LEFT, x, y, case.next_time(LEFT, clock(restart)))
+    traffic(case, restart + 4, restart + 4000, clock, region)
+    return case
+
+
 # latency_slow has its warm-up traffic at one event per 8 cycles, which a build
 # at DISP_PER_CYCLE 2 sustains.
 CASES = [workload, latency, stalls, core_reset, ring_reset, ring, borders, time_rules, links,
-         lambda: random_traffic(1), lambda: latency("latency_slow", 8), scrub]
+         lambda: random_traffic(1), lambda: latency("latency_slow", 8), scrub, scan_reset]
 
 
 def build(case):

@@ -443,7 +443,7 @@ module utena_spm_tb;
   always @(negedge ring_clk) begin
     ring_byte_t entry;
 
-    if (ring_expect.check) begin
+    if (ring_expect.check && !in_scan_settle(cycle_now)) begin
       if (ring_out_frame !== ring_expect.frame || (ring_expect.known && ring_out_data !== ring_expect.data))
         fail($sformatf("ring cycle %0d: ring_out frame %b data %02h, expected frame %b data %02h",
                        ring_cycle, ring_out_frame, ring_out_data, ring_expect.frame, ring_expect.data));
@@ -501,6 +501,19 @@ module utena_spm_tb;
 
   function automatic bit in_shift(longint cycle);
     return shift_from >= 0 && cycle >= shift_from && cycle < shift_until;
+  endfunction
+
+  // In the scan_reset run, test_mode rises with scan_en, as in the shift mode
+  // of the specification, and the shift ends inside resets of both domains.
+  // A shift leaves every flop of a netlist scrambled, so the ports are not
+  // judged from its start until the resets have taken hold: two stages of
+  // each reset synchronizer after scan_en falls, four ring cycles at most.
+  // Only the pop and lane_ctrl rules of scan_en itself apply in between.
+  localparam int SCAN_SETTLE = 48;
+  bit scan_reset_run = 1'b0;
+
+  function automatic bit in_scan_settle(longint cycle);
+    return scan_reset_run && shift_from >= 0 && cycle >= shift_from && cycle < shift_until + SCAN_SETTLE;
   endfunction
 
   function automatic void plan_shift();
@@ -651,15 +664,20 @@ module utena_spm_tb;
       m_axis_tready = 1'b1;
 
     scan_en = in_shift(cycle);
+    test_mode = scan_reset_run && in_shift(cycle);
 
     if (cycle < RESET_SETTLE)
       return;
 
     // Static outputs
-    if (scan_out !== 9'h000)
+    if (!in_scan_settle(cycle) && scan_out !== 9'h000)
       fail($sformatf("scan_out is %03h with test_mode low", scan_out));
 
     // Output stream
+    if (in_scan_settle(cycle)) begin
+      holding = 1'b0;
+      return;
+    end
     if (in_reset_hold(cycle)) begin
       if (valid !== 1'b0)
         fail("m_axis_tvalid is high during a core reset");
@@ -699,14 +717,16 @@ module utena_spm_tb;
 
     if (record.cycle < RESET_SETTLE)
       return;
+    if (in_shift(record.cycle - 1) && in_shift(record.cycle - 2))
+      fail($sformatf("%s pop while scan_en was high", side_name(side)));
+    if (in_scan_settle(record.cycle - 1))
+      return;
     if (record.cycle - last_pop[side] < POP_SPACING)
       fail($sformatf("%s pop in cycle %0d follows the one in cycle %0d",
                      side_name(side), relative(record.cycle), relative(last_pop[side])));
     last_pop[side] = record.cycle;
     if (in_pop_quiet(record.cycle))
       fail($sformatf("%s pop during a core reset or the clear after it", side_name(side)));
-    if (in_shift(record.cycle - 1) && in_shift(record.cycle - 2))
-      fail($sformatf("%s pop while scan_en was high", side_name(side)));
     if (!link_at(side, record.cycle - 2))
       fail($sformatf("%s pop while link_up was low", side_name(side)));
     if (!record.has_word) begin
@@ -770,7 +790,8 @@ module utena_spm_tb;
         check_pop(side, pops[side][pop_records_done[side]]);
         pop_records_done[side]++;
       end
-      if (cycle_now > RESET_SETTLE && in_reset_hold(cycle_now - 1) && lane_ctrl_seen[side] !== 8'h00)
+      if (cycle_now > RESET_SETTLE && in_reset_hold(cycle_now - 1) && !in_scan_settle(cycle_now - 1)
+          && lane_ctrl_seen[side] !== 8'h00)
         fail($sformatf("%s lane_ctrl is %02h during a core reset", side_name(side), lane_ctrl_seen[side]));
       if (in_shift(cycle_now - 1) && in_shift(cycle_now - 2) && lane_ctrl_seen[side] !== 8'h00)
         fail($sformatf("%s lane_ctrl is %02h while scan_en is high", side_name(side), lane_ctrl_seen[side]));
@@ -1143,7 +1164,8 @@ module utena_spm_tb;
     void'($value$plusargs("dpc=%d", params_value));
     void'($value$plusargs("shift_cycles=%d", shift_cycles));
     known_test = test_name inside {"workload", "latency", "stalls", "core_reset", "ring_reset",
-                                   "ring", "borders", "time", "links", "random", "scrub"};
+                                   "ring", "borders", "time", "links", "random", "scrub", "scan_reset"};
+    scan_reset_run = test_name == "scan_reset";
     case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
     void'($value$plusargs("case=%s", case_name));
     random_ready = test_name == "stalls";
