@@ -71,7 +71,12 @@ Modes
    In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both clocks
    run at 100 MHz and ``scan_en`` and ``test_mode`` are 1. ``scan_en`` holds
    ``pop``, ``lane_ctrl`` and every SRAM chip enable inactive. Scan chains 0
-   to 7 hold the core domain's flops and chain 8 the ring domain's.
+   to 7 hold the core domain's flops and chain 8 the ring domain's, except the
+   18 registers that drive the PHYs' ``pop`` and ``lane_ctrl`` pins: they stay
+   plain flops, whose D logic holds those pins at 0 while ``scan_en`` is high,
+   where a scan flop would show the chain's data to the PHY. A shift leaves
+   every other flop scrambled, and only resets of both domains that outlast
+   it make the block usable again.
    ``scan_out`` is 0 while ``test_mode`` is 0. The RTL declares the scan ports
    and ties ``scan_out`` to 0; the chains are stitched in the layout.
 

@@ -13,9 +13,62 @@ set tie_net [odb::dbNet_create $block scan_tie_low]
 [$tie findITerm L] connect $tie_net
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 
+# Registers that drive a PHY input, through inverters and buffers at most,
+# stay plain flops outside the chains. In shift mode scan_en must hold the
+# PHYs' pop and lane_ctrl at 0, which their D logic does only while the flop
+# takes D; a scan flop would show the chain's data at those pins instead.
+proc phy_input_registers {block} {
+  set registers {}
+  foreach phy [$block getInsts] {
+    if {[[$phy getMaster] getName] ne $::phy_master} {
+      continue
+    }
+    foreach iterm [$phy getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      while {$net ne "NULL"} {
+        set driver NULL
+        foreach candidate [$net getITerms] {
+          if {[$candidate isOutputSignal]} {
+            set driver $candidate
+          }
+        }
+        if {$driver eq "NULL"} {
+          break
+        }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[regexp {^(INV|BUF)} $master_name]} {
+          set net [[$inst findITerm A] getNet]
+        } else {
+          if {[string match DFF* $master_name]} {
+            dict set registers [$inst getName] [$phy getName]/[[$iterm getMTerm] getName]
+          }
+          break
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+set kept [phy_input_registers $block]
+dict for {name pin} $kept {
+  puts "Kept out of the chains: [plain_name $name], driving $pin"
+}
+puts "Kept [dict size $kept] registers that drive PHY inputs out of the chains"
+if {[dict size $kept] == 0} {
+  error "no register drives a PHY input"
+}
+
 # Flop swap
 set swapped 0
 foreach inst [$block getInsts] {
+  if {[dict exists $kept [$inst getName]]} {
+    continue
+  }
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} $master_name -> drive suffix]} {
     if {[string match DFF* $master_name]} {

@@ -386,10 +386,26 @@ def check_scan(design, macros, settings, misses):
             return owner, pin
         return None
 
+    # Only the registers that drive a PHY input stay out of the chains
+    phy_master = setting(settings, "phy_master")
+    phy_drivers = set()
+    for name, component in components.items():
+        if component["master"] != phy_master:
+            continue
+        for pin, info in macros[phy_master]["pins"].items():
+            if info.get("direction") == "INPUT":
+                start = source(name, pin, "data")
+                if start is not None and start[0] != "PIN":
+                    phy_drivers.add(start[0])
     flops = [name for name, component in components.items() if component["master"].startswith(("SDF", "DFF"))]
-    unscanned = [plain(name) for name in flops if not components[name]["master"].startswith("SDFH")]
+    unscanned = [plain(name) for name in flops
+                 if not components[name]["master"].startswith("SDFH") and name not in phy_drivers]
     if unscanned:
         misses.append(f"scan: {len(unscanned)} flops are not scan flops, such as {unscanned[0]}")
+    scanned_phy_drivers = [plain(name) for name in phy_drivers if components[name]["master"].startswith("SDFH")]
+    if scanned_phy_drivers:
+        misses.append(f"scan: {len(scanned_phy_drivers)} registers that drive PHY inputs are scan flops, "
+                      f"such as {scanned_phy_drivers[0]}")
     scan_flops = [name for name in flops if components[name]["master"].startswith("SDFH")]
 
     successor = {}

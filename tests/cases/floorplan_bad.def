@@ -8,11 +8,12 @@ DIEAREA ( 0 0 ) ( 200000 150000 ) ;
 ROW ROW_0 asap7sc7p5t 4320 4320 N DO 3500 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 4320 4590 FS DO 3500 BY 1 STEP 54 0 ;
 ROW ROW_2 asap7sc7p5t 4320 145350 N DO 3500 BY 1 STEP 54 0 ;
-COMPONENTS 8 ;
+COMPONENTS 9 ;
     - u_phy_left slink_phy + FIXED ( 12366 30000 ) N ;
     - u_store/u_left_bank_0/u_sram_even/u_ram fakeram7_256x256 + FIXED ( 80000 20000 ) FS ;
     - u_store/u_left_bank_0/u_sram_odd/u_ram fakeram7_256x256 + FIXED ( 140000 20000 ) FN ;
     - u_intake_left/port_valid_reg DFFHQNx1_ASAP7_75t_L + PLACED ( 60000 50000 ) N ;
+    - u_intake_left/pop_reg SDFHx1_ASAP7_75t_L + PLACED ( 70000 50000 ) N ;
     - u_core_reset_sync/stage1_reg SDFHx1_ASAP7_75t_L + PLACED ( 120000 4320 ) N ;
     - u_ring/in_frame_reg SDFHx1_ASAP7_75t_L + PLACED ( 125000 4320 ) N ;
     - scan_out_gate_0 AND2x2_ASAP7_75t_L + PLACED ( 130000 4320 ) N ;
@@ -36,7 +37,7 @@ SPECIALNETS 2 ;
     - VDD ( * VDD ) + ROUTED M9 2000 + SHAPE STRIPE ( 100000 0 ) ( 100000 150000 ) + USE POWER ;
     - VSS ( * VSS ) + ROUTED M8 2000 + SHAPE STRIPE ( 0 80000 ) ( 200000 80000 ) + USE GROUND ;
 END SPECIALNETS
-NETS 7 ;
+NETS 8 ;
     - clk ( PIN clk ) ( u_core_reset_sync/stage1_reg CLK ) ( u_ring/in_frame_reg CLK ) ( u_intake_left/port_valid_reg CLK ) + USE SIGNAL ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_ring/in_frame_reg SI ) + USE SIGNAL ;
     - frame ( u_ring/in_frame_reg QN ) ( u_core_reset_sync/stage1_reg SI ) + USE SIGNAL
@@ -45,5 +46,6 @@ NETS 7 ;
     - test_mode ( PIN test_mode ) ( scan_out_gate_0 B ) + USE SIGNAL ;
     - scan_out[0] ( scan_out_gate_0 Y ) ( PIN scan_out[0] ) + USE SIGNAL ;
     - m_axis_tdata[0] ( PIN m_axis_tdata[0] ) ( u_intake_left/port_valid_reg QN ) + USE SIGNAL ;
+    - pop_left ( u_intake_left/pop_reg QN ) ( u_phy_left pop ) + USE SIGNAL ;
 END NETS
 END DESIGN
