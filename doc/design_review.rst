@@ -1,15 +1,15 @@
 Utena-SPM design review
 =======================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and a second set of cases was later worked through
-the plan and the requirements. Each row below gives the failing case, its
+The plan went through a review before design work, against the requirements
+alone, and a second set of cases was later worked through the plan and the
+requirements. Each row below gives the failing case, its
 severity, the fix now in the specification (or the reason for none), and the
 test or run that shows the fix holds. Severity is serious where a requirement
 or a sign-off target would be missed or a result would be wrong.
 
 Bench runs are named as the testbench names them (``test=NAME``). The status
-of each run is in the README and in ``tb/pending``.
+of each run is in the README and in ``signoff/pending``.
 
 First review
 ------------
@@ -85,9 +85,12 @@ First review
      - Each PHY draws 4.2 W/mm2, and its pins read 3.4 to 7% of drop on a
        plain 50 um bump grid.
      - serious
-     - One bump of each rail over each PHY, bumps given as points, M8 and M9
-       about 2 um wide at 15 um pitch or closer over the PHY.
-     - sign-off ir and the drop at each PHY pin (not run yet)
+     - The bump array aligned to the PHYs, two VDD and three VSS bumps over
+       each, bumps given as points, M8 and M9 2 um wide at 6 um pitch per
+       rail over the whole block, a strap of each rail within 0.7 um of the
+       PHY pin middles.
+     - sign-off ir and ``make phy-ir`` (run R14: 1.77% VDD at the left PHY,
+       1.58% VSS at the right PHY; 4.54% and 5.51% at 15 um pitch in R11)
    * - 10
      - A right bank channel of 12 to 15 um had to hold about 760 to 880 um2
        of logic, 60 to 87% of it before the tree.

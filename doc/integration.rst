@@ -53,9 +53,15 @@ Physical
 
 The PHYs sit against the west edge with an 8 um keep-out each, and nothing of
 the chip may route over them below M8. All signal routing is on M1 to M7, and
-M8 and M9 carry the block's power mesh, which the chip feeds from a bump array
-of 50 um pitch per rail, with one VDD and one VSS bump over each PHY. Each PHY
-draws 30 mA from the core rail.
+M8 and M9 carry the block's power mesh, 2 um straps with one of each rail
+every 6 um. The block's drop was judged with a bump array of 50 um pitch per
+rail, VDD and VSS staggered by half a pitch, aligned so that a VSS bump stands
+at the height of the PHYs' supply pin middles, 35 um east of the PHYs' west
+edge, and two VDD and three VSS bumps lie over each PHY: in the block's own
+coordinates, VSS bumps at (47.4 + 50i, 18.4 + 50j) um and VDD bumps at
+(22.4 + 50i, 43.4 + 50j) um. A chip bump plan that leaves the PHYs fewer
+bumps, or farther from their pin middles, needs the drop judged again. Each
+PHY draws 30 mA from the core rail.
 
 Hand-off views are the GDS, the block's LEF abstract and its Liberty timing
 model at SS, TT and FF, the PHY views, the netlist, the SPEF and the

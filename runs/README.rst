@@ -131,3 +131,33 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      -
      - whole-signoff-r10
+   * - R12
+     - 9d7e8b5, cc66c5a
+     - routed, finish, GDS
+     - +21.2
+     - 0
+     - +18.1 (SS)
+     - not recorded
+     - 0
+     - 77,573
+     - mesh-bumps-and-scan-chains
+   * - R13
+     - 2e3d70b
+     - routed, finish, GDS
+     - +26.8
+     - 0
+     - +22.3 (SS), +8.6 (FF)
+     - none
+     - 0
+     - 77,586
+     - mesh-bumps-and-scan-chains
+   * - R14
+     - b3760c6, whole sign-off
+     - routed (R13)
+     - +27.3
+     - 0
+     - +21.7 (SS), +8.1 (FF); shift +3.2 (FF)
+     -
+     - 0 beyond stock rules
+     -
+     - mesh-bumps-and-scan-chains

@@ -72,6 +72,11 @@ says, and the run's expectation holds for the RTL only. The run stays in the
 bench and the miss is listed in ``signoff/pending``; a netlist needs a reset
 of both domains after shift, which the bench does not do yet.
 
+Correction, from runs R12 and R13: the design did not do what the
+specification says. In the routed netlist ``pop`` and ``lane_ctrl`` toggled
+at both PHYs during the shift, because their registers were scan flops; see
+``mesh-bumps-and-scan-chains``.
+
 IR drop
 -------
 

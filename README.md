@@ -10,9 +10,9 @@ on AXI4-Stream. The block is one flat level, `utena_spm`, in ASAP7 at
 1.0625 GHz (941 ps), with about 64,000 cells, 20 `fakeram7_256x256` macros
 and two `slink_phy` macros.
 
-![Routed layout, run R10](doc/images/routed.png)
+![Routed layout, run R13](doc/images/routed.png)
 
-Routed layout of run R10 (commit a235329): the PHYs against the west edge with
+Routed layout of run R13 (commit 2e3d70b): the PHYs against the west edge with
 their halos, left banks in the north row, right banks in the south row, left
 bank 4 and right bank 4 in the middle row beside the cost array. The placed
 layout and the placement's congestion estimate of an earlier run are in
@@ -21,40 +21,43 @@ layout and the placement's congestion estimate of an earlier run are in
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold
-uncertainty; hold also at FF. Run R11 is the first whole sign-off run, on the
-routed layout of R10: `SIGNOFF FAIL`, with 26 checks passed and `gatesim` and
-`ir` failed. Both misses are listed in `signoff/pending`. The design is not
-signed off.
+uncertainty; hold also at FF. Run R14 is the whole sign-off run on the routed
+layout of R13: `SIGNOFF OPEN`, with 27 checks passed and `gatesim` open, for
+the scrub run on the routed netlist, which is listed in `signoff/pending`. The
+design is not signed off.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| core clock setup | 941 ps at SS | +23.3 ps (`u_intake_right/pop` to `u_phy_right/pop`) | R11 |
-| hold | no violation at SS and FF, both modes | +16.7 ps at SS, +4.1 ps at FF, func and shift | R11 |
-| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R11 |
-| clock skew, port skew, clock slew | sign-off's clock limits | 39.7 ps, 17.2 ps, 25.3 ps at SS; clocks check passes | R11 |
-| clock insertion and skew at the registers | at most 470 ps and 94 ps at SS | 368 to 414 ps, 46.0 ps (`make metrics`) | R10 |
-| port buffers | a buffer at each switching port | every port | R11 |
-| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | R11 (bench) |
-| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | R11 (bench), `make dpc-builds` |
-| cells | about 50,000 planned, 100,000 ceiling | 63,778 synthesized (63,404 logic); 75,023 placed without taps and fill | R11 |
-| starting utilization | 53% at 4:3 | core 436.3 x 328.3 um, die 445.0 x 337.0 um; 54.2% routed | R11 |
-| SLVT share | at most 32% of cells | 22.9% | R10 (`make metrics`) |
-| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R11 |
-| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | `make check-keepouts` on R10 |
-| static IR drop | at most 2% per rail, PHY pins included | 4.54% VDD, 5.51% VSS, worst at the PHY pins | R11, `make phy-ir` |
-| gate-level simulation | the bench passes on both netlists | all but the scrub run on the routed netlist | R11 |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | R11 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | R11 |
-| scan shift through every chain | flush and pattern pass | 8 chains of 1,550 and one of 100 pass | `make scan-shift` on R10 |
+| core clock setup | 941 ps at SS | +27.3 ps (`u_intake_right/pop` to `u_phy_right/pop`) | R14 |
+| hold | no violation at SS and FF, both modes | func +21.7 ps at SS, +8.1 ps at FF; shift +10.3 ps at SS, +3.2 ps at FF | R14 |
+| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R14 |
+| port skew, clock slew | sign-off's clock limits | 24.4 ps at SS (limit 47.1), 32.1 ps at TT (limit 60); clocks check passes | R14 |
+| clock insertion and skew at the registers | at most 470 ps and 94 ps at SS | 351.6 to 418.0 ps, 66.4 ps (`make metrics`) | R13 |
+| port buffers | a buffer at each switching port | every port | R14 |
+| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | R14 (bench) |
+| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | R14 (bench), `make dpc-builds` |
+| cells | about 50,000 planned, 100,000 ceiling | 63,778 synthesized (63,404 logic); 75,425 placed without taps and fill | R14, R13 |
+| starting utilization | 53% at 4:3 | core 436.3 x 328.3 um, die 445.0 x 337.0 um; 54.2% routed | R13 |
+| SLVT share | at most 32% of cells | 10.8% | R13 (`make metrics`) |
+| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R14 |
+| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | `make check-keepouts` on R13 |
+| static IR drop | at most 2% per rail, PHY pins included | 1.77% VDD (left PHY), 1.58% VSS (right PHY), each PHY at 30.0 mA | R14, `make phy-ir` |
+| gate-level simulation | the bench passes on both netlists | all but the scrub run on the routed netlist | R14 |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | R14 |
+| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | R14 |
+| scan shift through every chain | flush and pattern pass | 8 chains of 1,547 or 1,548 and one of 100 pass | `make scan-shift` on R13 |
 | control outputs after each reset, four-state | none unknown | none unknown | `make four-state` |
 
 The RTL is frozen at commit ddbd628 (see the specification). Closed: the RTL,
 the testbench and reference model with coverage and mutants, the constraints
 of both modes, the flow from synthesis to GDS with timing met in both modes
-and no DRC violation, the project's own checks and the hand-off views. Open:
-the static drop at the PHY supply pins and across the mesh, and the scrub run
-on the routed netlist, whose `scan_en` window shifts the chains (see
-`runs/whole-signoff-r10.rst`).
+and no DRC violation, the static drop, the project's own checks and the
+hand-off views. Open: the scrub run on the routed netlist, whose `scan_en`
+window scrambles the state with no reset after it; the `scan_reset` run shows
+the netlist after a shift that ends inside resets of both domains (see
+`runs/mesh-bumps-and-scan-chains.rst`). The registers that drive the PHYs'
+`pop` and `lane_ctrl` pins are plain flops outside the scan chains, so that
+`scan_en` holds those pins at 0 in the netlist too.
 
 ## Building and testing
 
