@@ -67,7 +67,7 @@ mutants and coverage under sign-off (`signoff run signoff/utena_spm.toml
 --only lock,design,bench,mutants,coverage`), the flow through placement, the floorplan and
 scan check, the equivalence proof of the placed netlist against the RTL, and
 the early sign-off on the placed DEF, the builds at DPC 2 and 8 and the
-four-state run. It takes about 20 minutes on 8 cores.
+four-state run. It took 10 minutes on 15 cores for commit a39232d.
 
 | target | what it does |
 |---|---|
