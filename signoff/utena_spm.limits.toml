@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # planned size about 50,000; ceiling at twice that
+cells = 100000                 # about 64,000 at DPC 4 by trial synthesis; planned 50,000
 
 [limits]
 ir_drop_pct = 2.0              # static drop per rail, PHY supply pins included
@@ -77,3 +77,9 @@ min = 265
 [[goal]]
 figure = "bench_right_meps"        # FIGURE right_meps, sustained millions of right events a second
 min = 265
+
+# Outline at RTL freeze
+
+[[goal]]
+figure = "die_area_um2"            # 4:3 outline at 53% starting utilization, 445.0 x 337.0 um die
+max = 151000
