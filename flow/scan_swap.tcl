@@ -11,7 +11,31 @@ set db [ord::get_db]
 set tie [odb::dbInst_create $block [$db findMaster $tie_low_master] scan_tie_low]
 set tie_net [odb::dbNet_create $block scan_tie_low]
 [$tie findITerm L] connect $tie_net
-set enable_net [[$block findBTerm $scan_enable_port] getNet]
+
+# Chain enable
+# The scan flops shift only while scan_en and test_mode are both high. With
+# test_mode low every flop takes D, so scan_en keeps the function that the RTL
+# gives it (holds, SRAM enables off, clock gates open) and the netlist matches
+# the RTL in every state of scan_en. The gate sits at the scan_en pin, and the
+# electrical repair after placement builds its buffer tree.
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+set enable_gate [odb::dbInst_create $block [$db findMaster $and_master] scan_enable_gate]
+set enable_net [odb::dbNet_create $block scan_chain_enable]
+[$enable_gate findITerm A] connect [port_net $block $scan_enable_port]
+[$enable_gate findITerm B] connect [port_net $block $test_mode_port]
+[$enable_gate findITerm Y] connect $enable_net
+lassign [[$block findBTerm $scan_enable_port] getFirstPinLocation] found x y
+$enable_gate setLocation $x [expr {$y + [[$block getCoreArea] yMin]}]
+$enable_gate setPlacementStatus PLACED
 
 # Registers that drive a PHY input, through inverters and buffers at most,
 # stay plain flops outside the chains. In shift mode scan_en must hold the

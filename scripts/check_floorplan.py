@@ -408,6 +408,37 @@ def check_scan(design, macros, settings, misses):
                       f"such as {scanned_phy_drivers[0]}")
     scan_flops = [name for name in flops if components[name]["master"].startswith("SDFH")]
 
+    # Every scan enable comes from one AND of scan_en and test_mode, through
+    # buffers and an even number of inverters
+    def enable_source(owner, pin):
+        inversions = 0
+        for _ in range(64):
+            net = pin_net.get((owner, pin))
+            if net is None or net not in driver:
+                return None
+            owner, pin = driver[net]
+            if owner == "PIN":
+                break
+            master = components[owner]["master"]
+            if master.startswith(("INV", "CKINV")):
+                inversions += 1
+            elif not master.startswith(("BUF", "CKBUF", "HB")):
+                break
+            pin = "A"
+        return (owner, pin) if inversions % 2 == 0 else None
+
+    enable_ports = {("PIN", setting(settings, "scan_enable_port")), ("PIN", setting(settings, "test_mode_port"))}
+    bypassed = []
+    for name in scan_flops:
+        start = enable_source(name, "SE")
+        gate = start[0] if start is not None else None
+        if (gate not in components or not components[gate]["master"].startswith("AND2")
+                or {enable_source(gate, pin) for pin in ("A", "B")} != enable_ports):
+            bypassed.append(plain(name))
+    if bypassed:
+        misses.append(f"scan: {len(bypassed)} scan flops take their scan enable from elsewhere than "
+                      f"the AND of scan_en and test_mode, such as {bypassed[0]}")
+
     successor = {}
     for name in scan_flops:
         start = source(name, "SI", "data")
