@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-open_corners 5_2_route.odb
+open_corners 5_3_eco.odb
 file mkdir $report_dir
 
 set_propagated_clock [all_clocks]

@@ -106,11 +106,12 @@ doc-pictures: layout-pictures
 PHY_FAST_LIB ?= views/slink_phy_ff.lib
 layout_env += PHY_FAST_LIB=$(PHY_FAST_LIB)
 
-.PHONY: cts global-route route finish
+.PHONY: cts global-route route eco finish
 
 cts: $(LAYOUT_DIR)/5_cts.odb
 global-route: $(LAYOUT_DIR)/5_1_global_route.odb
 route: $(LAYOUT_DIR)/5_2_route.odb
+eco: $(LAYOUT_DIR)/5_3_eco.odb
 finish: $(LAYOUT_DIR)/6_final.odb
 
 cts_inputs := $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/cts.tcl flow/settings.tcl
@@ -125,7 +126,11 @@ detail_route_inputs := $(LAYOUT_DIR)/5_1_global_route.odb $(LAYOUT_SDC_FILES) $(
 $(LAYOUT_DIR)/5_2_route.odb: $(detail_route_inputs) FORCE
 	$(call layout_stage,detail_route,$(detail_route_inputs))
 
-finish_inputs := $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/finish.tcl flow/settings.tcl
+eco_inputs := $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/eco.tcl flow/settings.tcl
+$(LAYOUT_DIR)/5_3_eco.odb: $(eco_inputs) FORCE
+	$(call layout_stage,eco,$(eco_inputs))
+
+finish_inputs := $(LAYOUT_DIR)/5_3_eco.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/finish.tcl flow/settings.tcl
 $(LAYOUT_DIR)/6_final.odb: $(finish_inputs) FORCE
 	$(call layout_stage,finish,$(finish_inputs))
 

@@ -299,6 +299,14 @@ proc report_macro_leads {stage groups} {
 # Routing
 set clock_min_layer M4
 
+# ECO
+# The last repair on extracted wires keeps 5 ps of hold beyond the
+# constraints' uncertainty, for the difference between this extraction and
+# sign-off's and for the chip's flat timing, where the block's own thin
+# hold paths meet the top's wires.
+set eco_setup_margin 0.0
+set eco_hold_margin 5.0
+
 # Finish
 set fill_masters {}
 foreach threshold {L SL} {

@@ -1,0 +1,143 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set ::clock_tree_built 1
+open_corners 5_2_route.odb
+file mkdir $report_dir
+
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
+set block [ord::get_db_block]
+
+# Parasitics of the routed wires
+proc extract_routed {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  read_spef $spef
+}
+
+# Misses against the flow's constraints and the ECO's margins
+proc misses {} {
+  set setup [sta::worst_slack -max]
+  set hold [sta::worst_slack -min]
+  return [dict create \
+    setup [format %.1f $setup] \
+    hold [format %.1f $hold] \
+    setup_ends [sta::endpoint_violation_count max] \
+    hold_ends [sta::endpoint_violation_count min] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+}
+
+proc needs_repair {found} {
+  return [expr {[dict get $found setup] < $::eco_setup_margin || [dict get $found hold] < $::eco_hold_margin ||
+    [dict get $found slew] > 0 || [dict get $found capacitance] > 0 || [dict get $found fanout] > 0}]
+}
+
+# Each net with its pins, their cells' masters and places
+proc net_signatures {} {
+  set signatures {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getOrigin]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list [$bterm getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+extract_routed $layout_dir/5_2_route.spef
+set before [misses]
+report_corners eco_before
+
+set cells_before [llength [$block getInsts]]
+set rerouted 0
+if {![needs_repair $before]} {
+  puts "ECO: nothing to repair"
+} else {
+  # Repair on the extracted wires
+  # Cells that the repair leaves as they are stay locked while the new and
+  # resized cells are legalized, so that only their own nets need new wires.
+  set old_signatures [net_signatures]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $detail_max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets whose pins changed lose their old wires
+  set new_signatures [net_signatures]
+  dict for {name pins} $new_signatures {
+    if {[dict exists $old_signatures $name] && [dict get $old_signatures $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  global_route -end_incremental
+
+  # Detailed route of the changed nets
+  detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer \
+    -verbose 1
+  drt::check_drc -output_file $report_dir/eco_check_drc.rpt
+  extract_routed $layout_dir/5_3_eco.spef
+}
+set after [misses]
+set added [expr {[llength [$block getInsts]] - $cells_before}]
+
+write_report eco {
+  puts [format "%-22s %10s %10s" figure before after]
+  foreach figure {setup hold setup_ends hold_ends slew capacitance fanout} {
+    puts [format "%-22s %10s %10s" $figure [dict get $before $figure] [dict get $after $figure]]
+  }
+  puts "setup margin $eco_setup_margin ps, hold margin $eco_hold_margin ps"
+  puts "cells added $added, nets rerouted $rerouted"
+}
+report_corners eco
+
+# Router violations after the ECO
+# The check writes nothing on a clean layout, so any line in its report fails
+# the stage.
+if {$rerouted > 0} {
+  if {![file exists $report_dir/eco_check_drc.rpt]} {
+    error "no router check report after the ECO"
+  }
+  if {[file size $report_dir/eco_check_drc.rpt] > 0} {
+    error "router violations after the ECO, see $report_dir/eco_check_drc.rpt"
+  }
+}
+
+write_db $layout_dir/5_3_eco.odb
