@@ -69,16 +69,41 @@ Ring reset alone
 
 Modes
    In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both clocks
-   run at 100 MHz and ``scan_en`` and ``test_mode`` are 1. ``scan_en`` holds
-   ``pop``, ``lane_ctrl`` and every SRAM chip enable inactive. Scan chains 0
-   to 7 hold the core domain's flops and chain 8 the ring domain's, except the
-   18 registers that drive the PHYs' ``pop`` and ``lane_ctrl`` pins: they stay
-   plain flops, whose D logic holds those pins at 0 while ``scan_en`` is high,
-   where a scan flop would show the chain's data to the PHY. A shift leaves
-   every other flop scrambled, and only resets of both domains that outlast
-   it make the block usable again.
-   ``scan_out`` is 0 while ``test_mode`` is 0. The RTL declares the scan ports
-   and ties ``scan_out`` to 0; the chains are stitched in the layout.
+   run at 100 MHz and ``scan_en`` and ``test_mode`` are 1. Scan chains 0 to 7
+   hold the core domain's flops and chain 8 the ring domain's, except the 18
+   registers that drive the PHYs' ``pop`` and ``lane_ctrl`` pins. Those stay
+   plain flops, whose D logic holds the pins at 0 while ``scan_en`` is high,
+   where a scan flop would show the chain's data to the PHY. The chains shift
+   only while both controls are high, because their scan enable is one AND
+   gate of ``scan_en`` and ``test_mode``. The RTL declares the scan ports and
+   ties ``scan_out`` to 0; the chains, the enable gate and the ``scan_out``
+   gates are added in the layout. The four states of the two controls are:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - ``scan_en``
+        - ``test_mode``
+        - what the block does
+      * - 0
+        - 0
+        - normal operation (``func``); ``scan_out`` is 0
+      * - 1
+        - 0
+        - intakes take no word, ``pop``, ``lane_ctrl`` and every SRAM chip
+          enable are inactive and the clock gates are open. Every flop takes
+          its D input, as in the RTL, so the block goes on from its state
+          once ``scan_en`` falls, with no reset. ``scan_out`` is 0.
+      * - 0
+        - 1
+        - normal operation, and each ``scan_out`` shows its chain's last
+          flop (capture)
+      * - 1
+        - 1
+        - shift (``shift``); ``pop``, ``lane_ctrl`` and every SRAM chip
+          enable are inactive, and each ``scan_out`` shows its chain's last
+          flop. A shift leaves every other flop scrambled, and only resets
+          of both domains that outlast it make the block usable again.
 
 Clock gates sit at each bank channel, at the cost array and at the intakes,
 behind the ``clock_gate`` wrapper, whose test enable is ``scan_en``.
