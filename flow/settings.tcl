@@ -300,12 +300,12 @@ proc report_macro_leads {stage groups} {
 set clock_min_layer M4
 
 # ECO
-# The last repair on extracted wires keeps 5 ps of hold beyond the
-# constraints' uncertainty, for the difference between this extraction and
-# sign-off's and for the chip's flat timing, where the block's own thin
-# hold paths meet the top's wires.
+# The last repair on extracted wires keeps 10 ps of hold beyond the
+# constraints' uncertainty at both corners. The flow's extraction and
+# sign-off's differ by a few ps on short paths, and a chip's flat timing
+# reads the block's own hold paths a few ps worse again.
 set eco_setup_margin 0.0
-set eco_hold_margin 5.0
+set eco_hold_margin 10.0
 
 # Finish
 set fill_masters {}
