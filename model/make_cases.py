@@ -51,11 +51,14 @@ class PlanError(Exception):
 
 # Timing rules of a case
 
-def check_plan(items, skew_exempt=()):
+def check_plan(items, skew_exempt=(), lag_exempt=()):
     """Return every way in which a case breaks the planning rules (empty when it keeps them).
 
     skew_exempt holds the (cycle, side) of events planned beyond the skew bound
     on purpose, whose case shows that no later result depends on them.
+    lag_exempt holds the (cycle, side) of events planned more than
+    PASS_LAG_LIMIT ticks past the last pass on purpose; both sides then stay
+    quiet while the slots wait for a scrub pass.
     """
     problems = []
 
@@ -200,7 +203,10 @@ def check_plan(items, skew_exempt=()):
         history.append((cycle, now))
         previous = (cycle, now)
         if not is_time_high(value) and tick_difference(now, anchor) > PASS_LAG_LIMIT:
-            problem(cycle, f"scrubber time {tick_difference(now, anchor)} ticks past the last pass")
+            if (cycle, side) in lag_exempt:
+                quiet.append((cycle + 1, cycle + CLEAR_QUIET, both, "wait for a scrub pass"))
+            else:
+                problem(cycle, f"scrubber time {tick_difference(now, anchor)} ticks past the last pass")
 
     for index, cycle, side, value in words:
         if index in exempt:
@@ -247,6 +253,7 @@ class Case:
         self.latest = [0, 0]
         self.recent = (deque(maxlen=RATE_WORDS), deque(maxlen=RATE_WORDS))
         self.skew_exempt = set()
+        self.lag_exempt = set()
 
     # Placement
 
@@ -1079,7 +1086,7 @@ CASES = [workload, latency, stalls, core_reset, ring_reset, ring, borders, time_
 
 def build(case):
     items = case.sorted_items()
-    problems = check_plan(items, case.skew_exempt)
+    problems = check_plan(items, case.skew_exempt, case.lag_exempt)
     if problems:
         shown = "\n  ".join(problems[:20])
         raise PlanError(f"{case.name}: {len(problems)} planning problems\n  {shown}")

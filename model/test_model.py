@@ -281,6 +281,28 @@ class PlanTest(unittest.TestCase):
         items.append((1000, LEFT, event_word(10, 10, 0x900 << 10)))
         self.assertTrue(any("quiet" in problem for problem in check_plan(items)))
 
+    def lag_case(self):
+        items = small_case()
+        time = 0x900 << 10
+        cycle = 400
+        for step in range(1, 18):
+            for side in (RIGHT, LEFT):
+                items.append((cycle, side, time_high_word(time + (8 * step << 10))))
+            cycle += 4
+        items.append((cycle, LEFT, event_word(5, 5, time + (136 << 10))))
+        return items, (cycle, LEFT)
+
+    def test_event_past_the_last_pass_fails(self):
+        items, _ = self.lag_case()
+        self.assertTrue(any("past the last pass" in problem for problem in check_plan(items)))
+
+    def test_exempt_lag_needs_a_quiet_wait(self):
+        items, probe = self.lag_case()
+        self.assertEqual(check_plan(items, lag_exempt={probe}), [])
+        items.append((probe[0] + 100, RIGHT, event_word(5, 5, (0x900 + 136) << 10)))
+        problems = check_plan(items, lag_exempt={probe})
+        self.assertTrue(any("wait for a scrub pass" in problem for problem in problems))
+
     def test_both_sides_during_stall_fails(self):
         items = small_case()
         items.insert(2, (20, 2, command_word(HOLD_READY, 400)))
@@ -306,13 +328,14 @@ class FormatTest(unittest.TestCase):
 
 class CommittedCaseTest(unittest.TestCase):
     def test_every_case_matches_the_model(self):
-        skew_exempt = {case.name: case.skew_exempt for case in (make() for make in CASES)}
+        cases = {case.name: case for case in (make() for make in CASES)}
         for name in CASE_NAMES:
             with self.subTest(case=name):
                 stim = Path(CASE_DIR, f"{name}.stim").read_text()
                 expect = Path(CASE_DIR, f"{name}.expect").read_text()
                 items = parse_stim(stim)
-                self.assertEqual(check_plan(items, skew_exempt[name]), [])
+                case = cases[name]
+                self.assertEqual(check_plan(items, case.skew_exempt, case.lag_exempt), [])
                 model_lines = format_expect(expected_lines(items)).splitlines()
                 case_lines = expect.splitlines()
                 self.assertEqual(len(model_lines), len(case_lines), f"{name}.expect length")
