@@ -69,7 +69,8 @@
       "+test=links",
       "+test=random +seed=1",
       "+test=scrub +shift_cycles=3000",
-      "+test=scan_reset +shift_cycles=3000"
+      "+test=scan_reset +shift_cycles=3000",
+      "+test=pass_wait"
     ]
   },
   "spec": "doc/specification.rst",
