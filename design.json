@@ -69,8 +69,7 @@
       "+test=links",
       "+test=random +seed=1",
       "+test=scrub +shift_cycles=3000",
-      "+test=scan_reset +shift_cycles=3000",
-      "+test=pass_wait"
+      "+test=scan_reset +shift_cycles=3000"
     ]
   },
   "spec": "doc/specification.rst",

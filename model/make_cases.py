@@ -936,6 +936,48 @@ def time_rules():
     cycle = hold + 40 + LARGE_STEP_QUIET + 100
     case.time_high(cycle, LEFT, at_tick(start + 96, tick_shift))
     case.event(cycle + 4, LEFT, queued_x + 1, queued_y, at_tick(start + 100, tick_shift, 3))
+
+    # A left event that moves the scrubber time 152 ticks past the last pass.
+    # Its window holds a left and a right entry 242 ticks older, in row group
+    # 40, which a pass reaches only after about 1,000 cycles. Rule 2 must hold
+    # the event until the running pass has cleared them; a gather before that
+    # reads them in the newer-than-now band, at age 0.
+    tick_shift = 7
+    command = cycle + 120
+    case.command(command, SET_TICK_SHIFT, tick_shift)
+    cycle = command + CLEAR_QUIET
+    base = ((max(case.latest) >> tick_shift >> 6) + 1) << 6
+    lag_x, lag_y = 150, 200
+    both_time_high(cycle, base)
+    cycle += 40
+    case.event(cycle, RIGHT, lag_x + 1, lag_y, at_tick(base + 10, tick_shift))
+    case.event(cycle, LEFT, lag_x - 1, lag_y, at_tick(base + 10, tick_shift))
+
+    # The last pass before the climb starts at base + 100, 90 ticks after them
+    cycle += 40
+    both_time_high(cycle, base + 64)
+    cycle += 40
+    case.event(cycle, RIGHT, *filler.pick(case.random), at_tick(base + 100, tick_shift))
+    cycle += SCRUB_GAP
+
+    # Steps below 64 ticks up to 92 ticks past that pass, then the event. The
+    # right stream ends on a time-high word, so the event keeps the skew bound
+    # and is the first head past the limit.
+    both_time_high(cycle, base + 128)
+    case.event(cycle + 8, RIGHT, *filler.pick(case.random), at_tick(base + 160, tick_shift))
+    both_time_high(cycle + 16, base + 192)
+    probe = cycle + 24
+    case.event(probe, LEFT, lag_x, lag_y, at_tick(base + 252, tick_shift))
+    case.lag_exempt.add((probe, LEFT))
+
+    # After the wait the same window again, then ordinary traffic
+    cycle = probe + CLEAR_QUIET
+    case.event(cycle, RIGHT, lag_x + 3, lag_y, at_tick(base + 253, tick_shift))
+    case.event(cycle + 4, LEFT, lag_x + 1, lag_y, at_tick(base + 253, tick_shift, 7))
+    cycle += 40
+    clock = Clock(cycle, at_tick(base + 256, tick_shift), 3.0)
+    cycle = case.sync(cycle, clock(cycle)) + 8
+    traffic(case, cycle, cycle + 1500, clock, Region(130, 185, 40, 30))
     return case
 
 
@@ -1078,67 +1120,10 @@ def scan_reset():
     return case
 
 
-def pass_wait():
-    """A left event that moves the scrubber time more than 128 ticks past the last pass.
-
-    Its window holds an entry of each surface 242 ticks older than it, which a
-    pass has not cleared yet. Rule 2 makes the event wait for the pass that is
-    running, which clears both entries; a gather without the wait would read
-    them in the newer-than-now band, at age 0.
-    """
-    case = Case("pass_wait", 37)
-    clock = Clock(0, at_tick(0x2E0, TICK_SHIFT_RESET), 3.0)
-    open_case(case, clock)
-    tick_shift = 7
-    case.command(120, SET_TICK_SHIFT, tick_shift)
-    cycle = 120 + CLEAR_QUIET
-
-    def both_time_high(cycle, tick):
-        for side in (RIGHT, LEFT):
-            case.time_high(cycle, side, at_tick(tick, tick_shift))
-
-    # Row group 40, so a pass reaches the entries only after about 1,000 cycles
-    base = 0x5D << 6
-    probe_x, probe_y = 150, 200
-    filler = Region(30, 20, 40, 20)
-    both_time_high(cycle, base)
-    cycle += 40
-    case.event(cycle, RIGHT, probe_x + 1, probe_y, at_tick(base + 10, tick_shift))
-    case.event(cycle, LEFT, probe_x - 1, probe_y, at_tick(base + 10, tick_shift))
-
-    # The last pass before the climb starts at base + 100, 90 ticks after them
-    cycle += 40
-    both_time_high(cycle, base + 64)
-    cycle += 40
-    case.event(cycle, RIGHT, *filler.pick(case.random), at_tick(base + 100, tick_shift))
-    cycle += SCRUB_GAP
-
-    # Steps below 64 ticks up to 92 ticks past that pass, then the probe at 152.
-    # The right stream ends on a time-high word, so the probe is within the
-    # skew bound and is the first head past the limit.
-    both_time_high(cycle, base + 128)
-    case.event(cycle + 8, RIGHT, *filler.pick(case.random), at_tick(base + 160, tick_shift))
-    both_time_high(cycle + 16, base + 192)
-    probe = cycle + 24
-    case.event(probe, LEFT, probe_x, probe_y, at_tick(base + 252, tick_shift))
-    case.lag_exempt.add((probe, LEFT))
-
-    # After the wait the same window again, then ordinary traffic
-    cycle = probe + CLEAR_QUIET
-    case.event(cycle, RIGHT, probe_x + 3, probe_y, at_tick(base + 253, tick_shift))
-    case.event(cycle + 4, LEFT, probe_x + 1, probe_y, at_tick(base + 253, tick_shift, 7))
-    cycle += 40
-    clock = Clock(cycle, at_tick(base + 256, tick_shift), 3.0)
-    cycle = case.sync(cycle, clock(cycle)) + 8
-    traffic(case, cycle, cycle + 1500, clock, Region(130, 185, 40, 30))
-    return case
-
-
 # latency_slow has its warm-up traffic at one event per 8 cycles, which a build
 # at DISP_PER_CYCLE 2 sustains.
 CASES = [workload, latency, stalls, core_reset, ring_reset, ring, borders, time_rules, links,
-         lambda: random_traffic(1), lambda: latency("latency_slow", 8), scrub, scan_reset,
-         pass_wait]
+         lambda: random_traffic(1), lambda: latency("latency_slow", 8), scrub, scan_reset]
 
 
 def build(case):

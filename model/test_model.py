@@ -16,7 +16,7 @@ from utena_model import (  # noqa: E402
 )
 
 CASE_NAMES = ["workload", "latency", "stalls", "core_reset", "ring_reset", "ring", "borders",
-              "time", "links", "random_1", "latency_slow", "scrub", "scan_reset", "pass_wait"]
+              "time", "links", "random_1", "latency_slow", "scrub", "scan_reset"]
 
 
 def started(time=0x1000 << 10):

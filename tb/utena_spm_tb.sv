@@ -1164,8 +1164,7 @@ module utena_spm_tb;
     void'($value$plusargs("dpc=%d", params_value));
     void'($value$plusargs("shift_cycles=%d", shift_cycles));
     known_test = test_name inside {"workload", "latency", "stalls", "core_reset", "ring_reset",
-                                   "ring", "borders", "time", "links", "random", "scrub", "scan_reset",
-                                   "pass_wait"};
+                                   "ring", "borders", "time", "links", "random", "scrub", "scan_reset"};
     scan_reset_run = test_name == "scan_reset";
     case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
     void'($value$plusargs("case=%s", case_name));
