@@ -20,9 +20,12 @@ from the model, because the specification shows that they never change a
 result while the two streams stay within F = 16 ticks of each other in merged
 order; every case keeps to that bound. In their place each stored entry keeps
 its full tick count, and an entry 112 or more ticks older than the event that
-gathers it reads as empty, which is what the scrubber guarantees. Time rule 1
-is modelled, because an entry written at coarse stamp 0 is stored as 1, and
-after a step of 112 ticks it could otherwise still read a small value.
+gathers it reads as empty, which is what the scrubber guarantees. For an
+event that moves S more than 128 ticks past the last finished pass, rule 2
+keeps this true by holding the event until a pass has cleared such entries,
+and the ``time`` run checks that case. Time rule 1 is modelled, because an
+entry written at coarse stamp 0 is stored as 1, and after a step of 112 ticks
+it could otherwise still read a small value.
 
 The model also follows ``tick_shift`` commands (which clear both surfaces),
 core resets (which clear everything, including the time-high state of both
@@ -82,8 +85,9 @@ files, committed with their generator). A case ``NAME`` has two files.
 A word is on time when the PHY model presents it in its planned cycle. Each
 side's words are planned at least three cycles apart, and the cases keep the
 average rate within one word per four cycles per side and leave gaps after
-resets, clears and ``tick_shift`` changes, so that in a correct design every
-word is on time and the merged order is the planned order. The testbench
+resets, clears, ``tick_shift`` changes and the one planned rule 2 wait, so
+that in a correct design every word is on time and the merged order is the
+planned order. The testbench
 fails a run in which a word that the model's order depends on is presented
 late.
 
@@ -123,7 +127,10 @@ Runs
    * - ``test=time``
      - long idle with time-high words only, time wrap, a step of 112 ticks or
        more, one quiet time-high period at ``tick_shift`` 7, a long output
-       stall, a right event far ahead of a queued left event
+       stall, a right event far ahead of a queued left event, and a left event
+       152 ticks past the last finished pass at ``tick_shift`` 7, which must
+       wait for the running pass because its window holds a left and a right
+       entry 242 ticks older that only that pass clears
    * - ``test=links``
      - event words before the first time-high word, words outside the image,
        link loss and recovery on each side
@@ -151,11 +158,15 @@ time-high word of each side after a core reset.
 Mutants
 -------
 
-The sign-off mutant run passes its bars. The mutants below survive, each in
-logic whose effect the specification keeps away from every result. The one
-in ``surface_sram.sv`` is set aside by sign-off as a scan-mode change in the
-run of CI on commit 2477f26, and survived an earlier draw; the other four
-survive both.
+The sign-off run of bench, mutants and coverage on commit 35afce0 catches 29
+of the 30 mutants drawn over all modules and 18 of the 20 in control logic,
+and its runs reach 99.7% of the RTL's lines and 98.7% of its branches. The
+rule 2 threshold update in ``surface_scrubber.sv``, which survived before, is
+now caught by the ``time`` run. Without it, the event 152 ticks past the last
+pass gathers at once and reads the two old entries at age 0. Sign-off sets
+aside the mutant in ``surface_sram.sv``, which changes scan mode alone. The
+three below survive, each in logic whose effect the specification keeps away
+from every result.
 
 .. list-table::
    :header-rows: 1
@@ -163,22 +174,29 @@ survive both.
    * - place
      - why no output differs
    * - ``surface_scrubber.sv``, the left scrubber's free-cycle choice
-     - it adds a second read of one macro when the scrubber has free cycles;
-       passes take as long, and the extra write-back is dropped where an
-       update wrote the word
-   * - ``surface_sram.sv``, chip enable held off by ``scan_en``
-     - in shift mode only scrub accesses can reach the macro, and they leave
-       it as a correct design would
-   * - ``surface_scrubber.sv``, the rule 2 threshold update
-     - it lets a time-high word pass rule 2 one cycle early, which changes a
-       result only if an event gathers more than 128 ticks past the last
-       finished pass, which the cases never plan
+     - In a free cycle the left scrubber reads the macro it has just read a
+       second time and writes the same word back once more. That write is
+       dropped where an update wrote the word in between, as the first one
+       is. The left pass then takes five cycles an address, as the right pass
+       does, so a pass can end a few cycles later. Only the length of a rule 2
+       wait could show this, and the specification gives a pass only as about
+       1,200 cycles.
    * - ``surface_scrubber.sv``, the right pass's last address
-     - the address idles at 240 instead of stopping, while the pass still ends
-   * - ``slot_scheduler.sv``, a time-high word taken while slots may not run
-     - it matters only during a settings load or a clear, when the cases plan
-       no words; its lasting effect is a lagging scrubber time, which can only
-       start a clear that changes no result
+     - The address idles at 240 instead of 239 between passes, while the pass
+       still ends on time. No scrub access uses the address then, and the next
+       pass starts from 0.
+   * - ``slot_scheduler.sv``, a time-high word taken while the slots may not
+       run
+     - The word leaves without moving S. During a clear, or while S is
+       undefined, this changes nothing, because the next head after the clear
+       sets S. In the one cycle in which a settings copy lands, S stays in the
+       period before until the other stream's time-high word of the same
+       period, or an event at most 16 ticks into it, moves S. That step is at
+       most 80 ticks, so it starts no clear. What remains is timing (fewer pop
+       holds during a clear, a rule 2 wait counted from another pass start),
+       and a case could show that only with a time-high word at the head in
+       the very cycle a settings copy lands, which the asynchronous crossing
+       leaves open.
 
 Builds at other sizes
 ---------------------
