@@ -51,11 +51,14 @@ class PlanError(Exception):
 
 # Timing rules of a case
 
-def check_plan(items, skew_exempt=()):
+def check_plan(items, skew_exempt=(), lag_exempt=()):
     """Return every way in which a case breaks the planning rules (empty when it keeps them).
 
     skew_exempt holds the (cycle, side) of events planned beyond the skew bound
     on purpose, whose case shows that no later result depends on them.
+    lag_exempt holds the (cycle, side) of events planned more than
+    PASS_LAG_LIMIT ticks past the last pass on purpose; both sides then stay
+    quiet while the slots wait for a scrub pass.
     """
     problems = []
 
@@ -200,7 +203,10 @@ def check_plan(items, skew_exempt=()):
         history.append((cycle, now))
         previous = (cycle, now)
         if not is_time_high(value) and tick_difference(now, anchor) > PASS_LAG_LIMIT:
-            problem(cycle, f"scrubber time {tick_difference(now, anchor)} ticks past the last pass")
+            if (cycle, side) in lag_exempt:
+                quiet.append((cycle + 1, cycle + CLEAR_QUIET, both, "wait for a scrub pass"))
+            else:
+                problem(cycle, f"scrubber time {tick_difference(now, anchor)} ticks past the last pass")
 
     for index, cycle, side, value in words:
         if index in exempt:
@@ -247,6 +253,7 @@ class Case:
         self.latest = [0, 0]
         self.recent = (deque(maxlen=RATE_WORDS), deque(maxlen=RATE_WORDS))
         self.skew_exempt = set()
+        self.lag_exempt = set()
 
     # Placement
 
@@ -929,6 +936,48 @@ def time_rules():
     cycle = hold + 40 + LARGE_STEP_QUIET + 100
     case.time_high(cycle, LEFT, at_tick(start + 96, tick_shift))
     case.event(cycle + 4, LEFT, queued_x + 1, queued_y, at_tick(start + 100, tick_shift, 3))
+
+    # A left event that moves the scrubber time 152 ticks past the last pass.
+    # Its window holds a left and a right entry 242 ticks older, in row group
+    # 40, which a pass reaches only after about 1,000 cycles. Rule 2 must hold
+    # the event until the running pass has cleared them; a gather before that
+    # reads them in the newer-than-now band, at age 0.
+    tick_shift = 7
+    command = cycle + 120
+    case.command(command, SET_TICK_SHIFT, tick_shift)
+    cycle = command + CLEAR_QUIET
+    base = ((max(case.latest) >> tick_shift >> 6) + 1) << 6
+    lag_x, lag_y = 150, 200
+    both_time_high(cycle, base)
+    cycle += 40
+    case.event(cycle, RIGHT, lag_x + 1, lag_y, at_tick(base + 10, tick_shift))
+    case.event(cycle, LEFT, lag_x - 1, lag_y, at_tick(base + 10, tick_shift))
+
+    # The last pass before the climb starts at base + 100, 90 ticks after them
+    cycle += 40
+    both_time_high(cycle, base + 64)
+    cycle += 40
+    case.event(cycle, RIGHT, *filler.pick(case.random), at_tick(base + 100, tick_shift))
+    cycle += SCRUB_GAP
+
+    # Steps below 64 ticks up to 92 ticks past that pass, then the event. The
+    # right stream ends on a time-high word, so the event keeps the skew bound
+    # and is the first head past the limit.
+    both_time_high(cycle, base + 128)
+    case.event(cycle + 8, RIGHT, *filler.pick(case.random), at_tick(base + 160, tick_shift))
+    both_time_high(cycle + 16, base + 192)
+    probe = cycle + 24
+    case.event(probe, LEFT, lag_x, lag_y, at_tick(base + 252, tick_shift))
+    case.lag_exempt.add((probe, LEFT))
+
+    # After the wait the same window again, then ordinary traffic
+    cycle = probe + CLEAR_QUIET
+    case.event(cycle, RIGHT, lag_x + 3, lag_y, at_tick(base + 253, tick_shift))
+    case.event(cycle + 4, LEFT, lag_x + 1, lag_y, at_tick(base + 253, tick_shift, 7))
+    cycle += 40
+    clock = Clock(cycle, at_tick(base + 256, tick_shift), 3.0)
+    cycle = case.sync(cycle, clock(cycle)) + 8
+    traffic(case, cycle, cycle + 1500, clock, Region(130, 185, 40, 30))
     return case
 
 
@@ -1079,7 +1128,7 @@ CASES = [workload, latency, stalls, core_reset, ring_reset, ring, borders, time_
 
 def build(case):
     items = case.sorted_items()
-    problems = check_plan(items, case.skew_exempt)
+    problems = check_plan(items, case.skew_exempt, case.lag_exempt)
     if problems:
         shown = "\n  ".join(problems[:20])
         raise PlanError(f"{case.name}: {len(problems)} planning problems\n  {shown}")
