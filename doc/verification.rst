@@ -140,8 +140,9 @@ Runs
      - entries in every macro of both surfaces at addresses 85 and 170 left
        untouched through more than 256 ticks, a core reset over young
        entries, a quiet right stream while the left moves the scrubber time,
-       3,000 cycles of ``scan_en`` in a quiet gap (no pop, ``lane_ctrl`` at 0,
-       results unchanged after it), and 300 ticks of time-high words at
+       3,000 cycles of ``scan_en`` with ``test_mode`` low in a quiet gap (no
+       pop, ``lane_ctrl`` at 0, results unchanged after it, since the chains
+       do not shift), and 300 ticks of time-high words at
        ``tick_shift`` 12, which stay on time only if scrub passes end
    * - ``test=scan_reset +shift_cycles=3000``
      - 3,000 cycles of ``scan_en`` and ``test_mode`` in a quiet gap, as in
@@ -150,7 +151,7 @@ Runs
        0 throughout the shift, then traffic with the results of a block fresh
        from reset. The other port rules are not judged from the shift's start
        until 48 cycles after it ends, the time both resets take to reach a
-       netlist's scrambled flops. Unlike ``scrub``, it holds for netlists.
+       netlist's scrambled flops.
 
 Every run fails when a word is presented later than planned, except the first
 time-high word of each side after a core reset.
