@@ -13,7 +13,7 @@
     "rtl/surface_bank.sv",
     "rtl/surface_store.sv",
     "rtl/decay_unit.sv",
-    "rtl/lane_rotate.sv",
+    "rtl/lane_decay.sv",
     "rtl/cost_array.sv",
     "rtl/subpixel_fit.sv",
     "rtl/output_packer.sv",

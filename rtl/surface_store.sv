@@ -33,7 +33,6 @@ module surface_store #(
   output logic         win_valid,
   output logic [199:0] win_left,
   output logic [799:0] win_right,
-  output logic [2:0]   win_row_phase,
   output logic [7:0]   win_now,
   output logic [8:0]   win_x,
   output logic [7:0]   win_y,
@@ -657,7 +656,6 @@ module surface_store #(
 
   always_ff @(posedge clk) begin
     if (left_update_next) begin
-      win_row_phase <= left_slot_phase;
       win_now <= left_slot_coarse;
       win_x <= left_slot_x;
       win_y <= left_slot_y;

@@ -71,7 +71,6 @@ module utena_spm #(
   logic         win_valid;
   logic [199:0] win_left;
   logic [799:0] win_right;
-  logic [2:0]   win_row_phase;
   logic [7:0]   win_now;
   logic [8:0]   win_x;
   logic [7:0]   win_y;
@@ -228,7 +227,6 @@ module utena_spm #(
     .win_valid          (win_valid),
     .win_left           (win_left),
     .win_right          (win_right),
-    .win_row_phase      (win_row_phase),
     .win_now            (win_now),
     .win_x              (win_x),
     .win_y              (win_y),
@@ -236,14 +234,13 @@ module utena_spm #(
   );
 
   // Lanes, costs and fit
-  lane_rotate u_lanes (
+  lane_decay u_lanes (
     .clk              (clk),
     .rst              (rst),
     .scan_en          (scan_en),
     .win_valid        (win_valid),
     .win_left         (win_left),
     .win_right        (win_right),
-    .win_row_phase    (win_row_phase),
     .win_now          (win_now),
     .win_x            (win_x),
     .win_y            (win_y),
