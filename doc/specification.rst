@@ -370,12 +370,12 @@ Units and pipeline
      - merge, slots, time rules, addresses, read registers,
        read-modify-write, scrub, clear
    * - Patch-gather crossbar
-     - ``window_extract`` (in each bank), ``lane_rotate``
-     - cut the window from the two words at the bank, then turn banks into row
-       lanes -2 to +2
+     - ``window_extract`` (in each bank)
+     - cut the window from the two words at the bank, rows and columns outside
+       the image empty
    * - Decay units
-     - ``decay_unit``
-     - age to an 8-bit surface value
+     - ``lane_decay``, ``decay_unit``
+     - age to an 8-bit surface value, lane registers in bank order
    * - Cost array
      - ``cost_array``, ``subpixel_fit``
      - SAD of DPC disparities a cycle, minimum, parabola
@@ -389,13 +389,22 @@ Units and pipeline
 The window is cut at the bank, so only 160 bits of right window and 40 bits of
 left window leave each bank tile.
 
+The lanes stay in bank order: lane b carries the window row that lies in bank
+b, on both surfaces, whichever of rows y-2 to y+2 that is for y mod 5. The cost
+sums over all five rows, and each left row meets the right row of its own bank,
+so the order of the lanes changes no result. A bank masks its row itself when
+it lies outside the image, so the borders need no row order either. Turning
+the banks into rows by y mod 5 fed every window bit to the multiplexers of all
+five lanes and took about 4,600 cells, for no function.
+
 The sizing parameter ``DISP_PER_CYCLE`` (DPC) is 4, within 2 to 8. The cost
 array evaluates DPC disparities a cycle in G = ``ceil(16 / DPC)`` groups, each
 in two pipeline stages, the second keeping a running minimum. Latency counts
 from the cycle a word is valid at the PHY to the cycle ``m_axis_tvalid`` shows
 its result. With no contention, and with a right event one or two cycles ahead
 (which at most starts a right-only slot that the left slot overlaps), the
-latency is 13 + G cycles.
+latency is 13 + G cycles: 17 at DPC 4, as it was with the lanes in row order,
+since the decay and the lane registers still take edge 9.
 
 .. list-table:: Pipeline edges, with no contention
    :header-rows: 1
@@ -432,7 +441,7 @@ latency is 13 + G cycles.
      - 8
      - 8
      - 8
-   * - lane rotation and decay
+   * - decay, lane registers
      - 9
      - 9
      - 9
@@ -603,8 +612,8 @@ Unit boundaries
 
 All core units run on ``clk`` with the synchronous active-high reset ``rst``
 from the core synchronizer. Flat vectors are packed with index 0 in the low
-bits. ``bank`` runs 0 to 4, ``lane`` 0 to 4 for rows y-2 to y+2, and the pixel
-index 0 for the leftmost column of a window.
+bits. ``bank`` runs 0 to 4, ``lane`` 0 to 4 carries the window row of the bank
+of the same number, and the pixel index 0 for the leftmost column of a window.
 
 Intake to store (one set per sensor)
    ``head_valid``, ``head_marker`` (1 for a time-high word), ``head_x[8:0]``,
@@ -615,18 +624,17 @@ Intake to store (one set per sensor)
    edge 3 when the FIFO is empty. ``engine_run`` from the store allows popping.
    ``drop_pulse`` marks a discarded event word.
 
-Store to crossbar (after edge 8)
+Store to decay (after edge 8)
    ``win_valid``; ``win_left[5*5*8-1:0]`` (bank-major, five pixels per bank,
    stored stamps) and ``win_right[5*20*8-1:0]`` (twenty pixels per bank), with
    borders masked to 0, forwarding applied and the left centre pixel replaced
-   by the event's stored stamp; ``win_row_phase[2:0]`` = y mod 5; ``win_now[7:0]``
-   (the left event's coarse stamp); ``win_x[8:0]``, ``win_y[7:0]``,
-   ``win_time[25:0]``.
+   by the event's stored stamp; ``win_now[7:0]`` (the left event's coarse
+   stamp); ``win_x[8:0]``, ``win_y[7:0]``, ``win_time[25:0]``.
 
-Crossbar and decay to cost array (after edge 9)
+Decay to cost array (after edge 9)
    ``lane_valid``, ``lane_left_value[5*5*8-1:0]`` and
-   ``lane_right_value[5*20*8-1:0]`` (lane-major surface values), ``lane_x``,
-   ``lane_y``, ``lane_time``.
+   ``lane_right_value[5*20*8-1:0]`` (lane-major surface values, lane b from
+   bank b), ``lane_x``, ``lane_y``, ``lane_time``.
 
 Cost array to fit to packer
    ``cost_valid`` with the winner, its two neighbour costs, x, y and time;
