@@ -58,8 +58,8 @@ every 6 um. The block's drop was judged with a bump array of 50 um pitch per
 rail, VDD and VSS staggered by half a pitch, aligned so that a VSS bump stands
 at the height of the PHYs' supply pin middles, 35 um east of the PHYs' west
 edge, and two VDD and three VSS bumps lie over each PHY: in the block's own
-coordinates, VSS bumps at (47.4 + 50i, 18.4 + 50j) um and VDD bumps at
-(22.4 + 50i, 43.4 + 50j) um. A chip bump plan that leaves the PHYs fewer
+coordinates, VSS bumps at (47.4 + 50i, 17.3 + 50j) um and VDD bumps at
+(22.4 + 50i, 42.3 + 50j) um. A chip bump plan that leaves the PHYs fewer
 bumps, or farther from their pin middles, needs the drop judged again. Each
 PHY draws 30 mA from the core rail.
 

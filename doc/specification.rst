@@ -16,9 +16,10 @@ Ports and registers are listed in the interface document (Utena-SPM interface).
 This document gives the operation, the sizes and margins, and the physical
 plan.
 
-The RTL is frozen at commit ddbd628. From then on a change to it needs a
-reason from a report, a review or a failing test, and its commit message
-names that reason.
+The RTL is frozen at commit 035f88a, which put the lanes in bank order (see
+Units and pipeline). From then on a change to it needs a reason from a
+report, a review or a failing test, and its commit message names that
+reason.
 
 Clocks, resets and modes
 ------------------------
@@ -561,8 +562,12 @@ hold cut: one core period for crossing data and 5 ns for the reset pins.
 Floorplan
 ---------
 
-The outline is derived after the first synthesis: core area = (macro area +
-standard-cell area) / 0.53, width to height 4:3. A bank tile is the bank's two
+The outline is derived from synthesis: core area = (macro area +
+standard-cell area) / 0.53, width to height 4:3. At DPC 4 synthesis gives
+about 59,000 cells (8,943 um2) beside 65,760 um2 of macros, so the core is
+434.2 x 326.2 um and the die 442.8 x 334.8 um (148,250 um2). DPC 4 is the
+smallest size that sustains 265 M events/s per sensor. The lanes' row
+rotation took the first synthesis to about 64,000 cells. A bank tile is the bank's two
 macros facing each other across a channel: the west macro mirrored (MY, pins
 east) and the east macro unmirrored (R0, pins west). The channel holds the
 bank's address, read and write-merge registers, its window cut and the hold
@@ -577,8 +582,8 @@ back to back in three rows of four slots.
    * - north
      - left banks 0, 1, 2, 3
    * - middle
-     - left bank 4, right bank 4, then the cost array with decay and lane
-       rotation and the packer (two slots)
+     - left bank 4, right bank 4, then the cost array with the decay units
+       and lane registers, and the packer (two slots)
    * - south
      - right banks 0, 1, 2, 3
 
