@@ -169,3 +169,59 @@ Second review
        forwarded into the gather.
      - ``test=latency`` at DPC 4 (17 cycles); ``make dpc-builds``, the
        latency run of a DPC 2 build (21 cycles)
+
+Closure review
+--------------
+
+These rows come from the whole sign-off run on the first full layout and from
+a review of the lane order, in which the reviewer had no part in the change
+and worked from the requirements and the changed sections. The review ran
+every bench run, and cases of its own built through the reference model at
+rows 0 to 7, 117 to 122 and 232 to 239 and at columns 0 to 5 and 286 to 319
+on both surfaces, on the RTL before and after the change at DPC 2, 4 and 8.
+The depth events were the same. It then broke the pairing of left and right
+banks, the forwarding and the centre pixel on purpose, and its cases failed
+each time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - ``scan_en`` high with ``test_mode`` low in a quiet gap, with no reset
+       after it: the RTL holds the intakes and SRAMs and then goes on, but
+       the netlist's scan flops shifted on ``scan_en`` alone, so every
+       later result was wrong (1,307 errors on layout R13). The equivalence
+       proof held ``scan_en`` at 0 and could not see it.
+     - serious
+     - The chains' scan enable is one AND gate of ``scan_en`` and
+       ``test_mode``, added with the chains. The specification gives all
+       four states of the two controls. The proof now holds ``test_mode``
+       at 0 and leaves ``scan_en`` free.
+     - ``test=scrub`` on the routed netlist (runs R15 and R17); the
+       equivalence proof, which the routed netlist of R13 fails; the
+       floorplan check, whose bad case has a flop that bypasses the gate
+   * - 19
+     - The lane rotation by y mod 5 changes no result, because each left row
+       meets the right row of its own bank and the cost sums all five rows
+       (at most 6,375, so no sum saturates), while it took about 4,600 cells
+       and the widest fanout of the crossbar.
+     - minor
+     - Lanes stay in bank order, and each bank masks a row outside the image
+       itself. The RTL freeze moved to the change.
+     - every bench run unchanged; the review's cases above; cell count
+       63,778 to 59,155 by synthesis
+   * - 20
+     - Nothing tested the border mask of a bank. Rows outside the image map
+       to addresses 240 to 255, which no clear reaches, and the SRAM model
+       started at zeros there, so the ``borders`` run passed with the mask
+       forced on.
+     - minor
+     - The SRAM model starts with every byte value present, as a stand-in
+       for unknown power-up content.
+     - ``test=borders``, which fails the forced mask with 2,014 errors
