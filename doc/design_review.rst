@@ -203,7 +203,7 @@ each time.
        ``test_mode``, added with the chains. The specification gives all
        four states of the two controls. The proof now holds ``test_mode``
        at 0 and leaves ``scan_en`` free.
-     - ``test=scrub`` on the routed netlist (runs R15 and R17); the
+     - ``test=scrub`` on the routed netlist (runs R15 and R19); the
        equivalence proof, which the routed netlist of R13 fails; the
        floorplan check, whose bad case has a flop that bypasses the gate
    * - 19
