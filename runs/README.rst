@@ -161,3 +161,53 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      -
      - mesh-bumps-and-scan-chains
+   * - R15
+     - c59092a
+     - routed, ECO, finish, GDS
+     - +27.1
+     - 0
+     - +5.0 (both corners)
+     - none
+     - 0
+     - not recorded
+     - chain-enable-eco-and-lane-order
+   * - R16
+     - bacb973
+     - routed, ECO, finish, GDS
+     - +24.1
+     - 0
+     - +9.9 (both corners)
+     - none
+     - 0
+     - 77,669
+     - chain-enable-eco-and-lane-order
+   * - R17
+     - 18563b5
+     - routed, ECO, finish, GDS
+     - +39.7
+     - 0
+     - +10.0 (both corners)
+     - none
+     - 0
+     - 77,997
+     - chain-enable-eco-and-lane-order
+   * - R18
+     - 18563b5 with a register fence, not kept
+     - routed, ECO, finish, GDS
+     - +13.9
+     - 0
+     - +10.0 (both corners)
+     - none
+     - 0
+     - not recorded
+     - chain-enable-eco-and-lane-order
+   * - R19
+     - 18563b5, whole sign-off
+     - routed (R17)
+     - +38.9
+     - 0
+     - +21.3 (SS), +8.7 (FF), both modes
+     -
+     - 0 beyond stock rules
+     -
+     - chain-enable-eco-and-lane-order

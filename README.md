@@ -7,57 +7,55 @@ SRAMs, and every left event gathers a 5x5 window from both surfaces, scores 16
 disparities by the sum of absolute differences, takes the minimum and refines
 it by a parabolic fit. Results leave on the east edge as 64-bit depth events
 on AXI4-Stream. The block is one flat level, `utena_spm`, in ASAP7 at
-1.0625 GHz (941 ps), with about 64,000 cells, 20 `fakeram7_256x256` macros
-and two `slink_phy` macros.
+1.0625 GHz (941 ps), with about 59,000 cells by synthesis, 20
+`fakeram7_256x256` macros and two `slink_phy` macros.
 
-![Routed layout, run R13](doc/images/routed.png)
+![Routed layout, run R17](doc/images/routed.png)
 
-Routed layout of run R13 (commit 2e3d70b): the PHYs against the west edge with
+Routed layout of run R17 (commit 18563b5): the PHYs against the west edge with
 their halos, left banks in the north row, right banks in the south row, left
 bank 4 and right bank 4 in the middle row beside the cost array. The placed
-layout and the placement's congestion estimate of an earlier run are in
+layout and the placement's congestion estimate of the same run are in
 `doc/images/placed.png` and `doc/images/congestion.png`.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold
-uncertainty; hold also at FF. Run R14 is the whole sign-off run on the routed
-layout of R13: `SIGNOFF OPEN`, with 27 checks passed and `gatesim` open, for
-the scrub run on the routed netlist, which is listed in `signoff/pending`. The
-design is not signed off.
+uncertainty; hold also at FF. Run R20 is the whole sign-off with `--record` on
+the routed layout of R17 (commit f44a996): `SIGNOFF PASS`, 28 checks passed,
+and it wrote `runs/signoff.csv`. Nothing is open in `signoff/pending`.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| core clock setup | 941 ps at SS | +27.3 ps (`u_intake_right/pop` to `u_phy_right/pop`) | R14 |
-| hold | no violation at SS and FF, both modes | func +21.7 ps at SS, +8.1 ps at FF; shift +10.3 ps at SS, +3.2 ps at FF | R14 |
-| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R14 |
-| port skew, clock slew | sign-off's clock limits | 24.4 ps at SS (limit 47.1), 32.1 ps at TT (limit 60); clocks check passes | R14 |
-| clock insertion and skew at the registers | at most 470 ps and 94 ps at SS | 351.6 to 418.0 ps, 66.4 ps (`make metrics`) | R13 |
-| port buffers | a buffer at each switching port | every port | R14 |
-| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | R14 (bench) |
-| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | R14 (bench), `make dpc-builds` |
-| cells | about 50,000 planned, 100,000 ceiling | 63,778 synthesized (63,404 logic); 75,425 placed without taps and fill | R14, R13 |
-| starting utilization | 53% at 4:3 | core 436.3 x 328.3 um, die 445.0 x 337.0 um; 54.2% routed | R13 |
-| SLVT share | at most 32% of cells | 10.8% | R13 (`make metrics`) |
-| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R14 |
-| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | `make check-keepouts` on R13 |
-| static IR drop | at most 2% per rail, PHY pins included | 1.77% VDD (left PHY), 1.58% VSS (right PHY), each PHY at 30.0 mA | R14, `make phy-ir` |
-| gate-level simulation | the bench passes on both netlists | all but the scrub run on the routed netlist | R14 |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | R14 |
-| mutants | 85% of 30, 70% of 20 in control | 93.3%, 90.0% | R14 |
-| scan shift through every chain | flush and pattern pass | 8 chains of 1,547 or 1,548 and one of 100 pass | `make scan-shift` on R13 |
-| control outputs after each reset, four-state | none unknown | none unknown | `make four-state` |
+| core clock setup | 941 ps at SS | +38.9 ps (`u_intake_right/lane_ctrl[6]` to `u_phy_right/lane_ctrl[6]`) | R20 |
+| hold | no violation at SS and FF, both modes | func +21.3 ps at SS, +8.7 ps at FF; shift +21.3 ps at SS, +8.7 ps at FF | R20 |
+| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R20 |
+| port skew, clock slew | sign-off's clock limits | 22.0 ps at SS (limit 47.1), 30.7 ps at TT (limit 60); clocks check passes | R20 |
+| clock insertion and skew at the registers | at most 470 ps and 94 ps at SS | 406.6 to 464.1 ps, 57.5 ps | R17 (`make metrics`) |
+| port buffers | a buffer at each switching port | every port | R20 |
+| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | R20 (bench) |
+| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | R20 (bench), `make dpc-builds` |
+| cells | 100,000 ceiling; about 64,000 at DPC 4 by trial synthesis | 59,155 synthesized (58,943 logic); 80,414 routed without taps and fill | R20, R17 (`make metrics`) |
+| outline | 53% starting utilization at 4:3, die at most 151,000 um2 | core 434.2 x 326.2 um, die 442.8 x 334.8 um (148,250 um2); 55.1% routed | R20, R17 (`make metrics`) |
+| SLVT share | at most 32% of cells | 20.9% | R17 (`make metrics`) |
+| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R20 |
+| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | R17 (`make check-keepouts`) |
+| static IR drop | at most 2% per rail, PHY pins included | 1.91% VDD (a clock buffer by left bank 4), 1.62% VSS (left PHY); at the PHY pins at most 1.53% VDD and 1.62% VSS, each PHY at 30.0 mA | R20, `make phy-ir` on it |
+| gate-level simulation | the bench passes on both netlists | all 12 runs on both, from four start states | R20 |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | R20 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | R20 |
+| scan shift through every chain | flush and pattern pass | 8 chains of 1,547 or 1,548 and one of 100 pass | R17 (`make scan-shift`) |
+| control outputs after each reset, four-state | none unknown | none unknown | `make four-state` at f44a996 |
 
-The RTL is frozen at commit ddbd628 (see the specification). Closed: the RTL,
-the testbench and reference model with coverage and mutants, the constraints
-of both modes, the flow from synthesis to GDS with timing met in both modes
-and no DRC violation, the static drop, the project's own checks and the
-hand-off views. Open: the scrub run on the routed netlist, whose `scan_en`
-window scrambles the state with no reset after it; the `scan_reset` run shows
-the netlist after a shift that ends inside resets of both domains (see
-`runs/mesh-bumps-and-scan-chains.rst`). The registers that drive the PHYs'
-`pop` and `lane_ctrl` pins are plain flops outside the scan chains, so that
-`scan_en` holds those pins at 0 in the netlist too.
+The RTL is frozen at commit 035f88a, which put the crossbar's lanes in bank
+order (see the specification). Everything above is closed. The scan flops
+shift only while `scan_en` and `test_mode` are both high, through one AND
+gate that the layout adds, so with `test_mode` low the netlist does what the
+RTL does for either value of `scan_en`; the equivalence proof covers that.
+A scripted ECO stage repairs the routed database before fill in every build.
+Thin margins: the VDD drop (0.09 points), the `clk` insertion (5.9 ps) and
+hold at FF (8.7 ps). One mutant survives, with its argument in
+`doc/verification.rst`. See `runs/chain-enable-eco-and-lane-order.rst`.
 
 ## Building and testing
 
@@ -80,7 +78,7 @@ four-state run. It took 10 minutes on 15 cores for commit a39232d.
 | `make dpc-builds` | latency and rate of builds at DPC 2 and 8 |
 | `make four-state` | four-state run of the resets |
 | `make model-check` | the reference model's self-check against every case |
-| `make cts`, `make route`, `make finish`, `make gds` | clock tree, routing, fill and the GDS |
+| `make cts`, `make route`, `make eco`, `make finish`, `make gds` | clock tree, routing, the ECO on the routed database, fill and the GDS |
 | `make check-keepouts` | PHY keep-outs of the routed layout |
 | `make metrics` | utilization, SLVT share, clock insertion and skew of the routed layout |
 | `make scan-shift` | flush and pattern through every scan chain of the routed netlist |
