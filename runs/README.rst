@@ -211,3 +211,13 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      -
      - chain-enable-eco-and-lane-order
+   * - R20
+     - f44a996, whole sign-off, ``--record``
+     - routed (R17)
+     - +38.9
+     - 0
+     - +21.3 (SS), +8.7 (FF), both modes
+     -
+     - 0 beyond stock rules
+     -
+     - chain-enable-eco-and-lane-order
