@@ -258,4 +258,7 @@ built or committed for it, before its verdict on the real design counts.
 
 The scan shift run does not check capture, and runs without timing. The
 static checks of scan (no chain ends on a synchronizer's first stage, eight
-balanced core chains and one ring chain) are in ``make check-floorplan``.
+balanced core chains and one ring chain, every scan enable driven by the AND
+of ``scan_en`` and ``test_mode``) are in ``make check-floorplan``. The
+equivalence proof holds ``test_mode`` at 0 and leaves ``scan_en`` free, so it
+also covers the netlist with ``scan_en`` high outside the shift mode.
