@@ -221,3 +221,13 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      -
      - chain-enable-eco-and-lane-order
+   * - R21
+     - a92467a, ``make signoff`` from a clean checkout
+     - GDS, whole sign-off, own checks
+     - +38.9
+     - 0
+     - +21.3 (SS), +8.7 (FF), both modes
+     - none
+     - 0 beyond stock rules
+     - 77,997
+     - chain-enable-eco-and-lane-order

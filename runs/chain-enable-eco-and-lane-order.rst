@@ -5,7 +5,7 @@ Runs R15 to R21 close the block. R14 left one open item, the scrub run on
 the routed netlist. Its cause was a difference between netlist and RTL, not
 the bench. Then came an ECO stage on the routed database, and an RTL change
 that puts the lanes in bank order. Run R21 is ``make signoff`` from a clean
-checkout: @R21_VERDICT@.
+checkout: ``SIGNOFF PASS``, with every project script passing.
 
 The scrub run and the chain enable (R15)
 ----------------------------------------
@@ -210,7 +210,19 @@ f44a996, after the SRAM model change, and it writes
 Port skew is 22.0 ps at SS (limit 47.1 ps) and the worst clock-pin slew
 30.7 ps at TT (limit 60 ps). The run took 19 minutes at ``-j 12``.
 
-The project's own checks on R17 after R19 all pass: ``make check-keepouts``,
+R21 is ``make signoff`` in a fresh clone of commit a92467a, with an empty
+build folder and HOME. It rebuilt synthesis, the layout (the same R17, cell
+for cell) and the GDS, then ran the whole sign-off and the project's own
+checks, in 22 minutes:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS utena_spm: 29 passed; not applicable: frozen, antenna,
+         rebuilt, levels, faults
+
+Its figures equal R20's. The project's own checks on R17 all pass, in R19
+and again in R21: ``make check-keepouts``,
 ``metrics`` (55.1% utilization, 20.9% SLVT, ``clk`` insertion 406.6 to
 464.1 ps with 57.5 ps of skew), ``scan-shift`` (chains of 1,547 and 1,548
 flops and one of 100, flush and pattern), ``phy-ir`` (VDD 1.26% and VSS 1.62%
