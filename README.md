@@ -67,7 +67,7 @@ mutants and coverage under sign-off (`signoff run signoff/utena_spm.toml
 --only lock,design,bench,mutants,coverage`), the flow through placement, the floorplan and
 scan check, the equivalence proof of the placed netlist against the RTL, and
 the early sign-off on the placed DEF, the builds at DPC 2 and 8 and the
-four-state run. It took 10 minutes on 15 cores for commit a39232d.
+four-state run. It took 7 minutes on 15 cores for commit 7f24884.
 
 | target | what it does |
 |---|---|
