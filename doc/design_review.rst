@@ -173,12 +173,12 @@ Second review
 Closure review
 --------------
 
-These rows come from the whole sign-off run on the first full layout and from
-a review of the lane order, in which the reviewer had no part in the change
-and worked from the requirements and the changed sections. The review ran
-every bench run, and cases of its own built through the reference model at
-rows 0 to 7, 117 to 122 and 232 to 239 and at columns 0 to 5 and 286 to 319
-on both surfaces, on the RTL before and after the change at DPC 2, 4 and 8.
+These rows come from the whole sign-off run R14 and from an independent
+review of the lane order, which worked from the requirements and the changed
+sections alone. The review ran every bench run, and cases built for it
+through the reference model (not kept in the repository) at rows 0 to 7, 117
+to 122 and 232 to 239 and at columns 0 to 5 and 286 to 319 on both surfaces,
+on the RTL before and after the change at DPC 2, 4 and 8.
 The depth events were the same. It then broke the pairing of left and right
 banks, the forwarding and the centre pixel on purpose, and its cases failed
 each time.
