@@ -76,7 +76,7 @@ if {![needs_repair $before]} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_keep
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -123,7 +123,7 @@ write_report eco {
   foreach figure {setup hold setup_ends hold_ends slew capacitance fanout} {
     puts [format "%-22s %10s %10s" $figure [dict get $before $figure] [dict get $after $figure]]
   }
-  puts "setup margin $eco_setup_margin ps, hold margin $eco_hold_margin ps"
+  puts "setup margin $eco_setup_margin ps, hold margin $eco_hold_margin ps, setup kept by hold repair $eco_setup_keep ps"
   puts "cells added $added, nets rerouted $rerouted"
 }
 report_corners eco

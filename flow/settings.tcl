@@ -303,8 +303,11 @@ set clock_min_layer M4
 # The last repair on extracted wires keeps 10 ps of hold beyond the
 # constraints' uncertainty at both corners. The flow's extraction and
 # sign-off's differ by a few ps on short paths, and a chip's flat timing
-# reads the block's own hold paths a few ps worse again.
+# reads the block's own hold paths a few ps worse again. The hold padding
+# may not take setup below 20 ps, because without that bound it once took the
+# worst setup from 27.1 to 4.4 ps for 5 ps of hold.
 set eco_setup_margin 0.0
+set eco_setup_keep 20.0
 set eco_hold_margin 10.0
 
 # Finish
