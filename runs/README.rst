@@ -231,3 +231,13 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      - 77,997
      - chain-enable-eco-and-lane-order
+   * - R22
+     - 9574361 with M5 straps at 5.4 um, not kept
+     - routed, ECO, finish, GDS; power, ir and slack of sign-off
+     - +29.1 (sign-off)
+     - 0
+     - +21.4 (SS), +4.2 (FF), both modes (sign-off)
+     - none
+     - 0
+     - not recorded
+     - chain-enable-eco-and-lane-order

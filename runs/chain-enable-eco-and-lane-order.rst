@@ -229,6 +229,29 @@ flops and one of 100, flush and pattern), ``phy-ir`` (VDD 1.26% and VSS 1.62%
 at the left PHY, 1.53% and 1.02% at the right PHY), ``four-state``,
 ``dpc-builds`` (21 and 15 cycles) and ``handoff``.
 
+Denser M5 straps (R22, not kept)
+--------------------------------
+
+The VDD drop of R20 peaks at ``clkbuf_leaf_7_clk``, a clock leaf buffer at
+the east end of a row that stops at left bank 4's west macro. Only 6 nodes
+lie above 1.9% and 29 above 1.5%, and the next one is again a clock buffer
+at a row end beside a macro. There the M1 and M2 rails can run up to one
+strap pitch (10.8 um) to a via of their rail, and the drop along the last
+0.9 um of rail beside the buffer is 1.3 mV. R22 halved the M5 strap pitch to
+5.4 um. ``signoff run --only power,ir`` gave 1.53% VDD (now at the right PHY)
+and 1.62% VSS, so the change cures the hot spot. But the new grid moved the
+placement, and ``--only slack`` gave setup +29.1 ps and hold at FF +4.2 ps,
+both on ``u_phy_left/pop``, against +38.9 and +8.7 ps on R17. R17 stays, with
+its thinner drop and its wider timing margins.
+
+R22 also showed a fault of the ECO stage. Its hold padding took the worst
+setup from +27.1 to +4.4 ps for 4.9 ps of hold. Since commit 9bcfac1 the
+padding may not take any path's setup below 20 ps. On R22 it then adds 1,682
+buffers and leaves setup at +27.1 ps and the worst hold at +4.9 ps, on the
+PHY ``pop`` pin, whose setup at SS has no room for more delay. On R17 the
+bound changes nothing: the ECO adds the same 1,322 buffers, and the final DEF
+is the same file.
+
 What was left
 -------------
 
