@@ -232,7 +232,7 @@ flow itself, not by sign-off.
      - 77,997
      - chain-enable-eco-and-lane-order
    * - R22
-     - 9574361 with M5 straps at 5.4 um, not kept
+     - a8c26cc with M5 straps at 5.4 um, not kept
      - routed, ECO, finish, GDS; power, ir and slack of sign-off
      - +29.1 (sign-off)
      - 0
