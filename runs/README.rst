@@ -241,3 +241,13 @@ flow itself, not by sign-off.
      - 0
      - not recorded
      - chain-enable-eco-and-lane-order
+   * - R23
+     - 694951d, ``make signoff`` from a clean checkout
+     - GDS, whole sign-off, own checks
+     - +38.9
+     - 0
+     - +21.3 (SS), +8.7 (FF), both modes
+     - none
+     - 0 beyond stock rules
+     - 77,997
+     - chain-enable-eco-and-lane-order

@@ -1,11 +1,11 @@
 Chain enable, ECO stage and lanes in bank order
 ===============================================
 
-Runs R15 to R21 close the block. R14 left one open item, the scrub run on
+Runs R15 to R23 close the block. R14 left one open item, the scrub run on
 the routed netlist. Its cause was a difference between netlist and RTL, not
 the bench. Then came an ECO stage on the routed database, and an RTL change
-that puts the lanes in bank order. Run R21 is ``make signoff`` from a clean
-checkout: ``SIGNOFF PASS``, with every project script passing.
+that puts the lanes in bank order. Runs R21 and R23 are ``make signoff`` from
+a clean checkout: ``SIGNOFF PASS``, with every project script passing.
 
 The scrub run and the chain enable (R15)
 ----------------------------------------
@@ -251,6 +251,11 @@ buffers and leaves setup at +27.1 ps and the worst hold at +4.9 ps, on the
 PHY ``pop`` pin, whose setup at SS has no room for more delay. On R17 the
 bound changes nothing: the ECO adds the same 1,322 buffers, and the final DEF
 is the same file.
+
+R23 is ``make signoff`` in a fresh clone of commit 694951d, after the ECO's
+setup bound, with an empty build folder and HOME. It rebuilt the same final
+DEF as R17 and gave ``SIGNOFF PASS utena_spm: 29 passed``, with every project
+script passing, in 21 minutes.
 
 What was left
 -------------

@@ -21,31 +21,32 @@ layout and the placement's congestion estimate of the same run are in
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold
-uncertainty; hold also at FF. Run R21 is `make signoff` from a clean
-checkout of commit a92467a: `SIGNOFF PASS utena_spm: 29 passed`, and every
-project script passes. Its layout is R17's, cell for cell, and its figures
-equal those of R20, the whole sign-off with `--record` at commit f44a996
-that wrote `runs/signoff.csv`. Nothing is open in `signoff/pending`.
+uncertainty; hold also at FF. Run R23 is `make signoff` from a clean
+checkout of commit 694951d: `SIGNOFF PASS utena_spm: 29 passed`, and every
+project script passes (R21 gave the same at a92467a). Its layout is R17's,
+cell for cell, and its figures equal those of R20, the whole sign-off with
+`--record` at commit f44a996 that wrote `runs/signoff.csv`. Nothing is open
+in `signoff/pending`.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| core clock setup | 941 ps at SS | +38.9 ps (`u_intake_right/lane_ctrl[6]` to `u_phy_right/lane_ctrl[6]`) | R20, R21 |
-| hold | no violation at SS and FF, both modes | func +21.3 ps at SS, +8.7 ps at FF; shift +21.3 ps at SS, +8.7 ps at FF | R20, R21 |
-| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R20, R21 |
-| port skew, clock slew | sign-off's clock limits | 22.0 ps at SS (limit 47.1), 30.7 ps at TT (limit 60); clocks check passes | R20, R21 |
+| core clock setup | 941 ps at SS | +38.9 ps (`u_intake_right/lane_ctrl[6]` to `u_phy_right/lane_ctrl[6]`) | R20, R23 |
+| hold | no violation at SS and FF, both modes | func +21.3 ps at SS, +8.7 ps at FF; shift +21.3 ps at SS, +8.7 ps at FF | R20, R23 |
+| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R20, R23 |
+| port skew, clock slew | sign-off's clock limits | 22.0 ps at SS (limit 47.1), 30.7 ps at TT (limit 60); clocks check passes | R20, R23 |
 | clock insertion and skew at the registers | at most 470 ps and 94 ps at SS | 406.6 to 464.1 ps, 57.5 ps | R17 (`make metrics`) |
-| port buffers | a buffer at each switching port | every port | R20, R21 |
+| port buffers | a buffer at each switching port | every port | R20, R23 |
 | sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | R20 (bench) |
 | latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | R20 (bench), `make dpc-builds` |
 | cells | 100,000 ceiling; about 64,000 at DPC 4 by trial synthesis | 59,155 synthesized (58,943 logic); 80,414 routed without taps and fill | R20, R17 (`make metrics`) |
 | outline | 53% starting utilization at 4:3, die at most 151,000 um2 | core 434.2 x 326.2 um, die 442.8 x 334.8 um (148,250 um2); 55.1% routed | R20, R17 (`make metrics`) |
 | SLVT share | at most 32% of cells | 20.9% | R17 (`make metrics`) |
-| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R20, R21 |
+| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R20, R23 |
 | PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | R17 (`make check-keepouts`) |
 | static IR drop | at most 2% per rail, PHY pins included | 1.91% VDD (a clock buffer by left bank 4), 1.62% VSS (left PHY); at the PHY pins at most 1.53% VDD and 1.62% VSS, each PHY at 30.0 mA | R20, `make phy-ir` on it |
-| gate-level simulation | the bench passes on both netlists | all 12 runs on both, from four start states | R20, R21 |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | R20, R21 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | R20, R21 |
+| gate-level simulation | the bench passes on both netlists | all 12 runs on both, from four start states | R20, R23 |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | R20, R23 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | R20, R23 |
 | scan shift through every chain | flush and pattern pass | 8 chains of 1,547 or 1,548 and one of 100 pass | R17 (`make scan-shift`) |
 | control outputs after each reset, four-state | none unknown | none unknown | `make four-state` at f44a996 |
 
@@ -55,8 +56,9 @@ shift only while `scan_en` and `test_mode` are both high, through one AND
 gate that the layout adds, so with `test_mode` low the netlist does what the
 RTL does for either value of `scan_en`; the equivalence proof covers that.
 A scripted ECO stage repairs the routed database before fill in every build.
-Thin margins: the VDD drop (0.09 points), the `clk` insertion (5.9 ps) and
-hold at FF (8.7 ps). One mutant survives, with its argument in
+Thin margins: the VDD drop (0.09 points, at a clock buffer where a row ends
+beside a macro; denser M5 straps cured it in run R22 but moved the placement
+to thinner timing), the `clk` insertion (5.9 ps) and hold at FF (8.7 ps). One mutant survives, with its argument in
 `doc/verification.rst`. See `runs/chain-enable-eco-and-lane-order.rst`.
 
 ## Building and testing
