@@ -21,8 +21,9 @@ was scrambled, which the 1,307 errors of R14 show. The equivalence proof held
 
 Commit 610a0b5 drives every scan enable from one AND gate of ``scan_en`` and
 ``test_mode``. The scan swap creates the gate at the ``scan_en`` pin, and the
-electrical repair after placement builds its buffer tree (a 10-level tree of
-buffers and inverters, which the floorplan check traces with its parity).
+electrical repair after placement builds its buffer tree (11 buffers and
+inverters deep on the path we traced, which the floorplan check follows with
+its parity).
 With ``test_mode`` low every flop takes D whatever ``scan_en`` does. The
 equivalence job now holds ``test_mode`` at 0 and leaves ``scan_en`` free
 (commit 0db5a41):
@@ -37,7 +38,7 @@ equivalence job now holds ``test_mode`` at 0 and leaves ``scan_en`` free
      - NOT-EQUIVALENT, ``ring_out_data[3]`` differs
      - 1,307 errors (R14)
    * - R15 (chains on ``scan_en`` AND ``test_mode``)
-     - EQUIVALENT in 22 s
+     - EQUIVALENT in 22 s (placed netlist)
      - passes from seed1, seed2, seed3, ones
 
 ``signoff run --only gatesim`` on layout R15 (commit c59092a) passed all 24
