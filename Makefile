@@ -28,7 +28,7 @@ include flow/layout.mk
 include flow/handoff.mk
 include scripts/scan.mk
 
-.PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth bench signoff FORCE
+.PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth bench phy-views signoff release FORCE
 .DEFAULT_GOAL := all
 
 all: synth
@@ -120,12 +120,22 @@ phy-ir:
 	@python3 scripts/phy_ir.py check $(SIGNOFF_OUT) $(LAYOUT_DIR)/6_final.def > $(phy_ir_dir)/phy_ir.rpt; \
 	  status=$$?; cat $(phy_ir_dir)/phy_ir.rpt; exit $$status
 
+# PHY views, written again for sign-off to compare with the committed ones
+phy-views:
+	rm -rf $(BUILD)/phy_views
+	mkdir -p $(BUILD)/phy_views
+	python3 scripts/make_phy_views.py $(BUILD)/phy_views
+
 # The whole sign-off: the layout to GDS, the command itself, then the
-# project's own checks of what it does not measure
+# project's own checks of what it does not measure. The release run is the
+# same with the release bars, under which nothing may be open.
 signoff:
-	$(MAKE) synth finish gds bumps
-	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT)
+	$(MAKE) synth finish gds bumps phy-views
+	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) check-keepouts metrics scan-shift phy-ir four-state dpc-builds handoff
+
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Continuous integration
 ci:

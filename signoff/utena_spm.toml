@@ -28,6 +28,17 @@ lef = "views/slink_phy.lef"
 lib = { slow = "views/slink_phy_ss.lib", typical = "views/slink_phy_tt.lib", fast = "views/slink_phy_ff.lib" }
 model = ["views/slink_phy_model.sv"]
 
+# The PHY views are written by scripts/make_phy_views.py, which make
+# phy-views runs again before each sign-off
+
+[[rebuilt]]
+committed = "views/slink_phy.lef"
+built = "build/phy_views/slink_phy.lef"
+
+[[rebuilt]]
+committed = "views/slink_phy_*.lib"
+built = "build/phy_views/slink_phy_*.lib"
+
 # Lane pins go straight to the PHYs
 
 [[timing.analog_port]]
