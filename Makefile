@@ -27,8 +27,9 @@ stale = $(if $(and $(wildcard $(1)),$(filter $(2),$(file < $(1).sha256))),,FORCE
 include flow/layout.mk
 include flow/handoff.mk
 include scripts/scan.mk
+include scripts/phy_ports.mk
 
-.PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth bench phy-views signoff release FORCE
+.PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth bench phy-views phy-ports signoff release FORCE
 .DEFAULT_GOAL := all
 
 all: synth
@@ -132,7 +133,7 @@ phy-views:
 signoff:
 	$(MAKE) synth finish gds bumps phy-views
 	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) check-keepouts metrics scan-shift phy-ir four-state dpc-builds handoff
+	$(MAKE) check-keepouts metrics scan-shift phy-ir phy-ports four-state dpc-builds handoff
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
