@@ -9,9 +9,16 @@ handoff_files := $(TOP).lef $(foreach corner,$(handoff_corners),$(TOP)_$(corner)
   $(TOP).v $(TOP).spef $(TOP).sdc $(TOP)_shift.sdc $(TOP).gds $(notdir $(handoff_phy_views))
 handoff_covered := M1 M2 M3 M4 M5 M6 M7
 handoff_env = $(layout_env) LAYOUT_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR)
-handoff_check = python3 scripts/check_handoff.py --session "$(PNR) $(PNR_FLAGS)" \
-  --netlist $(HANDOFF_DIR)/$(TOP).v --tech-lef $(layout_lef_dir)/asap7_tech_1x_201209.lef \
-  --lef $(HANDOFF_DIR)/$(TOP).lef --covered $(handoff_covered)
+handoff_driver_library = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_{corner}_nldm_2*.lib*
+handoff_signoff_timing = $(SIGNOFF_OUT)/timing/func
+
+# $(call handoff_check,NAME,LEF,FF_LIB,BUDGETS), log in logs/NAME.log
+handoff_check = python3 scripts/check_handoff.py --session "$(PNR) $(PNR_FLAGS)" --work $(HANDOFF_DIR)/logs/$(1) \
+  --netlist $(HANDOFF_DIR)/$(TOP).v --def $(LAYOUT_DIR)/6_final.def \
+  --tech-lef $(layout_lef_dir)/asap7_tech_1x_201209.lef --lef $(2) \
+  --ss $(HANDOFF_DIR)/$(TOP)_ss.lib --tt $(HANDOFF_DIR)/$(TOP)_tt.lib --ff $(3) \
+  --driver-library '$(handoff_driver_library)' --budgets $(4) \
+  --signoff-timing $(handoff_signoff_timing) --covered $(handoff_covered) > $(HANDOFF_DIR)/logs/$(1).log
 
 .PHONY: handoff
 
@@ -43,13 +50,31 @@ handoff:
 	cp $(handoff_phy_views) $(HANDOFF_DIR)/
 	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 
-# The check must first reject the SS model given as the FF one
-	@if $(handoff_check) --work $(HANDOFF_DIR)/logs/check_bad --ss $(HANDOFF_DIR)/$(TOP)_ss.lib \
-	  --tt $(HANDOFF_DIR)/$(TOP)_tt.lib --ff $(HANDOFF_DIR)/$(TOP)_ss.lib > $(HANDOFF_DIR)/logs/check_bad.log; then \
+# The check must first reject the SS model given as the FF one, an abstract
+# that is 1 um smaller than the die with the clk pin 1 um off its place, and
+# m_axis output budgets 20 ps late, each for its own reason.
+	@if $(call handoff_check,check_bad,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_ss.lib,$(FUNC_SDC)); then \
 	  echo "check_handoff passed the SS model as FF"; exit 1; fi
+	@grep -q 'FF model is no faster' $(HANDOFF_DIR)/logs/check_bad.log \
+	  || { cat $(HANDOFF_DIR)/logs/check_bad.log; echo "check_handoff failed the SS model as FF for another reason"; exit 1; }
 	@echo "check_handoff rejects the SS model as FF"
-	@$(handoff_check) --work $(HANDOFF_DIR)/logs/check --ss $(HANDOFF_DIR)/$(TOP)_ss.lib \
-	  --tt $(HANDOFF_DIR)/$(TOP)_tt.lib --ff $(HANDOFF_DIR)/$(TOP)_ff.lib > $(HANDOFF_DIR)/logs/check.log; \
+	@python3 scripts/handoff_damage.py abstract $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/logs/moved_pin.lef \
+	  --pin clk --move 1 --shrink 1
+	@if $(call handoff_check,check_moved_pin,$(HANDOFF_DIR)/logs/moved_pin.lef,$(HANDOFF_DIR)/$(TOP)_ff.lib,$(FUNC_SDC)); then \
+	  echo "check_handoff passed an abstract unlike the DEF"; exit 1; fi
+	@grep -q "lef-def: size .*the DEF's die" $(HANDOFF_DIR)/logs/check_moved_pin.log \
+	  && grep -q 'lef-def: pin clk lacks' $(HANDOFF_DIR)/logs/check_moved_pin.log \
+	  || { cat $(HANDOFF_DIR)/logs/check_moved_pin.log; echo "check_handoff missed the size or the clk pin"; exit 1; }
+	@echo "check_handoff rejects an abstract unlike the DEF"
+	@python3 scripts/handoff_damage.py budgets $(FUNC_SDC) $(HANDOFF_DIR)/logs/late_outputs.sdc \
+	  --ports m_axis_tdata --shift 20
+	@if $(call handoff_check,check_late_outputs,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_ff.lib,$(HANDOFF_DIR)/logs/late_outputs.sdc); then \
+	  echo "check_handoff passed m_axis outputs 20 ps off sign-off"; exit 1; fi
+	@grep -q 'ports SS m_axis outputs: .* centred' $(HANDOFF_DIR)/logs/check_late_outputs.log \
+	  && grep -q 'ports FF m_axis outputs: .* centred' $(HANDOFF_DIR)/logs/check_late_outputs.log \
+	  || { cat $(HANDOFF_DIR)/logs/check_late_outputs.log; echo "check_handoff missed the m_axis outputs"; exit 1; }
+	@echo "check_handoff rejects m_axis outputs 20 ps off sign-off"
+	@$(call handoff_check,check,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_ff.lib,$(FUNC_SDC)); \
 	  status=$$?; cat $(HANDOFF_DIR)/logs/check.log; exit $$status
 
 	@sha256sum --quiet -c $(HANDOFF_DIR)/logs/sources.sha256 \
