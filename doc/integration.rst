@@ -8,6 +8,180 @@ links on the west edge. This note lists what the chip must provide and what
 it can expect. Ports and registers are in the interface document (Utena-SPM
 interface).
 
+Acceptance
+----------
+
+The requirements close the block on five exit criteria. All five hold in the
+release run R24, ``make release`` in a fresh clone of the release commit,
+which built every figure and view below. The run record of release 1.0 gives
+its commit, verdict and time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - exit criterion
+     - figure
+     - shown by
+   * - both PHYs in their keep-outs, no cell or signal route in them
+     - no cell and no foreign wire on M1 to M7 in either PHY or its 8 um halo;
+       placement legal and every net routed with no open or short
+     - ``make check-keepouts``; sign-off's ``placement`` and ``routing``
+   * - PHY port paths meet 612 ps both ways at SS and FF, against the PHY
+       views of the project
+     - worst setup +38.9 ps (SS, ``lane_ctrl``), worst hold +8.7 ps (FF,
+       ``lane_ctrl``); the tables below
+     - sign-off's ``slack``; ``make phy-ports``
+   * - static drop at each PHY's supply pins within 2%, with 30 mA each
+     - left PHY 1.26% VDD and 1.62% VSS, right PHY 1.53% VDD and 1.02% VSS,
+       each at 30.0 mA
+     - sign-off's ``ir``; ``make phy-ir``
+   * - latency at most 21 cycles, 265 M events/s per sensor sustained
+     - 17 cycles at DPC 4, 265.3 M events/s on each sensor
+     - sign-off's ``bench`` and ``goals``
+   * - GDS, abstract, timing model, PHY views and run records, from one clean
+       run
+     - ``build/handoff/`` with its manifest, and ``runs/`` with the record of
+       the release run
+     - ``make handoff``, sign-off's ``rebuilt``
+
+The PHY port paths are timed by sign-off against the PHY views that the
+project wrote (Utena-SPM specification, PHY port timing), whose 612 ps arcs
+hold the budget of each direction. ``make phy-ports`` takes the worst slack of
+each pin group from sign-off's timing tables of the release run:
+
+.. list-table:: ``u_phy_left``, worst slack in ps, mode ``func``
+   :header-rows: 1
+
+   * - pin group
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - ``rx_word`` into the intake
+     - +222.2
+     - +226.3
+     - +21.3
+     - +42.6
+   * - ``rx_valid`` into the intake
+     - +227.8
+     - +231.0
+     - +39.0
+     - +52.2
+   * - ``link_up`` into the intake
+     - +227.8
+     - +231.0
+     - +39.0
+     - +52.2
+   * - ``pop`` out of the intake
+     - +42.5
+     - +162.6
+     - +108.1
+     - +16.9
+   * - ``lane_ctrl`` out of the intake
+     - +42.1
+     - +163.3
+     - +91.1
+     - +8.7
+
+.. list-table:: ``u_phy_right``, worst slack in ps, mode ``func``
+   :header-rows: 1
+
+   * - pin group
+     - setup SS
+     - setup FF
+     - hold SS
+     - hold FF
+   * - ``rx_word`` into the intake
+     - +206.5
+     - +224.7
+     - +21.6
+     - +40.2
+   * - ``rx_valid`` into the intake
+     - +216.1
+     - +228.6
+     - +42.5
+     - +49.6
+   * - ``link_up`` into the intake
+     - +215.9
+     - +228.4
+     - +42.6
+     - +49.8
+   * - ``pop`` out of the intake
+     - +43.2
+     - +159.1
+     - +98.3
+     - +18.0
+   * - ``lane_ctrl`` out of the intake
+     - +38.9
+     - +155.5
+     - +93.0
+     - +12.9
+
+The tightest paths, as sign-off's reports give them (times in ns):
+
+.. code-block:: text
+
+   u_phy_right, setup at SS
+      0.1225   0.0057   0.6017 ^ u_phy_right/lane_ctrl[6] (slink_phy)
+                       -0.6120   0.6405   library setup time
+                                 0.0389   slack (MET)
+
+   u_phy_left, hold at FF
+      0.0372   0.0032   0.3163 v u_phy_left/lane_ctrl[5] (slink_phy)
+                        0.0900   0.3076   library hold time
+                                 0.0087   slack (MET)
+
+   u_phy_left, hold at SS
+    1   4.7215   0.0138   0.0810   0.4187 v u_phy_left/rx_word[20] (slink_phy)
+                                  0.0213   slack (MET)
+
+Setup out of the intake is the tight direction at SS (39 to 43 ps), and hold
+into the PHY at FF (9 to 18 ps), because the hold padding that the PHY's
+90 ps hold needs comes out of the same path's setup. The worst hold into the
+intake is at SS, not FF, because the PHY's 90 ps arc is the same at every
+corner while the clock tree's lead of the PHY over its port registers grows
+at SS.
+
+Ports
+-----
+
+The ports and their budgets are in the interface document (Utena-SPM
+interface). The chip sees them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - budget outside the block
+     - driver and load assumed
+   * - north
+     - ``clk``
+     - see Clocks
+     - ``BUFx4_ASAP7_75t_L``
+   * - east
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tready``
+     - 376 ps each way on ``clk``
+     - ``BUFx4_ASAP7_75t_L``, 4 fF
+   * - south
+     - ``ring_in_*``, ``ring_out_*``
+     - 5 ns each way on ``ring_clk``
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+   * - south
+     - ``ring_clk``, ``core_rst_n``, ``ring_rst_n``
+     - resets 5 ns to their synchronizers
+     - ``BUFx4_ASAP7_75t_L``
+   * - south
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - static in ``func``; 5 ns each way in ``shift``
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+   * - west
+     - ``lane_left_*``, ``lane_right_*``
+     - differential lanes straight to the PHY lane pins, no digital timing
+     - none
+
+Every switching port has a buffer of its own at its pin inside the block.
+
 Clocks
 ------
 
@@ -20,6 +194,28 @@ Port budgets count from the mean clock arrival at the block's port registers,
 so the chip's own clock tree must balance to that point. The AXI4-Stream ports
 have 376 ps outside the block in each direction, and the ring ports 5 ns.
 
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mean arrival at the port registers (SS)
+     - insertion at the registers (SS)
+     - skew at the registers
+   * - ``clk``
+     - 407.3 ps over 95 port registers, 22.0 ps apart
+     - 406.6 to 464.1 ps, mean 431.1 ps
+     - 57.5 ps
+   * - ``ring_clk``
+     - 119.6 ps over 42 port registers, 0.8 ps apart
+     - 123.7 to 125.8 ps
+     - 2.1 ps
+
+The SRAMs are clocked 20 to 72 ps ahead of their bank registers (aim 40 ps)
+and the PHYs 45 ps (left) and 75 ps (right) ahead of their port registers
+(aim 68 ps), on purpose (see the specification's PHY port timing). These
+leads, measured by the flow at SS on layout R17, are inside the block and
+need nothing from the chip.
+
 Resets
 ------
 
@@ -29,6 +225,41 @@ the block. After ``core_rst_n`` rises the engine clears its SRAMs for 240
 cycles and loads its settings from the ring before it takes the first word
 from the PHYs, so the links must tolerate about 0.3 us of back-pressure after
 every core reset. Settings written during a core reset are applied after it.
+
+Modes and scan
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en``
+     - ``test_mode``
+     - mode
+   * - 0
+     - 0
+     - ``func``, normal operation
+   * - 1
+     - 0
+     - intakes and SRAMs held, clock gates open, no chain shifts; the block
+       goes on without a reset once ``scan_en`` falls
+   * - 0
+     - 1
+     - capture: normal operation, each ``scan_out`` shows its chain's end
+   * - 1
+     - 1
+     - ``shift``, both clocks at 100 MHz
+
+The chains shift only while both controls are high, because their scan
+enable is one AND gate of the two. Chains 0 to 7 (``scan_in[0:7]`` to
+``scan_out[0:7]``) hold 1,547 or 1,548 flops of ``clk`` each and chain 8
+holds the 100 flops of ``ring_clk``. The scan flops have an inverting output,
+so a chain passes its data inverted when its length is odd. ``scan_out`` is 0
+while ``test_mode`` is low. The 18 registers that drive the PHYs' ``pop`` and
+``lane_ctrl`` pins are plain flops outside the chains, so that those pins stay
+at 0 during a shift. A shift scrambles every other flop, and only resets of
+both domains that outlast it make the block usable again. ``make scan-shift``
+flushes every chain of the routed netlist; capture and test coverage were
+not run.
 
 Register ring
 -------------
@@ -63,10 +294,33 @@ coordinates, VSS bumps at (47.4 + 50i, 17.3 + 50j) um and VDD bumps at
 bumps, or farther from their pin middles, needs the drop judged again. Each
 PHY draws 30 mA from the core rail.
 
+.. list-table::
+   :header-rows: 1
+
+   * - PHY
+     - VDD bumps over it (um)
+     - VSS bumps over it (um)
+   * - ``u_phy_left``
+     - (22.4, 242.3), (22.4, 292.3)
+     - (47.4, 217.3), (47.4, 267.3), (47.4, 317.3)
+   * - ``u_phy_right``
+     - (22.4, 42.3), (22.4, 92.3)
+     - (47.4, 17.3), (47.4, 67.3), (47.4, 117.3)
+
+The block draws 125.1 mW on the testbench's workload at TT, the PHYs'
+60 mA and the SRAMs' own energy included. With the bumps above the worst
+static drop is 1.91% of VDD, at a clock buffer where a row ends beside left
+bank 4, and 1.62% of VSS, at the left PHY. Denser M5 straps would lower the
+first (a trial gave 1.53%), at the cost of the placement the block signed off
+with.
+
 Hand-off views are the GDS, the block's LEF abstract and its Liberty timing
 model at SS, TT and FF, the PHY views, the netlist, the SPEF and the
-constraints of both modes. Figures that depend on the SRAM view are estimates,
-because that view is typical-only and is derated by 10% at every corner.
+constraints of both modes. Figures that depend on the SRAM or PHY views are
+estimates. The SRAM view is typical-only, and the PHY's three views carry the
+same figures, so sign-off takes both as typical and derates them by 10% at
+every corner. The power and drop figures rest on Liberty's figures for both
+macros and on the PHY's stated 30 mA.
 
 Hand-off views
 --------------
@@ -132,7 +386,54 @@ chip's own derates and uncertainty apply to the models as to any cell.
 ``make handoff`` then reads every view back in a fresh session. The abstract
 is read with the technology LEF, and each model alone. Both must carry exactly
 the 128 ports of the netlist, every signal pin must have a shape on the edge
-on M1 to M7, and the obstructions must be on M1 to M7 only. The FF
-clock-to-output of ``m_axis_tvalid`` must be smaller than the SS one. Before
-its verdict counts, the same check must reject the SS model given as the FF
-model.
+on M1 to M7, and the obstructions must be on M1 to M7 only. The abstract's
+size must equal the routed DEF's die, and every pin shape of the DEF must
+appear in it at the same place (130 pins and 273 shapes). The FF
+clock-to-output of ``m_axis_tvalid`` must be smaller than the SS one.
+
+The ports are then timed as a chip would time them: the block's abstract and
+the model of one corner in a small wrapper, with the budgets, drivers, loads
+and derates of the functional constraints, at SS and again at FF. A chip can
+count the budgets only from the clock at the block's pin, while the block
+counts them from the clock at its port registers, so the two sets of slacks
+lie one clock arrival apart (407.3 ps on ``clk`` at SS, 119.6 ps on
+``ring_clk``). Taken out, the model's worst slacks of each port group agree
+with sign-off's within 4.4 ps at SS and 2.2 ps at FF, and the check allows
+6 ps.
+
+.. list-table:: Port groups at SS, worst slack in ps
+   :header-rows: 1
+
+   * - group
+     - model setup
+     - sign-off setup
+     - model hold
+     - sign-off hold
+   * - ``m_axis`` inputs
+     - +525.4
+     - +93.4
+     - -298.1
+     - +82.9
+   * - ``m_axis`` outputs
+     - -50.5
+     - +390.3
+     - +472.7
+     - +90.1
+   * - ring inputs
+     - +4704.9
+     - +4583.3
+     - -42.6
+     - +66.5
+   * - ring outputs
+     - +4584.3
+     - +4718.7
+     - +258.3
+     - +150.4
+
+Read plainly, the model's negative figures are the clock arrival that the
+chip's tree must provide: with ``clk`` reaching the block's pin about 407 ps
+before the chip's own registers, as a balanced chip tree does, every port
+group meets its budget. Before its verdict counts, each check must reject its
+bad input for its own reason: the SS model given as the FF model, an abstract
+1 um smaller than the die with ``clk`` 1 um off its place, and ``m_axis``
+output budgets 20 ps late.

@@ -18,37 +18,55 @@ bank 4 and right bank 4 in the middle row beside the cost array. The placed
 layout and the placement's congestion estimate of the same run are in
 `doc/images/placed.png` and `doc/images/congestion.png`.
 
+## Acceptance
+
+Release 1.0 closes the block on the five exit criteria of the requirements.
+Run R24 is the release run, `make release` (`make signoff` with the release
+bars, under which nothing may be open) in a fresh clone of the release
+commit; `runs/release-1.0.rst` gives its commit, verdict and time.
+
+| exit criterion | figure | shown by |
+|---|---|---|
+| both PHYs in their keep-outs, no cell or signal route in them | none in either PHY or its 8 um halo; placement and routing clean | R24: `make check-keepouts`, sign-off's `placement` and `routing` |
+| PHY port paths meet 612 ps both ways at SS and FF, against the project's PHY views | worst setup +38.9 ps (SS), worst hold +8.7 ps (FF), both on `lane_ctrl` | R24: sign-off's `slack`, `make phy-ports` |
+| static drop at each PHY's supply pins within 2%, at 30 mA | at most 1.53% VDD and 1.62% VSS | R24: sign-off's `ir`, `make phy-ir` |
+| latency at most 21 cycles, 265 M events/s per sensor | 17 cycles, 265.3 M events/s on each sensor | R24: sign-off's `bench` and `goals` |
+| GDS, abstract, timing model, PHY views and run records from one clean run | `build/handoff/` with its manifest and read-back, `runs/` | R24: `make handoff`, sign-off's `rebuilt` |
+
+The tables of each PHY's pin groups, the clocks, the scan protocol and the
+bump plan are in `doc/integration.rst`, and the known limits of the release in
+`doc/release_notes.rst`.
+
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold
-uncertainty; hold also at FF. Run R23 is `make signoff` from a clean
-checkout of commit 694951d: `SIGNOFF PASS utena_spm: 29 passed`, and every
-project script passes (R21 gave the same at a92467a). Its layout is R17's,
-cell for cell, and its figures equal those of R20, the whole sign-off with
-`--record` at commit f44a996 that wrote `runs/signoff.csv`. Nothing is open
-in `signoff/pending`.
+uncertainty; hold also at FF. The figures are those of the release run R24.
+Its layout is R17's, cell for cell, as in R20 (the whole sign-off with
+`--record`, which wrote `runs/signoff.csv`) and R23 (`make signoff` from a
+clean checkout of 694951d, `SIGNOFF PASS utena_spm: 29 passed`). Nothing is
+open in `signoff/pending`.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| core clock setup | 941 ps at SS | +38.9 ps (`u_intake_right/lane_ctrl[6]` to `u_phy_right/lane_ctrl[6]`) | R20, R23 |
-| hold | no violation at SS and FF, both modes | func +21.3 ps at SS, +8.7 ps at FF; shift +21.3 ps at SS, +8.7 ps at FF | R20, R23 |
-| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R20, R23 |
-| port skew, clock slew | sign-off's clock limits | 22.0 ps at SS (limit 47.1), 30.7 ps at TT (limit 60); clocks check passes | R20, R23 |
-| clock insertion and skew at the registers | at most 470 ps and 94 ps at SS | 406.6 to 464.1 ps, 57.5 ps | R17 (`make metrics`) |
-| port buffers | a buffer at each switching port | every port | R20, R23 |
-| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | R20 (bench) |
-| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | R20 (bench), `make dpc-builds` |
-| cells | 100,000 ceiling; about 64,000 at DPC 4 by trial synthesis | 59,155 synthesized (58,943 logic); 80,414 routed without taps and fill | R20, R17 (`make metrics`) |
-| outline | 53% starting utilization at 4:3, die at most 151,000 um2 | core 434.2 x 326.2 um, die 442.8 x 334.8 um (148,250 um2); 55.1% routed | R20, R17 (`make metrics`) |
-| SLVT share | at most 32% of cells | 20.9% | R17 (`make metrics`) |
-| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R20, R23 |
-| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | R17 (`make check-keepouts`) |
-| static IR drop | at most 2% per rail, PHY pins included | 1.91% VDD (a clock buffer by left bank 4), 1.62% VSS (left PHY); at the PHY pins at most 1.53% VDD and 1.62% VSS, each PHY at 30.0 mA | R20, `make phy-ir` on it |
-| gate-level simulation | the bench passes on both netlists | all 12 runs on both, from four start states | R20, R23 |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | R20, R23 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | R20, R23 |
-| scan shift through every chain | flush and pattern pass | 8 chains of 1,547 or 1,548 and one of 100 pass | R17 (`make scan-shift`) |
-| control outputs after each reset, four-state | none unknown | none unknown | `make four-state` at f44a996 |
+| core clock setup | 941 ps at SS | +38.9 ps (`u_intake_right/lane_ctrl[6]` to `u_phy_right/lane_ctrl[6]`) | R24 |
+| hold | no violation at SS and FF, both modes | func +21.3 ps at SS, +8.7 ps at FF; shift +21.3 ps at SS, +8.7 ps at FF | R24 |
+| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R24 |
+| port skew, clock slew | sign-off's clock limits | 22.0 ps at SS (limit 47.1), 30.7 ps at TT (limit 60); clocks check passes | R24 |
+| clock insertion and skew at the registers | at most 470 ps and 94 ps at SS | 406.6 to 464.1 ps, 57.5 ps | R24 (`make metrics`) |
+| port buffers | a buffer at each switching port | every port | R24 |
+| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | R24 (bench) |
+| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | R24 (bench), `make dpc-builds` |
+| cells | 100,000 ceiling; about 64,000 at DPC 4 by trial synthesis | 59,155 synthesized (58,943 logic); 80,414 routed without taps and fill | R24 (sign-off, `make metrics`) |
+| outline | 53% starting utilization at 4:3, die at most 151,000 um2 | core 434.2 x 326.2 um, die 442.8 x 334.8 um (148,250 um2); 55.1% routed | R24 (sign-off, `make metrics`) |
+| SLVT share | at most 32% of cells | 20.9% | R24 (`make metrics`) |
+| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R24 |
+| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | R24 (`make check-keepouts`) |
+| static IR drop | at most 2% per rail, PHY pins included | 1.91% VDD (a clock buffer by left bank 4), 1.62% VSS (left PHY); at the PHY pins at most 1.53% VDD and 1.62% VSS, each PHY at 30.0 mA | R24, `make phy-ir` |
+| gate-level simulation | the bench passes on both netlists | all 12 runs on both, from four start states | R24 |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | R24 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | R24 |
+| scan shift through every chain | flush and pattern pass | 8 chains of 1,547 or 1,548 and one of 100 pass | R24 (`make scan-shift`) |
+| control outputs after each reset, four-state | none unknown | none unknown | R24 (`make four-state`) |
 
 The RTL is frozen at commit 035f88a, which put the crossbar's lanes in bank
 order (see the specification). Everything above is closed. The scan flops
@@ -58,8 +76,11 @@ RTL does for either value of `scan_en`; the equivalence proof covers that.
 A scripted ECO stage repairs the routed database before fill in every build.
 Thin margins: the VDD drop (0.09 points, at a clock buffer where a row ends
 beside a macro; denser M5 straps cured it in run R22 but moved the placement
-to thinner timing), the `clk` insertion (5.9 ps) and hold at FF (8.7 ps). One mutant survives, with its argument in
-`doc/verification.rst`. See `runs/chain-enable-eco-and-lane-order.rst`.
+to thinner timing), the `clk` insertion (5.9 ps) and hold at FF (8.7 ps).
+One mutant survives, with its argument in `doc/verification.rst`. Nothing is
+open in sign-off; what the release leaves to the chip or to a later release
+is listed in `doc/release_notes.rst`. See
+`runs/chain-enable-eco-and-lane-order.rst` and `runs/release-1.0.rst`.
 
 ## Building and testing
 
@@ -87,8 +108,11 @@ four-state run. It took 7 minutes on 15 cores for commit 7f24884.
 | `make metrics` | utilization, SLVT share, clock insertion and skew of the routed layout |
 | `make scan-shift` | flush and pattern through every scan chain of the routed netlist |
 | `make phy-ir` | static drop at the PHY supply pins, from the whole sign-off run's files |
+| `make phy-ports` | worst setup and hold of each PHY pin group at SS and FF, from the whole sign-off run's files |
+| `make phy-views` | the PHY views written again, which sign-off compares with the committed ones |
 | `make handoff` | the block's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS and the PHY views in `build/handoff/` |
 | `make signoff` | the whole sign-off on a rebuilt GDS, then the project's own checks |
+| `make release` | `make signoff` with the release bars, under which nothing may be open |
 | `make doc-pictures`, `make routed-picture` | the pictures in `doc/images/` |
 
 Stages are redone when the content of their inputs changes, not their dates.
@@ -109,6 +133,7 @@ The team's tools, their versions and which one runs each step are in
 - `doc/integration.rst`: integration notes
 - `doc/design_review.rst`: the review table and the test or run for each finding
 - `doc/verification.rst`: the reference model, the case files and the bench runs
+- `doc/release_notes.rst`: the releases and their known limits
 - `runs/`: the table of runs and a record of each run that decided something
 
 ## Layout of the repository
