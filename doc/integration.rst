@@ -437,3 +437,19 @@ group meets its budget. Before its verdict counts, each check must reject its
 bad input for its own reason: the SS model given as the FF model, an abstract
 1 um smaller than the die with ``clk`` 1 um off its place, and ``m_axis``
 output budgets 20 ps late.
+
+What was not run
+----------------
+
+- The views in a chip: the abstract's M8 and M9 pins against a chip grid, and
+  the timing models in a chip's own timing with its clock tree. The read-back
+  above is the block alone in a wrapper.
+- Capture patterns and test coverage of the scan chains. Only the shift is
+  simulated.
+- Builds at DPC 3, 5, 6 and 7.
+- Timing at corners other than SS, TT and FF, and with SRAM and PHY views
+  other than the typical ones derated by 10%.
+- Dynamic drop, electromigration and signal integrity. Sign-off judges the
+  static drop only.
+- The DRC rules that stock blocks of the platform break as well (158,177
+  markers), which sign-off does not judge.
