@@ -251,3 +251,13 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      - 77,997
      - chain-enable-eco-and-lane-order
+   * - R24
+     - 3c6c09e, ``make release`` from a clean checkout
+     - GDS, whole sign-off with the release bars, own checks, hand-off
+     - +38.9
+     - 0
+     - +21.3 (SS), +8.7 (FF), both modes
+     - none
+     - 0 beyond stock rules
+     - 77,997
+     - release-1.0

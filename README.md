@@ -22,8 +22,10 @@ layout and the placement's congestion estimate of the same run are in
 
 Release 1.0 closes the block on the five exit criteria of the requirements.
 Run R24 is the release run, `make release` (`make signoff` with the release
-bars, under which nothing may be open) in a fresh clone of the release
-commit; `runs/release-1.0.rst` gives its commit, verdict and time.
+bars, under which nothing may be open) in a fresh clone of commit 3c6c09e:
+`SIGNOFF PASS utena_spm: 30 passed; not applicable: frozen, antenna, levels,
+faults`, with every project script passing, in 22 minutes. The commits after
+3c6c09e add only its records and tag `v1.0`.
 
 | exit criterion | figure | shown by |
 |---|---|---|
