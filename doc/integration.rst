@@ -12,9 +12,9 @@ Acceptance
 ----------
 
 The requirements close the block on five exit criteria. All five hold in the
-release run R24, ``make release`` in a fresh clone of the release commit,
-which built every figure and view below. The run record of release 1.0 gives
-its commit, verdict and time.
+release run R24, ``make release`` in a fresh clone of commit 3c6c09e, which
+built every figure and view below and gave ``SIGNOFF PASS`` under the release
+bars.
 
 .. list-table::
    :header-rows: 1

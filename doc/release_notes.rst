@@ -6,10 +6,11 @@ Release 1.0
 
 Release 1.0 is the first hand-off of ``utena_spm`` to chip integration: the
 RTL frozen at commit 035f88a, the routed layout R17 and its views. The
-release run R24 is ``make release`` in a fresh clone of the release commit,
-under the release bars, which allow nothing open. Its record in ``runs/``
-gives the commit, the verdict and the time. Nothing is open in
-``signoff/pending``. The acceptance table is in the integration notes
+release run R24 is ``make release`` in a fresh clone of commit 3c6c09e,
+under the release bars, which allow nothing open. It gave ``SIGNOFF PASS
+utena_spm: 30 passed``, with every project script passing, in 22 minutes.
+Nothing is open in ``signoff/pending``. Tag ``v1.0`` marks the commit that
+adds the run's records. The acceptance table is in the integration notes
 (Utena-SPM integration notes, Acceptance).
 
 Known limits
