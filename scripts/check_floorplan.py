@@ -370,21 +370,33 @@ def check_scan(design, macros, settings, misses):
                 if master and master["pins"].get(pin, {}).get("direction") == "OUTPUT":
                     driver[net_name] = (owner, pin)
 
-    def source(owner, pin, follow):
-        """Trace an input pin back through buffers and inverters, or through clock cells."""
+    # Cells that a trace passes, by what it follows
+    passes = {
+        "data": ("BUF", "INV"),
+        "clock": ("BUF", "INV", "ICG", "CKINV", "CKBUF"),
+        "enable": ("BUF", "INV", "CKINV", "CKBUF", "HB"),
+    }
+
+    def trace(owner, pin, follow):
+        """Trace an input pin back through the cells that follow passes, counting inverters."""
+        inversions = 0
         for _ in range(64):
             net = pin_net.get((owner, pin))
             if net is None or net not in driver:
                 return None
             owner, pin = driver[net]
             if owner == "PIN":
-                return owner, pin
+                return owner, pin, inversions
             master = components[owner]["master"]
-            if master.startswith(("BUF", "INV")) or (follow == "clock" and master.startswith(("ICG", "CKINV", "CKBUF"))):
-                pin = "CLK" if "CLK" in macros[master]["pins"] else "A"
-                continue
-            return owner, pin
+            if not master.startswith(passes[follow]):
+                return owner, pin, inversions
+            inversions += master.startswith(("INV", "CKINV"))
+            pin = "CLK" if "CLK" in macros[master]["pins"] else "A"
         return None
+
+    def source(owner, pin, follow):
+        found = trace(owner, pin, follow)
+        return found[:2] if found else None
 
     # Only the registers that drive a PHY input stay out of the chains
     phy_master = setting(settings, "phy_master")
@@ -411,21 +423,8 @@ def check_scan(design, macros, settings, misses):
     # Every scan enable comes from one AND of scan_en and test_mode, through
     # buffers and an even number of inverters
     def enable_source(owner, pin):
-        inversions = 0
-        for _ in range(64):
-            net = pin_net.get((owner, pin))
-            if net is None or net not in driver:
-                return None
-            owner, pin = driver[net]
-            if owner == "PIN":
-                break
-            master = components[owner]["master"]
-            if master.startswith(("INV", "CKINV")):
-                inversions += 1
-            elif not master.startswith(("BUF", "CKBUF", "HB")):
-                break
-            pin = "A"
-        return (owner, pin) if inversions % 2 == 0 else None
+        found = trace(owner, pin, "enable")
+        return found[:2] if found and found[2] % 2 == 0 else None
 
     enable_ports = {("PIN", setting(settings, "scan_enable_port")), ("PIN", setting(settings, "test_mode_port"))}
     bypassed = []
