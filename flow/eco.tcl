@@ -9,14 +9,6 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_min_layer-$signal_max_layer -clock $clock_min_layer-$signal_max_layer
 set block [ord::get_db_block]
 
-# Parasitics of the routed wires
-proc extract_routed {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $spef
-  read_spef $spef
-}
-
 # Misses against the flow's constraints and the ECO's margins
 proc misses {} {
   set setup [sta::worst_slack -max]

@@ -17,11 +17,7 @@ write_def $layout_dir/6_final.def
 write_verilog -remove_cells [concat [list $tap_master] $fill_masters] $layout_dir/6_final.v
 
 # Parasitics
-# The platform has one set of rules, so both corners read the same file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $layout_dir/6_final.spef
-read_spef $layout_dir/6_final.spef
+extract_routed $layout_dir/6_final.spef
 
 # Reports
 report_corners final

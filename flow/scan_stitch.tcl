@@ -20,16 +20,6 @@ proc output_net {inst pin} {
   return $net
 }
 
-proc port_net {name} {
-  set bterm [$::block findBTerm $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $::block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
 # Removes a net that drives nothing, with every cell that only fed it.
 proc prune {net} {
   if {[llength [$net getBTerms]] > 0} {

@@ -18,20 +18,10 @@ set tie_net [odb::dbNet_create $block scan_tie_low]
 # gives it (holds, SRAM enables off, clock gates open) and the netlist matches
 # the RTL in every state of scan_en. The gate sits at the scan_en pin, and the
 # electrical repair after placement builds its buffer tree.
-proc port_net {block name} {
-  set bterm [$block findBTerm $name]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
 set enable_gate [odb::dbInst_create $block [$db findMaster $and_master] scan_enable_gate]
 set enable_net [odb::dbNet_create $block scan_chain_enable]
-[$enable_gate findITerm A] connect [port_net $block $scan_enable_port]
-[$enable_gate findITerm B] connect [port_net $block $test_mode_port]
+[$enable_gate findITerm A] connect [port_net $scan_enable_port]
+[$enable_gate findITerm B] connect [port_net $test_mode_port]
 [$enable_gate findITerm Y] connect $enable_net
 lassign [[$block findBTerm $scan_enable_port] getFirstPinLocation] found x y
 $enable_gate setLocation $x [expr {$y + [[$block getCoreArea] yMin]}]

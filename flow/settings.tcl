@@ -92,6 +92,18 @@ proc plain_name {name} {
   return [string map {\\ {}} $name]
 }
 
+# Net of a port, made where the port has none
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
 # Bank macros are named u_store/u_left_bank_3/u_sram_odd/u_ram, or
 # u_store/g_bank[3].u_left_bank/u_sram_odd/u_ram where a generate loop
 # builds the banks. Returns {side index half}, or nothing for other names.
@@ -318,6 +330,15 @@ foreach threshold {L SL} {
   }
 }
 set extraction_rules $platform/rcx_patterns.rules
+
+# Parasitics of the routed wires
+# The platform has one set of rules, so both corners read the same file.
+proc extract_routed {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $spef
+  read_spef $spef
+}
 
 # Reports after the tree
 proc report_corners {stage} {
