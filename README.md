@@ -25,7 +25,9 @@ Run R24 is the release run, `make release` (`make signoff` with the release
 bars, under which nothing may be open) in a fresh clone of commit 3c6c09e:
 `SIGNOFF PASS utena_spm: 30 passed; not applicable: frozen, antenna, levels,
 faults`, with every project script passing, in 22 minutes. The commits after
-3c6c09e add only its records, and tag `v1.0` marks the last of them.
+3c6c09e up to tag `v1.0` add only its records. Later commits share code
+between the layout scripts and within the floorplan check; the rebuilt
+layout gives the same final DEF, SPEF and netlist, byte for byte.
 
 | exit criterion | figure | shown by |
 |---|---|---|
