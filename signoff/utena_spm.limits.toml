@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # about 64,000 at DPC 4 by trial synthesis; planned 50,000
+cells = 100000                 # about 59,000 at DPC 4 by synthesis; planned 50,000
 
 [limits]
 ir_drop_pct = 2.0              # static drop per rail, PHY supply pins included
