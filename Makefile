@@ -25,6 +25,7 @@ content_hash = $(firstword $(shell { echo '$(TOOL_VERSIONS)'; sha256sum $(1) 2>/
 stale = $(if $(and $(wildcard $(1)),$(filter $(2),$(file < $(1).sha256))),,FORCE)
 
 include flow/layout.mk
+include flow/census.mk
 include flow/handoff.mk
 include scripts/scan.mk
 include scripts/phy_ports.mk
