@@ -27,7 +27,8 @@ foreach pin [concat $sram_clock_pins $phy_clock_pins] {
 }
 
 # Trees for clk and ring_clk
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_tree_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -max_skew $clock_max_skew
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -44,7 +45,7 @@ proc free_tree_nets {register} {
   set pin $register
   while {[set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]] ne ""} {
     set cell [get_cells -of_objects $driver]
-    if {[get_property $cell ref_name] ne $::clock_buffer} {
+    if {[get_property $cell ref_name] ni [concat [list $::clock_root_buffer] $::clock_tree_buffers]} {
       return {}
     }
     lappend nets [get_full_name [get_nets -of_objects $driver]]
@@ -116,6 +117,226 @@ proc tune_macro_buffer {input tree_nets macro_pins registers lead} {
   replace_cell $buffer $cell
 }
 
+
+# Chains by leaves
+# The chains keep the flops that the stitch after placement gave them, and are
+# ordered again by the leaf buffers that now clock them: the leaves in a
+# serpentine across the chain's slice, and the flops of one leaf one after the
+# other, so that most shift hops stay under one leaf and need no hold padding.
+# The next hop from a net: a scan input or a scan-out gate, reached directly
+# or through buffers and inverter pairs that repair put on the hop, which may
+# also drive functional loads. Returns {iterm cells}.
+proc chain_next {net depth inverted} {
+  if {!$inverted} {
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {$name eq "SI" || ($name eq "A" && [string match scan_out_gate* [[$iterm getInst] getName]])} {
+        return [list $iterm {}]
+      }
+    }
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} $master]} {
+      continue
+    }
+    set found [chain_next [[$inst findITerm Y] getNet] [expr {$depth - 1}] \
+      [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+    if {$found ne ""} {
+      lassign $found end cells
+      return [list $end [concat [list $inst] $cells]]
+    }
+  }
+  return {}
+}
+
+# Flops of a chain, the net that feeds the first, the pin that takes the
+# last one's output, and the buffers on the hops between flops
+proc chain_members {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set hop_buffers {}
+  set start {}
+  while {1} {
+    set found [chain_next $net 16 0]
+    if {$found eq ""} {
+      error "chain $chain breaks at net [$net getName]"
+    }
+    lassign $found iterm buffers
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "SI"} {
+      return [list $flops $start $hop_buffers $buffers $iterm]
+    }
+    if {$start eq ""} {
+      set start [$iterm getNet]
+    } else {
+      lappend hop_buffers {*}$buffers
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+
+proc leaf_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+proc leaf_order {flops} {
+  set leaves {}
+  foreach flop $flops {
+    dict lappend leaves [leaf_of $flop] $flop
+  }
+  set groups {}
+  dict for {leaf members} $leaves {
+    set x 0
+    set y 0
+    foreach flop $members {
+      lassign [$flop getLocation] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    set count [llength $members]
+    lappend groups [list $members [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  set groups [lsort -integer -index 1 $groups]
+  set half [expr {[llength $groups] / 2}]
+  set west [lsort -integer -increasing -index 2 [lrange $groups 0 [expr {$half - 1}]]]
+  set east [lsort -integer -decreasing -index 2 [lrange $groups $half end]]
+  set order {}
+  set index 0
+  foreach group [concat $west $east] {
+    set ascending [expr {[incr index] <= [llength $west]}]
+    set members [lmap flop [lindex $group 0] {
+      lassign [$flop getLocation] flop_x flop_y
+      list $flop $flop_y
+    }]
+    set members [lsort -integer -index 1 [expr {$ascending ? "-increasing" : "-decreasing"}] $members]
+    foreach entry $members {
+      lappend order [lindex $entry 0]
+    }
+  }
+  return $order
+}
+
+proc restitch_chains {} {
+  set block [ord::get_db_block]
+  set hops 0
+  set leaf_hops 0
+  set buffers {}
+  for {set chain 0} {$chain <= $::core_chains} {incr chain} {
+    lassign [chain_members $chain] flops start hop_buffers tail_buffers end_pin
+    lappend buffers {*}$hop_buffers
+    set order [safe_end [leaf_order $flops]]
+    set previous $start
+    set previous_leaf {}
+    foreach flop $order {
+      set si [$flop findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      incr hops
+      if {[leaf_of $flop] eq $previous_leaf} {
+        incr leaf_hops
+      }
+      set previous_leaf [leaf_of $flop]
+    }
+    set tail [expr {[llength $tail_buffers] > 0 ? [[lindex $tail_buffers 0] findITerm A] : $end_pin}]
+    $tail disconnect
+    $tail connect $previous
+    puts [format "Chain %d: %d flops" $chain [llength $order]]
+  }
+
+  # Cells of the old hops that now drive nothing
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set kept {}
+    foreach cell $buffers {
+      set output [[$cell findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] + [llength [$output getBTerms]] == 1} {
+        odb::dbInst_destroy $cell
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+        set changed 1
+      } else {
+        lappend kept $cell
+      }
+    }
+    set buffers $kept
+  }
+  puts "Cells of old hops removed: $removed"
+  puts [format "Scan hops under one leaf: %d of %d" $leaf_hops $hops]
+}
+
+proc safe_end {chain} {
+  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+    if {![string match $::synchronizer_first_stage [plain_name [[lindex $chain $i] getName]]]} {
+      set last [lindex $chain $i]
+      return [concat [lreplace $chain $i $i] [list $last]]
+    }
+  }
+  error "a scan chain holds only synchronizer first stages"
+}
+
+# PHY port leaves
+# The registers that launch pop and lane_ctrl into a PHY move to one leaf of
+# their own, so that the PHY's lead is the same for each of them. The leaf
+# hangs where the leaf of most of them hung.
+proc driver_of {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "clock pin [[$iterm getInst] getName] has no driver"
+}
+
+foreach phy [block_macros $phy_master] {
+  set name [plain_name [$phy getName]]
+  set block [ord::get_db_block]
+  set iterms {}
+  set parents {}
+  foreach pin [register_clock_pins [get_fanin -to [get_pins "$name/pop $name/lane_ctrl*"] -startpoints_only]] {
+    set iterm [$block findITerm [get_full_name $pin]]
+    lappend iterms $iterm
+    dict incr parents [[[driver_of $iterm] findITerm A] getNet]
+  }
+  set parent [lindex [lsort -integer -decreasing -stride 2 -index 1 $parents] 0]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $phy_port_leaf_buffer] ${name}_port_clock]
+  $leaf setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $leaf setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_port_clock]
+  $net setSigType CLOCK
+  [$leaf findITerm A] connect $parent
+  [$leaf findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  puts "[llength $iterms] port registers of $name on leaf ${name}_port_clock"
+}
+
 # Macro buffers
 set macro_groups [macro_clock_groups]
 set macro_buffers {}
@@ -154,10 +375,13 @@ write_report cts_before_repair {
   report_tns -min -digits 1
 }
 
+# Scan chains by the tree's leaves
+restitch_chains
+
 # Timing repair
-repair_timing -setup
+repair_timing -setup -skip_vt_swap -skip_remap
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
-repair_timing -hold
+repair_hold
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}]
 
 # Legalization

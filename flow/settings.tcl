@@ -81,6 +81,8 @@ set place_density 0.60
 set placed_utilization_min 0.48
 set placed_utilization_max 0.65
 set detail_max_displacement 20
+set setup_uncertainty 28
+set tree_setup_allowance 30
 
 # Reports
 set report_paths 10
@@ -232,9 +234,17 @@ proc open_corners {database} {
 }
 
 # Clock tree
+# Strong buffers near the root and smaller ones toward the leaves. A leaf
+# drives at most 24 registers within 30 um, which the bank channels, the
+# densest tiles at about one register per 2 um2, fill in a 30 um stretch.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_tree_buffers {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_buffer BUFx12_ASAP7_75t_L
+set phy_port_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_cluster_size 24
+set clock_cluster_diameter 30
 set clock_wire_layer M5
-set clock_max_skew 30
+set clock_max_skew 60
 set sram_clock_lead 40
 set phy_clock_lead 68
 # A buffer below x4 drives two SRAM clock pins with an edge over the 320 ps
@@ -266,8 +276,7 @@ proc mean_arrival {pins} {
 
 # Macro clock groups as {name clock_pins registers lead}: each bank's two
 # SRAMs with the registers that drive their inputs, and each PHY with its
-# port registers, which capture rx_word, rx_valid and link_up and launch pop
-# and lane_ctrl.
+# registers that launch pop and lane_ctrl.
 proc macro_clock_groups {} {
   set banks {}
   foreach inst [block_macros $::sram_master] {
@@ -281,11 +290,11 @@ proc macro_clock_groups {} {
     set registers [register_clock_pins [get_fanin -to $inputs -startpoints_only]]
     lappend groups $bank $pins $registers $::sram_clock_lead
   }
+  # The lead of a PHY counts from the registers that launch pop and lane_ctrl,
+  # because setup into the PHY is the narrow side of its window.
   foreach inst [block_macros $::phy_master] {
     set phy [plain_name [$inst getName]]
-    set port_pins [concat \
-      [get_fanin -to [get_pins "$phy/pop $phy/lane_ctrl*"] -startpoints_only] \
-      [get_fanout -from [get_pins "$phy/rx_word* $phy/rx_valid $phy/link_up"] -endpoints_only]]
+    set port_pins [get_fanin -to [get_pins "$phy/pop $phy/lane_ctrl*"] -startpoints_only]
     lappend groups $phy [list $phy/clk] [register_clock_pins $port_pins] $::phy_clock_lead
   }
   return $groups
@@ -308,6 +317,18 @@ proc report_macro_leads {stage groups} {
   }
 }
 
+# Hold repair
+# The platform's hold cells are barred with every other *xp* cell, which are
+# too weak for general use. They are freed for hold repair alone, where one of
+# them replaces a chain of two or three BUFx2.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+proc repair_hold {args} {
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::hold_cells
+}
+
 # Routing
 set clock_min_layer M4
 
@@ -318,9 +339,16 @@ set clock_min_layer M4
 # reads the block's own hold paths a few ps worse again. The hold padding
 # may not take setup below 20 ps, because without that bound it once took the
 # worst setup from 27.1 to 4.4 ps for 5 ps of hold.
-set eco_setup_margin 0.0
+set eco_setup_margin 32.0
 set eco_setup_keep 20.0
 set eco_hold_margin 10.0
+
+# Threshold recovery
+# After the ECO, cells go back from SLVT to LVT where setup keeps this much
+# above the constraints, the flow reading setup about 1 ps better than
+# sign-off on the routed block. Only cells of the same footprint are swapped,
+# so no wire changes.
+set recovery_setup_margin 32.0
 
 # Finish
 set fill_masters {}
