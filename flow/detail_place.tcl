@@ -19,6 +19,18 @@ unset_dont_touch $lane_nets
 estimate_parasitics -placement
 repair_design
 
+# Tree preview
+# Placement repair sees the clock step's tree ahead of time: the SRAMs and
+# PHYs clocked ahead of their registers by their leads, and a setup allowance
+# for the tree's spread and the derates on its uncommon part, which took 28 to
+# 50 ps from the worst path in trial trees on this placement. Repair here
+# sizes and buffers, so the repair after the tree has little left to do.
+set sram_clock_pins [lmap inst [block_macros $sram_master] { string cat [plain_name [$inst getName]] /clk }]
+set phy_clock_pins [lmap inst [block_macros $phy_master] { string cat [plain_name [$inst getName]] /clk }]
+set_clock_latency -$sram_clock_lead [get_pins $sram_clock_pins]
+set_clock_latency -$phy_clock_lead [get_pins $phy_clock_pins]
+set_clock_uncertainty -setup [expr {$setup_uncertainty + $tree_setup_allowance}] [get_clocks $core_clock]
+
 # Setup repair
 # Long transport wires between the bank tiles, the scheduler and the cost
 # array are sized and buffered here, so placed timing judges the logic and not

@@ -48,12 +48,24 @@ proc net_signatures {} {
   return $signatures
 }
 
+proc slvt_count {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[string match *_SL [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 extract_routed $layout_dir/5_2_route.spef
 set before [misses]
 report_corners eco_before
 
 set cells_before [llength [$block getInsts]]
 set rerouted 0
+set slvt_before [slvt_count]
+set slvt_after $slvt_before
 if {![needs_repair $before]} {
   puts "ECO: nothing to repair"
 } else {
@@ -68,7 +80,12 @@ if {![needs_repair $before]} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_keep
+  repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_keep
+
+  # Threshold recovery
+  set slvt_before [slvt_count]
+  repair_timing -recover_power 100 -match_cell_footprint -setup_margin $recovery_setup_margin
+  set slvt_after [slvt_count]
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -117,6 +134,7 @@ write_report eco {
   }
   puts "setup margin $eco_setup_margin ps, hold margin $eco_hold_margin ps, setup kept by hold repair $eco_setup_keep ps"
   puts "cells added $added, nets rerouted $rerouted"
+  puts "SLVT cells $slvt_before before recovery, $slvt_after after, setup margin $recovery_setup_margin ps"
 }
 report_corners eco
 
