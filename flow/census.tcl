@@ -82,7 +82,7 @@ proc kind_of {inst} {
   if {[regexp {^scan_out_gate_[0-9]+$|^scan_enable_gate$} $name]} {
     return test_gate
   }
-  if {[string match clkbuf_* $name] && [is_buffer $master_name]} {
+  if {([string match clkbuf_* $name] || [string match *_port_clock $name]) && [is_buffer $master_name]} {
     return clock_tree
   }
   if {[regexp $::macro_buffer_pattern $name] && [is_buffer $master_name]} {

@@ -326,7 +326,7 @@ foreach phy [block_macros $phy_master] {
   set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $phy_port_leaf_buffer] ${name}_port_clock]
   $leaf setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
   $leaf setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_port_clock]
+  set net [odb::dbNet_create $block ${name}_port_leaf]
   $net setSigType CLOCK
   [$leaf findITerm A] connect $parent
   [$leaf findITerm Y] connect $net

@@ -25,6 +25,14 @@ set slvt_max_pct 32.0
 set skew_max_ps 94.0
 set insertion_max_ps 470.0
 
+# Targets of release 1.1, over the same figures, and the hold buffers that the
+# clock step, global route and the ECO add
+set hold_buffers_max 3000
+set slvt_target_pct 12.0
+set insertion_target_ps 380.0
+set skew_target_ps 60.0
+set targets_missed {}
+
 # Utilization
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy]}]
@@ -52,6 +60,18 @@ if {$utilization < 100 * $placed_utilization_min || $utilization > 100 * $placed
   lappend misses [format "utilization %.1f%% is outside the window" $utilization]
 }
 
+# Hold buffers
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+lappend lines [format "hold buffers %d (target at most %d)" $hold_buffers $hold_buffers_max]
+if {$hold_buffers > $hold_buffers_max} {
+  lappend targets_missed hold_buffers [format "%d hold buffers are over %d" $hold_buffers $hold_buffers_max]
+}
+
 # Vt mix
 if {$cells == 0} {
   error "no standard cells in the block"
@@ -60,6 +80,9 @@ set slvt_pct [expr {100.0 * $slvt_cells / $cells}]
 lappend lines [format "SLVT %d of %d cells, %.1f%% (at most %.0f%%)" $slvt_cells $cells $slvt_pct $slvt_max_pct]
 if {$slvt_pct > $slvt_max_pct} {
   lappend misses [format "SLVT %.1f%% of cells is over %.0f%%" $slvt_pct $slvt_max_pct]
+}
+if {$slvt_pct > $slvt_target_pct} {
+  lappend targets_missed slvt [format "SLVT %.1f%% of cells is over the target of %.0f%%" $slvt_pct $slvt_target_pct]
 }
 
 # Clock arrivals at the registers
@@ -96,6 +119,34 @@ foreach clock [list $core_clock $ring_clock] {
   }
   if {$latest > $insertion_max_ps} {
     lappend misses [format "%s insertion %.1f ps is over %.0f" $clock $latest $insertion_max_ps]
+  }
+  if {$latest > $insertion_target_ps} {
+    lappend targets_missed ${clock}_insertion [format "%s insertion %.1f ps is over the target of %.0f" $clock $latest $insertion_target_ps]
+  }
+  if {$skew > $skew_target_ps} {
+    lappend targets_missed ${clock}_skew [format "%s skew %.1f ps is over the target of %.0f" $clock $skew $skew_target_ps]
+  }
+}
+
+# Targets listed as open
+# A target that stays missed is listed in the pending list as
+# utena_spm:metrics:NAME with its reason, and is then reported as open. The
+# damaged copy ignores the list, so that every target is seen to fail.
+set open_rows {}
+if {![info exists ::env(METRICS_DAMAGE)]} {
+  set pending [open signoff/pending]
+  foreach row [split [read $pending] \n] {
+    if {[regexp {^utena_spm:metrics:(\S+)} $row -> name]} {
+      lappend open_rows $name
+    }
+  }
+  close $pending
+}
+foreach {name miss} $targets_missed {
+  if {$name in $open_rows} {
+    lappend lines "open: $miss"
+  } else {
+    lappend misses $miss
   }
 }
 

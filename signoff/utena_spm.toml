@@ -76,3 +76,36 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and the scan_out gates are added in the layout; the RTL declares the ports and ties scan_out low"
+
+# Targets of release 1.1
+# Standard cells without taps and fill, their area, setup at SS, hold at FF in
+# both modes, register skew and the static drop. Hold buffers, the SLVT share
+# and the insertion are checked by the project's metrics.
+
+[[goal]]
+figure = "placed_cells"
+max = 68000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 11200
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.0087
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.0087
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.060
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.91

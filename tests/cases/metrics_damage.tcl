@@ -31,3 +31,9 @@ for {set i 0} {$i < 12} {incr i} {
     -buffer_name damage_buffer_$i -net_name damage_net_$i
 }
 estimate_parasitics -placement
+
+# More hold buffers than the target allows
+set buffer [$db findMaster BUFx2_ASAP7_75t_L]
+for {set i 0} {$i < 3001} {incr i} {
+  odb::dbInst_create $block $buffer hold[expr {900000 + $i}]
+}
