@@ -9,8 +9,8 @@ RTL frozen at commit 035f88a, the routed layout R17 and its views. The
 release run R24 is ``make release`` in a fresh clone of commit 3c6c09e,
 under the release bars, which allow nothing open. It gave ``SIGNOFF PASS
 utena_spm: 30 passed``, with every project script passing, in 22 minutes.
-Nothing is open in ``signoff/pending``. Tag ``v1.0`` marks the commit that
-adds the run's records. The acceptance table is in the integration notes
+Nothing is open in ``signoff/pending``. Release 1.0 is named by commit
+3c6c09e, and the commits up to 3638475 add only its records. The acceptance table is in the integration notes
 (Utena-SPM integration notes, Acceptance).
 
 Known limits
@@ -36,9 +36,10 @@ Known limits
   the integration notes. Another bump plan needs the drop judged again.
 - ``clk`` insertion at the registers is 464.1 ps at SS, against the
   specification's aim of 470 ps.
-- One mutant survives: a time-high word taken while the slots may not run.
-  No case within the port rules shows it (Utena-SPM verification plan,
-  Mutants).
+- Three mutants survive (6, 91 and 107 of the sign-off draw): the left
+  scrubber's free-cycle choice, the right pass's last address, and a
+  time-high word taken while the slots may not run. No case within the port
+  rules shows any of them (Utena-SPM verification plan, Mutants).
 - The layout has 158,177 markers in DRC rules that stock blocks of the
   platform break as well (83,768 of them V7.M8.AUX.2 at the M8 mesh's cuts).
   Sign-off does not judge these rules.

@@ -623,19 +623,57 @@ pitches, so the array stands midway between the two alignments. Each bump is
 given to sign-off as the points on the straps of its rail under its 16 um pad,
 at the pad's centre line. The PHY pins then drop at most 1.77% (run R12).
 
-One tree serves ``clk``. The SRAM clock pins join the register tree after it
-is built, about 40 ps ahead of their bank registers, because reads have some
-500 ps to spare and the 50 ps hold at the SRAM inputs would otherwise take
-several buffers on each of 5,320 inputs. The PHY ``clk`` pins are clocked
-68 ps ahead of their port registers (see Clock offset). At SS the tree
-reaches the registers of ``clk`` within 470 ps, half the period, so that the
-chip's tree can balance the block against its neighbours with buffers alone,
-and keeps them within 94 ps of each other, a tenth of the period, because a
-wider spread costs hold buffers between distant registers and moves the port
-registers away from the mean arrival that the port budgets count from. The SRAM and PHY clock pins are left out of both figures, because
-they are offset on purpose. Vt mix: LVT for the base, SLVT only where repair
-needs it, at most 32% of cells. ``make metrics`` measures these figures and
-the utilization on the routed block.
+One tree serves ``clk``. It is built by the tree builder from sizes that we
+set by level: a BUFx24 at the root, BUFx16f, BUFx12, BUFx8 and BUFx6f below
+it, and leaves of at most 24 registers within 30 um. The densest tiles are the
+bank channels, 22 um wide with about one register per 2 um2 at the
+registers' rows, so one leaf covers a 30 um stretch of a channel, and the
+sparser middle row fills its leaves by the diameter instead. The 80 clock
+gates keep their places from placement, next to their sinks (the gates of a
+bank sit in its channel, and the lane and cost-array gates in the middle
+row).
+
+Each level of the tree costs 40 to 55 ps at SS on M5, whose wires carry 19
+ohm/um, and the builder puts 9 to 12 levels between the pin and a register,
+because it joins distant branches in twos to fours to keep their common
+path long. From the clock pin at the middle of the north edge, a register
+in the far corners lies about 520 um away, which no level spans at less
+than 0.45 ps/um. The tree therefore reaches the registers in 390 to 440 ps at
+SS, within the 470 ps above, and keeps them within 60 ps of each other. A
+trunk of our own (root at the pin, a spine down the channel of the second
+tile column, a tap in each row and a chain of column taps) reached the
+nearest regions in 300 ps but the farthest gated registers only after 490
+ps, since each gate adds its own delay and two buffer levels below it, and
+balancing the regions by sizing their drivers widened the spread instead of
+closing it (run records of release 1.1).
+
+The SRAM clock pins join the register tree after it is built, about 40 ps
+ahead of their bank registers, because reads have some 500 ps to spare and
+the 50 ps hold at the SRAM inputs would otherwise take several buffers on
+each of 5,320 inputs. The nine registers that launch ``pop`` and
+``lane_ctrl`` into each PHY hang on one leaf of their own, and the PHY
+``clk`` pin is clocked 68 ps ahead of that leaf (see Clock offset), so that
+every PHY input sees the same lead. Note that the lead is made of tree
+delays, which shrink to about 55% at FF: 68 ps at SS is about 37 ps at FF,
+so hold into the PHY takes some 30 ps more of path delay at FF than the
+Clock offset arithmetic gives, which costs about 60 ps of SS setup into the
+PHY.
+
+The scan chains are stitched once after global placement, to set each
+chain's flops, and again after the tree, leaf by leaf: the leaves of a
+chain's slice in a serpentine, and the flops of one leaf one after another.
+A shift hop under one leaf sees no skew and needs no hold padding, so only
+the hops between leaves are padded, with the platform's hold cells.
+
+At SS the tree reaches the registers of ``clk`` within 470 ps, half the
+period, so that the chip's tree can balance the block against its neighbours
+with buffers alone, and keeps them within 94 ps of each other, a tenth of
+the period, because a wider spread costs hold buffers between distant
+registers and moves the port registers away from the mean arrival that the
+port budgets count from. The SRAM and PHY clock pins are left out of both
+figures, because they are offset on purpose. Vt mix: LVT for the base, SLVT
+only where repair needs it, at most 32% of cells. ``make metrics`` measures
+these figures and the utilization on the routed block.
 
 Unit boundaries
 ---------------

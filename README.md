@@ -24,10 +24,11 @@ Release 1.0 closes the block on the five exit criteria of the requirements.
 Run R24 is the release run, `make release` (`make signoff` with the release
 bars, under which nothing may be open) in a fresh clone of commit 3c6c09e:
 `SIGNOFF PASS utena_spm: 30 passed; not applicable: frozen, antenna, levels,
-faults`, with every project script passing, in 22 minutes. The commits after
-3c6c09e up to tag `v1.0` add only its records. Later commits share code
-between the layout scripts and within the floorplan check; the rebuilt
-layout gives the same final DEF, SPEF and netlist, byte for byte.
+faults`, with every project script passing, in 22 minutes. Release 1.0 is
+commit 3c6c09e, and the commits up to 3638475 add only its records and share
+code between the layout scripts, with the same final DEF, SPEF and netlist,
+byte for byte. Each release is named by its commit, because only the main
+branch is kept.
 
 | exit criterion | figure | shown by |
 |---|---|---|
@@ -81,7 +82,8 @@ A scripted ECO stage repairs the routed database before fill in every build.
 Thin margins: the VDD drop (0.09 points, at a clock buffer where a row ends
 beside a macro; denser M5 straps cured it in run R22 but moved the placement
 to thinner timing), the `clk` insertion (5.9 ps) and hold at FF (8.7 ps).
-One mutant survives, with its argument in `doc/verification.rst`. Nothing is
+Three mutants survive (6, 91 and 107 of the sign-off draw), each with its
+argument in `doc/verification.rst`. Nothing is
 open in sign-off; what the release leaves to the chip or to a later release
 is listed in `doc/release_notes.rst`. See
 `runs/chain-enable-eco-and-lane-order.rst` and `runs/release-1.0.rst`.
