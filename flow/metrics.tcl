@@ -130,13 +130,14 @@ foreach clock [list $core_clock $ring_clock] {
 
 # Targets listed as open
 # A target that stays missed is listed in the pending list as
-# utena_spm:metrics:NAME with its reason, and is then reported as open. The
+# metrics:NAME with its reason, and is then reported as open. Sign-off
+# leaves rows under other names than its own to the project. The
 # damaged copy ignores the list, so that every target is seen to fail.
 set open_rows {}
 if {![info exists ::env(METRICS_DAMAGE)]} {
   set pending [open signoff/pending]
   foreach row [split [read $pending] \n] {
-    if {[regexp {^utena_spm:metrics:(\S+)} $row -> name]} {
+    if {[regexp {^metrics:(\S+)} $row -> name]} {
       lappend open_rows $name
     }
   }
