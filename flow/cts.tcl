@@ -118,6 +118,7 @@ proc tune_macro_buffer {input tree_nets macro_pins registers lead} {
 }
 
 
+
 # Chains by leaves
 # The chains keep the flops that the stitch after placement gave them, and are
 # ordered again by the leaf buffers that now clock them: the leaves in a
@@ -383,6 +384,39 @@ repair_timing -setup -skip_vt_swap -skip_remap
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
 repair_hold
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}]
+
+# Clock buffers off the row ends
+# A row that ends at a macro takes its supply from one side only, and two
+# clock buffers at such an end in a bank channel dropped VDD by 2.02% in
+# sign-off. Tree buffers that start within the clearance of a macro's edge move
+# in by the clearance before legalization.
+set block [ord::get_db_block]
+set clearance [expr {int($clock_row_end_clearance * [$block getDefUnits])}]
+set macro_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  $inst getBBox
+}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] && ![string match *_clock* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macro_boxes {
+    if {[$box yMax] <= [$macro yMin] || [$box yMin] >= [$macro yMax]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {[$box xMin] >= [$macro xMax] && [$box xMin] - [$macro xMax] < $clearance} {
+      $inst setLocation [expr {[$macro xMax] + $clearance}] $y
+      incr moved
+    } elseif {[$box xMax] <= [$macro xMin] && [$macro xMin] - [$box xMax] < $clearance} {
+      $inst setLocation [expr {[$macro xMin] - $clearance - [$box dx]}] $y
+      incr moved
+    }
+  }
+}
+puts "Clock buffers moved off row ends: $moved"
 
 # Legalization
 detailed_placement -max_displacement $detail_max_displacement

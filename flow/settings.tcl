@@ -241,6 +241,7 @@ set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_tree_buffers {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set clock_buffer BUFx12_ASAP7_75t_L
 set phy_port_leaf_buffer BUFx8_ASAP7_75t_L
+set clock_row_end_clearance 3.0
 set clock_cluster_size 24
 set clock_cluster_diameter 30
 set clock_wire_layer M5
