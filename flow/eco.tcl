@@ -78,6 +78,37 @@ if {![needs_repair $before]} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   global_route -start_incremental
+
+  # PHY lead trim
+  # A PHY's window between setup into it at SS and hold at FF is about 35 ps
+  # wide before the ECO, and the lead set on placement estimates lands a few
+  # ps off where hold is met. On the extracted wires, each PHY's clock buffer
+  # takes the size that meets the hold margin with the most setup, because
+  # the setup repair below can still gain setup on these paths and the hold
+  # repair does not pad them.
+  foreach phy [block_macros $phy_master] {
+    set name [plain_name [$phy getName]]
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/clk]] -filter "direction == output"]]
+    set inputs [get_pins "$name/pop $name/lane_ctrl*"]
+    set best {}
+    foreach cell $phy_trim_buffers {
+      replace_cell $buffer $cell
+      set setup 1e9
+      set hold 1e9
+      foreach pin $inputs {
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+      }
+      set score [expr {$hold >= $phy_trim_hold ? $setup : $hold - 1000.0}]
+      puts [format "PHY %s with %s: setup %.1f ps, hold %.1f ps" $name $cell $setup $hold]
+      if {$best eq "" || $score > [lindex $best 1]} {
+        set best [list $cell $score $setup $hold]
+      }
+    }
+    replace_cell $buffer [lindex $best 0]
+    puts [format "PHY %s clock buffer %s: setup %.1f ps, hold %.1f ps at its inputs" $name {*}[lreplace $best 1 1]]
+  }
+
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_keep

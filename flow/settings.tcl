@@ -344,6 +344,12 @@ set eco_setup_margin 32.0
 set eco_setup_keep 20.0
 set eco_hold_margin 10.0
 
+# PHY lead trim
+# Hold that the PHY inputs must keep in the ECO. Sign-off read FF hold 1.4 ps
+# worse than the flow on run R27, so this stands for 8.7 ps at sign-off.
+set phy_trim_hold 10.5
+set phy_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+
 # Threshold recovery
 # After the ECO, cells go back from SLVT to LVT where setup keeps this much
 # above the constraints, the flow reading setup about 1 ps better than
