@@ -113,11 +113,6 @@ if {![needs_repair $before]} {
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_keep
 
-  # Threshold recovery
-  set slvt_before [slvt_count]
-  repair_timing -recover_power 100 -match_cell_footprint -setup_margin $recovery_setup_margin
-  set slvt_after [slvt_count]
-
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -155,6 +150,69 @@ if {![needs_repair $before]} {
   drt::check_drc -output_file $report_dir/eco_check_drc.rpt
   extract_routed $layout_dir/5_3_eco.spef
 }
+
+# Threshold recovery
+# SLVT cells whose every path keeps the recovery margin plus a step go back
+# to their LVT twins, first with a wide step and then narrower ones. Where a
+# round leaves an endpoint under the margin, the cells of that round that now
+# lie on a path under it go back to SLVT, or the whole round where three such
+# passes are not enough. Where the ECO ended under the margin, its own worst
+# setup is the floor. The twins share one footprint and pin layout, so no wire
+# changes.
+proc cell_slack {name} {
+  set slack 1e9
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+    set pin_slack [get_property $pin slack_max]
+    if {[string is double -strict $pin_slack]} {
+      set slack [expr {min($slack, $pin_slack)}]
+    }
+  }
+  return $slack
+}
+
+set slvt_before [slvt_count]
+set floor [expr {min($recovery_setup_margin, [sta::worst_slack -max])}]
+foreach step $recovery_steps {
+  set swapped {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set twin [regsub {_SL$} $master _L]
+    if {$twin eq $master || [[ord::get_db] findMaster $twin] eq "NULL"} {
+      continue
+    }
+    if {[cell_slack [$inst getName]] > $floor + $step} {
+      lappend swapped [list [$inst getName] $master $twin]
+    }
+  }
+  foreach entry $swapped {
+    lassign $entry name master twin
+    replace_cell $name $twin
+  }
+  for {set pass 0} {[sta::worst_slack -max] < $floor && $pass < 3} {incr pass} {
+    set kept {}
+    foreach entry $swapped {
+      lassign $entry name master twin
+      if {[cell_slack $name] < $floor} {
+        replace_cell $name $master
+      } else {
+        lappend kept $entry
+      }
+    }
+    set swapped $kept
+  }
+  if {[sta::worst_slack -max] < $floor} {
+    foreach entry $swapped {
+      lassign $entry name master twin
+      replace_cell $name $master
+    }
+    set swapped {}
+  }
+  puts [format "Threshold recovery, step %.0f ps: %d cells to LVT" $step [llength $swapped]]
+}
+if {[sta::worst_slack -max] < $floor} {
+  error "threshold recovery left setup at [sta::worst_slack -max] ps"
+}
+set slvt_after [slvt_count]
 set after [misses]
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 

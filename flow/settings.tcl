@@ -352,10 +352,12 @@ set phy_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx
 
 # Threshold recovery
 # After the ECO, cells go back from SLVT to LVT where setup keeps this much
-# above the constraints, the flow reading setup about 1 ps better than
-# sign-off on the routed block. Only cells of the same footprint are swapped,
-# so no wire changes.
+# above the constraints. Sign-off read setup 2.3 ps better than the flow on
+# the worst path of run R27, but recovery fills thousands of paths up to this
+# margin, and single paths can read a few ps worse at sign-off, so the margin
+# stays at the 32 ps that the ECO aims for.
 set recovery_setup_margin 32.0
+set recovery_steps {60 40 25 15 8}
 
 # Finish
 set fill_masters {}
