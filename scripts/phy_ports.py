@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Worst setup and hold slack at the PHY ports, from sign-off's timing tables.
 
-Usage: phy_ports.py SIGNOFF_DIR
+Usage: phy_ports.py SIGNOFF_DIR [PENDING_LIST]
+
+With the pending list, a missed target listed there as phy-ports:NAME is
+reported as open instead of failing.
 """
 
 import math
@@ -24,6 +27,11 @@ GROUPS = (
     ("pop", OUT, False),
     ("lane_ctrl", OUT, True),
 )
+
+
+# Target of release 1.1: setup into each PHY at SS, with its FF hold kept
+SETUP_TARGET = 0.060
+HOLD_TARGET = 0.0087
 
 
 class CheckError(Exception):
@@ -87,7 +95,19 @@ def cell(found, phy, direction):
     return f"{1000 * slack:7.1f}  {pin[len(phy) + 1:]}"
 
 
-def check(signoff_dir):
+def open_targets(pending):
+    names = set()
+    if pending is None:
+        return names
+    with open(pending, encoding="utf-8") as rows:
+        for row in rows:
+            found = re.match(r"phy-ports:(\S+)", row)
+            if found:
+                names.add(found.group(1))
+    return names
+
+
+def check(signoff_dir, pending=None):
     timing_dir = os.path.join(signoff_dir, "timing", MODE)
     if not os.path.isdir(timing_dir):
         raise CheckError(f"{timing_dir} is missing")
@@ -101,6 +121,7 @@ def check(signoff_dir):
 
     columns = [(kind, corner) for kind in CHECKS.values() for corner in CORNERS]
     misses = []
+    targets = []
     print(f"PHY port slack in ps, mode {MODE}, from {signoff_dir}")
     for phy in PHYS:
         print()
@@ -133,7 +154,22 @@ def check(signoff_dir):
                     print(f"worst {kind}, {direction}: {1000 * slack:.1f} ps at {corner}, "
                           f"from {startpoint} to {endpoint}")
 
+        setup = worst_paths.get((OUT, "setup"))
+        hold = worst_paths.get((OUT, "hold"))
+        if setup is not None and hold is not None:
+            print(f"target: setup into the PHY at least {1000 * SETUP_TARGET:.0f} ps with hold at least "
+                  f"{1000 * HOLD_TARGET:.1f} ps")
+            if setup[0] < SETUP_TARGET or hold[0] < HOLD_TARGET:
+                targets.append(f"{phy}: setup into the PHY {1000 * setup[0]:.1f} ps at {setup[3]}, "
+                               f"hold {1000 * hold[0]:.1f} ps at {hold[3]}, under the target")
+
     print()
+    listed = open_targets(pending)
+    for target in targets:
+        if "setup_target" in listed:
+            print(f"open: {target}")
+        else:
+            misses.append(target)
     for miss in misses:
         print(f"miss: {miss}")
     print("PHY PORTS FAIL" if misses else "PHY PORTS PASS")
@@ -141,11 +177,11 @@ def check(signoff_dir):
 
 
 def main(arguments):
-    if len(arguments) != 1:
+    if len(arguments) not in (1, 2):
         print(__doc__.strip(), file=sys.stderr)
         return 2
     try:
-        return check(arguments[0])
+        return check(*arguments)
     except (CheckError, OSError, UnicodeDecodeError) as error:
         print(f"error: {error}")
         print("PHY PORTS FAIL")
