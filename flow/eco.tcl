@@ -153,11 +153,10 @@ if {![needs_repair $before]} {
 
 # Threshold recovery
 # SLVT cells whose every path keeps the recovery margin plus a step go back
-# to their LVT twins, first with a wide step and then narrower ones. Where a
-# round leaves an endpoint under the margin, the cells of that round that now
-# lie on a path under it go back to SLVT, or the whole round where three such
-# passes are not enough. Where the ECO ended under the margin, its own worst
-# setup is the floor. The twins share one footprint and pin layout, so no wire
+# to their LVT twins, first with a wide step and then narrower ones. The cells
+# of a round that now lie on a path under the margin go back to SLVT, and the
+# whole round does if the worst setup fell. Paths under the margin are left as
+# the ECO made them. The twins share one footprint and pin layout, so no wire
 # changes.
 proc cell_slack {name} {
   set slack 1e9
@@ -171,7 +170,7 @@ proc cell_slack {name} {
 }
 
 set slvt_before [slvt_count]
-set floor [expr {min($recovery_setup_margin, [sta::worst_slack -max])}]
+set setup_before [sta::worst_slack -max]
 foreach step $recovery_steps {
   set swapped {}
   foreach inst [$block getInsts] {
@@ -180,7 +179,7 @@ foreach step $recovery_steps {
     if {$twin eq $master || [[ord::get_db] findMaster $twin] eq "NULL"} {
       continue
     }
-    if {[cell_slack [$inst getName]] > $floor + $step} {
+    if {[cell_slack [$inst getName]] > $recovery_setup_margin + $step} {
       lappend swapped [list [$inst getName] $master $twin]
     }
   }
@@ -188,19 +187,22 @@ foreach step $recovery_steps {
     lassign $entry name master twin
     replace_cell $name $twin
   }
-  for {set pass 0} {[sta::worst_slack -max] < $floor && $pass < 3} {incr pass} {
+  for {set pass 0} {$pass < 3} {incr pass} {
     set kept {}
     foreach entry $swapped {
       lassign $entry name master twin
-      if {[cell_slack $name] < $floor} {
+      if {[cell_slack $name] < $recovery_setup_margin} {
         replace_cell $name $master
       } else {
         lappend kept $entry
       }
     }
+    if {[llength $kept] == [llength $swapped]} {
+      break
+    }
     set swapped $kept
   }
-  if {[sta::worst_slack -max] < $floor} {
+  if {[sta::worst_slack -max] < $setup_before} {
     foreach entry $swapped {
       lassign $entry name master twin
       replace_cell $name $master
@@ -209,8 +211,8 @@ foreach step $recovery_steps {
   }
   puts [format "Threshold recovery, step %.0f ps: %d cells to LVT" $step [llength $swapped]]
 }
-if {[sta::worst_slack -max] < $floor} {
-  error "threshold recovery left setup at [sta::worst_slack -max] ps"
+if {[sta::worst_slack -max] < $setup_before} {
+  error "threshold recovery took setup from $setup_before to [sta::worst_slack -max] ps"
 }
 set slvt_after [slvt_count]
 set after [misses]

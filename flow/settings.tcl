@@ -334,29 +334,29 @@ proc repair_hold {args} {
 set clock_min_layer M4
 
 # ECO
-# The last repair on extracted wires keeps 10 ps of hold beyond the
-# constraints' uncertainty at both corners. The flow's extraction and
-# sign-off's differ by a few ps on short paths, and a chip's flat timing
-# reads the block's own hold paths a few ps worse again. The hold padding
-# may not take setup below 20 ps, because without that bound it once took the
-# worst setup from 27.1 to 4.4 ps for 5 ps of hold.
+# The last repair on extracted wires aims 34 ps of setup and 12.5 ps of hold
+# beyond the constraints' uncertainties, for the release's 30 ps and 8.7 ps at
+# sign-off. Sign-off times FF with minimum RC and the flow reads one set of
+# extraction rules at both corners, and on run R28 sign-off read setup 2.0 ps
+# worse and FF hold 3.2 ps worse than the flow (at an SRAM input). The hold
+# padding may not take setup below 20 ps, because without that bound it once
+# took the worst setup from 27.1 to 4.4 ps for 5 ps of hold.
 set eco_setup_margin 32.0
 set eco_setup_keep 20.0
-set eco_hold_margin 10.0
+set eco_hold_margin 12.5
 
 # PHY lead trim
-# Hold that the PHY inputs must keep in the ECO. Sign-off read FF hold 1.4 ps
-# worse than the flow on run R27, so this stands for 8.7 ps at sign-off.
+# Hold that the PHY inputs must keep in the ECO. Sign-off read the PHY inputs'
+# FF hold 1.1 ps worse than the flow on run R28 (10.0 ps), so this stands for
+# 8.7 ps at sign-off with a little to spare.
 set phy_trim_hold 10.5
 set phy_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
 # Threshold recovery
 # After the ECO, cells go back from SLVT to LVT where setup keeps this much
-# above the constraints. Sign-off read setup 2.3 ps better than the flow on
-# the worst path of run R27, but recovery fills thousands of paths up to this
-# margin, and single paths can read a few ps worse at sign-off, so the margin
-# stays at the 32 ps that the ECO aims for.
-set recovery_setup_margin 32.0
+# above the constraints. Recovery fills thousands of paths up to the margin,
+# and on run R28, with 32 ps here, one of them read 28.8 ps at sign-off.
+set recovery_setup_margin 35.0
 set recovery_steps {60 40 25 15 8}
 
 # Finish
