@@ -113,6 +113,17 @@ if {![needs_repair $before]} {
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_keep
 
+  # SRAM input hold
+  # Sign-off read the left bank 1 SRAM clocked 10 ps later at FF than the
+  # flow did on run R29, so an SRAM input kept 7.9 ps of hold where the flow
+  # saw 17.9. The SRAM clock pins take that much more hold uncertainty for
+  # one more round of hold repair, which may not take setup below the ECO's
+  # setup margin.
+  set sram_clock_pins [lmap inst [block_macros $sram_master] { string cat [plain_name [$inst getName]] /clk }]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_allowance}] [get_pins $sram_clock_pins]
+  repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+  set_clock_uncertainty -hold $hold_uncertainty [get_pins $sram_clock_pins]
+
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
