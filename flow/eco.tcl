@@ -116,9 +116,11 @@ if {![needs_repair $before]} {
   # SRAM input hold
   # Sign-off read the left bank 1 SRAM clocked 10 ps later at FF than the
   # flow did on run R29, so an SRAM input kept 7.9 ps of hold where the flow
-  # saw 17.9. The SRAM clock pins take that much more hold uncertainty for
-  # one more round of hold repair, which may not take setup below the ECO's
-  # setup margin.
+  # saw 17.9. The SRAM clock pins take 7.5 ps more hold uncertainty for one
+  # more round of hold repair, which pads the SRAM inputs that the flow reads
+  # under 20 ps and may not take setup below the ECO's setup margin. With
+  # 10 ps (run R30) the round added 420 buffers and the block 54 cells over
+  # the 68,000 of the release.
   set sram_clock_pins [lmap inst [block_macros $sram_master] { string cat [plain_name [$inst getName]] /clk }]
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_allowance}] [get_pins $sram_clock_pins]
   repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin

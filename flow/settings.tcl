@@ -345,7 +345,7 @@ set eco_setup_margin 32.0
 set eco_setup_keep 20.0
 set eco_hold_margin 12.5
 set hold_uncertainty 8
-set sram_hold_allowance 10.0
+set sram_hold_allowance 7.5
 
 # PHY lead trim
 # Hold that the PHY inputs must keep in the ECO. Sign-off read the PHY inputs'
