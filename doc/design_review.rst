@@ -225,3 +225,104 @@ each time.
      - The SRAM model starts with every byte value present, as a stand-in
        for unknown power-up content.
      - ``test=borders``, which fails the forced mask with 2,014 errors
+
+Release 1.1 clock plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+One reviewer outside the clock work was given the requirements, the
+specification's floorplan and clocking sections and the clock plan of
+release 1.1, with the reports of run R25, and worked the cases below through
+them. The rows record the findings. Where the fix says "open", release 1.1
+leaves it as it is and lists it in the release notes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 21
+     - Skew between tiles: left bank 0 and right bank 3 differ by 3.8 ps at
+       the registers, but their clock paths part just below the root, so
+       about 290 ps of each path is uncommon and the 5% derates cost about
+       29 ps of setup at SS and 16 ps of hold at FF. With derates the timer
+       puts the registers 93.3 ps apart, against the 94 ps of the
+       specification, while the 60 ps target carries no derate.
+     - moderate
+     - Open: the skew budget with derates and the derate cost between tiles
+       go into the specification's clock figures in a later release.
+     - R25 tree report (CTS-0928); sign-off's ``clock_skew_ns`` goal
+   * - 22
+     - SRAM leads are tuned once on placement estimates and end at 36.2 to
+       63.8 ps after routing, against 40. At FF the 40 ps lead is about
+       14 to 22 ps, so the SRAM inputs (50 ps hold) still need padding; the
+       lead only reduces it.
+     - minor
+     - Open: tune the leads again after global route. The specification now
+       states that the lead reduces the padding.
+     - R25 final macro clock report; the census's SRAM-input hold buffers
+       (244)
+   * - 23
+     - The PHY window: the 68 ps lead at SS is about 22 ps at FF, so hold
+       into the PHY takes hold cells on ``lane_ctrl`` and ``pop``, which cost
+       about twice their FF delay at SS. Each PHY pin is driven by an INVx1
+       into 7 to 10 fF (115 to 166 ps slew), 56 to 73 ps at SS but about
+       15 ps at FF. The best setup with this structure is about 57 ps; an x3
+       or x4 last stage would give about 84 ps.
+     - serious
+     - Partly: the ECO sizes each PHY's clock buffer on the extracted
+       wires to keep 10.5 ps of hold with the most setup. An x4 last stage
+       was tried in the ECO and made hold worse (3.2 ps), because the faster
+       pin needed padding that repair did not give. The 60 ps setup target
+       stays open.
+     - R25 ECO paths (29.1 ps setup, 9.8 ps hold); ``make phy-ports`` on the
+       release 1.1 run
+   * - 24
+     - Scan hops: a hop under one leaf has about +12 ps of hold at FF
+       without padding, a hop between sibling leaves about +2.5 ps and one
+       between distant leaves about -18 ps, so every hop between leaves
+       needs padding.
+     - minor
+     - None: the chains are stitched again by leaves (11,365 of 12,479 hops
+       under one leaf) and hold repair pads the rest with the platform's
+       hold cells.
+     - R25 clock step log; the census's scan-hop hold buffers (920, from
+       9,798 in R24)
+   * - 25
+     - Leaves of 24 registers within 30 um: at 2 um2 a register, 24
+       registers cover about 2.2 um of a 22 um channel, so the count binds in
+       the channels and the diameter only in the middle row. The tree has 859
+       leaves for 12,397 registers, 14.4 on average.
+     - minor
+     - The specification says so.
+     - R25 tree report
+   * - 26
+     - The insertion range is observed, not derived: the far corner is
+       543 um from the pin, not about 520, stages on the slow path cost 28
+       to 59 ps (43 on average), and the PHY port leaf adds a level, which
+       took ``pop``'s register to 488 ps at the clock step before repair.
+     - minor
+     - The specification gives the observed range with its run. The port
+       leaf's level is listed in the release notes.
+     - R25 census (383.8 to 441.9 ps); ``make metrics``
+   * - 27
+     - The Clock offset arithmetic takes 52 ps of clock-to-output at SS and
+       24 at FF; the port registers give 61 to 62 ps (SLVT) and 36 ps, and
+       the uncommon clock path between the PHY buffer and the port leaf adds
+       about 8 ps to the lead at SS and takes 4 ps off at FF.
+     - moderate
+     - Open, with row 23.
+     - R25 ECO paths
+   * - 28
+     - The specification takes the SRAM lead of 40 ps at SS to cover the
+       SRAM inputs' 50 ps hold, but sign-off clocked the left bank 1 SRAM
+       25 ps after its data registers at FF, 10 ps later than the flow did,
+       and an input kept 7.9 ps of hold where the flow read 17.9 ps.
+     - moderate
+     - The ECO's last round of hold repair takes 7.5 ps more hold
+       uncertainty at the SRAM clock pins. Tuning the leads again on the
+       routed wires stays open with row 22.
+     - runs R28 and R29 (7.9 ps), R30 (10.1 ps), the release 1.1 run

@@ -625,10 +625,10 @@ at the pad's centre line. The PHY pins then drop at most 1.77% (run R12).
 
 One tree serves ``clk``. It is built by the tree builder from sizes that we
 set by level: a BUFx24 at the root, BUFx16f, BUFx12, BUFx8 and BUFx6f below
-it, and leaves of at most 24 registers within 30 um. The densest tiles are the
-bank channels, 22 um wide with about one register per 2 um2 at the
-registers' rows, so one leaf covers a 30 um stretch of a channel, and the
-sparser middle row fills its leaves by the diameter instead. The 80 clock
+it, and leaves of at most 24 registers within 30 um. In the bank channels,
+the densest tiles at about one register per 2 um2, the count binds (24
+registers lie within a few um), and in the sparser middle row the diameter
+does. Run R25 has 859 leaves for 12,397 registers. The 80 clock
 gates keep their places from placement, next to their sinks (the gates of a
 bank sit in its channel, and the lane and cost-array gates in the middle
 row).
@@ -637,9 +637,9 @@ Each level of the tree costs 40 to 55 ps at SS on M5, whose wires carry 19
 ohm/um, and the builder puts 9 to 12 levels between the pin and a register,
 because it joins distant branches in twos to fours to keep their common
 path long. From the clock pin at the middle of the north edge, a register
-in the far corners lies about 520 um away, which no level spans at less
-than 0.45 ps/um. The tree therefore reaches the registers in 390 to 440 ps at
-SS, within the 470 ps above, and keeps them within 60 ps of each other. A
+in the far corners lies about 543 um away. Release run R31 reaches the
+registers in 384.2 to 439.9 ps at SS, within the 470 ps below, and keeps them
+within 55.7 ps of each other; these figures are observed, not derived. A
 trunk of our own (root at the pin, a spine down the channel of the second
 tile column, a tap in each row and a chain of column taps) reached the
 nearest regions in 300 ps but the farthest gated registers only after 490
@@ -654,10 +654,18 @@ each of 5,320 inputs. The nine registers that launch ``pop`` and
 ``lane_ctrl`` into each PHY hang on one leaf of their own, and the PHY
 ``clk`` pin is clocked 68 ps ahead of that leaf (see Clock offset), so that
 every PHY input sees the same lead. Note that the lead is made of tree
-delays, which shrink to about 55% at FF: 68 ps at SS is about 37 ps at FF,
-so hold into the PHY takes some 30 ps more of path delay at FF than the
-Clock offset arithmetic gives, which costs about 60 ps of SS setup into the
-PHY.
+delays, which shrink at FF: 68 ps at SS was about 22 ps at FF after derates
+in run R25, so hold into the PHY takes hold cells at FF that the Clock offset
+arithmetic does not foresee, and each costs about twice its FF delay in SS
+setup into the PHY. The SRAM leads likewise shrink at FF, so they reduce the
+padding of the SRAM inputs but do not remove it.
+
+The lead is set on placement estimates and lands a few ps off where the
+PHY's hold is met once the wires are extracted, and the PHY's window of setup
+at SS and hold at FF on ``pop`` and ``lane_ctrl`` is only about 45 ps wide
+(run R27). The ECO therefore sizes each PHY's clock buffer on the extracted
+wires to keep 10.5 ps of hold at its inputs with the most setup, and its
+setup repair then wins the setup back.
 
 The scan chains are stitched once after global placement, to set each
 chain's flops, and again after the tree, leaf by leaf: the leaves of a
@@ -672,7 +680,8 @@ the period, because a wider spread costs hold buffers between distant
 registers and moves the port registers away from the mean arrival that the
 port budgets count from. The SRAM and PHY clock pins are left out of both
 figures, because they are offset on purpose. Vt mix: LVT for the base, SLVT
-only where repair needs it, at most 32% of cells. ``make metrics`` measures
+only where repair needs it, at most 32% of cells. After the ECO, every SLVT
+cell whose paths all keep 32 ps of setup goes back to LVT. ``make metrics`` measures
 these figures and the utilization on the routed block.
 
 Unit boundaries
