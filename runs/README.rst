@@ -261,3 +261,73 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      - 77,997
      - release-1.0
+   * - R25
+     - 4c29516, working build
+     - routed, ECO, finish (flow only)
+     - +29.1 (flow)
+     - 0
+     - +9.8 (FF, flow)
+     - none
+     - not run
+     - 69,042 cells, 10,812
+     - release-1.1
+   * - R26
+     - ba00b86, ``make signoff`` from a clean checkout
+     - GDS, whole sign-off
+     - +30.1
+     - 0
+     - +9.3 (FF)
+     - none
+     - 0 beyond stock rules; drop 2.02% VDD, over the limit
+     - 69,042 cells, 10,812
+     - release-1.1
+   * - R27
+     - d50b1fa, working build
+     - GDS, whole sign-off
+     - +34.3
+     - 0
+     - +6.2 (FF)
+     - none
+     - 0 beyond stock rules
+     - 67,479 cells, 10,629
+     - release-1.1
+   * - R28
+     - 13b133f, working build, ``--record``
+     - GDS, whole sign-off
+     - +28.8
+     - 0
+     - +7.9 (FF)
+     - none
+     - 0 beyond stock rules
+     - 67,471 cells, 10,628
+     - release-1.1
+   * - R29
+     - 782bfdb, working build, ``--record``
+     - GDS, whole sign-off
+     - +30.9
+     - 0
+     - +7.9 (FF)
+     - none
+     - 0 beyond stock rules
+     - 67,634 cells, 10,638
+     - release-1.1
+   * - R30
+     - 723d310, working build, ``--record``
+     - GDS, whole sign-off
+     - +30.9
+     - 0
+     - +16.7 (SS), +10.1 (FF), both modes
+     - none
+     - 0 beyond stock rules
+     - 68,054 cells, 10,662
+     - release-1.1
+   * - R31
+     - eeb5d3a, ``make release`` from a clean checkout
+     - GDS, whole sign-off with the release bars, own checks, hand-off
+     - +30.9
+     - 0
+     - +16.5 (SS), +10.0 (FF), both modes
+     - none
+     - 0 beyond stock rules
+     - 67,938 cells, 10,655
+     - release-1.1
