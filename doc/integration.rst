@@ -12,9 +12,10 @@ Acceptance
 ----------
 
 The requirements close the block on five exit criteria. All five hold in the
-release run R24, ``make release`` in a fresh clone of commit 3c6c09e, which
-built every figure and view below and gave ``SIGNOFF PASS`` under the release
-bars.
+release run R31 of release 1.1, ``make release`` in a fresh clone of commit
+eeb5d3a, which built every figure and view below and gave ``SIGNOFF PASS``
+under the release bars. Its read-back of the views missed one agreement
+bound by 0.2 ps (Utena-SPM release notes, Release 1.1).
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ bars.
      - ``make check-keepouts``; sign-off's ``placement`` and ``routing``
    * - PHY port paths meet 612 ps both ways at SS and FF, against the PHY
        views of the project
-     - worst setup +38.9 ps (SS, ``lane_ctrl``), worst hold +8.7 ps (FF,
+     - worst setup +33.6 ps (SS, ``lane_ctrl``), worst hold +10.0 ps (FF,
        ``lane_ctrl``); the tables below
      - sign-off's ``slack``; ``make phy-ports``
    * - static drop at each PHY's supply pins within 2%, with 30 mA each
@@ -58,30 +59,30 @@ each pin group from sign-off's timing tables of the release run:
      - hold SS
      - hold FF
    * - ``rx_word`` into the intake
-     - +222.2
-     - +226.3
-     - +21.3
-     - +42.6
+     - +202.7
+     - +225.1
+     - +18.2
+     - +41.2
    * - ``rx_valid`` into the intake
-     - +227.8
-     - +231.0
-     - +39.0
-     - +52.2
+     - +225.3
+     - +231.4
+     - +39.2
+     - +52.7
    * - ``link_up`` into the intake
-     - +227.8
-     - +231.0
-     - +39.0
-     - +52.2
+     - +249.4
+     - +245.2
+     - +17.1
+     - +40.0
    * - ``pop`` out of the intake
-     - +42.5
-     - +162.6
-     - +108.1
-     - +16.9
+     - +37.3
+     - +160.9
+     - +105.2
+     - +17.6
    * - ``lane_ctrl`` out of the intake
-     - +42.1
-     - +163.3
-     - +91.1
-     - +8.7
+     - +34.3
+     - +161.9
+     - +98.0
+     - +10.0
 
 .. list-table:: ``u_phy_right``, worst slack in ps, mode ``func``
    :header-rows: 1
@@ -92,55 +93,53 @@ each pin group from sign-off's timing tables of the release run:
      - hold SS
      - hold FF
    * - ``rx_word`` into the intake
-     - +206.5
-     - +224.7
-     - +21.6
-     - +40.2
+     - +187.9
+     - +221.2
+     - +16.5
+     - +38.5
    * - ``rx_valid`` into the intake
-     - +216.1
-     - +228.6
-     - +42.5
-     - +49.6
+     - +249.2
+     - +245.7
+     - +17.6
+     - +39.5
    * - ``link_up`` into the intake
-     - +215.9
-     - +228.4
-     - +42.6
-     - +49.8
+     - +230.7
+     - +236.1
+     - +33.9
+     - +48.0
    * - ``pop`` out of the intake
-     - +43.2
-     - +159.1
-     - +98.3
-     - +18.0
+     - +37.3
+     - +158.4
+     - +109.5
+     - +19.4
    * - ``lane_ctrl`` out of the intake
-     - +38.9
-     - +155.5
-     - +93.0
-     - +12.9
+     - +33.6
+     - +155.4
+     - +96.9
+     - +10.9
 
-The tightest paths, as sign-off's reports give them (times in ns):
+The tightest paths, as sign-off's reports of the release run give them
+(times in ns):
 
 .. code-block:: text
 
-   u_phy_right, setup at SS
-      0.1225   0.0057   0.6017 ^ u_phy_right/lane_ctrl[6] (slink_phy)
-                       -0.6120   0.6405   library setup time
-                                 0.0389   slack (MET)
-
    u_phy_left, hold at FF
-      0.0372   0.0032   0.3163 v u_phy_left/lane_ctrl[5] (slink_phy)
-                        0.0900   0.3076   library hold time
-                                 0.0087   slack (MET)
+      0.0370   0.0031   0.3061 v u_phy_left/lane_ctrl[4] (slink_phy)
+                        0.0900   0.2960   library hold time
+                                 0.0100   slack (MET)
 
-   u_phy_left, hold at SS
-    1   4.7215   0.0138   0.0810   0.4187 v u_phy_left/rx_word[20] (slink_phy)
-                                  0.0213   slack (MET)
+   u_phy_right, hold at SS
+    1   3.0451   0.0121   0.0810   0.3900 v u_phy_right/rx_word[12] (slink_phy)
+                                 0.0165   slack (MET)
 
-Setup out of the intake is the tight direction at SS (39 to 43 ps), and hold
-into the PHY at FF (9 to 18 ps), because the hold padding that the PHY's
-90 ps hold needs comes out of the same path's setup. The worst hold into the
-intake is at SS, not FF, because the PHY's 90 ps arc is the same at every
-corner while the clock tree's lead of the PHY over its port registers grows
-at SS.
+Setup out of the intake is the tight direction at SS (34 to 37 ps), and hold
+into the PHY at FF (10 to 19 ps), because the hold padding that the PHY's
+90 ps hold needs comes out of the same path's setup. The lead of the PHY over
+its port registers is made of tree delays, which shrink at FF, so the window
+of the two is about 45 ps wide; the ECO sizes each PHY's clock buffer on the
+extracted wires to keep 10.5 ps of hold with the most setup. The worst hold
+into the intake is at SS, not FF, because the PHY's 90 ps arc is the same at
+every corner while the lead grows at SS.
 
 Ports
 -----
@@ -202,19 +201,20 @@ have 376 ps outside the block in each direction, and the ring ports 5 ns.
      - insertion at the registers (SS)
      - skew at the registers
    * - ``clk``
-     - 407.3 ps over 95 port registers, 22.0 ps apart
-     - 406.6 to 464.1 ps, mean 431.1 ps
-     - 57.5 ps
+     - 387.9 ps over the port registers, 18.5 ps apart
+     - 384.2 to 439.9 ps, mean 410.9 ps
+     - 55.7 ps
    * - ``ring_clk``
-     - 119.6 ps over 42 port registers, 0.8 ps apart
-     - 123.7 to 125.8 ps
-     - 2.1 ps
+     - 117.4 ps over the port registers
+     - 122.2 to 123.7 ps
+     - 1.4 ps
 
-The SRAMs are clocked 20 to 72 ps ahead of their bank registers (aim 40 ps)
-and the PHYs 45 ps (left) and 75 ps (right) ahead of their port registers
-(aim 68 ps), on purpose (see the specification's PHY port timing). These
-leads, measured by the flow at SS on layout R17, are inside the block and
-need nothing from the chip.
+The SRAMs are clocked 36 to 62 ps ahead of their bank registers (aim 40 ps)
+and the PHYs 59 ps (left) and 62 ps (right) ahead of the registers that
+launch ``pop`` and ``lane_ctrl`` (aim 68 ps, then sized for hold in the ECO),
+on purpose (see the specification's PHY port timing). These leads, measured
+by the flow at SS on layout R31, are inside the block and need nothing from
+the chip.
 
 Resets
 ------
@@ -307,12 +307,10 @@ PHY draws 30 mA from the core rail.
      - (22.4, 42.3), (22.4, 92.3)
      - (47.4, 17.3), (47.4, 67.3), (47.4, 117.3)
 
-The block draws 125.1 mW on the testbench's workload at TT, the PHYs'
-60 mA and the SRAMs' own energy included. With the bumps above the worst
-static drop is 1.91% of VDD, at a clock buffer where a row ends beside left
-bank 4, and 1.62% of VSS, at the left PHY. Denser M5 straps would lower the
-first (a trial gave 1.53%), at the cost of the placement the block signed off
-with.
+The block draws 123.5 mW on the testbench's workload at TT, the PHYs'
+60 mA and the SRAMs' own energy included (release 1.1, run R31). With the
+bumps above the worst static drop is 1.68% of VDD, at a clock buffer in right
+bank 0's channel, and 1.62% of VSS, at the left PHY.
 
 Hand-off views are the GDS, the block's LEF abstract and its Liberty timing
 model at SS, TT and FF, the PHY views, the netlist, the SPEF and the

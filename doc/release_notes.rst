@@ -1,6 +1,114 @@
 Utena-SPM release notes
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 is the same design as release 1.0, laid out again for area and
+clock quality: the RTL frozen at commit 035f88a, the same outline, limits and
+tests. The release run R31 is ``make release`` in a fresh clone of commit
+eeb5d3a, under the release bars. Sign-off gave ``SIGNOFF PASS utena_spm: 29
+passed; not applicable: lock, frozen, antenna, levels, faults`` in 21
+minutes, and every project script passed except the read-back of ``make
+handoff``, which missed one agreement bound by 0.2 ps (below). The
+acceptance table is in the integration notes (Utena-SPM integration notes,
+Acceptance).
+
+What changed in the layout:
+
+- The scan chains are stitched again after the clock tree, leaf by leaf, and
+  hold repair may use the platform's hold cells. The hold buffers fell from
+  12,145 to 2,204.
+- Placement repair sees the tree ahead (the macro leads and 30 ps of setup
+  allowance), and the repair after the tree sizes and buffers without
+  threshold swaps or rebuilt logic.
+- The tree takes BUFx24 at the root and BUFx16f to BUFx6f below, with leaves
+  of at most 24 registers within 30 um. The registers that launch ``pop`` and
+  ``lane_ctrl`` into each PHY hang on a leaf of their own.
+- Tree buffers keep 3 um from the end of a row beside a macro, where the
+  rail is fed from one side only.
+- The ECO sizes each PHY's clock buffer on the extracted wires for its hold,
+  pads the SRAM inputs with 7.5 ps more hold uncertainty at their clock
+  pins, and then moves SLVT cells back to LVT wherever their paths keep
+  35 ps of setup.
+
+.. list-table:: Release 1.0 (run R24) and 1.1 (run R31)
+   :header-rows: 1
+
+   * - figure
+     - 1.0
+     - 1.1
+     - 1.1 target
+   * - hold buffers
+     - 12,145
+     - 2,204
+     - at most 3,000
+   * - standard cells without taps and fill
+     - 80,414
+     - 67,938
+     - at most 68,000
+   * - cell area
+     - 11,865 um2
+     - 10,655 um2
+     - at most 11,200 um2
+   * - SLVT share of cells
+     - 20.9%
+     - 7.2%
+     - at most 12%
+   * - ``clk`` insertion at the registers, SS
+     - 406.6 to 464.1 ps, skew 57.5 ps
+     - 384.2 to 439.9 ps, skew 55.7 ps
+     - at most 380 ps, skew at most 60 ps
+   * - setup at SS
+     - +38.9 ps
+     - +30.9 ps
+     - at least +30 ps
+   * - hold at FF, both modes
+     - +8.7 ps
+     - +10.0 ps
+     - at least +8.7 ps
+   * - tightest PHY pin, setup at SS
+     - +38.9 ps (FF hold +8.7 ps)
+     - +33.6 ps (FF hold +10.0 ps)
+     - at least +60 ps with FF hold of at least 8.7 ps
+   * - static drop VDD / VSS
+     - 1.91% / 1.62%
+     - 1.68% / 1.62%
+     - no higher
+   * - die, power on the workload at TT
+     - 148,250 um2, 125.1 mW
+     - 148,250 um2, 123.5 mW
+     - die unchanged, power recorded
+
+Known limits of 1.1, beyond those of 1.0 that still hold:
+
+- ``clk`` reaches the registers in 384.2 to 439.9 ps at SS, over the 380 ps
+  target. The tree builder puts 10 to 12 levels of 28 to 59 ps between the pin
+  and a register. A trunk of our own and copies of the wide clock gates were
+  tried and did not shorten it (run record of release 1.1). The target is
+  open in the pending list.
+- Setup into the PHYs is about 34 ps at SS, against the 60 ps target. The
+  PHY's window of setup at SS and hold at FF on ``pop`` and ``lane_ctrl`` is
+  about 45 ps wide, because the PHY's 68 ps lead at SS is about 22 ps at FF
+  and the port register's output and the last inverter take about twice as
+  long at SS. The target is open in the pending list, and the Clock offset
+  arithmetic of the specification, which takes the lead as equal at both
+  corners, overstates the window.
+- Sign-off clocks the SRAMs up to 10 ps later at FF than the flow does, so
+  the ECO pads the SRAM inputs against a wider hold uncertainty. Setup
+  (+30.9 ps) and the cell count (67,938 of 68,000) are close to the
+  release targets; a change to the layout must be judged by sign-off again.
+- The SRAM leads after routing are 36 to 61 ps against the 40 ps aim, since
+  they are set once on placement estimates.
+- The read-back of ``make handoff`` failed on R31: at SS the chip's timing
+  of the ``m_axis`` inputs through the block's Liberty model is centred
+  6.2 ps from sign-off's once the reference arrival is taken out, over the
+  check's 6 ps (release 1.0: 4.4 ps). Every other read-back passed. The
+  model is written from the same layout, and the miss grows with the spread
+  of the port registers' clock arrivals, which the new tree widened.
+- The release figures rest on margins of 0.9 ps of setup and 62 cells, and
+  the flow is deterministic only at its fixed thread count.
+
 Release 1.0
 -----------
 

@@ -10,9 +10,9 @@ on AXI4-Stream. The block is one flat level, `utena_spm`, in ASAP7 at
 1.0625 GHz (941 ps), with about 59,000 cells by synthesis, 20
 `fakeram7_256x256` macros and two `slink_phy` macros.
 
-![Routed layout, run R17](doc/images/routed.png)
+![Routed layout, run R31](doc/images/routed.png)
 
-Routed layout of run R17 (commit 18563b5): the PHYs against the west edge with
+Routed layout of run R31 (commit eeb5d3a): the PHYs against the west edge with
 their halos, left banks in the north row, right banks in the south row, left
 bank 4 and right bank 4 in the middle row beside the cost array. The placed
 layout and the placement's congestion estimate of the same run are in
@@ -20,23 +20,22 @@ layout and the placement's congestion estimate of the same run are in
 
 ## Acceptance
 
-Release 1.0 closes the block on the five exit criteria of the requirements.
-Run R24 is the release run, `make release` (`make signoff` with the release
-bars, under which nothing may be open) in a fresh clone of commit 3c6c09e:
-`SIGNOFF PASS utena_spm: 30 passed; not applicable: frozen, antenna, levels,
-faults`, with every project script passing, in 22 minutes. Release 1.0 is
-commit 3c6c09e, and the commits up to 3638475 add only its records and share
-code between the layout scripts, with the same final DEF, SPEF and netlist,
-byte for byte. Each release is named by its commit, because only the main
-branch is kept.
+Release 1.1 is commit eeb5d3a, the same design as release 1.0 (commit
+3c6c09e) laid out again for area and clock quality. Run R31 is its release
+run, `make release` (`make signoff` with the release bars, under which
+nothing may be open) in a fresh clone of eeb5d3a: `SIGNOFF PASS utena_spm: 29
+passed; not applicable: lock, frozen, antenna, levels, faults` in 21 minutes.
+Every project script passed except the read-back of `make handoff`, which
+missed one of its agreement bounds by 0.2 ps (see `doc/release_notes.rst`).
+Each release is named by its commit, because only the main branch is kept.
 
 | exit criterion | figure | shown by |
 |---|---|---|
-| both PHYs in their keep-outs, no cell or signal route in them | none in either PHY or its 8 um halo; placement and routing clean | R24: `make check-keepouts`, sign-off's `placement` and `routing` |
-| PHY port paths meet 612 ps both ways at SS and FF, against the project's PHY views | worst setup +38.9 ps (SS), worst hold +8.7 ps (FF), both on `lane_ctrl` | R24: sign-off's `slack`, `make phy-ports` |
-| static drop at each PHY's supply pins within 2%, at 30 mA | at most 1.53% VDD and 1.62% VSS | R24: sign-off's `ir`, `make phy-ir` |
-| latency at most 21 cycles, 265 M events/s per sensor | 17 cycles, 265.3 M events/s on each sensor | R24: sign-off's `bench` and `goals` |
-| GDS, abstract, timing model, PHY views and run records from one clean run | `build/handoff/` with its manifest and read-back, `runs/` | R24: `make handoff`, sign-off's `rebuilt` |
+| both PHYs in their keep-outs, no cell or signal route in them | none in either PHY or its 8 um halo; placement and routing clean | R31: `make check-keepouts`, sign-off's `placement` and `routing` |
+| PHY port paths meet 612 ps both ways at SS and FF, against the project's PHY views | worst setup +33.6 ps (SS), worst hold +10.0 ps (FF), both on `lane_ctrl` | R31: sign-off's `slack`, `make phy-ports` |
+| static drop at each PHY's supply pins within 2%, at 30 mA | at most 1.53% VDD and 1.62% VSS | R31: sign-off's `ir`, `make phy-ir` |
+| latency at most 21 cycles, 265 M events/s per sensor | 17 cycles, 265.3 M events/s on each sensor | R31: sign-off's `bench` and `goals` |
+| GDS, abstract, timing model, PHY views and run records from one clean run | `build/handoff/` with its manifest; the read-back passed except the `m_axis` inputs' agreement at SS (6.2 ps against 6) | R31: `make handoff`, sign-off's `rebuilt` |
 
 The tables of each PHY's pin groups, the clocks, the scan protocol and the
 bump plan are in `doc/integration.rst`, and the known limits of the release in
@@ -45,48 +44,63 @@ bump plan are in `doc/integration.rst`, and the known limits of the release in
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold
-uncertainty; hold also at FF. The figures are those of the release run R24.
-Its layout is R17's, cell for cell, as in R20 (the whole sign-off with
-`--record`, which wrote `runs/signoff.csv`) and R23 (`make signoff` from a
-clean checkout of 694951d, `SIGNOFF PASS utena_spm: 29 passed`). Nothing is
-open in `signoff/pending`.
+uncertainty; hold also at FF. The figures are those of the release run R31
+(commit eeb5d3a); `runs/signoff.csv` holds those of R30, recorded with
+`--record` on the layout before the last change to the ECO.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| core clock setup | 941 ps at SS | +38.9 ps (`u_intake_right/lane_ctrl[6]` to `u_phy_right/lane_ctrl[6]`) | R24 |
-| hold | no violation at SS and FF, both modes | func +21.3 ps at SS, +8.7 ps at FF; shift +21.3 ps at SS, +8.7 ps at FF | R24 |
-| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R24 |
-| port skew, clock slew | sign-off's clock limits | 22.0 ps at SS (limit 47.1), 30.7 ps at TT (limit 60); clocks check passes | R24 |
-| clock insertion and skew at the registers | at most 470 ps and 94 ps at SS | 406.6 to 464.1 ps, 57.5 ps | R24 (`make metrics`) |
-| port buffers | a buffer at each switching port | every port | R24 |
-| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | R24 (bench) |
-| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | R24 (bench), `make dpc-builds` |
-| cells | 100,000 ceiling; about 64,000 at DPC 4 by trial synthesis | 59,155 synthesized (58,943 logic); 80,414 routed without taps and fill | R24 (sign-off, `make metrics`) |
-| outline | 53% starting utilization at 4:3, die at most 151,000 um2 | core 434.2 x 326.2 um, die 442.8 x 334.8 um (148,250 um2); 55.1% routed | R24 (sign-off, `make metrics`) |
-| SLVT share | at most 32% of cells | 20.9% | R24 (`make metrics`) |
-| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R24 |
-| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | R24 (`make check-keepouts`) |
-| static IR drop | at most 2% per rail, PHY pins included | 1.91% VDD (a clock buffer by left bank 4), 1.62% VSS (left PHY); at the PHY pins at most 1.53% VDD and 1.62% VSS, each PHY at 30.0 mA | R24, `make phy-ir` |
-| gate-level simulation | the bench passes on both netlists | all 12 runs on both, from four start states | R24 |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | R24 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | R24 |
-| scan shift through every chain | flush and pattern pass | 8 chains of 1,547 or 1,548 and one of 100 pass | R24 (`make scan-shift`) |
-| control outputs after each reset, four-state | none unknown | none unknown | R24 (`make four-state`) |
+| core clock setup | 941 ps at SS | +30.9 ps (`u_store/win_now[0]` to `u_lanes/lane_left_value[95]`) | R31 |
+| hold | no violation at SS and FF, both modes | +16.5 ps at SS, +10.0 ps at FF, both modes | R31 |
+| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R31 |
+| port skew, clock slew | sign-off's clock limits | 18.5 ps of port skew, 28.2 ps of clock slew; clocks check passes | R31 |
+| clock insertion and skew at the registers | at most 470 ps and 94 ps at SS | 384.2 to 439.9 ps, 55.7 ps | R31 (`make metrics`) |
+| port buffers | a buffer at each switching port | every port | R31 |
+| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | R31 (bench) |
+| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | R31 (bench), `make dpc-builds` |
+| cells | 100,000 ceiling; about 59,000 at DPC 4 by synthesis | 59,155 synthesized (58,943 logic); 67,938 routed without taps and fill | R31 (sign-off, `make census`) |
+| outline | 53% starting utilization at 4:3, die at most 151,000 um2 | core 434.2 x 326.2 um, die 442.8 x 334.8 um (148,250 um2); 54.2% routed | R31 (sign-off, `make metrics`) |
+| SLVT share | at most 32% of cells | 7.2% | R31 (`make metrics`) |
+| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R31 |
+| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | R31 (`make check-keepouts`) |
+| static IR drop | at most 2% per rail, PHY pins included | 1.68% VDD (a clock buffer in right bank 0's channel), 1.62% VSS (left PHY); at the PHY pins at most 1.53% VDD and 1.62% VSS, each PHY at 30.0 mA | R31, `make phy-ir` |
+| gate-level simulation | the bench passes on both netlists | all runs on both, from four start states | R31 |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | R31 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | R31 |
+| scan shift through every chain | flush and pattern pass | 8 chains of 1,547 or 1,548 and one of 100 pass | R31 (`make scan-shift`) |
+| control outputs after each reset, four-state | none unknown | none unknown | R31 (`make four-state`) |
+
+The targets of release 1.1 against release 1.0:
+
+| figure | 1.0 (R24) | 1.1 target | 1.1 (R31) |
+|---|---|---|---|
+| hold buffers | 12,145 | at most 3,000 | 2,204 |
+| standard cells without taps and fill | 80,414 | at most 68,000 | 67,938 |
+| cell area | 11,865 um2 | at most 11,200 um2 | 10,655 um2 |
+| SLVT share of cells | 20.9% | at most 12% | 7.2% |
+| `clk` insertion at the registers, SS | 406.6 to 464.1 ps | at most 380 ps, skew at most 60 ps | 384.2 to 439.9 ps, skew 55.7 ps (open) |
+| setup at SS | +38.9 ps | at least +30 ps | +30.9 ps |
+| hold at FF, both modes | +8.7 ps | at least +8.7 ps | +10.0 ps |
+| tightest PHY pin, setup at SS with FF hold of at least 8.7 ps | +38.9 ps | at least +60 ps | +33.6 ps, FF hold +10.0 ps (open) |
+| static drop VDD / VSS | 1.91% / 1.62% | no higher | 1.68% / 1.62% |
+| die, power | 148,250 um2, 125.1 mW | die unchanged, power recorded | 148,250 um2, 123.5 mW |
+
+The two open targets stand in `signoff/pending` with their best figures and
+causes; sign-off's own rows there are empty, so the release bars pass. See
+`runs/release-1.1.rst`.
 
 The RTL is frozen at commit 035f88a, which put the crossbar's lanes in bank
-order (see the specification). Everything above is closed. The scan flops
-shift only while `scan_en` and `test_mode` are both high, through one AND
-gate that the layout adds, so with `test_mode` low the netlist does what the
-RTL does for either value of `scan_en`; the equivalence proof covers that.
-A scripted ECO stage repairs the routed database before fill in every build.
-Thin margins: the VDD drop (0.09 points, at a clock buffer where a row ends
-beside a macro; denser M5 straps cured it in run R22 but moved the placement
-to thinner timing), the `clk` insertion (5.9 ps) and hold at FF (8.7 ps).
-Three mutants survive (6, 91 and 107 of the sign-off draw), each with its
-argument in `doc/verification.rst`. Nothing is
-open in sign-off; what the release leaves to the chip or to a later release
-is listed in `doc/release_notes.rst`. See
-`runs/chain-enable-eco-and-lane-order.rst` and `runs/release-1.0.rst`.
+order (see the specification). The scan flops shift only while `scan_en` and
+`test_mode` are both high, through one AND gate that the layout adds, so with
+`test_mode` low the netlist does what the RTL does for either value of
+`scan_en`; the equivalence proof covers that. The chains are stitched again
+after the clock tree, leaf by leaf. A scripted ECO stage repairs the routed
+database before fill in every build, sizes each PHY's clock buffer for its
+hold, and moves SLVT cells back to LVT where setup allows. Thin margins:
+setup (0.9 ps over the 1.1 target) and the cell count (62 under it). Three
+mutants survive (6, 91 and 107 of the sign-off draw), each with its argument
+in `doc/verification.rst`. What the release leaves to the chip or to a later
+release is listed in `doc/release_notes.rst`.
 
 ## Building and testing
 
