@@ -14,15 +14,7 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Macro clock pins off the tree
 # The tree builder would give the SRAMs and PHYs a tree of their own, with no
 # tie to their registers' timing. They join the register tree once it is built.
-set sram_clock_pins {}
-foreach inst [block_macros $sram_master] {
-  lappend sram_clock_pins [plain_name [$inst getName]]/clk
-}
-set phy_clock_pins {}
-foreach inst [block_macros $phy_master] {
-  lappend phy_clock_pins [plain_name [$inst getName]]/clk
-}
-foreach pin [concat $sram_clock_pins $phy_clock_pins] {
+foreach pin [concat [macro_clock_pins $sram_master] [macro_clock_pins $phy_master]] {
   disconnect_pin $core_clock $pin
 }
 
@@ -118,12 +110,12 @@ proc tune_macro_buffer {input tree_nets macro_pins registers lead} {
 }
 
 
-
 # Chains by leaves
 # The chains keep the flops that the stitch after placement gave them, and are
 # ordered again by the leaf buffers that now clock them: the leaves in a
 # serpentine across the chain's slice, and the flops of one leaf one after the
 # other, so that most shift hops stay under one leaf and need no hold padding.
+
 # The next hop from a net: a scan input or a scan-out gate, reached directly
 # or through buffers and inverter pairs that repair put on the hop, which may
 # also drive functional loads. Returns {iterm cells}.
@@ -246,11 +238,12 @@ proc restitch_chains {} {
       $si disconnect
       $si connect $previous
       set previous [[$flop findITerm QN] getNet]
+      set leaf [leaf_of $flop]
       incr hops
-      if {[leaf_of $flop] eq $previous_leaf} {
+      if {$leaf eq $previous_leaf} {
         incr leaf_hops
       }
-      set previous_leaf [leaf_of $flop]
+      set previous_leaf $leaf
     }
     set tail [expr {[llength $tail_buffers] > 0 ? [[lindex $tail_buffers 0] findITerm A] : $end_pin}]
     $tail disconnect
@@ -281,16 +274,6 @@ proc restitch_chains {} {
   }
   puts "Cells of old hops removed: $removed"
   puts [format "Scan hops under one leaf: %d of %d" $leaf_hops $hops]
-}
-
-proc safe_end {chain} {
-  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
-    if {![string match $::synchronizer_first_stage [plain_name [[lindex $chain $i] getName]]]} {
-      set last [lindex $chain $i]
-      return [concat [lreplace $chain $i $i] [list $last]]
-    }
-  }
-  error "a scan chain holds only synchronizer first stages"
 }
 
 # PHY port leaves

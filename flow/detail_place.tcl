@@ -25,10 +25,8 @@ repair_design
 # for the tree's spread and the derates on its uncommon part, which took 28 to
 # 50 ps from the worst path in trial trees on this placement. Repair here
 # sizes and buffers, so the repair after the tree has little left to do.
-set sram_clock_pins [lmap inst [block_macros $sram_master] { string cat [plain_name [$inst getName]] /clk }]
-set phy_clock_pins [lmap inst [block_macros $phy_master] { string cat [plain_name [$inst getName]] /clk }]
-set_clock_latency -$sram_clock_lead [get_pins $sram_clock_pins]
-set_clock_latency -$phy_clock_lead [get_pins $phy_clock_pins]
+set_clock_latency -$sram_clock_lead [get_pins [macro_clock_pins $sram_master]]
+set_clock_latency -$phy_clock_lead [get_pins [macro_clock_pins $phy_master]]
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $tree_setup_allowance}] [get_clocks $core_clock]
 
 # Setup repair

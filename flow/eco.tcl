@@ -64,8 +64,6 @@ report_corners eco_before
 
 set cells_before [llength [$block getInsts]]
 set rerouted 0
-set slvt_before [slvt_count]
-set slvt_after $slvt_before
 if {![needs_repair $before]} {
   puts "ECO: nothing to repair"
 } else {
@@ -121,10 +119,10 @@ if {![needs_repair $before]} {
   # under 20 ps and may not take setup below the ECO's setup margin. With
   # 10 ps (run R30) the round added 420 buffers and the block 54 cells over
   # the 68,000 of the release.
-  set sram_clock_pins [lmap inst [block_macros $sram_master] { string cat [plain_name [$inst getName]] /clk }]
-  set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_allowance}] [get_pins $sram_clock_pins]
+  set sram_clock_pins [get_pins [macro_clock_pins $sram_master]]
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_allowance}] $sram_clock_pins
   repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
-  set_clock_uncertainty -hold $hold_uncertainty [get_pins $sram_clock_pins]
+  unset_clock_uncertainty -hold $sram_clock_pins
 
   set locked {}
   foreach inst [$block getInsts] {

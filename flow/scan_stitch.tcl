@@ -100,18 +100,6 @@ proc order_slice {flops} {
   return $chain
 }
 
-# A chain must not end on a synchronizer's first stage, because the scan
-# output would then be a second reader of a metastable flop.
-proc safe_end {chain} {
-  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
-    if {![string match $::synchronizer_first_stage [plain_name [[lindex $chain $i] getName]]]} {
-      set last [lindex $chain $i]
-      return [concat [lreplace $chain $i $i] [list $last]]
-    }
-  }
-  error "a scan chain holds only synchronizer first stages"
-}
-
 # Core chains by slices of equal flop count, west to east
 set core_flops [lsort -integer -index 1 $core_flops]
 set chain_order {}

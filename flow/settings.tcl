@@ -94,6 +94,18 @@ proc plain_name {name} {
   return [string map {\\ {}} $name]
 }
 
+# A chain must not end on a synchronizer's first stage, because the scan
+# output would then be a second reader of a metastable flop.
+proc safe_end {chain} {
+  for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
+    if {![string match $::synchronizer_first_stage [plain_name [[lindex $chain $i] getName]]]} {
+      set last [lindex $chain $i]
+      return [concat [lreplace $chain $i $i] [list $last]]
+    }
+  }
+  error "a scan chain holds only synchronizer first stages"
+}
+
 # Net of a port, made where the port has none
 proc port_net {name} {
   set block [ord::get_db_block]
@@ -153,6 +165,10 @@ proc open_stage {database} {
   read_libraries
   read_db $::layout_dir/$database
   read_constraints
+}
+
+proc macro_clock_pins {master} {
+  return [lmap inst [block_macros $master] { string cat [plain_name [$inst getName]] /clk }]
 }
 
 proc block_macros {master} {
@@ -334,7 +350,7 @@ proc repair_hold {args} {
 set clock_min_layer M4
 
 # ECO
-# The last repair on extracted wires aims 34 ps of setup and 12.5 ps of hold
+# The last repair on extracted wires aims 32 ps of setup and 12.5 ps of hold
 # beyond the constraints' uncertainties, for the release's 30 ps and 8.7 ps at
 # sign-off. Sign-off times FF with minimum RC and the flow reads one set of
 # extraction rules at both corners, and on run R28 sign-off read setup 2.0 ps
