@@ -10,7 +10,9 @@ tests. The release run R31 is ``make release`` in a fresh clone of commit
 eeb5d3a, under the release bars. Sign-off gave ``SIGNOFF PASS utena_spm: 29
 passed; not applicable: lock, frozen, antenna, levels, faults`` in 21
 minutes, and every project script passed except the read-back of ``make
-handoff``, which missed one agreement bound by 0.2 ps (below). The
+handoff``, which missed one agreement bound by 0.2 ps (below). Later
+commits change no built result: rebuilt from them, the placed and final DEF,
+the final netlist and SPEF are those of R31, byte for byte. The
 acceptance table is in the integration notes (Utena-SPM integration notes,
 Acceptance).
 

@@ -28,6 +28,9 @@ passed; not applicable: lock, frozen, antenna, levels, faults` in 21 minutes.
 Every project script passed except the read-back of `make handoff`, which
 missed one of its agreement bounds by 0.2 ps (see `doc/release_notes.rst`).
 Each release is named by its commit, because only the main branch is kept.
+The commits after eeb5d3a add records and documents and share code between
+the layout scripts; rebuilt, they give the same placed and final DEF, final
+netlist and SPEF, byte for byte.
 
 | exit criterion | figure | shown by |
 |---|---|---|
