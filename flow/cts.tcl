@@ -11,10 +11,11 @@ set_routing_layers -signal $signal_min_layer-$signal_max_layer
 # has. The tree's trunks run on M5, at 19.
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Macro clock pins off the tree
-# The tree builder would give the SRAMs and PHYs a tree of their own, with no
-# tie to their registers' timing. They join the register tree once it is built.
-foreach pin [concat [macro_clock_pins $sram_master] [macro_clock_pins $phy_master]] {
+# Macro clocks off the tree
+# The tree builder would give the SRAM gates and the PHYs a tree of their own,
+# or balance the gates like registers and clock the SRAMs about 190 ps late.
+# They join the register tree once it is built.
+foreach pin [macro_clock_loads [concat [macro_clock_pins $sram_master] [macro_clock_pins $phy_master]]] {
   disconnect_pin $core_clock $pin
 }
 
@@ -51,16 +52,18 @@ proc mean_lead {macro_pins registers} {
   expr {[mean_arrival $registers] - [mean_arrival [get_pins $macro_pins]]}
 }
 
-# Each macro group gets a clock buffer of its own beside its clock pins. An
-# SRAM clock pin loads 25 fF, which would slow a tree net and its registers.
+# Each macro group gets a clock buffer of its own beside its clock loads. An
+# SRAM gate or a PHY clock pin would otherwise load a tree net and its
+# registers.
 proc add_macro_buffer {group macro_pins registers} {
   set block [ord::get_db_block]
+  set load_pins [macro_clock_loads $macro_pins]
   set x 0
   set y 0
-  foreach pin $macro_pins {
+  foreach pin $load_pins {
     lassign [[$block findITerm $pin] getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x / [llength $macro_pins]}]
-    set y [expr {$y + $pin_y / [llength $macro_pins]}]
+    set x [expr {$x + $pin_x / [llength $load_pins]}]
+    set y [expr {$y + $pin_y / [llength $load_pins]}]
   }
   set tree_nets {}
   foreach entry [lsort -real -index 0 [lmap pin $registers { list [distance_to $pin $x $y] $pin }]] {
@@ -69,14 +72,14 @@ proc add_macro_buffer {group macro_pins registers} {
       break
     }
   }
-  foreach pin $macro_pins {
+  foreach pin $load_pins {
     connect_pin [lindex $tree_nets 0] $pin
   }
   set units [$block getDefUnits]
-  insert_buffer -buffer_cell $::clock_buffer -load_pins $macro_pins \
+  insert_buffer -buffer_cell $::clock_buffer -load_pins $load_pins \
     -buffer_name ${group}_clock -net_name ${group}_clock \
     -location [list [expr {$x / $units}] [expr {$y / $units}]]
-  set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $macro_pins 0]]] -filter "direction == output"]
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $load_pins 0]]] -filter "direction == output"]
   set input [get_full_name [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
   return [list $input $tree_nets]
 }
@@ -134,11 +137,11 @@ proc chain_next {net depth inverted} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} $master]} {
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV|CKINV)} $master]} {
       continue
     }
     set found [chain_next [[$inst findITerm Y] getNet] [expr {$depth - 1}] \
-      [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+      [expr {[regexp {^(INV|CKINV)} $master] ? !$inverted : $inverted}]]
     if {$found ne ""} {
       lassign $found end cells
       return [list $end [concat [list $inst] $cells]]
@@ -338,6 +341,7 @@ foreach round {1 2} {
 }
 estimate_parasitics -placement
 report_macro_leads cts $macro_groups
+check_sram_gates cts
 
 # Port budgets from the built tree
 set ::clock_tree_built 1
@@ -365,14 +369,14 @@ restitch_chains
 # Timing repair
 repair_timing -setup -skip_vt_swap -skip_remap
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
-repair_hold
+repair_hold path
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}]
 
 # Clock buffers off the row ends
 # A row that ends at a macro takes its supply from one side only, and two
 # clock buffers at such an end in a bank channel dropped VDD by 2.02% in
-# sign-off. Tree buffers that start within the clearance of a macro's edge move
-# in by the clearance before legalization.
+# sign-off. Tree buffers and SRAM gates that start within the clearance of a
+# macro's edge move in by the clearance before legalization.
 set block [ord::get_db_block]
 set clearance [expr {int($clock_row_end_clearance * [$block getDefUnits])}]
 set macro_boxes [lmap inst [$block getInsts] {
@@ -381,7 +385,8 @@ set macro_boxes [lmap inst [$block getInsts] {
 }]
 set moved 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] && ![string match *_clock* [$inst getName]]} {
+  set name [$inst getName]
+  if {![string match clkbuf_* $name] && ![string match *_clock* $name] && ![string match */u_gate/u_icg $name]} {
     continue
   }
   set box [$inst getBBox]

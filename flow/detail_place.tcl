@@ -25,8 +25,10 @@ repair_design
 # for the tree's spread and the derates on its uncommon part, which took 28 to
 # 50 ps from the worst path in trial trees on this placement. Repair here
 # sizes and buffers, so the repair after the tree has little left to do.
-set_clock_latency -$sram_clock_lead [get_pins [macro_clock_pins $sram_master]]
-set_clock_latency -$phy_clock_lead [get_pins [macro_clock_pins $phy_master]]
+set sram_clock_pins [macro_clock_pins $sram_master]
+set_clock_latency -$sram_clock_lead [get_pins $sram_clock_pins]
+set_clock_latency -[expr {$sram_clock_lead + $sram_gate_delay}] [get_pins [macro_clock_loads $sram_clock_pins]]
+set_clock_latency [expr {-$phy_clock_lead}] [get_pins [macro_clock_pins $phy_master]]
 set_clock_uncertainty -setup [expr {$setup_uncertainty + $tree_setup_allowance}] [get_clocks $core_clock]
 
 # Setup repair
@@ -36,6 +38,12 @@ set_clock_uncertainty -setup [expr {$setup_uncertainty + $tree_setup_allowance}]
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
 
 # Legalization
+# Repair can leave a buffer where the rows are full, and legalization then
+# takes it far off its net (330 um across the die on the packer's out_room
+# net, -761 ps). A second repair and legalization mends such nets.
+detailed_placement -max_displacement $detail_max_displacement
+estimate_parasitics -placement
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer"
 detailed_placement -max_displacement $detail_max_displacement
 optimize_mirroring
 check_placement -verbose

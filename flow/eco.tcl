@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set ::clock_tree_built 1
 open_corners 5_2_route.odb
 file mkdir $report_dir
+file delete $report_dir/eco_check_drc.rpt $report_dir/eco_phy_check_drc.rpt
 
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
@@ -58,6 +59,55 @@ proc slvt_count {} {
   return $count
 }
 
+# Routing of the changed cells and nets
+# Cells that the repair left as they were stay locked while the new and
+# resized cells are legalized, so that only their own nets need new wires.
+proc route_changes {masters old_signatures drc_name} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement $::detail_max_displacement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Nets whose pins changed lose their old wires
+  set rerouted 0
+  dict for {name pins} [net_signatures] {
+    if {[dict exists $old_signatures $name] && [dict get $old_signatures $name] eq $pins} {
+      continue
+    }
+    set net [$::block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+  global_route -end_incremental
+
+  detailed_route -output_drc $::report_dir/${drc_name}_drc.rpt \
+    -bottom_routing_layer $::signal_min_layer -top_routing_layer $::signal_max_layer \
+    -verbose 1
+  drt::check_drc -output_file $::report_dir/${drc_name}_check_drc.rpt
+  return $rerouted
+}
+
+proc cell_masters {} {
+  set masters {}
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
 extract_routed $layout_dir/5_2_route.spef
 set before [misses]
 report_corners eco_before
@@ -68,48 +118,13 @@ if {![needs_repair $before]} {
   puts "ECO: nothing to repair"
 } else {
   # Repair on the extracted wires
-  # Cells that the repair leaves as they are stay locked while the new and
-  # resized cells are legalized, so that only their own nets need new wires.
   set old_signatures [net_signatures]
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
+  set masters [cell_masters]
   global_route -start_incremental
-
-  # PHY lead trim
-  # A PHY's window between setup into it at SS and hold at FF is about 35 ps
-  # wide before the ECO, and the lead set on placement estimates lands a few
-  # ps off where hold is met. On the extracted wires, each PHY's clock buffer
-  # takes the size that meets the hold margin with the most setup, because
-  # the setup repair below can still gain setup on these paths and the hold
-  # repair does not pad them.
-  foreach phy [block_macros $phy_master] {
-    set name [plain_name [$phy getName]]
-    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/clk]] -filter "direction == output"]]
-    set inputs [get_pins "$name/pop $name/lane_ctrl*"]
-    set best {}
-    foreach cell $phy_trim_buffers {
-      replace_cell $buffer $cell
-      set setup 1e9
-      set hold 1e9
-      foreach pin $inputs {
-        set setup [expr {min($setup, [get_property $pin slack_max])}]
-        set hold [expr {min($hold, [get_property $pin slack_min])}]
-      }
-      set score [expr {$hold >= $phy_trim_hold ? $setup : $hold - 1000.0}]
-      puts [format "PHY %s with %s: setup %.1f ps, hold %.1f ps" $name $cell $setup $hold]
-      if {$best eq "" || $score > [lindex $best 1]} {
-        set best [list $cell $score $setup $hold]
-      }
-    }
-    replace_cell $buffer [lindex $best 0]
-    puts [format "PHY %s clock buffer %s: setup %.1f ps, hold %.1f ps at its inputs" $name {*}[lreplace $best 1 1]]
-  }
 
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
-  repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_keep
+  repair_hold path -hold_margin $eco_hold_margin -setup_margin $eco_setup_keep
 
   # SRAM input hold
   # Sign-off read the left bank 1 SRAM clocked 10 ps later at FF than the
@@ -121,45 +136,165 @@ if {![needs_repair $before]} {
   # the 68,000 of the release.
   set sram_clock_pins [get_pins [macro_clock_pins $sram_master]]
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $sram_hold_allowance}] $sram_clock_pins
-  repair_hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+  repair_hold path -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   unset_clock_uncertainty -hold $sram_clock_pins
 
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-        [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  # PHY inputs
+  # A PHY input's window between setup at SS and hold at FF is 35 to 60 ps,
+  # and hold repair fills it with the cheapest cells against the leads of
+  # earlier steps, which left up to 10 ps of FF hold to spare, at twice that
+  # in setup at SS. So hold repair leaves these paths alone, and here each
+  # input takes the launching register size and the hold cells ahead of its
+  # last inverter that keep the PHY's hold with the most setup. Other loads on
+  # the pin's net move behind a buffer of their own, because a slow edge at
+  # the pin costs more at SS than at FF.
+  set phy_inputs {}
+  foreach phy [block_macros $phy_master] {
+    set name [plain_name [$phy getName]]
+    lappend phy_inputs {*}[get_pins "$name/pop $name/lane_ctrl*"]
   }
-  detailed_placement -max_displacement $detail_max_displacement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  # The buffer takes a number after the name given, so it is found as the
+  # new driver of the load.
+  proc insert_pad {cell load count location} {
+    insert_buffer -buffer_cell $cell -load_pins [list $load] -buffer_name phy_pad_$count -net_name phy_pad_${count}_net \
+      -location $location
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $load]] -filter "direction == output"]
+    return [get_full_name [get_cells -of_objects $driver]]
   }
-  check_placement -verbose
 
-  # Nets whose pins changed lose their old wires
-  set new_signatures [net_signatures]
-  dict for {name pins} $new_signatures {
-    if {[dict exists $old_signatures $name] && [dict get $old_signatures $name] eq $pins} {
-      continue
+  set pad_count 0
+  set phy_pads {}
+  foreach pin $phy_inputs {
+    set old [lmap cell [phy_path_hold_buffers $pin] { get_full_name $cell }]
+    if {[llength $old] > 0} {
+      remove_buffers {*}$old
     }
-    set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    set pin_net [get_nets -of_objects $pin]
+    set others [lmap load [get_pins -of_objects $pin_net -filter "direction == input"] {
+      if {[get_full_name $load] eq [get_full_name $pin]} continue
+      get_full_name $load
+    }]
+    if {[llength $others] > 0} {
+      insert_buffer -buffer_cell $phy_split_buffer -load_pins $others -buffer_name phy_split -net_name phy_split_net
     }
-    incr rerouted
+    set driver [get_cells -of_objects [get_pins -of_objects $pin_net -filter "direction == output"]]
+    set driver_input [get_full_name [get_pins -of_objects $driver -filter "direction == input"]]
+    set register [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $driver_input]] -filter "direction == output"]]
+    set register_sizes [get_property $register ref_name]
+    if {[regexp {^DFFHQNx[0-9]_ASAP7_75t_(S?L)$} $register_sizes -> threshold]} {
+      set register_sizes [lmap size {1 2 3} { string cat DFFHQNx $size _ASAP7_75t_ $threshold }]
+    }
+    # Hold cells stand at the inverter, and the inverter keeps its size, so
+    # that the wires timed here are the ones routed.
+    lassign [[$block findInst [get_full_name $driver]] getLocation] x y
+    set pad_location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
+    set best {}
+    foreach register_size $register_sizes {
+      replace_cell $register $register_size
+      foreach option $phy_pad_options {
+        set added {}
+        set load $driver_input
+        foreach cell [lreverse $option] {
+          set pad [insert_pad $cell $load [incr pad_count] $pad_location]
+          lappend added $pad
+          set load $pad/A
+        }
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        set score [expr {$hold >= $phy_input_hold ? $setup : $hold - 1000.0}]
+        if {$best eq "" || $score > [lindex $best 1]} {
+          set best [list $option $score $setup $hold $register_size]
+        }
+        if {[llength $added] > 0} {
+          remove_buffers {*}$added
+        }
+      }
+    }
+    replace_cell $register [lindex $best 4]
+    set load $driver_input
+    foreach cell [lreverse [lindex $best 0]] {
+      set pad [insert_pad $cell $load [incr pad_count] $pad_location]
+      lappend phy_pads $pad
+      set load $pad/A
+    }
+    puts [format "PHY input %s: %d hold cells removed, %d other loads split off, register %s, padding {%s}, setup %.1f ps, hold %.1f ps" \
+      [get_full_name $pin] [llength $old] [llength $others] [lindex $best 4] [lindex $best 0] \
+      [get_property $pin slack_max] [get_property $pin slack_min]]
   }
-  global_route -end_incremental
 
-  # Detailed route of the changed nets
-  detailed_route -output_drc $report_dir/eco_drc.rpt \
-    -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer \
-    -verbose 1
-  drt::check_drc -output_file $report_dir/eco_check_drc.rpt
+
+  set rerouted [route_changes $masters $old_signatures eco]
   extract_routed $layout_dir/5_3_eco.spef
+
+  # PHY inputs on the routed wires
+  # The wires that the choice above was timed on were routed again, which
+  # moved the inputs' hold by up to 10 ps either way, and new sizes would
+  # move them again. Each input's register, hold cells and last inverter now
+  # take the threshold that keeps the PHY's hold with the most setup, since
+  # the twins share one footprint and pin layout, and where that helps, one
+  # more small hold cell goes in beside the inverter, on two short new wires.
+  set old_signatures [net_signatures]
+  set masters [cell_masters]
+  global_route -start_incremental
+  set swapped 0
+  set extra_pads 0
+  foreach pin $phy_inputs {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set driver_input [get_full_name [get_pins -of_objects $driver -filter "direction == input"]]
+    set cells [concat [list $driver] [phy_path_hold_buffers $pin]]
+    set register [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects \
+      [get_pins -of_objects [lindex $cells end] -filter "direction == input"]] -filter "direction == output"]]
+    lappend cells $register
+    set cells [lmap cell $cells { get_full_name $cell }]
+    set original [lmap cell $cells { get_property [get_cells $cell] ref_name }]
+    set options {{}}
+    foreach cell $cells {
+      set twins [threshold_twins [get_property [get_cells $cell] ref_name]]
+      set options [concat {*}[lmap option $options { lmap twin $twins { concat $option [list $twin] } }]]
+    }
+    lassign [[$block findInst [get_full_name $driver]] getLocation] x y
+    set pad_location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
+    set best {}
+    foreach extra $phy_extra_pads {
+      set added {}
+      if {$extra ne ""} {
+        set added [insert_pad $extra $driver_input [incr pad_count] $pad_location]
+      }
+      foreach option $options {
+        foreach cell $cells twin $option {
+          replace_cell $cell $twin
+        }
+        set setup [get_property $pin slack_max]
+        set hold [get_property $pin slack_min]
+        set score [expr {$hold >= $phy_input_hold ? $setup : $hold - 1000.0}]
+        if {$best eq "" || $score > [lindex $best 1]} {
+          set best [list $option $score $setup $hold $extra]
+        }
+      }
+      if {$added ne ""} {
+        remove_buffers $added
+      }
+    }
+    if {[lindex $best 4] ne ""} {
+      insert_pad [lindex $best 4] $driver_input [incr pad_count] $pad_location
+      incr extra_pads
+    }
+    foreach cell $cells twin [lindex $best 0] was $original {
+      replace_cell $cell $twin
+      if {$twin ne $was} {
+        incr swapped
+      }
+    }
+    puts [format "PHY input %s routed: {%s}, extra {%s}, setup %.1f ps, hold %.1f ps" \
+      [get_full_name $pin] [lindex $best 0] [lindex $best 4] [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+  puts "PHY input cells given the other threshold on the routed wires: $swapped, hold cells added: $extra_pads"
+  if {$extra_pads > 0} {
+    incr rerouted [route_changes $masters $old_signatures eco_phy]
+    extract_routed $layout_dir/5_3_eco.spef
+  } else {
+    global_route -end_incremental
+  }
 }
 
 # Threshold recovery
@@ -244,12 +379,17 @@ report_corners eco
 # The check writes nothing on a clean layout, so any line in its report fails
 # the stage.
 if {$rerouted > 0} {
-  if {![file exists $report_dir/eco_check_drc.rpt]} {
+  set check $report_dir/eco_check_drc.rpt
+  if {[file exists $report_dir/eco_phy_check_drc.rpt]} {
+    set check $report_dir/eco_phy_check_drc.rpt
+  }
+  if {![file exists $check]} {
     error "no router check report after the ECO"
   }
-  if {[file size $report_dir/eco_check_drc.rpt] > 0} {
-    error "router violations after the ECO, see $report_dir/eco_check_drc.rpt"
+  if {[file size $check] > 0} {
+    error "router violations after the ECO, see $check"
   }
 }
 
+check_sram_gates eco
 write_db $layout_dir/5_3_eco.odb

@@ -10,6 +10,11 @@ read_constraints
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# SRAM clock gates at full drive
+foreach macro [block_macros $sram_master] {
+  [$block findInst [sram_gate_name $macro]] swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+}
+
 proc um {value} {
   return [expr {double($value) / $::dbu}]
 }

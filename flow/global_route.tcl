@@ -33,7 +33,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_vt_swap -skip_remap
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
-repair_hold
+repair_hold path
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}]
 detailed_placement -max_displacement $detail_max_displacement
 global_route -end_incremental

@@ -268,6 +268,75 @@ set phy_clock_lead 68
 # slew limit at SS, so the lead is set by the tree net it hangs on instead.
 set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
+# SRAM clock gates
+# Each SRAM takes its clock from a gate of its own beside the clock pin. The
+# pin loads 25 fF, where ICGx1 gives about 325 ps of slew at SS and sign-off
+# allows clock pins 60 ps at TT. ICGx5 gives about 45 ps there.
+set sram_gate_cell ICGx5_ASAP7_75t_L
+# Clock-to-output of that gate at SS, for the tree preview in placement
+set sram_gate_delay 45
+
+proc sram_gate_name {macro} {
+  return [string map {/u_ram /u_gate/u_icg} [plain_name [$macro getName]]]
+}
+
+# The pins that the tree drives for a group of macro clock pins: an SRAM's
+# gate, a PHY's own pin
+proc macro_clock_loads {pins} {
+  set block [ord::get_db_block]
+  return [lmap pin $pins {
+    set macro [[$block findITerm $pin] getInst]
+    if {[[$macro getMaster] getName] eq $::sram_master} {
+      string cat [sram_gate_name $macro] /CLK
+    } else {
+      set pin
+    }
+  }]
+}
+
+# Every SRAM clock pin must hang alone on its own gate's output, and the gate
+# on a clock net. Returns one line for each pin that does not.
+proc sram_gate_misses {} {
+  set block [ord::get_db_block]
+  set misses {}
+  foreach macro [block_macros $::sram_master] {
+    set pin [plain_name [$macro getName]]/clk
+    set own [sram_gate_name $macro]
+    set net [[$macro findITerm clk] getNet]
+    if {$net eq "NULL"} {
+      lappend misses "$pin is not connected"
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [plain_name [[$iterm getInst] getName]]
+      }
+    }
+    if {$drivers ne [list $own] || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+      lappend misses "$pin on net [$net getName] is driven by {$drivers}, not by $own alone"
+      continue
+    }
+    set gate [$block findInst $own]
+    set clock [[$gate findITerm CLK] getNet]
+    if {![string match ICG* [[$gate getMaster] getName]] || $clock eq "NULL" || [$clock getSigType] ne "CLOCK"} {
+      lappend misses "$own is no clock gate on a clock net"
+    }
+  }
+  return $misses
+}
+
+proc check_sram_gates {stage} {
+  set misses [sram_gate_misses]
+  foreach miss $misses {
+    puts "SRAM gate: $miss"
+  }
+  if {[llength $misses] > 0} {
+    error "$stage: [llength $misses] SRAM clock pins are not driven through their own gates"
+  }
+  puts "$stage: each of [llength [block_macros $::sram_master]] SRAM clock pins is driven through its own gate"
+}
+
 proc register_clock_pins {points} {
   set clock_pins {}
   # Ports among the startpoints, such as the test controls, have no clock pin.
@@ -303,7 +372,7 @@ proc macro_clock_groups {} {
   }
   set groups {}
   dict for {bank pins} $banks {
-    set inputs [get_pins -of_objects [get_cells -of_objects [get_pins $pins]] -filter "direction == input"]
+    set inputs [get_pins -of_objects [get_cells -of_objects [get_pins $pins]] -filter "direction == input && is_clock == false"]
     set registers [register_clock_pins [get_fanin -to $inputs -startpoints_only]]
     lappend groups $bank $pins $registers $::sram_clock_lead
   }
@@ -322,7 +391,7 @@ proc report_macro_leads {stage groups} {
   write_report ${stage}_macro_clocks {
     puts [format "%-14s %-22s %-20s %9s %9s %9s %9s" group "tree net" buffer registers macro lead aim]
     foreach {group pins registers lead} $groups {
-      set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $pins 0]]] -filter "direction == output"]
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex [macro_clock_loads $pins] 0]]] -filter "direction == output"]
       set buffer [get_cells -of_objects $driver]
       set input [get_pins -of_objects $buffer -filter "direction == input"]
       set register_arrival [mean_arrival $registers]
@@ -340,35 +409,111 @@ proc report_macro_leads {stage groups} {
 # them replaces a chain of two or three BUFx2.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
-proc repair_hold {args} {
+# PHY input paths
+# The ECO chooses the padding of each PHY input itself, so hold repair before
+# it leaves the nets from the launching register to the pin alone, and the
+# ECO's own hold repair only the net at the pin. A hold cell between the last
+# inverter and the pin drove the 7 fF pin with a slow edge and took 75 ps of
+# setup at SS for 20 ps of hold at FF.
+proc phy_input_nets {{scope path}} {
+  set nets {}
+  foreach inst [block_macros $::phy_master] {
+    set phy [plain_name [$inst getName]]
+    foreach pin [get_pins "$phy/pop $phy/lane_ctrl*"] {
+      set net [get_nets -of_objects $pin]
+      lappend nets $net
+      while {$scope eq "path" && [set driver [get_pins -quiet -of_objects $net -filter "direction == output"]] ne ""} {
+        set cell [get_cells -of_objects $driver]
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {![regexp {^(HB|BUF|INV)} [get_property $cell ref_name]] || [llength $inputs] != 1} {
+          break
+        }
+        set net [get_nets -of_objects $inputs]
+        lappend nets $net
+      }
+    }
+  }
+  return $nets
+}
+
+# Padding that the ECO tries at each PHY input, nearest the register first
+# The SLVT hold cells lose less of their delay from SS to FF than the LVT
+# ones (HB4xp67: 64 to 35 ps against 79 to 40 ps), so they cost less setup
+# for the same hold.
+set phy_pad_options {}
+foreach count {0 1 2} {
+  set lead [lrepeat $count HB4xp67_ASAP7_75t_SL]
+  foreach last {{} HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL} {
+    lappend phy_pad_options [concat $lead $last]
+  }
+}
+set phy_pad_options [lsort -unique $phy_pad_options]
+set phy_split_buffer BUFx4_ASAP7_75t_L
+set phy_extra_pads {{} HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL}
+
+# A cell's master and its twin of the other threshold, where the kit has one
+proc threshold_twins {master} {
+  if {[regexp {^(.*)_ASAP7_75t_(S?L)$} $master -> base threshold]} {
+    set twin ${base}_ASAP7_75t_[expr {$threshold eq "L" ? "SL" : "L"}]
+    if {[[ord::get_db] findMaster $twin] ne "NULL"} {
+      return [list $master $twin]
+    }
+  }
+  return [list $master]
+}
+
+# Hold buffers on the path into a PHY pin, nearest the pin first
+proc phy_path_hold_buffers {pin} {
+  set found {}
+  set net [get_nets -of_objects $pin]
+  while {[set driver [get_pins -quiet -of_objects $net -filter "direction == output"]] ne ""} {
+    set cell [get_cells -of_objects $driver]
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {![regexp {^(HB|BUF|INV)} [get_property $cell ref_name]] || [llength $inputs] != 1} {
+      break
+    }
+    if {[regexp {^(hold|phy_pad_)} [get_full_name $cell]] && [llength [get_pins -of_objects $net -filter "direction == input"]] == 1} {
+      lappend found $cell
+    }
+    set net [get_nets -of_objects $inputs]
+  }
+  return $found
+}
+
+proc repair_hold {scope args} {
+  set held [phy_input_nets $scope]
+  set_dont_touch $held
   unset_dont_use $::hold_cells
   repair_timing -hold {*}$args
   set_dont_use $::hold_cells
+  unset_dont_touch $held
 }
 
 # Routing
 set clock_min_layer M4
 
 # ECO
-# The last repair on extracted wires aims 32 ps of setup and 12.5 ps of hold
+# The last repair on extracted wires aims 33 ps of setup and 12.5 ps of hold
 # beyond the constraints' uncertainties, for the release's 30 ps and 8.7 ps at
 # sign-off. Sign-off times FF with minimum RC and the flow reads one set of
-# extraction rules at both corners, and on run R28 sign-off read setup 2.0 ps
-# worse and FF hold 3.2 ps worse than the flow (at an SRAM input). The hold
+# extraction rules at both corners. On run R31 sign-off read the worst setup
+# between 3 ps worse and 2 ps better than the flow, so the setup aim is the
+# goal plus 3 ps; on run R28 sign-off read FF hold 3.2 ps worse than the flow
+# (at an SRAM input). The hold
 # padding may not take setup below 20 ps, because without that bound it once
 # took the worst setup from 27.1 to 4.4 ps for 5 ps of hold.
-set eco_setup_margin 32.0
+set eco_setup_margin 33.0
 set eco_setup_keep 20.0
 set eco_hold_margin 12.5
 set hold_uncertainty 8
 set sram_hold_allowance 7.5
 
-# PHY lead trim
-# Hold that the PHY inputs must keep in the ECO. Sign-off read the PHY inputs'
-# FF hold 1.1 ps worse than the flow on run R28 (10.0 ps), so this stands for
-# 8.7 ps at sign-off with a little to spare.
-set phy_trim_hold 10.5
-set phy_trim_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# PHY input hold
+# Hold that the ECO keeps at each PHY input when it chooses that input's
+# padding and thresholds on the routed wires. Sign-off read the PHY inputs'
+# FF hold 1.1 ps worse than the flow on run R28, so this stands for 8.7 ps
+# there with a little to spare.
+set phy_input_hold 10.5
 
 # Threshold recovery
 # After the ECO, cells go back from SLVT to LVT where setup keeps this much
