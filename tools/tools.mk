@@ -65,3 +65,9 @@ endef
 define scan_shift
 $(SIM) sim -f $(1) +incdir+$(2) --top scan_shift_tb --seed 1 -nospecify --threads 4 > $(3) 2>&1
 endef
+
+# Workload run of the bench on the RTL, one shell command
+# $(call workload_run,FILE_LIST,PLUSARGS,LOG)
+# The bench sets no time unit, and without one its clock's sub-nanosecond
+# delays round to zero and the run never leaves time 0.
+workload_run = $(SIM) sim -f $(1) --top utena_spm_tb --seed 1 --timescale 1ns/1ps $(2) > $(3) 2>&1
