@@ -16,11 +16,8 @@ sram-estimate:
 	@python3 scripts/sram_power.py plusargs $(SIGNOFF_CONFIG) design.json > $(ESTIMATE_DIR)/plusargs.txt
 	@echo "workload run: $$(cat $(ESTIMATE_DIR)/plusargs.txt)"
 
-# The bench sets no time unit, and without one its clock's sub-nanosecond
-# delays round to zero and the run never leaves time 0.
 	@start=$$(date +%s%N); \
-	  $(SIM) sim -f $(ESTIMATE_DIR)/files.f --top utena_spm_tb --seed 1 --timescale 1ns/1ps \
-	    $$(cat $(ESTIMATE_DIR)/plusargs.txt) > $(ESTIMATE_DIR)/run.log 2>&1 \
+	  $(call workload_run,$(ESTIMATE_DIR)/files.f,$$(cat $(ESTIMATE_DIR)/plusargs.txt),$(ESTIMATE_DIR)/run.log) \
 	    || { tail -n 20 $(ESTIMATE_DIR)/run.log; exit 1; }; \
 	  echo "simulation: $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
 	@grep -qx 'BENCH PASS' $(ESTIMATE_DIR)/run.log || { tail -n 20 $(ESTIMATE_DIR)/run.log; exit 1; }
