@@ -1,4 +1,4 @@
-// Accessed cycles of each SRAM macro, bound into its simulation model
+// Accessed cycles of each SRAM macro, bound into its wrapper
 `timescale 1ns/1ps
 module sram_access_count (
   input logic clk,
@@ -17,8 +17,9 @@ module sram_access_count (
     void'($value$plusargs("access_to_ns=%f", to_ns));
   end
 
-  // ce_in is read before the access registers update at this edge, so it is
-  // the value that the macro samples.
+  // The count runs on the wrapper's free clock, since the macro's own clock
+  // is gated. The access is read before the registers update at this edge,
+  // so it is the value that the gate and the macro sample.
   always @(posedge clk) begin
     if ($realtime > from_ns && (to_ns <= 0.0 || $realtime <= to_ns)) begin
       cycles++;
@@ -35,7 +36,7 @@ module sram_access_count (
 
 endmodule
 
-bind fakeram7_256x256 sram_access_count u_access_count (
+bind surface_sram sram_access_count u_access_count (
   .clk   (clk),
-  .ce_in (ce_in)
+  .ce_in (access)
 );

@@ -18,9 +18,9 @@ SRAM_CELL = "fakeram7_256x256"
 TOLERANCE = 0.10
 
 # One gate per macro, of the LVT library at the typical corner that sign-off's
-# power uses. The release may take ICGx3 or ICGx4, so the larger is costed. The
+# power uses, of the size that the layout places for the clock pin's slew. The
 # clock slew is the worst of release run R31.
-GATE_CELL = "ICGx4_ASAP7_75t_L"
+GATE_CELL = "ICGx5_ASAP7_75t_L"
 GATE_LIBRARY = "asap7sc7p5t_SEQ_LVT_TT_nldm_*.lib*"
 CLOCK_SLEW_PS = 28.2
 
@@ -256,7 +256,7 @@ def access_counts(log):
             if fields[:2] != ["SRAM", "ACCESS"]:
                 continue
             path = fields[2].split(".")
-            instance = "/".join(path[path.index("dut") + 1:-1])
+            instance = "/".join(path[path.index("dut") + 1:-1] + ["u_ram"])
             counts[instance] = {"accessed": int(fields[3]), "unknown": int(fields[4]), "cycles": int(fields[5]),
                                 "from_ns": float(fields[6]), "to_ns": float(fields[7])}
     if not passed:
