@@ -106,21 +106,23 @@ early-synth: $(SYNTH_NETLIST)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/bench
 
-# Static drop at the PHY supply pins, from the whole sign-off run's files
+# Static drop at the PHY supply pins, from the drop run's files
 # The check must first reject a damaged copy of those files.
 SIGNOFF_OUT := $(BUILD)/signoff/full
+DROP_CONFIG := signoff/utena_spm_drop.toml
+DROP_OUT := $(BUILD)/signoff/drop
 phy_ir_dir := $(BUILD)/phy_ir
 
 phy-ir:
 	@rm -rf $(phy_ir_dir)
 	@mkdir -p $(phy_ir_dir)
-	@python3 scripts/phy_ir.py damage $(SIGNOFF_OUT) $(phy_ir_dir)/damaged
+	@python3 scripts/phy_ir.py damage $(DROP_OUT) $(phy_ir_dir)/damaged
 	@if python3 scripts/phy_ir.py check $(phy_ir_dir)/damaged $(LAYOUT_DIR)/6_final.def \
 	  > $(phy_ir_dir)/damaged.log; then echo "phy_ir passed the damaged files"; exit 1; fi
 	@grep -q "VDD: drop .* is over" $(phy_ir_dir)/damaged.log && grep -q "no power in" $(phy_ir_dir)/damaged.log \
 	  || { cat $(phy_ir_dir)/damaged.log; echo "phy_ir missed a fault of the damaged files"; exit 1; }
 	@echo "phy_ir rejects the damaged files"
-	@python3 scripts/phy_ir.py check $(SIGNOFF_OUT) $(LAYOUT_DIR)/6_final.def > $(phy_ir_dir)/phy_ir.rpt; \
+	@python3 scripts/phy_ir.py check $(DROP_OUT) $(LAYOUT_DIR)/6_final.def > $(phy_ir_dir)/phy_ir.rpt; \
 	  status=$$?; cat $(phy_ir_dir)/phy_ir.rpt; exit $$status
 
 # PHY views, written again for sign-off to compare with the committed ones
@@ -129,13 +131,15 @@ phy-views:
 	mkdir -p $(BUILD)/phy_views
 	python3 scripts/make_phy_views.py $(BUILD)/phy_views
 
-# The whole sign-off: the layout to GDS, the command itself, then the
-# project's own checks of what it does not measure. The release run is the
-# same with the release bars, under which nothing may be open.
+# The whole sign-off: the layout to GDS, the command itself, the drop with
+# each SRAM at the specification's 3 mW in a run of its own, then the
+# project's own checks of what the command does not measure. The release run
+# is the same with the release bars, under which nothing may be open.
 signoff:
 	$(MAKE) synth finish gds bumps phy-views
 	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) check-keepouts metrics scan-shift phy-ir phy-ports four-state dpc-builds handoff
+	signoff run $(DROP_CONFIG) --only lock,power,ir,goals -j 12 --out $(DROP_OUT) $(SIGNOFF_FLAGS)
+	$(MAKE) check-keepouts metrics sram-power scan-shift phy-ir phy-ports four-state dpc-builds handoff
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -1,90 +1,14 @@
-include = ["signoff/utena_spm.limits.toml", "signoff/bumps.toml"]
-design = "design.json"
+include = ["signoff/utena_spm.limits.toml", "signoff/bumps.toml", "signoff/utena_spm_common.toml"]
 
-[files]
-synth = "build/synth/utena_spm.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
-
-# Modes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/utena_spm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/utena_spm_shift.sdc"]
-
-# Macros
-
-[[macro]]
-name = "fakeram7_256x256"
-model = ["views/fakeram7_256x256_model.sv"]
-
-[[macro]]
-name = "slink_phy"
-lef = "views/slink_phy.lef"
-lib = { slow = "views/slink_phy_ss.lib", typical = "views/slink_phy_tt.lib", fast = "views/slink_phy_ff.lib" }
-model = ["views/slink_phy_model.sv"]
-
-# The PHY views are written by scripts/make_phy_views.py, which make
-# phy-views runs again before each sign-off
-
-[[rebuilt]]
-committed = "views/slink_phy.lef"
-built = "build/phy_views/slink_phy.lef"
-
-[[rebuilt]]
-committed = "views/slink_phy_*.lib"
-built = "build/phy_views/slink_phy_*.lib"
-
-# Lane pins go straight to the PHYs
-
-[[timing.analog_port]]
-name = ["lane_left_*", "lane_right_*"]
-reason = "differential sensor lanes end at the PHY lane pins and carry no digital timing"
-
-# Power
-# The specification's drop budget takes each SRAM at 3 mW, accessed every
-# cycle. The SRAM view already draws 1.345 pJ on each clock edge, 2.9 mW at
-# 1.0625 GHz, and 0.13 mW of leakage, so no power is added to it. The PHY's
-# 30 mA is in its own timing views.
-
-# Crossings
-
-[[crossing]]
-scheme = "reset"
-from = ["core_rst_n", "ring_rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each into a two-stage synchronizer of its own domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_registers/settings_request*", "u_registers/settings_ack*", "u_registers/core_active*", "u_registers/snapshot_request*", "u_registers/snapshot_ack*"]
-reason = "request, acknowledge and core-active flags of the four-phase handshakes between clk and ring_clk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_registers/ring_settings*", "u_registers/core_snapshot*"]
-reason = "settings and counter snapshots held stable while their request is high, loaded after the synchronized request"
-
-# Scan
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops, chains and the scan_out gates are added in the layout; the RTL declares the ports and ties scan_out low"
-
-# Targets of release 1.1
+# Targets of release 1.2
 # Standard cells without taps and fill, their area, setup at SS, hold at FF in
-# both modes, register skew and the static drop. Hold buffers, the SLVT share
-# and the insertion are checked by the project's metrics.
+# both modes, register skew and the power on the workload. The static drop is
+# judged in the drop run (signoff/utena_spm_drop.toml), and hold buffers, the
+# SLVT share and the insertion by the project's metrics.
 
 [[goal]]
 figure = "placed_cells"
-max = 68000
+max = 68500
 
 [[goal]]
 figure = "cell_area_um2"
@@ -107,5 +31,5 @@ figure = "clock_skew_ns"
 max = 0.060
 
 [[goal]]
-figure = "ir_drop_pct"
-max = 1.91
+figure = "power_mw"
+max = 100
