@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 
 set ::clock_tree_built 1
-open_stage 6_final.odb
+open_corners 6_final.odb
 read_spef $layout_dir/6_final.spef
 set_propagated_clock [all_clocks]
 file mkdir $report_dir
@@ -126,6 +126,38 @@ foreach clock [list $core_clock $ring_clock] {
   if {$skew > $skew_target_ps} {
     lappend targets_missed ${clock}_skew [format "%s skew %.1f ps is over the target of %.0f" $clock $skew $skew_target_ps]
   }
+}
+
+# Macro leads after routing
+# With both corners loaded, the late arrivals are the slow corner's and the
+# early ones the fast corner's, so each lead is given at SS and at FF.
+foreach {group pins registers lead} [macro_clock_groups] {
+  if {[llength $registers] == 0} {
+    lappend misses "$group has no registers to lead"
+    continue
+  }
+  set leads {}
+  foreach edge {max min} {
+    set register_total 0.0
+    foreach pin $registers {
+      set register_total [expr {$register_total + [get_property $pin arrival_${edge}_rise]}]
+    }
+    set macro_total 0.0
+    foreach pin [get_pins $pins] {
+      set macro_total [expr {$macro_total + [get_property $pin arrival_${edge}_rise]}]
+    }
+    lappend leads [expr {$register_total / [llength $registers] - $macro_total / [llength $pins]}]
+  }
+  lappend lines [format "%s lead %.1f ps at SS, %.1f ps at FF (aim %.0f at SS)" $group {*}$leads $lead]
+}
+
+# SRAM clock gates
+set gate_misses [sram_gate_misses]
+foreach miss $gate_misses {
+  lappend misses "SRAM gate: $miss"
+}
+if {[llength $gate_misses] == 0} {
+  lappend lines "each of [llength [block_macros $sram_master]] SRAM clock pins is driven through its own gate"
 }
 
 # Targets listed as open

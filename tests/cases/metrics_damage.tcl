@@ -37,3 +37,10 @@ set buffer [$db findMaster BUFx2_ASAP7_75t_L]
 for {set i 0} {$i < 3001} {incr i} {
   odb::dbInst_create $block $buffer hold[expr {900000 + $i}]
 }
+
+# One SRAM clocked around its gate
+set bypassed [$block findInst u_store/u_right_bank_2/u_sram_odd/u_ram]
+set bypassed_clock [$bypassed findITerm clk]
+set gate_clock [[[$block findInst [sram_gate_name $bypassed]] findITerm CLK] getNet]
+$bypassed_clock disconnect
+$bypassed_clock connect $gate_clock
