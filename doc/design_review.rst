@@ -326,3 +326,173 @@ leaves it as it is and lists it in the release notes.
        uncertainty at the SRAM clock pins. Tuning the leads again on the
        routed wires stays open with row 22.
      - runs R28 and R29 (7.9 ps), R30 (10.1 ps), the release 1.1 run
+
+Review of the SRAM clock gates
+------------------------------
+
+Commit 3b424b8 gates the clock of each SRAM macro in ``surface_sram`` through
+the kit's latch-based clock gate, enabled by ``enable & ~scan_en`` with the
+test enable tied low. One reviewer outside the change was given the
+requirements, the specification's sections on clocks and modes, the
+time-surface store, the pipeline and the clock tree, the RTL and the macro and
+gate models, and worked the cases below on the RTL of commit 199e5cb, whose
+RTL is that of 3b424b8.
+
+Besides the bench under sign-off (``signoff run signoff/utena_spm.toml --only
+design,bench``: 12 runs pass, 17 cycles, 265.3 M events/s on each sensor), the
+bench was built as ``scripts/dpc_builds.sh`` builds it, from the sources of
+``make four-state``, with the checkers of ``tests/cases/review_sram_gate.sv``
+bound in. They fail a run on a macro clock edge without an access, and on a
+core edge with an access that gives its macro no edge or two. They also count
+read-register loads that follow no clocked read, accesses requested while
+``scan_en`` is high and how often each case below occurs. The checkers failed
+at the first cycle on a copy of ``surface_sram`` whose gate has its test
+enable tied high, and at the first access on one whose gate is enabled a cycle
+late. ``tests/cases/review_sram_trace.sv`` folds every macro access, with its
+time, address, write flag and data, into a digest per macro. The ungated
+build takes ``surface_sram.sv`` from d2e078d. In all 12 runs at DPC 4 and in
+the runs of the DPC 2 and 8 builds, the gated and the ungated build gave the
+same access count and digest for all 20 macros. The gated build had no idle
+macro edge, where the ungated one had 75,190 to 881,928 a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - case checked
+     - severity
+     - outcome and fix
+     - covered by
+   * - 29
+     - The first access after a long idle. ``enable`` is loaded at edge N
+       together with the address, write and merge registers, and the macro
+       samples them at edge N+1. The gate's latch is open in the low half of
+       cycle N, when ``enable`` has settled.
+     - none
+     - Every access got its edge after idle gaps of up to 4,413 cycles
+       (2,763 in the long idle of ``time``), with the same accesses as the
+       ungated build.
+     - all 12 runs with the checkers and the digest
+   * - 30
+     - A scrub access dropped and retried. The scrubber drops a left
+       write-back and holds back a right one before the bank's ``enable``
+       register, so a dropped access never opens the gate.
+     - none
+     - No fault. Left write-backs were dropped 644 times in
+       ``test=stalls`` and 247 times in ``test=random``, and right
+       write-backs waited 5,907 cycles in ``test=workload``.
+     - the checkers and the digest in those runs
+   * - 31
+     - The clears after a core reset, on a ``tick_shift`` change and under
+       time rule 1. ``clear_active`` enables both macros of every bank for
+       240 cycles in a row.
+     - none
+     - No fault. ``test=time`` ran five clears (one by rule 1, three on a
+       ``tick_shift`` change), ``test=ring`` three on a change and
+       ``test=core_reset`` three after resets. In the four-state run each
+       macro took 480 edges, exactly its two clears.
+     - the checkers and the digest; ``make four-state`` (FOUR-STATE PASS),
+       and its run with the checkers added
+   * - 32
+     - A left slot that overlaps a right-only slot. The gather, the moved
+       right write and the scrub steps merge into ``next_enable`` before the
+       register, and a macro takes at most one access a cycle.
+     - none
+     - No fault. ``test=random`` started 295 overlapping left slots and
+       moved 150 right writes, ``test=scrub`` 3,189 and 3,181.
+     - the checkers and the digest in those runs
+   * - 33
+     - The last access before ``scan_en`` rises and the first after it
+       falls. ``access`` drives both the gate and ``ce_in``, so the macro
+       takes an edge exactly where it took an access before the change.
+     - none
+     - The bench keeps accesses at least 765 cycles before the rise and
+       104 cycles after the fall. A copy of the bench with its shift margin
+       at 0 put an access one cycle before the rise and asked for 3,700
+       accesses during the shift. The gated and the ungated build gave the
+       same output, with the same 40 results reported late around the end of
+       the shift. An access asked for while ``scan_en`` is high is lost with
+       or without the gate, which the bench avoids by its quiet gap.
+     - ``test=scrub`` and ``test=scan_reset`` with the checkers; the copy
+       of the bench, built in the build folder only
+   * - 34
+     - The builds at DISP_PER_CYCLE 2 and 8.
+     - none
+     - 21 and 15 cycles, 265.3 M events/s on each sensor at DPC 8. The
+       checkers found no fault, and the digests equal the ungated builds'.
+     - ``make dpc-builds``; the same script with the checkers and the
+       digest
+   * - 35
+     - The gate's latch timing. ``enable`` is a register in the bank's
+       channel. It changes after the rising edge, while the latch is shut,
+       and has settled when the latch opens, so it can't glitch the macro
+       clock. The gate's clock pin leads the bank registers by the SRAM lead
+       plus the gate's own delay, which helps the enable's hold and costs as
+       much setup on a path of one register and one AND gate.
+       ``scan_en`` is held by case analysis in both sign-off modes, so its
+       path into the gate is not timed, as its path into ``ce_in`` was not.
+       The bench changes it at the falling edge.
+     - none
+     - No edge without an access and never two edges in a cycle in any
+       run.
+     - reading; the checkers. Layout timing of the gates was not run here.
+   * - 36
+     - Read data across a gated cycle. ``fill`` and ``hold_fill`` are
+       ``enable`` one edge later, so the read and hold registers load
+       ``rd_out`` at the edge right after its clocked read, and nothing reads
+       the macro output later. The Liberty view gives ``rd_out`` one
+       rising-edge arc from ``clk`` and says nothing of the time between
+       edges. The kit's own model drives ``rd_out`` unknown at an edge with
+       ``ce_in`` low, an edge which the gate now removes.
+     - none
+     - No read-register load followed a missing read in any run, the copy
+       of case 33 included.
+     - reading; the checkers
+   * - 37
+     - Reset. Before the first reset edge ``enable`` is unknown.
+     - none
+     - In the four-state run each macro took one edge with an unknown
+       access before the reset took hold, which the model ignores as it
+       ignored the unknown ``ce_in`` before the change. From then on
+       ``enable`` is known. The main bench does not run to its end in the
+       simulator's four-state mode, before or after the change, so the
+       four-state run is the only one.
+     - ``make four-state``, and its run with the checkers added
+   * - 38
+     - ``test_mode`` and the tied test enable. With ``scan_en`` high the
+       macro clock stops, whether ``test_mode`` is high or not, and in
+       capture the gate follows the functional enable. The function is the
+       same, since the macro takes no access with ``scan_en`` high. The
+       specification still says that every ``clock_gate`` takes ``scan_en``
+       as its test enable and that the clock gates are open with ``scan_en``
+       high (Clocks, resets and modes), and the integration notes say the
+       same. The section Power grid and clock tree counts 80 clock gates,
+       now 100, and neither document describes the SRAM gates. The specification also still names
+       the RTL as frozen at 035f88a.
+     - minor
+     - Open: the specification and the integration notes are to describe
+       the SRAM gates and their tied test enable.
+     - reading
+   * - 39
+     - Power and drop. The SRAM view draws 1.345 pJ on every clock edge. In
+       the workload each macro is now clocked in 9,378 to 10,016 of 18,555
+       cycles (50.5 to 54.0%), so sign-off's power and drop, which take the
+       workload's activity, see about 1.6 to 1.7 mW per SRAM where the
+       specification's drop budget takes 3 mW. At 3b424b8 and 199e5cb the
+       sign-off configuration still says that no power is added to the
+       SRAMs.
+     - moderate
+     - Sign-off's drop configuration of commit 86488e4 on the main branch
+       adds 1.41 mW to each SRAM. That run was not repeated here.
+     - the checkers' edge counts in ``test=workload``
+   * - 40
+     - Tests of the gate itself. The bench passes all 12 runs with the gate
+       held open (test enable tied high), because the macro model ignores an
+       edge with ``ce_in`` low, so no bench run shows that the clock stops.
+     - minor
+     - None in the bench. The review's checkers fail that copy at the first
+       cycle. On the main branch, the SRAM power check of commit 8ce7d9a and
+       the SRAM clock gate check of commit f914cda cover it on a layout.
+       Neither was run here.
+     - the damaged copy, built in the build folder only
