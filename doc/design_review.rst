@@ -332,10 +332,10 @@ Review of the SRAM clock gates
 
 Commit 3b424b8 gates the clock of each SRAM macro in ``surface_sram`` through
 the kit's latch-based clock gate, enabled by ``enable & ~scan_en`` with the
-test enable tied low. One reviewer outside the change was given the
-requirements, the specification's sections on clocks and modes, the
+test enable tied low. This review is independent of the change. It takes
+the requirements, the specification's sections on clocks and modes, the
 time-surface store, the pipeline and the clock tree, the RTL and the macro and
-gate models, and worked the cases below on the RTL of commit 199e5cb, whose
+gate models, and works the cases below on the RTL of commit 199e5cb, whose
 RTL is that of 3b424b8.
 
 Besides the bench under sign-off (``signoff run signoff/utena_spm.toml --only

@@ -16,10 +16,11 @@ Ports and registers are listed in the interface document (Utena-SPM interface).
 This document gives the operation, the sizes and margins, and the physical
 plan.
 
-The RTL is frozen at commit 035f88a, which put the lanes in bank order (see
+The RTL was frozen at commit 035f88a, which put the lanes in bank order (see
 Units and pipeline). From then on a change to it needs a reason from a
 report, a review or a failing test, and its commit message names that
-reason.
+reason. The one change since then is the SRAM clock gate of commit 3b424b8
+(see SRAM clocks), whose reason is the power report of release run R31.
 
 Clocks, resets and modes
 ------------------------
@@ -92,7 +93,8 @@ Modes
       * - 1
         - 0
         - intakes take no word, ``pop``, ``lane_ctrl`` and every SRAM chip
-          enable are inactive and the clock gates are open. Every flop takes
+          enable are inactive, the engine's clock gates are open and the SRAM
+          clocks are stopped. Every flop takes
           its D input, as in the RTL, so the block goes on from its state
           once ``scan_en`` falls, with no reset. ``scan_out`` is 0.
       * - 0
@@ -102,12 +104,39 @@ Modes
       * - 1
         - 1
         - shift (``shift``); ``pop``, ``lane_ctrl`` and every SRAM chip
-          enable are inactive, and each ``scan_out`` shows its chain's last
+          enable are inactive, the SRAM clocks are stopped, and each
+          ``scan_out`` shows its chain's last
           flop. A shift leaves every other flop scrambled, and only resets
           of both domains that outlast it make the block usable again.
 
 Clock gates sit at each bank channel, at the cost array and at the intakes,
-behind the ``clock_gate`` wrapper, whose test enable is ``scan_en``.
+behind the ``clock_gate`` wrapper, whose test enable is ``scan_en``. Each SRAM
+has a gate of its own in its wrapper, whose test enable is tied low (see SRAM
+clocks).
+
+SRAM clocks
+   The SRAM's Liberty view charges 1.345 pJ on every rising and every falling
+   clock edge, whether ``ce_in`` is high or not, so a macro on a free clock
+   draws about 2.9 mW. On the workload a macro is accessed in about half of
+   the cycles. Each ``surface_sram`` therefore clocks its macro through a
+   latch-based gate enabled by ``enable & ~scan_en``, the same signal as the
+   macro's ``ce_in``, so the macro takes an edge in exactly the cycles that
+   access it: the slot's accesses at p0 to p3, the scrub steps, and the
+   clears after reset, on a ``tick_shift`` change and under time rule 1. The
+   bank's ``enable`` register is loaded one edge before its access, together
+   with the address and write registers, so the gate's latch sees it settled
+   while ``clk`` is low. The read and hold registers load ``rd_out`` at the
+   edge right after its clocked read, and nothing reads the macro output
+   later, so no result depends on ``rd_out`` holding across a gated cycle.
+
+   In shift and with ``scan_en`` high the gate stays closed whatever
+   ``test_mode`` is. The macros hold no scan state and take no access while
+   ``scan_en`` is high, as before the gate, so an edge there would only cost
+   power. A test enable of ``scan_en`` would open the gate in shift and clock
+   the macros with ``ce_in`` low, which the kit's own macro model answers with
+   an unknown ``rd_out``. In capture (``scan_en`` 0, ``test_mode`` 1) the gate
+   follows the access as in ``func``. The latch of the gate is no scan flop,
+   and the scan chains and ``make scan-shift`` are unchanged by it.
 
 Event words and time
 --------------------
@@ -629,9 +658,10 @@ it, and leaves of at most 24 registers within 30 um. In the bank channels,
 the densest tiles at about one register per 2 um2, the count binds (24
 registers lie within a few um), and in the sparser middle row the diameter
 does. Run R25 has 859 leaves for 12,397 registers. The 80 clock
-gates keep their places from placement, next to their sinks (the gates of a
-bank sit in its channel, and the lane and cost-array gates in the middle
-row).
+gates of the engine keep their places from placement, next to their sinks
+(the gates of a bank sit in its channel, and the lane and cost-array gates
+in the middle row). The 20 SRAM gates are placed by their macros' clock pins,
+1.5 to 3.2 um from them.
 
 Each level of the tree costs 40 to 55 ps at SS on M5, whose wires carry 19
 ohm/um, and the builder puts 9 to 12 levels between the pin and a register,
@@ -647,10 +677,19 @@ ps, since each gate adds its own delay and two buffer levels below it, and
 balancing the regions by sizing their drivers widened the spread instead of
 closing it (run records of release 1.1).
 
-The SRAM clock pins join the register tree after it is built, about 40 ps
-ahead of their bank registers, because reads have some 500 ps to spare and
-the 50 ps hold at the SRAM inputs would otherwise take several buffers on
-each of 5,320 inputs. The nine registers that launch ``pop`` and
+The SRAMs are clocked about 40 ps ahead of their bank registers, because
+reads have some 500 ps to spare and the 50 ps hold at the SRAM inputs would
+otherwise take several buffers on each of 5,320 inputs. The tree builder
+would balance the SRAM gates like registers and clock the SRAMs about 190 ps
+late, so the gates' clock pins come off ``clk`` before the tree is built.
+Afterwards each bank's two gates hang on a clock buffer of their own, placed
+between them and fed from the tree net whose arrival gives the lead, and the
+buffer is sized until the lead, measured at ``u_ram/clk`` through the gate,
+is closest to 40 ps at SS. A gate is an ICGx5, because an ICGx1 drives the
+25 fF clock pin and its wire with about 325 ps of slew at SS, while sign-off
+allows clock pins 60 ps at TT, where an ICGx5 gives about 45 ps. After the tree and again after the ECO, the flow stops unless every
+``u_ram/clk`` is alone on the output of its own gate, and ``make metrics``
+checks the same on the final layout. The nine registers that launch ``pop`` and
 ``lane_ctrl`` into each PHY hang on one leaf of their own, and the PHY
 ``clk`` pin is clocked 68 ps ahead of that leaf (see Clock offset), so that
 every PHY input sees the same lead. Note that the lead is made of tree
@@ -662,10 +701,19 @@ padding of the SRAM inputs but do not remove it.
 
 The lead is set on placement estimates and lands a few ps off where the
 PHY's hold is met once the wires are extracted, and the PHY's window of setup
-at SS and hold at FF on ``pop`` and ``lane_ctrl`` is only about 45 ps wide
-(run R27). The ECO therefore sizes each PHY's clock buffer on the extracted
-wires to keep 10.5 ps of hold at its inputs with the most setup, and its
-setup repair then wins the setup back.
+at SS and hold at FF is only 35 to 60 ps wide on each ``pop`` and
+``lane_ctrl`` pin. Hold repair's own chains of LVT hold cells take about
+twice their FF delay from SS setup, so the flow leaves these paths to the
+ECO. On the extracted wires, the ECO takes each pin's path as it is, with
+the hold cells of earlier steps removed, and chooses the size of the
+launching register (DFFHQNx1 to x3) and the padding at the last inverter
+(none, one to two SLVT HB4 cells and a last smaller one), for at least
+10.5 ps of hold at FF with the most setup at SS. SLVT hold cells are used
+because their SS delay is a smaller multiple of their FF delay (HB4: 64 ps
+at SS for 35 ps at FF, against 79 and 40 ps in LVT). Rerouting moves these
+holds by up to 10 ps, so after the route the ECO chooses the threshold of
+the inverter, the pads and the register once more, and adds one small SLVT
+pad where hold still falls short.
 
 The scan chains are stitched once after global placement, to set each
 chain's flops, and again after the tree, leaf by leaf: the leaves of a
