@@ -139,7 +139,7 @@ signoff:
 	$(MAKE) synth finish gds bumps phy-views
 	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	signoff run $(DROP_CONFIG) --only lock,power,ir,goals -j 12 --out $(DROP_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) check-keepouts metrics sram-power scan-shift phy-ir phy-ports four-state dpc-builds handoff
+	$(MAKE) check-keepouts metrics sram-power sram-gates scan-shift phy-ir phy-ports four-state dpc-builds handoff
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -152,6 +152,7 @@ ci:
 	$(MAKE) bench
 	$(MAKE) dpc-builds
 	$(MAKE) four-state
+	$(MAKE) sram-gates
 	$(MAKE) floorplan
 	$(MAKE) place
 	$(MAKE) check-floorplan

@@ -491,8 +491,8 @@ macro edge, where the ungated one had 75,190 to 881,928 a run.
        held open (test enable tied high), because the macro model ignores an
        edge with ``ce_in`` low, so no bench run shows that the clock stops.
      - minor
-     - None in the bench. The review's checkers fail that copy at the first
-       cycle. On the main branch, the SRAM power check of commit 8ce7d9a and
-       the SRAM clock gate check of commit f914cda cover it on a layout.
-       Neither was run here.
-     - the damaged copy, built in the build folder only
+     - The locked bench stays as it is. ``make sram-gates`` binds the
+       review's checker into all 12 bench runs on the RTL and first fails a
+       copy whose gates are held open. On a layout, ``make sram-power`` and
+       the SRAM clock gate check of ``make metrics`` cover it as well.
+     - ``make sram-gates`` (SRAM GATES PASS, with the open copy failed)

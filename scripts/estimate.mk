@@ -38,3 +38,37 @@ sram-power: sram-estimate
 
 	@python3 scripts/sram_power.py check $(SRAM_POWER_SIGNOFF)/power/instances.tsv $(ESTIMATE_DIR)/sram_estimate.tsv \
 	  > $(ESTIMATE_DIR)/sram_power.rpt; status=$$?; cat $(ESTIMATE_DIR)/sram_power.rpt; exit $$status
+
+# SRAM clock gates in every bench run
+# The checker bound into each wrapper fails a run on a macro edge without an
+# access, or an access without exactly one edge. It must first fail a copy
+# whose gate is held open by its test enable.
+GATES_DIR := $(BUILD)/sram_gates
+sram_gate_checker := tests/cases/review_sram_gate.sv
+sram_gate_runs = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+
+.PHONY: sram-gates
+
+sram-gates:
+	@rm -rf $(GATES_DIR)
+	@mkdir -p $(GATES_DIR)/open $(GATES_DIR)/rtl
+	@sed "s/\.test_enable *(1'b0)/.test_enable (1'b1)/" rtl/surface_sram.sv > $(GATES_DIR)/open/surface_sram.sv
+	@grep -q "test_enable (1'b1)" $(GATES_DIR)/open/surface_sram.sv || { echo "sram_gates: no test enable to hold open"; exit 1; }
+	@printf '%s\n' $(patsubst rtl/surface_sram.sv,$(GATES_DIR)/open/surface_sram.sv,$(simulation_files)) \
+	  $(sram_gate_checker) tb/utena_spm_tb.sv > $(GATES_DIR)/open/files.f
+	@printf '%s\n' $(simulation_files) $(sram_gate_checker) tb/utena_spm_tb.sv > $(GATES_DIR)/rtl/files.f
+	@if $(call workload_run,$(GATES_DIR)/open/files.f,+test=workload +period_ns=0.941,$(GATES_DIR)/open/run.log); then \
+	  echo "sram_gates: the bench passed with every gate held open"; echo 'SRAM GATES FAIL'; exit 1; fi
+	@grep -q 'macro clock edges at a core edge with access 0' $(GATES_DIR)/open/run.log \
+	  || { tail -n 20 $(GATES_DIR)/open/run.log; echo "sram_gates: the open gates failed for another reason"; echo 'SRAM GATES FAIL'; exit 1; }
+	@echo "sram_gates: the checker fails the gates held open"
+	@status=0; run=0; \
+	$(sram_gate_runs) > $(GATES_DIR)/runs.txt || exit 1; \
+	while read -r plusargs; do \
+	  run=$$((run + 1)); log=$(GATES_DIR)/rtl/run_$$run.log; \
+	  if $(call workload_run,$(GATES_DIR)/rtl/files.f,$$plusargs +period_ns=0.941,$$log) && grep -qx 'BENCH PASS' $$log; then \
+	    echo "$$plusargs: $$(grep -c '^REVIEW .* edges' $$log) macros, passed"; \
+	  else echo "$$plusargs: failed, see $$log"; status=1; fi; \
+	done < $(GATES_DIR)/runs.txt; \
+	[ $$run -eq 12 ] || { echo "sram_gates: $$run bench runs, not 12"; status=1; }; \
+	if [ $$status -eq 0 ]; then echo 'SRAM GATES PASS'; else echo 'SRAM GATES FAIL'; exit 1; fi
