@@ -71,3 +71,6 @@ endef
 # The bench sets no time unit, and without one its clock's sub-nanosecond
 # delays round to zero and the run never leaves time 0.
 workload_run = $(SIM) sim -f $(1) --top utena_spm_tb --seed 1 --timescale 1ns/1ps $(2) > $(3) 2>&1
+
+# Hand-off timing models
+HANDOFF_TIMING_HOOK := tools/handoff_timing.tcl
