@@ -8,7 +8,7 @@ handoff_phy_views := views/slink_phy.lef $(foreach corner,$(handoff_corners),vie
 handoff_files := $(TOP).lef $(foreach corner,$(handoff_corners),$(TOP)_$(corner).lib) \
   $(TOP).v $(TOP).spef $(TOP).sdc $(TOP)_shift.sdc $(TOP).gds $(notdir $(handoff_phy_views))
 handoff_covered := M1 M2 M3 M4 M5 M6 M7
-handoff_env = $(layout_env) LAYOUT_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR)
+handoff_env = $(layout_env) LAYOUT_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TIMING_HOOK=$(HANDOFF_TIMING_HOOK)
 handoff_driver_library = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_{corner}_nldm_2*.lib*
 handoff_signoff_timing = $(SIGNOFF_OUT)/timing/func
 

@@ -138,6 +138,12 @@ if {$view eq "abstract"} {
   # reads the same parasitics.
   read_spef $layout_dir/6_final.spef
 
+  # Timer settings that the model needs to read the block as sign-off does,
+  # which the router's own commands hold
+  if {[info exists ::env(HANDOFF_TIMING_HOOK)]} {
+    source $::env(HANDOFF_TIMING_HOOK)
+  }
+
   set model $handoff_dir/${design}_$corner.lib
   write_strictly $model {write_timing_model -library_name ${design}_$corner -cell_name $design $model}
 
