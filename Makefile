@@ -132,13 +132,14 @@ phy-views:
 	python3 scripts/make_phy_views.py $(BUILD)/phy_views
 
 # The whole sign-off: the layout to GDS, the command itself, the drop with
-# each SRAM at the specification's 3 mW in a run of its own, then the
+# each SRAM at the specification's 3 mW in a run of its own (with the bench
+# and placement, whose figures the locked goals need), then the
 # project's own checks of what the command does not measure. The release run
 # is the same with the release bars, under which nothing may be open.
 signoff:
 	$(MAKE) synth finish gds bumps phy-views
 	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	signoff run $(DROP_CONFIG) --only lock,power,ir,goals -j 12 --out $(DROP_OUT) $(SIGNOFF_FLAGS)
+	signoff run $(DROP_CONFIG) --only lock,bench,placement,power,ir,goals -j 12 --out $(DROP_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) check-keepouts metrics sram-power sram-gates scan-shift phy-ir phy-ports four-state dpc-builds handoff
 
 release:
