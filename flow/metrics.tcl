@@ -60,10 +60,10 @@ if {$utilization < 100 * $placed_utilization_min || $utilization > 100 * $placed
   lappend misses [format "utilization %.1f%% is outside the window" $utilization]
 }
 
-# Hold buffers
+# Hold buffers, the ECO's pads at the PHY inputs included
 set hold_buffers 0
 foreach inst [$block getInsts] {
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold|phy_pad_)[0-9]+$} [$inst getName]]} {
     incr hold_buffers
   }
 }
