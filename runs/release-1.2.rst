@@ -40,3 +40,101 @@ expected at 123.5 - 27.7 + 0.05 = 95.9 mW. The clock nets' own switching,
 which moves from the macro pins to the gate inputs, is not counted.
 ``make sram-power`` holds each SRAM of a sign-off run's power table within
 10% of this estimate.
+
+Clock step
+----------
+
+Kept as in release 1.1, the clock step would have taken the SRAM clock pins
+off ``clk`` after the tree and joined them to a free tree net, bypassing the
+gates, and left to the tree builder the gates would have been balanced like
+registers, clocking the SRAMs about 190 ps late. The gates' clock pins now
+come off ``clk`` before the tree, and each bank's two gates hang on the
+bank's macro clock buffer, whose tree net and size are chosen for the lead
+measured at ``u_ram/clk`` through the gate. The placement preview gives the
+gate pins a latency of the lead plus the gate's 45 ps. Each gate is an ICGx5,
+for the 60 ps clock pin slew that sign-off allows at TT. After the tree and
+after the ECO the flow stops unless every ``u_ram/clk`` is alone on its own
+gate; ``make metrics`` runs the same check on the final layout and fails its
+damaged copy, in which one SRAM is clocked around its gate.
+
+Two faults of the flow showed on the gated netlist. Legalization after the
+tree moved a setup repair buffer 330 um (the packer's ``out_room`` net, -761
+ps) and the repair that followed cost about 2,000 cells, so a second setup
+repair and legalization now follow the first. A clock inverter in a scan hop
+broke the chain restitching, which now accepts CKINV cells.
+
+PHY inputs
+----------
+
+The PHY's window of setup at SS and hold at FF is 35 to 60 ps wide on each
+``pop`` and ``lane_ctrl`` pin. Trial layouts with the PHY lead at 0 or with
+the PHY clock pin on its port registers' leaf were worse than the 68 ps lead.
+Hold repair's LVT hold cells take about twice their FF delay from SS setup,
+and SLVT hold cells less (HB4: 64 ps at SS for 35 ps at FF, against 79 and
+40 ps in LVT). Hold repair now leaves the PHY input paths to the ECO, which
+on the extracted wires strips earlier padding, splits other loads off the pin
+net, and chooses for each pin the size of the launching register and an SLVT
+padding at the last inverter, for 10.5 ps of hold at FF with the most setup.
+Rerouting moved these holds by up to 10 ps, so after the route the ECO
+chooses the thresholds of the inverter, the pads and the register again,
+with one small SLVT pad where hold still falls short. This replaces the
+release 1.1 trim of each PHY's clock buffer. The ECO's setup aim is 33 ps,
+the 30 ps goal plus the 3 ps by which sign-off read setup worse than the flow
+on R31.
+
+Run R32
+-------
+
+R32 is the flow of commit 199e5cb (the RTL of 3b424b8) in the working build,
+signed off with the configuration of release 1.1: 29 checks passed and
+``record`` failed, since the power is no longer R30's. The drop run of
+``signoff/utena_spm_drop.toml`` on the same layout, with 1.404 mW added to
+each SRAM, gave 1.62% and passed ``ir``. The workload power came within 0.2%
+of the estimate, and each SRAM within 1%:
+
+.. code-block:: text
+
+   power_mw 95.776  (estimate 95.9)
+   u_store/u_left_bank_2/u_sram_even/u_ram   1.5965 mW (estimate 1.5903)
+   u_store/u_right_bank_2/u_sram_odd/u_ram   1.7166 mW (estimate 1.7094)
+
+.. list-table:: R31 against R32
+   :header-rows: 1
+
+   * - figure
+     - R31
+     - R32
+   * - power at TT mW (internal, switching, leakage)
+     - 123.5 (69.2, 9.6, 44.7)
+     - 95.8 (41.5, 9.6, 44.7)
+   * - power by group mW (clock, sequential, combinational, macros)
+     - 4.6, 7.6, 8.9, 102.3
+     - 4.6, 7.6, 8.7, 74.8
+   * - each SRAM mW
+     - about 3.0
+     - 1.597 to 1.717
+   * - drop with each SRAM at 3 mW or more
+     - 1.68% VDD / 1.62% VSS
+     - 1.62% (drop run)
+   * - setup at SS / hold at FF ps
+     - +30.9 / +10.0
+     - +32.5 / +10.4
+   * - standard cells, cell area um2
+     - 67,938, 10,655
+     - 67,480, 10,618
+   * - hold buffers (census), SLVT
+     - 2,204, 7.2%
+     - 2,210, 6.4%
+   * - ``clk`` insertion ps, register skew ps
+     - 384.2 to 439.9, 55.7
+     - 376.4 to 424.8, 48.3 (sign-off 45.7)
+   * - setup into the PHYs at SS ps, FF hold ps
+     - +33.6, +10.0
+     - +32.5 (right), +42.8 (left), +10.4
+
+The SRAM leads after routing were 35.3 to 82.5 ps at SS and 14.2 to 37.4 ps
+at FF (``make metrics``). Left bank 4 hangs on a high tree net, since the
+lower nets near it gave less lead, and its 82.5 ps costs setup that its reads
+have to spare. Every project script passed on R32 except ``make handoff``,
+whose read-back missed its bound on the ``m_axis`` inputs (11.7 ps at SS) and
+the ring inputs (7.7 ps).
