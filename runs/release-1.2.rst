@@ -89,7 +89,7 @@ R32 is the flow of commit 199e5cb (the RTL of 3b424b8) in the working build,
 signed off with the configuration of release 1.1: 29 checks passed and
 ``record`` failed, since the power is no longer R30's. The drop run of
 ``signoff/utena_spm_drop.toml`` on the same layout, with 1.404 mW added to
-each SRAM, gave 1.62% and passed ``ir``. The workload power came within 0.2%
+each SRAM, gave 1.53% of VDD and 1.62% of VSS and passed ``ir``. The workload power came within 0.2%
 of the estimate, and each SRAM within 1%:
 
 .. code-block:: text
@@ -115,7 +115,7 @@ of the estimate, and each SRAM within 1%:
      - 1.597 to 1.717
    * - drop with each SRAM at 3 mW or more
      - 1.68% VDD / 1.62% VSS
-     - 1.62% (drop run)
+     - 1.53% VDD / 1.62% VSS (drop run)
    * - setup at SS / hold at FF ps
      - +30.9 / +10.0
      - +32.5 / +10.4
