@@ -134,9 +134,24 @@ if {$view eq "abstract"} {
   read_constraints
   set_propagated_clock [all_clocks]
 
-  # The flow extracts with the platform's one set of rules, so every corner
-  # reads the same parasitics.
-  read_spef $layout_dir/6_final.spef
+  # Sign-off's parasitics of this layout
+  # The model reads sign-off's own extraction of the corner, not the flow's.
+  # The two extractors differ by up to 15% on a net, which put the ports'
+  # read-back 6 to 8 ps off sign-off. Parasitics of another layout would
+  # give a model of that layout, so the session stops unless sign-off read
+  # this DEF.
+  set signoff_dir [file dirname $layout_dir]/signoff/full
+  if {[info exists ::env(HANDOFF_SIGNOFF)]} {
+    set signoff_dir $::env(HANDOFF_SIGNOFF)
+  }
+  set file [open $signoff_dir/report.json]
+  set report [read $file]
+  close $file
+  set layout_hash [lindex [exec sha256sum $layout_dir/6_final.def] 0]
+  if {![regexp {6_final\.def": "([0-9a-f]{64})"} $report -> signoff_hash] || $signoff_hash ne $layout_hash} {
+    error "sign-off in $signoff_dir did not read $layout_dir/6_final.def, run sign-off's parasitics on this layout first"
+  }
+  read_spef $signoff_dir/parasitics/$process.spef
 
   # Timer settings that the model needs to read the block as sign-off does,
   # which the router's own commands hold

@@ -38,8 +38,9 @@ PORT_CORNERS = ("SS", "FF")
 # its hold slack the reverse. Both of sign-off's slacks of a group also move
 # by w, half the reference register's early-to-late spread, which inputs lose
 # and outputs gain. Half the difference of the setup and hold shifts is free
-# of w. It came within 4.4 ps at SS and 2.2 ps at FF on the routed layout, so
-# it is held to 6 ps, well short of the 20 ps that a moved group shows.
+# of w. With the model written from sign-off's own parasitics it came within
+# 2.3 ps at SS and FF on the routed layout, so it is held to 6 ps, well short
+# of the 20 ps that a moved group shows.
 # The derates alone put w at (late - early) / 2 of m, and slower late edges
 # raise it, to 7% of m on clk and up to 11% on ring_clk, so w must lie
 # between one and two times the derates' share, give or take the same 6 ps.
