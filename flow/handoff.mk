@@ -3,12 +3,13 @@
 HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_SDC ?= constraints/utena_spm_views.sdc
 handoff_corners := ss tt ff
-handoff_sources := $(addprefix $(LAYOUT_DIR)/6_final.,odb def v spef gds)
+handoff_sources = $(addprefix $(LAYOUT_DIR)/6_final.,odb def v gds) $(SIGNOFF_OUT)/parasitics/SS.spef
 handoff_phy_views := views/slink_phy.lef $(foreach corner,$(handoff_corners),views/slink_phy_$(corner).lib)
 handoff_files := $(TOP).lef $(foreach corner,$(handoff_corners),$(TOP)_$(corner).lib) \
   $(TOP).v $(TOP).spef $(TOP).sdc $(TOP)_shift.sdc $(TOP).gds $(notdir $(handoff_phy_views))
 handoff_covered := M1 M2 M3 M4 M5 M6 M7
-handoff_env = $(layout_env) LAYOUT_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TIMING_HOOK=$(HANDOFF_TIMING_HOOK)
+handoff_env = $(layout_env) LAYOUT_SDC=$(HANDOFF_SDC) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_TIMING_HOOK=$(HANDOFF_TIMING_HOOK) \
+  HANDOFF_SIGNOFF=$(SIGNOFF_OUT)
 handoff_driver_library = $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_{corner}_nldm_2*.lib*
 handoff_signoff_timing = $(SIGNOFF_OUT)/timing/func
 
@@ -27,7 +28,7 @@ handoff_check = python3 scripts/check_handoff.py --session "$(PNR) $(PNR_FLAGS)"
 # layout that changes under the run fails it.
 handoff:
 	@for file in $(handoff_sources); do \
-	  [ -f $$file ] || { echo "handoff: $$file is missing, make finish gds first"; exit 1; }; \
+	  [ -f $$file ] || { echo "handoff: $$file is missing, make finish gds and sign-off first"; exit 1; }; \
 	done
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/logs
@@ -44,7 +45,7 @@ handoff:
 	done; \
 	echo "handoff: views written in $$(( $$(date +%s) - start )) s"
 	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
-	cp $(LAYOUT_DIR)/6_final.spef $(HANDOFF_DIR)/$(TOP).spef
+	cp $(SIGNOFF_OUT)/parasitics/SS.spef $(HANDOFF_DIR)/$(TOP).spef
 	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP).sdc
 	cp constraints/utena_spm_shift.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
 	cp $(handoff_phy_views) $(HANDOFF_DIR)/
