@@ -138,3 +138,62 @@ lower nets near it gave less lead, and its 82.5 ps costs setup that its reads
 have to spare. Every project script passed on R32 except ``make handoff``,
 whose read-back missed its bound on the ``m_axis`` inputs (11.7 ps at SS) and
 the ring inputs (7.7 ps).
+
+SRAM clock arrival at FF
+------------------------
+
+In R29 sign-off clocked a left bank 1 SRAM about 10 ps later at FF than the
+flow did, and the ECO has since padded the SRAM inputs against 7.5 ps more
+hold uncertainty at their clock pins. Comparing the two timers' reports of
+the same clock path stage by stage, on R32's layout, the cell delays agree
+for equal loads, and the difference lies in the parasitics. The router's own
+extraction reads the upper clock tree about 10% lighter than OpenROAD's
+extraction with the same rules, which sign-off uses, and most other nets
+about 8% heavier. The SRAM clock, which leaves the tree high up through its
+macro buffer and gate, therefore arrives up to 8 ps earlier at FF in the
+flow than in sign-off, while the bank registers at the leaves arrive about
+as late in both. The same difference put the hand-off models' port read-back
+6 to 8 ps off sign-off.
+
+A trial flow extracted the routed layout in OpenROAD, as sign-off does, and
+dropped the extra uncertainty. Its ECO kept 32.9 ps of setup and 10.1 ps of
+FF hold, but its threshold recovery moved no cell back to LVT: in every round
+the LVT twins' input loads made a path on the drivers of those inputs about
+1 ps worse than before the round, so the round was taken back whole, and the
+layout kept 9,039 SLVT cells (13.4%, over the 12% target). Counting the
+drivers of a cell's inputs in its slack did not change that. The trial was
+not adopted: release 1.2 keeps the router's extraction and the 7.5 ps of
+SRAM hold uncertainty in the ECO, and the hand-off models read sign-off's
+extraction instead (below). Moving the flow to sign-off's extraction, with a
+threshold recovery that works on it, is left open.
+
+Hand-off read-back
+------------------
+
+On R32's layout ``make handoff`` missed its 6 ps bound on the ``m_axis``
+inputs (11.7 ps at SS) and the ring inputs (7.7 ps). The capture registers
+of ``m_axis_tready`` do not spread: the 31 packer flops sit on three leaves
+under one branch, within 1.3 ps of each other early and late, so a leaf of
+their own would move them by less than 1 ps. Two terms made the miss. The
+router's timer, which writes the models, times a gate's inputs that carry one
+signal as switching together, and added 10.55 ps on an AO332 with A2 and A3
+on one net in the ``m_axis_tready`` setup path; sign-off's timer takes them
+one by one. The models now set the router to do the same, which took the
+``m_axis`` inputs to 6.1 ps. The rest was the two extractions: the models
+were written from the flow's parasitics and sign-off timed its own. The
+models now read sign-off's parasitics of the same layout, and the session
+stops unless sign-off's report names the hash of the DEF being handed off.
+The hand-off SPEF is sign-off's too. The bound stays at 6 ps.
+
+.. code-block:: text
+
+   ports SS: group        error    w     ports FF: error    w
+   m_axis inputs           -1.8  24.9              -1.8  16.2
+   m_axis outputs           2.3  25.3               2.3  16.9
+   ring inputs             -0.2   8.5              -0.2   5.1
+   ring outputs             0.5   8.8               0.2   5.4
+
+The check still rejects its three bad inputs, each for its own reason. It
+pairs each group's worst setup with its worst hold, which may be different
+ports. Taken one port at a time, the output errors range from -4.0 to
++4.6 ps, which the group figures do not show.
