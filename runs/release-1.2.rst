@@ -144,16 +144,15 @@ SRAM clock arrival at FF
 
 In R29 sign-off clocked a left bank 1 SRAM about 10 ps later at FF than the
 flow did, and the ECO has since padded the SRAM inputs against 7.5 ps more
-hold uncertainty at their clock pins. Comparing the two timers' reports of
-the same clock path stage by stage, on R32's layout, the cell delays agree
-for equal loads, and the difference lies in the parasitics. The router's own
-extraction reads the upper clock tree about 10% lighter than OpenROAD's
-extraction with the same rules, which sign-off uses, and most other nets
-about 8% heavier. The SRAM clock, which leaves the tree high up through its
-macro buffer and gate, therefore arrives up to 8 ps earlier at FF in the
-flow than in sign-off, while the bank registers at the leaves arrive about
-as late in both. The same difference put the hand-off models' port read-back
-6 to 8 ps off sign-off.
+hold uncertainty at their clock pins. A comparison of the two timers'
+reports of the same SRAM clock path, stage by stage on R32's layout, put the
+difference in the parasitics. The router's own extraction reads the upper
+clock tree about 10% lighter than OpenROAD's extraction with the same rules,
+which sign-off uses, and most other nets about 8% heavier, and with it the
+flow clocked the SRAMs at FF up to 8 ps earlier than sign-off. The same
+difference put the hand-off models' port read-back 6 to 8 ps off sign-off:
+sign-off's timer, given the flow's SPEF, reproduced the models' data path
+stage for stage.
 
 A trial flow extracted the routed layout in OpenROAD, as sign-off does, and
 dropped the extra uncertainty. Its ECO kept 32.9 ps of setup and 10.1 ps of
