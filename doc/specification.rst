@@ -631,6 +631,15 @@ Cell rails on M1 and M2 rise through M5 straps, which also reach the SRAMs' M4
 supply pins. M8 straps cross each PHY's M7 supply pins. The drop budget is 2%
 of each rail at every pin, with each SRAM at 3 mW and each PHY at 30 mA.
 
+Sign-off's power comes from the bench's workload on the final netlist at TT,
+and with gated clocks each SRAM draws only what its accesses cost, 1.60 to
+1.72 mW on the workload. The drop is therefore judged in a run of its own
+(``signoff/utena_spm_drop.toml``), which adds 1.404 mW to each SRAM, 3 mW less
+the lowest SRAM on the workload. On the layout of run R32 the block drew
+95.8 mW on the workload (internal 41.5, switching 9.6, leakage 44.7; the
+SRAMs 32.8 mW and the PHYs 42.0 mW of it), against 123.5 mW with free SRAM
+clocks in release 1.1, and the drop run gave 1.53% of VDD and 1.62% of VSS.
+
 Sign-off draws each PHY's 30 mA at the middles of its M7 supply pins, four of
 each rail, 0.54 um wide and as tall as the PHY, so the drop there is set by
 the length of pin between that point and the nearest M8 strap of its rail, and
