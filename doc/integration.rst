@@ -12,10 +12,10 @@ Acceptance
 ----------
 
 The requirements close the block on five exit criteria. All five hold in the
-release run R31 of release 1.1, ``make release`` in a fresh clone of commit
-eeb5d3a, which built every figure and view below and gave ``SIGNOFF PASS``
-under the release bars. Its read-back of the views missed one agreement
-bound by 0.2 ps (Utena-SPM release notes, Release 1.1).
+release run R34 of release 1.2, ``make release`` in a fresh clone of commit
+@COMMIT@, which built every figure and view below and gave ``SIGNOFF PASS``
+under the release bars, with the lock compared, and whose drop run and every
+project script passed (Utena-SPM release notes, Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -29,13 +29,13 @@ bound by 0.2 ps (Utena-SPM release notes, Release 1.1).
      - ``make check-keepouts``; sign-off's ``placement`` and ``routing``
    * - PHY port paths meet 612 ps both ways at SS and FF, against the PHY
        views of the project
-     - worst setup +33.6 ps (SS, ``lane_ctrl``), worst hold +10.0 ps (FF,
+     - worst setup +32.5 ps (SS, ``lane_ctrl``), worst hold +10.4 ps (FF,
        ``lane_ctrl``); the tables below
      - sign-off's ``slack``; ``make phy-ports``
    * - static drop at each PHY's supply pins within 2%, with 30 mA each
      - left PHY 1.26% VDD and 1.62% VSS, right PHY 1.53% VDD and 1.02% VSS,
-       each at 30.0 mA
-     - sign-off's ``ir``; ``make phy-ir``
+       each at 30.0 mA, with each SRAM at 3 mW or more
+     - sign-off's ``ir`` in the drop run; ``make phy-ir``
    * - latency at most 21 cycles, 265 M events/s per sensor sustained
      - 17 cycles at DPC 4, 265.3 M events/s on each sensor
      - sign-off's ``bench`` and ``goals``
@@ -209,11 +209,14 @@ have 376 ps outside the block in each direction, and the ring ports 5 ns.
      - 122.2 to 123.7 ps
      - 1.4 ps
 
-The SRAMs are clocked 36 to 62 ps ahead of their bank registers (aim 40 ps)
-and the PHYs 59 ps (left) and 62 ps (right) ahead of the registers that
-launch ``pop`` and ``lane_ctrl`` (aim 68 ps, then sized for hold in the ECO),
-on purpose (see the specification's PHY port timing). These leads, measured
-by the flow at SS on layout R31, are inside the block and need nothing from
+Each SRAM is clocked through a clock gate of its own, which passes an edge
+only in the cycles that access the macro (see the specification's SRAM
+clocks). The SRAMs are clocked ahead of their bank registers, 35.3 to 82.5 ps
+at SS and 14.2 to 37.4 ps at FF (aim 40 ps at SS), and the PHYs 64.7 ps
+(left) and 58.8 ps (right) at SS, 33.3 and 28.8 ps at FF, ahead of the
+registers that launch ``pop`` and ``lane_ctrl`` (aim 68 ps at SS), on purpose
+(see the specification's PHY port timing). These leads, measured by ``make
+metrics`` on the routed layout, are inside the block and need nothing from
 the chip.
 
 Resets
@@ -240,8 +243,9 @@ Modes and scan
      - ``func``, normal operation
    * - 1
      - 0
-     - intakes and SRAMs held, clock gates open, no chain shifts; the block
-       goes on without a reset once ``scan_en`` falls
+     - intakes and SRAMs held, the engine's clock gates open and the SRAM
+       clocks stopped, no chain shifts; the block goes on without a reset
+       once ``scan_en`` falls
    * - 0
      - 1
      - capture: normal operation, each ``scan_out`` shows its chain's end
@@ -307,14 +311,39 @@ PHY draws 30 mA from the core rail.
      - (22.4, 42.3), (22.4, 92.3)
      - (47.4, 17.3), (47.4, 67.3), (47.4, 117.3)
 
-The block draws 123.5 mW on the testbench's workload at TT, the PHYs'
-60 mA and the SRAMs' own energy included (release 1.1, run R31). With the
-bumps above the worst static drop is 1.68% of VDD, at a clock buffer in right
-bank 0's channel, and 1.62% of VSS, at the left PHY.
+The block draws 95.8 mW on the testbench's workload at TT, the PHYs' 60 mA
+and the SRAMs' own energy included (release 1.2, run R34):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - mW
+   * - SRAMs (20, gated clocks, 1.60 to 1.72 mW each)
+     - 32.8
+   * - PHYs (2)
+     - 42.0
+   * - clock network
+     - 4.6
+   * - registers
+     - 7.6
+   * - combinational logic
+     - 8.7
+   * - total (internal 41.5, switching 9.6, leakage 44.7)
+     - 95.8
+
+Release 1.1 drew 123.5 mW with free SRAM clocks. An SRAM draws its clock
+energy on every edge it gets, so a chip workload that accesses the macros
+more often draws more, up to about 3 mW for each SRAM accessed every cycle.
+The drop is judged at the specification's condition, each SRAM at 3 mW or
+more, in a run of its own that adds 1.404 mW to each SRAM's workload power.
+With the bumps above it is at most 1.53% of VDD and 1.62% of VSS, at the left
+PHY.
 
 Hand-off views are the GDS, the block's LEF abstract and its Liberty timing
 model at SS, TT and FF, the PHY views, the netlist, the SPEF and the
-constraints of both modes. Figures that depend on the SRAM or PHY views are
+constraints of both modes. The SPEF and the models' parasitics are
+sign-off's own extraction of the final layout. Figures that depend on the SRAM or PHY views are
 estimates. The SRAM view is typical-only, and the PHY's three views carry the
 same figures, so sign-off takes both as typical and derates them by 10% at
 every corner. The power and drop figures rest on Liberty's figures for both
@@ -365,8 +394,13 @@ Each timing model is written in a session that loads one corner only,
 because with several corners loaded the FF model would carry the SS
 clock-to-output and hide hold misses at the chip. The SS model reads the SS
 cell libraries and ``views/slink_phy_ss.lib``, the TT and FF models the
-matching ones, and all three read the SRAM's single view and the same SPEF,
-since the platform has one set of extraction rules. They are timed with
+matching ones, and all three read the SRAM's single view and sign-off's
+extraction of the layout, which is the same at every corner because the
+platform has one set of extraction rules. The session stops unless
+sign-off's report names the hash of the DEF being handed off, so ``make
+handoff`` needs the sign-off run of the same layout. The router times a
+gate's inputs that carry one signal as switching together, and sign-off's
+timer one by one, so the model sessions take them one by one too. They are timed with
 ``constraints/utena_spm_views.sdc``. It holds the functional clocks, derates,
 case analysis and port budgets, but no uncertainty, driving cell or load,
 which the chip adds itself. The models drop every exception with ``-to``, so
