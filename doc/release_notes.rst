@@ -1,6 +1,112 @@
 Utena-SPM release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 gates the clock of each SRAM by its access. The SRAM's Liberty
+view charges 1.345 pJ on every clock edge whether the macro is accessed or
+not, and on the workload a macro is accessed in about half of the cycles, so
+release 1.1 spent about 27 mW on idle SRAM edges. This is the one change to
+the RTL since its freeze at 035f88a (commit 3b424b8), and its reason is the
+power report of release run R31. The function, the outline, the locked
+limits and the tests are unchanged. The release run R34 is ``make release``
+in a fresh clone of commit @COMMIT@, placed where the lock is compared:
+@VERDICT@. The drop run and every project script passed. The acceptance
+table is in the integration notes (Utena-SPM integration notes,
+Acceptance).
+
+What changed:
+
+- Each ``surface_sram`` clocks its macro through a latch-based clock gate
+  enabled by the macro's access (``enable & ~scan_en``), with its test enable
+  tied low, so the macros get no edge in shift. The layout places an ICGx5
+  beside each clock pin.
+- The clock step takes the gates off ``clk`` before the tree and hangs each
+  bank's two gates on its macro clock buffer, with the lead measured at
+  ``u_ram/clk`` through the gate. The flow and ``make metrics`` fail unless
+  every ``u_ram/clk`` is alone on its own gate.
+- The ECO pads each PHY input with SLVT hold cells and sizes its launching
+  register for 10.5 ps of FF hold with the most setup, then retunes their
+  thresholds on the routed wires. The trim of each PHY's clock buffer is gone.
+- Sign-off runs in two configurations: the main one with the power goal, and
+  a drop run that adds 1.404 mW to each SRAM for the specification's 3 mW and
+  holds the drop goal.
+- The hand-off models read sign-off's extraction and time a gate's inputs on
+  one net one by one, as sign-off does, so their read-back passes.
+- ``make sram-estimate``, ``make sram-power`` and ``make sram-gates`` are new.
+
+.. list-table:: Release 1.1 (run R31) and 1.2 (run R34)
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - 1.2
+     - 1.2 target
+   * - power on the workload at TT
+     - 123.5 mW
+     - 95.8 mW
+     - at most 100 mW
+   * - each SRAM's power on the workload
+     - about 3.0 mW
+     - 1.597 to 1.717 mW, within 1% of the estimate
+     - within 10% of its estimate
+   * - static drop with each SRAM at 3 mW or more, PHY pins included
+     - 1.68% VDD / 1.62% VSS
+     - 1.53% VDD / 1.62% VSS
+     - at most 1.91% on either rail
+   * - setup at SS / hold at FF, both modes
+     - +30.9 / +10.0 ps
+     - +32.5 / +10.4 ps
+     - at least +30 / +8.7 ps
+   * - standard cells without taps and fill, cell area
+     - 67,938, 10,655 um2
+     - 67,480, 10,618 um2
+     - at most 68,500, 11,200 um2
+   * - hold buffers, SLVT share
+     - 2,204, 7.2%
+     - 2,210, 6.4%
+     - at most 3,000, 12%
+   * - ``clk`` register skew
+     - 55.7 ps
+     - 48.3 ps (sign-off's ``clock_skew_ns``: 45.7 ps)
+     - at most 60 ps
+   * - ``clk`` insertion at the registers, SS
+     - 384.2 to 439.9 ps
+     - 376.4 to 424.8 ps
+     - at most 380 ps (open, as in 1.1)
+   * - tightest PHY pin, setup at SS with FF hold
+     - +33.6 ps, +10.0 ps
+     - +32.5 ps, +10.4 ps
+     - at least +60 ps (open, as in 1.1)
+   * - latency, rate, die
+     - 17 cycles, 265.3 M events/s, 148,250 um2
+     - 17 cycles, 265.3 M events/s, 148,250 um2
+     - unchanged
+
+The SRAM leads after routing are 35.3 to 82.5 ps at SS and 14.2 to 37.4 ps
+at FF (aim 40 ps at SS).
+
+Known limits of 1.2, beyond those of 1.1 that still hold:
+
+- The flow times with the router's own extraction, which reads the upper
+  clock tree about 10% lighter and most other nets about 8% heavier than
+  sign-off's. The ECO therefore still pads the SRAM inputs against 7.5 ps
+  more hold uncertainty. A trial on sign-off's extraction stopped the
+  threshold recovery and was not adopted (run record of release 1.2).
+- The SRAM leads are set once on placement estimates, and left bank 4's
+  82.5 ps at SS costs setup that its reads have to spare.
+- An SRAM's power follows its access rate. A chip workload with more
+  accesses than the bench's draws more, up to about 3 mW for each SRAM
+  accessed every cycle, which is the condition of the drop run.
+- The locked bench passes with the SRAM gates held open, because the macro
+  model ignores an edge without ``ce_in``. ``make sram-gates`` and ``make
+  sram-power`` catch that, outside sign-off.
+- The hand-off read-back pairs each port group's worst setup with its worst
+  hold, which may be different ports; per port the output errors range from
+  -4.0 to +4.6 ps.
+- The flow is deterministic only at its fixed thread count.
+
 Release 1.1
 -----------
 
