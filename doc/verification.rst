@@ -156,10 +156,21 @@ Runs
 Every run fails when a word is presented later than planned, except the first
 time-high word of each side after a core reset.
 
+The bench cannot see the SRAM clock gates, because the macro model ignores an
+edge with ``ce_in`` low. ``make sram-gates`` therefore runs all 12 runs again
+on the RTL with a checker bound into every ``surface_sram``
+(``tests/cases/review_sram_gate.sv``). It fails a run on a macro clock edge
+without an access, and on a core edge with an access that gives its macro
+no edge or two. It must first fail a copy whose gates are held open by their
+test enable. ``make sram-power`` holds each SRAM's power in a sign-off run
+within 10% of ``make sram-estimate``, which counts each macro's accessed
+cycles in the RTL's workload run.
+
 Mutants
 -------
 
-The sign-off run of bench, mutants and coverage on commit 35afce0 catches 29
+The sign-off run of bench, mutants and coverage on commit 35afce0 (and again
+run R32 of release 1.2, on the RTL with the SRAM clock gates) catches 29
 of the 30 mutants drawn over all modules and 18 of the 20 in control logic,
 and its runs reach 99.7% of the RTL's lines and 98.7% of its branches. The
 rule 2 threshold update in ``surface_scrubber.sv``, which survived before, is
