@@ -170,7 +170,7 @@ Mutants
 -------
 
 The sign-off run of bench, mutants and coverage on commit 35afce0 (and again
-run R32 of release 1.2, on the RTL with the SRAM clock gates) catches 29
+in run R32 of release 1.2, on the RTL with the SRAM clock gates) catches 29
 of the 30 mutants drawn over all modules and 18 of the 20 in control logic,
 and its runs reach 99.7% of the RTL's lines and 98.7% of its branches. The
 rule 2 threshold update in ``surface_scrubber.sv``, which survived before, is
