@@ -10,7 +10,7 @@ not, and on the workload a macro is accessed in about half of the cycles, so
 release 1.1 spent about 27 mW on idle SRAM edges. This is the one change to
 the RTL since its freeze at 035f88a (commit 3b424b8), and its reason is the
 power report of release run R31. The function, the outline, the locked
-limits and the tests are unchanged. The release run R34 is ``make release``
+limits and the tests are unchanged. The release run R35 is ``make release``
 in a fresh clone of commit @COMMIT@, placed where the lock is compared:
 @VERDICT@. The drop run and every project script passed. The acceptance
 table is in the integration notes (Utena-SPM integration notes,
@@ -36,7 +36,7 @@ What changed:
   one net one by one, as sign-off does, so their read-back passes.
 - ``make sram-estimate``, ``make sram-power`` and ``make sram-gates`` are new.
 
-.. list-table:: Release 1.1 (run R31) and 1.2 (run R34)
+.. list-table:: Release 1.1 (run R31) and 1.2 (run R35)
    :header-rows: 1
 
    * - figure

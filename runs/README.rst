@@ -331,3 +331,43 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      - 67,938 cells, 10,655
      - release-1.1
+   * - R32
+     - 199e5cb (RTL of 3b424b8), working build
+     - GDS, whole sign-off, drop run, own checks, hand-off
+     - +32.5
+     - 0
+     - +25.9 (SS), +10.4 (FF), both modes
+     - none
+     - 0 beyond stock rules
+     - 67,480 cells, 10,618
+     - release-1.2
+   * - R33
+     - R32's flow with sign-off's extraction in the ECO and fill, working build
+     - ECO, finish (flow timing)
+     - +32.9 (flow)
+     - 0
+     - +25.9 (SS), +10.1 (FF), flow
+     - none
+     - not run
+     - 9,039 SLVT cells, about 13.4%; not adopted
+     - release-1.2
+   * - R34
+     - R32's layout, working build, ``--record`` with the 1.2 goals
+     - whole sign-off
+     - +32.5
+     - 0
+     - +25.9 (SS), +10.4 (FF), both modes
+     - none
+     - 0 beyond stock rules
+     - 67,480 cells, 10,618
+     - release-1.2
+   * - R35
+     - @COMMIT@, ``make release`` from a clean checkout
+     - GDS, whole sign-off with the release bars, drop run, own checks, hand-off
+     - @SETUP@
+     - 0
+     - @HOLD@
+     - none
+     - 0 beyond stock rules
+     - @CELLS@
+     - release-1.2

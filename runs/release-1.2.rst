@@ -154,8 +154,8 @@ difference put the hand-off models' port read-back 6 to 8 ps off sign-off:
 sign-off's timer, given the flow's SPEF, reproduced the models' data path
 stage for stage.
 
-A trial flow extracted the routed layout in OpenROAD, as sign-off does, and
-dropped the extra uncertainty. Its ECO kept 32.9 ps of setup and 10.1 ps of
+Run R33, a trial flow, extracted the routed layout in OpenROAD, as sign-off
+does, and dropped the extra uncertainty. Its ECO kept 32.9 ps of setup and 10.1 ps of
 FF hold, but its threshold recovery moved no cell back to LVT: in every round
 the LVT twins' input loads made a path on the drivers of those inputs about
 1 ps worse than before the round, so the round was taken back whole, and the
