@@ -471,8 +471,9 @@ macro edge, where the ungated one had 75,190 to 881,928 a run.
        now 100, and neither document describes the SRAM gates. The specification also still names
        the RTL as frozen at 035f88a.
      - minor
-     - Open: the specification and the integration notes are to describe
-       the SRAM gates and their tied test enable.
+     - Fixed: the specification's Clocks, resets and modes (SRAM clocks)
+       and the integration notes describe the SRAM gates, their tied test
+       enable and the reason, and the RTL change since the freeze.
      - reading
    * - 39
      - Power and drop. The SRAM view draws 1.345 pJ on every clock edge. In
@@ -483,9 +484,10 @@ macro edge, where the ungated one had 75,190 to 881,928 a run.
        sign-off configuration still says that no power is added to the
        SRAMs.
      - moderate
-     - Sign-off's drop configuration of commit 86488e4 on the main branch
-       adds 1.41 mW to each SRAM. That run was not repeated here.
-     - the checkers' edge counts in ``test=workload``
+     - Fixed: the drop is judged in a run of its own
+       (``signoff/utena_spm_drop.toml``), which adds 1.404 mW to each SRAM,
+       3 mW less the lowest SRAM's 1.5965 mW in run R32.
+     - the drop runs of R32 and the release run
    * - 40
      - Tests of the gate itself. The bench passes all 12 runs with the gate
        held open (test enable tied high), because the macro model ignores an
