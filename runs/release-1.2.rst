@@ -148,15 +148,22 @@ hold uncertainty at their clock pins. A comparison of the two timers'
 reports of the same SRAM clock path, stage by stage on R32's layout, put the
 difference in the parasitics. The router's own extraction reads the upper
 clock tree about 10% lighter than OpenROAD's extraction with the same rules,
-which sign-off uses, and most other nets about 8% heavier, and with it the
-flow clocked the SRAMs at FF up to 8 ps earlier than sign-off. The same
+which sign-off uses, and most other nets about 8% heavier (median 0.924 of
+the flow's capacitance in sign-off; ``clknet_0_clk`` 16.88 fF in sign-off
+against 15.05 fF), while resistance agrees within 1.3%. Cell delays, pin
+loads and derates agree for equal parasitics. With the router's extraction
+the flow clocked the SRAMs at FF 3.4 to 7.8 ps earlier than sign-off, and on
+left bank 1's odd SRAM it read 24.8 ps of hold at ``wd_in[29]`` where
+sign-off read 22.1 ps; with sign-off's extraction the arrivals agreed within
+0.75 ps and that hold within 0.03 ps. The same
 difference put the hand-off models' port read-back 6 to 8 ps off sign-off:
 sign-off's timer, given the flow's SPEF, reproduced the models' data path
 stage for stage.
 
 Run R33, a trial flow, extracted the routed layout in OpenROAD, as sign-off
-does, and dropped the extra uncertainty. Its ECO kept 32.9 ps of setup and 10.1 ps of
-FF hold, but its threshold recovery moved no cell back to LVT: in every round
+does, and dropped the extra uncertainty. Its ECO kept 32.9 ps of setup and
+10.1 ps of FF hold (sign-off's timing: 32.9 ps and 10.1 ps in both modes,
+the worst SRAM input hold 16.6 ps in both tools), but its threshold recovery moved no cell back to LVT: in every round
 the LVT twins' input loads made a path on the drivers of those inputs about
 1 ps worse than before the round, so the round was taken back whole, and the
 layout kept 9,039 SLVT cells (13.4%, over the 12% target). Counting the
