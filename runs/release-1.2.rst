@@ -163,11 +163,12 @@ stage for stage.
 Run R33, a trial flow, extracted the routed layout in OpenROAD, as sign-off
 does, and dropped the extra uncertainty. Its ECO kept 32.9 ps of setup and
 10.1 ps of FF hold (sign-off's timing: 32.9 ps and 10.1 ps in both modes,
-the worst SRAM input hold 16.6 ps in both tools), but its threshold recovery moved no cell back to LVT: in every round
-the LVT twins' input loads made a path on the drivers of those inputs about
-1 ps worse than before the round, so the round was taken back whole, and the
-layout kept 9,039 SLVT cells (13.4%, over the 12% target). Counting the
-drivers of a cell's inputs in its slack did not change that. The trial was
+the worst SRAM input hold 16.6 ps in both tools), but its threshold recovery moved no cell back to LVT. In every round
+the worst setup fell by about 1 ps (to 31.96 ps at ``u_cost/cost_best[4]``
+against 32.93 ps before the first round), so the round was taken back whole,
+and the layout kept 9,039 SLVT cells (13.4%, over the 12% target). Reading
+the parasitics again after each swap and counting the drivers of a cell's
+inputs in its slack did not change that, and the cause was not found. The trial was
 not adopted: release 1.2 keeps the router's extraction and the 7.5 ps of
 SRAM hold uncertainty in the ECO, and the hand-off models read sign-off's
 extraction instead (below). Moving the flow to sign-off's extraction, with a
