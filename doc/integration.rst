@@ -13,7 +13,7 @@ Acceptance
 
 The requirements close the block on five exit criteria. All five hold in the
 release run R35 of release 1.2, ``make release`` in a fresh clone of commit
-@COMMIT@, which built every figure and view below and gave ``SIGNOFF PASS``
+8917314, which built every figure and view below and gave ``SIGNOFF PASS``
 under the release bars, with the lock compared, and whose drop run and every
 project script passed (Utena-SPM release notes, Release 1.2).
 
@@ -59,30 +59,30 @@ each pin group from sign-off's timing tables of the release run:
      - hold SS
      - hold FF
    * - ``rx_word`` into the intake
-     - +202.7
-     - +225.1
-     - +18.2
-     - +41.2
+     - +164.7
+     - +208.7
+     - +25.9
+     - +42.4
    * - ``rx_valid`` into the intake
-     - +225.3
-     - +231.4
-     - +39.2
-     - +52.7
+     - +236.6
+     - +239.4
+     - +26.2
+     - +42.7
    * - ``link_up`` into the intake
-     - +249.4
-     - +245.2
-     - +17.1
-     - +40.0
+     - +236.0
+     - +238.8
+     - +26.7
+     - +43.1
    * - ``pop`` out of the intake
-     - +37.3
-     - +160.9
-     - +105.2
-     - +17.6
+     - +45.7
+     - +159.1
+     - +97.1
+     - +16.6
    * - ``lane_ctrl`` out of the intake
-     - +34.3
-     - +161.9
-     - +98.0
-     - +10.0
+     - +42.8
+     - +158.1
+     - +96.5
+     - +13.9
 
 .. list-table:: ``u_phy_right``, worst slack in ps, mode ``func``
    :header-rows: 1
@@ -93,53 +93,54 @@ each pin group from sign-off's timing tables of the release run:
      - hold SS
      - hold FF
    * - ``rx_word`` into the intake
-     - +187.9
-     - +221.2
-     - +16.5
-     - +38.5
+     - +173.7
+     - +208.4
+     - +28.9
+     - +44.9
    * - ``rx_valid`` into the intake
-     - +249.2
-     - +245.7
-     - +17.6
-     - +39.5
+     - +214.2
+     - +222.5
+     - +40.6
+     - +54.9
    * - ``link_up`` into the intake
-     - +230.7
-     - +236.1
-     - +33.9
-     - +48.0
+     - +216.2
+     - +224.2
+     - +39.0
+     - +53.5
    * - ``pop`` out of the intake
-     - +37.3
-     - +158.4
-     - +109.5
-     - +19.4
+     - +41.3
+     - +158.9
+     - +91.6
+     - +11.5
    * - ``lane_ctrl`` out of the intake
-     - +33.6
-     - +155.4
-     - +96.9
-     - +10.9
+     - +32.5
+     - +149.8
+     - +89.8
+     - +10.4
 
-The tightest paths, as sign-off's reports of the release run give them
-(times in ns):
+The tightest path, hold into the right PHY at FF, as sign-off's report of
+run R34 on the release layout gives it (times in ns):
 
 .. code-block:: text
 
-   u_phy_left, hold at FF
-      0.0370   0.0031   0.3061 v u_phy_left/lane_ctrl[4] (slink_phy)
-                        0.0900   0.2960   library hold time
-                                 0.0100   slack (MET)
+     1    0.3865    0.0112    0.0275    0.2784 ^ phy_pad_131823451/Y (HB4xp67_ASAP7_75t_SL)
+     1    1.1810    0.0114    0.0119    0.2903 ^ phy_pad_131723450/Y (HB1xp67_ASAP7_75t_SL)
+     1    8.7168    0.0243    0.0105    0.3008 v _074479_/Y (INVx2_ASAP7_75t_L)
+                    0.0273    0.0043    0.3050 v u_phy_right/lane_ctrl[7] (slink_phy)
+    ...
+                    0.0251    0.0054    0.2193 ^ u_phy_right/clk (slink_phy)
+                              0.0900    0.2946   library hold time
+                                        0.0104   slack (MET)
 
-   u_phy_right, hold at SS
-    1   3.0451   0.0121   0.0810   0.3900 v u_phy_right/rx_word[12] (slink_phy)
-                                 0.0165   slack (MET)
-
-Setup out of the intake is the tight direction at SS (34 to 37 ps), and hold
-into the PHY at FF (10 to 19 ps), because the hold padding that the PHY's
+Setup out of the intake is the tight direction at SS (32 to 46 ps), and hold
+into the PHY at FF (10 to 17 ps), because the hold padding that the PHY's
 90 ps hold needs comes out of the same path's setup. The lead of the PHY over
-its port registers is made of tree delays, which shrink at FF, so the window
-of the two is about 45 ps wide; the ECO sizes each PHY's clock buffer on the
-extracted wires to keep 10.5 ps of hold with the most setup. The worst hold
-into the intake is at SS, not FF, because the PHY's 90 ps arc is the same at
-every corner while the lead grows at SS.
+its port registers is made of tree delays, which shrink at FF, so each pin's
+window of the two is 35 to 60 ps wide. The ECO pads each PHY input with SLVT
+hold cells at its last inverter and sizes its launching register, for
+10.5 ps of hold with the most setup. The worst hold into the intake is at SS,
+not FF, because the PHY's 90 ps arc is the same at every corner while the
+lead grows at SS.
 
 Ports
 -----
