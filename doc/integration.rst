@@ -202,13 +202,13 @@ have 376 ps outside the block in each direction, and the ring ports 5 ns.
      - insertion at the registers (SS)
      - skew at the registers
    * - ``clk``
-     - 387.9 ps over the port registers, 18.5 ps apart
-     - 384.2 to 439.9 ps, mean 410.9 ps
-     - 55.7 ps
+     - 375.8 ps over the port registers, 12.9 ps apart
+     - 376.4 to 424.8 ps, mean 396.3 ps
+     - 48.3 ps
    * - ``ring_clk``
-     - 117.4 ps over the port registers
-     - 122.2 to 123.7 ps
-     - 1.4 ps
+     - 108.1 ps over the port registers
+     - 113.0 to 115.0 ps
+     - 2.0 ps
 
 Each SRAM is clocked through a clock gate of its own, which passes an edge
 only in the cycles that access the macro (see the specification's SRAM
@@ -429,10 +429,9 @@ the model of one corner in a small wrapper, with the budgets, drivers, loads
 and derates of the functional constraints, at SS and again at FF. A chip can
 count the budgets only from the clock at the block's pin, while the block
 counts them from the clock at its port registers, so the two sets of slacks
-lie one clock arrival apart (407.3 ps on ``clk`` at SS, 119.6 ps on
+lie one clock arrival apart (375.8 ps on ``clk`` at SS, 108.1 ps on
 ``ring_clk``). Taken out, the model's worst slacks of each port group agree
-with sign-off's within 4.4 ps at SS and 2.2 ps at FF, and the check allows
-6 ps.
+with sign-off's within 2.3 ps at SS and at FF, and the check allows 6 ps.
 
 .. list-table:: Port groups at SS, worst slack in ps
    :header-rows: 1
@@ -443,28 +442,28 @@ with sign-off's within 4.4 ps at SS and 2.2 ps at FF, and the check allows
      - model hold
      - sign-off hold
    * - ``m_axis`` inputs
-     - +525.4
-     - +93.4
-     - -298.1
-     - +82.9
+     - +458.6
+     - +56.1
+     - -273.7
+     - +79.0
    * - ``m_axis`` outputs
-     - -50.5
-     - +390.3
-     - +472.7
-     - +90.1
+     - -46.8
+     - +356.6
+     - +454.4
+     - +101.7
    * - ring inputs
-     - +4704.9
-     - +4583.3
-     - -42.6
-     - +66.5
+     - +4734.4
+     - +4617.6
+     - -46.3
+     - +53.5
    * - ring outputs
-     - +4584.3
-     - +4718.7
-     - +258.3
-     - +150.4
+     - +4590.9
+     - +4708.3
+     - +253.8
+     - +154.0
 
 Read plainly, the model's negative figures are the clock arrival that the
-chip's tree must provide: with ``clk`` reaching the block's pin about 407 ps
+chip's tree must provide: with ``clk`` reaching the block's pin about 376 ps
 before the chip's own registers, as a balanced chip tree does, every port
 group meets its budget. Before its verdict counts, each check must reject its
 bad input for its own reason: the SS model given as the FF model, an abstract
