@@ -483,5 +483,9 @@ What was not run
   other than the typical ones derated by 10%.
 - Dynamic drop, electromigration and signal integrity. Sign-off judges the
   static drop only.
+- Power at access rates other than the bench's workload. The drop is judged
+  with every SRAM at 3 mW or more, which covers an access in every cycle.
+- Capture through the SRAMs in test. The SRAM clocks stop while ``scan_en``
+  is high, and no memory test is part of the block.
 - The DRC rules that stock blocks of the platform break as well (158,177
   markers), which sign-off does not judge.
