@@ -135,11 +135,13 @@ phy-views:
 # each SRAM at the specification's 3 mW in a run of its own (with the bench
 # and placement, whose figures the locked goals need), then the
 # project's own checks of what the command does not measure. The release run
-# is the same with the release bars, under which nothing may be open.
+# is the same with the release bars, under which nothing may be open. The
+# drop run takes no release bars, since sign-off refuses them on a run of
+# chosen checks.
 signoff:
 	$(MAKE) synth finish gds bumps phy-views
 	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	signoff run $(DROP_CONFIG) --only lock,bench,placement,power,ir,goals -j 12 --out $(DROP_OUT) $(SIGNOFF_FLAGS)
+	signoff run $(DROP_CONFIG) --only lock,bench,placement,power,ir,goals -j 12 --out $(DROP_OUT)
 	$(MAKE) check-keepouts metrics sram-power sram-gates scan-shift phy-ir phy-ports four-state dpc-builds handoff
 
 release:
