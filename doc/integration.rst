@@ -12,8 +12,8 @@ Acceptance
 ----------
 
 The requirements close the block on five exit criteria. All five hold in the
-release run R35 of release 1.2, ``make release`` in a fresh clone of commit
-8917314, which built every figure and view below and gave ``SIGNOFF PASS``
+release run R36 of release 1.2, ``make release`` in a fresh clone of commit
+5754180, which built every figure and view below and gave ``SIGNOFF PASS``
 under the release bars, with the lock compared, and whose drop run and every
 project script passed (Utena-SPM release notes, Release 1.2).
 
@@ -313,7 +313,7 @@ PHY draws 30 mA from the core rail.
      - (47.4, 17.3), (47.4, 67.3), (47.4, 117.3)
 
 The block draws 95.8 mW on the testbench's workload at TT, the PHYs' 60 mA
-and the SRAMs' own energy included (release 1.2, run R35):
+and the SRAMs' own energy included (release 1.2, run R36):
 
 .. list-table::
    :header-rows: 1

@@ -10,9 +10,10 @@ not, and on the workload a macro is accessed in about half of the cycles, so
 release 1.1 spent about 27 mW on idle SRAM edges. This is the one change to
 the RTL since its freeze at 035f88a (commit 3b424b8), and its reason is the
 power report of release run R31. The function, the outline, the locked
-limits and the tests are unchanged. The release run R35 is ``make release``
-in a fresh clone of commit @COMMIT@, placed where the lock is compared:
-@VERDICT@. The drop run and every project script passed. The acceptance
+limits and the tests are unchanged. The release run R36 is ``make release``
+in a fresh clone of commit 5754180, placed where the lock is compared:
+``SIGNOFF PASS utena_spm: 30 passed; not applicable: frozen, antenna, levels, faults``, with the lock and the record passed. The drop run and every project script passed. The commits after 5754180
+change only documents and run records. The acceptance
 table is in the integration notes (Utena-SPM integration notes,
 Acceptance).
 
@@ -36,7 +37,7 @@ What changed:
   one net one by one, as sign-off does, so their read-back passes.
 - ``make sram-estimate``, ``make sram-power`` and ``make sram-gates`` are new.
 
-.. list-table:: Release 1.1 (run R31) and 1.2 (run R35)
+.. list-table:: Release 1.1 (run R31) and 1.2 (run R36)
    :header-rows: 1
 
    * - figure

@@ -362,12 +362,22 @@ flow itself, not by sign-off.
      - 67,480 cells, 10,618
      - release-1.2
    * - R35
-     - @COMMIT@, ``make release`` from a clean checkout
-     - GDS, whole sign-off with the release bars, drop run, own checks, hand-off
-     - @SETUP@
+     - 8917314, ``make release`` from a clean checkout
+     - whole sign-off with the release bars (SIGNOFF PASS, lock passed); stopped at the drop run, whose chosen checks sign-off refuses under the release bars
+     - +32.5
      - 0
-     - @HOLD@
+     - +25.9 (SS), +10.4 (FF), both modes
      - none
      - 0 beyond stock rules
-     - @CELLS@
+     - 67,480 cells, 10,618
+     - release-1.2
+   * - R36
+     - 5754180, ``make release`` from a clean checkout
+     - GDS, whole sign-off with the release bars, drop run, own checks, hand-off
+     - +32.5
+     - 0
+     - +25.9 (SS), +10.4 (FF), both modes
+     - none
+     - 0 beyond stock rules
+     - 67,480 cells, 10,618
      - release-1.2

@@ -204,3 +204,45 @@ The check still rejects its three bad inputs, each for its own reason. It
 pairs each group's worst setup with its worst hold, which may be different
 ports. Taken one port at a time, the output errors range from -4.0 to
 +4.6 ps, which the group figures do not show.
+
+Release runs R35 and R36
+------------------------
+
+R34 signed R32's layout off again with the goals of release 1.2 and
+``--record``, which wrote ``runs/signoff.csv``: ``SIGNOFF PASS utena_spm: 29
+passed; not applicable: frozen, antenna, levels, faults, record``, with the
+lock compared.
+
+R35 is ``make release`` in a fresh clone of 8917314, placed where the
+lock can be compared. The flow rebuilt R32's final DEF byte for byte, and
+sign-off gave ``SIGNOFF PASS utena_spm: 30 passed; not applicable: frozen,
+antenna, levels, faults``, lock and record passed. The drop run then stopped
+at once, since sign-off refuses the release bars on a run of chosen checks::
+
+   SIGNOFF ERROR: a release runs every check: drop --only
+
+The drop run now takes no release bars (5754180), and R36 is ``make release``
+in a fresh clone of 5754180.
+
+R36 rebuilt the same final DEF byte for byte and passed every step:
+
+.. code-block:: text
+
+   SIGNOFF PASS utena_spm: 30 passed; not applicable: frozen, antenna, levels, faults
+   PASS  ir           2 of 2 items passed, 796 s
+   PASS  goals        5 of 5 items passed, 0 s
+   SIGNOFF PARTIAL utena_spm_drop (not signed off): 6 passed; ...
+   Percentage drop  : 1.53 %        (VDD, drop run)
+   Percentage drop  : 1.62 %        (VSS, drop run)
+   METRICS PASS, SRAM POWER PASS, SRAM GATES PASS, SCAN SHIFT PASS,
+   PHY IR PASS, PHY PORTS PASS, FOUR-STATE PASS, check_handoff: passed
+
+The drop run is a run of chosen checks, so sign-off calls it partial; its
+``ir`` check and all five goals passed, with 123.9 mW in the block once each
+SRAM carries its 1.404 mW. ``make dpc-builds`` gave 21 cycles at DPC 2 and
+15 at DPC 8, with 265.3 M events/s on each sensor at DPC 8, and the
+hand-off read-back agreed within 2.3 ps in every group at SS and FF.
+
+Not run or left open: the insertion and PHY targets (pending list), the
+flow on sign-off's extraction (R33), chip workloads at other access rates,
+and chip-level use of the views.

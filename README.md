@@ -10,9 +10,9 @@ on AXI4-Stream. The block is one flat level, `utena_spm`, in ASAP7 at
 1.0625 GHz (941 ps), with about 59,000 cells by synthesis, 20
 `fakeram7_256x256` macros and two `slink_phy` macros.
 
-![Routed layout, run R35](doc/images/routed.png)
+![Routed layout, run R36](doc/images/routed.png)
 
-Routed layout of run R35 (commit @COMMIT@): the PHYs against the west edge with
+Routed layout of run R36 (commit 5754180): the PHYs against the west edge with
 their halos, left banks in the north row, right banks in the south row, left
 bank 4 and right bank 4 in the middle row beside the cost array. The placed
 layout and the placement's congestion estimate are in
@@ -20,23 +20,24 @@ layout and the placement's congestion estimate are in
 
 ## Acceptance
 
-Release 1.2 is commit @COMMIT@. It gates each SRAM's clock by its access, the
+Release 1.2 is commit 5754180. It gates each SRAM's clock by its access, the
 one change to the RTL since its freeze at 035f88a, and takes the block's power
-on the workload from 123.5 mW to 95.8 mW. Run R35 is its release run, `make
+on the workload from 123.5 mW to 95.8 mW. Run R36 is its release run, `make
 release` (`make signoff` with the release bars, under which nothing may be
-open) in a fresh clone of @COMMIT@ placed where the lock is compared:
-@VERDICT@. The drop run at the specification's condition and every project
-script passed, the hand-off read-back included. Each release is named by its
+open) in a fresh clone of 5754180 placed where the lock is compared:
+`SIGNOFF PASS utena_spm: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock and the record passed. The drop run at the specification's condition and every project
+script passed, the hand-off read-back included. The commits after 5754180
+change only documents and run records. Each release is named by its
 commit, because only the main branch is kept; release 1.1 stays buildable
 from eeb5d3a.
 
 | exit criterion | figure | shown by |
 |---|---|---|
-| both PHYs in their keep-outs, no cell or signal route in them | none in either PHY or its 8 um halo; placement and routing clean | R35: `make check-keepouts`, sign-off's `placement` and `routing` |
-| PHY port paths meet 612 ps both ways at SS and FF, against the project's PHY views | worst setup +32.5 ps (SS), worst hold +10.4 ps (FF), both on `lane_ctrl` | R35: sign-off's `slack`, `make phy-ports` |
-| static drop at each PHY's supply pins within 2%, at 30 mA, each SRAM at 3 mW or more | at most 1.53% VDD and 1.62% VSS | R35 drop run: sign-off's `ir`, `make phy-ir` |
-| latency at most 21 cycles, 265 M events/s per sensor | 17 cycles, 265.3 M events/s on each sensor | R35: sign-off's `bench` and `goals` |
-| GDS, abstract, timing model, PHY views and run records from one clean run | `build/handoff/` with its manifest; every read-back passed | R35: `make handoff`, sign-off's `rebuilt` |
+| both PHYs in their keep-outs, no cell or signal route in them | none in either PHY or its 8 um halo; placement and routing clean | R36: `make check-keepouts`, sign-off's `placement` and `routing` |
+| PHY port paths meet 612 ps both ways at SS and FF, against the project's PHY views | worst setup +32.5 ps (SS), worst hold +10.4 ps (FF), both on `lane_ctrl` | R36: sign-off's `slack`, `make phy-ports` |
+| static drop at each PHY's supply pins within 2%, at 30 mA, each SRAM at 3 mW or more | at most 1.53% VDD and 1.62% VSS | R36 drop run: sign-off's `ir`, `make phy-ir` |
+| latency at most 21 cycles, 265 M events/s per sensor | 17 cycles, 265.3 M events/s on each sensor | R36: sign-off's `bench` and `goals` |
+| GDS, abstract, timing model, PHY views and run records from one clean run | `build/handoff/` with its manifest; every read-back passed | R36: `make handoff`, sign-off's `rebuilt` |
 
 The tables of each PHY's pin groups, the clocks, the power by group, the scan
 protocol and the bump plan are in `doc/integration.rst`, and the known limits
@@ -45,35 +46,35 @@ of the release in `doc/release_notes.rst`.
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold
-uncertainty; hold also at FF. The figures are those of the release run R35
-(commit @COMMIT@); `runs/signoff.csv` holds those of R34, recorded with
+uncertainty; hold also at FF. The figures are those of the release run R36
+(commit 5754180); `runs/signoff.csv` holds those of R34, recorded with
 `--record` on the same layout.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| core clock setup | 941 ps at SS | +32.5 ps (`u_intake_right/lane_ctrl[2]` to `u_phy_right`) | R35 |
-| hold | no violation at SS and FF, both modes | +25.9 ps at SS, +10.4 ps at FF, both modes | R35 |
-| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R35 |
-| port skew, clock slew | sign-off's clock limits | 12.9 ps of port skew, 32.0 ps of clock slew; clocks check passes | R35 |
-| clock insertion and skew at the registers | at most 470 ps and 94 ps at SS | 376.4 to 424.8 ps, 48.3 ps | R35 (`make metrics`) |
-| port buffers | a buffer at each switching port | every port | R35 |
-| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | R35 (bench) |
-| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | R35 (bench), `make dpc-builds` |
-| cells | 100,000 ceiling; about 59,000 at DPC 4 by synthesis | 59,247 synthesized (59,034 logic); 67,480 routed without taps and fill | R35 (sign-off, `make census`) |
-| outline | 53% starting utilization at 4:3, die at most 151,000 um2 | core 434.2 x 326.2 um, die 442.8 x 334.8 um (148,250 um2); 54.2% routed | R35 (sign-off, `make metrics`) |
-| SLVT share | at most 32% of cells | 6.4% | R35 (`make metrics`) |
-| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R35 |
-| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | R35 (`make check-keepouts`) |
-| static IR drop | at most 2% per rail, PHY pins included, each SRAM at 3 mW | 1.53% VDD, 1.62% VSS; at the PHY pins at most 1.53% VDD and 1.62% VSS, each PHY at 30.0 mA | R35 drop run, `make phy-ir` |
-| gate-level simulation | the bench passes on both netlists | all runs on both, from four start states | R35 |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | R35 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | R35 |
-| scan shift through every chain | flush and pattern pass | 8 chains of 1,547 or 1,548 and one of 100 pass | R35 (`make scan-shift`) |
-| control outputs after each reset, four-state | none unknown | none unknown | R35 (`make four-state`) |
+| core clock setup | 941 ps at SS | +32.5 ps (`u_intake_right/lane_ctrl[2]` to `u_phy_right`) | R36 |
+| hold | no violation at SS and FF, both modes | +25.9 ps at SS, +10.4 ps at FF, both modes | R36 |
+| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R36 |
+| port skew, clock slew | sign-off's clock limits | 12.9 ps of port skew, 32.0 ps of clock slew; clocks check passes | R36 |
+| clock insertion and skew at the registers | at most 470 ps and 94 ps at SS | 376.4 to 424.8 ps, 48.3 ps | R36 (`make metrics`) |
+| port buffers | a buffer at each switching port | every port | R36 |
+| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | R36 (bench) |
+| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | R36 (bench), `make dpc-builds` |
+| cells | 100,000 ceiling; about 59,000 at DPC 4 by synthesis | 59,247 synthesized (59,034 logic); 67,480 routed without taps and fill | R36 (sign-off, `make census`) |
+| outline | 53% starting utilization at 4:3, die at most 151,000 um2 | core 434.2 x 326.2 um, die 442.8 x 334.8 um (148,250 um2); 54.2% routed | R36 (sign-off, `make metrics`) |
+| SLVT share | at most 32% of cells | 6.4% | R36 (`make metrics`) |
+| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R36 |
+| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | R36 (`make check-keepouts`) |
+| static IR drop | at most 2% per rail, PHY pins included, each SRAM at 3 mW | 1.53% VDD, 1.62% VSS; at the PHY pins at most 1.53% VDD and 1.62% VSS, each PHY at 30.0 mA | R36 drop run, `make phy-ir` |
+| gate-level simulation | the bench passes on both netlists | all runs on both, from four start states | R36 |
+| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | R36 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | R36 |
+| scan shift through every chain | flush and pattern pass | 8 chains of 1,547 or 1,548 and one of 100 pass | R36 (`make scan-shift`) |
+| control outputs after each reset, four-state | none unknown | none unknown | R36 (`make four-state`) |
 
 The targets of release 1.2 against release 1.1:
 
-| figure | 1.1 (R31) | 1.2 target | 1.2 (R35) |
+| figure | 1.1 (R31) | 1.2 target | 1.2 (R36) |
 |---|---|---|---|
 | power on the workload at TT | 123.5 mW | at most 100 mW | 95.8 mW |
 | each SRAM's power on the workload | about 3.0 mW | within 10% of its estimate | 1.597 to 1.717 mW, within 1% (`make sram-power`) |
