@@ -635,7 +635,8 @@ Sign-off's power comes from the bench's workload on the final netlist at TT,
 and with gated clocks each SRAM draws only what its accesses cost, 1.60 to
 1.72 mW on the workload. The drop is therefore judged in a run of its own
 (``signoff/utena_spm_drop.toml``), which adds 1.404 mW to each SRAM, 3 mW less
-the lowest SRAM on the workload. On the layout of run R32 the block drew
+the lowest SRAM on the workload. In the release run R36 (commit 5754180) the
+block drew
 95.8 mW on the workload (internal 41.5, switching 9.6, leakage 44.7; the
 SRAMs 32.8 mW and the PHYs 42.0 mW of it), against 123.5 mW with free SRAM
 clocks in release 1.1, and the drop run gave 1.53% of VDD and 1.62% of VSS.
@@ -676,9 +677,10 @@ Each level of the tree costs 40 to 55 ps at SS on M5, whose wires carry 19
 ohm/um, and the builder puts 9 to 12 levels between the pin and a register,
 because it joins distant branches in twos to fours to keep their common
 path long. From the clock pin at the middle of the north edge, a register
-in the far corners lies about 543 um away. Release run R31 reaches the
-registers in 384.2 to 439.9 ps at SS, within the 470 ps below, and keeps them
-within 55.7 ps of each other; these figures are observed, not derived. A
+in the far corners lies about 543 um away. Release run R36 (commit 5754180)
+reaches the registers in 376.4 to 424.8 ps at SS, within the 470 ps below,
+and keeps them within 48.3 ps of each other; these figures are observed, not
+derived. A
 trunk of our own (root at the pin, a spine down the channel of the second
 tile column, a tap in each row and a chain of column taps) reached the
 nearest regions in 300 ps but the farthest gated registers only after 490
