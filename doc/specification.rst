@@ -636,8 +636,7 @@ and with gated clocks each SRAM draws only what its accesses cost, 1.60 to
 1.72 mW on the workload. The drop is therefore judged in a run of its own
 (``signoff/utena_spm_drop.toml``), which adds 1.404 mW to each SRAM, 3 mW less
 the lowest SRAM on the workload. In the release run R36 (commit 5754180) the
-block drew
-95.8 mW on the workload (internal 41.5, switching 9.6, leakage 44.7; the
+block drew 95.8 mW on the workload (internal 41.5, switching 9.6, leakage 44.7; the
 SRAMs 32.8 mW and the PHYs 42.0 mW of it), against 123.5 mW with free SRAM
 clocks in release 1.1, and the drop run gave 1.53% of VDD and 1.62% of VSS.
 
