@@ -13,7 +13,9 @@ power report of release run R31. The function, the outline, the locked
 limits and the tests are unchanged. The release run R36 is ``make release``
 in a fresh clone of commit 5754180, placed where the lock is compared:
 ``SIGNOFF PASS utena_spm: 30 passed; not applicable: frozen, antenna, levels, faults``, with the lock and the record passed. The drop run and every project script passed. The commits after 5754180
-change only documents and run records. The acceptance
+change documents and run records, and share one hold buffer name between
+the census and the metrics; rebuilt from them, the final DEF is R36's byte
+for byte. The acceptance
 table is in the integration notes (Utena-SPM integration notes,
 Acceptance).
 

@@ -13,7 +13,7 @@ foreach {stage database} $hold_stages {
   read_db $layout_dir/$database
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[regexp {^(hold|phy_pad_)[0-9]+$} $name] && ![dict exists $hold_stage $name]} {
+    if {[regexp $::hold_buffer_name $name] && ![dict exists $hold_stage $name]} {
       dict set hold_stage $name $stage
     }
   }
@@ -88,7 +88,7 @@ proc kind_of {inst} {
   if {[regexp $::macro_buffer_pattern $name] && [is_buffer $master_name]} {
     return macro_clock
   }
-  if {[regexp {^(hold|phy_pad_)[0-9]+$} $name] && [is_buffer $master_name]} {
+  if {[regexp $::hold_buffer_name $name] && [is_buffer $master_name]} {
     return hold
   }
   if {[regexp {^phy_split[0-9]*$} $name] && [is_buffer $master_name]} {

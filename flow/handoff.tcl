@@ -140,10 +140,7 @@ if {$view eq "abstract"} {
   # read-back 6 to 8 ps off sign-off. Parasitics of another layout would
   # give a model of that layout, so the session stops unless sign-off read
   # this DEF.
-  set signoff_dir [file dirname $layout_dir]/signoff/full
-  if {[info exists ::env(HANDOFF_SIGNOFF)]} {
-    set signoff_dir $::env(HANDOFF_SIGNOFF)
-  }
+  set signoff_dir $::env(HANDOFF_SIGNOFF)
   set file [open $signoff_dir/report.json]
   set report [read $file]
   close $file

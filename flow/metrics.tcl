@@ -63,7 +63,7 @@ if {$utilization < 100 * $placed_utilization_min || $utilization > 100 * $placed
 # Hold buffers, the ECO's pads at the PHY inputs included
 set hold_buffers 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(hold|phy_pad_)[0-9]+$} [$inst getName]]} {
+  if {[regexp $::hold_buffer_name [$inst getName]]} {
     incr hold_buffers
   }
 }

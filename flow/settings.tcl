@@ -409,6 +409,9 @@ proc report_macro_leads {stage groups} {
 # them replaces a chain of two or three BUFx2.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Names of the cells that hold repair and the ECO's PHY input padding add
+set hold_buffer_name {^(hold|phy_pad_)[0-9]+$}
+
 # PHY input paths
 # The ECO chooses the padding of each PHY input itself, so hold repair before
 # it leaves the nets from the launching register to the pin alone, and the

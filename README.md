@@ -27,7 +27,9 @@ release` (`make signoff` with the release bars, under which nothing may be
 open) in a fresh clone of 5754180 placed where the lock is compared:
 `SIGNOFF PASS utena_spm: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock and the record passed. The drop run at the specification's condition and every project
 script passed, the hand-off read-back included. The commits after 5754180
-change only documents and run records. Each release is named by its
+change documents and run records, and share one hold buffer name between
+the census and the metrics; rebuilt from them, the final DEF is R36's byte
+for byte. Each release is named by its
 commit, because only the main branch is kept; release 1.1 stays buildable
 from eeb5d3a.
 
