@@ -30,6 +30,7 @@ include flow/handoff.mk
 include scripts/scan.mk
 include scripts/phy_ports.mk
 include scripts/estimate.mk
+include flow/metal_eco.mk
 
 .PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth bench phy-views phy-ports signoff release FORCE
 .DEFAULT_GOAL := all

@@ -72,6 +72,31 @@ set core_clock clk
 set synchronizer_first_stage *stage1*
 set chain_balance 2
 
+# Spare cells
+# Groups of spare cells are placed over the standard-cell area after global
+# placement, so that a metal-only change finds each kind within reach of every
+# register. Every input of a group is tied to its own tie cell and every
+# output is left open. No later stage may size, move, connect or remove them.
+set spare_prefix spare_
+set spare_reach 50.0
+# Kinds of a group as {kind master count}
+set spare_kinds {
+  flop  SDFHx1_ASAP7_75t_L  2
+  nand2 NAND2x1_ASAP7_75t_L 2
+  nor2  NOR2x1_ASAP7_75t_L  2
+  inv   INVx1_ASAP7_75t_L   2
+  and2  AND2x2_ASAP7_75t_L  1
+  or2   OR2x2_ASAP7_75t_L   1
+  ao22  AO22x1_ASAP7_75t_L  1
+  buf   BUFx2_ASAP7_75t_L   1
+  delay HB4xp67_ASAP7_75t_L 1
+}
+set spare_tie_master TIELOx1_ASAP7_75t_L
+
+proc is_spare {name} {
+  return [string match ${::spare_prefix}* [plain_name $name]]
+}
+
 # Placement
 set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_* SDF* ICG*}
 set signal_min_layer M2

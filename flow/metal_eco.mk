@@ -1,0 +1,45 @@
+# Metal-only change on the base layout, included by the top Makefile
+#
+# rtl/, tb/ and tests/cases/ hold the base, whose layout make rebuilds as it
+# is. The change is a set of patches in eco/, applied here to a copy of the
+# sources under build/eco/src, whose own design file names the copy.
+
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_DESIGN := $(ECO_DIR)/design.json
+eco_patches := $(sort $(wildcard eco/*.patch))
+eco_source_inputs := $(RTL) $(wildcard tb/*.sv tb/cells/*.sv) design.json $(eco_patches) scripts/eco_design.py
+eco_source_hash := $(call content_hash,$(eco_source_inputs))
+
+.PHONY: eco-source eco-synth
+
+eco-source: $(ECO_DESIGN)
+
+# The patches must apply exactly, with no offset or fuzz, so that a change to
+# the base sources cannot move one silently.
+$(ECO_DESIGN): $(call stale,$(ECO_DESIGN),$(eco_source_hash))
+	rm -rf $(ECO_SRC) $@ $@.sha256
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(eco_patches); do \
+	  patch -p1 -F 0 -N --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch > $(ECO_DIR)/patch.log 2>&1 \
+	    || { cat $(ECO_DIR)/patch.log; echo "$$patch does not apply"; exit 1; }; \
+	  if grep -q 'offset\|fuzz' $(ECO_DIR)/patch.log; then cat $(ECO_DIR)/patch.log; echo "$$patch applies only with an offset"; exit 1; fi; \
+	done
+	python3 scripts/eco_design.py design.json $(ECO_SRC) $@
+	echo $(eco_source_hash) > $@.sha256
+
+# Synthesis of the changed sources
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+eco_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
+eco_synth_hash := $(call content_hash,$(eco_source_inputs) $(FUNC_SDC) tools/synth.tcl views/slink_phy_ss.lib views/slink_phy.lef)
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+	@cat $(ECO_SYNTH_DIR)/summary.txt
+
+$(ECO_SYNTH_NETLIST): $(call stale,$(ECO_SYNTH_NETLIST),$(eco_synth_hash)) $(ECO_DESIGN)
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(FUNC_SDC),$(eco_rtl))
+	echo $(eco_synth_hash) > $@.sha256
