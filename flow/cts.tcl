@@ -367,7 +367,10 @@ write_report cts_before_repair {
 restitch_chains
 
 # Timing repair
-repair_timing -setup -skip_vt_swap -skip_remap
+# No last gasp here. With the spares in place it spent 1.7% of cell area
+# (1,900 buffers) on placement-estimated wires for the last 2% of the period,
+# which repair after global routing and the routed ECO close anyway.
+repair_timing -setup -skip_vt_swap -skip_remap -skip_last_gasp
 set cells_before_hold [llength [[ord::get_db_block] getInsts]]
 repair_hold path
 set hold_buffers [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before_hold}]

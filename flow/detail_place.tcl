@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-open_stage 3_stitch.odb
+open_stage 3_spares.odb
 file mkdir $report_dir
 
 set_dont_use $dont_use_cells
@@ -142,9 +142,18 @@ write_report congestion {
 # Checks that fail the stage
 # check_setup also lists endpoints whose only bound is a set_max_delay from an
 # unclocked port, so an endpoint fails only when no timing path reaches it.
+# Unused spare flops have their clock and data tied low until an ECO takes
+# them, so their pins are counted apart and must be all that is unclocked.
 set unconstrained {}
+set spare_clock_pins 0
 foreach line [split $setup_check \n] {
   if {[regexp {^\s+(\S+)$} $line -> pin_name]} {
+    if {[is_spare $pin_name]} {
+      if {[string match */CLK $pin_name]} {
+        incr spare_clock_pins
+      }
+      continue
+    }
     set pin [get_pins [string map {[ \\[ ] \\]} $pin_name]]
     if {[llength [find_timing_paths -to $pin -path_delay max]] == 0} {
       lappend unconstrained $pin_name
@@ -153,6 +162,9 @@ foreach line [split $setup_check \n] {
 }
 if {[llength $unconstrained] > 0} {
   error "[llength $unconstrained] timing endpoints are unconstrained, such as [lindex $unconstrained 0]"
+}
+if {[regexp {There are ([0-9]+) unclocked} $setup_check -> unclocked] && $unclocked > $spare_clock_pins} {
+  error "[expr {$unclocked - $spare_clock_pins}] register pins other than the spare flops' have no clock"
 }
 if {[regexp {no clock} $setup_check]} {
   error "some registers have no clock, see $report_dir/unconstrained.rpt"

@@ -62,7 +62,11 @@ scan_stitch_inputs := $(LAYOUT_DIR)/3_global.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) 
 $(LAYOUT_DIR)/3_stitch.odb: $(scan_stitch_inputs) FORCE
 	$(call layout_stage,scan_stitch,$(scan_stitch_inputs))
 
-detail_place_inputs := $(LAYOUT_DIR)/3_stitch.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) flow/detail_place.tcl flow/settings.tcl
+spares_inputs := $(LAYOUT_DIR)/3_stitch.odb flow/spares.tcl scripts/spare_sites.py flow/settings.tcl
+$(LAYOUT_DIR)/3_spares.odb: $(spares_inputs) FORCE
+	$(call layout_stage,spares,$(spares_inputs))
+
+detail_place_inputs := $(LAYOUT_DIR)/3_spares.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) flow/detail_place.tcl flow/settings.tcl
 $(LAYOUT_DIR)/4_place.odb: $(detail_place_inputs) FORCE
 	$(call layout_stage,detail_place,$(detail_place_inputs))
 
