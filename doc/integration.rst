@@ -266,6 +266,90 @@ both domains that outlast it make the block usable again. ``make scan-shift``
 flushes every chain of the routed netlist; capture and test coverage were
 not run.
 
+What shift does not time
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAMs take no part in a shift. Each SRAM is clocked through a
+latch-based clock gate of its own, enabled by ``enable & ~scan_en``, so while
+``scan_en`` is high the gate stays shut and the macro sees no clock edge. No
+SRAM launches or captures while the chains shift. In ``shift`` sign-off
+therefore times none of the SRAM inputs, and none of the D pins of the read
+registers (``half_even`` and ``half_odd`` in every bank), which are fed from
+the SRAM outputs alone. This is correct, because no functional data moves in
+a shift, and the shift paths run from register to register through the scan
+chains. The SRAM inputs and the read registers' D pins are timed in ``func``,
+and the read registers' SI pins, which belong to the chains, in ``shift`` as
+well.
+
+A few other endpoints are timed in one mode only. In ``shift`` the D pins of
+the registers that drive the PHYs' ``pop`` and ``lane_ctrl`` pins, and of the
+two drop pulses, are held at 0. The timer also takes the intake entry gates
+as shut in ``shift``, since their functional enable is held at 0, and it does
+not count the gate's test enable, which is high there. The chains do shift
+through the intake entry registers (``make scan-shift``), and every scan hop
+into and out of them is timed in ``func`` on the same clock tree at 941 ps
+instead of 10 ns, which bounds the shift paths as well. The other way round,
+``scan_in`` is held at 0 and ``scan_out`` is 0 in ``func``, so the first flop
+of each chain and the ``scan_out`` ports are timed in ``shift`` only.
+
+The counts below come from sign-off's timing audit in a sign-off timing run
+of the release 1.2 layout, the layout of R36. Sign-off's ``timed_endpoints``
+counts each endpoint once in every mode in which it is timed at SS, so it is
+the sum of the two modes, 30,444 + 17,378 = 47,822. Why it fell from release
+1.1 is in the run record of the timed endpoints in release 1.2.
+
+.. list-table:: Endpoints timed in each mode, release 1.2 layout at SS
+   :header-rows: 1
+
+   * - endpoints
+     - ``func``
+     - ``shift``
+     - difference
+   * - SRAM inputs (``wd_in``, ``addr_in``, ``we_in``, ``ce_in`` of 20 SRAMs)
+     - 5,320
+     - 0
+     - 5,320
+   * - SRAM clock gate enables
+     - 20
+     - 0
+     - 20
+   * - read registers' D pins (``half_even``, ``half_odd``)
+     - 5,120
+     - 0
+     - 5,120
+   * - intake entry registers' D and SI pins
+     - 2,560
+     - 0
+     - 2,560
+   * - intake entry gate enables
+     - 32
+     - 0
+     - 32
+   * - D pins of the ``pop``, ``lane_ctrl`` and drop pulse registers
+     - 20
+     - 0
+     - 20
+   * - SI pins fed by an intake entry register
+     - 12
+     - 0
+     - 12
+   * - SI pins of the first flop of each chain
+     - 0
+     - 9
+     - -9
+   * - ``scan_out`` ports
+     - 0
+     - 9
+     - -9
+   * - all other endpoints, timed in both modes
+     - 17,360
+     - 17,360
+     - 0
+   * - total
+     - 30,444
+     - 17,378
+     - 13,066
+
 Register ring
 -------------
 
