@@ -381,3 +381,8 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      - 67,480 cells, 10,618
      - release-1.2
+
+Sign-off's timed endpoints fell from 58,220 (R30) to 47,822 (R34 to R36),
+because the SRAM clock gates of release 1.2 stop the SRAMs in shift. A
+sign-off timing run of R36's layout counts them by mode and category in the
+record timed-endpoints-1.2.
