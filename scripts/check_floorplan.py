@@ -11,21 +11,46 @@ class CheckError(Exception):
     pass
 
 
+class SpareError(Exception):
+    pass
+
+
 # Settings
 
 def read_settings(path):
+    """Top-level set commands of a Tcl file, lists split into words. Proc bodies
+    and loops are skipped, and a braced value may run over several lines."""
     settings = {}
+    depth = 0
+    pending = None
     with open(path) as handle:
         for line in handle:
-            if line.startswith("proc "):
-                break
-            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            code = "" if line.lstrip().startswith("#") else line
+            if pending is not None:
+                pending[1].append(code)
+                if braces(pending[1]) == 0:
+                    name, lines = pending
+                    settings[name] = " ".join(lines).strip()[1:-1].split()
+                    pending = None
+                continue
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", code) if depth == 0 else None
+            if match and match.group(2).startswith("{") and braces([match.group(2)]) > 0:
+                pending = (match.group(1), [match.group(2)])
+                continue
             if match:
                 value = match.group(2)
                 if value.startswith("{") and value.endswith("}"):
                     value = value[1:-1].split()
                 settings[match.group(1)] = value
+            depth += braces([code])
+    if pending is not None or depth != 0:
+        raise CheckError(f"settings: unbalanced braces in {path}")
     return settings
+
+
+def braces(lines):
+    text = "".join(lines).replace("\\\\", "").replace("\\{", "").replace("\\}", "")
+    return text.count("{") - text.count("}")
 
 
 def setting(settings, name, kind=str):
@@ -198,6 +223,36 @@ def bank_of(name):
     if match:
         return f"{match.group(2)}_bank_{match.group(1)}", match.group(3)
     return None
+
+
+def spare_kinds(settings):
+    words = setting(settings, "spare_kinds", list)
+    if not words or len(words) % 3:
+        raise CheckError("settings: spare_kinds is not a list of kind, master and count")
+    try:
+        return {kind: (master, int(count)) for kind, master, count in zip(words[::3], words[1::3], words[2::3])}
+    except ValueError:
+        raise CheckError("settings: spare_kinds has a count that is not a number")
+
+
+def spare_of(name, master, settings):
+    """Group and kind of a cell named as a spare, or None for any other cell.
+    A name with the spare prefix that is no spare's, or a master other than
+    its kind's, raises SpareError."""
+    prefix = setting(settings, "spare_prefix")
+    name = plain(name)
+    if not name.startswith(prefix):
+        return None
+    kinds = spare_kinds(settings)
+    match = re.fullmatch(re.escape(prefix) + r"g(\d+)_(?:(tie)|([a-z0-9]+)_(\d+))", name)
+    if not match or (match.group(3) and match.group(3) not in kinds):
+        raise SpareError(f"{name} ({master}, no spare name)")
+    group = match.group(1)
+    kind = match.group(2) or match.group(3)
+    wanted = setting(settings, "spare_tie_master") if kind == "tie" else kinds[kind][0]
+    if master != wanted:
+        raise SpareError(f"{name} ({master}, the {kind} master is {wanted})")
+    return group, kind
 
 
 def check_utilization(design, macros, settings, misses):
@@ -409,7 +464,40 @@ def check_scan(design, macros, settings, misses):
                 start = source(name, pin, "data")
                 if start is not None and start[0] != "PIN":
                     phy_drivers.add(start[0])
-    flops = [name for name, component in components.items() if component["master"].startswith(("SDF", "DFF"))]
+    # Spare cells
+    # An unused spare flop has every input on its group's tie net and its
+    # output open, and stays off the chains. Once an ECO takes it into use it
+    # is an ordinary chain member.
+    prefix = setting(settings, "spare_prefix")
+    spares = {}
+    wrong = []
+    for name, component in components.items():
+        try:
+            found = spare_of(name, component["master"], settings)
+        except SpareError as error:
+            wrong.append(str(error))
+            continue
+        if found:
+            spares[name] = found
+    if wrong:
+        misses.append(f"spares: {len(wrong)} cells with the spare prefix are no spares, such as {wrong[0]}")
+    unused = set()
+    for name, (group, kind) in spares.items():
+        if kind != "flop":
+            continue
+        signals = {pin: info["direction"] for pin, info in macros[components[name]["master"]]["pins"].items()
+                   if info["use"] not in ("POWER", "GROUND")}
+        tied = all(pin_net.get((name, pin)) == f"{prefix}g{group}_low"
+                   for pin, direction in signals.items() if direction == "INPUT")
+        open_output = not any((name, pin) in pin_net for pin, direction in signals.items() if direction == "OUTPUT")
+        if tied and open_output:
+            unused.add(name)
+    spare_flops = sum(kind == "flop" for group, kind in spares.values())
+    print(f"spares: cells {len(spares)}, groups {len({group for group, kind in spares.values()})}, "
+          f"unused flops {len(unused)}, flops in use {spare_flops - len(unused)}")
+
+    flops = [name for name, component in components.items()
+             if component["master"].startswith(("SDF", "DFF")) and name not in unused]
     unscanned = [plain(name) for name in flops
                  if not components[name]["master"].startswith("SDFH") and name not in phy_drivers]
     if unscanned:
@@ -492,7 +580,7 @@ def check_scan(design, macros, settings, misses):
             misses.append(f"scan: chain {chain} holds {len(foreign)} flops not clocked by {wanted}, such as {foreign[0]}")
     loose = [plain(name) for name in scan_flops if name not in chained]
     if loose:
-        misses.append(f"scan: {len(loose)} scan flops are on no chain, such as {loose[0]}")
+        misses.append(f"scan: {len(loose)} scan flops are on no chain, such as {', '.join(sorted(loose)[:5])}")
     lengths = [len(chains[chain]) for chain in range(core_chains)]
     print("scan: chain lengths " + " ".join(str(len(chains[chain])) for chain in sorted(chains)))
     if lengths and max(lengths) - min(lengths) > setting(settings, "chain_balance", int):
