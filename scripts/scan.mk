@@ -13,7 +13,8 @@ scan_verdict = if [ $$status -eq 0 ] && tail -n 1 $(1) | grep -qx 'SCAN SHIFT PA
 # LVT and SLVT names that the netlist uses. The netlist is copied first, so
 # a layout run that rewrites it cannot change it between trace and run.
 # The check must fail on the damaged copy, on exactly the chains it broke,
-# before its verdict on the real netlist counts.
+# and its trace must tell the stray flops from the spares there, before its
+# verdict on the real netlist counts.
 scan-shift: $(scan_netlist)
 	@test -n '$(scan_cell_models)' || { echo "no cell models under $(FLOW_HOME)"; echo 'SCAN SHIFT FAIL'; exit 1; }
 	@rm -rf $(SCAN_DIR)
@@ -25,15 +26,20 @@ scan-shift: $(scan_netlist)
 	  done; \
 	done
 
-	@python3 scripts/scan_chains.py damage $(SCAN_DIR)/final/netlist.v $(SCAN_DIR)/damaged/netlist.v \
-	  > $(SCAN_DIR)/damaged/broken_chains.txt
+	@python3 scripts/scan_chains.py damage flow/settings.tcl $(SCAN_DIR)/final/netlist.v $(SCAN_DIR)/damaged/netlist.v \
+	  $(SCAN_DIR)/damaged/expected_trace.txt > $(SCAN_DIR)/damaged/broken_chains.txt
 	@for run in damaged final; do \
-	  python3 scripts/scan_chains.py trace $(SCAN_DIR)/$$run/netlist.v $(SCAN_DIR)/$$run \
+	  python3 scripts/scan_chains.py trace flow/settings.tcl $(SCAN_DIR)/$$run/netlist.v $(SCAN_DIR)/$$run \
 	    > $(SCAN_DIR)/$$run/trace.log || { cat $(SCAN_DIR)/$$run/trace.log; echo 'SCAN SHIFT FAIL'; exit 1; }; \
 	  { ls $(SCAN_DIR)/cells/*.v; \
 	    printf '%s\n' $(scan_sources) $(SCAN_DIR)/$$run/netlist.v tb/scan_shift_tb.sv; } > $(SCAN_DIR)/$$run/files.f; \
 	done
 
+	@while read -r expect line; do \
+	  if grep -qxF -- "$$line" $(SCAN_DIR)/damaged/chains.txt; then found=present; else found=absent; fi; \
+	  [ "$$found" = "$$expect" ] || { echo "trace of the damaged netlist: '$$line' is $$found"; echo 'SCAN SHIFT FAIL'; exit 1; }; \
+	done < $(SCAN_DIR)/damaged/expected_trace.txt
+	@echo "Trace of the damaged netlist reports the stray flops and keeps the spares apart"
 	@if $(call scan_shift,$(SCAN_DIR)/damaged/files.f,$(SCAN_DIR)/damaged,$(SCAN_DIR)/damaged/run.log); then \
 	  echo "scan shift passed the damaged netlist"; echo 'SCAN SHIFT FAIL'; exit 1; fi
 	@tail -n 1 $(SCAN_DIR)/damaged/run.log | grep -qx 'SCAN SHIFT FAIL' \

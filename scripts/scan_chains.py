@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Scan chains of a routed netlist, traced for the scan shift testbench.
 
-Usage: scan_chains.py trace NETLIST OUT_DIR
-       scan_chains.py damage NETLIST DAMAGED_NETLIST
+Usage: scan_chains.py trace SETTINGS NETLIST OUT_DIR
+       scan_chains.py damage SETTINGS NETLIST DAMAGED_NETLIST EXPECTED_LINES
 """
 
 import os
 import re
 import sys
+
+from check_floorplan import CheckError, SpareError, read_settings, spare_kinds, spare_of
 
 CHAINS = 9
 TEST_MODE_PORT = "test_mode"
@@ -17,6 +19,7 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L",
 BUFFER = re.compile(r"^(BUFx|HB\d)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
 SCAN_FLOP = re.compile(r"^SDFHx")
+SCAN_FLOP_INPUTS = ("CLK", "D", "SE", "SI")
 AND_GATE = re.compile(r"^AND2x")
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\[[^\]]*\]|\S")
@@ -180,8 +183,25 @@ class Netlist:
     def scan_flops(self):
         return [name for name, instance in self.instances.items() if SCAN_FLOP.match(instance.master)]
 
+    def spare_group(self, instance, settings):
+        """Group of a spare flop, or None for any other cell."""
+        try:
+            found = spare_of(instance.name, instance.master, settings)
+        except SpareError:
+            return None
+        return found[0] if found and found[1] == "flop" else None
 
-def trace_all(netlist):
+    def unused_spare(self, instance, settings):
+        """True for a spare flop with every input on its group's tie net and its output open."""
+        group = self.spare_group(instance, settings)
+        if group is None:
+            return False
+        tie = f"{settings['spare_prefix']}g{group}_low"
+        return (all(instance.pins.get(pin) == [tie] for pin in SCAN_FLOP_INPUTS)
+                and not any(nets for pin, nets in instance.pins.items() if pin in OUTPUT_PINS))
+
+
+def trace_all(netlist, settings):
     results = []
     seen = {}
     for chain in range(CHAINS):
@@ -195,12 +215,19 @@ def trace_all(netlist):
             seen.setdefault(flop, []).append(chain)
     shared = sorted(flop for flop, chains in seen.items() if len(chains) > 1)
     unchained = sorted(set(netlist.scan_flops()) - set(seen))
-    return results, shared, unchained
+    spares = [flop for flop in unchained if netlist.unused_spare(netlist.instances[flop], settings)]
+    unchained = [flop for flop in unchained if flop not in spares]
+    chained_spares = [flop for flop in seen if netlist.spare_group(netlist.instances[flop], settings) is not None]
+    return results, shared, unchained, spares, chained_spares
 
 
-def write_trace(path, out_dir):
+def spare_line(unused, used):
+    return f"spare flops: {unused} unused off the chains, {used} on chains"
+
+
+def write_trace(settings, path, out_dir):
     netlist = Netlist(path)
-    results, shared, unchained = trace_all(netlist)
+    results, shared, unchained, unused_spares, used_spares = trace_all(netlist, settings)
     os.makedirs(out_dir, exist_ok=True)
 
     lengths = []
@@ -217,6 +244,7 @@ def write_trace(path, out_dir):
             lines.append(f"chain {chain}: {len(flops)} flops, parity {parity}, first {flops[0]}, last {flops[-1]}")
     strays = [f"on more than one chain: {flop}" for flop in shared]
     strays += [f"on no chain: {flop}" for flop in unchained]
+    spares = spare_line(len(unused_spares), len(used_spares))
 
     with open(os.path.join(out_dir, "scan_chains.svh"), "w") as svh:
         svh.write(f"// Chain table of {path}, written by scripts/scan_chains.py\n")
@@ -224,8 +252,8 @@ def write_trace(path, out_dir):
         svh.write(f"localparam bit CHAIN_PARITY [{CHAINS}] = '{{{', '.join(parities)}}};\n")
         svh.write(f"localparam int STRAY_FLOPS = {len(shared) + len(unchained)};\n")
     with open(os.path.join(out_dir, "chains.txt"), "w") as table:
-        table.write("\n".join(lines + strays) + "\n")
-    print("\n".join(lines))
+        table.write("\n".join(lines + strays + [spares]) + "\n")
+    print("\n".join(lines + [spares]))
     if strays:
         print(f"{len(strays)} scan flops are on no chain or on more than one")
 
@@ -235,9 +263,16 @@ def write_trace(path, out_dir):
 # sees. Chain 7 loses scan_en at its middle flop, which only the shift shows.
 # Chain 8 gains an inverter before its output gate. That is no fault, and
 # the chain must still pass, on an odd parity that no real chain has yet.
+# Chain 3 takes a spare flop into use in its middle and must pass as well.
+# Beside it stand a real flop on no chain and a group of two spare flops,
+# one unused and one of a master that is no spare's. The trace must report
+# the real flop and the wrong spare as strays, and the unused spare as a spare.
 SWAPPED_CHAINS = (2, 5)
 DISABLED_CHAIN = 7
 INVERTED_CHAIN = 8
+SPARE_CHAIN = 3
+STRAY_FLOP = "damage_unchained_reg"
+WRONG_SPARE_MASTER = "SDFHx2_ASAP7_75t_L"
 
 
 def replace_pin(text, instance, pin, net):
@@ -249,8 +284,11 @@ def replace_pin(text, instance, pin, net):
     return changed
 
 
-def write_damaged(path, out_path):
+def write_damaged(settings, path, out_path, expected_path):
     netlist = Netlist(path)
+    results, _, _, base_unused, base_used = trace_all(netlist, settings)
+    broken = {flop for chain, flops, _, _ in results if chain in SWAPPED_CHAINS for flop in flops}
+    base_used = [flop for flop in base_used if flop not in broken]
     edits = {}
 
     middles = []
@@ -275,6 +313,35 @@ def write_damaged(path, out_path):
                 f"    .Y({flipped}));\n ")
     edits[gate.name] = (gate, inverter + replace_pin(netlist.text, gate, pin, flipped))
 
+    flops, _ = netlist.trace(SPARE_CHAIN)
+    target = netlist.instances[flops[len(flops) // 2]]
+    clock = netlist.single_net(target, "CLK")
+    enable = netlist.single_net(target, "SE")
+    groups = [int(group) for group in re.findall(r"\b%sg(\d+)_" % re.escape(settings["spare_prefix"]), netlist.text)]
+    used_group, unused_group = max(groups, default=-1) + 1, max(groups, default=-1) + 2
+    used = f"{settings['spare_prefix']}g{used_group:02d}_flop_0"
+    unused = f"{settings['spare_prefix']}g{unused_group:02d}"
+    low = f"{unused}_low"
+    scan_hop = f"{used}_scan"
+    master = spare_kinds(settings)["flop"][0]
+    added = (f"wire {scan_hop};\n"
+             f" wire {low};\n"
+             f" {master} {used} (.CLK({clock}),\n    .D({netlist.single_net(target, 'D')}),\n"
+             f"    .QN({scan_hop}),\n    .SE({enable}),\n    .SI({netlist.single_net(target, 'SI')}));\n"
+             f" {master} {STRAY_FLOP} (.CLK({clock}),\n    .D(1'b0),\n    .SE({enable}),\n    .SI(1'b0));\n"
+             f" {settings['spare_tie_master']} {unused}_tie (.L({low}));\n")
+    for index, flop_master in enumerate((master, WRONG_SPARE_MASTER)):
+        added += f" {flop_master} {unused}_flop_{index} (.CLK({low}),\n    .D({low}),\n    .SE({low}),\n    .SI({low}));\n"
+    edits[target.name] = (target, added + " " + replace_pin(netlist.text, target, "SI", scan_hop))
+
+    # Lines that the trace of the damaged copy must give, and must not
+    with open(expected_path, "w") as expected:
+        expected.write(f"present on no chain: {STRAY_FLOP}\n"
+                       f"present on no chain: {unused}_flop_1\n"
+                       f"present {spare_line(len(base_unused) + 1, len(base_used) + 1)}\n"
+                       f"absent on no chain: {unused}_flop_0\n"
+                       f"absent on no chain: {used}\n")
+
     pieces = []
     position = 0
     for instance, statement in sorted(edits.values(), key=lambda edit: edit[0].start):
@@ -288,10 +355,19 @@ def write_damaged(path, out_path):
 
 
 def main(arguments):
-    if len(arguments) == 3 and arguments[0] == "trace":
-        write_trace(arguments[1], arguments[2])
-    elif len(arguments) == 3 and arguments[0] == "damage":
-        write_damaged(arguments[1], arguments[2])
+    if len(arguments) < 2:
+        raise SystemExit(__doc__.strip())
+    try:
+        settings = read_settings(arguments[1])
+        for name in ("spare_prefix", "spare_kinds", "spare_tie_master"):
+            if name not in settings:
+                raise CheckError(f"settings: {name} is not set")
+    except (OSError, CheckError) as error:
+        raise SystemExit(f"scan_chains: {error}")
+    if len(arguments) == 4 and arguments[0] == "trace":
+        write_trace(settings, arguments[2], arguments[3])
+    elif len(arguments) == 5 and arguments[0] == "damage":
+        write_damaged(settings, arguments[2], arguments[3], arguments[4])
     else:
         raise SystemExit(__doc__.strip())
 
