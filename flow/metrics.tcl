@@ -1,6 +1,7 @@
 # Targets of the routed block that sign-off does not measure
 source [file join [file dirname [info script]] settings.tcl]
 
+set threads 4
 set ::clock_tree_built 1
 open_corners 6_final.odb
 read_spef $layout_dir/6_final.spef
@@ -158,6 +159,168 @@ foreach miss $gate_misses {
 }
 if {[llength $gate_misses] == 0} {
   lappend lines "each of [llength [block_macros $sram_master]] SRAM clock pins is driven through its own gate"
+}
+
+# Spare cells
+# A spare counts as used once its output is connected. An unused spare must
+# have every input on its group's tie net, because a spare with an input moved
+# and its output still open is a metal change left half done.
+set spare_pattern "^${spare_prefix}g(\[0-9\]+)_(tie|(\[a-z0-9\]+)_\[0-9\]+)\$"
+set spare_masters [dict create tie $spare_tie_master]
+set spare_counts {}
+foreach {kind master count} $spare_kinds {
+  dict set spare_masters $kind $master
+  dict set spare_counts $kind $count
+}
+set spare_groups {}
+set spare_places {}
+set spare_total 0
+set spares_used 0
+foreach inst [$block getInsts] {
+  set name [plain_name [$inst getName]]
+  if {![is_spare $name]} {
+    continue
+  }
+  incr spare_total
+  if {![regexp $spare_pattern $name -> group tail kind] || ($tail ne "tie" && ![dict exists $spare_counts $kind])} {
+    lappend misses "spare $name has no spare name"
+    continue
+  }
+  if {$tail eq "tie"} {
+    set kind tie
+  }
+  dict lappend spare_groups $group $kind
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $spare_masters $kind]} {
+    lappend misses "spare $name is $master, not [dict get $spare_masters $kind]"
+  }
+  if {[$inst getPlacementStatus] ne "LOCKED"} {
+    lappend misses "spare $name is [$inst getPlacementStatus], not LOCKED"
+  }
+  set box [$inst getBBox]
+  dict lappend spare_places $kind [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+
+  # Pins
+  set tie ${spare_prefix}g${group}_low
+  set output NULL
+  set loose {}
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      set output $net
+    } elseif {$net eq "NULL"} {
+      lappend loose "[$mterm getName] on no net"
+    } elseif {[$net getName] ne $tie} {
+      lappend loose "[$mterm getName] on [$net getName]"
+    }
+  }
+  if {$kind eq "tie"} {
+    if {$output eq "NULL" || [$output getName] ne $tie} {
+      lappend misses "spare tie $name does not drive $tie"
+    }
+  } elseif {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
+    incr spares_used
+  } elseif {[llength $loose] > 0} {
+    lappend misses "unused spare $name has [join $loose {, }], not $tie"
+  }
+}
+lappend lines [format "spares %d in %d groups, %d used" $spare_total [dict size $spare_groups] $spares_used]
+if {$spare_total == 0} {
+  lappend misses "no spare cells"
+}
+
+# Kinds and counts of each group
+dict for {group kinds} $spare_groups {
+  foreach kind [dict keys $spare_masters] {
+    set wanted [expr {$kind eq "tie" ? 1 : [dict get $spare_counts $kind]}]
+    set found [llength [lsearch -all -exact $kinds $kind]]
+    if {$found != $wanted} {
+      lappend misses "spare group g$group holds $found $kind, $wanted expected"
+    }
+  }
+}
+
+# PHY keep-outs
+set halo [ord::microns_to_dbu $phy_halo]
+foreach phy [block_macros $phy_master] {
+  if {![$phy isPlaced]} {
+    continue
+  }
+  set box [$phy getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  set inside {}
+  foreach inst [$block getInsts] {
+    if {![is_spare [$inst getName]]} {
+      continue
+    }
+    set spare [$inst getBBox]
+    if {[$spare xMin] < $x1 && $x0 < [$spare xMax] && [$spare yMin] < $y1 && $y0 < [$spare yMax]} {
+      lappend inside [plain_name [$inst getName]]
+    }
+  }
+  if {[llength $inside] > 0} {
+    lappend misses "[llength $inside] spares lie in the keep-out of [plain_name [$phy getName]], such as [lindex $inside 0]"
+  }
+}
+
+# Reach from every register
+# Each register keeps the nearest spare of a kind, and the search stops at
+# the first spare within the worst distance found so far, which cannot raise it.
+set registers {}
+foreach cell [all_registers -cells -edge_triggered] {
+  set inst [$block findInst [get_full_name $cell]]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [is_spare [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend registers [list [plain_name [$inst getName]] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[llength $registers] == 0} {
+  error "no registers in the block"
+}
+set reach [ord::microns_to_dbu $spare_reach]
+lappend lines [format "spare reach over %d registers (at most %.0f um)" [llength $registers] $spare_reach]
+foreach {kind master count} $spare_kinds {
+  if {![dict exists $spare_places $kind]} {
+    lappend misses "no $kind spare in the block"
+    continue
+  }
+  set places [dict get $spare_places $kind]
+  set worst -1
+  set worst_register ""
+  set beyond 0
+  foreach register $registers {
+    lassign $register name x y
+    set nearest inf
+    foreach place $places {
+      set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        if {$nearest <= $worst && $nearest <= $reach} {
+          break
+        }
+      }
+    }
+    if {$nearest > $reach} {
+      incr beyond
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_register $name
+    }
+  }
+  lappend lines [format "  %-6s worst %5.1f um at %s" $kind [expr {double($worst) / [$block getDefUnits]}] $worst_register]
+  if {$beyond > 0} {
+    lappend misses [format "%d registers have no %s spare within %.0f um, the farthest %.1f um at %s" \
+      $beyond $kind $spare_reach [expr {double($worst) / [$block getDefUnits]}] $worst_register]
+  }
 }
 
 # Targets listed as open
