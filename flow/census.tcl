@@ -64,9 +64,57 @@ proc is_buffer {master_name} {
   regexp {^(BUF|HB|INV|CKINV)} $master_name
 }
 
+# Spare cells by name and master, as {kind group}, or nothing for any other cell
+set spare_masters [dict create tie $spare_tie_master]
+foreach {kind master count} $spare_kinds {
+  dict set spare_masters $kind $master
+}
+
+proc spare_of {inst} {
+  set name [plain_name [$inst getName]]
+  if {![is_spare $name] || ![regexp "^${::spare_prefix}g(\[0-9\]+)_(tie|(\[a-z0-9\]+)_\[0-9\]+)\$" $name -> group tail kind]} {
+    return {}
+  }
+  if {$tail eq "tie"} {
+    set kind tie
+  }
+  if {![dict exists $::spare_masters $kind] || [[$inst getMaster] getName] ne [dict get $::spare_masters $kind]} {
+    return {}
+  }
+  return [list $kind $group]
+}
+
+# A spare is used once any input leaves its group's tie net or its output
+# is connected.
+proc spare_used {inst group} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        return 1
+      }
+    } elseif {$net eq "NULL" || [$net getName] ne "${::spare_prefix}g${group}_low"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc kind_of {inst} {
   set master_name [[$inst getMaster] getName]
   set name [plain_name [$inst getName]]
+  set spare [spare_of $inst]
+  if {$spare ne ""} {
+    lassign $spare kind group
+    if {$kind eq "tie"} {
+      return spare_tie
+    }
+    return [expr {[spare_used $inst $group] ? "spare_used" : "spare_unused"}]
+  }
   if {[string match ICG* $master_name]} {
     return clock_gate
   }
@@ -151,6 +199,8 @@ proc padded_places {inst} {
 }
 
 # Census
+set cells_target 68500
+set area_target 11200
 set kinds {
   logic        "synthesis logic"
   scan_flop    "scan flops (SDFH)"
@@ -166,8 +216,12 @@ set kinds {
   remap        "logic rebuilt by setup repair"
   hold         "hold buffers"
   phy_split    "PHY input split buffers"
+  spare_unused "spare cells, unused"
+  spare_used   "spare cells, used"
+  spare_tie    "spare tie cells"
   unclassified "unclassified"
 }
+set spare_classes {spare_unused spare_used spare_tie}
 foreach {kind label} $kinds {
   dict set counts $kind 0
   dict set areas $kind 0.0
@@ -184,6 +238,7 @@ foreach stage $stages {
 }
 set shared_reach 0
 set examples {}
+set used_spares {}
 set total 0
 set total_area 0.0
 set total_slvt 0
@@ -203,6 +258,9 @@ foreach inst [$block getInsts] {
   if {[string match *_SL $master_name]} {
     incr total_slvt
     dict incr slvt $kind
+  }
+  if {$kind eq "spare_used" && [llength $used_spares] < 5} {
+    lappend used_spares [plain_name [$inst getName]]
   }
   if {$kind eq "unclassified" && [llength $examples] < 5} {
     lappend examples "[plain_name [$inst getName]] ($master_name)"
@@ -283,6 +341,22 @@ foreach {kind label} $kinds {
 lappend lines [format "%-32s %8d %10.1f %8d %7.1f" total $total $total_area $total_slvt [percent $total_slvt $total]]
 if {[llength $examples] > 0} {
   lappend lines "unclassified, such as [join $examples {, }]"
+}
+
+# Release figures
+# The cell count leaves the spares out and the area takes them in, as the
+# release's targets do.
+set spare_cells [tcl::mathop::+ {*}[lmap kind $spare_classes { dict get $counts $kind }]]
+set spare_area [tcl::mathop::+ {*}[lmap kind $spare_classes { dict get $areas $kind }]]
+lappend lines ""
+lappend lines [format "standard cells without taps, fill and spares %d (target at most %d)" \
+  [expr {$total - $spare_cells}] $cells_target]
+lappend lines [format "cell area with spares %.1f um2, of which spares %.1f um2 (target at most %.0f um2)" \
+  $total_area $spare_area $area_target]
+lappend lines [format "spares %d: %d unused, %d used, %d tie cells" $spare_cells \
+  [dict get $counts spare_unused] [dict get $counts spare_used] [dict get $counts spare_tie]]
+if {[llength $used_spares] > 0} {
+  lappend lines "used spares, such as [join $used_spares {, }]"
 }
 set summary $lines
 

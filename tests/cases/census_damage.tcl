@@ -8,3 +8,12 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# The first unused NAND2 spare leaves its tie net at input A, so the census
+# must count it as used
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}g*_nand2_* [$inst getName]]} {
+    [$inst findITerm A] disconnect
+    break
+  }
+}
