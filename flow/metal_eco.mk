@@ -43,3 +43,33 @@ $(ECO_SYNTH_NETLIST): $(call stale,$(ECO_SYNTH_NETLIST),$(eco_synth_hash)) $(ECO
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(call synthesize,$(ECO_SYNTH_DIR),$(FUNC_SDC),$(eco_rtl))
 	echo $(eco_synth_hash) > $@.sha256
+
+# Change derivation
+# The spare cells to build and the base pins to reconnect, from the routed base
+# and the synthesized change. ECO_BASE and ECO_PATCHED may name other netlists.
+ECO_BASE ?= $(LAYOUT_DIR)/6_final.v
+ECO_PATCHED ?= $(ECO_SYNTH_NETLIST)
+ECO_CHANGE := $(ECO_DIR)/change.json
+eco_change_hash = $(call content_hash,$(ECO_BASE) $(ECO_PATCHED) scripts/eco_diff.py flow/settings.tcl)
+
+.PHONY: eco-diff eco-diff-bad
+
+eco-diff: $(ECO_CHANGE)
+
+$(ECO_CHANGE): $(call stale,$(ECO_CHANGE),$(eco_change_hash)) $(ECO_PATCHED)
+	mkdir -p $(ECO_DIR)
+	rm -f $@ $@.sha256
+	python3 scripts/eco_diff.py $(ECO_BASE) $(ECO_PATCHED) $@
+	echo $(eco_change_hash) > $@.sha256
+
+# Each damaged copy of the change must fail the self-check, one at a read path
+# that random patterns do not reach and one in a gate that they do.
+eco-diff-bad: $(ECO_CHANGE)
+	for damage in unhooked swapped; do \
+	  python3 tests/cases/eco_change_damage.py $$damage $(ECO_CHANGE) $(ECO_DIR)/change_$$damage.json || exit 1; \
+	  if python3 scripts/eco_diff.py --check $(ECO_BASE) $(ECO_PATCHED) $(ECO_DIR)/change_$$damage.json > $(ECO_DIR)/check_$$damage.log 2>&1; then \
+	    echo "the $$damage change passed the self-check"; exit 1; \
+	  fi; \
+	  grep -q 'self-check failed' $(ECO_DIR)/check_$$damage.log || { cat $(ECO_DIR)/check_$$damage.log; exit 1; }; \
+	  grep 'self-check failed' $(ECO_DIR)/check_$$damage.log; \
+	done
