@@ -8,7 +8,8 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
 eco_patches := $(sort $(wildcard eco/*.patch))
-eco_source_inputs := $(RTL) $(wildcard tb/*.sv tb/cells/*.sv) design.json $(eco_patches) scripts/eco_design.py
+eco_bench_tests := eco/bench_tests.txt
+eco_source_inputs := $(RTL) $(wildcard tb/*.sv tb/cells/*.sv) design.json $(eco_patches) $(eco_bench_tests) scripts/eco_design.py
 eco_source_hash := $(call content_hash,$(eco_source_inputs))
 
 .PHONY: eco-source eco-synth
@@ -26,7 +27,7 @@ $(ECO_DESIGN): $(call stale,$(ECO_DESIGN),$(eco_source_hash))
 	    || { cat $(ECO_DIR)/patch.log; echo "$$patch does not apply"; exit 1; }; \
 	  if grep -q 'offset\|fuzz' $(ECO_DIR)/patch.log; then cat $(ECO_DIR)/patch.log; echo "$$patch applies only with an offset"; exit 1; fi; \
 	done
-	python3 scripts/eco_design.py design.json $(ECO_SRC) $@
+	python3 scripts/eco_design.py design.json $(ECO_SRC) $@ $(eco_bench_tests)
 	echo $(eco_source_hash) > $@.sha256
 
 # Synthesis of the changed sources

@@ -11,6 +11,11 @@ design["bench"]["files"] = [os.path.join(source_dir, name) for name in design["b
 for name in design["files"] + design["bench"]["files"]:
     if not os.path.isfile(name):
         sys.exit(f"{name} is missing from the copy")
+
+# Runs that the patched bench adds, one line of plusargs each
+for tests_file in sys.argv[4:]:
+    design["bench"]["plusargs"] += [line.strip() for line in open(tests_file) if line.strip()]
+
 with open(output, "w") as file:
     json.dump(design, file, indent=2)
     file.write("\n")

@@ -1,0 +1,317 @@
+--- a/tb/utena_spm_tb.sv
++++ b/tb/utena_spm_tb.sv
+@@ -91,6 +91,7 @@
+   int seed = 1;
+   real period_ns = 0.0;
+   bit random_ready = 1'b0;
++  bit status_run = 1'b0;
+   longint shift_cycles = 0;
+   logic [31:0] random_state = 32'h1;
+ 
+@@ -339,6 +340,7 @@
+   logic [7:0] idle_pattern = 8'h35;
+   longint ring_cycle = 0;
+   longint ring_releases = 0;
++  longint ring_release_cycle = -1;
+   longint ring_rise_at = 40;
+   bit ring_fall_request = 1'b0;
+   bit sync_first = 1'b1;
+@@ -394,8 +396,10 @@
+       sync_second = 1'b1;
+       low_edges++;
+     end else begin
+-      if (sync_second && !sync_first)
++      if (sync_second && !sync_first) begin
+         ring_releases++;
++        ring_release_cycle = cycle_now;
++      end
+       sync_second = sync_first;
+       sync_first = 1'b0;
+       low_edges = 0;
+@@ -622,6 +626,8 @@
+     output_value.push_back(value);
+     output_shown.push_back(shown);
+     transfers_since_reset++;
++    if (status_run)
++      return;
+     if (next_expected < expected_value.size() && expected_segment[next_expected] == segment) begin
+       if (value !== expected_value[next_expected])
+         fail($sformatf("depth event %0d: got %s, expected %s", next_expected,
+@@ -994,7 +1000,7 @@
+     longint expected_drops;
+ 
+     repeat (SNAPSHOT_CYCLES) @(posedge clk);
+-    expected_status = {5'b00000, 1'b1, link_at(RIGHT, cycle_now), link_at(LEFT, cycle_now)};
++    expected_status = {4'b0000, 1'b0, 1'b1, link_at(RIGHT, cycle_now), link_at(LEFT, cycle_now)};
+     expected_drops = drops_since_reset > 255 ? 255 : drops_since_reset;
+     ring_read(REG_STATUS, status);
+     ring_read(REG_EVENT_COUNT_LO, count_low);
+@@ -1021,6 +1027,8 @@
+ 
+     if (dropped[side][index])
+       return 1'b1;
++    if (status_run && in_stall_band(word.plan))
++      return 1'b1;
+     if (!word.value[31])
+       return 1'b0;
+     for (int k = 0; k < reset_fall.size(); k++)
+@@ -1154,6 +1162,229 @@
+     end
+   endfunction
+ 
++  // Status run
++  // The stimulus is built here rather than read from a case file, and its
++  // depth events are counted but not compared, since no case file holds them.
++  localparam logic [31:0] STATUS_TIME_HIGH = 32'h8000_0010;
++  localparam logic [12:0] STATUS_LOW_TIME = 13'h0100;
++
++  function automatic void status_word(int side, longint cycle, logic [31:0] value);
++    case_plan[side].push_back(cycle);
++    case_value[side].push_back(value);
++    if (cycle > last_case_cycle)
++      last_case_cycle = cycle;
++  endfunction
++
++  function automatic void status_command(longint cycle, int code, longint argument);
++    command_t command;
++
++    command.cycle = cycle;
++    command.code = code;
++    command.argument = argument;
++    commands.push_back(command);
++    if (code != COMMAND_TICK_SHIFT && cycle + argument > last_case_cycle)
++      last_case_cycle = cycle + argument;
++    else if (cycle > last_case_cycle)
++      last_case_cycle = cycle;
++  endfunction
++
++  // A right and a left event every 12 cycles, which a DPC 2 build keeps up
++  // with. All words carry one time within a tick at every tick_shift, so
++  // neither time rule acts and only an output stall can hold the merge.
++  function automatic void status_traffic(longint from, longint end_cycle);
++    int index = 0;
++    logic [8:0] x;
++    logic [7:0] y;
++
++    status_word(RIGHT, from, STATUS_TIME_HIGH);
++    status_word(LEFT, from, STATUS_TIME_HIGH);
++    for (longint cycle = from + 8; cycle < end_cycle; cycle += 12) begin
++      x = 9'(16 + (index * 37) % 288);
++      y = 8'(8 + (index * 23) % 224);
++      status_word(RIGHT, cycle, {1'b0, x + 9'd4, y, 1'b0, STATUS_LOW_TIME + 13'(index % 8)});
++      status_word(LEFT, cycle + 1, {1'b0, x, y, 1'b0, STATUS_LOW_TIME + 13'(index % 8)});
++      index++;
++    end
++  endfunction
++
++  function automatic bit build_status_case();
++    status_traffic(0, 1500);
++    status_command(1500, COMMAND_HOLD_READY, 3000);
++    status_traffic(1500, 1900);
++    status_traffic(5200, 6500);
++    status_command(6600, COMMAND_CORE_RESET, 100);
++    status_traffic(7200, 8400);
++    status_command(8600, COMMAND_LEFT_DOWN, 700);
++    status_command(8700, COMMAND_RIGHT_DOWN, 400);
++    status_traffic(9500, 11500);
++    status_command(10500, COMMAND_RING_RESET, 60);
++    status_command(11700, COMMAND_TICK_SHIFT, 7);
++    status_traffic(12200, 13000);
++    status_command(13200, COMMAND_CORE_RESET, 40);
++    return 1'b1;
++  endfunction
++
++  // STATUS reference
++  // A reply carries the snapshot that last reached the ring side, taken in a
++  // core cycle at most SNAPSHOT_LAG cycles before the reply. One round of the
++  // handshake passes four synchronizer stages and takes about eight ring
++  // cycles, so a snapshot is up to about 120 ns old, and 160 core cycles
++  // (150 ns) leaves a margin. No snapshot is taken during a core reset, so a
++  // window that reaches into one also admits the last status before it. Until
++  // the first snapshot after a ring reset arrives, the reset value 00 is read.
++  localparam int SNAPSHOT_LAG = 160;
++  localparam int READY_SLACK = 16;
++  localparam int LINK_SLACK = 4;
++  localparam int RING_RESET_GUARD = 100;
++
++  // A stall of m_axis_tready holds the merge once the output FIFO is full and
++  // the waiting left event is 126 cycles old, which the status traffic reaches
++  // within HOLD_ONSET cycles at every DPC. The hold may outlast the stall by
++  // HOLD_DRAIN cycles, while the words stamped before it leave.
++  localparam int HOLD_ONSET = 400;
++  localparam int HOLD_DRAIN = 500;
++
++  int status_reads = 0;
++  int status_reads_holding = 0;
++  int status_reads_clearing = 0;
++  int status_reads_after_ring_reset = 0;
++
++  function automatic bit in_stall_band(longint cycle);
++    foreach (commands[i])
++      if (case_started && commands[i].code == COMMAND_HOLD_READY
++          && cycle >= origin + commands[i].cycle
++          && cycle < origin + commands[i].cycle + commands[i].argument + HOLD_DRAIN)
++        return 1'b1;
++    return 1'b0;
++  endfunction
++
++  function automatic bit ring_reset_near(longint cycle);
++    foreach (commands[i])
++      if (case_started && commands[i].code == COMMAND_RING_RESET
++          && cycle >= origin + commands[i].cycle - RING_RESET_GUARD
++          && cycle < origin + commands[i].cycle + commands[i].argument)
++        return 1'b1;
++    return 1'b0;
++  endfunction
++
++  // Options of a status bit: bit 0 set when it may read 0, bit 1 when it may read 1
++  function automatic logic [1:0] ready_options(longint cycle);
++    int k = reset_fall.size() - 1;
++
++    while (k > 0 && reset_fall[k] > cycle)
++      k--;
++    if (k > 0 && cycle < reset_fall[k] + RESET_SETTLE)
++      return 2'b11;
++    if (reset_rise[k] < 0 || cycle < reset_rise[k] + CLEAR_CYCLES)
++      return 2'b01;
++    if (cycle < reset_rise[k] + CLEAR_CYCLES + READY_SLACK)
++      return 2'b11;
++    return 2'b10;
++  endfunction
++
++  function automatic logic [1:0] holding_options(longint cycle, logic [1:0] ready);
++    longint from;
++    longint end_cycle;
++
++    if (ready == 2'b01)
++      return 2'b01;
++    foreach (commands[i])
++      if (case_started && commands[i].code == COMMAND_HOLD_READY) begin
++        from = origin + commands[i].cycle;
++        end_cycle = from + commands[i].argument;
++        if (cycle >= from + HOLD_ONSET && cycle < end_cycle && ready == 2'b10)
++          return 2'b10;
++        if (cycle >= from && cycle < end_cycle + HOLD_DRAIN)
++          return 2'b11;
++      end
++    return 2'b01;
++  endfunction
++
++  function automatic logic [1:0] link_options(int side, longint cycle);
++    bit up = link_at(side, cycle);
++
++    for (longint earlier = cycle - LINK_SLACK; earlier < cycle; earlier++)
++      if (link_at(side, earlier) != up)
++        return 2'b11;
++    return up ? 2'b10 : 2'b01;
++  endfunction
++
++  // Mask of the STATUS values 0 to 15 that the core may show in a cycle
++  function automatic logic [15:0] status_options(longint cycle);
++    logic [1:0] options[4];
++    logic [15:0] mask = '0;
++    logic [3:0] bits;
++
++    options[0] = link_options(LEFT, cycle);
++    options[1] = link_options(RIGHT, cycle);
++    options[2] = ready_options(cycle);
++    options[3] = holding_options(cycle, options[2]);
++    for (int value = 0; value < 16; value++) begin
++      bits = 4'(value);
++      mask[value] = options[0][bits[0]] && options[1][bits[1]] && options[2][bits[2]] && options[3][bits[3]];
++    end
++    return mask;
++  endfunction
++
++  function automatic string status_list(logic [15:0] mask);
++    string text = "";
++
++    for (int value = 0; value < 16; value++)
++      if (mask[value])
++        text = {text, text == "" ? "" : " ", $sformatf("%02h", value)};
++    return text;
++  endfunction
++
++  function automatic void check_status(logic [7:0] value, longint reply);
++    logic [15:0] allowed = '0;
++    longint cycle;
++
++    for (cycle = reply; cycle >= 0; cycle--)
++      if (cycle >= RESET_SETTLE && !in_reset_hold(cycle)) begin
++        allowed |= status_options(cycle);
++        if (cycle <= reply - SNAPSHOT_LAG)
++          break;
++      end
++    if (cycle < 0 || reply - ring_release_cycle < SNAPSHOT_LAG)
++      allowed[0] = 1'b1;
++
++    status_reads++;
++    if ((allowed & 16'h00FF) == 0)
++      status_reads_holding++;
++    if ((allowed & 16'hF0F0) == 0)
++      status_reads_clearing++;
++    if ((allowed & ~16'h00F0) == 0 && ring_releases > 1 && reply - ring_release_cycle < 1000)
++      status_reads_after_ring_reset++;
++
++    if ($isunknown(value) || value[7:4] != 4'h0 || !allowed[value[3:0]])
++      fail($sformatf("STATUS reads %02h, expected one of %s", value, status_list(allowed)));
++  endfunction
++
++  function automatic void status_summary();
++    $display("STATUS reads %0d, inside a hold %0d, before the clear ends %0d, after a ring reset %0d",
++             status_reads, status_reads_holding, status_reads_clearing, status_reads_after_ring_reset);
++    if (status_reads_holding < 10 || status_reads_clearing < 4 || status_reads_after_ring_reset < 2)
++      fail("too few STATUS reads inside a hold, a clear or the time after a ring reset");
++  endfunction
++
++  // STATUS is read back to back from the start, except around ring resets,
++  // which would drop a frame in flight.
++  initial begin
++    logic [7:0] value;
++
++    while (cycle_now < 100)
++      @(posedge clk);
++    if (status_run)
++      forever begin
++        if (!ring_rst_n || sync_second || ring_reset_near(cycle_now)) begin
++          @(negedge ring_clk);
++          continue;
++        end
++        ring_read(REG_STATUS, value);
++        check_status(value, cycle_now);
++      end
++  end
++
+   // Main sequence
+   initial begin
+     bit known_test;
+@@ -1164,8 +1395,10 @@
+     void'($value$plusargs("dpc=%d", params_value));
+     void'($value$plusargs("shift_cycles=%d", shift_cycles));
+     known_test = test_name inside {"workload", "latency", "stalls", "core_reset", "ring_reset",
+-                                   "ring", "borders", "time", "links", "random", "scrub", "scan_reset"};
++                                   "ring", "borders", "time", "links", "random", "scrub", "scan_reset",
++                                   "status"};
+     scan_reset_run = test_name == "scan_reset";
++    status_run = test_name == "status";
+     case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
+     void'($value$plusargs("case=%s", case_name));
+     random_ready = test_name == "stalls";
+@@ -1185,7 +1418,7 @@
+     end
+     $display("run %s, case %s, clock period %.3f ns, seed %0d", test_name, case_name, period_ns, seed);
+ 
+-    if (load_case(case_name)) begin
++    if (status_run ? build_status_case() : load_case(case_name)) begin
+       open_early();
+       while (cycle_now < 100)
+         @(posedge clk);
+@@ -1201,6 +1434,8 @@
+           print_latency();
+         if (test_name == "workload")
+           print_rates();
++        if (status_run)
++          status_summary();
+         $display("depth events %0d (expected %0d, %0d dropped by resets), words left %0d, right %0d",
+                  output_value.size(), expected_value.size(), skipped_expected, words[LEFT].size(), words[RIGHT].size());
+         $display("cycles with a depth event waiting for m_axis_tready: %0d", ready_waits);
