@@ -44,3 +44,22 @@ $(ECO_SYNTH_NETLIST): $(call stale,$(ECO_SYNTH_NETLIST),$(eco_synth_hash)) $(ECO
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(call synthesize,$(ECO_SYNTH_DIR),$(FUNC_SDC),$(eco_rtl))
 	echo $(eco_synth_hash) > $@.sha256
+
+# Bench of the changed sources
+# Every run of the copy's design file must pass, the DPC 2 and 8 builds take
+# the new runs too, and each mutant of the new STATUS logic must fail them.
+eco_simulation_files = $(ECO_SRC)/tb/slink_phy_feed_pkg.sv $(ECO_SRC)/tb/cells/ICGx1_ASAP7_75t_L.sv \
+  views/fakeram7_256x256_model.sv views/slink_phy_model.sv \
+  $(filter-out %/slink_phy.sv,$(eco_rtl))
+
+.PHONY: eco-bench eco-dpc-builds eco-status-mutants
+
+eco-bench: $(ECO_DESIGN)
+	scripts/bench_runs.sh $(ECO_DESIGN) $(ECO_DIR)/bench
+
+eco-dpc-builds: $(ECO_DESIGN)
+	SIMULATION_FILES="$(eco_simulation_files)" SOURCE_DIR=$(ECO_SRC) DPC_OUT=$(ECO_DIR)/dpc \
+	  EXTRA_TESTS="$(patsubst +test=%,%,$(shell cat $(eco_bench_tests)))" scripts/dpc_builds.sh
+
+eco-status-mutants: $(ECO_DESIGN)
+	scripts/status_mutants.sh $(ECO_SRC) $(ECO_DIR)/mutants

@@ -5,26 +5,31 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# The simulation sources, PHY and SRAM models included, come from the Makefile
-out=build/dpc
+# The simulation sources, PHY and SRAM models included, come from the Makefile.
+# A patched copy names its own folder, whose top level and bench are used, and
+# the further runs its bench has.
+out=${DPC_OUT:-build/dpc}
 files=${SIMULATION_FILES:?run through make dpc-builds, which names the sources}
+top=${SOURCE_DIR:+$SOURCE_DIR/}rtl/utena_spm.sv
+bench=${SOURCE_DIR:+$SOURCE_DIR/}tb/utena_spm_tb.sv
+extra_tests=${EXTRA_TESTS:-}
 status=0
 
 for size in ${DPC_SIZES:-2 8}; do
   folder=$out/$size
   rm -rf "$folder"
   mkdir -p "$folder"
-  sed "s/parameter int DISP_PER_CYCLE = 4/parameter int DISP_PER_CYCLE = $size/" rtl/utena_spm.sv > "$folder/utena_spm.sv"
+  sed "s/parameter int DISP_PER_CYCLE = 4/parameter int DISP_PER_CYCLE = $size/" "$top" > "$folder/utena_spm.sv"
   grep -q "DISP_PER_CYCLE = $size" "$folder/utena_spm.sv" || { echo "DPC $size: no parameter default to change"; exit 1; }
 
   sources=""
   for file in $files; do
-    [ "$file" = rtl/utena_spm.sv ] && file=$folder/utena_spm.sv
+    [ "$file" = "$top" ] && file=$folder/utena_spm.sv
     sources="$sources $file"
   done
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -j 4 --Mdir "$folder/obj" --top-module utena_spm_tb -o bench \
-    $sources tb/utena_spm_tb.sv > "$folder/build.log" 2>&1 \
+    $sources "$bench" > "$folder/build.log" 2>&1 \
     || { tail -n 20 "$folder/build.log"; exit 1; }
 
   # Below DPC 4 the cost array holds a left event for more than four cycles,
@@ -43,6 +48,17 @@ for size in ${DPC_SIZES:-2 8}; do
       continue
     fi
     grep '^FIGURE' "$log" | sed "s/^/DPC $size $test: /"
+  done
+
+  for test in $extra_tests; do
+    log=$folder/$test.log
+    timeout 600 "$folder/obj/bench" +test=$test +dpc=$size +period_ns=0.941 > "$log" 2>&1 || true
+    if ! grep -qx 'BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
+      echo "DPC $size $test: failed, see $log"
+      status=1
+    else
+      echo "DPC $size $test: passed"
+    fi
   done
 
   latency=$(awk '$1 == "FIGURE" && $2 == "latency_cycles" {print $3}' "$folder/latency.log")

@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# Mutants of the STATUS logic, each applied to its own copy of the patched
+# sources, must fail the status run, which the unmutated copy passes. The base
+# RTL under the patched bench is the first of them.
+# Usage: status_mutants.sh SOURCE_DIR OUT_DIR
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+source_dir=$1
+out=$2
+rm -rf "$out"
+mkdir -p "$out"
+
+# $1 name, $2 folder of its sources; prints the first error of a failed run
+status_run() {
+  python3 scripts/eco_design.py design.json "$2" "$out/$1/design.json" || return 2
+  scripts/bench_runs.sh "$out/$1/design.json" "$out/$1/bench" +test=status > "$out/$1/runs.log"
+}
+
+mkdir -p "$out/patched"
+status_run patched "$source_dir"
+code=$?
+[ $code -eq 0 ] || { cat "$out/patched/runs.log"; echo "the patched copy fails the status run"; exit 1; }
+echo "patched copy: status run passes"
+
+mutants=$(ls tests/cases/status_mutant_*.patch 2> /dev/null)
+[ -n "$mutants" ] || { echo "no mutants in tests/cases"; exit 1; }
+
+status=0
+for mutant in base $mutants; do
+  name=$(basename "$mutant" .patch)
+  mkdir -p "$out/$name/src"
+  if [ "$mutant" = base ]; then
+    cp -r rtl "$out/$name/src/"
+    cp -r "$source_dir/tb" "$out/$name/src/"
+  else
+    cp -r "$source_dir/rtl" "$source_dir/tb" "$out/$name/src/"
+    if ! patch -p1 -F 0 -N --no-backup-if-mismatch -d "$out/$name/src" -i "$PWD/$mutant" > "$out/$name/patch.log" 2>&1 \
+       || grep -q 'offset\|fuzz' "$out/$name/patch.log"; then
+      cat "$out/$name/patch.log"
+      echo "$name: does not apply exactly"
+      status=1
+      continue
+    fi
+  fi
+  status_run "$name" "$out/$name/src"
+  code=$?
+  case $code in
+    0) echo "$name: SURVIVED, the status run passes"; status=1 ;;
+    1) echo "$name: killed, $(grep -m 1 '^ERROR' "$out/$name/runs.log" || echo 'run failed')" ;;
+    *) cat "$out/$name/runs.log"; echo "$name: does not build"; status=1 ;;
+  esac
+done
+exit $status
