@@ -8,7 +8,8 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
 eco_patches := $(sort $(wildcard eco/*.patch))
-eco_source_inputs := $(RTL) $(wildcard tb/*.sv tb/cells/*.sv) design.json $(eco_patches) scripts/eco_design.py
+eco_bench_tests := eco/bench_tests.txt
+eco_source_inputs := $(RTL) $(wildcard tb/*.sv tb/cells/*.sv) design.json $(eco_patches) $(eco_bench_tests) scripts/eco_design.py
 eco_source_hash := $(call content_hash,$(eco_source_inputs))
 
 .PHONY: eco-source eco-synth
@@ -26,7 +27,7 @@ $(ECO_DESIGN): $(call stale,$(ECO_DESIGN),$(eco_source_hash))
 	    || { cat $(ECO_DIR)/patch.log; echo "$$patch does not apply"; exit 1; }; \
 	  if grep -q 'offset\|fuzz' $(ECO_DIR)/patch.log; then cat $(ECO_DIR)/patch.log; echo "$$patch applies only with an offset"; exit 1; fi; \
 	done
-	python3 scripts/eco_design.py design.json $(ECO_SRC) $@
+	python3 scripts/eco_design.py design.json $(ECO_SRC) $@ $(eco_bench_tests)
 	echo $(eco_source_hash) > $@.sha256
 
 # Synthesis of the changed sources
@@ -73,3 +74,22 @@ eco-diff-bad: $(ECO_CHANGE)
 	  grep -q 'self-check failed' $(ECO_DIR)/check_$$damage.log || { cat $(ECO_DIR)/check_$$damage.log; exit 1; }; \
 	  grep 'self-check failed' $(ECO_DIR)/check_$$damage.log; \
 	done
+
+# Bench of the changed sources
+# Every run of the copy's design file must pass, the DPC 2 and 8 builds take
+# the new runs too, and each mutant of the new STATUS logic must fail them.
+eco_simulation_files = $(ECO_SRC)/tb/slink_phy_feed_pkg.sv $(ECO_SRC)/tb/cells/ICGx1_ASAP7_75t_L.sv \
+  views/fakeram7_256x256_model.sv views/slink_phy_model.sv \
+  $(filter-out %/slink_phy.sv,$(eco_rtl))
+
+.PHONY: eco-bench eco-dpc-builds eco-status-mutants
+
+eco-bench: $(ECO_DESIGN)
+	scripts/bench_runs.sh $(ECO_DESIGN) $(ECO_DIR)/bench
+
+eco-dpc-builds: $(ECO_DESIGN)
+	SIMULATION_FILES="$(eco_simulation_files)" SOURCE_DIR=$(ECO_SRC) DPC_OUT=$(ECO_DIR)/dpc \
+	  EXTRA_TESTS="$(patsubst +test=%,%,$(shell cat $(eco_bench_tests)))" scripts/dpc_builds.sh
+
+eco-status-mutants: $(ECO_DESIGN)
+	scripts/status_mutants.sh $(ECO_SRC) $(ECO_DIR)/mutants
