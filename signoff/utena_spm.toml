@@ -1,4 +1,5 @@
-include = ["signoff/utena_spm.limits.toml", "signoff/bumps.toml", "signoff/utena_spm_common.toml"]
+include = ["signoff/utena_spm.limits.toml", "signoff/bumps.toml", "signoff/utena_spm_common.toml",
+  "signoff/utena_spm_base_layout.toml"]
 
 # Targets of release 1.2
 # Standard cells without taps and fill, their area, setup at SS, hold at FF in

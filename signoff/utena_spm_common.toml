@@ -1,11 +1,4 @@
-# Views, modes and schemes of the block, shared by the main run and the drop run
-
-design = "design.json"
-
-[files]
-synth = "build/synth/utena_spm.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+# Views, modes and schemes of the block, shared by every run of either layout
 
 # Modes
 

@@ -1,4 +1,5 @@
-include = ["signoff/utena_spm.limits.toml", "signoff/bumps.toml", "signoff/utena_spm_common.toml"]
+include = ["signoff/utena_spm.limits.toml", "signoff/bumps.toml", "signoff/utena_spm_common.toml",
+  "signoff/utena_spm_base_layout.toml"]
 
 # Drop at the specification's condition
 # The specification's drop budget takes each SRAM at 3 mW, accessed every
