@@ -7,11 +7,23 @@ export FLOW_HOME
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC := constraints/utena_spm_func.sdc
-SIGNOFF_CONFIG := signoff/utena_spm.toml
 
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+# Layout under check
+# The project's checks take the layout, its sign-off runs, its design file
+# and its sources from these, and write under CHECK_DIR. The base is the
+# default; make signoff runs the checks again with the ECO's (eco_checks).
 LAYOUT_DIR ?= $(BUILD)/layout
+SIGNOFF_CONFIG ?= signoff/utena_spm.toml
+DROP_CONFIG ?= signoff/utena_spm_drop.toml
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+DROP_OUT ?= $(BUILD)/signoff/drop
+DESIGN_FILE ?= design.json
+RTL_DIR ?= rtl
+TB_DIR ?= tb
+CHECK_DIR ?= $(BUILD)
 PLACED_NETLIST := $(LAYOUT_DIR)/4_place.v
 PLACED_DEF := $(LAYOUT_DIR)/4_place.def
 
@@ -24,6 +36,11 @@ include tools/tools.mk
 content_hash = $(firstword $(shell { echo '$(TOOL_VERSIONS)'; sha256sum $(1) 2>/dev/null; } | sha256sum))
 stale = $(if $(and $(wildcard $(1)),$(filter $(2),$(file < $(1).sha256))),,FORCE)
 
+# Files that a check reads
+# A check never rebuilds a layout or reruns sign-off, so that it reads what
+# sign-off judged, and a missing file fails it.
+need = @for file in $(1); do [ -f $$file ] || { echo "$@: $$file is missing"; exit 1; }; done
+
 include flow/layout.mk
 include flow/census.mk
 include flow/handoff.mk
@@ -32,7 +49,8 @@ include scripts/phy_ports.mk
 include scripts/estimate.mk
 include flow/metal_eco.mk
 
-.PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth bench phy-views phy-ports signoff release FORCE
+.PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth \
+  bench eco-bench phy-views phy-ports layout-checks handoff signoff release FORCE
 .DEFAULT_GOAL := all
 
 all: synth
@@ -72,26 +90,32 @@ model-check:
 # Sources of the project's own simulations
 # The PHY stub gives way to the PHY model, and the kit's clock gate to its
 # function, since these runs take no cells from the libraries.
-simulation_files := tb/slink_phy_feed_pkg.sv tb/cells/ICGx1_ASAP7_75t_L.sv \
+simulation_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))')
+simulation_files = $(TB_DIR)/slink_phy_feed_pkg.sv $(TB_DIR)/cells/ICGx1_ASAP7_75t_L.sv \
   views/fakeram7_256x256_model.sv views/slink_phy_model.sv \
-  $(filter-out rtl/slink_phy.sv,$(RTL))
+  $(filter-out $(RTL_DIR)/slink_phy.sv,$(simulation_rtl))
 
 # Four-state run: no control output is unknown after each reset
+four_state_dir = $(CHECK_DIR)/four_state
+
 four-state:
-	mkdir -p $(BUILD)/four_state
-	printf '%s\n' $(simulation_files) tb/four_state_tb.sv > $(BUILD)/four_state/files.f
-	$(call four_state,$(BUILD)/four_state/files.f,$(BUILD)/four_state/run.log)
-	tail -n 1 $(BUILD)/four_state/run.log
+	rm -rf $(four_state_dir)
+	mkdir -p $(four_state_dir)
+	printf '%s\n' $(simulation_files) $(TB_DIR)/four_state_tb.sv > $(four_state_dir)/files.f
+	$(call four_state,$(four_state_dir)/files.f,$(four_state_dir)/run.log)
+	tail -n 1 $(four_state_dir)/run.log
 
 # Latency and rate of builds at DISP_PER_CYCLE 2 and 8
 dpc-builds:
-	SIMULATION_FILES="$(simulation_files)" scripts/dpc_builds.sh
+	SIMULATION_FILES="$(simulation_files)" DPC_DIR=$(CHECK_DIR)/dpc DPC_TOP=$(RTL_DIR)/utena_spm.sv \
+	  DPC_BENCH=$(TB_DIR)/utena_spm_tb.sv scripts/dpc_builds.sh
 
 # PHY keep-outs on the routed layout
 # The check must first reject the bad case before its verdict counts.
-check-keepouts: $(LAYOUT_DIR)/6_final.def
+check-keepouts:
+	$(call need,$(LAYOUT_DIR)/6_final.def)
 	! python3 scripts/check_keepouts.py tests/cases/keepout_bad.def > /dev/null
-	python3 scripts/check_keepouts.py $<
+	python3 scripts/check_keepouts.py $(LAYOUT_DIR)/6_final.def
 
 # Bump feed points of the power grid, from the final layout
 bumps: $(LAYOUT_DIR)/6_final.def
@@ -107,14 +131,16 @@ early-synth: $(SYNTH_NETLIST)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/bench
 
+# The patched copy's bench, with its own design file and netlist
+eco-bench:
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco_bench
+
 # Static drop at the PHY supply pins, from the drop run's files
 # The check must first reject a damaged copy of those files.
-SIGNOFF_OUT := $(BUILD)/signoff/full
-DROP_CONFIG := signoff/utena_spm_drop.toml
-DROP_OUT := $(BUILD)/signoff/drop
-phy_ir_dir := $(BUILD)/phy_ir
+phy_ir_dir = $(CHECK_DIR)/phy_ir
 
 phy-ir:
+	$(call need,$(LAYOUT_DIR)/6_final.def)
 	@rm -rf $(phy_ir_dir)
 	@mkdir -p $(phy_ir_dir)
 	@python3 scripts/phy_ir.py damage $(DROP_OUT) $(phy_ir_dir)/damaged
@@ -132,18 +158,51 @@ phy-views:
 	mkdir -p $(BUILD)/phy_views
 	python3 scripts/make_phy_views.py $(BUILD)/phy_views
 
-# The whole sign-off: the layout to GDS, the command itself, the drop with
-# each SRAM at the specification's 3 mW in a run of its own (with the bench
-# and placement, whose figures the locked goals need), then the
-# project's own checks of what the command does not measure. The release run
-# is the same with the release bars, under which nothing may be open. The
-# drop run takes no release bars, since sign-off refuses them on a run of
-# chosen checks.
+# ECO layout and its runs
+# Every sign-off run empties its folder first, so each has one of its own.
+# The timing run is made by the ECO stage on its first routed layout.
+ECO_LAYOUT_DIR := $(ECO_DIR)/layout
+ECO_CONFIG := signoff/utena_spm_eco.toml
+ECO_DROP_CONFIG := signoff/utena_spm_eco_drop.toml
+ECO_TIMING_OUT := $(BUILD)/signoff/eco_timing
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
+ECO_DROP_OUT := $(BUILD)/signoff/eco_drop
+
+# The ECO's checks simulate the patched copy. The census takes its hold
+# buffers by stage from the base, whose stages the ECO layout keeps.
+eco_checks = LAYOUT_DIR=$(ECO_LAYOUT_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG) DROP_CONFIG=$(ECO_DROP_CONFIG) \
+  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) DROP_OUT=$(ECO_DROP_OUT) DESIGN_FILE=$(ECO_DESIGN) \
+  RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb CHECK_DIR=$(ECO_DIR) CENSUS_STAGES=$(BUILD)/layout
+
+# The project's own checks of what sign-off does not measure, on one layout
+layout-checks:
+	$(MAKE) check-keepouts metrics census sram-power sram-gates scan-shift phy-ir phy-ports four-state dpc-builds handoff-views
+
+# The release's hand-off views are the ECO layout's
+handoff:
+	$(MAKE) handoff-views $(eco_checks)
+
+# The whole sign-off
+# The base is built to GDS and signed off, then its drop run with each SRAM
+# at the specification's 3 mW (with the bench and placement, whose figures
+# the locked goals need). The ECO layout follows with the same two runs.
+# Then the project's checks run on each layout. The release run adds the
+# release bars to the main runs, under which nothing may be open. The drop
+# runs take no release bars, since sign-off refuses them on a run of chosen
+# checks.
+drop_checks := --only lock,bench,placement,power,ir,goals
+
 signoff:
 	$(MAKE) synth finish gds bumps phy-views
 	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	signoff run $(DROP_CONFIG) --only lock,bench,placement,power,ir,goals -j 12 --out $(DROP_OUT)
-	$(MAKE) check-keepouts metrics sram-power sram-gates scan-shift phy-ir phy-ports four-state dpc-builds handoff
+	signoff run $(DROP_CONFIG) $(drop_checks) -j 12 --out $(DROP_OUT)
+
+	$(MAKE) eco-layout
+	signoff run $(ECO_CONFIG) -j 12 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run $(ECO_DROP_CONFIG) $(drop_checks) -j 12 --out $(ECO_DROP_OUT)
+
+	$(MAKE) layout-checks
+	$(MAKE) layout-checks $(eco_checks)
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -154,6 +213,8 @@ ci:
 	$(MAKE) model-check
 	$(MAKE) synth
 	$(MAKE) bench
+	$(MAKE) eco-source eco-synth
+	$(MAKE) eco-bench
 	$(MAKE) dpc-builds
 	$(MAKE) four-state
 	$(MAKE) sram-gates

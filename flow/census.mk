@@ -1,13 +1,19 @@
 # Standard cells of the routed block by cause
 # The add-up check must first fail on a damaged copy, with each miss that the
 # damage was made to show, before the census of the real block counts.
-census_stages := $(addprefix $(LAYOUT_DIR)/,4_place.odb 5_cts.odb 5_1_global_route.odb 5_3_eco.odb 6_final.odb)
+# The hold buffers are taken by stage from CENSUS_STAGES, the layout's own
+# stages unless an ECO layout names the base's.
+CENSUS_STAGES ?= $(LAYOUT_DIR)
+census_inputs = $(addprefix $(CENSUS_STAGES)/,4_place.odb 5_cts.odb 5_1_global_route.odb 5_3_eco.odb) \
+  $(addprefix $(LAYOUT_DIR)/6_final.,odb spef)
+census_env = $(layout_env) CENSUS_STAGES=$(CENSUS_STAGES)
 
 .PHONY: census
-census: $(census_stages)
+census:
+	$(call need,$(census_inputs))
 	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
 	@rm -f $(LAYOUT_DIR)/reports/census_bad.rpt $(LAYOUT_DIR)/reports/census.rpt
-	@if $(layout_env) CENSUS_DAMAGE=tests/cases/census_damage.tcl CENSUS_REPORT=$(LAYOUT_DIR)/reports/census_bad.rpt \
+	@if $(census_env) CENSUS_DAMAGE=tests/cases/census_damage.tcl CENSUS_REPORT=$(LAYOUT_DIR)/reports/census_bad.rpt \
 	  $(PNR) $(PNR_FLAGS) flow/census.tcl > $(LAYOUT_DIR)/logs/census_bad.log 2>&1; then \
 	  echo "census passed the damaged copy"; exit 1; fi
 	@while read -r miss; do \
@@ -15,5 +21,5 @@ census: $(census_stages)
 	    || { echo "census missed in the damaged copy: $$miss"; tail -n 5 $(LAYOUT_DIR)/logs/census_bad.log; exit 1; }; \
 	done < tests/cases/census_bad.misses
 	@echo "census rejects the damaged copy"
-	@$(layout_env) $(PNR) $(PNR_FLAGS) flow/census.tcl > $(LAYOUT_DIR)/logs/census.log 2>&1; \
+	@$(census_env) $(PNR) $(PNR_FLAGS) flow/census.tcl > $(LAYOUT_DIR)/logs/census.log 2>&1; \
 	  status=$$?; cat $(LAYOUT_DIR)/reports/census.rpt 2>/dev/null || tail -n 20 $(LAYOUT_DIR)/logs/census.log; exit $$status

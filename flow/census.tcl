@@ -9,8 +9,9 @@ set_thread_count $threads
 # and cleared again before the final one is opened.
 set hold_stages {placement 4_place.odb tree 5_cts.odb global_route 5_1_global_route.odb eco 5_3_eco.odb}
 set hold_stage {}
+set stages_dir $::env(CENSUS_STAGES)
 foreach {stage database} $hold_stages {
-  read_db $layout_dir/$database
+  read_db $stages_dir/$database
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[regexp $::hold_buffer_name $name] && ![dict exists $hold_stage $name]} {

@@ -1,6 +1,6 @@
 # Hand-off views of the routed block, included by the top Makefile
 
-HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_DIR ?= $(CHECK_DIR)/handoff
 HANDOFF_SDC ?= constraints/utena_spm_views.sdc
 handoff_corners := ss tt ff
 handoff_sources = $(addprefix $(LAYOUT_DIR)/6_final.,odb def v gds) $(SIGNOFF_OUT)/parasitics/SS.spef
@@ -21,15 +21,13 @@ handoff_check = python3 scripts/check_handoff.py --session "$(PNR) $(PNR_FLAGS)"
   --driver-library '$(handoff_driver_library)' --budgets $(4) \
   --signoff-timing $(handoff_signoff_timing) --covered $(handoff_covered) > $(HANDOFF_DIR)/logs/$(1).log
 
-.PHONY: handoff
+.PHONY: handoff-views
 
-# The views are taken from the final layout as it stands. The layout is not
-# rebuilt here, so that they come from the run that was checked, and a
-# layout that changes under the run fails it.
-handoff:
-	@for file in $(handoff_sources); do \
-	  [ -f $$file ] || { echo "handoff: $$file is missing, make finish gds and sign-off first"; exit 1; }; \
-	done
+# The views are taken from the final layout as it stands, so that they come
+# from the run that was checked, and a layout that changes under the run
+# fails it.
+handoff-views:
+	$(call need,$(handoff_sources))
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR)/logs
 	@sha256sum $(handoff_sources) > $(HANDOFF_DIR)/logs/sources.sha256

@@ -176,7 +176,8 @@ routed-picture: $(LAYOUT_DIR)/6_final.odb
 # The check must first fail on a damaged copy, with each miss that the damage
 # was made to show, before its verdict on the real block counts.
 .PHONY: metrics
-metrics: $(LAYOUT_DIR)/6_final.odb
+metrics:
+	$(call need,$(addprefix $(LAYOUT_DIR)/6_final.,odb spef))
 	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
 	@rm -f $(LAYOUT_DIR)/reports/metrics_bad.rpt $(LAYOUT_DIR)/reports/metrics.rpt
 	@if $(layout_env) METRICS_DAMAGE=tests/cases/metrics_damage.tcl METRICS_REPORT=$(LAYOUT_DIR)/reports/metrics_bad.rpt \

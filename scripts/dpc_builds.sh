@@ -6,7 +6,9 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # The simulation sources, PHY and SRAM models included, come from the Makefile
-out=build/dpc
+out=${DPC_DIR:-build/dpc}
+top=${DPC_TOP:-rtl/utena_spm.sv}
+bench=${DPC_BENCH:-tb/utena_spm_tb.sv}
 files=${SIMULATION_FILES:?run through make dpc-builds, which names the sources}
 status=0
 
@@ -14,17 +16,17 @@ for size in ${DPC_SIZES:-2 8}; do
   folder=$out/$size
   rm -rf "$folder"
   mkdir -p "$folder"
-  sed "s/parameter int DISP_PER_CYCLE = 4/parameter int DISP_PER_CYCLE = $size/" rtl/utena_spm.sv > "$folder/utena_spm.sv"
+  sed "s/parameter int DISP_PER_CYCLE = 4/parameter int DISP_PER_CYCLE = $size/" "$top" > "$folder/utena_spm.sv"
   grep -q "DISP_PER_CYCLE = $size" "$folder/utena_spm.sv" || { echo "DPC $size: no parameter default to change"; exit 1; }
 
   sources=""
   for file in $files; do
-    [ "$file" = rtl/utena_spm.sv ] && file=$folder/utena_spm.sv
+    [ "$file" = "$top" ] && file=$folder/utena_spm.sv
     sources="$sources $file"
   done
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -j 4 --Mdir "$folder/obj" --top-module utena_spm_tb -o bench \
-    $sources tb/utena_spm_tb.sv > "$folder/build.log" 2>&1 \
+    $sources "$bench" > "$folder/build.log" 2>&1 \
     || { tail -n 20 "$folder/build.log"; exit 1; }
 
   # Below DPC 4 the cost array holds a left event for more than four cycles,

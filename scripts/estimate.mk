@@ -1,8 +1,8 @@
 # SRAM power with gated macro clocks, included by the top Makefile
 
-ESTIMATE_DIR := $(BUILD)/estimate
+ESTIMATE_DIR = $(CHECK_DIR)/estimate
 SRAM_BASELINE ?= runs/r31_sram_power.json
-SRAM_POWER_SIGNOFF ?= $(BUILD)/signoff/full
+SRAM_POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 sram_power_bad := tests/cases/sram_power_bad
 
 .PHONY: sram-estimate sram-power
@@ -12,8 +12,8 @@ sram_power_bad := tests/cases/sram_power_bad
 sram-estimate:
 	@rm -rf $(ESTIMATE_DIR)
 	@mkdir -p $(ESTIMATE_DIR)
-	@printf '%s\n' $(simulation_files) tb/utena_spm_tb.sv scripts/sram_access.sv > $(ESTIMATE_DIR)/files.f
-	@python3 scripts/sram_power.py plusargs $(SIGNOFF_CONFIG) design.json > $(ESTIMATE_DIR)/plusargs.txt
+	@printf '%s\n' $(simulation_files) $(TB_DIR)/utena_spm_tb.sv scripts/sram_access.sv > $(ESTIMATE_DIR)/files.f
+	@python3 scripts/sram_power.py plusargs $(SIGNOFF_CONFIG) $(DESIGN_FILE) > $(ESTIMATE_DIR)/plusargs.txt
 	@echo "workload run: $$(cat $(ESTIMATE_DIR)/plusargs.txt)"
 
 	@start=$$(date +%s%N); \
@@ -43,20 +43,20 @@ sram-power: sram-estimate
 # The checker bound into each wrapper fails a run on a macro edge without an
 # access, or an access without exactly one edge. It must first fail a copy
 # whose gate is held open by its test enable.
-GATES_DIR := $(BUILD)/sram_gates
+GATES_DIR = $(CHECK_DIR)/sram_gates
 sram_gate_checker := tests/cases/review_sram_gate.sv
-sram_gate_runs = python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'
+sram_gate_runs = python3 -c 'import json; print("\n".join(json.load(open("$(DESIGN_FILE)"))["bench"]["plusargs"]))'
 
 .PHONY: sram-gates
 
 sram-gates:
 	@rm -rf $(GATES_DIR)
 	@mkdir -p $(GATES_DIR)/open $(GATES_DIR)/rtl
-	@sed "s/\.test_enable *(1'b0)/.test_enable (1'b1)/" rtl/surface_sram.sv > $(GATES_DIR)/open/surface_sram.sv
+	@sed "s/\.test_enable *(1'b0)/.test_enable (1'b1)/" $(RTL_DIR)/surface_sram.sv > $(GATES_DIR)/open/surface_sram.sv
 	@grep -q "test_enable (1'b1)" $(GATES_DIR)/open/surface_sram.sv || { echo "sram_gates: no test enable to hold open"; exit 1; }
-	@printf '%s\n' $(patsubst rtl/surface_sram.sv,$(GATES_DIR)/open/surface_sram.sv,$(simulation_files)) \
-	  $(sram_gate_checker) tb/utena_spm_tb.sv > $(GATES_DIR)/open/files.f
-	@printf '%s\n' $(simulation_files) $(sram_gate_checker) tb/utena_spm_tb.sv > $(GATES_DIR)/rtl/files.f
+	@printf '%s\n' $(patsubst $(RTL_DIR)/surface_sram.sv,$(GATES_DIR)/open/surface_sram.sv,$(simulation_files)) \
+	  $(sram_gate_checker) $(TB_DIR)/utena_spm_tb.sv > $(GATES_DIR)/open/files.f
+	@printf '%s\n' $(simulation_files) $(sram_gate_checker) $(TB_DIR)/utena_spm_tb.sv > $(GATES_DIR)/rtl/files.f
 	@if $(call workload_run,$(GATES_DIR)/open/files.f,+test=workload +period_ns=0.941,$(GATES_DIR)/open/run.log); then \
 	  echo "sram_gates: the bench passed with every gate held open"; echo 'SRAM GATES FAIL'; exit 1; fi
 	@grep -q 'macro clock edges at a core edge with access 0' $(GATES_DIR)/open/run.log \

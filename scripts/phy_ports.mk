@@ -1,7 +1,6 @@
 # PHY port slacks from sign-off's timing, included by the top Makefile
 
-PHY_PORTS_DIR := $(BUILD)/phy_ports
-phy_ports_signoff := $(BUILD)/signoff/full
+PHY_PORTS_DIR = $(CHECK_DIR)/phy_ports
 phy_ports_bad := tests/cases/phy_ports_bad
 
 .PHONY: phy-ports
@@ -20,5 +19,5 @@ phy-ports:
 	       echo 'PHY PORTS FAIL'; exit 1; }
 	@echo "phy_ports rejects the bad case with its $$(wc -l < $(phy_ports_bad).misses) misses"
 
-	@python3 scripts/phy_ports.py $(phy_ports_signoff) signoff/pending > $(PHY_PORTS_DIR)/phy_ports.rpt; \
+	@python3 scripts/phy_ports.py $(SIGNOFF_OUT) signoff/pending > $(PHY_PORTS_DIR)/phy_ports.rpt; \
 	  status=$$?; cat $(PHY_PORTS_DIR)/phy_ports.rpt; exit $$status

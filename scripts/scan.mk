@@ -1,9 +1,9 @@
 # Scan shift of the routed netlist, included by the top Makefile
 
-SCAN_DIR := $(BUILD)/scan
-scan_netlist := $(LAYOUT_DIR)/6_final.v
+SCAN_DIR = $(CHECK_DIR)/scan
+scan_netlist = $(LAYOUT_DIR)/6_final.v
 scan_cell_models = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
-scan_sources := tb/slink_phy_feed_pkg.sv views/fakeram7_256x256_model.sv views/slink_phy_model.sv
+scan_sources = $(TB_DIR)/slink_phy_feed_pkg.sv views/fakeram7_256x256_model.sv views/slink_phy_model.sv
 scan_verdict = if [ $$status -eq 0 ] && tail -n 1 $(1) | grep -qx 'SCAN SHIFT PASS'; then \
   echo 'SCAN SHIFT PASS'; else echo 'SCAN SHIFT FAIL'; exit 1; fi
 
@@ -14,7 +14,8 @@ scan_verdict = if [ $$status -eq 0 ] && tail -n 1 $(1) | grep -qx 'SCAN SHIFT PA
 # a layout run that rewrites it cannot change it between trace and run.
 # The check must fail on the damaged copy, on exactly the chains it broke,
 # before its verdict on the real netlist counts.
-scan-shift: $(scan_netlist)
+scan-shift:
+	$(call need,$(scan_netlist))
 	@test -n '$(scan_cell_models)' || { echo "no cell models under $(FLOW_HOME)"; echo 'SCAN SHIFT FAIL'; exit 1; }
 	@rm -rf $(SCAN_DIR)
 	@mkdir -p $(SCAN_DIR)/cells $(SCAN_DIR)/damaged $(SCAN_DIR)/final
@@ -31,7 +32,7 @@ scan-shift: $(scan_netlist)
 	  python3 scripts/scan_chains.py trace $(SCAN_DIR)/$$run/netlist.v $(SCAN_DIR)/$$run \
 	    > $(SCAN_DIR)/$$run/trace.log || { cat $(SCAN_DIR)/$$run/trace.log; echo 'SCAN SHIFT FAIL'; exit 1; }; \
 	  { ls $(SCAN_DIR)/cells/*.v; \
-	    printf '%s\n' $(scan_sources) $(SCAN_DIR)/$$run/netlist.v tb/scan_shift_tb.sv; } > $(SCAN_DIR)/$$run/files.f; \
+	    printf '%s\n' $(scan_sources) $(SCAN_DIR)/$$run/netlist.v $(TB_DIR)/scan_shift_tb.sv; } > $(SCAN_DIR)/$$run/files.f; \
 	done
 
 	@if $(call scan_shift,$(SCAN_DIR)/damaged/files.f,$(SCAN_DIR)/damaged,$(SCAN_DIR)/damaged/run.log); then \
