@@ -48,6 +48,7 @@ include scripts/scan.mk
 include scripts/phy_ports.mk
 include scripts/estimate.mk
 include flow/metal_eco.mk
+include scripts/layer_compare.mk
 
 .PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth \
   bench eco-bench phy-views phy-ports layout-checks handoff signoff release FORCE
@@ -186,10 +187,10 @@ handoff:
 # The base is built to GDS and signed off, then its drop run with each SRAM
 # at the specification's 3 mW (with the bench and placement, whose figures
 # the locked goals need). The ECO layout follows with the same two runs.
-# Then the project's checks run on each layout. The release run adds the
-# release bars to the main runs, under which nothing may be open. The drop
-# runs take no release bars, since sign-off refuses them on a run of chosen
-# checks.
+# Then the project's checks run on each layout, and the two GDS are compared
+# layer by layer. The release run adds the release bars to the main runs,
+# under which nothing may be open. The drop runs take no release bars, since
+# sign-off refuses them on a run of chosen checks.
 drop_checks := --only lock,bench,placement,power,ir,goals
 
 signoff:
@@ -203,6 +204,7 @@ signoff:
 
 	$(MAKE) layout-checks
 	$(MAKE) layout-checks $(eco_checks)
+	$(MAKE) layer-compare
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
