@@ -114,7 +114,9 @@ mutants and coverage under sign-off (`signoff run signoff/utena_spm.toml
 --only lock,design,bench,mutants,coverage`), the flow through placement, the floorplan and
 scan check, the equivalence proof of the placed netlist against the RTL, and
 the early sign-off on the placed DEF, the builds at DPC 2 and 8, the
-four-state run and the SRAM gate checker on every bench run. It took 8
+four-state run and the SRAM gate checker on every bench run. The ECO's
+patched copy of the sources is synthesized too, and its testbench is run
+under sign-off with `signoff/utena_spm_eco.toml`. It took 8
 minutes on 15 cores for commit 4ce239e.
 
 | target | what it does |
@@ -124,6 +126,7 @@ minutes on 15 cores for commit 4ce239e.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | proves the last netlist equal to the RTL |
 | `make bench` | the testbench and mutants under sign-off |
+| `make eco-bench` | the patched copy's testbench under sign-off, after `make eco-source eco-synth` |
 | `make early` | early sign-off on the placed DEF |
 | `make dpc-builds` | latency and rate of builds at DPC 2 and 8 |
 | `make four-state` | four-state run of the resets |
@@ -138,12 +141,23 @@ minutes on 15 cores for commit 4ce239e.
 | `make census` | the routed cells by cause, and the hold buffers by stage and pin |
 | `make phy-ports` | worst setup and hold of each PHY pin group at SS and FF, from the whole sign-off run's files |
 | `make phy-views` | the PHY views written again, which sign-off compares with the committed ones |
-| `make handoff` | the block's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS and the PHY views in `build/handoff/` |
-| `make signoff` | the whole sign-off on a rebuilt GDS, the drop run (`signoff/utena_spm_drop.toml`), then the project's own checks |
+| `make handoff-views` | the block's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS and the PHY views in `build/handoff/`, read back |
+| `make handoff` | the hand-off views of the ECO layout, in `build/eco/handoff/` |
+| `make layout-checks` | the project's checks of one layout: keep-outs, metrics, census, SRAM power and gates, scan shift, PHY drop and ports, four-state, DPC builds and the hand-off views |
+| `make layer-compare` | the base and ECO GDS compared layer by layer, with M8, M9, V7, V8 and every supply shape held unchanged |
+| `make signoff` | the base to GDS with its sign-off and drop run, the ECO layout with its own two runs, the layout checks on each layout, then `make layer-compare` |
 | `make release` | `make signoff` with the release bars, under which nothing may be open |
 | `make doc-pictures`, `make routed-picture` | the pictures in `doc/images/` |
 
 Stages are redone when the content of their inputs changes, not their dates.
+
+The layout checks read the layout in `LAYOUT_DIR`, the sign-off runs in
+`SIGNOFF_OUT` and `DROP_OUT` and the sources named by `DESIGN_FILE`, `RTL_DIR`
+and `TB_DIR`, and write their reports under `CHECK_DIR`. The defaults are the
+base's. For its second pass, `make signoff` gives them the ECO layout in
+`build/eco/layout/`, its runs in `build/signoff/eco/` and
+`build/signoff/eco_drop/`, and the patched sources in `build/eco/src/`. The
+checks never rebuild a layout, and a missing file fails them.
 
 The installed `signoff` command is the project's sign-off, and only its
 SIGNOFF PASS counts as signed off. Open items stand in `signoff/pending`. The
