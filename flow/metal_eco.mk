@@ -88,7 +88,8 @@ eco-bench: $(ECO_DESIGN)
 	scripts/bench_runs.sh $(ECO_DESIGN) $(ECO_DIR)/bench
 
 eco-dpc-builds: $(ECO_DESIGN)
-	SIMULATION_FILES="$(eco_simulation_files)" SOURCE_DIR=$(ECO_SRC) DPC_OUT=$(ECO_DIR)/dpc \
+	SIMULATION_FILES="$(eco_simulation_files)" DPC_DIR=$(ECO_DIR)/dpc \
+	  DPC_TOP=$(ECO_SRC)/rtl/utena_spm.sv DPC_BENCH=$(ECO_SRC)/tb/utena_spm_tb.sv \
 	  EXTRA_TESTS="$(patsubst +test=%,%,$(shell cat $(eco_bench_tests)))" scripts/dpc_builds.sh
 
 eco-status-mutants: $(ECO_DESIGN)

@@ -6,12 +6,12 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 # The simulation sources, PHY and SRAM models included, come from the Makefile.
-# A patched copy names its own folder, whose top level and bench are used, and
-# the further runs its bench has.
-out=${DPC_OUT:-build/dpc}
+# A patched copy names its own top level and bench, and the further runs its
+# bench has.
+out=${DPC_DIR:-build/dpc}
+top=${DPC_TOP:-rtl/utena_spm.sv}
+bench=${DPC_BENCH:-tb/utena_spm_tb.sv}
 files=${SIMULATION_FILES:?run through make dpc-builds, which names the sources}
-top=${SOURCE_DIR:+$SOURCE_DIR/}rtl/utena_spm.sv
-bench=${SOURCE_DIR:+$SOURCE_DIR/}tb/utena_spm_tb.sv
 extra_tests=${EXTRA_TESTS:-}
 status=0
 
