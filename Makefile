@@ -51,7 +51,7 @@ include flow/metal_eco.mk
 include scripts/layer_compare.mk
 
 .PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth \
-  bench eco-bench phy-views phy-ports layout-checks handoff signoff release FORCE
+  bench eco-signoff-bench phy-views phy-ports layout-checks handoff signoff release FORCE
 .DEFAULT_GOAL := all
 
 all: synth
@@ -132,8 +132,8 @@ early-synth: $(SYNTH_NETLIST)
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/bench
 
-# The patched copy's bench, with its own design file and netlist
-eco-bench:
+# Sign-off's bench checks on the patched copy, with its own design file
+eco-signoff-bench:
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco_bench
 
 # Static drop at the PHY supply pins, from the drop run's files
@@ -216,7 +216,7 @@ ci:
 	$(MAKE) synth
 	$(MAKE) bench
 	$(MAKE) eco-source eco-synth
-	$(MAKE) eco-bench
+	$(MAKE) eco-signoff-bench
 	$(MAKE) dpc-builds
 	$(MAKE) four-state
 	$(MAKE) sram-gates

@@ -126,7 +126,8 @@ minutes on 15 cores for commit 4ce239e.
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make equiv` | proves the last netlist equal to the RTL |
 | `make bench` | the testbench and mutants under sign-off |
-| `make eco-bench` | the patched copy's testbench under sign-off, after `make eco-source eco-synth` |
+| `make eco-signoff-bench` | the patched copy's testbench under sign-off, after `make eco-source eco-synth` |
+| `make eco-bench` | every bench run of the patched copy in the simulator |
 | `make early` | early sign-off on the placed DEF |
 | `make dpc-builds` | latency and rate of builds at DPC 2 and 8 |
 | `make four-state` | four-state run of the resets |
