@@ -162,10 +162,7 @@ phy-views:
 # ECO layout and its runs
 # Every sign-off run empties its folder first, so each has one of its own.
 # The timing run is made by the ECO stage on its first routed layout.
-ECO_LAYOUT_DIR := $(ECO_DIR)/layout
-ECO_CONFIG := signoff/utena_spm_eco.toml
 ECO_DROP_CONFIG := signoff/utena_spm_eco_drop.toml
-ECO_TIMING_OUT := $(BUILD)/signoff/eco_timing
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
 ECO_DROP_OUT := $(BUILD)/signoff/eco_drop
 

@@ -1,15 +1,5 @@
 # Views, modes and schemes of the block, shared by every run of either layout
 
-# Modes
-
-[[mode]]
-name = "func"
-sdc = ["constraints/utena_spm_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/utena_spm_shift.sdc"]
-
 # Macros
 
 [[macro]]

@@ -7,7 +7,13 @@ synth = "build/eco/synth/utena_spm.v"
 def = "build/eco/layout/6_final.def"
 gds = "build/eco/layout/6_final.gds"
 
-# ECO-only crossings
-# The new snapshot bit is u_registers/core_snapshot[27] in the patched netlist,
-# which the common qualified entry names. A spare flop that keeps its own name
-# in the ECO layout needs a [[crossing]] entry of its own here.
+# Modes
+# The change's constraints name its spare flops, so they follow each mode's own.
+
+[[mode]]
+name = "func"
+sdc = ["constraints/utena_spm_func.sdc", "constraints/utena_spm_eco.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/utena_spm_shift.sdc", "constraints/utena_spm_eco.sdc"]
