@@ -498,3 +498,141 @@ macro edge, where the ungated one had 75,190 to 881,928 a run.
        copy whose gates are held open. On a layout, ``make sram-power`` and
        the SRAM clock gate check of ``make metrics`` cover it as well.
      - ``make sram-gates`` (SRAM GATES PASS, with the open copy failed)
+
+Review of the release 1.3 STATUS bits
+-------------------------------------
+
+Release 1.3 splits ``STATUS`` bit 2 in two (``eco/rtl.patch``). Bit 2
+(``ready``) is 1 once the clear after the core reset has ended and the
+settings are loaded, and bit 3 (``holding``) is 1 while ready and the merge
+holds pops under the 126-cycle rule. ``slot_scheduler`` registers
+``engine_ready`` from the terms of ``engine_run`` without ``order_span``, and
+``ring_registers`` takes ``{engine_ready & ~engine_run, engine_ready}`` into
+the same snapshot as the rest of ``STATUS``. The cases below were worked on
+the patched copy of ``make eco-source``.
+
+Besides the copy's own runs, ``make eco-status-check`` binds
+``tests/cases/review_status_check.sv`` into all 13 runs of the copy's bench.
+It checks in every core cycle that ``engine_run`` implies ``engine_ready``
+and that ``engine_ready`` follows its definition, that ``core_snapshot``
+holds still while the acknowledge is high, that bit 2 without bit 3 equals
+the old bit 2 in every snapshot, and that every ring load equals the core's
+snapshot. It also counts the cases below. All 13 runs pass with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - case checked
+     - severity
+     - outcome and fix
+     - covered by
+   * - 41
+     - A snapshot in the cycle a hold starts or ends. ``engine_run`` and
+       ``engine_ready`` load at the same edge from the same clear and
+       settings terms, and both reset to 0, so ``engine_run`` implies
+       ``engine_ready`` in every cycle. A take in the last cycle before
+       ``engine_run`` falls captures ready without holding, and one in the
+       next cycle captures both.
+     - none
+     - Bit 3 is never 1 without bit 2, and bit 2 without bit 3 equals
+       ``engine_run``, the old bit 2, in every cycle. The time run has 4
+       holds and the status run 1, and one take of the time run fell in the
+       last cycle before a hold ended.
+     - ``make eco-status-check``; the status run
+   * - 42
+     - A core reset alone. No snapshot is taken while ``rst`` is high, so
+       the ring keeps the last one (0x07 when running, 0x0F in a hold, with
+       both links up). The acknowledge can't rise in reset, so the waiting
+       request is taken in the first cycle after it, while both registers
+       still hold their reset 0.
+     - none
+     - The stale value lasts for the reset and one handshake after it, as
+       the interface allows. The first snapshot after every core reset,
+       power-on included, read ready and holding as 0 (3 in the status run,
+       3 in the core_reset run), and ready returned only after the
+       240-cycle clear.
+     - ``make eco-status-check``; the status and core_reset runs
+   * - 43
+     - A ring reset during a snapshot handshake. Bits 27 and 26 load into
+       ``core_snapshot`` in one core edge and into ``ring_snapshot`` with the
+       other 26 bits in one ring edge. The reset clears ``ring_snapshot`` and
+       the request at once. The stale acknowledge finds the request low at
+       the first ring edge after the reset, and the core's acknowledge falls
+       within about four core cycles.
+     - none
+     - No torn value. ``core_snapshot`` never changed with the acknowledge
+       high, and each ring load equalled it, the first load after a reset
+       that cut a handshake included (status, ring_reset and scan_reset
+       runs). ``STATUS`` reads 0x00 until that load.
+     - ``make eco-status-check``; the status run
+   * - 44
+     - A ``tick_shift`` clear, a rule 1 clear, a ``lane_ctrl`` copy and a
+       ring reset's copy. ``cleared`` and ``cfg_valid`` fall only in a core
+       reset, so ready stays 1 through all of them. Words that wait through
+       a later clear reach the 126-cycle limit, and holding then reads 1.
+     - none
+     - Both follow the definition. The time run held for 119 cycles inside
+       a later clear, and 15 of its snapshots and 10 of the ring run's fell
+       in one.
+     - ``make eco-status-check``; the status run (its ``tick_shift``
+       clear)
+   * - 45
+     - The status run never reads ``STATUS`` while a later clear holds pops.
+       Its traffic stops before the ``tick_shift`` clear, and its reference
+       takes holding as 0 outside the output stall. A copy whose ready falls
+       once a hold starts inside a later clear
+       (``tests/cases/review_status_gap.patch``) passes the status run.
+     - minor
+     - The bench stays as it is. The checker of ``make eco-status-check``
+       fails the time run of that copy (ready 0, reference 1).
+     - ``make eco-status-check`` (STATUS CHECK PASS, with the copy failed)
+   * - 46
+     - DISP_PER_CYCLE 2 and 8. Neither ``engine_ready`` nor the snapshot has
+       a term in DPC. Only how soon a stall reaches the 126-cycle limit
+       depends on the slot length.
+     - none
+     - The status run passes at both sizes, with 21 and 15 cycles of
+       latency.
+     - ``make eco-dpc-builds``
+   * - 47
+     - Reset values and unknowns. ``ring_snapshot`` resets to 0, so
+       ``STATUS`` reads 0x00, and ``engine_ready`` resets with ``rst``.
+       ``core_snapshot`` has no reset, as before, but the ring loads it only
+       after an acknowledge, which follows a take.
+     - none
+     - A four-state run of the copy with ``STATUS`` read after each reset
+       read 0x00, then 0x03 during the clear and 0x07 after it, 0x07 during
+       a core reset and 0x03 after it, and 0x00 then 0x07 after a ring
+       reset, with no unknown output.
+     - That run was made in the build folder only. ``make four-state`` runs
+       the base RTL and reads no register, so not covered.
+   * - 48
+     - The crossing. Both new bits ride in ``core_snapshot`` inside the
+       qualified scheme, and ``engine_ready`` stays in the core domain. In
+       the patched netlist bit 27 is matched by the common qualified entry
+       and by the ``set_max_delay`` and hold cut of the functional
+       constraints. The change derivation puts the three new registers
+       (``engine_ready`` and bit 27 of both snapshots) on spare flops. If
+       the ECO layout keeps the spares' own ``spare_`` names, the path from
+       ``core_snapshot[27]`` to ``ring_snapshot[27]`` matches neither the
+       crossing entry nor the constraint. The functional constraints declare
+       no clock groups, so it would be timed as a plain path from ``clk`` to
+       ``ring_clk``.
+     - moderate
+     - Open. The ECO's sign-off configuration needs a qualified entry for
+       the spare flop that takes ``core_snapshot[27]``, and its constraints
+       a ``set_max_delay`` and hold cut to the one that takes
+       ``ring_snapshot[27]``, once the change is placed.
+     - not covered, since no ECO layout exists yet
+   * - 49
+     - The documents. With both links up, a read during an output stall
+       returns 0x0F, where the interface (Registers) gives bit 2 as "intakes
+       may pop" and no bit 3, so 0x03. The specification's unit boundaries
+       (Ring to core) do not list ``stat_ready``, and the release notes'
+       known limits still describe the old bit 2.
+     - moderate
+     - Open. The ``STATUS`` row must give bits 2 and 3 from release 1.3, and
+       the two other sections must follow.
+     - reading

@@ -82,7 +82,7 @@ eco_simulation_files = $(ECO_SRC)/tb/slink_phy_feed_pkg.sv $(ECO_SRC)/tb/cells/I
   views/fakeram7_256x256_model.sv views/slink_phy_model.sv \
   $(filter-out %/slink_phy.sv,$(eco_rtl))
 
-.PHONY: eco-bench eco-dpc-builds eco-status-mutants
+.PHONY: eco-bench eco-dpc-builds eco-status-mutants eco-status-check
 
 eco-bench: $(ECO_DESIGN)
 	scripts/bench_runs.sh $(ECO_DESIGN) $(ECO_DIR)/bench
@@ -94,3 +94,7 @@ eco-dpc-builds: $(ECO_DESIGN)
 
 eco-status-mutants: $(ECO_DESIGN)
 	scripts/status_mutants.sh $(ECO_SRC) $(ECO_DIR)/mutants
+
+# The STATUS checker in every run of the copy, and a copy that it must fail
+eco-status-check: $(ECO_DESIGN)
+	scripts/status_check.sh $(ECO_SRC) $(ECO_DIR)/status_check
