@@ -82,7 +82,7 @@ eco_simulation_files = $(ECO_SRC)/tb/slink_phy_feed_pkg.sv $(ECO_SRC)/tb/cells/I
   views/fakeram7_256x256_model.sv views/slink_phy_model.sv \
   $(filter-out %/slink_phy.sv,$(eco_rtl))
 
-.PHONY: eco-bench eco-dpc-builds eco-status-mutants
+.PHONY: eco-bench eco-dpc-builds eco-status-mutants eco-status-check
 
 eco-bench: $(ECO_DESIGN)
 	scripts/bench_runs.sh $(ECO_DESIGN) $(ECO_DIR)/bench
@@ -144,3 +144,7 @@ $(ECO_LAYOUT_DIR)/6_final.gds: $(ECO_LAYOUT_DIR)/6_final.odb FORCE
 	  --lef $(layout_lefs) --gds $(layout_cell_gds) --black-box fakeram7_256x256 slink_phy \
 	  --routing-layers M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 --top $(TOP) \
 	  --report $(ECO_LAYOUT_DIR)/reports/gds.rpt --output $@,$(eco_gds_inputs))
+
+# The STATUS checker in every run of the copy, and a copy that it must fail
+eco-status-check: $(ECO_DESIGN)
+	scripts/status_check.sh $(ECO_SRC) $(ECO_DIR)/status_check
