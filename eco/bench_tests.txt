@@ -1,1 +1,1 @@
-+test=status
++test=latency +status=1

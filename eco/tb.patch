@@ -1,14 +1,15 @@
 --- a/tb/utena_spm_tb.sv
 +++ b/tb/utena_spm_tb.sv
-@@ -91,6 +91,7 @@
+@@ -91,6 +91,8 @@
    int seed = 1;
    real period_ns = 0.0;
    bit random_ready = 1'b0;
 +  bit status_run = 1'b0;
++  bit status_phase = 1'b0;
    longint shift_cycles = 0;
    logic [31:0] random_state = 32'h1;
  
-@@ -339,6 +340,7 @@
+@@ -339,6 +341,7 @@
    logic [7:0] idle_pattern = 8'h35;
    longint ring_cycle = 0;
    longint ring_releases = 0;
@@ -16,7 +17,7 @@
    longint ring_rise_at = 40;
    bit ring_fall_request = 1'b0;
    bit sync_first = 1'b1;
-@@ -394,8 +396,10 @@
+@@ -394,8 +397,10 @@
        sync_second = 1'b1;
        low_edges++;
      end else begin
@@ -28,16 +29,16 @@
        sync_second = sync_first;
        sync_first = 1'b0;
        low_edges = 0;
-@@ -622,6 +626,8 @@
+@@ -622,6 +627,8 @@
      output_value.push_back(value);
      output_shown.push_back(shown);
      transfers_since_reset++;
-+    if (status_run)
++    if (status_phase)
 +      return;
      if (next_expected < expected_value.size() && expected_segment[next_expected] == segment) begin
        if (value !== expected_value[next_expected])
          fail($sformatf("depth event %0d: got %s, expected %s", next_expected,
-@@ -994,7 +1000,7 @@
+@@ -994,7 +1001,7 @@
      longint expected_drops;
  
      repeat (SNAPSHOT_CYCLES) @(posedge clk);
@@ -46,22 +47,41 @@
      expected_drops = drops_since_reset > 255 ? 255 : drops_since_reset;
      ring_read(REG_STATUS, status);
      ring_read(REG_EVENT_COUNT_LO, count_low);
-@@ -1021,6 +1027,8 @@
+@@ -1021,6 +1028,8 @@
  
      if (dropped[side][index])
        return 1'b1;
-+    if (status_run && in_stall_band(word.plan))
++    if (status_phase && in_stall_band(word.plan))
 +      return 1'b1;
      if (!word.value[31])
        return 1'b0;
      for (int k = 0; k < reset_fall.size(); k++)
-@@ -1154,6 +1162,229 @@
+@@ -1033,6 +1042,8 @@
+     return cycle < other_cycle || (cycle == other_cycle && side == RIGHT);
+   endfunction
+ 
++  int order_from[2] = '{0, 0};
++
+   function automatic void check_order();
+     int late = 0;
+     int reordered = 0;
+@@ -1041,7 +1052,7 @@
+       int other = 1 - side;
+       int first = 0;
+ 
+-      for (int i = 0; i < words[side].size(); i++) begin
++      for (int i = order_from[side]; i < words[side].size(); i++) begin
+         feed_word_t word = words[side][i];
+ 
+         if (word.shown < 0) begin
+@@ -1154,6 +1165,290 @@
      end
    endfunction
  
-+  // Status run
-+  // The stimulus is built here rather than read from a case file, and its
-+  // depth events are counted but not compared, since no case file holds them.
++  // Status sequence
++  // With +status=1 the run goes on, after its own checks, with a stimulus
++  // built here. Its depth events are counted but not compared, since no case
++  // file holds them.
 +  localparam logic [31:0] STATUS_TIME_HIGH = 32'h8000_0010;
 +  localparam logic [12:0] STATUS_LOW_TIME = 13'h0100;
 +
@@ -104,21 +124,27 @@
 +    end
 +  endfunction
 +
-+  function automatic bit build_status_case();
-+    status_traffic(0, 1500);
-+    status_command(1500, COMMAND_HOLD_READY, 3000);
-+    status_traffic(1500, 1900);
-+    status_traffic(5200, 6500);
-+    status_command(6600, COMMAND_CORE_RESET, 100);
-+    status_traffic(7200, 8400);
-+    status_command(8600, COMMAND_LEFT_DOWN, 700);
-+    status_command(8700, COMMAND_RIGHT_DOWN, 400);
-+    status_traffic(9500, 11500);
-+    status_command(10500, COMMAND_RING_RESET, 60);
-+    status_command(11700, COMMAND_TICK_SHIFT, 7);
-+    status_traffic(12200, 13000);
-+    status_command(13200, COMMAND_CORE_RESET, 40);
-+    return 1'b1;
++  // The sequence opens with a core reset, so that it starts from cleared
++  // intakes whatever time the run before it left there. The core reset at
++  // 3000 falls inside the output stall, and the traffic after its clear must
++  // bring the hold back before the stall ends.
++  function automatic void build_status_case();
++    status_command(0, COMMAND_CORE_RESET, 40);
++    status_traffic(400, 1900);
++    status_command(1900, COMMAND_HOLD_READY, 3000);
++    status_traffic(1900, 2300);
++    status_command(3000, COMMAND_CORE_RESET, 40);
++    status_traffic(3300, 3700);
++    status_traffic(5600, 6900);
++    status_command(7000, COMMAND_CORE_RESET, 100);
++    status_traffic(7600, 8800);
++    status_command(9000, COMMAND_LEFT_DOWN, 700);
++    status_command(9100, COMMAND_RIGHT_DOWN, 400);
++    status_traffic(9900, 11900);
++    status_command(10900, COMMAND_RING_RESET, 60);
++    status_command(12100, COMMAND_TICK_SHIFT, 7);
++    status_traffic(12600, 13400);
++    status_command(13600, COMMAND_CORE_RESET, 40);
 +  endfunction
 +
 +  // STATUS reference
@@ -145,6 +171,9 @@
 +  int status_reads_holding = 0;
 +  int status_reads_clearing = 0;
 +  int status_reads_after_ring_reset = 0;
++  int status_reads_reset_in_hold = 0;
++  int status_reads_holding_again = 0;
++  int status_outputs_from = 0;
 +
 +  function automatic bit in_stall_band(longint cycle);
 +    foreach (commands[i])
@@ -179,9 +208,18 @@
 +    return 2'b10;
 +  endfunction
 +
++  function automatic longint last_clear_end(longint cycle);
++    int k = reset_fall.size() - 1;
++
++    while (k > 0 && reset_fall[k] > cycle)
++      k--;
++    return reset_rise[k] < 0 ? cycle : reset_rise[k] + CLEAR_CYCLES;
++  endfunction
++
 +  function automatic logic [1:0] holding_options(longint cycle, logic [1:0] ready);
 +    longint from;
 +    longint end_cycle;
++    longint onset;
 +
 +    if (ready == 2'b01)
 +      return 2'b01;
@@ -189,7 +227,8 @@
 +      if (case_started && commands[i].code == COMMAND_HOLD_READY) begin
 +        from = origin + commands[i].cycle;
 +        end_cycle = from + commands[i].argument;
-+        if (cycle >= from + HOLD_ONSET && cycle < end_cycle && ready == 2'b10)
++        onset = from > last_clear_end(cycle) ? from : last_clear_end(cycle);
++        if (cycle >= onset + HOLD_ONSET && cycle < end_cycle && ready == 2'b10)
 +          return 2'b10;
 +        if (cycle >= from && cycle < end_cycle + HOLD_DRAIN)
 +          return 2'b11;
@@ -252,6 +291,12 @@
 +      status_reads_clearing++;
 +    if ((allowed & ~16'h00F0) == 0 && ring_releases > 1 && reply - ring_release_cycle < 1000)
 +      status_reads_after_ring_reset++;
++    if (in_stall_band(reply) && in_stall_band(reset_fall[$]) && reset_fall[$] < reply) begin
++      if ((allowed & 16'hF0F0) == 0)
++        status_reads_reset_in_hold++;
++      if ((allowed & 16'h00FF) == 0)
++        status_reads_holding_again++;
++    end
 +
 +    if ($isunknown(value) || value[7:4] != 4'h0 || !allowed[value[3:0]])
 +      fail($sformatf("STATUS reads %02h, expected one of %s", value, status_list(allowed)));
@@ -260,58 +305,80 @@
 +  function automatic void status_summary();
 +    $display("STATUS reads %0d, inside a hold %0d, before the clear ends %0d, after a ring reset %0d",
 +             status_reads, status_reads_holding, status_reads_clearing, status_reads_after_ring_reset);
-+    if (status_reads_holding < 10 || status_reads_clearing < 4 || status_reads_after_ring_reset < 2)
-+      fail("too few STATUS reads inside a hold, a clear or the time after a ring reset");
++    $display("STATUS reads in a clear inside a stall %0d, holding again after it %0d",
++             status_reads_reset_in_hold, status_reads_holding_again);
++    if (status_reads_holding < 10 || status_reads_clearing < 4 || status_reads_after_ring_reset < 2
++        || status_reads_reset_in_hold < 1 || status_reads_holding_again < 2)
++      fail("too few STATUS reads inside a hold, a clear, the time after a ring reset or a reset inside a stall");
 +  endfunction
 +
-+  // STATUS is read back to back from the start, except around ring resets,
-+  // which would drop a frame in flight.
++  task automatic run_status();
++    $display("status sequence from cycle %0d", cycle_now + 16);
++    origin = cycle_now + 16;
++    commands.delete();
++    command_index = 0;
++    last_case_cycle = 0;
++    for (int side = 0; side < 2; side++) begin
++      case_plan[side].delete();
++      case_value[side].delete();
++      order_from[side] = words[side].size();
++    end
++    build_status_case();
++    for (int side = 0; side < 2; side++)
++      foreach (case_plan[side][i]) begin
++        plan_word(side, case_value[side][i], origin + case_plan[side][i]);
++        dropped[side].push_back(1'b0);
++      end
++    foreach (commands[i])
++      if (commands[i].code == COMMAND_LEFT_DOWN || commands[i].code == COMMAND_RIGHT_DOWN)
++        plan_link_down(commands[i].code == COMMAND_LEFT_DOWN ? LEFT : RIGHT,
++                       origin + commands[i].cycle, origin + commands[i].cycle + commands[i].argument);
++    cycle_limit = origin + last_case_cycle + WATCHDOG_CYCLES + 2 * SNAPSHOT_CYCLES + 4000;
++    status_outputs_from = output_value.size();
++    status_phase = 1'b1;
++
++    run_case();
++    if (errors <= ERROR_LIMIT)
++      final_reads();
++    check_order();
++    status_summary();
++    $display("status sequence: depth events %0d, words left %0d, right %0d", output_value.size() - status_outputs_from,
++             words[LEFT].size() - order_from[LEFT], words[RIGHT].size() - order_from[RIGHT]);
++  endtask
++
++  // STATUS is read back to back through the whole sequence, except around
++  // ring resets, which would drop a frame in flight.
 +  initial begin
 +    logic [7:0] value;
 +
-+    while (cycle_now < 100)
-+      @(posedge clk);
-+    if (status_run)
-+      forever begin
-+        if (!ring_rst_n || sync_second || ring_reset_near(cycle_now)) begin
-+          @(negedge ring_clk);
-+          continue;
-+        end
-+        ring_read(REG_STATUS, value);
-+        check_status(value, cycle_now);
++    wait (status_phase);
++    forever begin
++      if (!ring_rst_n || sync_second || ring_reset_near(cycle_now)) begin
++        @(negedge ring_clk);
++        continue;
 +      end
++      ring_read(REG_STATUS, value);
++      check_status(value, cycle_now);
++    end
 +  end
 +
    // Main sequence
    initial begin
      bit known_test;
-@@ -1164,8 +1395,10 @@
-     void'($value$plusargs("dpc=%d", params_value));
-     void'($value$plusargs("shift_cycles=%d", shift_cycles));
+@@ -1166,6 +1461,7 @@
      known_test = test_name inside {"workload", "latency", "stalls", "core_reset", "ring_reset",
--                                   "ring", "borders", "time", "links", "random", "scrub", "scan_reset"};
-+                                   "ring", "borders", "time", "links", "random", "scrub", "scan_reset",
-+                                   "status"};
+                                    "ring", "borders", "time", "links", "random", "scrub", "scan_reset"};
      scan_reset_run = test_name == "scan_reset";
-+    status_run = test_name == "status";
++    status_run = $test$plusargs("status=1");
      case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
      void'($value$plusargs("case=%s", case_name));
      random_ready = test_name == "stalls";
-@@ -1185,7 +1418,7 @@
-     end
-     $display("run %s, case %s, clock period %.3f ns, seed %0d", test_name, case_name, period_ns, seed);
- 
--    if (load_case(case_name)) begin
-+    if (status_run ? build_status_case() : load_case(case_name)) begin
-       open_early();
-       while (cycle_now < 100)
-         @(posedge clk);
-@@ -1201,6 +1434,8 @@
-           print_latency();
-         if (test_name == "workload")
-           print_rates();
-+        if (status_run)
-+          status_summary();
+@@ -1204,6 +1500,8 @@
          $display("depth events %0d (expected %0d, %0d dropped by resets), words left %0d, right %0d",
                   output_value.size(), expected_value.size(), skipped_expected, words[LEFT].size(), words[RIGHT].size());
          $display("cycles with a depth event waiting for m_axis_tready: %0d", ready_waits);
++        if (status_run && errors == 0)
++          run_status();
+       end
+     end
+ 

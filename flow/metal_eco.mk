@@ -76,8 +76,9 @@ eco-diff-bad: $(ECO_CHANGE)
 	done
 
 # Bench of the changed sources
-# Every run of the copy's design file must pass, the DPC 2 and 8 builds take
-# the new runs too, and each mutant of the new STATUS logic must fail them.
+# Every run of the copy's design file must pass, and each mutant of the new
+# STATUS logic must fail the runs that the patched bench changes. The DPC 2
+# and 8 builds take what the change adds to the latency run.
 eco_simulation_files = $(ECO_SRC)/tb/slink_phy_feed_pkg.sv $(ECO_SRC)/tb/cells/ICGx1_ASAP7_75t_L.sv \
   views/fakeram7_256x256_model.sv views/slink_phy_model.sv \
   $(filter-out %/slink_phy.sv,$(eco_rtl))
@@ -89,7 +90,7 @@ eco-bench: $(ECO_DESIGN)
 
 eco-dpc-builds: $(ECO_DESIGN)
 	SIMULATION_FILES="$(eco_simulation_files)" SOURCE_DIR=$(ECO_SRC) DPC_OUT=$(ECO_DIR)/dpc \
-	  EXTRA_TESTS="$(patsubst +test=%,%,$(shell cat $(eco_bench_tests)))" scripts/dpc_builds.sh
+	  LATENCY_PLUSARGS="$(shell sed -n 's/^+test=latency //p' $(eco_bench_tests))" scripts/dpc_builds.sh
 
 eco-status-mutants: $(ECO_DESIGN)
-	scripts/status_mutants.sh $(ECO_SRC) $(ECO_DIR)/mutants
+	scripts/status_mutants.sh $(ECO_SRC) $(ECO_DIR)/mutants $(eco_bench_tests)

@@ -7,12 +7,12 @@ cd "$(dirname "$0")/.."
 
 # The simulation sources, PHY and SRAM models included, come from the Makefile.
 # A patched copy names its own folder, whose top level and bench are used, and
-# the further runs its bench has.
+# the plusargs that its bench adds to the latency run.
 out=${DPC_OUT:-build/dpc}
 files=${SIMULATION_FILES:?run through make dpc-builds, which names the sources}
 top=${SOURCE_DIR:+$SOURCE_DIR/}rtl/utena_spm.sv
 bench=${SOURCE_DIR:+$SOURCE_DIR/}tb/utena_spm_tb.sv
-extra_tests=${EXTRA_TESTS:-}
+latency_plusargs=${LATENCY_PLUSARGS:-}
 status=0
 
 for size in ${DPC_SIZES:-2 8}; do
@@ -40,25 +40,17 @@ for size in ${DPC_SIZES:-2 8}; do
   [ "$size" -lt 4 ] && tests="latency"
   for test in $tests; do
     log=$folder/$test.log
-    timeout 600 "$folder/obj/bench" +test=$test +case=${test/latency/latency_slow} +dpc=$size +period_ns=0.941 > "$log" 2>&1 || true
+    extra=""
+    [ "$test" = latency ] && extra=$latency_plusargs
+    # shellcheck disable=SC2086
+    timeout 600 "$folder/obj/bench" +test=$test +case=${test/latency/latency_slow} $extra +dpc=$size +period_ns=0.941 > "$log" 2>&1 || true
     # The simulator's own report follows the bench's last line
     if ! grep -qx 'BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
       echo "DPC $size $test: failed, see $log"
       status=1
       continue
     fi
-    grep '^FIGURE' "$log" | sed "s/^/DPC $size $test: /"
-  done
-
-  for test in $extra_tests; do
-    log=$folder/$test.log
-    timeout 600 "$folder/obj/bench" +test=$test +dpc=$size +period_ns=0.941 > "$log" 2>&1 || true
-    if ! grep -qx 'BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
-      echo "DPC $size $test: failed, see $log"
-      status=1
-    else
-      echo "DPC $size $test: passed"
-    fi
+    grep '^FIGURE\|^STATUS' "$log" | sed "s/^/DPC $size $test: /"
   done
 
   latency=$(awk '$1 == "FIGURE" && $2 == "latency_cycles" {print $3}' "$folder/latency.log")
