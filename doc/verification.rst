@@ -220,6 +220,94 @@ workload. Below DPC 4 the workload is not run, because a slot with a left
 event then lasts ``ceil(16 / DPC)`` cycles and the design cannot take one left
 event every four cycles by construction (133 M events/s at DPC 2).
 
+STATUS of release 1.3
+---------------------
+
+From release 1.3, ``STATUS`` bit 2 reads ``ready`` and bit 3 ``holding``. The
+change is checked with the patched bench that ``make eco-source`` builds
+under ``build/eco/src``. Sign-off takes twelve runs at most and the base
+already has twelve, so the patched bench adds no run. With ``+status=1`` the
+latency run goes on after its own checks, its figure and its final register
+reads with a sequence that the bench builds itself, and the copy's design
+file runs it as ``+test=latency +status=1``. Every check of the latency run
+is made as on the base.
+
+We put the sequence into the latency run because it is the one run that the
+DPC 2 and 8 builds also make, so ``make eco-dpc-builds`` checks the same
+sequence at both sizes. It adds 15 us of simulated time, so the run takes
+25 us and all twelve take 249 us, about 4 s of wall time in the simulator.
+
+The sequence starts with a core reset, so that it does not depend on the
+time the latency case left in the intakes. Both sensors then send an event
+every 12 cycles, all with one time within a tick, so that no time rule acts.
+``STATUS`` is read back to back through these events (cycles from the start
+of the sequence):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+     - ``STATUS`` bits 3:2
+   * - 0
+     - core reset, 40 cycles
+     - 00 until the clear ends, then 01
+   * - 1,900
+     - ``m_axis_tready`` low for 3,000 cycles
+     - 11 from 400 cycles into the stall until it ends
+   * - 3,000
+     - core reset, 40 cycles, inside the stall
+     - 00 until the clear ends, then 11 again from 400 cycles later
+   * - 7,000
+     - core reset, 100 cycles
+     - 00 until the clear ends
+   * - 9,000 and 9,100
+     - left link down for 700 cycles, right for 400
+     - 01, with bits 0 and 1 following the links
+   * - 10,900
+     - ring reset, 60 cycles
+     - reads 00 until the first snapshot after it
+   * - 12,100
+     - ``tick_shift`` written to 7
+     - 01
+   * - 13,600
+     - core reset, 40 cycles
+     - 00 until the clear ends
+
+A reply may show any value that the core had in the 160 core cycles before
+it, which is the age a snapshot can reach. The bench also allows 16 cycles at
+the end of a clear, 4 at a link edge and 500 after a stall while the words
+stamped before it leave. The run fails when too few reads fall inside a
+hold (10), before a clear ends (4), after a ring reset (2), in the clear
+inside the stall (1) and in the hold after it (2). Only one or two reads fit
+into that clear, because a read counts there only when its whole 160-cycle
+window lies after the reset.
+
+``make eco-status-mutants`` runs the same latency run on the copy, on the
+base RTL and on each ``tests/cases/status_mutant_*.patch``. The copy passes,
+and the base RTL and all eight mutants fail. The base RTL fails 2,216 cycles
+into the sequence, where ``STATUS`` reads 03 in the stall and 07 or 0F is
+due.
+
+The sequence leaves two parts of the new bits unchecked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - why the sequence cannot see it
+   * - the settings term of ``ready``
+     - After a core reset the settings copy lands within about eight ring
+       cycles (85 core cycles), long before the 240-cycle clear ends, so
+       ``ready`` follows the clear alone. Only a ring reset held over the end
+       of the clear could delay the copy, and it stops the snapshots too,
+       whose first one after the reset races the copy. A copy whose
+       ``ready`` leaves out the settings term passes the sequence.
+   * - holds other than an output stall
+     - The merge also holds for the 126-cycle rule during a rule 2 wait, with
+       ``ready`` high. The sequence keeps one time per tick, so no rule 2
+       wait occurs, and ``holding`` is only seen during output stalls.
+
 Checks of the netlist and the layout
 ------------------------------------
 
