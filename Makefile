@@ -109,7 +109,7 @@ four-state:
 # Latency and rate of builds at DISP_PER_CYCLE 2 and 8
 dpc-builds:
 	SIMULATION_FILES="$(simulation_files)" DPC_DIR=$(CHECK_DIR)/dpc DPC_TOP=$(RTL_DIR)/utena_spm.sv \
-	  DPC_BENCH=$(TB_DIR)/utena_spm_tb.sv scripts/dpc_builds.sh
+	  DPC_BENCH=$(TB_DIR)/utena_spm_tb.sv LATENCY_PLUSARGS="$(DPC_LATENCY_PLUSARGS)" scripts/dpc_builds.sh
 
 # PHY keep-outs on the routed layout
 # The check must first reject the bad case before its verdict counts.
@@ -170,7 +170,8 @@ ECO_DROP_OUT := $(BUILD)/signoff/eco_drop
 # buffers by stage from the base, whose stages the ECO layout keeps.
 eco_checks = LAYOUT_DIR=$(ECO_LAYOUT_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG) DROP_CONFIG=$(ECO_DROP_CONFIG) \
   SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) DROP_OUT=$(ECO_DROP_OUT) DESIGN_FILE=$(ECO_DESIGN) \
-  RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb CHECK_DIR=$(ECO_DIR) CENSUS_STAGES=$(BUILD)/layout
+  RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb CHECK_DIR=$(ECO_DIR) \
+  DPC_LATENCY_PLUSARGS="$$(sed -n 's/^+test=latency //p' $(eco_bench_tests))" CENSUS_STAGES=$(BUILD)/layout
 
 # The project's own checks of what sign-off does not measure, on one layout
 layout-checks:
