@@ -170,8 +170,10 @@ listed read 0 and ignore writes.
      - ``STATUS``
      - read
      - 0x00
-     - 0 left ``link_up``, 1 right ``link_up``, 2 intakes may pop (clear
-       done, settings loaded, and the merge is not holding pops); snapshot
+     - 0 left ``link_up``, 1 right ``link_up``, 2 ``ready`` (the clear
+       after the core reset is done and the settings are loaded), 3
+       ``holding`` (ready, and the merge holds pops under the 126-cycle
+       rule); bits 7:4 read 0; snapshot
    * - 0x05
      - ``EVENT_COUNT_LO``
      - read
@@ -193,6 +195,20 @@ listed read 0 and ignore writes.
      - read
      - DPC
      - 3:0 ``DISP_PER_CYCLE``
+
+After a core reset, software should poll ``STATUS`` bit 2. It rises once
+the 240-cycle clear has ended and the settings have reached the core, and
+stays 1 until the next core reset. A read during the reset, or up to about
+1 us after it, may still return the snapshot taken before the reset (see
+below), so a 1 counts only from then on. Bit 3 reads 1 while the intakes are held
+because the oldest waiting word was stamped 126 or more cycles ago, which
+happens in long output stalls, clears and rule 2 waits (Utena-SPM
+specification, Time-surface store). It clears by itself once that word
+has moved on, and it is never 1 without bit 2. Both bits come from the same
+snapshot as bits 1:0 and the counters.
+
+Release 1.2 and earlier have no bit 3, and their bit 2 reads 1 only when the
+block is ready and not holding, which is bit 2 and not bit 3 of release 1.3.
 
 Snapshots are refreshed continuously while both domains are out of reset; a
 read returns a snapshot at most about 1 us old. During and after a core reset
@@ -259,7 +275,8 @@ Where requests meet
    * - ``m_axis_tready`` low
      - left slots stop when the output FIFO would overflow; later events wait
        behind the first waiting left event, and right traffic back-pressures its
-       PHY
+       PHY; once the oldest waiting word is 126 cycles old the intakes stop
+       popping and ``STATUS`` reads bit 3 as 1
    * - a settings write while events flow
      - ``lane_ctrl`` changes on the next copy; a ``tick_shift`` change drains
        the slots, clears both surfaces and applies from the next event
