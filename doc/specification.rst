@@ -19,8 +19,14 @@ plan.
 The RTL was frozen at commit 035f88a, which put the lanes in bank order (see
 Units and pipeline). From then on a change to it needs a reason from a
 report, a review or a failing test, and its commit message names that
-reason. The one change since then is the SRAM clock gate of commit 3b424b8
+reason. The first change since then is the SRAM clock gate of commit 3b424b8
 (see SRAM clocks), whose reason is the power report of release run R31.
+Release 1.3 splits ``STATUS`` bit 2 into ``ready`` and ``holding``, for the
+known limit of release 1.0 on that bit (Utena-SPM release notes, Release
+1.0). It is made in metal alone on the base of release 1.3, which is the
+release 1.2 RTL laid out again with spare cells (see Spare cells), so
+``rtl/`` keeps the base and the change is kept as a patch (see Metal-only
+changes).
 
 Clocks, resets and modes
 ------------------------
@@ -584,6 +590,9 @@ Counter snapshots
    The core's status and counters reach the ring the same way, as a snapshot
    that the ring side requests continuously. A read returns the last complete
    snapshot, so the two counter bytes of one snapshot always belong together.
+   From release 1.3 the snapshot also carries ``ready`` and ``holding``,
+   taken in the same core cycle as the links and the counters, so a read of
+   ``STATUS`` never mixes two moments.
 
 Every crossing and asynchronous input is bounded by ``set_max_delay`` with
 hold cut: one core period for crossing data and 5 ns for the reset pins.
@@ -742,6 +751,191 @@ only where repair needs it, at most 32% of cells. After the ECO, every SLVT
 cell whose paths all keep 32 ps of setup goes back to LVT. ``make metrics`` measures
 these figures and the utilization on the routed block.
 
+Spare cells
+-----------
+
+From release 1.3 the base layers carry spare cells, so that a late fix can
+be made in metal alone. A fix in this block is small. It takes a few gates
+of a control term, a register bit or two with its clock, or a delay for a
+hold repair. The spares therefore come in groups that each hold one set of
+such parts, and the groups are spread so that every register has a spare of
+every kind nearby.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - kind
+     - master
+     - count
+     - used for
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a new register bit, with its clock and scan
+   * - ``nand2``, ``nor2``, ``inv``
+     - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``, ``INVx1_ASAP7_75t_L``
+     - 2 each
+     - the logic of a term
+   * - ``and2``, ``or2``, ``ao22``
+     - ``AND2x2_ASAP7_75t_L``, ``OR2x2_ASAP7_75t_L``, ``AO22x1_ASAP7_75t_L``
+     - 1 each
+     - a term in one level less, a two-way select
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - a long new wire or a split load
+   * - ``delay``
+     - ``HB4xp67_ASAP7_75t_L``
+     - 1
+     - hold padding
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds every input of the group at 0
+
+A group is 14 spares and its tie cell, two rows high (0.54 um) and about
+3.6 um wide. Its cells are named ``spare_gNN_KIND_I`` (``spare_g11_nand2_0``),
+its tie cell ``spare_gNN_tie`` and its tie net ``spare_gNN_low``. The base of
+release 1.3 has 33 groups, 462 spares and 33 tie cells, about 0.7% of the
+standard cells.
+
+The flops are scan flops of the same master as every register of the block
+after the scan swap, so a new register can join a scan chain by metal and
+the chains still take in every flop. A group holds two, because a bit that
+crosses between the clocks needs a register on each side, as a snapshot bit
+does. The inverting gates and the inverter come in twos, since small terms
+map onto them at the lowest cost, and one AND2, OR2 and AO22 each save a
+level where a term needs it. The hold cell is an HB4, the cell that pads
+the PHY inputs, here in LVT.
+
+Every input of an unused spare must sit at a fixed level, so that it
+neither floats nor switches. Each group has a tie cell of its own, which
+keeps its tie net inside the group. Taking a spare then rewires only its own
+group, and no tie wire crosses the block to be rerouted by every change.
+With ``CLK``, ``SE``, ``D`` and ``SI`` at 0 an unused flop never switches,
+and no clock step sees it.
+
+The groups are placed after global placement and the first scan stitch,
+when the registers have their places, in rows clear of the macros, their
+halos and every blockage. Candidate sites lie every 4 um. A greedy cover
+takes the site that reaches the most registers not yet reached, and repeats
+until every register has a group within reach. The reach is 50 um
+(Manhattan) from a register to a spare of each kind, and since a group's
+farthest cell lies up to one group's size from its corner, the cover counts
+43.9 um from the corner, with 2 um in hand. The number of groups is what the
+cover needs, not a chosen share. In the spare step of the release 1.3 base it
+was 33 groups for 12,497 registers, from 3,839 free sites.
+
+The reach is a compromise between wire and count. At the platform's average
+signal wire (about 32 ohm and 0.17 fF per um), 50 um is about 1.6 kohm and
+9 fF, which delays its own signal by about 7 ps, a small part of a release's
+30 ps setup goal on a path that was not already critical. The mapping keeps
+the new load on critical drivers short (see Metal-only changes). The area
+that one group covers grows with the square of the reach, so half the reach
+would take about four times the groups.
+
+Every spare is locked, so no placement or legalization moves it. The gates,
+the tie cells and the tie nets are also kept from repair, which would
+otherwise size the gates and buffer or split the tie nets. The flops are
+only locked, because the tree builder stops on a flop that it may not
+touch. Their tied clock keeps them out of the tree all the same. ``make
+metrics`` reports the groups, the spares used and the worst distance from a
+register to each kind, and fails on a group short of a kind, a spare of
+another master, a spare in a PHY keep-out, an unused spare off its tie net,
+an unlocked spare or a register beyond the reach. The census counts the
+spares apart, so the cell count leaves them out and the cell area takes them
+in.
+
+Metal-only changes
+------------------
+
+A metal-only change, or metal ECO, leaves every cell of the base where it
+is and changes only the wiring on M1 to M7. It is apart from the ECO step of
+every base build (see Power grid and clock tree). The chip can then keep the base's
+masks for the cell layers and change only the metal masks. In this project
+the base is the routed layout of ``rtl/``, and a change is a pair of
+patches in ``eco/``, one to the RTL (``rtl.patch``) and one to the
+testbench (``tb.patch``), with the new bench runs listed in
+``bench_tests.txt``. The steps are make targets, and ``make signoff`` runs
+them all.
+
+1. ``make eco-source`` copies ``rtl/`` and ``tb/`` to ``build/eco/src`` and
+   applies the patches there. A patch must apply exactly, with no offset or
+   fuzz, so that a later change to the base sources cannot move a hunk
+   silently. The copy gets a design file of its own, and its bench, DPC
+   builds, mutants and checkers run from that (``make eco-bench``, ``make
+   eco-signoff-bench``, ``make eco-dpc-builds``, ``make eco-status-mutants``,
+   ``make eco-status-check``).
+
+2. ``make eco-synth`` synthesizes the copy with the functional constraints,
+   as the base was.
+
+3. ``make eco-diff`` derives the change from the routed base netlist and the
+   synthesized copy. Both are cut at their registers, macros and ports and
+   simulated on 8,192 random patterns, with ``scan_en`` and ``test_mode``
+   at 0. Every register or macro input whose signature differs, and every
+   new register, is a sink of the change (a changed output port is not
+   handled). Nets in the cone of each sink in the copy are matched to base
+   nets with the same signature, or its complement, on two sets of
+   patterns. For each sink the smallest set
+   of such nets that it is a function of (at most six) is found, and its
+   truth table is mapped onto the smallest tree of spare gate kinds. A new
+   register becomes a spare flop on a clock of its own domain. The change is
+   then applied to the base netlist and checked against the copy on fresh
+   patterns at every sink, and proved equal by an SMT solver at every sink
+   that the change reaches. A counterexample becomes a pattern of its own
+   and the derivation runs again, up to six rounds. For the change of
+   release 1.3 the derivation gives 3 flops and 17 gates for 5 changed
+   registers, and ``make eco-diff-bad`` shows the check failing on two
+   damaged copies of that change.
+
+4. ``make eco-layout`` starts from the base's routed database. Each new cell
+   takes an unused spare of its kind (every input on its tie net, the output
+   open), the one nearest the mean place of the pins that it joins. A base
+   driver with less than 400 ps of setup slack counts eight times in that
+   mean, so that the new load on it stays short and the spare drives the
+   long wire. Two passes let the first cells see where the later ones went.
+   In the release 1.3 change an unweighted mean left the path into snapshot
+   bit 26 with 9.7 ps of setup in the metal ECO stage of the flow. With the
+   weights the worst setup there went back to the base's 30.9 ps. No cell is added, removed, moved or
+   resized, and the fill stays as it was.
+
+5. A new flop takes the clock leaf and scan enable of the nearest register
+   on the clock of the register that it stands beside in the RTL, and goes
+   just ahead of that register on its scan chain. The chain is cut at that
+   register's ``SI``, since hold buffers may stand between it and the flop
+   before. The flop's output net carries its register's name
+   (``u_registers/core_snapshot_qn[27]``), so that the crossing constraints
+   that the change adds and sign-off's crossing schemes find it.
+
+6. Every net whose pins changed loses its wires and is routed again,
+   incrementally, on M1 to M7. The stage stops on any router violation and
+   writes the first routed layout, and ``metal_eco.rpt`` lists the spare
+   that stands for each new cell, the register each new flop shares a leaf
+   with, and the nets rerouted.
+
+7. The router's extraction reads the base 8 to 10% off sign-off's, and the
+   base's parasitics hold none of the rewired nets. Sign-off therefore times
+   the first routed layout in a run of its own, and the repair stage reads
+   that run's SS and FF parasitics. A setup slack under 30 ps stops the
+   stage, because spares cannot mend it. A hold slack under 9.7 ps is padded
+   with the nearest unused spare hold cell within the reach, and the pads
+   are routed as in step 6.
+
+8. The ECO layout, the base with the change, is signed off with its own configuration, on the same
+   locked limits. Its ``[frozen]`` table compares it with the base's final
+   layout and holds the ports, pins, outline and base layers, and M8, M9, V7
+   and V8, where the power grid alone lies. Its goals allow no cell added,
+   removed, moved or resized, and keep the release's setup and hold goals in
+   both modes, the cell count and area, and the power. The drop is judged
+   in a drop run like the base's, with the same power added to each SRAM.
+   The project's checks then run on the ECO layout with the patched
+   sources, and ``make layer-compare`` compares the two GDS layer by layer,
+   failing on any change to M8, M9, V7, V8 or a supply shape.
+
+Note that the base is never rebuilt for a change. A change to ``rtl/``
+itself would give a new base, with new masks.
+
 Unit boundaries
 ---------------
 
@@ -757,6 +951,9 @@ Intake to store (one set per sensor)
    port register) from a register, and ``head_take`` back, which removes the
    head in that cycle. A word valid at the PHY in cycle 0 is at the head after
    edge 3 when the FIFO is empty. ``engine_run`` from the store allows popping.
+   From release 1.3 the store also gives ``engine_ready``, a register loaded
+   from the terms of ``engine_run`` without the 126-cycle hold, for
+   ``STATUS`` alone.
    ``drop_pulse`` marks a discarded event word.
 
 Store to decay (after edge 8)
@@ -786,6 +983,10 @@ Ring to core
    ``cfg_tick_shift[3:0]``, ``cfg_lane_ctrl_left[7:0]``,
    ``cfg_lane_ctrl_right[7:0]``, ``cfg_valid`` (a copy has landed since the
    core reset) and ``cfg_load`` (one-cycle pulse when a copy lands), all in the
-   core domain. Core to ring: ``stat_link_up[1:0]``, ``stat_running``,
+   core domain. Core to ring: ``stat_link_up[1:0]``, ``stat_ready``
+   (``engine_ready``, from release 1.3), ``stat_running`` (``engine_run``),
    ``stat_event_count[15:0]``, ``stat_drop_count[7:0]``, sampled by the
-   snapshot crossing.
+   snapshot crossing. The snapshot is 28 bits wide from release 1.3: bit 26
+   holds ``stat_ready`` and bit 27 the holding term ``stat_ready &
+   ~stat_running``, formed in the core domain before the take. Release 1.2
+   carried ``stat_running`` in bit 26 of a 27-bit snapshot.
