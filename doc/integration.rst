@@ -359,6 +359,13 @@ The block is node 1 of the daisy-chained ring and delays every byte by one
 longest age that a time surface remembers: 96 ticks of ``2^tick_shift`` us,
 from 86 ms at 7 to 2.9 s at 12. A change clears both surfaces.
 
+From release 1.3, ``STATUS`` bit 2 reads ``ready`` and bit 3 ``holding``
+(Utena-SPM interface, Registers). After a core reset, software waits for
+bit 2, which no longer falls while the merge holds pops in an output stall.
+Software written for release 1.2 that waits for bit 2 works unchanged, but
+software that compares the whole byte must mask bit 3, since a stall with
+both links up now reads 0x0F.
+
 Sensor links
 ------------
 
@@ -437,8 +444,10 @@ macros and on the PHY's stated 30 mA.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the block into ``build/handoff/``. It
-takes them from the final layout as ``make finish gds`` left it and does not
+``make handoff-views`` writes the views of the block into
+``build/handoff/``. From release 1.3, ``make handoff`` writes those of the
+ECO layout into ``build/eco/handoff/`` in the same way. The target takes
+them from the final layout as ``make finish gds`` left it and does not
 rebuild that layout, so the views describe the run that made them. The first
 line of ``manifest.txt`` names the commit of that run, and the other lines give
 the SHA-256 of each file. If the layout changes while the views are written,
@@ -553,6 +562,124 @@ group meets its budget. Before its verdict counts, each check must reject its
 bad input for its own reason: the SS model given as the FF model, an abstract
 1 um smaller than the die with ``clk`` 1 um off its place, and ``m_axis``
 output budgets 20 ps late.
+
+Metal-only changes
+------------------
+
+From release 1.3 the block carries spare cells in its base layers
+(Utena-SPM specification, Spare cells), so a small functional fix can be
+made in metal alone. The chip then keeps the block's cell layers and takes
+new metal and via layers for it. The flow is described in the
+specification (Utena-SPM specification, Metal-only changes).
+
+A change is asked for in one of two ways. The chip team can give an RTL
+patch and a bench patch against the release's sources, which go into
+``eco/`` as ``rtl.patch`` and ``tb.patch``, with any new bench runs listed
+in ``eco/bench_tests.txt``. Each patch must apply exactly, with no offset or
+fuzz, and the bench patch should carry a run that shows the new behaviour.
+Or the chip team can describe the change in terms of the block's ports and
+registers, and the block team writes both patches from that.
+
+The change is then run as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - what it does
+   * - ``make eco-source``
+     - copies the sources to ``build/eco/src`` and applies the patches
+   * - ``make eco-bench``, ``make eco-signoff-bench``
+     - every bench run of the patched copy, directly and under sign-off
+   * - ``make eco-synth``
+     - synthesis of the patched copy
+   * - ``make eco-diff``
+     - the new flops and gates and the base pins they move, derived from the
+       routed base and the patched netlist, with the derivation's own check
+   * - ``make eco-layout``
+     - the change mapped onto spares and routed on the base, timed by
+       sign-off and repaired with spare hold cells, to GDS
+   * - ``signoff run signoff/utena_spm_eco.toml`` and the ECO's drop run
+     - sign-off of the ECO layout against the base's final layout, and its
+       static drop with each SRAM at 3 mW or more
+
+``make signoff`` runs all of this after the base's own sign-off, then the
+project's checks on both layouts and ``make layer-compare``.
+
+What comes back to the chip:
+
+- the ECO layout's GDS and views from ``make handoff``, in
+  ``build/eco/handoff/``, the same set of files as for the base (see
+  Hand-off views);
+- the spare that stands for each new cell, the register whose clock leaf
+  and scan chain each new flop joined, and the nets rerouted, in
+  ``build/eco/layout/reports/metal_eco.rpt``;
+- the layer comparison of the base and ECO GDS from ``make layer-compare``,
+  which lists the shapes added and removed on each metal and via layer and
+  fails on any change to M8, M9, V7, V8 or a supply shape.
+
+A change must fit the spares near the logic that it touches, and it must
+not need setup, since spares can pad a hold miss but cannot mend setup. A
+change to an output port's logic is not handled by the derivation. A change
+that does not fit needs a new base, with all its masks.
+
+The change of release 1.3 (the ``STATUS`` bits) took 3 flops and 17 gates
+from six groups near the ring node and the scheduler, and rerouted 47 nets,
+in the metal ECO stage of the flow. The spares left after its first routed
+layout are below. The repair stage may take spare hold cells as well, and
+lists each one in ``build/eco/layout/reports/metal_eco_repair.rpt``.
+
+.. list-table:: Spares left after the change of release 1.3, first routed layout
+   :header-rows: 1
+
+   * - kind
+     - in the base
+     - used
+     - left
+   * - ``flop`` (SDFHx1)
+     - 66
+     - 3
+     - 63
+   * - ``nand2``
+     - 66
+     - 3
+     - 63
+   * - ``nor2``
+     - 66
+     - 4
+     - 62
+   * - ``inv``
+     - 66
+     - 2
+     - 64
+   * - ``and2``
+     - 33
+     - 2
+     - 31
+   * - ``or2``
+     - 33
+     - 5
+     - 28
+   * - ``ao22``
+     - 33
+     - 1
+     - 32
+   * - ``buf``
+     - 33
+     - 0
+     - 33
+   * - ``delay`` (HB4xp67)
+     - 33
+     - 0
+     - 33
+   * - total
+     - 462
+     - 20
+     - 442
+
+Note that ``make metrics`` measures the reach from each register to the
+nearest spare of each kind whether that spare is used or not, so after a
+change the reach to an unused spare can be longer than it reports.
 
 What was not run
 ----------------
