@@ -1,6 +1,76 @@
 Utena-SPM release notes
 =======================
 
+Release 1.3
+-----------
+
+Release 1.3 puts a designed population of spare cells into the base layers
+and makes the first functional change on them in metal alone. The base is
+the release 1.2 RTL laid out again with the spares, and it is signed off as
+a layout of its own. The change splits ``STATUS`` bit 2 into ``ready`` and
+``holding``. It is derived from the patched RTL, built from spares on the
+base's routed database, and signed off with its own configuration, which
+holds every cell and the power grid layers of the base. The hand-off views
+are those of the ECO layout.
+
+What changed:
+
+- The base carries 33 groups of 14 spare cells: two SDFHx1 scan flops, two
+  each of NAND2x1, NOR2x1 and INVx1, and one each of AND2x2, OR2x2, AO22x1,
+  BUFx2 and HB4xp67, with every input tied to the group's own TIELOx1. The
+  462 spares are about 0.7% of the standard cells. They are placed after
+  the first scan stitch by a greedy cover, so that every register lies
+  within 50 um of a spare of each kind, and locked, and the gates and tie
+  nets are kept from repair (Utena-SPM specification, Spare cells).
+- The repair after the clock tree no longer runs its last pass on
+  placement-estimated wires. In the tree step of the base with the spares
+  in place, that pass spent about 1,900 buffers (1.7% of the cell area) on
+  the last 2% of the period, which the repair after global routing and the
+  routed ECO step close anyway.
+- ``STATUS`` bit 2 is ``ready``, set once the clear after a core reset has
+  ended and the settings are loaded, and the new bit 3 is ``holding``, set
+  while ready and the merge holds pops under the 126-cycle rule. Bit 2 and
+  not bit 3 is the old bit 2, so the known limit of release 1.0 on that bit
+  is closed (Utena-SPM interface, Registers). The change is kept as patches
+  to the RTL and the bench in ``eco/``, and the bench patch adds the status
+  run.
+- The change takes 3 spare flops and 17 spare gates. No cell is added,
+  removed, moved or resized, and the fill is unchanged. The new flops take
+  a clock leaf of their own domain and join a scan chain by metal
+  (Utena-SPM specification, Metal-only changes).
+- New targets run the change: ``make eco-source``, ``eco-synth``,
+  ``eco-diff``, ``eco-layout``, and the ECO's sign-off and drop run in
+  ``make signoff``. ``make handoff`` writes the ECO layout's views, and
+  ``make layer-compare`` compares the two GDS layer by layer.
+- The census counts the spares apart (standard cells without taps, fill and
+  spares; cell area with spares), ``make metrics`` checks the spare groups
+  and their reach, and the floorplan and scan checks count unused spare
+  flops apart from stray flops.
+- The patched copy has its own checks: ``make eco-bench`` and ``make
+  eco-signoff-bench`` (13 runs), ``make eco-dpc-builds``, ``make
+  eco-status-mutants`` (eight mutants of the new bits) and ``make
+  eco-status-check``, which binds a checker of the bits into every run.
+  ``make eco-diff-bad`` shows the derivation's check failing on two damaged
+  copies of the change.
+
+Known limits of 1.3, beyond those of 1.2 that still hold:
+
+- The status run does not see the settings-load term of ``ready``. A copy
+  whose ready leaves out ``cfg_valid`` passes it.
+- Holds other than an output stall, inside a later clear or a rule 2 wait,
+  are checked only by the checker of ``make eco-status-check``. The status
+  run's own reference takes holding as 0 outside the stall (Utena-SPM
+  design review, Review of the release 1.3 STATUS bits).
+- The change derivation matches nets by random simulation, and backs that
+  with an exact check only at the sinks that the change reaches. Sinks
+  outside that reach are compared on random patterns alone.
+- The spare check of ``make metrics`` measures the reach from a register to
+  the nearest spare of each kind whether that spare is used or not, so after
+  a change it can understate the reach to an unused one.
+- The four-state run of the patched copy with ``STATUS`` read after each
+  reset was made outside the project's targets. ``make four-state`` runs the
+  base RTL and reads no register.
+
 Release 1.2
 -----------
 
