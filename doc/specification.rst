@@ -799,8 +799,8 @@ its tie cell ``spare_gNN_tie`` and its tie net ``spare_gNN_low``. The base of
 release 1.3 has 33 groups, 462 spares and 33 tie cells, about 0.7% of the
 standard cells.
 
-The flops are scan flops of the same master as every register of the block
-after the scan swap, so a new register can join a scan chain by metal and
+The flops are scan flops of the master that the scan swap gives the
+block's registers, so a new register can join a scan chain by metal and
 the chains still take in every flop. A group holds two, because a bit that
 crosses between the clocks needs a register on each side, as a snapshot bit
 does. The inverting gates and the inverter come in twos, since small terms
@@ -820,9 +820,9 @@ when the registers have their places, in rows clear of the macros, their
 halos and every blockage. Candidate sites lie every 4 um. A greedy cover
 takes the site that reaches the most registers not yet reached, and repeats
 until every register has a group within reach. The reach is 50 um
-(Manhattan) from a register to a spare of each kind, and since a group's
-farthest cell lies up to one group's size from its corner, the cover counts
-43.9 um from the corner, with 2 um in hand. The number of groups is what the
+(Manhattan) from a register to a spare of each kind. The cover counts
+43.9 um from the middle of a group, which leaves the group's width and
+height and 2 um in hand for its farthest cell. The number of groups is what the
 cover needs, not a chosen share. In the spare step of the release 1.3 base it
 was 33 groups for 12,497 registers, from 3,839 free sites.
 
@@ -850,20 +850,21 @@ Metal-only changes
 ------------------
 
 A metal-only change, or metal ECO, leaves every cell of the base where it
-is and changes only the wiring on M1 to M7. It is apart from the ECO step of
-every base build (see Power grid and clock tree). The chip can then keep the base's
-masks for the cell layers and change only the metal masks. In this project
+is and changes only the wiring on M1 to M7. The chip can then keep the
+base's masks for the cell layers and change only the metal masks. It is
+apart from the ECO step of every base build (see Power grid and clock
+tree). In this project
 the base is the routed layout of ``rtl/``, and a change is a pair of
 patches in ``eco/``, one to the RTL (``rtl.patch``) and one to the
 testbench (``tb.patch``), with the new bench runs listed in
-``bench_tests.txt``. The steps are make targets, and ``make signoff`` runs
-them all.
+``bench_tests.txt``. Each step below is a make target, and ``make signoff``
+runs them in order.
 
 1. ``make eco-source`` copies ``rtl/`` and ``tb/`` to ``build/eco/src`` and
    applies the patches there. A patch must apply exactly, with no offset or
    fuzz, so that a later change to the base sources cannot move a hunk
-   silently. The copy gets a design file of its own, and its bench, DPC
-   builds, mutants and checkers run from that (``make eco-bench``, ``make
+   silently. The copy gets a design file of its own, from which its bench,
+   DPC builds, mutants and checkers can be run (``make eco-bench``, ``make
    eco-signoff-bench``, ``make eco-dpc-builds``, ``make eco-status-mutants``,
    ``make eco-status-check``).
 
@@ -877,9 +878,9 @@ them all.
    new register, is a sink of the change (a changed output port is not
    handled). Nets in the cone of each sink in the copy are matched to base
    nets with the same signature, or its complement, on two sets of
-   patterns. For each sink the smallest set
-   of such nets that it is a function of (at most six) is found, and its
-   truth table is mapped onto the smallest tree of spare gate kinds. A new
+   patterns. For each sink the smallest set of such nets that it is a
+   function of (at most six) is found, and its truth table is mapped onto
+   the smallest tree of spare gate kinds. A new
    register becomes a spare flop on a clock of its own domain. The change is
    then applied to the base netlist and checked against the copy on fresh
    patterns at every sink, and proved equal by an SMT solver at every sink
@@ -897,8 +898,8 @@ them all.
    long wire. Two passes let the first cells see where the later ones went.
    In the release 1.3 change an unweighted mean left the path into snapshot
    bit 26 with 9.7 ps of setup in the metal ECO stage of the flow. With the
-   weights the worst setup there went back to the base's 30.9 ps. No cell is added, removed, moved or
-   resized, and the fill stays as it was.
+   weights the worst setup there went back to the base's 30.9 ps. No cell
+   is added, removed, moved or resized, and the fill stays as it was.
 
 5. A new flop takes the clock leaf and scan enable of the nearest register
    on the clock of the register that it stands beside in the RTL, and goes
@@ -922,8 +923,8 @@ them all.
    with the nearest unused spare hold cell within the reach, and the pads
    are routed as in step 6.
 
-8. The ECO layout, the base with the change, is signed off with its own configuration, on the same
-   locked limits. Its ``[frozen]`` table compares it with the base's final
+8. The ECO layout, the base with the change, is signed off with its own
+   configuration, on the same locked limits. Its ``[frozen]`` table compares it with the base's final
    layout and holds the ports, pins, outline and base layers, and M8, M9, V7
    and V8, where the power grid alone lies. Its goals allow no cell added,
    removed, moved or resized, and keep the release's setup and hold goals in
