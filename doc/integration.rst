@@ -603,8 +603,10 @@ The change is then run as follows:
      - sign-off of the ECO layout against the base's final layout, and its
        static drop with each SRAM at 3 mW or more
 
-``make signoff`` runs all of this after the base's own sign-off, then the
-project's checks on both layouts and ``make layer-compare``.
+After the base's own sign-off, ``make signoff`` runs the source,
+synthesis, derivation and layout steps and the ECO's two runs, whose bench
+check runs the patched copy's bench. The project's checks on both layouts
+and ``make layer-compare`` follow.
 
 What comes back to the chip:
 
@@ -618,16 +620,18 @@ What comes back to the chip:
   which lists the shapes added and removed on each metal and via layer and
   fails on any change to M8, M9, V7, V8 or a supply shape.
 
-A change must fit the spares near the logic that it touches, and it must
-not need setup, since spares can pad a hold miss but cannot mend setup. A
+A change must fit the spares near the logic that it touches, and its
+paths must meet setup as routed, since spares can pad a hold miss but
+cannot mend setup. A
 change to an output port's logic is not handled by the derivation. A change
 that does not fit needs a new base, with all its masks.
 
 The change of release 1.3 (the ``STATUS`` bits) took 3 flops and 17 gates
-from six groups near the ring node and the scheduler, and rerouted 47 nets,
-in the metal ECO stage of the flow. The spares left after its first routed
-layout are below. The repair stage may take spare hold cells as well, and
-lists each one in ``build/eco/layout/reports/metal_eco_repair.rpt``.
+from six groups and rerouted 47 nets in the metal ECO stage of the flow.
+The spares left after its first routed layout are below. The repair stage
+may take spare hold cells as well. It counts them in
+``build/eco/layout/reports/metal_eco_repair.rpt`` and names each in its
+log.
 
 .. list-table:: Spares left after the change of release 1.3, first routed layout
    :header-rows: 1
