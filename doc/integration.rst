@@ -578,7 +578,7 @@ patch and a bench patch against the release's sources, which go into
 in ``eco/bench_tests.txt``. Each patch must apply exactly, with no offset or
 fuzz, and the bench patch should carry a run that shows the new behaviour.
 Or the chip team can describe the change in terms of the block's ports and
-registers, and the block team writes both patches from that.
+registers, and both patches are written from that.
 
 The change is then run as follows:
 
