@@ -122,6 +122,63 @@ if {![needs_repair $before]} {
   set masters [cell_masters]
   global_route -start_incremental
 
+  # Late clock gates
+  # The tree builder clusters a register clock gate like a register and can
+  # hang it on a buffer far from it. In the first layout with spares one
+  # intake entry gate hung on a buffer 46 um away and clocked its 40
+  # registers 35 ps after the mean register on the routed wires, which set
+  # the block's register skew at 63.7 ps in sign-off. On the extracted wires,
+  # a gate whose registers arrive more than the margin after the mean moves
+  # to the ungated leaf buffer within reach whose output arrives earliest, if
+  # that gains at least 10 ps, before the repairs see the new arrivals.
+  set late_gate_margin 25.0
+  set late_gate_reach [ord::microns_to_dbu 30.0]
+  set register_mean [mean_arrival [all_registers -clock_pins -clock [get_clocks $core_clock]]]
+  set leaf_buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^clkbuf_leaf_\[0-9\]+_${core_clock}\$" [$inst getName]]} {
+      lappend leaf_buffers $inst
+    }
+  }
+  set late_gates 0
+  foreach inst [$block getInsts] {
+    set name [plain_name [$inst getName]]
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match */u_gate/u_icg $name]} {
+      continue
+    }
+    set latest 0.0
+    foreach pin [gated_register_pins [[$inst findITerm GCLK] getNet]] {
+      set latest [expr {max($latest, [get_property [get_pins $pin] arrival_max_rise])}]
+    }
+    if {$latest < $register_mean + $late_gate_margin} {
+      continue
+    }
+    set now [get_property [get_pins $name/CLK] arrival_max_rise]
+    lassign [$inst getLocation] x0 y0
+    set best ""
+    set best_arrival [expr {$now - 10.0}]
+    foreach buffer $leaf_buffers {
+      lassign [$buffer getLocation] x y
+      if {abs($x - $x0) + abs($y - $y0) > $late_gate_reach} {
+        continue
+      }
+      set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+      if {$arrival < $best_arrival} {
+        set best $buffer
+        set best_arrival $arrival
+      }
+    }
+    if {$best ne ""} {
+      set clock_pin [$inst findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect [[$best findITerm Y] getNet]
+      puts [format "Late clock gate %s, registers up to %.1f ps against a mean of %.1f: moves to %s, %.1f ps earlier" \
+        $name $latest $register_mean [$best getName] [expr {$now - $best_arrival}]]
+      incr late_gates
+    }
+  }
+  puts "Late clock gates moved: $late_gates"
+
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin
   repair_hold path -hold_margin $eco_hold_margin -setup_margin $eco_setup_keep

@@ -377,6 +377,22 @@ proc register_clock_pins {points} {
   return $clock_pins
 }
 
+# Register clock pins below a gated clock net, through the tree's buffers
+proc gated_register_pins {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]]} {
+        lappend found {*}[gated_register_pins [[$inst findITerm Y] getNet]]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend found [plain_name [$inst getName]]/CLK
+      }
+    }
+  }
+  return $found
+}
+
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {

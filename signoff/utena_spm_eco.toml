@@ -30,9 +30,13 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# Sign-off counts the 462 spare cells (33 groups of 14, fixed by the layout
+# settings) among the placed cells, so the target of 68,500 standard cells
+# without taps, fill and spares is 68,500 + 462 here. make census counts the
+# cells without spares against 68,500 itself.
 [[goal]]
 figure = "placed_cells"
-max = 68500
+max = 68962
 
 [[goal]]
 figure = "cell_area_um2"

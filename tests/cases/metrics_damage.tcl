@@ -74,6 +74,18 @@ foreach inst [dict get $spare_groups $moved] {
   incr x [[$inst getMaster] getWidth]
 }
 
+# The layout keeps its spare gates and tie nets from repair, which blocks
+# these edits too, so the damage lifts that first.
+foreach inst [$block getInsts] {
+  if {[is_spare [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}
+foreach net [$block getNets] {
+  if {[is_spare [$net getName]]} {
+    $net setDoNotTouch 0
+  }
+}
 odb::dbInst_destroy [$block findInst ${spare_prefix}g${short}_nand2_1]
 [$block findInst ${spare_prefix}g${wrong}_inv_0] swapMaster [$db findMaster INVx2_ASAP7_75t_L]
 [[$block findInst ${spare_prefix}g${loose}_nor2_0] findITerm A] disconnect
