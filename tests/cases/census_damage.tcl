@@ -13,6 +13,8 @@ foreach inst [$block getInsts] {
 # must count it as used
 foreach inst [$block getInsts] {
   if {[string match ${spare_prefix}g*_nand2_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm A] getNet] setDoNotTouch 0
     [$inst findITerm A] disconnect
     break
   }
