@@ -149,3 +149,13 @@ $(ECO_LAYOUT_DIR)/6_final.gds: $(ECO_LAYOUT_DIR)/6_final.odb FORCE
 # The STATUS checker in every run of the copy, and a copy that it must fail
 eco-status-check: $(ECO_DESIGN)
 	scripts/status_check.sh $(ECO_SRC) $(ECO_DIR)/status_check
+
+# Picture of the change for the documents: the rerouted nets and the spares
+# taken, over the placed cells
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT_DIR)/6_final.odb
+	@$(layout_env) LAYOUT_DIR=$(ECO_LAYOUT_DIR) PICTURE_DEF=$(ECO_LAYOUT_DIR)/6_final.def PICTURE_PNG=$(ECO_LAYOUT_DIR)/eco.png \
+	  ECO_REPORT=$(ECO_LAYOUT_DIR)/reports/metal_eco.rpt QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/eco_picture.tcl > $(ECO_LAYOUT_DIR)/logs/eco_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_LAYOUT_DIR)/logs/eco_picture.log; exit 1; }
+	convert $(ECO_LAYOUT_DIR)/eco.png -resize 800x doc/images/eco.png
