@@ -9,25 +9,24 @@ close $file
 if {![regexp -line {^nets rerouted [0-9]+: (.*)$} $report -> rerouted]} {
   error "no rerouted nets in $::env(ECO_REPORT)"
 }
-set spares [regexp -all -inline -line "^\\S+ +(${spare_prefix}g\[0-9\]+_\[a-z0-9\]+_\[0-9\]+) " $report]
-if {$spares eq ""} {
-  error "no spare cells in $::env(ECO_REPORT)"
-}
 
-# Changed nets and used spares over the placed cells
+# Changed nets alone
+# Every other signal net loses its wires, in this session only, so the
+# picture shows what the change rerouted, ending at the spares it took.
+set keep {}
 foreach net $rerouted {
-  select -type Net -name $net -highlight 0
+  dict set keep $net 1
 }
-foreach {line spare} $spares {
-  select -type Inst -name $spare -highlight 1
-}
-set options {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] in {ROUTING CUT}} {
-    lappend options -display_option [list Layers/[$layer getName] false]
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [dict exists $keep [plain_name [$net getName]]]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
   }
 }
-save_image -width 1000 {*}$options \
+save_image -width 1000 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)

@@ -234,10 +234,12 @@ proc nearest_register {spare reference} {
 
 # New nets
 # The new flops' outputs carry their registers' names, so that the crossing
-# schemes that name the snapshot registers find them.
+# schemes that name the snapshot registers find them. A bit index becomes a
+# suffix, since a name that ends in brackets is written to the netlist as a
+# bit of a bus.
 proc flop_net_name {register} {
   if {[regexp {^(.*)\[([0-9]+)\]$} $register -> base index]} {
-    return "${base}_qn\[$index\]"
+    return "${base}_qn_$index"
   }
   return ${register}_qn
 }
