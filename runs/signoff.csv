@@ -2,16 +2,16 @@ name,figure,value
 utena_spm,bench_latency_cycles,17
 utena_spm,bench_left_meps,265.3
 utena_spm,bench_right_meps,265.3
-utena_spm,cell_area_um2,10617.7
+utena_spm,cell_area_um2,10814.7
 utena_spm,core_area_um2,141606
 utena_spm,die_area_um2,148249
 utena_spm,excepted_endpoints,216
 utena_spm,exceptions,41
-utena_spm,hold_slack_ns,0.01044
+utena_spm,hold_slack_ns,0.009925
 utena_spm,max_delays_ns,5.941
 utena_spm,period_ns,0.941
-utena_spm,power_mw,95.7763
-utena_spm,setup_slack_ns,0.032464
+utena_spm,power_mw,95.9783
+utena_spm,setup_slack_ns,0.033262
 utena_spm,synth_cells,59247
-utena_spm,timed_endpoints,47822
-utena_spm,wire_length_um,761422
+utena_spm,timed_endpoints,47820
+utena_spm,wire_length_um,764552
