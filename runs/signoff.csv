@@ -15,3 +15,19 @@ utena_spm,setup_slack_ns,0.033262
 utena_spm,synth_cells,59247
 utena_spm,timed_endpoints,47820
 utena_spm,wire_length_um,764552
+utena_spm_eco,bench_latency_cycles,17
+utena_spm_eco,bench_left_meps,265.3
+utena_spm_eco,bench_right_meps,265.3
+utena_spm_eco,cell_area_um2,10814.7
+utena_spm_eco,core_area_um2,141606
+utena_spm_eco,die_area_um2,148249
+utena_spm_eco,excepted_endpoints,220
+utena_spm_eco,exceptions,43
+utena_spm_eco,hold_slack_ns,0.009925
+utena_spm_eco,max_delays_ns,5.941
+utena_spm_eco,period_ns,0.941
+utena_spm_eco,power_mw,95.9848
+utena_spm_eco,setup_slack_ns,0.033266
+utena_spm_eco,synth_cells,59392
+utena_spm_eco,timed_endpoints,47832
+utena_spm_eco,wire_length_um,765563
