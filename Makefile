@@ -51,7 +51,7 @@ include flow/metal_eco.mk
 include scripts/layer_compare.mk
 
 .PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth \
-  bench eco-signoff-bench phy-views phy-ports layout-checks handoff signoff release FORCE
+  bench eco-signoff-bench phy-views phy-ports layout-checks eco-layout-checks handoff signoff release FORCE
 .DEFAULT_GOAL := all
 
 all: synth
@@ -177,6 +177,10 @@ eco_checks = LAYOUT_DIR=$(ECO_LAYOUT_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG) DROP_CONF
 layout-checks:
 	$(MAKE) check-keepouts metrics census sram-power sram-gates scan-shift phy-ir phy-ports four-state dpc-builds handoff-views
 
+# The same checks on the ECO layout
+eco-layout-checks:
+	$(MAKE) layout-checks $(eco_checks)
+
 # The release's hand-off views are the ECO layout's
 handoff:
 	$(MAKE) handoff-views $(eco_checks)
@@ -201,7 +205,7 @@ signoff:
 	signoff run $(ECO_DROP_CONFIG) $(drop_checks) -j 12 --out $(ECO_DROP_OUT)
 
 	$(MAKE) layout-checks
-	$(MAKE) layout-checks $(eco_checks)
+	$(MAKE) eco-layout-checks
 	$(MAKE) layer-compare
 
 release:

@@ -144,7 +144,7 @@ minutes on 15 cores for commit 4ce239e.
 | `make phy-views` | the PHY views written again, which sign-off compares with the committed ones |
 | `make handoff-views` | the block's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS and the PHY views in `build/handoff/`, read back |
 | `make handoff` | the hand-off views of the ECO layout, in `build/eco/handoff/` |
-| `make layout-checks` | the project's checks of one layout: keep-outs, metrics, census, SRAM power and gates, scan shift, PHY drop and ports, four-state, DPC builds and the hand-off views |
+| `make layout-checks`, `make eco-layout-checks` | the project's checks of one layout: keep-outs, metrics, census, SRAM power and gates, scan shift, PHY drop and ports, four-state, DPC builds and the hand-off views |
 | `make layer-compare` | the base and ECO GDS compared layer by layer, with M8, M9, V7, V8 and every supply shape held unchanged |
 | `make signoff` | the base to GDS with its sign-off and drop run, the ECO layout with its own two runs, the layout checks on each layout, then `make layer-compare` |
 | `make release` | `make signoff` with the release bars, under which nothing may be open |
