@@ -518,6 +518,10 @@ and that ``engine_ready`` follows its definition, that ``core_snapshot``
 holds still while the acknowledge is high, that bit 2 without bit 3 equals
 the old bit 2 in every snapshot, and that every ring load equals the core's
 snapshot. It also counts the cases below. All 13 runs pass with it.
+The status run of this review later became a status sequence at the end of
+the latency run (``+status=1``), since sign-off allows a bench twelve runs.
+The rows below name it as the status run, and ``make eco-status-check`` now
+binds the checker into the 12 runs.
 
 .. list-table::
    :header-rows: 1
@@ -621,11 +625,15 @@ snapshot. It also counts the cases below. All 13 runs pass with it.
        no clock groups, so it would be timed as a plain path from ``clk`` to
        ``ring_clk``.
      - moderate
-     - Open. The ECO's sign-off configuration needs a qualified entry for
-       the spare flop that takes ``core_snapshot[27]``, and its constraints
-       a ``set_max_delay`` and hold cut to the one that takes
-       ``ring_snapshot[27]``, once the change is placed.
-     - not covered, since no ECO layout exists yet
+     - Fixed in the ECO stage. The new flops' output nets carry their
+       registers' names (``u_registers/core_snapshot_qn_27``,
+       ``u_registers/ring_snapshot_qn_27``), which the common qualified
+       entry matches, and ``constraints/utena_spm_eco.sdc``, read after each
+       mode's constraints in the ECO's sign-off, bounds the path between
+       the two spares by the same ``set_max_delay`` and hold cut, found by
+       those nets.
+     - sign-off's ``crossings``, ``exceptions`` and ``slack`` on the ECO
+       layout (R44, R45)
    * - 49
      - The documents. With both links up, a read during an output stall
        returns 0x0F, where the interface (Registers) gives bit 2 as "intakes
@@ -633,6 +641,7 @@ snapshot. It also counts the cases below. All 13 runs pass with it.
        (Ring to core) do not list ``stat_ready``, and the release notes'
        known limits still describe the old bit 2.
      - moderate
-     - Open. The ``STATUS`` row must give bits 2 and 3 from release 1.3, and
-       the two other sections must follow.
+     - Fixed. The interface's ``STATUS`` row gives bits 2 and 3 from release
+       1.3, the specification's unit boundaries list ``stat_ready``, and the
+       release notes close the old limit.
      - reading

@@ -12,10 +12,13 @@ Acceptance
 ----------
 
 The requirements close the block on five exit criteria. All five hold in the
-release run R36 of release 1.2, ``make release`` in a fresh clone of commit
-5754180, which built every figure and view below and gave ``SIGNOFF PASS``
-under the release bars, with the lock compared, and whose drop run and every
-project script passed (Utena-SPM release notes, Release 1.2).
+release run R45 of release 1.3, ``make release`` in a fresh clone of commit
+b4cdba2, which built every figure and view below and gave ``SIGNOFF PASS``
+under the release bars for the base and for the ECO layout, with the lock
+compared, and whose two drop runs and every project script passed
+(Utena-SPM release notes, Release 1.3). The hand-off views are those of the
+ECO layout, and the figures below are the ECO layout's, which equal the
+base's at the PHYs, since the change touches none of their paths.
 
 .. list-table::
    :header-rows: 1
@@ -24,12 +27,14 @@ project script passed (Utena-SPM release notes, Release 1.2).
      - figure
      - shown by
    * - both PHYs in their keep-outs, no cell or signal route in them
-     - no cell and no foreign wire on M1 to M7 in either PHY or its 8 um halo;
-       placement legal and every net routed with no open or short
-     - ``make check-keepouts``; sign-off's ``placement`` and ``routing``
+     - no cell, spares included, and no foreign wire on M1 to M7 in either
+       PHY or its 8 um halo; placement legal and every net routed with no
+       open or short
+     - ``make check-keepouts``, ``make metrics``; sign-off's ``placement``
+       and ``routing``
    * - PHY port paths meet 612 ps both ways at SS and FF, against the PHY
        views of the project
-     - worst setup +32.5 ps (SS, ``lane_ctrl``), worst hold +10.4 ps (FF,
+     - worst setup +36.1 ps (SS, ``lane_ctrl``), worst hold +9.9 ps (FF,
        ``lane_ctrl``); the tables below
      - sign-off's ``slack``; ``make phy-ports``
    * - static drop at each PHY's supply pins within 2%, with 30 mA each
@@ -41,8 +46,8 @@ project script passed (Utena-SPM release notes, Release 1.2).
      - sign-off's ``bench`` and ``goals``
    * - GDS, abstract, timing model, PHY views and run records, from one clean
        run
-     - ``build/handoff/`` with its manifest, and ``runs/`` with the record of
-       the release run
+     - ``build/eco/handoff/`` with its manifest, and ``runs/`` with the
+       record of the release run
      - ``make handoff``, sign-off's ``rebuilt``
 
 The PHY port paths are timed by sign-off against the PHY views that the
@@ -59,30 +64,30 @@ each pin group from sign-off's timing tables of the release run:
      - hold SS
      - hold FF
    * - ``rx_word`` into the intake
-     - +164.7
-     - +208.7
-     - +25.9
-     - +42.4
+     - +181.5
+     - +202.4
+     - +28.1
+     - +44.7
    * - ``rx_valid`` into the intake
-     - +236.6
-     - +239.4
-     - +26.2
-     - +42.7
+     - +229.5
+     - +235.2
+     - +29.4
+     - +45.4
    * - ``link_up`` into the intake
-     - +236.0
-     - +238.8
-     - +26.7
-     - +43.1
+     - +228.9
+     - +233.9
+     - +30.3
+     - +46.9
    * - ``pop`` out of the intake
-     - +45.7
-     - +159.1
-     - +97.1
-     - +16.6
+     - +44.8
+     - +158.2
+     - +96.9
+     - +17.3
    * - ``lane_ctrl`` out of the intake
-     - +42.8
-     - +158.1
-     - +96.5
-     - +13.9
+     - +36.1
+     - +154.2
+     - +88.2
+     - +9.9
 
 .. list-table:: ``u_phy_right``, worst slack in ps, mode ``func``
    :header-rows: 1
@@ -93,33 +98,33 @@ each pin group from sign-off's timing tables of the release run:
      - hold SS
      - hold FF
    * - ``rx_word`` into the intake
-     - +173.7
-     - +208.4
-     - +28.9
+     - +177.2
+     - +211.2
+     - +27.3
      - +44.9
    * - ``rx_valid`` into the intake
-     - +214.2
-     - +222.5
-     - +40.6
-     - +54.9
+     - +224.9
+     - +230.3
+     - +31.5
+     - +48.9
    * - ``link_up`` into the intake
-     - +216.2
-     - +224.2
-     - +39.0
-     - +53.5
+     - +220.9
+     - +227.4
+     - +34.2
+     - +51.7
    * - ``pop`` out of the intake
-     - +41.3
-     - +158.9
-     - +91.6
-     - +11.5
+     - +37.2
+     - +156.8
+     - +94.8
+     - +13.3
    * - ``lane_ctrl`` out of the intake
-     - +32.5
-     - +149.8
-     - +89.8
-     - +10.4
+     - +36.7
+     - +154.6
+     - +90.0
+     - +10.9
 
-The tightest path, hold into the right PHY at FF, as sign-off's report of
-run R34 on the release layout gives it (times in ns):
+The tightest path of release 1.2, hold into the right PHY at FF, as
+sign-off's report of run R34 on that release's layout gave it (times in ns):
 
 .. code-block:: text
 
@@ -132,7 +137,7 @@ run R34 on the release layout gives it (times in ns):
                               0.0900    0.2946   library hold time
                                         0.0104   slack (MET)
 
-Setup out of the intake is the tight direction at SS (32 to 46 ps), and hold
+Setup out of the intake is the tight direction at SS (36 to 45 ps), and hold
 into the PHY at FF (10 to 17 ps), because the hold padding that the PHY's
 90 ps hold needs comes out of the same path's setup. The lead of the PHY over
 its port registers is made of tree delays, which shrink at FF, so each pin's
@@ -628,12 +633,12 @@ that does not fit needs a new base, with all its masks.
 
 The change of release 1.3 (the ``STATUS`` bits) took 3 flops and 17 gates
 from six groups and rerouted 47 nets in the metal ECO stage of the flow.
-The spares left after its first routed layout are below. The repair stage
-may take spare hold cells as well. It counts them in
-``build/eco/layout/reports/metal_eco_repair.rpt`` and names each in its
-log.
+The repair stage, on sign-off's parasitics of the first routed layout,
+found 32.9 ps of setup and 9.9 ps of hold and took no spare hold cell, so
+the spares left in release 1.3 are these (release run R45, ``make census``
+and ``build/eco/layout/reports/metal_eco.rpt``):
 
-.. list-table:: Spares left after the change of release 1.3, first routed layout
+.. list-table:: Spares left after the change of release 1.3
    :header-rows: 1
 
    * - kind
@@ -676,10 +681,10 @@ log.
      - 33
      - 0
      - 33
-   * - total
-     - 462
+   * - total, without the 33 tie cells
+     - 429
      - 20
-     - 442
+     - 409
 
 Note that ``make metrics`` measures the reach from each register to the
 nearest spare of each kind whether that spare is used or not, so after a

@@ -32,8 +32,9 @@ What changed:
   while ready and the merge holds pops under the 126-cycle rule. Bit 2 and
   not bit 3 is the old bit 2, so the known limit of release 1.0 on that bit
   is closed (Utena-SPM interface, Registers). The change is kept as patches
-  to the RTL and the bench in ``eco/``, and the bench patch adds the status
-  run.
+  to the RTL and the bench in ``eco/``, and the bench patch adds a status
+  sequence to the latency run, so the bench keeps the 12 runs that sign-off
+  allows.
 - The change takes 3 spare flops and 17 spare gates. No cell is added,
   removed, moved or resized, and the fill is unchanged. The new flops take
   a clock leaf of their own domain and join a scan chain by metal
@@ -52,6 +53,81 @@ What changed:
   eco-status-check``, which binds a checker of the bits into every run.
   ``make eco-diff-bad`` shows the derivation's check failing on two damaged
   copies of the change.
+
+Release run R45 is ``make release`` in a fresh clone of commit b4cdba2,
+placed where the lock is compared. The base and the ECO layout each gave
+SIGNOFF PASS with the lock passed, both drop runs passed ``ir`` and their
+goals, and every project script passed on each layout, the hand-off
+read-back of the ECO layout included.
+
+.. list-table:: Release 1.2 (run R36) and release 1.3 (run R45)
+   :header-rows: 1
+
+   * - figure
+     - 1.2
+     - 1.3 base
+     - 1.3 ECO
+     - 1.3 target
+   * - power on the workload at TT
+     - 95.8 mW
+     - 95.98 mW
+     - 95.99 mW
+     - at most 100 mW
+   * - setup at SS / hold at FF, both modes
+     - +32.5 / +10.4 ps
+     - +33.3 / +9.9 ps
+     - +33.3 / +9.9 ps
+     - at least +30 / +8.7 ps
+   * - standard cells without taps, fill and spares
+     - 67,480
+     - 68,466
+     - 68,466
+     - at most 68,500
+   * - cell area with spares
+     - 10,618 um2 (no spares)
+     - 10,815 um2, of which spares 55.8
+     - 10,815 um2
+     - at most 11,200 um2
+   * - hold buffers, SLVT share
+     - 2,210, 6.4%
+     - 2,664, 6.6%
+     - 2,664, 6.6%
+     - at most 3,000, 12%
+   * - ``clk`` register skew
+     - 48.3 ps (sign-off 45.7)
+     - 58.2 ps (sign-off 55.8)
+     - 58.2 ps
+     - at most 60 ps
+   * - static drop, each SRAM at 3 mW or more
+     - 1.53% VDD / 1.62% VSS
+     - 1.76% / 1.62%
+     - 1.76% / 1.62%
+     - at most 1.91% on either rail
+   * - latency, rate, die
+     - 17 cycles, 265.3 M events/s, 148,250 um2
+     - unchanged
+     - unchanged
+     - unchanged
+   * - spare cells
+     - none
+     - 462 in 33 groups, worst reach 46.0 um
+     - 20 used, 409 unused
+     - every register within 50 um of each kind
+   * - ECO cells added, removed, moved, resized
+     - no metal-only change
+     - not applicable
+     - 0, 0, 0, 0
+     - 0 each
+   * - nets rerouted, layers changed
+     - no metal-only change
+     - not applicable
+     - 47 nets, signal shapes on M1 to M7 and V1 to V6
+     - M8, M9, V7, V8 and the supply nets unchanged
+
+The base's VDD drop rose from 1.53% to 1.76%, at a register of left bank 4
+in its channel. The two open targets of release 1.1, the ``clk`` insertion
+(427.1 ps at the latest register) and the setup into the PHYs (36.1 and
+36.7 ps), stay in ``signoff/pending``.
 
 Known limits of 1.3, beyond those of 1.2 that still hold:
 

@@ -856,8 +856,9 @@ apart from the ECO step of every base build (see Power grid and clock
 tree). In this project
 the base is the routed layout of ``rtl/``, and a change is a pair of
 patches in ``eco/``, one to the RTL (``rtl.patch``) and one to the
-testbench (``tb.patch``), with the new bench runs listed in
-``bench_tests.txt``. Each step below is a make target, and ``make signoff``
+testbench (``tb.patch``), with the bench runs that the change adds or
+extends listed in ``bench_tests.txt`` (for release 1.3, the latency run
+with ``+status=1``, since sign-off allows a bench twelve runs). Each step below is a make target, and ``make signoff``
 runs them in order.
 
 1. ``make eco-source`` copies ``rtl/`` and ``tb/`` to ``build/eco/src`` and
@@ -906,7 +907,7 @@ runs them in order.
    just ahead of that register on its scan chain. The chain is cut at that
    register's ``SI``, since hold buffers may stand between it and the flop
    before. The flop's output net carries its register's name
-   (``u_registers/core_snapshot_qn[27]``), so that the crossing constraints
+   (``u_registers/core_snapshot_qn_27``), so that the crossing constraints
    that the change adds and sign-off's crossing schemes find it.
 
 6. Every net whose pins changed loses its wires and is routed again,

@@ -381,6 +381,96 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      - 67,480 cells, 10,618
      - release-1.2
+   * - R37
+     - working build, first base with spares (one tie cell a group)
+     - flow to GDS; 69,227 cells without spares, over the 68,500 target: the tree step kept its buffer removal off and its last gasp added about 1,900 buffers
+     - +31.0 (flow)
+     - 0
+     - not kept
+     - none
+     - 0 router violations
+     - 69,689 cells with spares
+     - release-1.3
+   * - R38
+     - working build, a tie cell beside each spare
+     - flow to GDS; 69,808 cells without spares, not adopted
+     - +28.5 (flow)
+     - 0
+     - +8.7 (FF, flow)
+     - none
+     - 0 router violations
+     - 70,666 cells with spares
+     - release-1.3
+   * - R39
+     - 289a4d8, tree step without its last gasp
+     - whole sign-off: SIGNOFF FAIL on goals, 68,918 placed cells against 68,500 with the spares counted, register skew 63.7 ps
+     - +33.3
+     - 0
+     - +10.2 (FF), both modes
+     - none
+     - 0 beyond stock rules
+     - 68,918 cells with spares, 10,814
+     - release-1.3
+   * - R40
+     - working build, spare sites kept out of the fences
+     - stopped at the spare step: 11 intake registers out of reach
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release-1.3
+   * - R41
+     - working builds, far clock gates moved at the tree step
+     - flow to GDS; register skew 474, 424 and 407 ps, gates checked for lateness at the tree step not late yet; not adopted
+     - 
+     - 
+     - 
+     - none
+     - 
+     - 
+     - release-1.3
+   * - R42
+     - 1a981c6, late clock gate moved in the routed ECO
+     - whole sign-off with ``--record``: SIGNOFF PASS, 29 passed; drop run 1.76% VDD, 1.62% VSS; register skew 58.2 ps (sign-off 55.8)
+     - +33.3
+     - 0
+     - +27.3 (SS), +9.9 (FF), both modes
+     - none
+     - 0 beyond stock rules
+     - 68,928 cells with spares (68,466 without), 10,815
+     - release-1.3
+   * - R43
+     - ECO stage on R42 (before b4cdba2, same scripts)
+     - first routed ECO layout, sign-off timing run, repair on its parasitics: no hold pad needed
+     - +33.3
+     - 0
+     - +9.9 (FF)
+     - none
+     - 0 router violations
+     - no cell added
+     - release-1.3
+   * - R44
+     - R43 layout
+     - whole ECO sign-off with ``--record``: SIGNOFF PASS, 30 passed, ``frozen`` with 0 cells added, removed, moved or resized and 47 nets rerouted; drop run 1.76% VDD, 1.62% VSS
+     - +33.3
+     - 0
+     - +27.3 (SS), +9.9 (FF), both modes
+     - none
+     - 0 beyond stock rules
+     - 68,928 cells with spares, 10,815
+     - release-1.3
+   * - R45
+     - b4cdba2, ``make release`` from a clean checkout
+     - GDS of the base and the ECO, whole sign-off of each with the release bars, both drop runs, own checks on each layout, hand-off of the ECO layout, layer comparison
+     - +33.3
+     - 0
+     - +27.3 (SS), +9.9 (FF), both modes
+     - none
+     - 0 beyond stock rules
+     - 68,928 cells with spares, 10,815
+     - release-1.3
 
 Sign-off's timed endpoints fell from 58,220 (R30) to 47,822 (R34 to R36),
 because the SRAM clock gates of release 1.2 stop the SRAMs in shift. A

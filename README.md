@@ -10,101 +10,115 @@ on AXI4-Stream. The block is one flat level, `utena_spm`, in ASAP7 at
 1.0625 GHz (941 ps), with about 59,000 cells by synthesis, 20
 `fakeram7_256x256` macros and two `slink_phy` macros.
 
-![Routed layout, run R36](doc/images/routed.png)
+`rtl/` holds the base's RTL, which is the RTL of release 1.2, and `eco/`
+holds the change of release 1.3 to it, as patches to the RTL and to the
+bench that make applies to a copy under `build/eco/src`. The change is made
+in metal alone on the base's routed layout, from the spare cells that the
+base carries.
 
-Routed layout of run R36 (commit 5754180): the PHYs against the west edge with
-their halos, left banks in the north row, right banks in the south row, left
-bank 4 and right bank 4 in the middle row beside the cost array. The placed
-layout and the placement's congestion estimate are in
-`doc/images/placed.png` and `doc/images/congestion.png`.
+![Routed base layout, run R45](doc/images/routed.png)
+
+Routed base layout of release run R45 (commit b4cdba2): the PHYs against the
+west edge with their halos, left banks in the north row, right banks in the
+south row, left bank 4 and right bank 4 in the middle row beside the cost
+array. The placed layout and the placement's congestion estimate are in
+`doc/images/placed.png` and `doc/images/congestion.png`, and the wires that
+the metal-only change rerouted, 47 nets in the channels near the ring
+registers and the scheduler, in `doc/images/eco.png`.
 
 ## Acceptance
 
-Release 1.2 is commit 5754180. It gates each SRAM's clock by its access, the
-one change to the RTL since its freeze at 035f88a, and takes the block's power
-on the workload from 123.5 mW to 95.8 mW. Run R36 is its release run, `make
-release` (`make signoff` with the release bars, under which nothing may be
-open) in a fresh clone of 5754180 placed where the lock is compared:
-`SIGNOFF PASS utena_spm: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock and the record passed. The drop run at the specification's condition and every project
-script passed, the hand-off read-back included. The commits after 5754180
-change documents and run records, and share one hold buffer name between
-the census and the metrics; rebuilt from them, the final DEF is R36's byte
-for byte. Each release is named by its
-commit, because only the main branch is kept; release 1.1 stays buildable
+Release 1.3 is commit b4cdba2. Its base is the release 1.2 RTL laid out
+with 462 spare cells in 33 groups, and its change splits `STATUS` bit 2 into
+`ready` (bit 2) and `holding` (bit 3), made as a metal-only ECO on the
+base's routed database: 3 spare flops and 17 spare gates, no cell added,
+removed, moved or resized, the fill and the power grid unchanged. Run R45 is
+its release run, `make release` in a fresh clone of b4cdba2 placed where the
+lock is compared. The base gave `SIGNOFF PASS utena_spm: 29 passed` and the
+ECO layout `SIGNOFF PASS utena_spm_eco: 30 passed`, each with the lock and
+the record passed. Both drop runs at the specification's condition passed,
+every project script passed on each layout, the hand-off read-back of the
+ECO layout included, and the two GDS differ only in signal shapes on M1 to
+M7 and V1 to V6. Release 1.2 stays buildable from 5754180, and release 1.1
 from eeb5d3a.
 
 | exit criterion | figure | shown by |
 |---|---|---|
-| both PHYs in their keep-outs, no cell or signal route in them | none in either PHY or its 8 um halo; placement and routing clean | R36: `make check-keepouts`, sign-off's `placement` and `routing` |
-| PHY port paths meet 612 ps both ways at SS and FF, against the project's PHY views | worst setup +32.5 ps (SS), worst hold +10.4 ps (FF), both on `lane_ctrl` | R36: sign-off's `slack`, `make phy-ports` |
-| static drop at each PHY's supply pins within 2%, at 30 mA, each SRAM at 3 mW or more | at most 1.53% VDD and 1.62% VSS | R36 drop run: sign-off's `ir`, `make phy-ir` |
-| latency at most 21 cycles, 265 M events/s per sensor | 17 cycles, 265.3 M events/s on each sensor | R36: sign-off's `bench` and `goals` |
-| GDS, abstract, timing model, PHY views and run records from one clean run | `build/handoff/` with its manifest; every read-back passed | R36: `make handoff`, sign-off's `rebuilt` |
+| both PHYs in their keep-outs, no cell or signal route in them | none in either PHY or its 8 um halo, spares included | R45: `make check-keepouts`, `make metrics`, sign-off's `placement` and `routing` |
+| PHY port paths meet 612 ps both ways at SS and FF, against the project's PHY views | worst setup into the PHYs +36.1 ps (SS), worst hold +9.9 ps (FF), on each layout | R45: sign-off's `slack`, `make phy-ports` |
+| static drop at each PHY's supply pins within 2%, at 30 mA, each SRAM at 3 mW or more | at most 1.76% VDD and 1.62% VSS on the block, 1.53% and 1.62% at the PHY pins, on each layout | R45 drop runs: sign-off's `ir`, `make phy-ir` |
+| latency at most 21 cycles, 265 M events/s per sensor | 17 cycles, 265.3 M events/s on each sensor | R45: sign-off's `bench` and `goals` |
+| GDS, abstract, timing model, PHY views and run records from one clean run | `build/eco/handoff/` with its manifest; every read-back passed | R45: `make handoff`, sign-off's `rebuilt` |
 
 The tables of each PHY's pin groups, the clocks, the power by group, the scan
-protocol and the bump plan are in `doc/integration.rst`, and the known limits
-of the release in `doc/release_notes.rst`.
+protocol, the bump plan and how to ask for a metal-only change are in
+`doc/integration.rst`, and the known limits of the release in
+`doc/release_notes.rst`.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold
-uncertainty; hold also at FF. The figures are those of the release run R36
-(commit 5754180); `runs/signoff.csv` holds those of R34, recorded with
-`--record` on the same layout.
+uncertainty; hold also at FF. The figures are those of the release run R45
+(commit b4cdba2), the same on the base and the ECO layout unless both are
+given. `runs/signoff.csv` holds those of R42 (base) and R44 (ECO), recorded
+with `--record` on the same layouts.
 
 | target | specification's limit | measured | run |
 |---|---|---|---|
-| core clock setup | 941 ps at SS | +32.5 ps (`u_intake_right/lane_ctrl[2]` to `u_phy_right`) | R36 |
-| hold | no violation at SS and FF, both modes | +25.9 ps at SS, +10.4 ps at FF, both modes | R36 |
-| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R36 |
-| port skew, clock slew | sign-off's clock limits | 12.9 ps of port skew, 32.0 ps of clock slew; clocks check passes | R36 |
-| clock insertion and skew at the registers | at most 470 ps and 94 ps at SS | 376.4 to 424.8 ps, 48.3 ps | R36 (`make metrics`) |
-| port buffers | a buffer at each switching port | every port | R36 |
-| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | R36 (bench) |
-| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | R36 (bench), `make dpc-builds` |
-| cells | 100,000 ceiling; about 59,000 at DPC 4 by synthesis | 59,247 synthesized (59,034 logic); 67,480 routed without taps and fill | R36 (sign-off, `make census`) |
-| outline | 53% starting utilization at 4:3, die at most 151,000 um2 | core 434.2 x 326.2 um, die 442.8 x 334.8 um (148,250 um2); 54.2% routed | R36 (sign-off, `make metrics`) |
-| SLVT share | at most 32% of cells | 6.4% | R36 (`make metrics`) |
-| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R36 |
-| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | R36 (`make check-keepouts`) |
-| static IR drop | at most 2% per rail, PHY pins included, each SRAM at 3 mW | 1.53% VDD, 1.62% VSS; at the PHY pins at most 1.53% VDD and 1.62% VSS, each PHY at 30.0 mA | R36 drop run, `make phy-ir` |
-| gate-level simulation | the bench passes on both netlists | all runs on both, from four start states | R36 |
-| coverage | 90% of lines and branches | 99.7% of lines, 98.7% of branches, no exclusion | R36 |
-| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% | R36 |
-| scan shift through every chain | flush and pattern pass | 8 chains of 1,547 or 1,548 and one of 100 pass | R36 (`make scan-shift`) |
-| control outputs after each reset, four-state | none unknown | none unknown | R36 (`make four-state`) |
+| core clock setup | 941 ps at SS | +33.3 ps (`u_store/win_now[0]` to `u_lanes/lane_left_value[79]`) | R45 |
+| hold | no violation at SS and FF, both modes | +27.3 ps at SS, +9.9 ps at FF, both modes | R45 |
+| PHY port paths | 612 ps each way at SS and FF | met within the figures above | R45 |
+| port skew, clock slew | sign-off's clock limits | 7.7 ps of port skew, 32.3 ps of clock slew; clocks check passes | R45 |
+| clock insertion and skew at the registers | at most 470 ps and 94 ps at SS | 368.9 to 427.1 ps, 58.2 ps | R45 (`make metrics`) |
+| port buffers | a buffer at each switching port | every port | R45 |
+| sustained rate per sensor | at least 265 M events/s | 265.3 left, 265.3 right | R45 (bench) |
+| latency, PHY word to depth event | at most 21 cycles | 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 | R45 (bench), `make dpc-builds` |
+| cells | 100,000 ceiling; about 59,000 at DPC 4 by synthesis | 59,247 synthesized for the base, 59,392 for the change; 68,466 routed without taps, fill and spares | R45 (sign-off, `make census`) |
+| outline | 53% starting utilization at 4:3, die at most 151,000 um2 | core 434.2 x 326.2 um, die 442.8 x 334.8 um (148,250 um2); 54.3% routed | R45 (sign-off, `make metrics`) |
+| SLVT share | at most 32% of cells | 6.6% | R45 (`make metrics`) |
+| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes | R45 |
+| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none | R45 (`make check-keepouts`) |
+| static IR drop | at most 2% per rail, PHY pins included, each SRAM at 3 mW | 1.76% VDD, 1.62% VSS; at the PHY pins at most 1.53% VDD and 1.62% VSS, each PHY at 30.0 mA | R45 drop runs, `make phy-ir` |
+| gate-level simulation | the bench passes on both netlists | all runs on both, from four start states | R45 |
+| coverage | 90% of lines and branches | base 99.7% and 98.7%, change 100% and 99.4%, no exclusion | R45 |
+| mutants | 85% of 30, 70% of 20 in control | 96.7%, 90.0% on each | R45 |
+| scan shift through every chain | flush and pattern pass | base: 8 chains of 1,547 or 1,548 and one of 100; ECO: chain 2 of 1,550 and the ring chain of 101 with the new flops | R45 (`make scan-shift`) |
+| control outputs after each reset, four-state | none unknown | none unknown | R45 (`make four-state`) |
 
-The targets of release 1.2 against release 1.1:
+The targets of release 1.3, those of release 1.2 held on the base and on the
+change, against release 1.2:
 
-| figure | 1.1 (R31) | 1.2 target | 1.2 (R36) |
-|---|---|---|---|
-| power on the workload at TT | 123.5 mW | at most 100 mW | 95.8 mW |
-| each SRAM's power on the workload | about 3.0 mW | within 10% of its estimate | 1.597 to 1.717 mW, within 1% (`make sram-power`) |
-| static drop, each SRAM at 3 mW or more, PHY pins included | 1.68% VDD / 1.62% VSS | at most 1.91% on either rail | 1.53% / 1.62% (drop run) |
-| setup at SS / hold at FF, both modes | +30.9 / +10.0 ps | at least +30 / +8.7 ps | +32.5 / +10.4 ps |
-| standard cells without taps and fill, cell area | 67,938, 10,655 um2 | at most 68,500, 11,200 um2 | 67,480, 10,618 um2 |
-| hold buffers, SLVT share | 2,204, 7.2% | at most 3,000, 12% | 2,210, 6.4% |
-| `clk` register skew | 55.7 ps | at most 60 ps | 48.3 ps |
-| latency, rate, die | 17 cycles, 265.3 M events/s, 148,250 um2 | unchanged | 17 cycles, 265.3 M events/s, 148,250 um2 |
-| `clk` insertion at the registers, SS | 384.2 to 439.9 ps | at most 380 ps (1.1) | 376.4 to 424.8 ps (open) |
-| tightest PHY pin, setup at SS with FF hold of at least 8.7 ps | +33.6 ps, +10.0 ps | at least +60 ps (1.1) | +32.5 ps, +10.4 ps (open) |
+| figure | 1.2 (R36) | 1.3 target | 1.3 base (R45) | 1.3 ECO (R45) |
+|---|---|---|---|---|
+| power on the workload at TT | 95.8 mW | at most 100 mW | 95.98 mW | 95.99 mW |
+| static drop, each SRAM at 3 mW or more, PHY pins included | 1.53% VDD / 1.62% VSS | at most 1.91% on either rail | 1.76% / 1.62% | 1.76% / 1.62% |
+| setup at SS / hold at FF, both modes | +32.5 / +10.4 ps | at least +30 / +8.7 ps | +33.3 / +9.9 ps | +33.3 / +9.9 ps |
+| standard cells without taps, fill and spares; cell area with spares | 67,480, 10,618 um2 | at most 68,500, 11,200 um2 | 68,466, 10,815 um2 | 68,466, 10,815 um2 |
+| hold buffers, SLVT share | 2,210, 6.4% | at most 3,000, 12% | 2,664, 6.6% | 2,664, 6.6% |
+| `clk` register skew | 48.3 ps | at most 60 ps | 58.2 ps (sign-off 55.8) | 58.2 ps (sign-off 55.8) |
+| latency, rate, die | 17 cycles, 265.3 M events/s, 148,250 um2 | unchanged | unchanged | unchanged |
+| cells added, removed, moved, resized by the change | none | 0 each | | 0, 0, 0, 0 (sign-off's `frozen`) |
+| spare cells | none | every register within 50 um of each kind | 462 in 33 groups, worst 46.0 um | 20 used, 409 unused |
+| `clk` insertion at the registers, SS | 376.4 to 424.8 ps | at most 380 ps (1.1) | 368.9 to 427.1 ps (open) | the same (open) |
+| tightest PHY pin, setup at SS with FF hold of at least 8.7 ps | +32.5 ps, +10.4 ps | at least +60 ps (1.1) | +36.1 ps, +9.9 ps (open) | the same (open) |
 
-The two open targets of release 1.1 stand in `signoff/pending` with their 1.2
+The two open targets of release 1.1 stand in `signoff/pending` with their 1.3
 figures and causes; sign-off's own rows there are empty, so the release bars
-pass. The SRAM leads after routing are 35.3 to 82.5 ps at SS and 14.2 to
-37.4 ps at FF (aim 40 ps at SS, `make metrics`). See `runs/release-1.2.rst`.
+pass. See `runs/release-1.3.rst`.
 
-The RTL was frozen at commit 035f88a; commit 3b424b8 adds the SRAM clock
-gates, for the reason given above. The scan flops shift only while `scan_en`
-and `test_mode` are both high, through one AND gate that the layout adds, so
+The RTL was frozen at commit 035f88a; commit 3b424b8 added the SRAM clock
+gates for release 1.2, and the change of release 1.3 lives in `eco/` and
+leaves `rtl/` as it was. The scan flops shift only while `scan_en` and
+`test_mode` are both high, through one AND gate that the layout adds, so
 with `test_mode` low the netlist does what the RTL does for either value of
 `scan_en`; the equivalence proof covers that. The SRAM gates stay closed
 while `scan_en` is high. A scripted ECO stage repairs the routed database
-before fill in every build, pads each PHY input for its hold, and moves SLVT
-cells back to LVT where setup allows. Three mutants survive (6, 91 and 107 of
-the sign-off draw), each with its argument in `doc/verification.rst`. What the
-release leaves to the chip or to a later release is listed in
-`doc/release_notes.rst`.
+before fill in every build, pads each PHY input for its hold, moves a late
+register clock gate to an earlier leaf, and moves SLVT cells back to LVT
+where setup allows; the metal-only change is a second scripted stage on the
+finished base. Three mutants survive (6, 91 and 107 of the sign-off draw),
+each with its argument in `doc/verification.rst`. What the release leaves to
+the chip or to a later release is listed in `doc/release_notes.rst`.
 
 ## Building and testing
 
@@ -116,8 +130,7 @@ scan check, the equivalence proof of the placed netlist against the RTL, and
 the early sign-off on the placed DEF, the builds at DPC 2 and 8, the
 four-state run and the SRAM gate checker on every bench run. The ECO's
 patched copy of the sources is synthesized too, and its testbench is run
-under sign-off with `signoff/utena_spm_eco.toml`. It took 8
-minutes on 15 cores for commit 4ce239e.
+under sign-off with `signoff/utena_spm_eco.toml`. It took 9 minutes 47 seconds on 15 cores for commit e413685.
 
 | target | what it does |
 |---|---|
@@ -183,7 +196,8 @@ The team's tools, their versions and which one runs each step are in
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog of the base, one module per file |
+| `eco/` | the change of release 1.3: patches to the RTL and the bench, and the bench runs it changes |
 | `tb/` | the testbench and the package that feeds the PHY models |
 | `views/` | PHY abstract, timing views and simulation model, SRAM model |
 | `model/` | reference model and the generator of `tests/cases/` |
