@@ -185,3 +185,25 @@ Release run (R45)
 
 R45 is ``make release`` in a fresh clone of b4cdba2, placed where the lock
 is compared.
+It took 84 minutes on 15 cores and gave the same layouts as R42 and R44
+(the base DEF's hash equal to R42's) and the same figures:
+
+.. code-block:: text
+
+   SIGNOFF PASS utena_spm: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PARTIAL utena_spm_drop: 6 passed    (ir 1.7563% VDD, 1.6204% VSS)
+   SIGNOFF PASS utena_spm_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PARTIAL utena_spm_eco_drop: 6 passed    (ir 1.7563% VDD, 1.6204% VSS)
+   METRICS PASS, CENSUS PASS, SRAM POWER PASS, SRAM GATES PASS, SCAN SHIFT PASS,
+   PHY IR PASS, PHY PORTS PASS, FOUR-STATE PASS, check_handoff: passed (each layout)
+   LAYERS PASS
+
+Lock and record passed in both main runs, and the release bars were on. The
+drop runs are runs of chosen checks, so their verdict is SIGNOFF PARTIAL, as
+sign-off gives every run of chosen checks; the bars of the drop (``ir`` and
+the goal of 1.91%) passed in each.
+
+What was not run: the change's four-state run with ``STATUS`` read after
+each reset stays outside the targets (``make four-state`` runs the base
+RTL), and no capture patterns were simulated on either netlist, only the
+scan shift.

@@ -34,10 +34,12 @@ with 462 spare cells in 33 groups, and its change splits `STATUS` bit 2 into
 base's routed database: 3 spare flops and 17 spare gates, no cell added,
 removed, moved or resized, the fill and the power grid unchanged. Run R45 is
 its release run, `make release` in a fresh clone of b4cdba2 placed where the
-lock is compared. The base gave `SIGNOFF PASS utena_spm: 29 passed` and the
-ECO layout `SIGNOFF PASS utena_spm_eco: 30 passed`, each with the lock and
-the record passed. Both drop runs at the specification's condition passed,
-every project script passed on each layout, the hand-off read-back of the
+lock is compared. The base gave `SIGNOFF PASS utena_spm: 30 passed` and the
+ECO layout `SIGNOFF PASS utena_spm_eco: 31 passed`, each with the lock and
+the record passed. Both drop runs at the specification's condition passed
+their `ir` check and goals. A drop run is a run of chosen checks, so its
+verdict is `SIGNOFF PARTIAL`, not a sign-off: it judges the drop alone, and
+the main runs sign the layouts off. Every project script passed on each layout, the hand-off read-back of the
 ECO layout included, and the two GDS differ only in signal shapes on M1 to
 M7 and V1 to V6. Release 1.2 stays buildable from 5754180, and release 1.1
 from eeb5d3a.
