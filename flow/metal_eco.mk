@@ -125,7 +125,7 @@ endef
 eco-layout: $(ECO_LAYOUT_DIR)/6_final.gds
 
 eco_route_inputs = $(BASE_LAYOUT_DIR)/6_final.odb $(BASE_LAYOUT_DIR)/6_final.spef $(ECO_CHANGE) $(ECO_SDC) $(LAYOUT_SDC_FILES) \
-  flow/metal_eco.tcl flow/settings.tcl scripts/eco_change_tcl.py
+  flow/metal_eco.tcl flow/metal_eco_procs.tcl flow/settings.tcl scripts/eco_change_tcl.py
 $(ECO_LAYOUT_DIR)/6_1_route.odb: $(BASE_LAYOUT_DIR)/6_final.odb $(ECO_CHANGE) FORCE
 	$(call eco_stage,metal_eco,$(eco_layout_env) $(PNR) $(PNR_FLAGS) flow/metal_eco.tcl,$(eco_route_inputs))
 
@@ -135,7 +135,7 @@ $(ECO_TIMING_OUT)/report.json: $(ECO_LAYOUT_DIR)/6_1_route.odb FORCE
 	$(call eco_stage,eco_timing,signoff run $(ECO_CONFIG) --only timing -j 8 --out $(ECO_TIMING_OUT),$(eco_timing_inputs))
 
 eco_repair_inputs = $(ECO_LAYOUT_DIR)/6_1_route.odb $(ECO_TIMING_OUT)/parasitics/SS.spef $(ECO_TIMING_OUT)/parasitics/FF.spef \
-  flow/metal_eco_repair.tcl flow/settings.tcl $(ECO_SDC)
+  flow/metal_eco_repair.tcl flow/metal_eco_procs.tcl flow/settings.tcl $(ECO_SDC)
 $(ECO_LAYOUT_DIR)/6_final.odb: $(ECO_TIMING_OUT)/report.json FORCE
 	$(call eco_stage,metal_eco_repair,$(eco_layout_env) $(PNR) $(PNR_FLAGS) flow/metal_eco_repair.tcl,$(eco_repair_inputs))
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] metal_eco_procs.tcl]
 
 # Metal-only change on the routed base
 # The change description names new flops and gates by kind, the base nets
@@ -36,11 +37,6 @@ proc inst_named {name} {
   return [dict get $::instances $name]
 }
 
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Change description
 set flops {}
 set gates {}
@@ -55,29 +51,7 @@ foreach line [split [exec python3 [file join [file dirname [info script]] .. scr
 }
 puts "Change: [llength $flops] flops, [llength $gates] gates, [llength $connections] base pins moved"
 
-# Unused spares by kind
-# A spare is unused while every input is on its group's tie net and its
-# output is open.
-set free_spares {}
-foreach inst [$block getInsts] {
-  set name [plain_name [$inst getName]]
-  if {![regexp "^${spare_prefix}(g\[0-9\]+)_(\[a-z0-9\]+)_\[0-9\]+\$" $name -> group kind]} {
-    continue
-  }
-  set unused 1
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isInputSignal] && ($net eq "NULL" || [plain_name [$net getName]] ne "${spare_prefix}${group}_low")} {
-      set unused 0
-    }
-    if {[$iterm isOutputSignal] && $net ne "NULL"} {
-      set unused 0
-    }
-  }
-  if {$unused} {
-    dict lappend free_spares $kind $inst
-  }
-}
+set free_spares [unused_spares]
 
 # Where each new cell should sit
 # A new cell sits at the weighted mean of the pins it joins whose places are
@@ -96,7 +70,7 @@ proc net_driver_place {name} {
   foreach iterm [[dict get $::nets $name] getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
-      set place [center $inst]
+      set place [inst_center $inst]
       set slack [get_property [get_pins [plain_name [$inst getName]]/[[$iterm getMTerm] getName]] slack_max]
       if {[string is double -strict $slack] && $slack < $::critical_slack} {
         return [lrepeat 8 $place]
@@ -112,13 +86,13 @@ proc load_places {name} {
   foreach connection $::connections {
     lassign $connection instance pin old_net new_net
     if {$new_net eq $name} {
-      lappend places [center [inst_named $instance]]
+      lappend places [inst_center [inst_named $instance]]
     }
   }
   foreach flop $::flops {
     lassign $flop register kind d qn reference
     if {$d eq $name && [dict exists $::chosen $register]} {
-      lappend places [center [dict get $::chosen $register]]
+      lappend places [inst_center [dict get $::chosen $register]]
     }
   }
   foreach gate $::gates {
@@ -126,7 +100,7 @@ proc load_places {name} {
     if {[dict exists $::chosen $gate_name]} {
       foreach {pin net} $pins {
         if {$net eq $name} {
-          lappend places [center [dict get $::chosen $gate_name]]
+          lappend places [inst_center [dict get $::chosen $gate_name]]
         }
       }
     }
@@ -145,23 +119,19 @@ proc mean {places} {
 }
 
 proc nearest_spare {kind place taken} {
-  set best ""
-  set best_distance 0
-  foreach inst [dict get $::free_spares $kind] {
-    if {$inst in $taken} {
-      continue
-    }
-    lassign [center $inst] x y
-    set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+  set candidates {}
+  if {[dict exists $::free_spares $kind]} {
+    foreach inst [dict get $::free_spares $kind] {
+      if {$inst ni $taken} {
+        lappend candidates $inst
+      }
     }
   }
+  set best [nearest_inst $candidates $place]
   if {$best eq ""} {
     error "no unused $kind spare is left"
   }
-  return $best
+  return [lindex $best 0]
 }
 
 set chosen {}
@@ -171,14 +141,14 @@ foreach pass {1 2} {
   foreach flop $flops {
     lassign $flop register kind d qn reference
     if {$pass == 1} {
-      set places [list [center [inst_named [file dirname $reference]]]]
+      set places [list [inst_center [inst_named [file dirname $reference]]]]
     } else {
       set places [concat [load_places $qn] [net_driver_place $d]]
     }
     set spare [nearest_spare $kind [mean $places] $taken]
     lappend taken $spare
     dict set chosen $register $spare
-    dict set placed_driver $qn [center $spare]
+    dict set placed_driver $qn [inst_center $spare]
   }
   foreach gate $gates {
     lassign $gate name kind output pins
@@ -192,7 +162,7 @@ foreach pass {1 2} {
     set spare [nearest_spare $kind [mean $places] $taken]
     lappend taken $spare
     dict set chosen $name $spare
-    dict set placed_driver $output [center $spare]
+    dict set placed_driver $output [inst_center $spare]
   }
 }
 
@@ -209,27 +179,21 @@ proc clock_suffix {net} {
 
 proc nearest_register {spare reference} {
   set suffix [clock_suffix [[[inst_named [file dirname $reference]] findITerm CLK] getNet]]
-  lassign [center $spare] x0 y0
-  set best ""
+  set candidates {}
   foreach inst [$::block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare [$inst getName]]} {
       continue
     }
     set clock [[$inst findITerm CLK] getNet]
-    if {$clock eq "NULL" || ![string match clknet_leaf_* [plain_name [$clock getName]]] || [clock_suffix $clock] ne $suffix} {
-      continue
-    }
-    lassign [center $inst] x y
-    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+    if {$clock ne "NULL" && [string match clknet_leaf_* [plain_name [$clock getName]]] && [clock_suffix $clock] eq $suffix} {
+      lappend candidates $inst
     }
   }
+  set best [nearest_inst $candidates [inst_center $spare]]
   if {$best eq ""} {
     error "no register on the clock of $reference"
   }
-  return $best
+  return [lindex $best 0]
 }
 
 # New nets
@@ -355,24 +319,12 @@ foreach connection $connections {
 # The change's own constraints name the new nets
 read_sdc $::env(ECO_SDC)
 
-# Tie nets left without loads
+# Touched tie nets kept from repair again
 foreach {name net} $touched {
   if {[string match ${spare_prefix}*_low $name]} {
     $net setDoNotTouch 1
   }
 }
-
-# Routing of the touched nets
-foreach {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-global_route -end_incremental
-detailed_route -output_drc $report_dir/metal_eco_drc.rpt \
-  -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer -verbose 1
-drt::check_drc -output_file $report_dir/metal_eco_check_drc.rpt
 
 # Record of the change
 write_report metal_eco {
@@ -381,23 +333,19 @@ write_report metal_eco {
     puts "$register shares the clock leaf of [plain_name [$neighbour getName]] and shifts into it"
   }
   foreach {name spare} $chosen {
-    lassign [center $spare] x y
+    lassign [inst_center $spare] x y
     puts [format "%-40s %-30s %-24s %.1f %.1f" $name [plain_name [$spare getName]] [[$spare getMaster] getName] \
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   }
   puts "nets rerouted [dict size $touched]: [lsort [lmap {name net} $touched { plain_name $name }]]"
 }
 
-if {![file exists $report_dir/metal_eco_check_drc.rpt] || [file size $report_dir/metal_eco_check_drc.rpt] > 0} {
-  error "router violations after the change, see $report_dir/metal_eco_check_drc.rpt"
-}
+# Routing of the touched nets
+route_touched $touched metal_eco "the change"
 check_sram_gates metal_eco
 
 # First routed layout
 # Sign-off's timing run reads this DEF, and the repair stage then writes the
 # final database.
-write_db $layout_dir/6_1_route.odb
-write_def $layout_dir/6_final.def
-write_verilog -remove_cells [concat [list $tap_master] $fill_masters] $layout_dir/6_final.v
-extract_routed $layout_dir/6_1_route.spef
+write_layout 6_1_route
 report_corners metal_eco

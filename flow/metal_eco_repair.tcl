@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] metal_eco_procs.tcl]
 
 # Repair of the metal-only change on sign-off's extraction
 # The router's extraction reads the base 8 to 10% off sign-off's, and the
@@ -36,27 +37,6 @@ if {$setup < $setup_aim} {
   error [format "setup %.1f ps on sign-off's parasitics is under %.1f ps, which spares cannot mend" $setup $setup_aim]
 }
 
-# Unused spares of one kind
-proc free_spares {kind} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    set name [plain_name [$inst getName]]
-    if {![regexp "^${::spare_prefix}(g\[0-9\]+)_${kind}_\[0-9\]+\$" $name -> group]} {
-      continue
-    }
-    set output [lindex [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }] 0]
-    if {[$output getNet] eq "NULL"} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # Hold misses
 set padded {}
 set touched {}
@@ -74,16 +54,8 @@ foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 1
   set iterm [$inst findITerm [get_property $pin lib_pin_name]]
   set net [$iterm getNet]
 
-  set best ""
-  lassign [center $inst] x0 y0
-  foreach spare [free_spares delay] {
-    lassign [center $spare] x y
-    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $spare
-      set best_distance $distance
-    }
-  }
+  set free [unused_spares]
+  lassign [nearest_inst [expr {[dict exists $free delay] ? [dict get $free delay] : {}}] [inst_center $inst]] best best_distance
   if {$best eq "" || $best_distance > $spare_reach * [$block getDbUnitsPerMicron]} {
     error [format "hold %.1f ps at %s and no spare hold cell within reach" $slack $name]
   }
@@ -118,23 +90,8 @@ write_report metal_eco_repair {
 }
 
 if {$pads > 0} {
-  foreach {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental
-  detailed_route -output_drc $report_dir/metal_eco_repair_drc.rpt \
-    -bottom_routing_layer $signal_min_layer -top_routing_layer $signal_max_layer -verbose 1
-  drt::check_drc -output_file $report_dir/metal_eco_repair_check_drc.rpt
-  if {![file exists $report_dir/metal_eco_repair_check_drc.rpt] || [file size $report_dir/metal_eco_repair_check_drc.rpt] > 0} {
-    error "router violations after the hold pads, see $report_dir/metal_eco_repair_check_drc.rpt"
-  }
+  route_touched $touched metal_eco_repair "the hold pads"
 }
 
 check_sram_gates metal_eco_repair
-write_db $layout_dir/6_final.odb
-write_def $layout_dir/6_final.def
-write_verilog -remove_cells [concat [list $tap_master] $fill_masters] $layout_dir/6_final.v
-extract_routed $layout_dir/6_final.spef
+write_layout 6_final
