@@ -41,8 +41,11 @@ their `ir` check and goals. A drop run is a run of chosen checks, so its
 verdict is `SIGNOFF PARTIAL`, not a sign-off: it judges the drop alone, and
 the main runs sign the layouts off. Every project script passed on each layout, the hand-off read-back of the
 ECO layout included, and the two GDS differ only in signal shapes on M1 to
-M7 and V1 to V6. Release 1.2 stays buildable from 5754180, and release 1.1
-from eeb5d3a.
+M7 and V1 to V6. The commits after b4cdba2 change documents and run
+records, and gather the steps that the metal-only change and its repair
+share into one file; rebuilt from them, the ECO layout's DEF and netlist
+equal R45's byte for byte. Release 1.2 stays buildable from 5754180, and
+release 1.1 from eeb5d3a.
 
 | exit criterion | figure | shown by |
 |---|---|---|
