@@ -366,6 +366,71 @@ write_report cts_before_repair {
 # Scan chains by the tree's leaves
 restitch_chains
 
+# Late launching registers
+# A register that starts many failing paths and hangs on a leaf later than
+# the registers it launches to moves to the earliest leaf buffer within
+# reach, if that gains at least 10 ps. In the 2:1 outline the cost array's
+# group select, one register with about a thousand loads, hung on a leaf
+# 70 ps later than its capturing registers and started 159 of the failing
+# paths at global route. The base does not take this step.
+if {$late_launch_moves > 0} {
+  set block [ord::get_db_block]
+  set leaf_buffers {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^clkbuf_leaf_\[0-9\]+_${core_clock}\$" [$inst getName]]} {
+      lappend leaf_buffers $inst
+    }
+  }
+  set launches {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_property $path startpoint]
+    if {[get_property $start is_port]} {
+      continue
+    }
+    set capture [get_pins -quiet -of_objects [get_cells -of_objects [get_property $path endpoint]] -filter "is_clock"]
+    if {$capture ne ""} {
+      dict lappend launches [get_full_name [get_cells -of_objects $start]] [get_property $capture arrival_max_rise]
+    }
+  }
+  set ranked [lsort -integer -decreasing -index 1 [lmap {name arrivals} $launches { list $name [llength $arrivals] }]]
+  set moves 0
+  foreach entry [lrange $ranked 0 [expr {$late_launch_moves - 1}]] {
+    lassign $entry name count
+    set arrivals [dict get $launches $name]
+    set capture_mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+    set clock_pin [get_pins -of_objects [get_cells $name] -filter "is_clock"]
+    set now [get_property $clock_pin arrival_max_rise]
+    if {$count < 10 || $now < $capture_mean + 10.0} {
+      continue
+    }
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x0 y0
+    set best ""
+    set best_arrival [expr {$now - 10.0}]
+    foreach buffer $leaf_buffers {
+      lassign [$buffer getLocation] x y
+      if {abs($x - $x0) + abs($y - $y0) > [ord::microns_to_dbu $clock_cluster_diameter]} {
+        continue
+      }
+      set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
+      if {$arrival < $best_arrival} {
+        set best $buffer
+        set best_arrival $arrival
+      }
+    }
+    if {$best ne ""} {
+      set iterm [$block findITerm [get_full_name $clock_pin]]
+      $iterm disconnect
+      $iterm connect [[$best findITerm Y] getNet]
+      estimate_parasitics -placement
+      puts [format "Late launching register %s, %d failing paths, clock at %.1f ps against %.1f at their captures: moves to %s, %.1f ps earlier" \
+        $name $count $now $capture_mean [$best getName] [expr {$now - $best_arrival}]]
+      incr moves
+    }
+  }
+  puts "Late launching registers moved: $moves"
+}
+
 # Timing repair
 # No last gasp here. With the spares in place it spent 1.7% of cell area
 # (1,900 buffers) on placement-estimated wires for the last 2% of the period,

@@ -61,7 +61,12 @@ set grid_height [expr {$bank_rows * $sram_height}]
 
 set core_width [expr {sqrt($core_area / $aspect_ratio)}]
 set needed_width [expr {$phy_column + $grid_width}]
-set needed_height [expr {max($grid_height + 4 * $floorplan_step, 2 * ($phy_height + 2 * $phy_halo))}]
+switch $phy_placement {
+  corners { set phy_column_height [expr {2 * ($phy_height + 2 * $phy_halo)}] }
+  paired { set phy_column_height [expr {$phy_pair_pitch + $phy_height + 2 * $phy_halo}] }
+  default { error "unknown PHY placement $phy_placement" }
+}
+set needed_height [expr {max($grid_height + 4 * $floorplan_step, $phy_column_height)}]
 set needed_width [expr {max($needed_width, $needed_height / $aspect_ratio)}]
 if {$core_width < $needed_width} {
   puts "Core width [format %.1f $core_width] um is too small for the tile grid, widened to [format %.1f $needed_width] um"
@@ -69,6 +74,9 @@ if {$core_width < $needed_width} {
 }
 set core_width [snap $core_width $floorplan_step up]
 set core_height [snap [expr {$core_width * $aspect_ratio}] $floorplan_step up]
+if {[info exists die_height_max] && $core_height + 2 * $core_margin > $die_height_max} {
+  error "die height [format %.2f [expr {$core_height + 2 * $core_margin}]] um is above the slot's $die_height_max um"
+}
 
 puts [format "Macro area %.0f um2, cell area %.0f um2, core %.1f x %.1f um (%.1f%% utilization)" \
   $macro_area $cell_area $core_width $core_height \
@@ -130,17 +138,24 @@ proc place_at {inst x y orient halo_x halo_y} {
 }
 
 # Bank tile grid
-set slots {
-  {left_bank_0 left_bank_1 left_bank_2 left_bank_3}
-  {left_bank_4 right_bank_4 {} {}}
-  {right_bank_0 right_bank_1 right_bank_2 right_bank_3}
-}
+# Rows are centred in equal bands of the core height, or stand against the
+# north and south edges with a street between them.
 set band_height [expr {$core_height / $bank_rows}]
 set grid_x0 [expr {$core_x1 - $grid_width}]
 set row 0
-foreach row_banks $slots {
-  set band_top [expr {$core_y1 - $row * $band_height}]
-  set y [snap [expr {$band_top - ($band_height + $sram_height) / 2.0}] $floorplan_step]
+set row_bottoms {}
+foreach row_banks $bank_slot_rows {
+  switch $bank_row_placement {
+    bands {
+      set band_top [expr {$core_y1 - $row * $band_height}]
+      set y [snap [expr {$band_top - ($band_height + $sram_height) / 2.0}] $floorplan_step]
+    }
+    edges {
+      set y [expr {$row == 0 ? [snap [expr {$core_y1 - $sram_height}] $floorplan_step down] : $core_y0}]
+    }
+    default { error "unknown bank row placement $bank_row_placement" }
+  }
+  lappend row_bottoms $y
   set slot 0
   foreach bank $row_banks {
     set slot_x [expr {$grid_x0 + $slot * $tile_width}]
@@ -155,8 +170,14 @@ foreach row_banks $slots {
   }
   incr row
 }
-set middle_row_y0 [expr {$core_y1 - 2 * $band_height}]
-set middle_row_y1 [expr {$core_y1 - $band_height}]
+# The engine's band: the middle row of three, or the street between two
+if {$bank_row_placement eq "bands"} {
+  set middle_row_y0 [expr {$core_y1 - 2 * $band_height}]
+  set middle_row_y1 [expr {$core_y1 - $band_height}]
+} else {
+  set middle_row_y0 [expr {[lindex $row_bottoms end] + $sram_height}]
+  set middle_row_y1 [lindex $row_bottoms 0]
+}
 
 # PHYs on the west edge
 proc lane_pin_side {inst} {
@@ -181,10 +202,17 @@ proc lane_pin_side {inst} {
   return [expr {$sum / $count < [[$inst getMaster] getWidth] / 2.0 ? "west" : "east"}]
 }
 
+# Paired PHYs are centred on the core height, one pair pitch apart, so that
+# the bump array can stand a row of one rail over each PHY's supply pins.
 set phy_x [snap [expr {$core_x0 + $phy_halo}] $site_width up]
-foreach {name y} [list \
-    u_phy_left [snap [expr {$core_y1 - $phy_halo - $phy_height}] $floorplan_step down] \
-    u_phy_right [snap [expr {$core_y0 + $phy_halo}] $floorplan_step up]] {
+if {$phy_placement eq "corners"} {
+  set phy_left_y [snap [expr {$core_y1 - $phy_halo - $phy_height}] $floorplan_step down]
+  set phy_right_y [snap [expr {$core_y0 + $phy_halo}] $floorplan_step up]
+} else {
+  set phy_right_y [snap [expr {($core_y0 + $core_y1 - $phy_pair_pitch - $phy_height) / 2.0}] $floorplan_step]
+  set phy_left_y [expr {$phy_right_y + [snap $phy_pair_pitch $floorplan_step]}]
+}
+foreach {name y} [list u_phy_left $phy_left_y u_phy_right $phy_right_y] {
   set inst [$block findInst $name]
   set orient [expr {[lane_pin_side $inst] eq "west" ? "R0" : "MY"}]
   place_at $inst $phy_x $y $orient $phy_halo $phy_halo
@@ -307,12 +335,21 @@ proc fence {name pattern x0 y0 x1 y1} {
   puts "Fence $name holds $members instances"
 }
 
+# Where the halos of paired PHYs overlap, the two intake strips meet halfway
+# between the PHYs.
 set grid_edge [ord::microns_to_dbu [expr {$grid_x0 - $sram_halo_x}]]
-foreach side {left right} {
-  set box [[$block findInst u_phy_$side] getBBox]
-  fence intake_$side u_intake_$side/* [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $halo}] \
-    $grid_edge [expr {[$box yMax] + $halo}]
+set left_box [[$block findInst u_phy_left] getBBox]
+set right_box [[$block findInst u_phy_right] getBBox]
+set left_bottom [expr {[$left_box yMin] - $halo}]
+set right_top [expr {[$right_box yMax] + $halo}]
+if {$right_top > $left_bottom} {
+  set left_bottom [expr {([$left_box yMin] + [$right_box yMax]) / 2}]
+  set right_top $left_bottom
 }
+fence intake_left u_intake_left/* [expr {[$left_box xMax] + $halo}] $left_bottom \
+  $grid_edge [expr {[$left_box yMax] + $halo}]
+fence intake_right u_intake_right/* [expr {[$right_box xMax] + $halo}] [expr {[$right_box yMin] - $halo}] \
+  $grid_edge $right_top
 fence packer u_packer/* [ord::microns_to_dbu [expr {$core_x1 - $packer_width}]] \
   [ord::microns_to_dbu $middle_row_y0] [ord::microns_to_dbu $core_x1] [ord::microns_to_dbu $middle_row_y1]
 

@@ -7,9 +7,12 @@ LAYOUT_SDC ?= constraints/utena_spm_flow.sdc
 LAYOUT_SDC_FILES ?= $(LAYOUT_SDC) constraints/utena_spm_func.sdc
 PHY_LEF ?= views/slink_phy.lef
 PHY_LIB ?= views/slink_phy_ss.lib
+# A derivative layout reads its own settings after the base's
+LAYOUT_SETTINGS ?= flow/settings.tcl
+layout_settings := flow/settings.tcl $(filter-out flow/settings.tcl,$(LAYOUT_SETTINGS))
 
 layout_env := LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
-  PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB)
+  PHY_LEF=$(PHY_LEF) PHY_LIB=$(PHY_LIB) LAYOUT_SETTINGS=$(LAYOUT_SETTINGS)
 layout_lef_dir = $(FLOW_HOME)/platforms/asap7/lef
 layout_lefs = $(layout_lef_dir)/asap7_tech_1x_201209.lef \
   $(layout_lef_dir)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -25,10 +28,17 @@ place: $(LAYOUT_DIR)/4_place.odb layout-pictures
 # Stages
 # Every stage runs on each call, but returns at once when the hash of its
 # inputs matches the one stored beside its database. Dates are not used,
-# because build/ may come back from an earlier session.
+# because build/ may come back from an earlier session. A layout folder keeps
+# the settings and netlist that it was laid out with, and a stage called with
+# others fails, so that a derivative's folder is never rebuilt as the base
+# or the other way round.
 # $(call layout_stage,SCRIPT,INPUTS)
 define layout_stage
-@hash='$(call content_hash,$(2))'; \
+@vars='LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LAYOUT_NETLIST=$(LAYOUT_NETLIST)'; \
+if [ -f $(LAYOUT_DIR)/layout.vars ] && [ "$$(cat $(LAYOUT_DIR)/layout.vars)" != "$$vars" ]; then \
+  echo "$(LAYOUT_DIR) was laid out with $$(cat $(LAYOUT_DIR)/layout.vars), not $$vars"; exit 1; fi; \
+mkdir -p $(LAYOUT_DIR); echo "$$vars" > $(LAYOUT_DIR)/layout.vars; \
+hash='$(call content_hash,$(2))'; \
 if [ -f $@ ] && [ "$$(cat $@.sha256 2>/dev/null)" = "$$hash" ]; then echo "$(1): up to date"; exit 0; fi; \
 mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports; \
 rm -f $@.sha256; \
@@ -42,31 +52,31 @@ echo "$(1) $$seconds" >> $(LAYOUT_DIR)/logs/seconds.txt; \
 echo "$$hash" > $@.sha256
 endef
 
-floorplan_inputs := $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) $(PHY_LEF) $(PHY_LIB) flow/floorplan.tcl flow/settings.tcl
+floorplan_inputs := $(LAYOUT_NETLIST) $(LAYOUT_SDC_FILES) $(PHY_LEF) $(PHY_LIB) flow/floorplan.tcl $(layout_settings)
 $(LAYOUT_DIR)/2_floorplan.odb: $(floorplan_inputs) FORCE
 	$(call layout_stage,floorplan,$(floorplan_inputs))
 
-pdn_inputs := $(LAYOUT_DIR)/2_floorplan.odb flow/pdn.tcl flow/settings.tcl
+pdn_inputs := $(LAYOUT_DIR)/2_floorplan.odb flow/pdn.tcl $(layout_settings)
 $(LAYOUT_DIR)/2_pdn.odb: $(pdn_inputs) FORCE
 	$(call layout_stage,pdn,$(pdn_inputs))
 
-scan_swap_inputs := $(LAYOUT_DIR)/2_pdn.odb flow/scan_swap.tcl flow/settings.tcl
+scan_swap_inputs := $(LAYOUT_DIR)/2_pdn.odb flow/scan_swap.tcl $(layout_settings)
 $(LAYOUT_DIR)/2_scan.odb: $(scan_swap_inputs) FORCE
 	$(call layout_stage,scan_swap,$(scan_swap_inputs))
 
-global_place_inputs := $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) flow/global_place.tcl flow/settings.tcl
+global_place_inputs := $(LAYOUT_DIR)/2_scan.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) flow/global_place.tcl $(layout_settings)
 $(LAYOUT_DIR)/3_global.odb: $(global_place_inputs) FORCE
 	$(call layout_stage,global_place,$(global_place_inputs))
 
-scan_stitch_inputs := $(LAYOUT_DIR)/3_global.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) flow/scan_stitch.tcl flow/settings.tcl
+scan_stitch_inputs := $(LAYOUT_DIR)/3_global.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) flow/scan_stitch.tcl $(layout_settings)
 $(LAYOUT_DIR)/3_stitch.odb: $(scan_stitch_inputs) FORCE
 	$(call layout_stage,scan_stitch,$(scan_stitch_inputs))
 
-spares_inputs := $(LAYOUT_DIR)/3_stitch.odb flow/spares.tcl scripts/spare_sites.py flow/settings.tcl
+spares_inputs := $(LAYOUT_DIR)/3_stitch.odb flow/spares.tcl scripts/spare_sites.py $(layout_settings)
 $(LAYOUT_DIR)/3_spares.odb: $(spares_inputs) FORCE
 	$(call layout_stage,spares,$(spares_inputs))
 
-detail_place_inputs := $(LAYOUT_DIR)/3_spares.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) flow/detail_place.tcl flow/settings.tcl
+detail_place_inputs := $(LAYOUT_DIR)/3_spares.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) flow/detail_place.tcl $(layout_settings)
 $(LAYOUT_DIR)/4_place.odb: $(detail_place_inputs) FORCE
 	$(call layout_stage,detail_place,$(detail_place_inputs))
 
@@ -82,16 +92,18 @@ layout-pictures: $(LAYOUT_DIR)/4_place.odb
 # Floorplan check
 # The check must first reject the bad case, with every miss that the case
 # was written to show, before its verdict on the real layout counts.
-check_floorplan = python3 scripts/check_floorplan.py --settings flow/settings.tcl --lef $(layout_lefs) --def
+check_floorplan = python3 scripts/check_floorplan.py --settings $(layout_settings) --lef $(layout_lefs) --def
+
+FLOORPLAN_BAD ?= tests/cases/floorplan_bad
 
 check-floorplan: $(LAYOUT_DIR)/4_place.odb
 	@mkdir -p $(LAYOUT_DIR)/reports
-	@if $(check_floorplan) tests/cases/floorplan_bad.def > $(LAYOUT_DIR)/reports/floorplan_bad.rpt; then \
+	@if $(check_floorplan) $(FLOORPLAN_BAD).def > $(LAYOUT_DIR)/reports/floorplan_bad.rpt; then \
 	  echo "check_floorplan passed the bad case"; exit 1; fi
 	@while read -r miss; do \
 	  grep -qF -- "$$miss" $(LAYOUT_DIR)/reports/floorplan_bad.rpt \
 	    || { echo "check_floorplan missed in the bad case: $$miss"; exit 1; }; \
-	done < tests/cases/floorplan_bad.misses
+	done < $(FLOORPLAN_BAD).misses
 	@echo "check_floorplan rejects the bad case"
 	@$(check_floorplan) $(LAYOUT_DIR)/4_place.def > $(LAYOUT_DIR)/reports/floorplan_check.rpt; \
 	  status=$$?; cat $(LAYOUT_DIR)/reports/floorplan_check.rpt; exit $$status
@@ -118,23 +130,23 @@ route: $(LAYOUT_DIR)/5_2_route.odb
 eco: $(LAYOUT_DIR)/5_3_eco.odb
 finish: $(LAYOUT_DIR)/6_final.odb
 
-cts_inputs := $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/cts.tcl flow/settings.tcl
+cts_inputs := $(LAYOUT_DIR)/4_place.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/cts.tcl $(layout_settings)
 $(LAYOUT_DIR)/5_cts.odb: $(cts_inputs) FORCE
 	$(call layout_stage,cts,$(cts_inputs))
 
-global_route_inputs := $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/global_route.tcl flow/settings.tcl
+global_route_inputs := $(LAYOUT_DIR)/5_cts.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/global_route.tcl $(layout_settings)
 $(LAYOUT_DIR)/5_1_global_route.odb: $(global_route_inputs) FORCE
 	$(call layout_stage,global_route,$(global_route_inputs))
 
-detail_route_inputs := $(LAYOUT_DIR)/5_1_global_route.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/detail_route.tcl flow/settings.tcl
+detail_route_inputs := $(LAYOUT_DIR)/5_1_global_route.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/detail_route.tcl $(layout_settings)
 $(LAYOUT_DIR)/5_2_route.odb: $(detail_route_inputs) FORCE
 	$(call layout_stage,detail_route,$(detail_route_inputs))
 
-eco_inputs := $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/eco.tcl flow/settings.tcl
+eco_inputs := $(LAYOUT_DIR)/5_2_route.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/eco.tcl $(layout_settings)
 $(LAYOUT_DIR)/5_3_eco.odb: $(eco_inputs) FORCE
 	$(call layout_stage,eco,$(eco_inputs))
 
-finish_inputs := $(LAYOUT_DIR)/5_3_eco.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/finish.tcl flow/settings.tcl
+finish_inputs := $(LAYOUT_DIR)/5_3_eco.odb $(LAYOUT_SDC_FILES) $(PHY_LIB) $(PHY_FAST_LIB) flow/finish.tcl $(layout_settings)
 $(LAYOUT_DIR)/6_final.odb: $(finish_inputs) FORCE
 	$(call layout_stage,finish,$(finish_inputs))
 

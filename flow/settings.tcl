@@ -36,6 +36,17 @@ set channel_width 22.0
 set macro_spacing 0.072
 set bank_rows 3
 set bank_slots 4
+# Bank tiles by row, north first, west to east. Each row is centred in its
+# third of the core height.
+set bank_slot_rows {
+  {left_bank_0 left_bank_1 left_bank_2 left_bank_3}
+  {left_bank_4 right_bank_4 {} {}}
+  {right_bank_0 right_bank_1 right_bank_2 right_bank_3}
+}
+set bank_row_placement bands
+# The left PHY stands in the north-west corner and the right PHY in the
+# south-west corner.
+set phy_placement corners
 set sram_halo_x 1.08
 set sram_halo_y 0.54
 set phy_halo 8.0
@@ -288,6 +299,8 @@ set clock_cluster_diameter 30
 set clock_wire_layer M5
 set clock_max_skew 60
 set sram_clock_lead 40
+# Registers that may move to an earlier leaf after the tree, none in the base
+set late_launch_moves 0
 set phy_clock_lead 68
 # A buffer below x4 drives two SRAM clock pins with an edge over the 320 ps
 # slew limit at SS, so the lead is set by the tree net it hangs on instead.
@@ -629,4 +642,12 @@ proc report_size {stage {hold_buffers {}}} {
     }
     puts [format "SLVT %d of %d cells, %.1f%%" $fast_cells $cells [expr {100.0 * $fast_cells / $cells}]]
   }
+}
+
+# Derivative layouts
+# A derivative names its own settings file in LAYOUT_SETTINGS. It is read
+# last, so that it overrides the values above where its outline differs.
+if {[info exists ::env(LAYOUT_SETTINGS)] &&
+    [file normalize $::env(LAYOUT_SETTINGS)] ne [file normalize [info script]]} {
+  source $::env(LAYOUT_SETTINGS)
 }
