@@ -31,6 +31,7 @@ def read_settings(path):
                 if braces(pending[1]) == 0:
                     name, lines = pending
                     settings[name] = " ".join(lines).strip()[1:-1].split()
+                    settings["raw " + name] = " ".join(lines).strip()[1:-1]
                     pending = None
                 continue
             match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", code) if depth == 0 else None
@@ -46,6 +47,36 @@ def read_settings(path):
     if pending is not None or depth != 0:
         raise CheckError(f"settings: unbalanced braces in {path}")
     return settings
+
+
+def tcl_list(text):
+    """Words of a Tcl list, with braced words kept whole and unbraced."""
+    words = []
+    depth = 0
+    word = ""
+    for char in text:
+        if char == "{":
+            if depth > 0:
+                word += char
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth > 0:
+                word += char
+            elif depth == 0:
+                words.append(word)
+                word = ""
+        elif char.isspace() and depth == 0:
+            if word:
+                words.append(word)
+            word = ""
+        else:
+            word += char
+    if depth != 0:
+        raise CheckError(f"settings: unbalanced list {text!r}")
+    if word:
+        words.append(word)
+    return words
 
 
 def braces(lines):
@@ -253,6 +284,73 @@ def spare_of(name, master, settings):
     if master != wanted:
         raise SpareError(f"{name} ({master}, the {kind} master is {wanted})")
     return group, kind
+
+
+def check_outline(design, settings, misses):
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    aspect = setting(settings, "aspect_ratio", float)
+    print(f"outline: die {width:.2f} x {height:.2f} um, {width / height:.2f}:1, settings {1 / aspect:.2f}:1")
+    if abs(height / width - aspect) > 0.03:
+        misses.append(f"outline: die {width:.2f} x {height:.2f} um is {width / height:.2f}:1, not {1 / aspect:.2f}:1")
+    if "die_height_max" in settings and height > setting(settings, "die_height_max", float):
+        misses.append(f"outline: die height {height:.2f} um is above {settings['die_height_max']} um")
+
+
+def check_macro_rows(design, macros, settings, misses):
+    """Bank tiles in the rows and slots of the settings, and the PHYs in their column."""
+    if "raw bank_slot_rows" not in settings:
+        raise CheckError("settings: bank_slot_rows is not set as a braced list")
+    rows = [[bank for bank in tcl_list(row) if bank] for row in tcl_list(settings["raw bank_slot_rows"])]
+    sram_master = setting(settings, "sram_master")
+    srams = {plain(name): component for name, component in design["components"].items()
+             if component["master"] == sram_master and component["placed"]}
+    pairs = bank_pairs(srams)
+    margin = setting(settings, "core_margin", float)
+    step = 2.16
+    core_y0, core_y1 = design["die"][1] + margin, design["die"][3] - margin
+    bottoms = []
+    for index, banks in enumerate(rows):
+        row_y = set()
+        west_x = []
+        for bank in banks:
+            pair = pairs.get(bank, {})
+            if len(pair) != 2:
+                misses.append(f"macro rows: {bank} is not placed as a pair")
+                continue
+            row_y.update(round(component["y"], 3) for component in pair.values())
+            west_x.append((min(component["x"] for component in pair.values()), bank))
+        if len(row_y) > 1:
+            misses.append(f"macro rows: row {index} ({' '.join(banks)}) stands at {len(row_y)} heights")
+        if west_x != sorted(west_x):
+            misses.append(f"macro rows: row {index} runs {' '.join(bank for _, bank in sorted(west_x))} "
+                          f"from west to east, not {' '.join(banks)}")
+        bottoms.append(min(row_y) if row_y else None)
+    placed = [y for y in bottoms if y is not None]
+    if placed != sorted(placed, reverse=True):
+        misses.append("macro rows: the rows of bank_slot_rows do not run from north to south")
+    print("macro rows: " + ", ".join(f"row {index} at {y:.2f} um" for index, y in enumerate(bottoms) if y is not None))
+    if setting(settings, "bank_row_placement") == "edges" and placed:
+        height = macros[sram_master]["size"][1]
+        if core_y1 - (placed[0] + height) > step:
+            misses.append(f"macro rows: the north row ends {core_y1 - placed[0] - height:.2f} um below the core's edge")
+        if placed[-1] - core_y0 > step:
+            misses.append(f"macro rows: the south row starts {placed[-1] - core_y0:.2f} um above the core's edge")
+
+    phy_master = setting(settings, "phy_master")
+    phys = {plain(name): component for name, component in design["components"].items()
+            if component["master"] == phy_master and component["placed"]}
+    left, right = phys.get("u_phy_left"), phys.get("u_phy_right")
+    if left is None or right is None:
+        misses.append("macro rows: u_phy_left and u_phy_right are not both placed")
+        return
+    if left["y"] <= right["y"]:
+        misses.append("macro rows: u_phy_left is not north of u_phy_right")
+    if setting(settings, "phy_placement") == "paired":
+        pitch = setting(settings, "phy_pair_pitch", float)
+        if abs(left["y"] - right["y"] - pitch) > step / 2:
+            misses.append(f"macro rows: the PHYs stand {left['y'] - right['y']:.2f} um apart, not {pitch:g} um")
+    print(f"macro rows: PHYs at {left['y']:.2f} and {right['y']:.2f} um")
 
 
 def check_utilization(design, macros, settings, misses):
@@ -609,13 +707,16 @@ def check_layers(design, settings, misses):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
-    parser.add_argument("--settings", required=True, help="layout settings (Tcl)")
+    parser.add_argument("--settings", nargs="+", required=True,
+                        help="layout settings (Tcl), a derivative's after the base's")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     args = parser.parse_args()
 
     misses = []
     try:
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path))
         macros = {}
         for path in args.lef:
             read_lef(path, macros)
@@ -623,7 +724,9 @@ def main():
         missing = sorted({c["master"] for c in design["components"].values()} - set(macros))
         if missing:
             raise CheckError(f"LEF: no view of {', '.join(missing[:5])}")
+        check_outline(design, settings, misses)
         check_utilization(design, macros, settings, misses)
+        check_macro_rows(design, macros, settings, misses)
         check_phy_keepout(design, macros, settings, misses)
         check_pin_sides(design, misses)
         check_macros(design, macros, settings, misses)
