@@ -191,18 +191,21 @@ routed-picture: $(LAYOUT_DIR)/6_final.odb
 # Targets of the routed block that sign-off does not measure
 # The check must first fail on a damaged copy, with each miss that the damage
 # was made to show, before its verdict on the real block counts.
+metrics_damage := tests/cases/metrics_damage.tcl tests/cases/metrics_damage_spares.tcl
+metrics_bad_misses := tests/cases/metrics_bad.misses tests/cases/metrics_spares_bad.misses
+
 .PHONY: metrics
 metrics:
-	$(call need,$(addprefix $(LAYOUT_DIR)/6_final.,odb spef))
+	$(call need,$(addprefix $(LAYOUT_DIR)/6_final.,odb spef) $(metrics_damage) $(metrics_bad_misses))
 	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
 	@rm -f $(LAYOUT_DIR)/reports/metrics_bad.rpt $(LAYOUT_DIR)/reports/metrics.rpt
-	@if $(layout_env) METRICS_DAMAGE=tests/cases/metrics_damage.tcl METRICS_REPORT=$(LAYOUT_DIR)/reports/metrics_bad.rpt \
+	@if $(layout_env) METRICS_DAMAGE="$(metrics_damage)" METRICS_REPORT=$(LAYOUT_DIR)/reports/metrics_bad.rpt \
 	  $(PNR) $(PNR_FLAGS) flow/metrics.tcl > $(LAYOUT_DIR)/logs/metrics_bad.log 2>&1; then \
 	  echo "metrics passed the damaged copy"; exit 1; fi
-	@while read -r miss; do \
+	@cat $(metrics_bad_misses) | while read -r miss; do \
 	  grep -qF -- "$$miss" $(LAYOUT_DIR)/reports/metrics_bad.rpt 2>/dev/null \
 	    || { echo "metrics missed in the damaged copy: $$miss"; tail -n 5 $(LAYOUT_DIR)/logs/metrics_bad.log; exit 1; }; \
-	done < tests/cases/metrics_bad.misses
+	done
 	@echo "metrics rejects the damaged copy"
 	@$(layout_env) $(PNR) $(PNR_FLAGS) flow/metrics.tcl > $(LAYOUT_DIR)/logs/metrics.log 2>&1; \
 	  status=$$?; cat $(LAYOUT_DIR)/reports/metrics.rpt 2>/dev/null || tail -n 20 $(LAYOUT_DIR)/logs/metrics.log; exit $$status

@@ -10,7 +10,9 @@ file mkdir $report_dir
 
 # A damaged copy, to see the checks fail
 if {[info exists ::env(METRICS_DAMAGE)]} {
-  source $::env(METRICS_DAMAGE)
+  foreach damage $::env(METRICS_DAMAGE) {
+    source $damage
+  }
 }
 
 set block [ord::get_db_block]
@@ -162,9 +164,10 @@ if {[llength $gate_misses] == 0} {
 }
 
 # Spare cells
-# A spare counts as used once its output is connected. An unused spare must
-# have every input on its group's tie net, because a spare with an input moved
-# and its output still open is a metal change left half done.
+# A spare is used once its output is on a net, and unused while its output
+# is open and every input is on its group's tie net. A spare with its output
+# open and an input moved is a metal change left half done, so it is a miss
+# and counts as neither.
 set spare_pattern "^${spare_prefix}g(\[0-9\]+)_(tie|(\[a-z0-9\]+)_\[0-9\]+)\$"
 set spare_masters [dict create tie $spare_tie_master]
 set spare_counts {}
@@ -173,7 +176,8 @@ foreach {kind master count} $spare_kinds {
   dict set spare_counts $kind $count
 }
 set spare_groups {}
-set spare_places {}
+set base_places {}
+set unused_places {}
 set spare_total 0
 set spares_used 0
 foreach inst [$block getInsts] {
@@ -198,7 +202,8 @@ foreach inst [$block getInsts] {
     lappend misses "spare $name is [$inst getPlacementStatus], not LOCKED"
   }
   set box [$inst getBBox]
-  dict lappend spare_places $kind [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set place [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend base_places $kind $place
 
   # Pins
   set tie ${spare_prefix}g${group}_low
@@ -222,10 +227,12 @@ foreach inst [$block getInsts] {
     if {$output eq "NULL" || [$output getName] ne $tie} {
       lappend misses "spare tie $name does not drive $tie"
     }
-  } elseif {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
+  } elseif {$output ne "NULL"} {
     incr spares_used
   } elseif {[llength $loose] > 0} {
     lappend misses "unused spare $name has [join $loose {, }], not $tie"
+  } else {
+    dict lappend unused_places $kind $place
   }
 }
 lappend lines [format "spares %d in %d groups, %d used" $spare_total [dict size $spare_groups] $spares_used]
@@ -271,8 +278,11 @@ foreach phy [block_macros $phy_master] {
 }
 
 # Reach from every register
-# Each register keeps the nearest spare of a kind, and the search stops at
-# the first spare within the worst distance found so far, which cannot raise it.
+# The specification's reach is a rule of the base layers, which a metal-only
+# change keeps, so it is held over every spare, used or not. The reach to an
+# unused spare is what the next change finds. It equals the base's until a
+# change takes spares. After that it is reported and not held as a miss,
+# because no metal-only change can bring it back.
 set registers {}
 foreach cell [all_registers -cells -edge_triggered] {
   set inst [$block findInst [get_full_name $cell]]
@@ -286,29 +296,28 @@ if {[llength $registers] == 0} {
   error "no registers in the block"
 }
 set reach [ord::microns_to_dbu $spare_reach]
-lappend lines [format "spare reach over %d registers (at most %.0f um)" [llength $registers] $spare_reach]
-foreach {kind master count} $spare_kinds {
-  if {![dict exists $spare_places $kind]} {
-    lappend misses "no $kind spare in the block"
-    continue
-  }
-  set places [dict get $spare_places $kind]
+
+# Worst distance from a register to its nearest place, as {distance register
+# beyond}, where beyond counts the registers farther than the reach. The
+# search over the places stops at the first one within the worst distance
+# found so far, which cannot raise it.
+proc worst_reach {places} {
   set worst -1
   set worst_register ""
   set beyond 0
-  foreach register $registers {
+  foreach register $::registers {
     lassign $register name x y
     set nearest inf
     foreach place $places {
       set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
       if {$distance < $nearest} {
         set nearest $distance
-        if {$nearest <= $worst && $nearest <= $reach} {
+        if {$nearest <= $worst && $nearest <= $::reach} {
           break
         }
       }
     }
-    if {$nearest > $reach} {
+    if {$nearest > $::reach} {
       incr beyond
     }
     if {$nearest > $worst} {
@@ -316,11 +325,56 @@ foreach {kind master count} $spare_kinds {
       set worst_register $name
     }
   }
-  lappend lines [format "  %-6s worst %5.1f um at %s" $kind [expr {double($worst) / [$block getDefUnits]}] $worst_register]
+  return [list $worst $worst_register $beyond]
+}
+
+set um [$block getDefUnits]
+lappend lines [format "spare reach over %d registers to the nearest unused spare (at most %.0f um in the base layers)" \
+  [llength $registers] $spare_reach]
+set out_of_reach {}
+foreach {kind master count} $spare_kinds {
+  if {![dict exists $base_places $kind]} {
+    lappend misses "no $kind spare in the block"
+    continue
+  }
+
+  # Base layers
+  set base [dict get $base_places $kind]
+  lassign [worst_reach $base] worst worst_register beyond
+  set base_worst [expr {double($worst) / $um}]
   if {$beyond > 0} {
     lappend misses [format "%d registers have no %s spare within %.0f um, the farthest %.1f um at %s" \
-      $beyond $kind $spare_reach [expr {double($worst) / [$block getDefUnits]}] $worst_register]
+      $beyond $kind $spare_reach $base_worst $worst_register]
   }
+
+  # Unused spares
+  set unused {}
+  if {[dict exists $unused_places $kind]} {
+    set unused [dict get $unused_places $kind]
+  }
+  set line [format "  %-6s %2d of %2d unused" $kind [llength $unused] [llength $base]]
+  if {[llength $unused] == [llength $base]} {
+    lappend lines [format "%s, worst %5.1f um at %s" $line $base_worst $worst_register]
+    continue
+  }
+  if {[llength $unused] == 0} {
+    lappend lines [format "%s, none left (%.1f um in the base layers)" $line $base_worst]
+    lappend out_of_reach "no unused $kind spare is left"
+    continue
+  }
+  lassign [worst_reach $unused] worst worst_register beyond
+  set line [format "%s, worst %5.1f um at %s" $line [expr {double($worst) / $um}] $worst_register]
+  if {[format %.1f [expr {double($worst) / $um}]] ne [format %.1f $base_worst]} {
+    append line [format " (%.1f um in the base layers)" $base_worst]
+  }
+  lappend lines $line
+  if {$beyond > 0} {
+    lappend out_of_reach [format "%d registers have no unused %s spare within %.0f um, the farthest %.1f um at %s" \
+      $beyond $kind $spare_reach [expr {double($worst) / $um}] $worst_register]
+  }
+}
+foreach line $out_of_reach {
+  lappend lines "out of reach after the change: $line"
 }
 
 # Targets listed as open
