@@ -645,50 +645,74 @@ and ``build/eco/layout/reports/metal_eco.rpt``):
      - in the base
      - used
      - left
+     - worst reach to a spare left
    * - ``flop`` (SDFHx1)
      - 66
      - 3
      - 63
+     - 45.0 um
    * - ``nand2``
      - 66
      - 3
      - 63
+     - 44.2 um
    * - ``nor2``
      - 66
      - 4
      - 62
+     - 46.0 um
    * - ``inv``
      - 66
      - 2
      - 64
+     - 45.5 um
    * - ``and2``
      - 33
      - 2
      - 31
+     - 52.7 um
    * - ``or2``
      - 33
      - 5
      - 28
+     - 114.3 um
    * - ``ao22``
      - 33
      - 1
      - 32
+     - 44.6 um
    * - ``buf``
      - 33
      - 0
      - 33
+     - 44.7 um
    * - ``delay`` (HB4xp67)
      - 33
      - 0
      - 33
+     - 45.0 um
    * - total, without the 33 tie cells
      - 429
      - 20
      - 409
+     -
 
-Note that ``make metrics`` measures the reach from each register to the
-nearest spare of each kind whether that spare is used or not, so after a
-change the reach to an unused spare can be longer than it reports.
+The worst reach is the longest Manhattan distance, between cell centres,
+from a register to the nearest unused spare of the kind, from ``make
+metrics`` on the release 1.3 layouts. On the base, where no spare is used,
+every kind is within 46.0 um of every register (the worst is ``nor2``),
+inside the specification's reach of 50 um.
+
+The reach is a rule of the base layers, which the change keeps. The change
+took its five OR2 spares from neighbouring groups near the middle of the
+block (``g04``, ``g10``, ``g11``, ``g12`` and ``g18``) and its two AND2
+spares from two of them. After it, 1,690 registers have no unused OR2
+within 50 um (114.3 um at worst, at a register of right bank 1) and 6 have
+no unused AND2 (52.7 um at worst, in left bank 4). No metal-only change can
+bring those spares back, so ``make metrics`` lists a kind that is out of
+reach after a change on a line of its own and fails only when the base
+layers miss the reach. A next change that needs an OR2 or AND2 in those
+parts of the block will have a longer wire to its spare.
 
 What was not run
 ----------------

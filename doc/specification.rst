@@ -839,10 +839,11 @@ the tie cells and the tie nets are also kept from repair, which would
 otherwise size the gates and buffer or split the tie nets. The flops are
 only locked, because the tree builder stops on a flop that it may not
 touch. Their tied clock keeps them out of the tree all the same. ``make
-metrics`` reports the groups, the spares used and the worst distance from a
-register to each kind, and fails on a group short of a kind, a spare of
-another master, a spare in a PHY keep-out, an unused spare off its tie net,
-an unlocked spare or a register beyond the reach. The census counts the
+metrics`` reports the groups, the spares used, and for each kind the spares
+left and the worst distance from a register to an unused one. It fails on a
+group short of a kind, a spare of another master, a spare in a PHY keep-out,
+an unused spare off its tie net, an unlocked spare or a register beyond the
+reach of every spare of a kind in the base layers. The census counts the
 spares apart, so the cell count leaves them out and the cell area takes them
 in.
 

@@ -334,10 +334,12 @@ built or committed for it, before its verdict on the real design counts.
      - a copy with two chains crossed, one scan enable tied off and one
        extra inverter, which must fail on exactly the broken chains
    * - ``make metrics``
-     - utilization, SLVT share, and clock insertion and skew at the registers
-       of each clock at SS, on the final database and its SPEF
-     - a damaged copy with four extra PHYs, every cell SLVT and one register
-       behind twelve buffers
+     - utilization, SLVT share, clock insertion and skew at the registers
+       of each clock at SS, and the spare groups and their reach, on the
+       final database and its SPEF
+     - a damaged copy with four extra PHYs, every cell SLVT, one register
+       behind twelve buffers, five broken spare groups, the OR2 spares in
+       one corner and the delay spares of the upper half in use
    * - ``make check-keepouts``
      - no cell in a PHY or its 8 um halo, and no foreign signal wire over
        them on M1 to M7
@@ -354,6 +356,15 @@ built or committed for it, before its verdict on the real design counts.
    * - ``make dpc-builds``
      - latency and rate at DPC 2 and 8
      - none: the figures are held to the specification's limits
+
+The spare reach in ``make metrics`` is held to the specification's reach
+over every spare of the base layers, used or not. A spare counts as unused
+only while its output is open and every input is on its group's tie net, and
+the worst reach to an unused spare of each kind is reported on both layouts.
+After a change, a kind whose unused spares are out of reach is listed on a
+line of its own and is not a miss, because the base layers still meet the
+rule and no metal-only change can restore it (Utena-SPM integration notes,
+Metal-only changes).
 
 The scan shift run does not check capture, and runs without timing. The
 static checks of scan (no chain ends on a synchronizer's first stage, eight
