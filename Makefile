@@ -49,6 +49,7 @@ include scripts/phy_ports.mk
 include scripts/estimate.mk
 include flow/metal_eco.mk
 include scripts/layer_compare.mk
+include flow/wide.mk
 
 .PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth \
   bench eco-signoff-bench phy-views phy-ports layout-checks eco-layout-checks handoff signoff release FORCE
@@ -71,16 +72,21 @@ $(SYNTH_NETLIST): $(call stale,$(SYNTH_NETLIST),$(synth_hash))
 
 # Equivalence
 # The last netlist of the flow is proved against the RTL: the placed one once
-# it exists, else the synthesized one.
-equiv_netlist = $(if $(wildcard $(PLACED_NETLIST)),$(PLACED_NETLIST),$(SYNTH_NETLIST))
-equiv_dir := $(BUILD)/equiv
-equiv_hash = $(call content_hash,$(equiv_netlist) $(RTL) $(SYNTH_NETLIST) tools/tools.mk tools/equivalence.yaml tools/strip_ports.py)
+# it exists, else the synthesized one. A derivative names its own sources,
+# synthesis and folder.
+EQUIV_RTL ?= $(simulation_rtl)
+EQUIV_SYNTH_DIR ?= $(SYNTH_DIR)
+EQUIV_DIR ?= $(BUILD)/equiv
+equiv_synth_netlist = $(EQUIV_SYNTH_DIR)/$(TOP).v
+equiv_netlist = $(if $(wildcard $(PLACED_NETLIST)),$(PLACED_NETLIST),$(equiv_synth_netlist))
+equiv_hash = $(call content_hash,$(equiv_netlist) $(EQUIV_RTL) $(equiv_synth_netlist) tools/tools.mk tools/equivalence.yaml tools/strip_ports.py)
 
-equiv: $(equiv_dir)/passed
+equiv: $(EQUIV_DIR)/passed
 
-$(equiv_dir)/passed: $(call stale,$(equiv_dir)/passed,$(equiv_hash)) | $(equiv_netlist) $(SYNTH_NETLIST)
+$(EQUIV_DIR)/passed: $(call stale,$(EQUIV_DIR)/passed,$(equiv_hash)) | $(equiv_netlist) $(equiv_synth_netlist)
 	rm -f $@ $@.sha256
-	$(call prove_equivalence,$(realpath $(BUILD))/equiv/run,$(equiv_netlist),$(SYNTH_DIR)/stages,$(RTL))
+	mkdir -p $(EQUIV_DIR)
+	$(call prove_equivalence,$(realpath $(dir $(EQUIV_DIR)))/$(notdir $(EQUIV_DIR))/run,$(equiv_netlist),$(EQUIV_SYNTH_DIR)/stages,$(EQUIV_RTL))
 	echo $(equiv_netlist) > $@
 	echo $(equiv_hash) > $@.sha256
 
@@ -119,12 +125,18 @@ check-keepouts:
 	python3 scripts/check_keepouts.py $(LAYOUT_DIR)/6_final.def
 
 # Bump feed points of the power grid, from the final layout
+# Each layout has a bump file of its own, and the script refuses to write
+# over one that was made for another outline.
+BUMPS_FILE ?= signoff/bumps.toml
+
 bumps: $(LAYOUT_DIR)/6_final.def
-	python3 scripts/bump_sources.py $< signoff/bumps.toml
+	python3 scripts/bump_sources.py $< $(BUMPS_FILE)
 
 # Sign-off
+EARLY_OUT ?= $(BUILD)/signoff/early
+
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(EARLY_OUT)
 
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
@@ -185,28 +197,66 @@ eco-layout-checks:
 handoff:
 	$(MAKE) handoff-views $(eco_checks)
 
+# Released layouts
+# The metal-only change was made for the masks of the released base, so the
+# base and the change must rebuild exactly as in release run R45. Their final
+# DEF and netlist are held to the hashes of that run, and the check must
+# first reject a copy of the netlist with one line added.
+RELEASED_HASHES := signoff/released_layouts.sha256
+released_dir = $(BUILD)/released
+
+# $(call check_released,NAME,LAYOUT_DIR)
+define check_released
+@mkdir -p $(released_dir)
+@grep -F '  $(2)/6_final.' $(RELEASED_HASHES) > $(released_dir)/$(1).sha256 \
+  && [ $$(wc -l < $(released_dir)/$(1).sha256) -eq 2 ] || { echo "$(RELEASED_HASHES) holds no DEF and netlist of $(2)"; exit 1; }
+@cp $(2)/6_final.v $(released_dir)/$(1)_changed.v && echo '// changed' >> $(released_dir)/$(1)_changed.v
+@sed 's|  $(2)/6_final.v$$|  $(released_dir)/$(1)_changed.v|' $(released_dir)/$(1).sha256 > $(released_dir)/$(1)_changed.sha256
+@if sha256sum --quiet --strict -c $(released_dir)/$(1)_changed.sha256 > /dev/null 2>&1; then \
+  echo "the hash check passed a changed netlist of $(1)"; exit 1; fi
+@echo "the hash check rejects a changed netlist of $(1)"
+@sha256sum --strict -c $(released_dir)/$(1).sha256 || { echo "$(1) no longer rebuilds as released"; exit 1; }
+endef
+
+.PHONY: released-base released-eco
+
+released-base: $(BASE_LAYOUT_DIR)/6_final.odb
+	$(call check_released,base,$(BASE_LAYOUT_DIR))
+
+released-eco: $(ECO_LAYOUT_DIR)/6_final.odb
+	$(call check_released,eco,$(ECO_LAYOUT_DIR))
+
 # The whole sign-off
-# The base is built to GDS and signed off, then its drop run with each SRAM
-# at the specification's 3 mW (with the bench and placement, whose figures
-# the locked goals need). The ECO layout follows with the same two runs.
-# Then the project's checks run on each layout, and the two GDS are compared
-# layer by layer. The release run adds the release bars to the main runs,
-# under which nothing may be open. The drop runs take no release bars, since
-# sign-off refuses them on a run of chosen checks.
+# The base is built to GDS, held to its released hashes and signed off, then
+# its drop run with each SRAM at the specification's 3 mW (with the bench and
+# placement, whose figures the locked goals need). The ECO layout follows
+# with the same steps. The derivative is built and signed off beside them.
+# Then the project's checks run on each layout, and the base's and the
+# ECO's GDS are compared layer by layer. The release run adds the release
+# bars to the main runs, under which nothing may be open. The drop runs take
+# no release bars, since sign-off refuses them on a run of chosen checks.
 drop_checks := --only lock,bench,placement,power,ir,goals
+SIGNOFF_JOBS ?= 7
 
 signoff:
-	$(MAKE) synth finish gds bumps phy-views
-	signoff run $(SIGNOFF_CONFIG) -j 12 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	signoff run $(DROP_CONFIG) $(drop_checks) -j 12 --out $(DROP_OUT)
-
-	$(MAKE) eco-layout
-	signoff run $(ECO_CONFIG) -j 12 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	signoff run $(ECO_DROP_CONFIG) $(drop_checks) -j 12 --out $(ECO_DROP_OUT)
-
+	$(MAKE) synth eco-source eco-synth phy-views
+	$(MAKE) -j 2 released-signoff wide-signoff
 	$(MAKE) layout-checks
 	$(MAKE) eco-layout-checks
+	$(MAKE) wide-layout-checks
 	$(MAKE) layer-compare
+
+.PHONY: released-signoff
+released-signoff:
+	$(MAKE) finish gds bumps
+	$(MAKE) released-base
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run $(DROP_CONFIG) $(drop_checks) -j $(SIGNOFF_JOBS) --out $(DROP_OUT)
+
+	$(MAKE) eco-layout
+	$(MAKE) released-eco
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run $(ECO_DROP_CONFIG) $(drop_checks) -j $(SIGNOFF_JOBS) --out $(ECO_DROP_OUT)
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -1,0 +1,16 @@
+# Derivative in a 2:1 outline, from the patched sources under build/eco/src
+
+design = "build/eco/design.json"
+
+[files]
+synth = "build/eco/synth/utena_spm.v"
+def = "build/wide/layout/6_final.def"
+gds = "build/wide/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/utena_spm_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/utena_spm_shift.sdc"]
