@@ -131,8 +131,11 @@ in its channel. The two open targets of release 1.1, the ``clk`` insertion
 
 Known limits of 1.3, beyond those of 1.2 that still hold:
 
-- The status run does not see the settings-load term of ``ready``. A copy
-  whose ready leaves out ``cfg_valid`` passes it.
+- The status run did not see the settings-load term of ``ready``, and a
+  copy whose ready leaves out ``cfg_valid`` passed it. Closed after the
+  release: the status run now ends a core reset inside a ring reset, reads
+  ``ready`` 0 in the first snapshot after it and fails that copy (Utena-SPM
+  verification plan, STATUS of release 1.3).
 - Holds other than an output stall, inside a later clear or a rule 2 wait,
   are checked only by the checker of ``make eco-status-check``. The status
   run's own reference takes holding as 0 outside the stall (Utena-SPM

@@ -234,8 +234,8 @@ is made as on the base.
 
 We put the sequence into the latency run because it is the one run that the
 DPC 2 and 8 builds also make, so ``make eco-dpc-builds`` checks the same
-sequence at both sizes. It adds 15 us of simulated time, so the run takes
-25 us and all twelve take 249 us, about 4 s of wall time in the simulator.
+sequence at both sizes. It adds 18 us of simulated time, so the run takes
+28 us and all twelve take 252 us, about 4 s of wall time in the simulator.
 
 The sequence starts with a core reset, so that it does not depend on the
 time the latency case left in the intakes. Both sensors then send an event
@@ -273,40 +273,60 @@ of the sequence):
    * - 13,600
      - core reset, 40 cycles
      - 00 until the clear ends
+   * - 14,400
+     - ring reset, 900 cycles
+     - reads 00 until the first snapshot after it
+   * - 14,500
+     - core reset, 40 cycles, inside the ring reset
+     - 00 until the settings copy lands after the ring reset, so also in
+       the first snapshot, then 01
+   * - 15,700
+     - events for 400 cycles
+     - 01
 
 A reply may show any value that the core had in the 160 core cycles before
 it, which is the age a snapshot can reach. The bench also allows 16 cycles at
 the end of a clear, 4 at a link edge and 500 after a stall while the words
 stamped before it leave. The run fails when too few reads fall inside a
 hold (10), before a clear ends (4), after a ring reset (2), in the clear
-inside the stall (1) and in the hold after it (2). Only one or two reads fit
-into that clear, because a read counts there only when its whole 160-cycle
-window lies after the reset.
+inside the stall (1), in the hold after it (2) and on the first snapshot
+after the ring reset at 14,400 (1). Only one or two reads fit into that
+clear, because a read counts there only when its whole 160-cycle window lies
+after the reset.
+
+The core reset at 14,500 is the one place where the clear ends before the
+settings have landed. Its clear ends about 500 cycles before the ring
+reset does, and the copy is only asked for once the ring node is out of
+reset, so the core spends about 550 cycles with the clear done and
+``cfg_valid`` low. No snapshot is taken in that time either. The ring node
+asks for the settings copy and for a snapshot in the same ring cycle after
+its reset, and both requests pass two synchronizer stages in the core, so
+the first snapshot is taken in the core cycle in which the copy lands.
+``ready`` follows the copy two core cycles later, through ``cfg_valid`` and
+then ``engine_ready``. The first reply after this ring reset that is not 00
+must therefore read 00 in bits 3:2, and the bench fails the run otherwise.
+A snapshot stays on the ring side for six ring cycles. The first status read
+after the ring reset comes behind the two register reads that the bench
+makes at the end of every ring reset, and falls on that snapshot two ring
+cycles after it arrives. A read that came too late would find ``ready`` at
+1 and fail the run, so a shift in this timing cannot hide the check.
+Beyond this one snapshot the bench gives ``ready`` 200 cycles after the ring
+reset ends to reach 1.
 
 ``make eco-status-mutants`` runs the same latency run on the copy, on the
 base RTL and on each ``tests/cases/status_mutant_*.patch``. The copy passes,
-and the base RTL and all eight mutants fail. The base RTL fails 2,216 cycles
+and the base RTL and all nine mutants fail. The base RTL fails 2,216 cycles
 into the sequence, where ``STATUS`` reads 03 in the stall and 07 or 0F is
-due.
+due. The mutant whose ``ready`` leaves out ``cfg_valid``
+(``status_mutant_ready_without_settings.patch``) fails at cycle 15,404,
+where the first snapshot after the ring reset reads 0F. Its ``ready`` is
+already 1 there, and since the engine is not running it also reads as
+holding.
 
-The sequence leaves two parts of the new bits unchecked:
-
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - why the sequence cannot see it
-   * - the settings term of ``ready``
-     - After a core reset the settings copy lands within about eight ring
-       cycles (85 core cycles), long before the 240-cycle clear ends, so
-       ``ready`` follows the clear alone. Only a ring reset held over the end
-       of the clear could delay the copy, and it stops the snapshots too,
-       whose first one after the reset races the copy. A copy whose
-       ``ready`` leaves out the settings term passes the sequence.
-   * - holds other than an output stall
-     - The merge also holds for the 126-cycle rule during a rule 2 wait, with
-       ``ready`` high. The sequence keeps one time per tick, so no rule 2
-       wait occurs, and ``holding`` is only seen during output stalls.
+The sequence does not check holds other than an output stall. The merge
+also holds for the 126-cycle rule during a rule 2 wait, with ``ready``
+high, but the sequence keeps one time per tick, so no rule 2 wait occurs,
+and ``holding`` is only seen during output stalls.
 
 Checks of the netlist and the layout
 ------------------------------------

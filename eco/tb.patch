@@ -74,7 +74,7 @@
          feed_word_t word = words[side][i];
  
          if (word.shown < 0) begin
-@@ -1154,6 +1165,290 @@
+@@ -1154,6 +1165,335 @@
      end
    endfunction
  
@@ -145,6 +145,9 @@
 +    status_command(12100, COMMAND_TICK_SHIFT, 7);
 +    status_traffic(12600, 13400);
 +    status_command(13600, COMMAND_CORE_RESET, 40);
++    status_command(14400, COMMAND_RING_RESET, 900);
++    status_command(14500, COMMAND_CORE_RESET, 40);
++    status_traffic(15700, 16100);
 +  endfunction
 +
 +  // STATUS reference
@@ -159,6 +162,7 @@
 +  localparam int READY_SLACK = 16;
 +  localparam int LINK_SLACK = 4;
 +  localparam int RING_RESET_GUARD = 100;
++  localparam int COPY_CYCLES = 200;
 +
 +  // A stall of m_axis_tready holds the merge once the output FIFO is full and
 +  // the waiting left event is 126 cycles old, which the status traffic reaches
@@ -174,6 +178,8 @@
 +  int status_reads_reset_in_hold = 0;
 +  int status_reads_holding_again = 0;
 +  int status_outputs_from = 0;
++  int status_reads_before_copy = 0;
++  longint copy_release_checked = -1;
 +
 +  function automatic bit in_stall_band(longint cycle);
 +    foreach (commands[i])
@@ -193,9 +199,21 @@
 +    return 1'b0;
 +  endfunction
 +
++  // A core reset that ends inside a ring reset gets its settings copy only
++  // when the ring pin rises. Gives that cycle, or -1 for a copy not held.
++  function automatic longint copy_release(longint rise);
++    foreach (commands[i])
++      if (case_started && commands[i].code == COMMAND_RING_RESET
++          && rise >= origin + commands[i].cycle
++          && rise < origin + commands[i].cycle + commands[i].argument)
++        return origin + commands[i].cycle + commands[i].argument;
++    return -1;
++  endfunction
++
 +  // Options of a status bit: bit 0 set when it may read 0, bit 1 when it may read 1
 +  function automatic logic [1:0] ready_options(longint cycle);
 +    int k = reset_fall.size() - 1;
++    longint copy_from;
 +
 +    while (k > 0 && reset_fall[k] > cycle)
 +      k--;
@@ -203,9 +221,24 @@
 +      return 2'b11;
 +    if (reset_rise[k] < 0 || cycle < reset_rise[k] + CLEAR_CYCLES)
 +      return 2'b01;
-+    if (cycle < reset_rise[k] + CLEAR_CYCLES + READY_SLACK)
++    copy_from = copy_release(reset_rise[k]);
++    if (copy_from >= 0 && cycle < copy_from)
++      return 2'b01;
++    if (cycle < reset_rise[k] + CLEAR_CYCLES + READY_SLACK || (copy_from >= 0 && cycle < copy_from + COPY_CYCLES))
 +      return 2'b11;
 +    return 2'b10;
++  endfunction
++
++  // The last core reset ended inside the ring reset that the ring node left
++  // in cycle ring_end
++  function automatic bit copy_held(longint ring_end);
++    int k = reset_fall.size() - 1;
++    longint copy_from;
++
++    if (ring_end < 0 || reset_rise[k] < 0)
++      return 1'b0;
++    copy_from = copy_release(reset_rise[k]);
++    return copy_from >= 0 && ring_end >= copy_from;
 +  endfunction
 +
 +  function automatic longint last_clear_end(longint cycle);
@@ -284,6 +317,18 @@
 +    if (cycle < 0 || reply - ring_release_cycle < SNAPSHOT_LAG)
 +      allowed[0] = 1'b1;
 +
++    // Out of reset, the ring asks for the settings copy and for a snapshot in
++    // the same cycle, and both requests pass two core synchronizer stages.
++    // ready follows a landed copy by two core cycles, so the first snapshot
++    // after a ring reset that held the copy still shows ready 0.
++    if (value !== 8'h00 && ring_release_cycle != copy_release_checked && copy_held(ring_release_cycle)) begin
++      copy_release_checked = ring_release_cycle;
++      status_reads_before_copy++;
++      if (value[3:2] !== 2'b00)
++        fail($sformatf("STATUS reads %02h in the first snapshot after a ring reset that held the settings copy, expected ready and holding 0",
++                       value));
++    end
++
 +    status_reads++;
 +    if ((allowed & 16'h00FF) == 0)
 +      status_reads_holding++;
@@ -305,11 +350,11 @@
 +  function automatic void status_summary();
 +    $display("STATUS reads %0d, inside a hold %0d, before the clear ends %0d, after a ring reset %0d",
 +             status_reads, status_reads_holding, status_reads_clearing, status_reads_after_ring_reset);
-+    $display("STATUS reads in a clear inside a stall %0d, holding again after it %0d",
-+             status_reads_reset_in_hold, status_reads_holding_again);
++    $display("STATUS reads in a clear inside a stall %0d, holding again after it %0d, of the first snapshot before a held copy %0d",
++             status_reads_reset_in_hold, status_reads_holding_again, status_reads_before_copy);
 +    if (status_reads_holding < 10 || status_reads_clearing < 4 || status_reads_after_ring_reset < 2
-+        || status_reads_reset_in_hold < 1 || status_reads_holding_again < 2)
-+      fail("too few STATUS reads inside a hold, a clear, the time after a ring reset or a reset inside a stall");
++        || status_reads_reset_in_hold < 1 || status_reads_holding_again < 2 || status_reads_before_copy < 1)
++      fail("too few STATUS reads inside a hold, a clear, the time after a ring reset, a reset inside a stall or before a held copy");
 +  endfunction
 +
 +  task automatic run_status();
@@ -365,7 +410,7 @@
    // Main sequence
    initial begin
      bit known_test;
-@@ -1166,6 +1461,7 @@
+@@ -1166,6 +1506,7 @@
      known_test = test_name inside {"workload", "latency", "stalls", "core_reset", "ring_reset",
                                     "ring", "borders", "time", "links", "random", "scrub", "scan_reset"};
      scan_reset_run = test_name == "scan_reset";
@@ -373,7 +418,7 @@
      case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
      void'($value$plusargs("case=%s", case_name));
      random_ready = test_name == "stalls";
-@@ -1204,6 +1500,8 @@
+@@ -1204,6 +1545,8 @@
          $display("depth events %0d (expected %0d, %0d dropped by resets), words left %0d, right %0d",
                   output_value.size(), expected_value.size(), skipped_expected, words[LEFT].size(), words[RIGHT].size());
          $display("cycles with a depth event waiting for m_axis_tready: %0d", ready_waits);
