@@ -60,6 +60,11 @@ $(SIM) sim -f $(1) --top four_state_tb --seed 1 > $(2) 2>&1 || { tail -n 20 $(2)
 grep -qx 'FOUR-STATE PASS' $(2) || { tail -n 20 $(2); exit 1; }
 endef
 
+# The same run of a bad copy, one shell command whose verdict the caller reads
+# from the log
+# $(call four_state_run,FILE_LIST,LOG)
+four_state_run = $(SIM) sim -f $(1) --top four_state_tb --seed 1 > $(2) 2>&1
+
 # Scan shift of a netlist on the kit's cell models, without their timing
 # $(call scan_shift,FILE_LIST,INCLUDE_DIR,LOG)
 define scan_shift
