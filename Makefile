@@ -103,11 +103,32 @@ simulation_files = $(TB_DIR)/slink_phy_feed_pkg.sv $(TB_DIR)/cells/ICGx1_ASAP7_7
   $(filter-out $(RTL_DIR)/slink_phy.sv,$(simulation_rtl))
 
 # Four-state run: no control output is unknown after each reset
+# The patched copy's run also reads STATUS after each reset. It must first fail
+# each bad copy of those sources in FOUR_STATE_BAD with the errors listed
+# beside it, before its own verdict counts.
 four_state_dir = $(CHECK_DIR)/four_state
+FOUR_STATE_BAD ?= $(if $(filter $(ECO_SRC)/rtl,$(RTL_DIR)),$(sort $(wildcard tests/cases/four_state_bad_*.patch)))
 
 four-state:
 	rm -rf $(four_state_dir)
 	mkdir -p $(four_state_dir)
+	@for bad in $(FOUR_STATE_BAD); do \
+	  copy=$(four_state_dir)/$$(basename $$bad .patch); \
+	  mkdir -p $$copy; \
+	  cp -r $(RTL_DIR) $(TB_DIR) $$copy/; \
+	  patch -p1 -F 0 -N --no-backup-if-mismatch -d $$copy -i $(CURDIR)/$$bad > $$copy/patch.log 2>&1 \
+	    || { cat $$copy/patch.log; echo "$$bad does not apply"; exit 1; }; \
+	  if grep -q 'offset\|fuzz' $$copy/patch.log; then cat $$copy/patch.log; echo "$$bad applies only with an offset"; exit 1; fi; \
+	  printf '%s\n' $(simulation_files) $(TB_DIR)/four_state_tb.sv \
+	    | sed "s|^$(RTL_DIR)/|$$copy/rtl/|; s|^$(TB_DIR)/|$$copy/tb/|" > $$copy/files.f; \
+	  $(call four_state_run,$$copy/files.f,$$copy/run.log); \
+	  if grep -qx 'FOUR-STATE PASS' $$copy/run.log; then echo "the four-state run passed $$bad"; exit 1; fi; \
+	  test -s $${bad%.patch}.misses || { echo "$${bad%.patch}.misses is missing or empty"; exit 1; }; \
+	  while read -r miss; do \
+	    grep -qF -- "$$miss" $$copy/run.log || { tail -n 5 $$copy/run.log; echo "the four-state run missed in $$bad: $$miss"; exit 1; }; \
+	  done < $${bad%.patch}.misses; \
+	  echo "$$bad: $$(tail -n 1 $$copy/run.log)"; \
+	done
 	printf '%s\n' $(simulation_files) $(TB_DIR)/four_state_tb.sv > $(four_state_dir)/files.f
 	$(call four_state,$(four_state_dir)/files.f,$(four_state_dir)/run.log)
 	tail -n 1 $(four_state_dir)/run.log
@@ -271,6 +292,7 @@ ci:
 	$(MAKE) eco-signoff-bench
 	$(MAKE) dpc-builds
 	$(MAKE) four-state
+	$(MAKE) four-state $(eco_checks)
 	$(MAKE) sram-gates
 	$(MAKE) floorplan
 	$(MAKE) place

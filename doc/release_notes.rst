@@ -147,8 +147,10 @@ Known limits of 1.3, beyond those of 1.2 that still hold:
   the nearest spare of each kind whether that spare is used or not, so after
   a change it can understate the reach to an unused one.
 - The four-state run of the patched copy with ``STATUS`` read after each
-  reset was made outside the project's targets. ``make four-state`` runs the
-  base RTL and reads no register.
+  reset was made outside the project's targets, and ``make four-state`` read
+  no register. Closed after the release: with the ECO's sources the target
+  reads ``STATUS`` after each reset, checks bits 3:2 known, and first fails
+  two bad copies (Utena-SPM verification plan, STATUS of release 1.3).
 
 Release 1.2
 -----------

@@ -328,6 +328,57 @@ also holds for the 126-cycle rule during a rule 2 wait, with ``ready``
 high, but the sequence keeps one time per tick, so no rule 2 wait occurs,
 and ``holding`` is only seen during output stalls.
 
+The patch also changes the copy's four-state bench. After the power-on
+reset, the core reset alone and the ring reset alone, it reads ``STATUS``
+back to back through the ring while it watches the control outputs, and
+fails a reply whose bits 3:2 are unknown and a window in which no reply
+shows ``ready``. In every watched cycle it also checks the ring node's copy
+of bits 3:2, the register that a read returns. ``make four-state`` with the
+ECO's sources (as ``make eco-layout-checks`` and ``make ci`` run it) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - reads
+     - ``STATUS`` in order
+   * - after the power-on reset, 2,000 cycles
+     - 47
+     - 03, then 07 once the clear ends
+   * - after the core reset alone, 1,000 cycles
+     - 24
+     - 03, then 07 once the clear ends
+   * - after the ring reset alone, 1,000 cycles
+     - 24
+     - 00, then 07 from the first snapshot
+
+Before that run counts, the target applies each
+``tests/cases/four_state_bad_*.patch`` to its own copy of the patched
+sources, and the run must fail with every error listed in the ``.misses``
+file beside it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad copy
+     - where it fails
+   * - ``four_state_bad_ready_open``, ``ready`` not connected to the
+       snapshot
+     - bits 3:2 unknown in every reply after all three resets, the core
+       reset alone and the ring reset alone included (FOUR-STATE FAIL, 4,975
+       errors)
+   * - ``four_state_bad_holding_no_reset``, the ring node's bit 3 without
+       a reset
+     - the ring node's bit 3 unknown at the end of the power-on reset and
+       for 53 cycles after it (54 errors)
+
+A register that has lost its reset is unknown only until its first load.
+The ring node loads its first snapshot about six ring cycles after the
+power-on reset, before a read through the ring can return it, and after a
+reset alone such a register still holds a known value from before. The
+second copy is therefore caught only by the check of the register itself,
+and only at power-on, while every reply it gives is known.
+
 Checks of the netlist and the layout
 ------------------------------------
 
@@ -344,8 +395,10 @@ built or committed for it, before its verdict on the real design counts.
      - bad input it must reject
    * - ``make four-state``
      - four-state RTL run in which no control output is unknown after each
-       reset
-     - a packer that leaves ``tvalid`` unknown
+       reset; on the patched copy also ``STATUS`` bits 3:2 after each reset
+       (STATUS of release 1.3)
+     - a packer that leaves ``tvalid`` unknown; on the patched copy
+       ``tests/cases/four_state_bad_*.patch``
    * - ``make scan-shift``
      - the nine chains of the routed netlist traced from ``scan_out`` back to
        ``scan_in``, then a flush and a pseudo-random pattern through each,

@@ -427,3 +427,114 @@
        end
      end
  
+--- a/tb/four_state_tb.sv
++++ b/tb/four_state_tb.sv
+@@ -20,6 +20,9 @@
+   logic [3:0]  lanes = 4'h0;
+   int          errors = 0;
+ 
++  localparam logic [6:0] NODE = 7'd1;
++  localparam logic [7:0] REG_STATUS = 8'h04;
++
+   utena_spm dut (
+     .clk              (clk),
+     .ring_clk         (ring_clk),
+@@ -61,6 +64,12 @@
+       $display("ERROR %s: a control output is unknown at %0t: %b", when, $time, controls);
+       errors++;
+     end
++    // The ring node's copy of STATUS bits 3:2, which a read returns
++    if ($isunknown(dut.u_registers.ring_snapshot[27:26])) begin
++      $display("ERROR %s: STATUS bits 3:2 held for reads are unknown at %0t: %b", when, $time,
++               dut.u_registers.ring_snapshot[27:26]);
++      errors++;
++    end
+   endtask
+ 
+   task automatic watch(string when, int cycles);
+@@ -70,27 +79,82 @@
+     end
+   endtask
+ 
++  // STATUS read through the ring, one frame
++  task automatic read_status(output logic [7:0] value);
++    @(negedge ring_clk);
++    ring_in_frame = 1'b1;
++    ring_in_data = {1'b0, NODE};
++    @(negedge ring_clk);
++    ring_in_frame = 1'b0;
++    ring_in_data = REG_STATUS;
++    @(negedge ring_clk);
++    ring_in_data = 8'h00;
++    @(negedge ring_clk);
++    value = ring_out_data;
++  endtask
++
++  // STATUS read back to back while the control outputs are watched
++  // Holding and ready (bits 3:2) must be known in every reply, and ready must
++  // be read once the clear has ended, which also shows that the reads work.
++  // The first read waits for the ring node's reset synchronizer.
++  task automatic watch_status(string when, int cycles);
++    bit done = 1'b0;
++    int reads = 0;
++    int ready_reads = 0;
++    string values = "";
++    logic [7:0] value;
++    logic [7:0] last = 8'hff;
++
++    fork
++      begin
++        watch(when, cycles);
++        done = 1'b1;
++      end
++      begin
++        repeat (3) @(posedge ring_clk);
++        while (!done) begin
++          read_status(value);
++          reads++;
++          if ($isunknown(value[3:2])) begin
++            $display("ERROR %s: STATUS bits 3:2 unknown, reply %b at %0t", when, value, $time);
++            errors++;
++          end else if (value[2]) begin
++            ready_reads++;
++          end
++          if (value !== last)
++            values = {values, values == "" ? "" : " ", $sformatf("%h", value)};
++          last = value;
++        end
++      end
++    join
++    $display("STATUS %s: %0d reads, %0d with ready, values %s", when, reads, ready_reads, values);
++    if (ready_reads == 0) begin
++      $display("ERROR %s: STATUS never read ready", when);
++      errors++;
++    end
++  endtask
++
+   initial begin
+     // Power-on: both resets together
+     repeat (4) @(posedge ring_clk);
+     expect_known("power-on reset");
+     core_rst_n = 1'b1;
+     ring_rst_n = 1'b1;
+-    watch("after power-on reset", 2000);
++    watch_status("after power-on reset", 2000);
+ 
+     // Core reset alone
+     core_rst_n = 1'b0;
+     repeat (4) @(posedge clk);
+     watch("during core reset", 20);
+     core_rst_n = 1'b1;
+-    watch("after core reset", 1000);
++    watch_status("after core reset", 1000);
+ 
+     // Ring reset alone
+     ring_rst_n = 1'b0;
+     repeat (3) @(posedge ring_clk);
+     watch("during ring reset", 20);
+     ring_rst_n = 1'b1;
+-    watch("after ring reset", 1000);
++    watch_status("after ring reset", 1000);
+ 
+     if (errors == 0) begin
+       $display("FOUR-STATE PASS");

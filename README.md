@@ -133,7 +133,8 @@ mutants and coverage under sign-off (`signoff run signoff/utena_spm.toml
 --only lock,design,bench,mutants,coverage`), the flow through placement, the floorplan and
 scan check, the equivalence proof of the placed netlist against the RTL, and
 the early sign-off on the placed DEF, the builds at DPC 2 and 8, the
-four-state run and the SRAM gate checker on every bench run. The ECO's
+four-state run of the base and of the ECO's patched copy, and the SRAM gate
+checker on every bench run. The ECO's
 patched copy of the sources is synthesized too, and its testbench is run
 under sign-off with `signoff/utena_spm_eco.toml`. It took 9 minutes 47 seconds on 15 cores for commit e413685.
 
@@ -148,7 +149,7 @@ under sign-off with `signoff/utena_spm_eco.toml`. It took 9 minutes 47 seconds o
 | `make eco-bench` | every bench run of the patched copy in the simulator |
 | `make early` | early sign-off on the placed DEF |
 | `make dpc-builds` | latency and rate of builds at DPC 2 and 8 |
-| `make four-state` | four-state run of the resets |
+| `make four-state` | four-state run of the resets; with the ECO's sources it also reads `STATUS` after each reset, after failing the bad copies `tests/cases/four_state_bad_*.patch` |
 | `make model-check` | the reference model's self-check against every case |
 | `make cts`, `make route`, `make eco`, `make finish`, `make gds` | clock tree, routing, the ECO on the routed database, fill and the GDS |
 | `make check-keepouts` | PHY keep-outs of the routed layout |
