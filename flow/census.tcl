@@ -200,7 +200,6 @@ proc padded_places {inst} {
 }
 
 # Census
-set cells_target 68500
 set area_target 11200
 set kinds {
   logic        "synthesis logic"

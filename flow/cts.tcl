@@ -332,10 +332,15 @@ foreach {group pins registers lead} $macro_groups {
 }
 
 # Each group's buffer loads the tree nets that other groups' registers hang
-# on, so a second round settles what the first one moved.
+# on, so a second round settles what the first one moved. A PHY's lead may
+# be aimed higher here by the allowance for what it loses on the routed wires.
+set phy_groups [lmap inst [block_macros $phy_master] { plain_name [$inst getName] }]
 foreach round {1 2} {
   foreach {group pins registers lead} $macro_groups {
     lassign [dict get $macro_buffers $group] input tree_nets
+    if {$group in $phy_groups} {
+      set lead [expr {$lead + $phy_lead_allowance}]
+    }
     tune_macro_buffer $input $tree_nets $pins $registers $lead
   }
 }
@@ -368,11 +373,12 @@ restitch_chains
 
 # Late launching registers
 # A register that starts many failing paths and hangs on a leaf later than
-# the registers it launches to moves to the earliest leaf buffer within
-# reach, if that gains at least 10 ps. In the 2:1 outline the cost array's
-# group select, one register with about a thousand loads, hung on a leaf
-# 70 ps later than its capturing registers and started 159 of the failing
-# paths at global route. The base does not take this step.
+# the registers it launches to moves to the leaf buffer within reach whose
+# output arrives nearest the mean of those registers, if that gains at least
+# 10 ps and comes no more than 10 ps before that mean. In the first 2:1
+# layout the cost array's group select, one register with about a thousand
+# loads, hung on a leaf 70 ps later than its capturing registers and started
+# 159 of the failing paths at global route. The base does not take this step.
 if {$late_launch_moves > 0} {
   set block [ord::get_db_block]
   set leaf_buffers {}
@@ -406,16 +412,17 @@ if {$late_launch_moves > 0} {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x0 y0
     set best ""
-    set best_arrival [expr {$now - 10.0}]
+    set best_miss [expr {$now - 10.0 - $capture_mean}]
     foreach buffer $leaf_buffers {
       lassign [$buffer getLocation] x y
       if {abs($x - $x0) + abs($y - $y0) > [ord::microns_to_dbu $clock_cluster_diameter]} {
         continue
       }
       set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
-      if {$arrival < $best_arrival} {
+      if {$arrival <= $now - 10.0 && $arrival >= $capture_mean - 10.0 && abs($arrival - $capture_mean) < $best_miss} {
         set best $buffer
         set best_arrival $arrival
+        set best_miss [expr {abs($arrival - $capture_mean)}]
       }
     }
     if {$best ne ""} {

@@ -130,7 +130,11 @@ if {![needs_repair $before]} {
   # the block's register skew at 63.7 ps in sign-off. On the extracted wires,
   # a gate whose registers arrive more than the margin after the mean moves
   # to the ungated leaf buffer within reach whose output arrives earliest, if
-  # that gains at least 10 ps, before the repairs see the new arrivals.
+  # that gains at least 10 ps, before the repairs see the new arrivals. The
+  # earliest leaf can overshoot: in the 2:1 outline it took a cut gate 195 ps
+  # earlier, and hold repair then padded its window registers with about
+  # 4,000 buffers. With late_gate_to_mean the gate takes the leaf that brings
+  # its latest register nearest the mean instead.
   set late_gate_margin 25.0
   set late_gate_reach [ord::microns_to_dbu 30.0]
   set register_mean [mean_arrival [all_registers -clock_pins -clock [get_clocks $core_clock]]]
@@ -157,13 +161,21 @@ if {![needs_repair $before]} {
     lassign [$inst getLocation] x0 y0
     set best ""
     set best_arrival [expr {$now - 10.0}]
+    set best_miss [expr {$latest - $register_mean}]
     foreach buffer $leaf_buffers {
       lassign [$buffer getLocation] x y
       if {abs($x - $x0) + abs($y - $y0) > $late_gate_reach} {
         continue
       }
       set arrival [get_property [get_pins [$buffer getName]/Y] arrival_max_rise]
-      if {$arrival < $best_arrival} {
+      if {$late_gate_to_mean} {
+        set miss [expr {abs($latest - ($now - $arrival) - $register_mean)}]
+        if {$arrival <= $now - 10.0 && $miss < $best_miss} {
+          set best $buffer
+          set best_arrival $arrival
+          set best_miss $miss
+        }
+      } elseif {$arrival < $best_arrival} {
         set best $buffer
         set best_arrival $arrival
       }

@@ -20,7 +20,7 @@ add_pdn_stripe -grid core -layer M6 -width $strap_m6_width -spacing [expr {$stra
 add_pdn_stripe -grid core -layer M7 -width $strap_m7_width -spacing [expr {$strap_m7_pitch / 2 - $strap_m7_width}] \
   -pitch $strap_m7_pitch -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-  -pitch $mesh_pitch -offset 2.0
+  -pitch $mesh_pitch -offset $mesh_m8_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
   -pitch $mesh_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -70,6 +70,7 @@ set mesh_width 2.0
 # A strap of each rail every 6 um, the densest at 2 um width, so that one
 # passes within 0.7 um of the middles of the PHY supply pins
 set mesh_pitch 6.0
+set mesh_m8_offset 2.0
 set mesh_m8_m9_cut_pitch 0.114
 set strap_m6_m7_cut_pitch {0.34 0.08}
 
@@ -81,6 +82,8 @@ set ring_chain 8
 set ring_clock ring_clk
 set core_clock clk
 set synchronizer_first_stage *stage1*
+# Flops on which no chain may end, none in the base
+set scan_end_excluded {}
 set chain_balance 2
 
 # Spare cells
@@ -122,6 +125,8 @@ set tree_setup_allowance 30
 
 # Reports
 set report_paths 10
+# Standard cells without taps, fill and spares, the census's ceiling
+set cells_target 68500
 set congestion_layers {M2 M3 M4 M5 M6 M7}
 
 # Shared steps
@@ -131,10 +136,18 @@ proc plain_name {name} {
 }
 
 # A chain must not end on a synchronizer's first stage, because the scan
-# output would then be a second reader of a metastable flop.
+# output would then be a second reader of a metastable flop, nor on a flop
+# of scan_end_excluded.
 proc safe_end {chain} {
   for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
-    if {![string match $::synchronizer_first_stage [plain_name [[lindex $chain $i] getName]]]} {
+    set name [plain_name [[lindex $chain $i] getName]]
+    set excluded 0
+    foreach pattern $::scan_end_excluded {
+      if {[string match $pattern $name]} {
+        set excluded 1
+      }
+    }
+    if {![string match $::synchronizer_first_stage $name] && !$excluded} {
       set last [lindex $chain $i]
       return [concat [lreplace $chain $i $i] [list $last]]
     }
@@ -302,6 +315,9 @@ set sram_clock_lead 40
 # Registers that may move to an earlier leaf after the tree, none in the base
 set late_launch_moves 0
 set phy_clock_lead 68
+# Lead that the tree step adds to a PHY's aim for what the routed wires take
+# back, none in the base
+set phy_lead_allowance 0
 # A buffer below x4 drives two SRAM clock pins with an edge over the 320 ps
 # slew limit at SS, so the lead is set by the tree net it hangs on instead.
 set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
@@ -560,6 +576,9 @@ set clock_min_layer M4
 # padding may not take setup below 20 ps, because without that bound it once
 # took the worst setup from 27.1 to 4.4 ps for 5 ps of hold.
 set eco_setup_margin 33.0
+# The ECO moves a late clock gate to the earliest leaf within reach in the
+# base, or to the leaf that brings its registers nearest the mean
+set late_gate_to_mean 0
 set eco_setup_keep 20.0
 set eco_hold_margin 12.5
 set hold_uncertainty 8

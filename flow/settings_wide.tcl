@@ -14,12 +14,49 @@ set bank_slot_rows {
 }
 set bank_row_placement edges
 
-# The two PHYs share the west column, 125 um apart from origin to origin.
-# That is two and a half bump pitches, so a VSS bump row crosses the supply
-# pin middles of one PHY and a VDD row those of the other.
+# The two PHYs share the west column, one above the other, centred on the
+# core height, 125 um apart from origin to origin. That is two and a half
+# bump pitches, so a VSS bump row crosses the supply pin middles of one PHY
+# and a VDD row those of the other.
 set phy_placement paired
 set phy_pair_pitch 125.0
+
+# Power grid
+# The drop at a PHY's supply pins is set mostly by how far their middles lie
+# from the nearest M8 strap of each rail. The mesh has a VDD and a VSS strap
+# every 6 um with 1 um gaps between them, and the PHYs' pin middles stand
+# 125.28 um apart, 0.72 um short of a whole number of 3 um gap steps. The M8
+# straps move up 0.26 um from the base's offset, so that the pin middles of
+# both PHYs lie in a gap, 0.36 um from its centre, where the first routed
+# layout had the right PHY's VSS pin middles 1.12 um beyond a strap.
+set mesh_m8_offset 2.26
 
 # Clock tree
 # Launching registers that may move to an earlier leaf after the tree
 set late_launch_moves 4
+
+# Census
+# The base's ceiling plus what the patched sources add at synthesis, counted
+# alike: 59,392 standard cells against 59,247
+set cells_target 68645
+
+# PHY clock lead
+# From the tree step to the routed wires the PHY leads fell by 12 to 16 ps
+# in both layouts (base 81.7 to 66.0 and 72.2 to 60.0 ps, first routed
+# derivative 67.8 to 55.5 and 68.4 to 54.1 ps). The derivative's PHYs came
+# out at the aim at the tree step, so their routed leads fell short of the
+# 68 ps, and the ECO padded the left PHY's inputs with 134 ps of hold cells.
+# The tree step aims 13 ps higher.
+set phy_lead_allowance 13
+
+# Scan
+# A FIFO entry of the intakes and the packer is clocked through a gate whose
+# enable shift holds at 0, and sign-off does not time a path launched behind
+# it. The first derivative layout ended chain 0 on an intake entry, and
+# sign-off found scan_out[0] unconstrained in shift, so no chain ends on one.
+set scan_end_excluded {*/g_entry\[*\].stored* */g_entry\[*\].entry_*}
+
+# ECO
+# A late clock gate moves to the leaf that brings its registers nearest the
+# mean register, not to the earliest leaf within reach
+set late_gate_to_mean 1
