@@ -49,6 +49,7 @@ include scripts/phy_ports.mk
 include scripts/estimate.mk
 include flow/metal_eco.mk
 include scripts/layer_compare.mk
+include flow/floorplan_drop.mk
 include flow/wide.mk
 
 .PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth \
@@ -78,7 +79,8 @@ EQUIV_RTL ?= $(simulation_rtl)
 EQUIV_SYNTH_DIR ?= $(SYNTH_DIR)
 EQUIV_DIR ?= $(BUILD)/equiv
 equiv_synth_netlist = $(EQUIV_SYNTH_DIR)/$(TOP).v
-equiv_netlist = $(if $(wildcard $(PLACED_NETLIST)),$(PLACED_NETLIST),$(equiv_synth_netlist))
+EQUIV_PLACED ?= $(PLACED_NETLIST)
+equiv_netlist = $(if $(wildcard $(EQUIV_PLACED)),$(EQUIV_PLACED),$(equiv_synth_netlist))
 equiv_hash = $(call content_hash,$(equiv_netlist) $(EQUIV_RTL) $(equiv_synth_netlist) tools/tools.mk tools/equivalence.yaml tools/strip_ports.py)
 
 equiv: $(EQUIV_DIR)/passed
@@ -89,6 +91,16 @@ $(EQUIV_DIR)/passed: $(call stale,$(EQUIV_DIR)/passed,$(equiv_hash)) | $(equiv_n
 	$(call prove_equivalence,$(realpath $(dir $(EQUIV_DIR)))/$(notdir $(EQUIV_DIR))/run,$(equiv_netlist),$(EQUIV_SYNTH_DIR)/stages,$(EQUIV_RTL))
 	echo $(equiv_netlist) > $@
 	echo $(equiv_hash) > $@.sha256
+
+# Synthesized netlists against their sources
+# Sign-off's own comparison of a synthesized netlist with its sources leaves
+# some points of the cost array's sums to random cycles. The base's and the
+# patched copy's synthesized netlists are proved equal to their sources in
+# full here, each in a folder of its own.
+.PHONY: equiv-synth
+equiv-synth:
+	$(MAKE) equiv EQUIV_PLACED= EQUIV_DIR=$(BUILD)/equiv_synth
+	$(MAKE) equiv EQUIV_PLACED= EQUIV_DIR=$(ECO_DIR)/equiv_synth DESIGN_FILE=$(ECO_DESIGN) EQUIV_SYNTH_DIR=$(ECO_SYNTH_DIR)
 
 # Reference model self-check, including every committed case against the model
 model-check:
@@ -261,6 +273,7 @@ SIGNOFF_JOBS ?= 7
 
 signoff:
 	$(MAKE) synth eco-source eco-synth phy-views
+	$(MAKE) equiv-synth
 	$(MAKE) -j 2 released-signoff wide-signoff
 	$(MAKE) layout-checks
 	$(MAKE) eco-layout-checks
@@ -299,5 +312,6 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
 	$(MAKE) early
+	$(MAKE) wide-ci
 
 FORCE:
