@@ -84,7 +84,13 @@ proc add_macro_buffer {group macro_pins registers} {
   return [list $input $tree_nets]
 }
 
+# How far a lead misses its aim, a shortfall counted the given times over
+proc lead_miss {reached lead short_weight} {
+  expr {$reached < $lead ? $short_weight * ($lead - $reached) : $reached - $lead}
+}
+
 proc tune_macro_buffer {input tree_nets macro_pins registers lead} {
+  set short_weight [expr {[bank_of [lindex $macro_pins 0]] ne "" ? $::sram_lead_short_weight : 1.0}]
   set buffer [get_full_name [get_cells -of_objects [get_pins $input]]]
   set on [get_full_name [get_nets -of_objects [get_pins $input]]]
   set best {}
@@ -95,7 +101,7 @@ proc tune_macro_buffer {input tree_nets macro_pins registers lead} {
     foreach cell $::macro_clock_buffers {
       replace_cell $buffer $cell
       set reached [mean_lead $macro_pins $registers]
-      if {$best eq "" || abs($reached - $lead) < abs([lindex $best 2] - $lead)} {
+      if {$best eq "" || [lead_miss $reached $lead $short_weight] < [lead_miss [lindex $best 2] $lead $short_weight]} {
         set best [list $net $cell $reached]
       }
       if {$reached < $lead} {

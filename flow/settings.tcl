@@ -318,6 +318,12 @@ set phy_clock_lead 68
 # Lead that the tree step adds to a PHY's aim for what the routed wires take
 # back, none in the base
 set phy_lead_allowance 0
+# An SRAM lead short of its aim costs hold padding at the SRAM inputs, about
+# one hold cell for each input left under 30 ps of FF hold on the routed
+# wires. With a weight above 1 the tuning counts a shortfall that many times
+# over, so that it takes a lead past the aim before one short of it. The base
+# keeps 1, the nearest lead on either side.
+set sram_lead_short_weight 1.0
 # A buffer below x4 drives two SRAM clock pins with an edge over the 320 ps
 # slew limit at SS, so the lead is set by the tree net it hangs on instead.
 set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
