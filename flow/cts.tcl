@@ -239,7 +239,7 @@ proc restitch_chains {} {
   for {set chain 0} {$chain <= $::core_chains} {incr chain} {
     lassign [chain_members $chain] flops start hop_buffers tail_buffers end_pin
     lappend buffers {*}$hop_buffers
-    set order [safe_end [leaf_order $flops]]
+    set order [safe_end [leaf_order $flops] $::scan_end_excluded]
     set previous $start
     set previous_leaf {}
     foreach flop $order {

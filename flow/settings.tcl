@@ -82,7 +82,8 @@ set ring_chain 8
 set ring_clock ring_clk
 set core_clock clk
 set synchronizer_first_stage *stage1*
-# Flops on which no chain may end, none in the base
+# Flops on which no chain may end once the tree's leaves order the chains,
+# none in the base
 set scan_end_excluded {}
 set chain_balance 2
 
@@ -137,12 +138,12 @@ proc plain_name {name} {
 
 # A chain must not end on a synchronizer's first stage, because the scan
 # output would then be a second reader of a metastable flop, nor on a flop
-# of scan_end_excluded.
-proc safe_end {chain} {
+# that matches one of the patterns given.
+proc safe_end {chain {patterns {}}} {
   for {set i [expr {[llength $chain] - 1}]} {$i >= 0} {incr i -1} {
     set name [plain_name [[lindex $chain $i] getName]]
     set excluded 0
-    foreach pattern $::scan_end_excluded {
+    foreach pattern $patterns {
       if {[string match $pattern $name]} {
         set excluded 1
       }

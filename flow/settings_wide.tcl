@@ -53,10 +53,19 @@ set phy_lead_allowance 13
 # A FIFO entry of the intakes and the packer is clocked through a gate whose
 # enable shift holds at 0, and sign-off does not time a path launched behind
 # it. The first derivative layout ended chain 0 on an intake entry, and
-# sign-off found scan_out[0] unconstrained in shift, so no chain ends on one.
-set scan_end_excluded {*/g_entry\[*\].stored* */g_entry\[*\].entry_*}
+# sign-off found scan_out[0] unconstrained in shift, so once the tree's
+# leaves order the chains, no chain ends on one.
+set scan_end_excluded {{*/g_entry\[*\].stored*} {*/g_entry\[*\].entry_*}}
 
 # ECO
 # A late clock gate moves to the leaf that brings its registers nearest the
 # mean register, not to the earliest leaf within reach
 set late_gate_to_mean 1
+
+# SRAM clock leads
+# A lead short of the 40 ps aim costs about one hold cell for each SRAM input
+# left under 30 ps of FF hold on the routed wires (run record of the base's
+# hold buffers for release 1.4), so the tree step counts a shortfall three
+# times over. On the derivative this took the hold buffers from 2,424 to
+# 1,855 and the cells without spares from 68,909 to 68,540.
+set sram_lead_short_weight 3.0
