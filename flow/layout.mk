@@ -207,5 +207,5 @@ metrics:
 	    || { echo "metrics missed in the damaged copy: $$miss"; tail -n 5 $(LAYOUT_DIR)/logs/metrics_bad.log; exit 1; }; \
 	done
 	@echo "metrics rejects the damaged copy"
-	@$(layout_env) $(PNR) $(PNR_FLAGS) flow/metrics.tcl > $(LAYOUT_DIR)/logs/metrics.log 2>&1; \
+	@$(layout_env) PENDING_KEY=metrics$(PENDING_SUFFIX) $(PNR) $(PNR_FLAGS) flow/metrics.tcl > $(LAYOUT_DIR)/logs/metrics.log 2>&1; \
 	  status=$$?; cat $(LAYOUT_DIR)/reports/metrics.rpt 2>/dev/null || tail -n 20 $(LAYOUT_DIR)/logs/metrics.log; exit $$status

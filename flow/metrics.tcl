@@ -379,14 +379,19 @@ foreach line $out_of_reach {
 
 # Targets listed as open
 # A target that stays missed is listed in the pending list as
-# metrics:NAME with its reason, and is then reported as open. Sign-off
-# leaves rows under other names than its own to the project. The
-# damaged copy ignores the list, so that every target is seen to fail.
+# metrics:NAME with its reason, or under the key that a derivative's checks
+# name (metrics-wide:NAME), and is then reported as open. Sign-off leaves
+# rows under other names than its own to the project. The damaged copy
+# ignores the list, so that every target is seen to fail.
 set open_rows {}
+set pending_key metrics
+if {[info exists ::env(PENDING_KEY)] && $::env(PENDING_KEY) ne ""} {
+  set pending_key $::env(PENDING_KEY)
+}
 if {![info exists ::env(METRICS_DAMAGE)]} {
   set pending [open signoff/pending]
   foreach row [split [read $pending] \n] {
-    if {[regexp {^metrics:(\S+)} $row -> name]} {
+    if {[regexp "^${pending_key}:(\\S+)" $row -> name]} {
       lappend open_rows $name
     }
   }

@@ -20,7 +20,7 @@ wide_layout = LAYOUT_DIR=$(WIDE_LAYOUT_DIR) LAYOUT_SETTINGS=$(WIDE_SETTINGS) LAY
 wide_checks = $(wide_layout) SIGNOFF_CONFIG=$(WIDE_CONFIG) DROP_CONFIG=$(WIDE_DROP_CONFIG) \
   SIGNOFF_OUT=$(WIDE_SIGNOFF_OUT) DROP_OUT=$(WIDE_DROP_OUT) EARLY_OUT=$(WIDE_EARLY_OUT) DESIGN_FILE=$(ECO_DESIGN) \
   RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb CHECK_DIR=$(WIDE_DIR) \
-  EQUIV_SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(WIDE_DIR)/equiv \
+  EQUIV_SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(WIDE_DIR)/equiv PENDING_SUFFIX=-wide \
   DPC_LATENCY_PLUSARGS="$$(sed -n 's/^+test=latency //p' $(eco_bench_tests))"
 
 .PHONY: wide-place wide-ci wide-layout wide-signoff wide-layout-checks

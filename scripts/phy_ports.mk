@@ -19,5 +19,5 @@ phy-ports:
 	       echo 'PHY PORTS FAIL'; exit 1; }
 	@echo "phy_ports rejects the bad case with its $$(wc -l < $(phy_ports_bad).misses) misses"
 
-	@python3 scripts/phy_ports.py $(SIGNOFF_OUT) signoff/pending > $(PHY_PORTS_DIR)/phy_ports.rpt; \
+	@python3 scripts/phy_ports.py $(SIGNOFF_OUT) signoff/pending phy-ports$(PENDING_SUFFIX) > $(PHY_PORTS_DIR)/phy_ports.rpt; \
 	  status=$$?; cat $(PHY_PORTS_DIR)/phy_ports.rpt; exit $$status

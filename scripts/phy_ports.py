@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Worst setup and hold slack at the PHY ports, from sign-off's timing tables.
 
-Usage: phy_ports.py SIGNOFF_DIR [PENDING_LIST]
+Usage: phy_ports.py SIGNOFF_DIR [PENDING_LIST [KEY]]
 
-With the pending list, a missed target listed there as phy-ports:NAME is
-reported as open instead of failing.
+With the pending list, a missed target listed there as KEY:NAME is
+reported as open instead of failing. KEY is phy-ports unless a
+derivative's checks name their own (phy-ports-wide).
 """
 
 import math
@@ -95,19 +96,19 @@ def cell(found, phy, direction):
     return f"{1000 * slack:7.1f}  {pin[len(phy) + 1:]}"
 
 
-def open_targets(pending):
+def open_targets(pending, key):
     names = set()
     if pending is None:
         return names
     with open(pending, encoding="utf-8") as rows:
         for row in rows:
-            found = re.match(r"phy-ports:(\S+)", row)
+            found = re.match(re.escape(key) + r":(\S+)", row)
             if found:
                 names.add(found.group(1))
     return names
 
 
-def check(signoff_dir, pending=None):
+def check(signoff_dir, pending=None, key="phy-ports"):
     timing_dir = os.path.join(signoff_dir, "timing", MODE)
     if not os.path.isdir(timing_dir):
         raise CheckError(f"{timing_dir} is missing")
@@ -164,7 +165,7 @@ def check(signoff_dir, pending=None):
                                f"hold {1000 * hold[0]:.1f} ps at {hold[3]}, under the target")
 
     print()
-    listed = open_targets(pending)
+    listed = open_targets(pending, key)
     for target in targets:
         if "setup_target" in listed:
             print(f"open: {target}")
@@ -177,7 +178,7 @@ def check(signoff_dir, pending=None):
 
 
 def main(arguments):
-    if len(arguments) not in (1, 2):
+    if len(arguments) not in (1, 2, 3):
         print(__doc__.strip(), file=sys.stderr)
         return 2
     try:
