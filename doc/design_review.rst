@@ -645,3 +645,141 @@ binds the checker into the 12 runs.
        1.3, the specification's unit boundaries list ``stat_ready``, and the
        release notes close the old limit.
      - reading
+
+Review of the release 1.4 derivative
+------------------------------------
+
+Release 1.4 places the block in a 2:1 outline (Utena-SPM specification,
+Derivative in a 2:1 outline). The plan was read against the released
+layouts first, and four faults were found in it. One reviewer outside the
+layout work then got the requirements, the specification and the
+derivative's floorplan with its first placement, routed layout and reports,
+and worked cases through it before the derivative was routed again. Rows
+50 to 53 are the plan's faults, rows 54 to 59 the reviewer's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 50
+     - A change to a shared script could rebuild the 4:3 base differently
+       and sign it off again. The metal-only change of 1.3 was made for the
+       masks of the released base, so a different base no longer matches
+       them, and ``[frozen]`` and the layer comparison compare within one
+       build only.
+     - serious
+     - The derivative's values stand in a settings file of its own, read
+       after the base's, and every new step is off in the base. The final
+       DEF and netlist of the base and of the change are held to the hashes
+       of release run R45 (``signoff/released_layouts.sha256``), and ``make
+       signoff`` stops on a difference. A layout folder also refuses a call
+       with another settings file or netlist than it was laid out with.
+     - ``make released-base`` and ``make released-eco`` in ``make
+       signoff``, each of which first rejects a changed netlist
+   * - 51
+     - Cell headroom. The base's census is 68,466 against 68,500, the
+       patched sources add 145 cells at synthesis, and a derivative with
+       the base's 2,664 hold buffers and more wire has no room left.
+     - serious
+     - The derivative's ceiling is 68,500 plus the patched synthesis's
+       increase, 68,645, and its ``placed_cells`` goal adds its own 462
+       spare cells (69,107). It may take flow changes that the base does
+       not take.
+     - census and sign-off's ``goals`` on the derivative
+   * - 52
+     - With both PHYs in the corners of a 265.7 um core their pin middles
+       are 2.76 bump pitches apart, so each sits about 6 um from the nearest
+       bump row of its rail, and ``make bumps`` always writes the base's
+       bump file.
+     - serious
+     - The PHYs are placed as a pair and the bump array with them. The
+       derivative's bump file is named by ``WIDE_BUMPS``, and the bump
+       script refuses to write over a file made for another die. The drop
+       is judged on the floorplan first (``make floorplan-drop``), which
+       showed that the strap position matters more than the bump alignment
+       (row 54).
+     - ``make floorplan-drop``, the derivative's drop run and ``make
+       phy-ir``
+   * - 53
+     - CI would place the derivative without proving its netlist, and
+       ``make equiv`` compares with the base RTL in the base's folder.
+     - moderate
+     - ``make wide-ci`` proves the derivative's placed netlist equal to the
+       patched sources, against the patched synthesis, in
+       ``build/wide/equiv``.
+     - CI
+   * - 54
+     - The right PHY's supply pin middles (y 74.44 um, PHYs 125.28 um apart)
+       lie 1.12 um beyond the nearest VSS M8 strap, where the specification
+       expected a strap within 0.7 um. The floorplan drop read 1.89% there
+       with the macro loads alone, and the first routed layout's sign-off
+       1.976%, over the drop run's 1.91%. The bump rows stand as close to
+       the PHYs as in the base, so the pairing alone does not set the drop.
+     - serious
+     - The M8 mesh of the derivative moves up 0.26 um, which puts the pin
+       middles of both PHYs in a gap between a VDD and a VSS strap, 0.14 um
+       from one rail's strap. The bump rows go to the rails so that the rail
+       without a row over a PHY is the one whose strap passes that near.
+       Moving the right PHY instead (PHYs 123.12 um apart) was tried and
+       dropped, because its placement gave a tree with 2,112 hold misses
+       (run record derivative-1.4).
+     - ``make floorplan-drop`` on the derivative (1.53% at worst, from
+       1.89%), its drop run and ``make phy-ir``
+   * - 55
+     - The cell target. The first routed layout had 68,857 cells without
+       spares against 68,645: 6,947 setup repair buffers against the base's
+       6,389, from paths that the street stretches (group select to row
+       costs 202 against 127 um, intake head to bank enable 370 against
+       263 um).
+     - serious
+     - Tried: the cost array and fit fenced into the middle two tiles, which
+       made the tree 100 ps later and was dropped. Fixed by the tree step's
+       weight on SRAM leads short of their aim, which cut the hold buffers
+       from 2,424 to 1,855 (R49, 68,540 cells).
+     - census and sign-off's ``placed_cells`` on the derivative
+   * - 56
+     - Register skew. The first routed layout's registers spread over
+       372.1 to 452.4 ps (80.3 ps; 75.1 ps in sign-off, goal 60 ps). The
+       late ones are the right bank 1 channel's, behind a branch through a
+       BUFx8 that also drives both bank 1 macro clock buffers. The farthest
+       register is 476 um from the pin, against 480 um in the base, so the
+       reach is not the cause.
+     - serious
+     - The tree's balance follows the placement. With the mesh offset and
+       the PHY lead allowance the placement changed, and the tree came to
+       53.1 ps (R48) and 49.2 ps (R49) in the census. Two steps that tried
+       to balance a late branch at the tree step made it worse and were
+       dropped.
+     - census and sign-off's ``clock_skew_ns`` on the derivative
+   * - 57
+     - The left PHY's port window. Sign-off read 31.2 ps of setup at
+       ``u_phy_left/lane_ctrl[1]`` and 8.9 ps of FF hold against 30 and
+       8.7 ps. The PHY leads fell from 67.8 and 68.4 ps at the tree step to
+       55.5 and 54.1 ps on the routed wires, and the ECO padded that input
+       with 134 ps of hold cells.
+     - moderate
+     - The tree step aims the PHY leads 13 ps higher in the derivative, for
+       what the routed wires take back. R48 routed at 73.0 and 70.1 ps.
+     - sign-off's PHY port paths and ``make phy-ports`` on the derivative
+   * - 58
+     - The census printed CENSUS PASS under 68,857 cells against its target
+       of 68,645, because only its kinds and hold add-ups count as misses.
+     - minor
+     - Not changed here. Sign-off's ``placed_cells`` goal holds the
+       derivative to its target, and the census reports the figure beside
+       it.
+     - sign-off's ``goals``
+   * - 59
+     - The specification's spare count. A group is 13 spares and a tie cell
+       (2 + 2 + 2 + 2 + 1 + 1 + 1 + 1 + 1), so 33 groups are 429 spares and
+       33 tie cells, 462 cells, not "14 spares and its tie cell" and "462
+       spares and 33 tie cells". The base's PHY pin middles are 198.72 um
+       apart, 1.28 um less than four bump pitches, not 0.88 um more.
+     - minor
+     - The specification's text is corrected.
+     - reading

@@ -446,6 +446,46 @@ same figures, so sign-off takes both as typical and derates them by 10% at
 every corner. The power and drop figures rest on Liberty's figures for both
 macros and on the PHY's stated 30 mA.
 
+The 2:1 derivative
+------------------
+
+A chip whose slot along the sensor edge is at most 280 um high takes
+``utena_spm_wide`` instead of the 4:3 block. It has the release 1.3
+function, ``STATUS`` bits 2 and 3 included, in base layers of its own, so
+the interface, the ports, their budgets, the clocks, the resets, the modes
+and the register ring are those of the 4:3 block and its metal-only change.
+Its die is 540.0 x 274.3 um. The pin sides are the same: the lanes on the
+west edge at the PHY lane pins, ``clk`` at the middle of the north edge, the
+AXI pins on the east edge between y 88 and 186 um, and the ring, reset and
+test pins on the south edge. Its LEF abstract and timing models are its own,
+written by ``make handoff-views`` with the derivative's variables.
+
+The left PHY's origin stands at (12.4, 144.7) um and the right PHY's at
+(12.4, 19.4) um, both R0, with the same 8 um keep-outs. The bump array has
+the same pitch and stagger as the 4:3 block's, but its rows are placed for
+the derivative's PHYs and mesh: VSS bumps at (47.4 + 50i, 24.6 + 50j) um and
+VDD bumps at (22.4 + 50i, 49.6 + 50j) um in the block's coordinates. A VDD
+row crosses the left PHY's supply pin middles and a VSS row the right PHY's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - PHY
+     - VDD bumps over it (um)
+     - VSS bumps over it (um)
+   * - ``u_phy_left``
+     - (22.4, 149.6), (22.4, 199.6), (22.4, 249.6)
+     - (47.4, 174.6), (47.4, 224.6)
+   * - ``u_phy_right``
+     - (22.4, 49.6), (22.4, 99.6)
+     - (47.4, 24.6), (47.4, 74.6), (47.4, 124.6)
+
+Its M8 straps stand 0.26 um higher than the 4:3 block's, so a chip grid
+that joins the block's M9 straps sees the same M9 pattern, and one that
+reaches down to M8 must follow the derivative's DEF. The derivative carries
+the same kinds of spare cells, in 33 groups (462 cells) within 50 um of
+every register, for a metal-only change of its own.
+
 Hand-off views
 --------------
 

@@ -145,7 +145,10 @@ Known limits of 1.3, beyond those of 1.2 that still hold:
   outside that reach are compared on random patterns alone.
 - The spare check of ``make metrics`` measures the reach from a register to
   the nearest spare of each kind whether that spare is used or not, so after
-  a change it can understate the reach to an unused one.
+  a change it can understate the reach to an unused one. Closed after the
+  release: the reach is measured to unused spares, by kind, and a kind out
+  of reach after a change is reported on a line of its own (Utena-SPM
+  verification plan, Checks of the netlist and the layout).
 - The four-state run of the patched copy with ``STATUS`` read after each
   reset was made outside the project's targets, and ``make four-state`` read
   no register. Closed after the release: with the ECO's sources the target

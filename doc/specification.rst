@@ -665,8 +665,8 @@ staggered by half a pitch both ways, so that bumps of the two rails stand
 of each PHY's pin middles, over its VSS pins 30 and 40 um from its west edge,
 and VDD bumps stand 25 um above and below it, over its VDD pins at 5 and
 15 um, so that two VDD and three VSS bumps lie over each PHY. Both PHYs share
-one column, and their pin middles differ in height by 0.88 um more than four
-pitches, so the array stands midway between the two alignments. Each bump is
+one column, and their pin middles differ in height by 1.28 um less than four
+pitches (198.72 um), so the array stands midway between the two alignments. Each bump is
 given to sign-off as the points on the straps of its rail under its 16 um pad,
 at the pad's centre line. The PHY pins then drop at most 1.77% (run R12).
 
@@ -793,11 +793,11 @@ every kind nearby.
      - 1
      - holds every input of the group at 0
 
-A group is 14 spares and its tie cell, two rows high (0.54 um) and about
+A group is 13 spares and its tie cell, two rows high (0.54 um) and about
 3.6 um wide. Its cells are named ``spare_gNN_KIND_I`` (``spare_g11_nand2_0``),
 its tie cell ``spare_gNN_tie`` and its tie net ``spare_gNN_low``. The base of
-release 1.3 has 33 groups, 462 spares and 33 tie cells, about 0.7% of the
-standard cells.
+release 1.3 has 33 groups, 429 spares and 33 tie cells (462 cells), about
+0.7% of the standard cells.
 
 The flops are scan flops of the master that the scan swap gives the
 block's registers, so a new register can join a scan chain by metal and
@@ -938,6 +938,137 @@ runs them in order.
 
 Note that the base is never rebuilt for a change. A change to ``rtl/``
 itself would give a new base, with new masks.
+
+Derivative in a 2:1 outline
+---------------------------
+
+Release 1.4 adds ``utena_spm_wide``, the same block for a chip that places it
+in a slot at most 280 um high along its sensor edge. It has the release 1.3
+function, that is the base RTL with the STATUS change of the metal-only
+change, here in base layers of its own: the patched sources and their
+synthesis (``make eco-source eco-synth``). The neighbours are those of the
+base. The PHY lanes arrive from the west, the fabric bridge sits on the east,
+and the register ring, reset and test come from the south, so the pin sides
+are the base's. The released 4:3 layouts stay as they are. The derivative's
+values stand in ``flow/settings_wide.tcl``, which the flow reads after
+``flow/settings.tcl`` when ``LAYOUT_SETTINGS`` names it, and every step that
+it adds is off in the base.
+
+The outline is derived as the base's is, at width to height 2:1. The patched
+synthesis gives 59,392 cells (8,954 um2 with the SRAM gates at full drive)
+beside 65,760 um2 of macros, so the core area is 74,714 / 0.53 = 140,970 um2
+and the core 531.4 x 265.7 um, rounded up to the 2.16 um step. The die is
+540.0 x 274.3 um (148,133 um2), under the 280 um of the slot and the
+specification's 151,000 um2.
+
+.. list-table:: Derivative floorplan
+   :header-rows: 1
+
+   * - part
+     - place
+   * - north row
+     - left banks 0 to 4, west to east, tops 0.24 um under the core's edge
+   * - south row
+     - right banks 0 to 4, west to east, on the core's edge
+   * - street
+     - 97.4 um high between the rows (y 88.3 to 185.8 um): lanes, decay
+       units, cost array, fit, scheduler, scrubber and register ring
+   * - PHYs
+     - west column, the left PHY above the right one, origins 125.28 um
+       apart (y 144.72 and 19.44 um), 15.3 um between their bodies inside
+       their halos
+   * - intakes
+     - fenced just east of their PHY halos up to the tiles (26.7 um wide),
+       the two strips meeting halfway between the PHYs
+   * - packer
+     - fenced at the east end of the street, beside the AXI pins
+
+The rows are the base's tiles: a bank's two macros facing each other across
+a 22 um channel, five tiles back to back, 442.5 um in all, flush with the
+east edge. Each row stands against its edge, so the street between them is
+one band that runs from the intakes to the packer. The window data of each
+bank leaves its channel into the street, where the lanes gather it, so the
+engine follows the data along the street rather than collecting in one
+slot. The scheduler and scrubber are left to the placer, which puts them in
+the west half of the street between the intakes and the middle banks.
+Fencing the cost array into the middle two tiles was tried and made the
+clock tree 100 ps later (run record derivative-1.4). The pins stand as in
+the base: the lanes at the PHY lane pins, ``clk`` at the middle of the north
+edge, the AXI pins on the east edge in the street's band, and the ring, reset
+and test pins on the south edge. South pins reach the street on M5 and
+above, over the right banks, since the SRAMs block only M1 to M4.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the base's, with one change. With both PHYs in the corners of a
+265.7 um core their pin middles would be 138.2 um apart, 2.76 bump pitches,
+so each would sit about 6 um from the nearest bump row of its rail. Placed
+125.28 um apart, two and a half pitches, a row of one rail crosses the pin
+middles of one PHY and a row of the other rail those of the second, each
+within 0.14 um. The drop at a PHY pin is set more by the length of pin
+between its middle and the nearest M8 strap of its rail than by the bump
+rows, however (``make floorplan-drop``). The mesh has a VDD and a VSS strap
+every 6 um with 1 um gaps between them, and the pin middles of the two PHYs
+stand 0.72 um short of a whole number of 3 um gap steps. The derivative's
+M8 straps therefore stand 0.26 um higher than the base's
+(``mesh_m8_offset``), which puts the pin middles of both PHYs in a gap,
+each 0.14 um from one rail's strap and 0.86 um from the other's. The bump
+rows then go to the rails so that the rail without a row over a PHY is the
+one whose strap passes 0.14 um from its pin middles: a VDD row over the left
+PHY and a VSS row over the right one. The left PHY has three VDD and two VSS
+bumps over its body and the right PHY two VDD and three VSS.
+
+With the macro loads alone (each SRAM at 3 mW, each PHY at 30 mA), the
+floorplan drop is 1.37% of VDD and 1.53% of VSS at worst, both at PHY pins,
+against 1.58% and 1.89% for the first placement with the base's mesh and
+rows. The derivative's bump file is ``signoff/bumps_wide.toml``, named by
+the make variable ``WIDE_BUMPS``, and the bump script records the die that
+a file was made for and refuses to write over a file of another die.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built as in the base, from the clock pin at the middle of the
+north edge, and the farthest register is 476 um from the pin (480 um in the
+base). Its balance follows the placement more than the outline. The first
+placement gave a branch to the right bank 1 channel 43 ps late and 75.1 ps
+of register skew in sign-off, a placement with the PHYs 2 um apart from
+these gave whole bank branches 50 to 80 ps late, and the placement kept here
+gives 50.5 ps in the census. The derivative adds four steps, each of which
+mends a fault seen on its layouts:
+
+- The PHY leads are aimed 13 ps higher at the tree step, because they fell
+  by 12 to 16 ps from the tree step to the routed wires on every layout,
+  and the derivative's first one routed at 55 ps against the 68 ps aim.
+- The SRAM leads are tuned with a shortfall counted three times over,
+  because a lead short of 40 ps costs about one hold cell for each SRAM
+  input left under 30 ps of FF hold.
+- A register that starts many failing paths from a leaf later than its
+  captures moves to the leaf nearest their mean arrival, at most four of
+  them. In the first placement this moved the cost array's group select
+  (1,044 loads) 73 ps earlier and took global route from -76.9 ps to no
+  failing path.
+- The ECO moves a late clock gate to the leaf that brings its registers
+  nearest the mean, instead of to the earliest leaf, which once took a gate
+  195 ps early.
+
+Scan chains are ordered by the tree's leaves as in the base, and no chain of
+the derivative ends on an intake or packer FIFO entry. Those entries are
+clocked through gates whose enable shift holds at 0, and sign-off does not
+time a path launched behind such a gate, so a chain ending there left its
+``scan_out`` unconstrained in shift.
+
+Spare cells and cells
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells follow the base's kinds and rules. The cover placed 33
+groups (462 cells) for 12,500 registers within the 50 um reach.
+
+The derivative's cell target is the base's 68,500 plus what the patched
+sources add at synthesis, counted alike: 59,392 standard cells against
+59,247, so 68,645 cells without taps, fill and spares, and 69,107 placed
+cells in sign-off with the spares.
 
 Unit boundaries
 ---------------

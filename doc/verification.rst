@@ -439,6 +439,18 @@ line of its own and is not a miss, because the base layers still meet the
 rule and no metal-only change can restore it (Utena-SPM integration notes,
 Metal-only changes).
 
+Sign-off's ``rtl`` check compares each synthesized netlist with its sources.
+It proves all but a few compare points, in the cost array's sums
+(``u_cost.cost_after``, ``u_cost.cost_before``), which it rests on 64 random
+runs of 20,000 cycles instead: 71 of 42,965 points in the base and 58 of
+42,974 in the patched copy, as the notes of its report say. ``make
+equiv-synth``, which ``make signoff`` runs, proves both synthesized netlists
+equal to their sources in full with the project's equivalence checker, so
+those points are covered by a proof (verdict EQUIVALENT on the base's and
+the patched synthesis in this release's work). ``make equiv`` in CI proves
+each layout's placed netlist the same way, and sign-off's ``equiv`` proves
+each final netlist equal to its synthesized one.
+
 The scan shift run does not check capture, and runs without timing. The
 static checks of scan (no chain ends on a synchronizer's first stage, eight
 balanced core chains and one ring chain, every scan enable driven by the AND

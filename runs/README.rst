@@ -471,6 +471,46 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      - 68,928 cells with spares, 10,815
      - release-1.3
+   * - R46
+     - cf7cf07, derivative's first routed layout
+     - whole sign-off of ``utena_spm_wide``: SIGNOFF FAIL, 27 passed; scan_out[0] unconstrained in shift, 69,319 placed cells, register skew 75.1 ps
+     - +31.2
+     - 0
+     - +8.9 (FF)
+     - none
+     - 0 beyond stock rules
+     - 69,319 cells with spares, 10,818
+     - derivative-1.4
+   * - R47
+     - trial on the scripts of 74021d6, PHYs 123.12 um apart
+     - routed: the placement gave a tree with 2,112 hold misses at the tree step, 5,000 hold buffers; dropped
+     - +4.8 to +32.5 (flow)
+     -
+     - 
+     - none
+     - 
+     - 72,200 to 73,450 cells with spares
+     - derivative-1.4
+   * - R48
+     - 74021d6, M8 mesh up 0.26 um, PHY lead allowance
+     - routed: register skew 53.1 ps, 68,909 cells without spares, floorplan drop 1.81%
+     - +30.5 (flow)
+     - 0
+     - +10.5 (FF, flow)
+     - none
+     - 0 router violations
+     - 69,371 cells with spares, 10,880
+     - derivative-1.4
+   * - R49
+     - 665611a, SRAM lead weight 3
+     - routed: 1,855 hold buffers, 68,540 cells without spares, register skew 49.2 ps
+     - +28.5 (flow)
+     - 0
+     - +10.6 (FF, flow)
+     - none
+     - 0 router violations
+     - 69,002 cells with spares
+     - derivative-1.4
 
 Sign-off's timed endpoints fell from 58,220 (R30) to 47,822 (R34 to R36),
 because the SRAM clock gates of release 1.2 stop the SRAMs in shift. A

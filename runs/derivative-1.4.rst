@@ -1,0 +1,136 @@
+Release 1.4: the 2:1 derivative
+===============================
+
+The derivative ``utena_spm_wide`` lays out the patched sources of release
+1.3 in a 540.0 x 274.3 um die, with two rows of five bank tiles against the
+north and south edges and the engine in a 97.4 um street between them
+(Utena-SPM specification, Derivative in a 2:1 outline). Its runs use
+``make wide-layout`` and sign-off with ``signoff/utena_spm_wide.toml``. The
+base's layout was rebuilt after each change to a shared script and kept the
+final DEF and netlist hashes of release run R45.
+
+First routed layout (R46)
+-------------------------
+
+The first placement (PHYs 125 um apart, the base's flow) closed global route
+only after one extra step. The tree builder hung the cost array's group
+select, one register with 1,044 loads, on a leaf 70 ps later than the
+registers it launches to:
+
+.. code-block:: text
+
+   u_cost/sum_group[1]  launch clock 491.6 ps, row_cost captures 366.7 ps
+   global route: WNS -76.9 ps, TNS -9,136 ps, 159 of the failing paths start there
+
+After the tree, the derivative moves such a register to a leaf nearer its
+captures. Global route then had no failing path, and the layout routed with
+no router violation. Its whole sign-off gave ``SIGNOFF FAIL utena_spm_wide``
+with 27 checks passed:
+
+.. code-block:: text
+
+   FAIL  constrained  fail endpoints/shift: 1 endpoints are unconstrained: scan_out[0]
+   FAIL  goals        fail placed_cells: 69319 (at most 69107)
+                      fail clock_skew_ns: 0.075068 (at most 0.06)
+   PASS  ir           drop/VSS 1.9764 % (at most 2), 13.8 mV at u_phy_right (37.358, 74.44)
+   setup 31.2 ps (u_intake_left/lane_ctrl[1] to u_phy_left), FF hold 8.9 ps, 96.2 mW
+
+Four causes were found:
+
+- Chain 0 ended on an intake FIFO entry, whose clock gate shift holds shut
+  (``take`` carries ``~scan_en``), and sign-off does not time a path
+  launched behind it. No chain of the derivative ends on a FIFO entry now.
+- The register skew came from one branch: the registers of the right bank 1
+  channel arrived 43 ps after the mean (452.4 ps against 409.2 ps), through a
+  BUFx8 that also drove both bank 1 macro clock buffers.
+- The right PHY's VSS pin middles lay 1.12 um beyond the nearest VSS M8
+  strap. ``make floorplan-drop`` read them at 1.89% with the macro loads
+  alone (run record floorplan-drop-1.4), and the drop run's bar is 1.91%.
+- The PHY leads fell from 67.8 and 68.4 ps at the tree step to 55.5 and
+  54.1 ps on the routed wires, and the ECO padded the left PHY's inputs with
+  134 ps of hold cells, which left 31.2 ps of setup there.
+
+Trials (R47, R48)
+-----------------
+
+Moving the PHYs 123.12 um apart put both pin middles within 0.22 um of a
+strap gap, but the new placement gave a tree in which whole bank branches
+arrived 50 to 80 ps late, and the tree step's hold repair found 2,112
+endpoints and added 4,800 to 5,100 hold buffers (R47). The same happened
+with the tree-step changes switched off one by one, and not with the PHYs
+125 um apart, so the placement and not the steps set it. Two steps that
+tried to balance such a tree at the tree step made it worse: moving late
+leaves up to a shared net (skew 88 ps) and sizing up the weakest buffer above
+every late leaf (the register mean rose 70 ps). In R47 the ECO's late clock
+gate move also took a cut gate 195 ps early, to the earliest leaf within
+reach, and hold repair padded its window registers. The ECO now takes the
+leaf that brings the gate's registers nearest the mean.
+
+R48 keeps the PHYs 125 um apart and moves the M8 mesh up 0.26 um instead,
+which puts both PHYs' pin middles 0.36 um from a gap centre. The PHY lead
+aim rises by 13 ps at the tree step. This placement gave a balanced tree and
+needed no late-register move:
+
+.. code-block:: text
+
+   make floorplan-drop   u_phy_right VSS 1.81%, u_phy_left VDD 1.67% (R46 1.89%, 1.58%)
+   make census           clk registers 379.0 to 432.0 ps, skew 53.1 ps
+                         cells without spares 68,909 (target 68,645), hold buffers 2,424
+   flow, final           setup 30.5 ps, FF hold 10.5 ps, PHY leads 73.0 and 70.1 ps
+
+Fencing the cost array and fit registers into the middle two tiles of the
+street, as the review proposed to shorten the cost paths, gave a tree 100 ps
+later with 104.7 ps of skew, 5,830 hold buffers and -183.8 ps of setup, and
+was dropped.
+
+Cell count (R49)
+----------------
+
+R48 was 264 cells over its target. Its setup repair buffers were 7,005
+against the base's 6,389, from the longer wires of the street. The study of
+the base's hold buffers (run record hold-buffers-1.4) found that an SRAM
+lead tuned short of its 40 ps aim costs about one hold cell for each SRAM
+input left under 30 ps of FF hold, and the derivative's tree step now
+counts a shortfall three times over when it tunes the bank clock buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base R42
+     - R46
+     - R48
+     - R49
+   * - cells without spares (target)
+     - 68,466 (68,500)
+     - 68,857 (68,645)
+     - 68,909
+     - 68,540
+   * - hold buffers
+     - 2,664
+     - 2,573
+     - 2,424
+     - 1,855
+   * - setup repair buffers
+     - 6,389
+     - 6,947
+     - 7,005
+     - 7,328
+   * - register skew, census
+     - 58.2 ps
+     - 80.3 ps
+     - 53.1 ps
+     - 49.2 ps
+   * - worst setup, flow
+     - +30.9 ps
+     - +28.4 ps
+     - +30.5 ps
+     - +28.5 ps
+   * - FF hold, flow
+     - +10.4 ps
+     - +10.9 ps
+     - +10.5 ps
+     - +10.6 ps
+
+R49's worst setup in the flow is the group select into the row costs again,
+with its launch 61 ps after the capture on the routed wires.
