@@ -108,7 +108,7 @@ def open_targets(pending, key):
     return names
 
 
-def check(signoff_dir, pending=None, key="phy-ports"):
+def check(signoff_dir, pending=None, pending_key="phy-ports"):
     timing_dir = os.path.join(signoff_dir, "timing", MODE)
     if not os.path.isdir(timing_dir):
         raise CheckError(f"{timing_dir} is missing")
@@ -165,7 +165,7 @@ def check(signoff_dir, pending=None, key="phy-ports"):
                                f"hold {1000 * hold[0]:.1f} ps at {hold[3]}, under the target")
 
     print()
-    listed = open_targets(pending, key)
+    listed = open_targets(pending, pending_key)
     for target in targets:
         if "setup_target" in listed:
             print(f"open: {target}")
