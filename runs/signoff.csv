@@ -31,3 +31,19 @@ utena_spm_eco,setup_slack_ns,0.033266
 utena_spm_eco,synth_cells,59392
 utena_spm_eco,timed_endpoints,47832
 utena_spm_eco,wire_length_um,765563
+utena_spm_wide,bench_latency_cycles,17
+utena_spm_wide,bench_left_meps,265.3
+utena_spm_wide,bench_right_meps,265.3
+utena_spm_wide,cell_area_um2,10849.5
+utena_spm_wide,core_area_um2,141172
+utena_spm_wide,die_area_um2,148133
+utena_spm_wide,excepted_endpoints,220
+utena_spm_wide,exceptions,41
+utena_spm_wide,hold_slack_ns,0.010309
+utena_spm_wide,max_delays_ns,5.941
+utena_spm_wide,period_ns,0.941
+utena_spm_wide,power_mw,96.4806
+utena_spm_wide,setup_slack_ns,0.032914
+utena_spm_wide,synth_cells,59392
+utena_spm_wide,timed_endpoints,47834
+utena_spm_wide,wire_length_um,786392
