@@ -180,13 +180,29 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb FORCE
 	echo "$$hash" > $@.sha256
 
 # Routed layout picture for the documents
+ROUTED_PICTURE ?= doc/images/routed.png
+
 .PHONY: routed-picture
 routed-picture: $(LAYOUT_DIR)/6_final.odb
 	@$(layout_env) PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE_PNG=$(LAYOUT_DIR)/routed.png \
 	  CONGESTION_PNG=$(LAYOUT_DIR)/routed_congestion.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/routed_picture.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/routed_picture.log; exit 1; }
-	convert $(LAYOUT_DIR)/routed.png -resize 800x doc/images/routed.png
+	convert $(LAYOUT_DIR)/routed.png -resize 800x $(ROUTED_PICTURE)
+
+# Congestion estimate of the global route stage, the tree and its repair in
+# place, from a DEF that the router writes of that stage's database
+GLOBAL_ROUTE_PICTURE ?= doc/images/global_route_congestion.png
+
+.PHONY: global-route-picture
+global-route-picture: $(LAYOUT_DIR)/5_1_global_route.odb
+	@$(layout_env) STAGE=5_1_global_route $(PNR) $(PNR_FLAGS) flow/stage_def.tcl > $(LAYOUT_DIR)/logs/stage_def.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/stage_def.log; exit 1; }
+	@$(layout_env) PICTURE_DEF=$(LAYOUT_DIR)/5_1_global_route.def PICTURE_PNG=$(LAYOUT_DIR)/global_route.png \
+	  CONGESTION_PNG=$(LAYOUT_DIR)/global_route_congestion.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/global_route_picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_DIR)/logs/global_route_picture.log; exit 1; }
+	convert $(LAYOUT_DIR)/global_route_congestion.png -resize 800x -colors 64 $(GLOBAL_ROUTE_PICTURE)
 
 # Targets of the routed block that sign-off does not measure
 # The check must first fail on a damaged copy, with each miss that the damage

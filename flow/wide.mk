@@ -23,7 +23,7 @@ wide_checks = $(wide_layout) SIGNOFF_CONFIG=$(WIDE_CONFIG) DROP_CONFIG=$(WIDE_DR
   EQUIV_SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(WIDE_DIR)/equiv PENDING_SUFFIX=-wide \
   DPC_LATENCY_PLUSARGS="$$(sed -n 's/^+test=latency //p' $(eco_bench_tests))"
 
-.PHONY: wide-place wide-ci wide-layout wide-signoff wide-layout-checks
+.PHONY: wide-place wide-ci wide-layout wide-signoff wide-layout-checks wide-pictures
 
 # Placement and its checks, as CI runs them
 wide-place:
@@ -50,3 +50,9 @@ wide-signoff: wide-layout
 # The project's checks on the derivative
 wide-layout-checks:
 	$(MAKE) layout-checks $(wide_checks)
+
+# Pictures for the documents: the routed layout and the congestion estimate
+# at global route
+wide-pictures:
+	$(MAKE) routed-picture global-route-picture $(wide_layout) ROUTED_PICTURE=doc/images/routed_wide.png \
+	  GLOBAL_ROUTE_PICTURE=doc/images/global_route_congestion_wide.png
