@@ -511,6 +511,16 @@ flow itself, not by sign-off.
      - 0 router violations
      - 69,002 cells with spares
      - derivative-1.4
+   * - R50
+     - 27438c7, chain ends and bump rows mended
+     - whole sign-off of ``utena_spm_wide`` with ``--record``: SIGNOFF PASS, 29 passed; drop run 1.63%; own checks pass, insertion and PHY setup open
+     - +32.9
+     - 0
+     - +24.7 (SS), +10.3 (FF), both modes
+     - none
+     - 0 beyond stock rules
+     - 69,007 cells with spares, 10,849
+     - derivative-1.4
 
 Sign-off's timed endpoints fell from 58,220 (R30) to 47,822 (R34 to R36),
 because the SRAM clock gates of release 1.2 stop the SRAMs in shift. A

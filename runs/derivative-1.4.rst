@@ -133,4 +133,92 @@ counts a shortfall three times over when it tunes the bank clock buffers.
      - +10.6 ps
 
 R49's worst setup in the flow is the group select into the row costs again,
-with its launch 61 ps after the capture on the routed wires.
+with its launch 61 ps after the capture on the routed wires. Its whole
+sign-off passed every goal (69,002 placed cells, register skew 46.9 ps,
+setup 33.2 ps, FF hold 9.7 ps, 96.4 mW) but failed ``constrained`` on
+``scan_out[0]`` again: the chain-end patterns were written in a Tcl list
+whose backslashes the list reading removed, so they matched nothing.
+
+Bump rows and the signed-off layout (R50)
+-----------------------------------------
+
+R50 is the layout of commit 27438c7. The chain-end rule now applies where
+the tree's leaves order the chains, so the placement is R49's and only the
+end of chain 0 moved, off the intake entry. The bump rows now go to the
+rails such that the rail without a row over a PHY is the one whose M8 strap
+passes nearer the PHY's pin middles. In the derivative that flips them: a
+VDD row over the left PHY, whose VSS strap passes 0.14 um from its pin
+middles, and a VSS row over the right PHY, whose VDD strap does. The base's
+rows are unchanged. The floorplan drop at the PHY pins fell from 1.81% to
+1.53%.
+
+.. code-block:: text
+
+   SIGNOFF PASS utena_spm_wide: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   goals: placed_cells 69007 (at most 69107), cell_area_um2 10849, setup 0.032914 ns,
+          hold FF 0.010309 ns in both modes, clock_skew_ns 0.049767, power_mw 96.48
+   ir: drop/VDD 1.3256 % at u_phy_right (32.366, 74.44), drop/VSS 1.6289 % at u_phy_right (37.358, 74.44)
+
+It ran with ``--record``, and ``runs/signoff.csv`` holds its figures. The
+drop run at the specification's condition, with each SRAM raised by 3 mW
+less the lowest SRAM of R50 (1.5930 mW, so 1.407 mW), gave 1.63% of VSS
+and passed its ``ir`` check and goals. The project's checks on R50:
+
+.. code-block:: text
+
+   make census        68,545 cells without spares (target 68,645), 2,019 hold buffers
+   make metrics       clk 382.4 to 432.9 ps, skew 50.5 ps; SLVT 7.9%; open: insertion over 380 ps
+   make phy-ports     setup into the PHYs 37.1 and 38.9 ps at SS, FF hold 10.3 ps; open: 60 ps target
+   make scan-shift    9 chains, flush and pattern pass
+   make check-keepouts, sram-power, sram-gates, four-state: pass
+
+The ``clk`` insertion (432.9 ps against 380 ps) and the setup into the PHYs
+(37.1 ps against 60 ps) are the base's two open targets, and stand in
+``signoff/pending`` under the derivative's own keys.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target
+     - base R42
+     - derivative R50
+   * - placed cells, sign-off (cells without spares)
+     - 69,107 (68,645)
+     - 68,928 (68,466)
+     - 69,007 (68,545)
+   * - cell area with spares
+     - 11,200 um2
+     - 10,815 um2
+     - 10,849 um2
+   * - setup at SS, FF hold, both modes
+     - +30 ps, +8.7 ps
+     - +33.3 ps, +9.9 ps
+     - +32.9 ps, +10.3 ps
+   * - register skew, sign-off
+     - 60 ps
+     - 55.8 ps
+     - 49.8 ps
+   * - power on the workload
+     - 100 mW
+     - 95.98 mW
+     - 96.48 mW
+   * - drop at the specification's condition
+     - 1.91%
+     - 1.76%
+     - 1.63%
+   * - hold buffers, SLVT share
+     - 3,000, 12%
+     - 2,664, 6.6%
+     - 2,019, 7.9%
+   * - ``clk`` insertion
+     - 380 ps (open)
+     - 427.1 ps
+     - 432.9 ps
+   * - setup into the PHYs at SS
+     - 60 ps (open)
+     - 36.1 ps
+     - 37.1 ps
+
+Not run on R50 in this record: the release bars (``--release``), which
+the release run adds.

@@ -207,3 +207,14 @@ What was not run: the change's four-state run with ``STATUS`` read after
 each reset stays outside the targets (``make four-state`` runs the base
 RTL), and no capture patterns were simulated on either netlist, only the
 scan shift.
+
+Later finding
+-------------
+
+The study of release 1.4 (run record hold-buffers-1.4) found that the rise
+of the hold buffers from 2,210 to 2,664 does not come from the tie nets'
+dont_touch, which only keeps the tie nets whole: the tree step's buffer
+removal comes out the same with and without it. The 454 extra buffers are
+the ECO's padding of SRAM inputs behind banks whose clock lead the tree step
+tuned short of 40 ps, on the tree that the placement with spares gave. The
+base keeps its released layout.

@@ -111,6 +111,38 @@ The two open targets of release 1.1 stand in `signoff/pending` with their 1.3
 figures and causes; sign-off's own rows there are empty, so the release bars
 pass. See `runs/release-1.3.rst`.
 
+## Release 1.4 in work: the 2:1 derivative
+
+Release 1.4 adds `utena_spm_wide`, the release 1.3 function in base layers
+of its own in a 540.0 x 274.3 um die, for a slot at most 280 um high
+(`make wide-layout`, `signoff/utena_spm_wide.toml`; Utena-SPM specification,
+Derivative in a 2:1 outline). Its release run has not been made yet, so it is
+not released. Run R50 (commit 27438c7) gave `SIGNOFF PASS utena_spm_wide: 29
+passed` with `--record`, its drop run passed, and the project's checks pass
+on it with its own two open rows in `signoff/pending`. The 4:3 base and its
+metal-only change are held to the DEF and netlist hashes of release run R45
+(`signoff/released_layouts.sha256`), and rebuilt from the current scripts
+they still match.
+
+![Routed derivative, run R50](doc/images/routed_wide.png)
+
+| target | limit | derivative R50 |
+|---|---|---|
+| setup at SS / hold at FF, both modes | at least +30 / +8.7 ps | +32.9 / +10.3 ps |
+| placed cells in sign-off (without spares) | at most 69,107 (68,645) | 69,007 (68,545) |
+| cell area with spares | at most 11,200 um2 | 10,849 um2 |
+| `clk` register skew | at most 60 ps | 49.8 ps (sign-off), 50.5 ps (`make metrics`) |
+| power on the workload at TT | at most 100 mW | 96.48 mW |
+| static drop, each SRAM at 3 mW or more, PHY pins included | at most 1.91% | 1.63% (VSS, right PHY pins) |
+| hold buffers, SLVT share | at most 3,000, 12% | 2,019, 7.9% |
+| latency, rate | 21 cycles, 265 M events/s | 17 cycles, 265.3 M events/s |
+| `clk` insertion | 380 ps | 382.4 to 432.9 ps (open) |
+| setup into the PHYs at SS | 60 ps | 37.1 ps (open) |
+
+The global route congestion estimate of R50 is in
+`doc/images/global_route_congestion_wide.png`, and the runs that decided
+the derivative in `runs/derivative-1.4.rst`.
+
 The RTL was frozen at commit 035f88a; commit 3b424b8 added the SRAM clock
 gates for release 1.2, and the change of release 1.3 lives in `eco/` and
 leaves `rtl/` as it was. The scan flops shift only while `scan_en` and
@@ -136,7 +168,7 @@ the early sign-off on the placed DEF, the builds at DPC 2 and 8, the
 four-state run of the base and of the ECO's patched copy, and the SRAM gate
 checker on every bench run. The ECO's
 patched copy of the sources is synthesized too, and its testbench is run
-under sign-off with `signoff/utena_spm_eco.toml`. It took 9 minutes 47 seconds on 15 cores for commit e413685.
+under sign-off with `signoff/utena_spm_eco.toml`. The derivative is placed, its floorplan checked, its placed netlist proved equal to the patched sources and its early sign-off run (`make wide-ci`). It took 11 minutes 2 seconds on 15 cores for commit 2004991.
 
 | target | what it does |
 |---|---|
@@ -165,7 +197,13 @@ under sign-off with `signoff/utena_spm_eco.toml`. It took 9 minutes 47 seconds o
 | `make handoff` | the hand-off views of the ECO layout, in `build/eco/handoff/` |
 | `make layout-checks`, `make eco-layout-checks` | the project's checks of one layout: keep-outs, metrics, census, SRAM power and gates, scan shift, PHY drop and ports, four-state, DPC builds and the hand-off views |
 | `make layer-compare` | the base and ECO GDS compared layer by layer, with M8, M9, V7, V8 and every supply shape held unchanged |
-| `make signoff` | the base to GDS with its sign-off and drop run, the ECO layout with its own two runs, the layout checks on each layout, then `make layer-compare` |
+| `make equiv-synth` | proves the base's and the patched copy's synthesized netlists equal to their sources |
+| `make released-base`, `make released-eco` | hold the base's and the ECO's final DEF and netlist to the hashes of release run R45, after rejecting a changed netlist |
+| `make floorplan-drop` | static drop of a floorplan's grid with the macro loads alone, fed at the bump file's points |
+| `make wide-place`, `make wide-ci` | the derivative through placement, and its floorplan check, equivalence proof and early sign-off |
+| `make wide-layout`, `make wide-signoff`, `make wide-layout-checks` | the derivative to GDS with its bump file, its sign-off and drop run, and the project's checks on it |
+| `make wide-pictures`, `make global-route-picture` | the routed layout and the global route stage's congestion estimate as pictures |
+| `make signoff` | the base to GDS with its sign-off and drop run and the ECO layout with its own two runs, each held to its release hashes, beside the derivative with its two runs; then the layout checks on each layout and `make layer-compare` |
 | `make release` | `make signoff` with the release bars, under which nothing may be open |
 | `make doc-pictures`, `make routed-picture` | the pictures in `doc/images/` |
 
@@ -177,7 +215,13 @@ and `TB_DIR`, and write their reports under `CHECK_DIR`. The defaults are the
 base's. For its second pass, `make signoff` gives them the ECO layout in
 `build/eco/layout/`, its runs in `build/signoff/eco/` and
 `build/signoff/eco_drop/`, and the patched sources in `build/eco/src/`. The
-checks never rebuild a layout, and a missing file fails them.
+checks never rebuild a layout, and a missing file fails them. The derivative's
+variables are gathered in `flow/wide.mk`: its settings file
+`flow/settings_wide.tcl`, its layout in `build/wide/layout/`, its runs in
+`build/signoff/wide/` and `build/signoff/wide_drop/`, its bump file
+`signoff/bumps_wide.toml` and its pending rows under `metrics-wide` and
+`phy-ports-wide`. A layout folder refuses a stage called with another
+settings file or netlist than it was laid out with.
 
 The installed `signoff` command is the project's sign-off, and only its
 SIGNOFF PASS counts as signed off. Open items stand in `signoff/pending`. The
