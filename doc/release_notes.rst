@@ -1,6 +1,46 @@
 Utena-SPM release notes
 =======================
 
+Release 1.4 (in work)
+---------------------
+
+Release 1.4 adds the derivative ``utena_spm_wide``, the release 1.3 function
+in base layers of its own in a 2:1 outline, beside the released 4:3 layouts,
+which stay as they are. It is not released yet: its release run has not been
+made. Run R50 signs the derivative off (``SIGNOFF PASS utena_spm_wide: 29
+passed``) with its drop run at 1.63%, and the figures against the 4:3 base
+are in the run record derivative-1.4.
+
+What changed so far, besides the derivative:
+
+- The base and its metal-only change are held to the final DEF and netlist
+  hashes of release run R45, and ``make signoff`` stops when a rebuild
+  differs. Every step that the derivative adds is off in the base, which
+  rebuilt from the current scripts still matches.
+- The status run of the patched bench now reaches ``ready``'s settings term
+  and kills the mutant without ``cfg_valid``, and the patched copy's
+  four-state run reads ``STATUS`` after each reset.
+- ``make metrics`` measures the spare reach to unused spares, by kind.
+- Sign-off's ``rtl`` check rests 71 of 42,965 compare points of the base
+  and 58 of 42,974 of the patched copy, in the cost array's sums
+  (``u_cost.cost_after``, ``u_cost.cost_before``), on 64 random runs of
+  20,000 cycles rather than a proof. ``make equiv-synth``, which ``make
+  signoff`` runs, proves both synthesized netlists equal to their sources in
+  full, so a proof of the project covers those points (Utena-SPM
+  verification plan, Checks of the netlist and the layout). Releases 1.3
+  and earlier were signed off without that proof.
+- The rise of the hold buffers in release 1.3 was traced to SRAM leads tuned
+  short of their aim (run record hold-buffers-1.4), not to the spares. The
+  derivative weighs such a shortfall three times over. The base keeps its
+  layout, whose fix this would change.
+
+Known limits so far: the derivative's ``clk`` insertion (432.9 ps) and setup
+into its PHYs (37.1 ps) miss the targets of release 1.1, as the base's do,
+and stand in ``signoff/pending`` under its own keys. Its tree's balance
+follows its placement: placements a few microns apart gave 46.9 to 80 ps of
+register skew (run record derivative-1.4), so a change to the derivative's
+placement must be signed off again for its skew.
+
 Release 1.3
 -----------
 
