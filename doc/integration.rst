@@ -466,6 +466,9 @@ the same pitch and stagger as the 4:3 block's, but its rows are placed for
 the derivative's PHYs and mesh: VSS bumps at (47.4 + 50i, 24.6 + 50j) um and
 VDD bumps at (22.4 + 50i, 49.6 + 50j) um in the block's coordinates. A VDD
 row crosses the left PHY's supply pin middles and a VSS row the right PHY's.
+With these bumps the derivative's drop at the specification's condition is
+at most 1.34% of VDD and 1.63% of VSS, and 1.20 to 1.63% at the PHY pins,
+each PHY at 30 mA (run R50, its drop run and ``make phy-ir``).
 
 .. list-table::
    :header-rows: 1

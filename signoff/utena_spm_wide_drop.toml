@@ -2,13 +2,12 @@ include = ["signoff/utena_spm.limits.toml", "signoff/bumps_wide.toml", "signoff/
   "signoff/utena_spm_wide_layout.toml"]
 
 # Drop of the derivative at the specification's condition
-# Each SRAM gets the same 1.404 mW on top of its workload power as in the
-# base's drop run (signoff/utena_spm_drop.toml). If the derivative's main run
-# shows an SRAM below 1.5965 mW, this figure must be raised to 3 mW less that
-# SRAM's power.
+# As in the base's drop run (signoff/utena_spm_drop.toml), each SRAM gets 3 mW
+# less the lowest SRAM's workload power on top of its own. In run R50 the
+# lowest was u_left_bank_4/u_sram_even at 1.5930 mW, so 3 - 1.5930 = 1.4070 mW.
 
 [power]
-macro_mw.fakeram7_256x256 = 1.404
+macro_mw.fakeram7_256x256 = 1.407
 
 [[goal]]
 figure = "ir_drop_pct"
