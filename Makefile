@@ -271,13 +271,22 @@ released-eco: $(ECO_LAYOUT_DIR)/6_final.odb
 drop_checks := --only lock,bench,placement,power,ir,goals
 SIGNOFF_JOBS ?= 7
 
+# The three layouts' checks run side by side, each in a make of its own with
+# its log in $(BUILD)/checks, since the checks of one layout share folders.
+checks_logs = $(BUILD)/checks
+
 signoff:
 	$(MAKE) synth eco-source eco-synth phy-views
 	$(MAKE) equiv-synth
 	$(MAKE) -j 2 released-signoff wide-signoff
-	$(MAKE) layout-checks
-	$(MAKE) eco-layout-checks
-	$(MAKE) wide-layout-checks
+	@mkdir -p $(checks_logs)
+	@status=0; \
+	$(MAKE) layout-checks > $(checks_logs)/base.log 2>&1 & base=$$!; \
+	$(MAKE) eco-layout-checks > $(checks_logs)/eco.log 2>&1 & eco=$$!; \
+	$(MAKE) wide-layout-checks > $(checks_logs)/wide.log 2>&1 & wide=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; wait $$wide || status=1; \
+	for name in base eco wide; do echo "== $$name layout checks"; cat $(checks_logs)/$$name.log; done; \
+	exit $$status
 	$(MAKE) layer-compare
 
 .PHONY: released-signoff
