@@ -260,16 +260,18 @@ released-eco: $(ECO_LAYOUT_DIR)/6_final.odb
 	$(call check_released,eco,$(ECO_LAYOUT_DIR))
 
 # The whole sign-off
-# The base is built to GDS, held to its released hashes and signed off, then
-# its drop run with each SRAM at the specification's 3 mW (with the bench and
-# placement, whose figures the locked goals need). The ECO layout follows
-# with the same steps. The derivative is built and signed off beside them.
-# Then the project's checks run on each layout, and the base's and the
-# ECO's GDS are compared layer by layer. The release run adds the release
-# bars to the main runs, under which nothing may be open. The drop runs take
-# no release bars, since sign-off refuses them on a run of chosen checks.
+# The base is built to GDS and held to its released hashes, and the ECO
+# layout is built on it and held to its own. Each layout, the derivative
+# included, then has its whole sign-off and its drop run at the
+# specification's condition, with each SRAM at 3 mW (with the bench and
+# placement, whose figures the locked goals need). make runs these six runs
+# three at a time, each as soon as its layout stands. Then the project's
+# checks run on each layout, and the base's and the ECO's GDS are compared
+# layer by layer. The release run adds the release bars to the main runs,
+# under which nothing may be open. The drop runs take no release bars, since
+# sign-off refuses them on a run of chosen checks.
 drop_checks := --only lock,bench,placement,power,ir,goals
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 5
 
 # The three layouts' checks run side by side, each in a make of its own with
 # its log in $(BUILD)/checks, since the checks of one layout share folders.
@@ -278,7 +280,7 @@ checks_logs = $(BUILD)/checks
 signoff:
 	$(MAKE) synth eco-source eco-synth phy-views
 	$(MAKE) equiv-synth
-	$(MAKE) -j 2 released-signoff wide-signoff
+	$(MAKE) -j 3 signoff-runs
 	@mkdir -p $(checks_logs)
 	@status=0; \
 	$(MAKE) layout-checks > $(checks_logs)/base.log 2>&1 & base=$$!; \
@@ -289,16 +291,29 @@ signoff:
 	exit $$status
 	$(MAKE) layer-compare
 
-.PHONY: released-signoff
-released-signoff:
+.PHONY: signoff-runs released-layout released-eco-layout base-signoff-run base-drop-run eco-signoff-run eco-drop-run \
+  wide-signoff-run wide-drop-run
+
+signoff-runs: base-signoff-run base-drop-run eco-signoff-run eco-drop-run wide-signoff-run wide-drop-run
+
+released-layout:
 	$(MAKE) finish gds bumps
 	$(MAKE) released-base
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	signoff run $(DROP_CONFIG) $(drop_checks) -j $(SIGNOFF_JOBS) --out $(DROP_OUT)
 
+released-eco-layout: released-layout
 	$(MAKE) eco-layout
 	$(MAKE) released-eco
+
+base-signoff-run: released-layout
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+base-drop-run: released-layout
+	signoff run $(DROP_CONFIG) $(drop_checks) -j $(SIGNOFF_JOBS) --out $(DROP_OUT)
+
+eco-signoff-run: released-eco-layout
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+eco-drop-run: released-eco-layout
 	signoff run $(ECO_DROP_CONFIG) $(drop_checks) -j $(SIGNOFF_JOBS) --out $(ECO_DROP_OUT)
 
 release:

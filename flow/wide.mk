@@ -42,9 +42,13 @@ wide-layout:
 
 # Sign-off and the drop run at the specification's condition
 # The PHY views that sign-off compares must be written first (make
-# phy-views), which make signoff does before both branches start.
-wide-signoff: wide-layout
+# phy-views), which make signoff does before the runs start.
+wide-signoff: wide-signoff-run wide-drop-run
+
+wide-signoff-run: wide-layout
 	signoff run $(WIDE_CONFIG) -j $(SIGNOFF_JOBS) --out $(WIDE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+wide-drop-run: wide-layout
 	signoff run $(WIDE_DROP_CONFIG) $(drop_checks) -j $(SIGNOFF_JOBS) --out $(WIDE_DROP_OUT)
 
 # The project's checks on the derivative

@@ -203,7 +203,7 @@ under sign-off with `signoff/utena_spm_eco.toml`. The derivative is placed, its 
 | `make wide-place`, `make wide-ci` | the derivative through placement, and its floorplan check, equivalence proof and early sign-off |
 | `make wide-layout`, `make wide-signoff`, `make wide-layout-checks` | the derivative to GDS with its bump file, its sign-off and drop run, and the project's checks on it |
 | `make wide-pictures`, `make global-route-picture` | the routed layout and the global route stage's congestion estimate as pictures |
-| `make signoff` | the base to GDS with its sign-off and drop run and the ECO layout with its own two runs, each held to its release hashes, beside the derivative with its two runs; then the layout checks on each layout and `make layer-compare` |
+| `make signoff` | the base and the ECO layout to GDS, each held to its release hashes, and the derivative; the whole sign-off and the drop run of each, three runs at a time; then the three layouts' checks side by side and `make layer-compare` |
 | `make release` | `make signoff` with the release bars, under which nothing may be open |
 | `make doc-pictures`, `make routed-picture` | the pictures in `doc/images/` |
 
