@@ -521,6 +521,16 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      - 69,007 cells with spares, 10,849
      - derivative-1.4
+   * - R51
+     - 6b5ece8, ``make release`` from a clean checkout, stopped
+     - base rebuilt with R45's DEF and netlist hashes; SIGNOFF PASS ``utena_spm`` (30 passed) and ``utena_spm_wide`` (30 passed) with the release bars; stopped before the ECO layout to restart with the runs scheduled three at a time
+     - +33.3 (base), +32.9 (derivative)
+     - 0
+     - +9.9, +10.3 (FF)
+     - none
+     - 0 beyond stock rules
+     - 68,928 and 69,007 cells with spares
+     - derivative-1.4
 
 Sign-off's timed endpoints fell from 58,220 (R30) to 47,822 (R34 to R36),
 because the SRAM clock gates of release 1.2 stop the SRAMs in shift. A
