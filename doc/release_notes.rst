@@ -1,17 +1,20 @@
 Utena-SPM release notes
 =======================
 
-Release 1.4 (in work)
----------------------
+Release 1.4
+-----------
 
 Release 1.4 adds the derivative ``utena_spm_wide``, the release 1.3 function
 in base layers of its own in a 2:1 outline, beside the released 4:3 layouts,
-which stay as they are. It is not released yet: its release run has not been
-made. Run R50 signs the derivative off (``SIGNOFF PASS utena_spm_wide: 29
-passed``) with its drop run at 1.63%, and the figures against the 4:3 base
-are in the run record derivative-1.4.
+which stay as they are. Its release run R52 is ``make release`` in a fresh
+clone of commit 5947445 placed where the lock is compared: ``SIGNOFF PASS``
+for the base (30 passed), the ECO (31 passed) and the derivative (30
+passed), with the lock, the record and the release bars, the three drop
+runs at 1.76%, 1.76% and 1.63% against 1.91%, and every project script
+passed on each layout. The derivative against the 4:3 base is in the run
+record derivative-1.4.
 
-What changed so far, besides the derivative:
+What changed, besides the derivative:
 
 - The base and its metal-only change are held to the final DEF and netlist
   hashes of release run R45, and ``make signoff`` stops when a rebuild
@@ -34,7 +37,7 @@ What changed so far, besides the derivative:
   derivative weighs such a shortfall three times over. The base keeps its
   layout, whose fix this would change.
 
-Known limits so far: the derivative's ``clk`` insertion (432.9 ps) and setup
+Known limits of 1.4: the derivative's ``clk`` insertion (432.9 ps) and setup
 into its PHYs (37.1 ps) miss the targets of release 1.1, as the base's do,
 and stand in ``signoff/pending`` under its own keys. Its tree's balance
 follows its placement: placements a few microns apart gave 46.9 to 80 ps of

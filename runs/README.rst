@@ -531,6 +531,16 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      - 68,928 and 69,007 cells with spares
      - derivative-1.4
+   * - R52
+     - 5947445, ``make release`` from a clean checkout
+     - release 1.4: SIGNOFF PASS for the base (30 passed), the ECO (31 passed) and the derivative (30 passed) with the release bars, lock and record; three drop runs 1.76%, 1.76%, 1.63%; released hashes held; every project script and the layer comparison passed; 88 minutes
+     - +33.3, +33.3, +32.9
+     - 0
+     - +9.9, +9.9, +10.3 (FF)
+     - none
+     - 0 beyond stock rules
+     - 68,928, 68,928 and 69,007 cells with spares
+     - derivative-1.4
 
 Sign-off's timed endpoints fell from 58,220 (R30) to 47,822 (R34 to R36),
 because the SRAM clock gates of release 1.2 stop the SRAMs in shift. A

@@ -220,5 +220,8 @@ The ``clk`` insertion (432.9 ps against 380 ps) and the setup into the PHYs
      - 36.1 ps
      - 37.1 ps
 
-Not run on R50 in this record: the release bars (``--release``), which
-the release run adds.
+Release run R52 (``make release`` of commit 5947445 in a fresh clone)
+repeated every figure above for the derivative with the release bars, and
+gave ``SIGNOFF PASS`` for the base and the ECO too, whose DEF and netlist
+kept R45's hashes. It took 88 minutes with the six sign-off runs scheduled
+three at a time and the three layouts' checks side by side.

@@ -111,22 +111,26 @@ The two open targets of release 1.1 stand in `signoff/pending` with their 1.3
 figures and causes; sign-off's own rows there are empty, so the release bars
 pass. See `runs/release-1.3.rst`.
 
-## Release 1.4 in work: the 2:1 derivative
+## Release 1.4: the 2:1 derivative
 
 Release 1.4 adds `utena_spm_wide`, the release 1.3 function in base layers
 of its own in a 540.0 x 274.3 um die, for a slot at most 280 um high
 (`make wide-layout`, `signoff/utena_spm_wide.toml`; Utena-SPM specification,
-Derivative in a 2:1 outline). Its release run has not been made yet, so it is
-not released. Run R50 (commit 27438c7) gave `SIGNOFF PASS utena_spm_wide: 29
-passed` with `--record`, its drop run passed, and the project's checks pass
-on it with its own two open rows in `signoff/pending`. The 4:3 base and its
-metal-only change are held to the DEF and netlist hashes of release run R45
-(`signoff/released_layouts.sha256`), and rebuilt from the current scripts
-they still match.
+Derivative in a 2:1 outline). Run R52 is its release run, `make release` in
+a fresh clone of commit 5947445 placed where the lock is compared (about
+100 minutes). It gave `SIGNOFF PASS utena_spm: 30 passed`, `SIGNOFF PASS
+utena_spm_eco: 31 passed` and `SIGNOFF PASS utena_spm_wide: 30 passed`, each
+with the lock and the record passed and the release bars. The three drop
+runs passed their `ir` check and goals (1.76%, 1.76% and 1.63%), every
+project script passed on each layout, the hand-off read-backs included, and
+the base's and the ECO's GDS differ only in signal shapes. The base and its
+metal-only change rebuilt with the final DEF and netlist hashes of release
+run R45 (`signoff/released_layouts.sha256`), so the released 4:3 layouts
+are unchanged. The derivative's own two open rows stand in `signoff/pending`.
 
 ![Routed derivative, run R50](doc/images/routed_wide.png)
 
-| target | limit | derivative R50 |
+| target | limit | derivative R52 (as R50) |
 |---|---|---|
 | setup at SS / hold at FF, both modes | at least +30 / +8.7 ps | +32.9 / +10.3 ps |
 | placed cells in sign-off (without spares) | at most 69,107 (68,645) | 69,007 (68,545) |
