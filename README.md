@@ -65,7 +65,8 @@ protocol, the bump plan and how to ask for a metal-only change are in
 Timing is at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold
 uncertainty; hold also at FF. The figures are those of the release run R45
 (commit b4cdba2), the same on the base and the ECO layout unless both are
-given. `runs/signoff.csv` holds those of R42 (base) and R44 (ECO), recorded
+given. The release 1.4 run R52 (commit 5947445) rebuilt both layouts with
+R45's DEF and netlist hashes and repeated these figures exactly. `runs/signoff.csv` holds those of R42 (base) and R44 (ECO), recorded
 with `--record` on the same layouts.
 
 | target | specification's limit | measured | run |
