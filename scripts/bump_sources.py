@@ -112,9 +112,8 @@ def row_choice(vss_y, phys, straps):
             other = "VDD" if rail_over(offset, y + PHY_PIN_MIDDLE) == "VSS" else "VSS"
             far.append(strap_distance(straps["M8 " + other], y + PHY_PIN_MIDDLE))
         options.append((max(far), offset, far))
+    # min keeps the first of equal options, VSS over the first PHY
     best = min(options, key=lambda option: option[0])
-    if best[0] == options[0][0]:
-        best = options[0]
     for (name, _, y), distance in zip(phys, best[2]):
         print(f"{name}: {rail_over(best[1], y + PHY_PIN_MIDDLE)} row over the pin middles, "
               f"the other rail's M8 strap {distance:.2f} um from them")
