@@ -83,11 +83,16 @@ $(LAYOUT_DIR)/4_place.odb: $(detail_place_inputs) FORCE
 $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v: $(LAYOUT_DIR)/4_place.odb
 
 # Pictures
+# $(call draw_pictures,DEF,LAYOUT_PNG,CONGESTION_PNG,LOG): the layout and its
+# congestion estimate, drawn by the open tool from a DEF
+define draw_pictures
+@$(layout_env) PICTURE_DEF=$(1) PICTURE_PNG=$(2) CONGESTION_PNG=$(3) QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -exit flow/picture.tcl > $(4) 2>&1 \
+  || { tail -n 20 $(4); exit 1; }
+endef
+
 layout-pictures: $(LAYOUT_DIR)/4_place.odb
-	@$(layout_env) PICTURE_DEF=$(LAYOUT_DIR)/4_place.def PICTURE_PNG=$(LAYOUT_DIR)/place.png \
-	  CONGESTION_PNG=$(LAYOUT_DIR)/congestion.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/picture.log 2>&1 \
-	  || { tail -n 20 $(LAYOUT_DIR)/logs/picture.log; exit 1; }
+	$(call draw_pictures,$(LAYOUT_DIR)/4_place.def,$(LAYOUT_DIR)/place.png,$(LAYOUT_DIR)/congestion.png,$(LAYOUT_DIR)/logs/picture.log)
 
 # Floorplan check
 # The check must first reject the bad case, with every miss that the case
@@ -184,10 +189,7 @@ ROUTED_PICTURE ?= doc/images/routed.png
 
 .PHONY: routed-picture
 routed-picture: $(LAYOUT_DIR)/6_final.odb
-	@$(layout_env) PICTURE_DEF=$(LAYOUT_DIR)/6_final.def PICTURE_PNG=$(LAYOUT_DIR)/routed.png \
-	  CONGESTION_PNG=$(LAYOUT_DIR)/routed_congestion.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/routed_picture.log 2>&1 \
-	  || { tail -n 20 $(LAYOUT_DIR)/logs/routed_picture.log; exit 1; }
+	$(call draw_pictures,$(LAYOUT_DIR)/6_final.def,$(LAYOUT_DIR)/routed.png,$(LAYOUT_DIR)/routed_congestion.png,$(LAYOUT_DIR)/logs/routed_picture.log)
 	convert $(LAYOUT_DIR)/routed.png -resize 800x $(ROUTED_PICTURE)
 
 # Congestion estimate of the global route stage, the tree and its repair in
@@ -198,10 +200,7 @@ GLOBAL_ROUTE_PICTURE ?= doc/images/global_route_congestion.png
 global-route-picture: $(LAYOUT_DIR)/5_1_global_route.odb
 	@$(layout_env) STAGE=5_1_global_route $(PNR) $(PNR_FLAGS) flow/stage_def.tcl > $(LAYOUT_DIR)/logs/stage_def.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/stage_def.log; exit 1; }
-	@$(layout_env) PICTURE_DEF=$(LAYOUT_DIR)/5_1_global_route.def PICTURE_PNG=$(LAYOUT_DIR)/global_route.png \
-	  CONGESTION_PNG=$(LAYOUT_DIR)/global_route_congestion.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -no_splash -exit flow/picture.tcl > $(LAYOUT_DIR)/logs/global_route_picture.log 2>&1 \
-	  || { tail -n 20 $(LAYOUT_DIR)/logs/global_route_picture.log; exit 1; }
+	$(call draw_pictures,$(LAYOUT_DIR)/5_1_global_route.def,$(LAYOUT_DIR)/global_route.png,$(LAYOUT_DIR)/global_route_congestion.png,$(LAYOUT_DIR)/logs/global_route_picture.log)
 	convert $(LAYOUT_DIR)/global_route_congestion.png -resize 800x -colors 64 $(GLOBAL_ROUTE_PICTURE)
 
 # Targets of the routed block that sign-off does not measure
