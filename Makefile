@@ -59,7 +59,7 @@ include flow/wide.mk
 all: synth
 
 # Synthesis
-synth_inputs := $(RTL) $(FUNC_SDC) design.json tools/synth.tcl views/slink_phy_ss.lib views/slink_phy.lef
+synth_inputs := $(RTL) $(FUNC_SDC) constraints/utena_spm_period.sdc design.json tools/synth.tcl views/slink_phy_ss.lib views/slink_phy.lef
 synth_hash := $(call content_hash,$(synth_inputs))
 
 synth: $(SYNTH_NETLIST)

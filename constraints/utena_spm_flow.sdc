@@ -30,5 +30,5 @@ set_output_delay {*}$ring_arrival -min 0 [get_ports scan_out[8]]
 # stopped, and reach flops of both clocks. Their trees are bounded to one core
 # period so that repair buffers them, and carry no hold check. test_mode also
 # opens the scan_out gates, whose outputs keep the budgets of their chains.
-set_max_delay 941 -from [get_ports {scan_en test_mode}]
+set_max_delay $core_period -from [get_ports {scan_en test_mode}]
 set_false_path -from [get_ports test_mode] -to [all_outputs]

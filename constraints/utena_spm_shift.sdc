@@ -1,5 +1,7 @@
 # Utena-SPM scan shift mode (ps, fF)
 
+source constraints/utena_spm_period.sdc
+
 # Clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -66,25 +68,25 @@ set_false_path -hold -from [get_ports ring_rst_n] -to [get_pins u_ring_reset_syn
 # hold is cut.
 
 # Settings request and held settings, ring to core
-set_max_delay 941 -ignore_clock_latency -from [get_cells {u_registers/settings_request$*}] -to [get_pins u_registers/u_request_sync/stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_registers/settings_request$*}] -to [get_pins u_registers/u_request_sync/stage1*/D]
 set_false_path -hold -from [get_cells {u_registers/settings_request$*}] -to [get_pins u_registers/u_request_sync/stage1*/D]
-set_max_delay 941 -ignore_clock_latency -from [get_cells u_registers/ring_settings*] -to [get_pins u_registers/core_settings*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_registers/ring_settings*] -to [get_pins u_registers/core_settings*/D]
 set_false_path -hold -from [get_cells u_registers/ring_settings*] -to [get_pins u_registers/core_settings*/D]
 
 # Settings acknowledge, core to ring
-set_max_delay 941 -ignore_clock_latency -from [get_cells {u_registers/settings_ack$*}] -to [get_pins u_registers/u_ack_sync/stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_registers/settings_ack$*}] -to [get_pins u_registers/u_ack_sync/stage1*/D]
 set_false_path -hold -from [get_cells {u_registers/settings_ack$*}] -to [get_pins u_registers/u_ack_sync/stage1*/D]
 
 # Core out of reset, core to ring
-set_max_delay 941 -ignore_clock_latency -from [get_cells {u_registers/core_active$*}] -to [get_pins u_registers/u_active_sync/stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_registers/core_active$*}] -to [get_pins u_registers/u_active_sync/stage1*/D]
 set_false_path -hold -from [get_cells {u_registers/core_active$*}] -to [get_pins u_registers/u_active_sync/stage1*/D]
 
 # Snapshot request, ring to core
-set_max_delay 941 -ignore_clock_latency -from [get_cells {u_registers/snapshot_request$*}] -to [get_pins u_registers/u_snapshot_request_sync/stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_registers/snapshot_request$*}] -to [get_pins u_registers/u_snapshot_request_sync/stage1*/D]
 set_false_path -hold -from [get_cells {u_registers/snapshot_request$*}] -to [get_pins u_registers/u_snapshot_request_sync/stage1*/D]
 
 # Snapshot acknowledge and held snapshot, core to ring
-set_max_delay 941 -ignore_clock_latency -from [get_cells {u_registers/snapshot_ack$*}] -to [get_pins u_registers/u_snapshot_ack_sync/stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_registers/snapshot_ack$*}] -to [get_pins u_registers/u_snapshot_ack_sync/stage1*/D]
 set_false_path -hold -from [get_cells {u_registers/snapshot_ack$*}] -to [get_pins u_registers/u_snapshot_ack_sync/stage1*/D]
-set_max_delay 941 -ignore_clock_latency -from [get_cells u_registers/core_snapshot*] -to [get_pins u_registers/ring_snapshot*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_registers/core_snapshot*] -to [get_pins u_registers/ring_snapshot*/D]
 set_false_path -hold -from [get_cells u_registers/core_snapshot*] -to [get_pins u_registers/ring_snapshot*/D]

@@ -1,9 +1,11 @@
 # Utena-SPM functional mode for the timing views (ps, fF)
 
+source constraints/utena_spm_period.sdc
+
 # Clocks
 # No uncertainty, driving cell or load is set here, because the chip adds its
 # own when it times the model.
-create_clock -name clk -period 941 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Derates

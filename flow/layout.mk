@@ -4,7 +4,7 @@ LAYOUT_DIR ?= build/layout
 LAYOUT_NETLIST ?= build/synth/utena_spm.v
 LAYOUT_SDC ?= constraints/utena_spm_flow.sdc
 # The flow's constraints read the functional ones and free the test controls.
-LAYOUT_SDC_FILES ?= $(LAYOUT_SDC) constraints/utena_spm_func.sdc
+LAYOUT_SDC_FILES ?= $(LAYOUT_SDC) constraints/utena_spm_func.sdc constraints/utena_spm_period.sdc
 PHY_LEF ?= views/slink_phy.lef
 PHY_LIB ?= views/slink_phy_ss.lib
 # A derivative layout reads its own settings after the base's

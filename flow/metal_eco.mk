@@ -34,7 +34,7 @@ $(ECO_DESIGN): $(call stale,$(ECO_DESIGN),$(eco_source_hash))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 eco_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-eco_synth_hash := $(call content_hash,$(eco_source_inputs) $(FUNC_SDC) tools/synth.tcl views/slink_phy_ss.lib views/slink_phy.lef)
+eco_synth_hash := $(call content_hash,$(eco_source_inputs) $(FUNC_SDC) constraints/utena_spm_period.sdc tools/synth.tcl views/slink_phy_ss.lib views/slink_phy.lef)
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 	@cat $(ECO_SYNTH_DIR)/summary.txt
