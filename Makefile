@@ -51,6 +51,7 @@ include flow/metal_eco.mk
 include scripts/layer_compare.mk
 include flow/floorplan_drop.mk
 include flow/wide.mk
+include flow/fast.mk
 
 .PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth \
   bench eco-signoff-bench phy-views phy-ports layout-checks eco-layout-checks handoff signoff release FORCE
@@ -232,9 +233,10 @@ handoff:
 
 # Released layouts
 # The metal-only change was made for the masks of the released base, so the
-# base and the change must rebuild exactly as in release run R45. Their final
-# DEF and netlist are held to the hashes of that run, and the check must
-# first reject a copy of the netlist with one line added.
+# base and the change must rebuild exactly as in release run R45, and the
+# derivative as in release 1.4. Their final DEF and netlist are held to the
+# hashes of those runs, and the check must first reject a copy of the netlist
+# with one line added.
 RELEASED_HASHES := signoff/released_layouts.sha256
 released_dir = $(BUILD)/released
 
@@ -251,13 +253,16 @@ define check_released
 @sha256sum --strict -c $(released_dir)/$(1).sha256 || { echo "$(1) no longer rebuilds as released"; exit 1; }
 endef
 
-.PHONY: released-base released-eco
+.PHONY: released-base released-eco released-wide
 
 released-base: $(BASE_LAYOUT_DIR)/6_final.odb
 	$(call check_released,base,$(BASE_LAYOUT_DIR))
 
 released-eco: $(ECO_LAYOUT_DIR)/6_final.odb
 	$(call check_released,eco,$(ECO_LAYOUT_DIR))
+
+released-wide: $(WIDE_LAYOUT_DIR)/6_final.odb
+	$(call check_released,wide,$(WIDE_LAYOUT_DIR))
 
 # The whole sign-off
 # The base is built to GDS and held to its released hashes, and the ECO
