@@ -118,8 +118,9 @@ Release 1.4 adds `utena_spm_wide`, the release 1.3 function in base layers
 of its own in a 540.0 x 274.3 um die, for a slot at most 280 um high
 (`make wide-layout`, `signoff/utena_spm_wide.toml`; Utena-SPM specification,
 Derivative in a 2:1 outline). Run R52 is its release run, `make release` in
-a fresh clone of commit 5947445 placed where the lock is compared (about
-100 minutes). It gave `SIGNOFF PASS utena_spm: 30 passed`, `SIGNOFF PASS
+a fresh clone of commit 5947445 placed where the lock is compared (88
+minutes, from the creation of its log at 04:01:47 to its last line at
+05:29:38). It gave `SIGNOFF PASS utena_spm: 30 passed`, `SIGNOFF PASS
 utena_spm_eco: 31 passed` and `SIGNOFF PASS utena_spm_wide: 30 passed`, each
 with the lock and the record passed and the release bars. The three drop
 runs passed their `ir` check and goals (1.76%, 1.76% and 1.63%), every
