@@ -45,7 +45,11 @@ M7 and V1 to V6. The commits after b4cdba2 change documents and run
 records, and gather the steps that the metal-only change and its repair
 share into one file; rebuilt from them, the ECO layout's DEF and netlist
 equal R45's byte for byte. Release 1.2 stays buildable from 5754180, and
-release 1.1 from eeb5d3a.
+release 1.1 from eeb5d3a. Since release 1.5 the locked limits also hold the
+speed grade's file, `signoff/utena_spm_fast.limits.toml`, which no commit
+before 1.5 carries, so a release before 1.5 checked against the present lock
+fails sign-off's `lock` check on that file alone (`signoff lock` on a
+checkout of 5947445: 1 of 33 locked files missing).
 
 | exit criterion | figure | shown by |
 |---|---|---|
