@@ -74,6 +74,15 @@ if {$core_width < $needed_width} {
 }
 set core_width [snap $core_width $floorplan_step up]
 set core_height [snap [expr {$core_width * $aspect_ratio}] $floorplan_step up]
+
+# A layout that keeps another's die names that die's core size, which must
+# hold the tile grid
+if {[info exists core_size]} {
+  lassign $core_size core_width core_height
+  if {$core_width < $needed_width || $core_height < $needed_height} {
+    error "core size $core_size is too small for the tile grid"
+  }
+}
 if {[info exists die_height_max] && $core_height + 2 * $core_margin > $die_height_max} {
   error "die height [format %.2f [expr {$core_height + 2 * $core_margin}]] um is above the slot's $die_height_max um"
 }

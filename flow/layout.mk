@@ -100,6 +100,7 @@ layout-pictures: $(LAYOUT_DIR)/4_place.odb
 check_floorplan = python3 scripts/check_floorplan.py --settings $(layout_settings) --lef $(layout_lefs) --def
 
 FLOORPLAN_BAD ?= tests/cases/floorplan_bad
+FLOORPLAN_BAD_MISSES ?= $(FLOORPLAN_BAD).misses
 
 check-floorplan: $(LAYOUT_DIR)/4_place.odb
 	@mkdir -p $(LAYOUT_DIR)/reports
@@ -108,7 +109,7 @@ check-floorplan: $(LAYOUT_DIR)/4_place.odb
 	@while read -r miss; do \
 	  grep -qF -- "$$miss" $(LAYOUT_DIR)/reports/floorplan_bad.rpt \
 	    || { echo "check_floorplan missed in the bad case: $$miss"; exit 1; }; \
-	done < $(FLOORPLAN_BAD).misses
+	done < $(FLOORPLAN_BAD_MISSES)
 	@echo "check_floorplan rejects the bad case"
 	@$(check_floorplan) $(LAYOUT_DIR)/4_place.def > $(LAYOUT_DIR)/reports/floorplan_check.rpt; \
 	  status=$$?; cat $(LAYOUT_DIR)/reports/floorplan_check.rpt; exit $$status

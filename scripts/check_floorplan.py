@@ -295,6 +295,15 @@ def check_outline(design, settings, misses):
         misses.append(f"outline: die {width:.2f} x {height:.2f} um is {width / height:.2f}:1, not {1 / aspect:.2f}:1")
     if "die_height_max" in settings and height > setting(settings, "die_height_max", float):
         misses.append(f"outline: die height {height:.2f} um is above {settings['die_height_max']} um")
+    if "core_size" in settings:
+        margin = 2 * setting(settings, "core_margin", float)
+        try:
+            core_width, core_height = (float(value) for value in settings["core_size"])
+        except ValueError:
+            raise CheckError(f"settings: core_size = {settings['core_size']!r} is not a width and a height")
+        if abs(width - core_width - margin) > 0.001 or abs(height - core_height - margin) > 0.001:
+            misses.append(f"outline: die {width:.2f} x {height:.2f} um is not the {core_width + margin:.2f} x "
+                          f"{core_height + margin:.2f} um of the core size in the settings")
 
 
 def check_macro_rows(design, macros, settings, misses):
