@@ -128,14 +128,14 @@ if {![needs_repair $before]} {
   # intake entry gate hung on a buffer 46 um away and clocked its 40
   # registers 35 ps after the mean register on the routed wires, which set
   # the block's register skew at 63.7 ps in sign-off. On the extracted wires,
-  # a gate whose registers arrive more than the margin after the mean moves
-  # to the ungated leaf buffer within reach whose output arrives earliest, if
-  # that gains at least 10 ps, before the repairs see the new arrivals. The
+  # a gate whose registers arrive more than late_gate_margin after the mean
+  # moves to the ungated leaf buffer within reach whose output arrives
+  # earliest, if that gains at least 10 ps, before the repairs see the new
+  # arrivals. The
   # earliest leaf can overshoot: in the 2:1 outline it took a cut gate 195 ps
   # earlier, and hold repair then padded its window registers with about
   # 4,000 buffers. With late_gate_to_mean the gate takes the leaf that brings
   # its latest register nearest the mean instead.
-  set late_gate_margin 25.0
   set late_gate_reach [ord::microns_to_dbu 30.0]
   set register_mean [mean_arrival [all_registers -clock_pins -clock [get_clocks $core_clock]]]
   set leaf_buffers {}
@@ -187,9 +187,36 @@ if {![needs_repair $before]} {
       puts [format "Late clock gate %s, registers up to %.1f ps against a mean of %.1f: moves to %s, %.1f ps earlier" \
         $name $latest $register_mean [$best getName] [expr {$now - $best_arrival}]]
       incr late_gates
+      continue
+    }
+
+    # A gate high in the tree has no earlier leaf to move to, but a stronger
+    # gate drives its own branch faster. It takes the size that brings its
+    # latest register nearest the mean, if that gains at least 5 ps.
+    set original [[$inst getMaster] getName]
+    set best_size $original
+    set best_latest $latest
+    foreach size $late_gate_sizes {
+      replace_cell $name $size
+      set reached 0.0
+      foreach pin [gated_register_pins [[$inst findITerm GCLK] getNet]] {
+        set reached [expr {max($reached, [get_property [get_pins $pin] arrival_max_rise])}]
+      }
+      if {abs($reached - $register_mean) < abs($best_latest - $register_mean)} {
+        set best_size $size
+        set best_latest $reached
+      }
+    }
+    if {$best_size ne $original && $latest - $best_latest >= 5.0} {
+      replace_cell $name $best_size
+      puts [format "Late clock gate %s, registers up to %.1f ps against a mean of %.1f: %s to %s, %.1f ps earlier" \
+        $name $latest $register_mean $original $best_size [expr {$latest - $best_latest}]]
+      incr late_gates
+    } elseif {[llength $late_gate_sizes] > 0} {
+      replace_cell $name $original
     }
   }
-  puts "Late clock gates moved: $late_gates"
+  puts "Late clock gates moved or resized: $late_gates"
 
   repair_design
   repair_timing -setup -setup_margin $eco_setup_margin

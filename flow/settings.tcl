@@ -583,9 +583,14 @@ set clock_min_layer M4
 # padding may not take setup below 20 ps, because without that bound it once
 # took the worst setup from 27.1 to 4.4 ps for 5 ps of hold.
 set eco_setup_margin 33.0
-# The ECO moves a late clock gate to the earliest leaf within reach in the
-# base, or to the leaf that brings its registers nearest the mean
+# The ECO moves a clock gate whose registers arrive this much after the mean
+# register to the earliest leaf within reach in the base, or to the leaf that
+# brings its registers nearest the mean
+set late_gate_margin 25.0
 set late_gate_to_mean 0
+# Clock gate sizes that a late gate with no earlier leaf within reach may
+# take, none in the base
+set late_gate_sizes {}
 set eco_setup_keep 20.0
 set eco_hold_margin 12.5
 set hold_uncertainty 8
