@@ -2,6 +2,10 @@
 
 PHY_PORTS_DIR = $(CHECK_DIR)/phy_ports
 phy_ports_bad := tests/cases/phy_ports_bad
+# Setup into each PHY at SS and hold at FF, in ps, release 1.1's unless a
+# layout sets its own
+PHY_SETUP_TARGET ?= 60.0
+PHY_HOLD_TARGET ?= 8.7
 
 .PHONY: phy-ports
 
@@ -19,5 +23,6 @@ phy-ports:
 	       echo 'PHY PORTS FAIL'; exit 1; }
 	@echo "phy_ports rejects the bad case with its $$(wc -l < $(phy_ports_bad).misses) misses"
 
-	@python3 scripts/phy_ports.py $(SIGNOFF_OUT) signoff/pending phy-ports$(PENDING_SUFFIX) > $(PHY_PORTS_DIR)/phy_ports.rpt; \
+	@python3 scripts/phy_ports.py $(SIGNOFF_OUT) signoff/pending phy-ports$(PENDING_SUFFIX) \
+	  --setup-target $(PHY_SETUP_TARGET) --hold-target $(PHY_HOLD_TARGET) > $(PHY_PORTS_DIR)/phy_ports.rpt; \
 	  status=$$?; cat $(PHY_PORTS_DIR)/phy_ports.rpt; exit $$status

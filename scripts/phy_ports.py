@@ -1,13 +1,15 @@
 #!/usr/bin/env python3
 """Worst setup and hold slack at the PHY ports, from sign-off's timing tables.
 
-Usage: phy_ports.py SIGNOFF_DIR [PENDING_LIST [KEY]]
+Usage: phy_ports.py SIGNOFF_DIR [PENDING_LIST [KEY]] [--setup-target PS] [--hold-target PS]
 
 With the pending list, a missed target listed there as KEY:NAME is
 reported as open instead of failing. KEY is phy-ports unless a
-derivative's checks name their own (phy-ports-wide).
+derivative's checks name their own (phy-ports-wide). The targets default
+to those of release 1.1.
 """
 
+import argparse
 import math
 import os
 import re
@@ -31,8 +33,8 @@ GROUPS = (
 
 
 # Target of release 1.1: setup into each PHY at SS, with its FF hold kept
-SETUP_TARGET = 0.060
-HOLD_TARGET = 0.0087
+SETUP_TARGET = 60.0
+HOLD_TARGET = 8.7
 
 
 class CheckError(Exception):
@@ -78,9 +80,9 @@ def read_slacks(path, patterns):
                 if role != CHECKS[side]:
                     raise CheckError(f"{path}:{number}: {role} check on a PHY port path: {last}")
                 # An endpoint has one line for each path group that reaches it, so the least slack is kept
-                key = (phy, group, CHECKS[side])
-                if key not in worst or slack < worst[key][0]:
-                    worst[key] = (slack, startpoint, endpoint)
+                for key in ((phy, group, CHECKS[side]), (pin, CHECKS[side])):
+                    if key not in worst or slack < worst[key][0]:
+                        worst[key] = (slack, startpoint, endpoint)
 
     # Sign-off writes the end line last, so a file without it was cut short
     if last != "end":
@@ -108,7 +110,27 @@ def open_targets(pending, key):
     return names
 
 
-def check(signoff_dir, pending=None, pending_key="phy-ports"):
+def input_windows(phy, slacks):
+    """Setup at SS and hold at FF on each PHY input pin, and the window they leave."""
+    pins = sorted({key[0] for key in slacks["SS"] if len(key) == 2 and key[0].startswith(phy + "/")
+                   and key[1] == "setup" and not re.search(r"/(rx_word|rx_valid|link_up)", key[0])})
+    if not pins:
+        raise CheckError(f"{phy}: no input pin with a setup path at SS")
+    print()
+    print(f"{'input pin':<16} {'setup SS':>9} {'hold FF':>8} {'window':>7}")
+    for pin in pins:
+        # A pin without one of its paths is a miss of the group table above
+        setup = slacks["SS"].get((pin, "setup"))
+        hold = slacks["FF"].get((pin, "hold"))
+        if setup is None or hold is None:
+            print(f"{pin[len(phy) + 1:]:<16} {'none' if setup is None else f'{1000 * setup[0]:.1f}':>9} "
+                  f"{'none' if hold is None else f'{1000 * hold[0]:.1f}':>8} {'none':>7}")
+            continue
+        setup_ps, hold_ps = 1000 * setup[0], 1000 * hold[0]
+        print(f"{pin[len(phy) + 1:]:<16} {setup_ps:9.1f} {hold_ps:8.1f} {setup_ps + hold_ps:7.1f}")
+
+
+def check(signoff_dir, pending=None, pending_key="phy-ports", setup_target=SETUP_TARGET, hold_target=HOLD_TARGET):
     timing_dir = os.path.join(signoff_dir, "timing", MODE)
     if not os.path.isdir(timing_dir):
         raise CheckError(f"{timing_dir} is missing")
@@ -158,11 +180,12 @@ def check(signoff_dir, pending=None, pending_key="phy-ports"):
         setup = worst_paths.get((OUT, "setup"))
         hold = worst_paths.get((OUT, "hold"))
         if setup is not None and hold is not None:
-            print(f"target: setup into the PHY at least {1000 * SETUP_TARGET:.0f} ps with hold at least "
-                  f"{1000 * HOLD_TARGET:.1f} ps")
-            if setup[0] < SETUP_TARGET or hold[0] < HOLD_TARGET:
+            print(f"target: setup into the PHY at least {setup_target:.1f} ps with hold at least "
+                  f"{hold_target:.1f} ps")
+            if 1000 * setup[0] < setup_target or 1000 * hold[0] < hold_target:
                 targets.append(f"{phy}: setup into the PHY {1000 * setup[0]:.1f} ps at {setup[3]}, "
                                f"hold {1000 * hold[0]:.1f} ps at {hold[3]}, under the target")
+        input_windows(phy, slacks)
 
     print()
     listed = open_targets(pending, pending_key)
@@ -178,11 +201,15 @@ def check(signoff_dir, pending=None, pending_key="phy-ports"):
 
 
 def main(arguments):
-    if len(arguments) not in (1, 2, 3):
-        print(__doc__.strip(), file=sys.stderr)
-        return 2
+    parser = argparse.ArgumentParser(usage=__doc__.strip().splitlines()[2].removeprefix("Usage: "))
+    parser.add_argument("signoff_dir")
+    parser.add_argument("pending", nargs="?")
+    parser.add_argument("key", nargs="?", default="phy-ports")
+    parser.add_argument("--setup-target", type=float, default=SETUP_TARGET)
+    parser.add_argument("--hold-target", type=float, default=HOLD_TARGET)
+    options = parser.parse_args(arguments)
     try:
-        return check(*arguments)
+        return check(options.signoff_dir, options.pending, options.key, options.setup_target, options.hold_target)
     except (CheckError, OSError, UnicodeDecodeError) as error:
         print(f"error: {error}")
         print("PHY PORTS FAIL")
