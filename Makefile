@@ -95,13 +95,14 @@ $(EQUIV_DIR)/passed: $(call stale,$(EQUIV_DIR)/passed,$(equiv_hash)) | $(equiv_n
 
 # Synthesized netlists against their sources
 # Sign-off's own comparison of a synthesized netlist with its sources leaves
-# some points of the cost array's sums to random cycles. The base's and the
-# patched copy's synthesized netlists are proved equal to their sources in
-# full here, each in a folder of its own.
+# some points of the cost array's sums to random cycles. The synthesized
+# netlists of the base, the patched copy and the speed grade are proved equal
+# to their sources in full here, each in a folder of its own.
 .PHONY: equiv-synth
 equiv-synth:
 	$(MAKE) equiv EQUIV_PLACED= EQUIV_DIR=$(BUILD)/equiv_synth
 	$(MAKE) equiv EQUIV_PLACED= EQUIV_DIR=$(ECO_DIR)/equiv_synth DESIGN_FILE=$(ECO_DESIGN) EQUIV_SYNTH_DIR=$(ECO_SYNTH_DIR)
+	$(MAKE) equiv EQUIV_PLACED= EQUIV_DIR=$(FAST_DIR)/equiv_synth DESIGN_FILE=$(FAST_DESIGN) EQUIV_SYNTH_DIR=$(FAST_SYNTH_DIR)
 
 # Reference model self-check, including every committed case against the model
 model-check:
@@ -265,41 +266,89 @@ released-wide: $(WIDE_LAYOUT_DIR)/6_final.odb
 	$(call check_released,wide,$(WIDE_LAYOUT_DIR))
 
 # The whole sign-off
-# The base is built to GDS and held to its released hashes, and the ECO
-# layout is built on it and held to its own. Each layout, the derivative
-# included, then has its whole sign-off and its drop run at the
-# specification's condition, with each SRAM at 3 mW (with the bench and
-# placement, whose figures the locked goals need). make runs these six runs
-# three at a time, each as soon as its layout stands. Then the project's
-# checks run on each layout, and the base's and the ECO's GDS are compared
-# layer by layer. The release run adds the release bars to the main runs,
-# under which nothing may be open. The drop runs take no release bars, since
-# sign-off refuses them on a run of chosen checks.
+# The base is built to GDS and held to its released hashes, the ECO layout
+# is built on it and held to its own, and the derivative is held to its own.
+# Each layout, the speed grade included, then has its whole sign-off and its
+# drop run at the specification's condition, with each SRAM at 3 mW (with the
+# bench and placement, whose figures the locked goals need). make runs these
+# eight runs three at a time, each as soon as its layout stands, and goes on
+# past a failed one. Then the project's checks run on each layout, and the
+# base's and the ECO's GDS are compared layer by layer. Every step runs to
+# its end, each run's and each layout's verdict is printed, and make fails at
+# the end if any of them failed. The release run adds the release bars to the
+# main runs, under which nothing may be open. The drop runs take no release
+# bars, since sign-off refuses them on a run of chosen checks.
 drop_checks := --only lock,bench,placement,power,ir,goals
 SIGNOFF_JOBS ?= 5
+signoff_logs = $(BUILD)/signoff/logs
+signoff_runs := base-signoff-run base-drop-run eco-signoff-run eco-drop-run wide-signoff-run wide-drop-run \
+  fast-signoff-run fast-drop-run
+check_layouts := base eco wide fast
 
-# The three layouts' checks run side by side, each in a make of its own with
-# its log in $(BUILD)/checks, since the checks of one layout share folders.
+# $(call signoff_run,NAME,CONFIG,OUT,FLAGS): one run with its log in
+# $(signoff_logs), its verdict line printed
+define signoff_run
+@mkdir -p $(signoff_logs)
+@rm -f $(signoff_logs)/$(1).log
+@echo "$(1): started, log in $(signoff_logs)/$(1).log"
+@signoff run $(2) -j $(SIGNOFF_JOBS) --out $(3) $(4) > $(signoff_logs)/$(1).log 2>&1; status=$$?; \
+  grep -E '^ *FAIL' $(signoff_logs)/$(1).log | sed 's/^/$(1): /'; \
+  echo "$(1): $$(tail -n 1 $(signoff_logs)/$(1).log) (exit $$status)"; exit $$status
+endef
+
+# The layouts' checks run side by side, each in a make of its own with its
+# log in $(BUILD)/checks, since the checks of one layout share folders.
 checks_logs = $(BUILD)/checks
 
 signoff:
-	$(MAKE) synth eco-source eco-synth phy-views
+	$(MAKE) synth eco-source eco-synth fast-synth phy-views
 	$(MAKE) equiv-synth
-	$(MAKE) -j 3 signoff-runs
-	@mkdir -p $(checks_logs)
+	@mkdir -p $(checks_logs) $(signoff_logs)
+	@rm -f $(signoff_logs)/runs.log $(checks_logs)/*.log
 	@status=0; \
-	$(MAKE) layout-checks > $(checks_logs)/base.log 2>&1 & base=$$!; \
-	$(MAKE) eco-layout-checks > $(checks_logs)/eco.log 2>&1 & eco=$$!; \
-	$(MAKE) wide-layout-checks > $(checks_logs)/wide.log 2>&1 & wide=$$!; \
-	wait $$base || status=1; wait $$eco || status=1; wait $$wide || status=1; \
-	for name in base eco wide; do echo "== $$name layout checks"; cat $(checks_logs)/$$name.log; done; \
+	$(MAKE) -k -j 3 $(signoff_runs) > $(signoff_logs)/runs.log 2>&1 || status=1; \
+	cat $(signoff_logs)/runs.log; \
+	pids=; for name in $(check_layouts); do \
+	  $(MAKE) $$name-checks > $(checks_logs)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for name in $(check_layouts); do echo "== $$name layout checks"; cat $(checks_logs)/$$name.log; done; \
+	$(MAKE) layer-compare > $(checks_logs)/layer_compare.log 2>&1 || status=1; \
+	echo "== layer comparison"; cat $(checks_logs)/layer_compare.log; \
+	echo "== verdicts"; \
+	for run in $(signoff_runs); do \
+	  if [ -s $(signoff_logs)/$$run.log ]; then echo "$$run: $$(tail -n 1 $(signoff_logs)/$$run.log)"; \
+	  else echo "$$run: did not run"; status=1; fi; \
+	done; \
+	for name in $(check_layouts); do \
+	  if grep -q 'layout checks passed$$' $(checks_logs)/$$name.log; then echo "$$name layout checks: passed"; \
+	  else echo "$$name layout checks: failed"; status=1; fi; \
+	done; \
+	if grep -qx 'LAYERS PASS' $(checks_logs)/layer_compare.log; then echo "layer comparison: passed"; \
+	else echo "layer comparison: failed"; status=1; fi; \
 	exit $$status
-	$(MAKE) layer-compare
 
-.PHONY: signoff-runs released-layout released-eco-layout base-signoff-run base-drop-run eco-signoff-run eco-drop-run \
-  wide-signoff-run wide-drop-run
+# Each layout's checks, ending in one line that says they passed
+.PHONY: base-checks eco-checks wide-checks fast-checks
+base-checks:
+	$(MAKE) layout-checks
+	@echo "base layout checks passed"
 
-signoff-runs: base-signoff-run base-drop-run eco-signoff-run eco-drop-run wide-signoff-run wide-drop-run
+eco-checks:
+	$(MAKE) eco-layout-checks
+	@echo "eco layout checks passed"
+
+wide-checks:
+	$(MAKE) wide-layout-checks
+	@echo "wide layout checks passed"
+
+fast-checks:
+	$(MAKE) fast-layout-checks
+	@echo "fast layout checks passed"
+
+.PHONY: signoff-runs released-layout released-eco-layout released-wide-layout $(signoff_runs)
+
+signoff-runs: $(signoff_runs)
 
 released-layout:
 	$(MAKE) finish gds bumps
@@ -309,17 +358,21 @@ released-eco-layout: released-layout
 	$(MAKE) eco-layout
 	$(MAKE) released-eco
 
+released-wide-layout:
+	$(MAKE) wide-layout
+	$(MAKE) released-wide
+
 base-signoff-run: released-layout
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(call signoff_run,$@,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS))
 
 base-drop-run: released-layout
-	signoff run $(DROP_CONFIG) $(drop_checks) -j $(SIGNOFF_JOBS) --out $(DROP_OUT)
+	$(call signoff_run,$@,$(DROP_CONFIG),$(DROP_OUT),$(drop_checks))
 
 eco-signoff-run: released-eco-layout
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(call signoff_run,$@,$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(SIGNOFF_FLAGS))
 
 eco-drop-run: released-eco-layout
-	signoff run $(ECO_DROP_CONFIG) $(drop_checks) -j $(SIGNOFF_JOBS) --out $(ECO_DROP_OUT)
+	$(call signoff_run,$@,$(ECO_DROP_CONFIG),$(ECO_DROP_OUT),$(drop_checks))
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release

@@ -24,7 +24,8 @@ FAST_EARLY_OUT := $(BUILD)/signoff/fast_early
 fast_sdc_files := $(FAST_FLOW_SDC) constraints/utena_spm_flow.sdc constraints/utena_spm_func.sdc constraints/utena_spm_period.sdc
 
 fast_layout = LAYOUT_DIR=$(FAST_LAYOUT_DIR) LAYOUT_SETTINGS=$(FAST_SETTINGS) LAYOUT_NETLIST=$(FAST_SYNTH_NETLIST) \
-  LAYOUT_SDC=$(FAST_FLOW_SDC) LAYOUT_SDC_FILES="$(fast_sdc_files)" BUMPS_FILE=$(FAST_BUMPS)
+  FLOORPLAN_BAD_MISSES=tests/cases/floorplan_fast_bad.misses \
+  LAYOUT_SDC=$(FAST_FLOW_SDC) LAYOUT_SDC_FILES="$(fast_sdc_files)"
 fast_checks = $(fast_layout) SIGNOFF_CONFIG=$(FAST_CONFIG) DROP_CONFIG=$(FAST_DROP_CONFIG) \
   SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) DROP_OUT=$(FAST_DROP_OUT) EARLY_OUT=$(FAST_EARLY_OUT) DESIGN_FILE=$(FAST_DESIGN) \
   RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb CHECK_DIR=$(FAST_DIR) FUNC_SDC=$(FAST_FUNC_SDC) \
@@ -68,19 +69,26 @@ fast-ci: fast-place
 	$(MAKE) equiv $(fast_checks)
 	$(MAKE) early $(fast_checks)
 
-# Layout to GDS, with its bump file
+# Layout to GDS
+# The grade keeps the base's die and power grid, so it takes the base's bump
+# file. The bumps of its own final layout are written apart and must come
+# out the same.
 fast-layout: fast-synth
-	$(MAKE) finish gds bumps $(fast_layout)
+	$(MAKE) finish gds $(fast_layout)
+	$(MAKE) bumps $(fast_layout) BUMPS_FILE=$(FAST_DIR)/bumps.toml
+	@diff $(FAST_DIR)/bumps.toml $(FAST_BUMPS) > /dev/null \
+	  || { echo "the grade's bumps differ from $(FAST_BUMPS)"; exit 1; }
+	@echo "the grade's bumps are those of $(FAST_BUMPS)"
 
 # Sign-off and the drop run at the specification's condition, scaled to the
 # grade's clock
 fast-signoff: fast-signoff-run fast-drop-run
 
 fast-signoff-run: fast-layout
-	signoff run $(FAST_CONFIG) -j $(SIGNOFF_JOBS) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	$(call signoff_run,$@,$(FAST_CONFIG),$(FAST_SIGNOFF_OUT),$(SIGNOFF_FLAGS))
 
 fast-drop-run: fast-layout
-	signoff run $(FAST_DROP_CONFIG) $(drop_checks) -j $(SIGNOFF_JOBS) --out $(FAST_DROP_OUT)
+	$(call signoff_run,$@,$(FAST_DROP_CONFIG),$(FAST_DROP_OUT),$(drop_checks))
 
 # The project's checks on the grade
 fast-layout-checks:

@@ -40,16 +40,17 @@ wide-layout:
 	$(MAKE) eco-source eco-synth
 	$(MAKE) finish gds bumps $(wide_layout)
 
-# Sign-off and the drop run at the specification's condition
+# Sign-off and the drop run at the specification's condition, on the layout
+# held to its released hashes
 # The PHY views that sign-off compares must be written first (make
 # phy-views), which make signoff does before the runs start.
 wide-signoff: wide-signoff-run wide-drop-run
 
-wide-signoff-run: wide-layout
-	signoff run $(WIDE_CONFIG) -j $(SIGNOFF_JOBS) --out $(WIDE_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+wide-signoff-run: released-wide-layout
+	$(call signoff_run,$@,$(WIDE_CONFIG),$(WIDE_SIGNOFF_OUT),$(SIGNOFF_FLAGS))
 
-wide-drop-run: wide-layout
-	signoff run $(WIDE_DROP_CONFIG) $(drop_checks) -j $(SIGNOFF_JOBS) --out $(WIDE_DROP_OUT)
+wide-drop-run: released-wide-layout
+	$(call signoff_run,$@,$(WIDE_DROP_CONFIG),$(WIDE_DROP_OUT),$(drop_checks))
 
 # The project's checks on the derivative
 wide-layout-checks:
