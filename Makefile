@@ -394,6 +394,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) equiv
 	$(MAKE) early
-	$(MAKE) wide-ci
+	$(MAKE) fast-synth
+	$(MAKE) -j 2 wide-ci fast-ci
 
 FORCE:

@@ -5,7 +5,9 @@
 # constraints set the period and read the base's, its design file is the
 # patched copy's at that period, and its settings file is read after the
 # base's. Synthesis, layout, sign-off runs and checks each have a folder of
-# their own.
+# their own. The PHY inputs are held to sign-off's own bars, 0 ps of setup
+# at SS and of hold at FF, since the window between them is 52 ps narrower
+# than at 941 ps.
 
 FAST_DIR := $(BUILD)/fast
 FAST_DESIGN := $(FAST_DIR)/design.json
@@ -29,8 +31,10 @@ fast_layout = LAYOUT_DIR=$(FAST_LAYOUT_DIR) LAYOUT_SETTINGS=$(FAST_SETTINGS) LAY
 fast_checks = $(fast_layout) SIGNOFF_CONFIG=$(FAST_CONFIG) DROP_CONFIG=$(FAST_DROP_CONFIG) \
   SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) DROP_OUT=$(FAST_DROP_OUT) EARLY_OUT=$(FAST_EARLY_OUT) DESIGN_FILE=$(FAST_DESIGN) \
   RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb CHECK_DIR=$(FAST_DIR) FUNC_SDC=$(FAST_FUNC_SDC) \
-  HANDOFF_SDC=constraints/utena_spm_fast_views.sdc EQUIV_SYNTH_DIR=$(FAST_SYNTH_DIR) EQUIV_DIR=$(FAST_DIR)/equiv \
-  PENDING_SUFFIX=-fast DPC_LATENCY_PLUSARGS="$$(sed -n 's/^+test=latency //p' $(eco_bench_tests))"
+  HANDOFF_SDC=constraints/utena_spm_fast_views.sdc HANDOFF_SHIFT_SDC=constraints/utena_spm_fast_shift.sdc \
+  EQUIV_SYNTH_DIR=$(FAST_SYNTH_DIR) EQUIV_DIR=$(FAST_DIR)/equiv \
+  PENDING_SUFFIX=-fast PHY_SETUP_TARGET=0.0 PHY_HOLD_TARGET=0.0 \
+  DPC_LATENCY_PLUSARGS="$$(sed -n 's/^+test=latency //p' $(eco_bench_tests))"
 
 .PHONY: fast-source fast-synth fast-place fast-ci fast-layout fast-signoff fast-signoff-run fast-drop-run \
   fast-layout-checks fast-pictures

@@ -2,6 +2,7 @@
 
 HANDOFF_DIR ?= $(CHECK_DIR)/handoff
 HANDOFF_SDC ?= constraints/utena_spm_views.sdc
+HANDOFF_SHIFT_SDC ?= constraints/utena_spm_shift.sdc
 handoff_corners := ss tt ff
 handoff_sources = $(addprefix $(LAYOUT_DIR)/6_final.,odb def v gds) $(SIGNOFF_OUT)/parasitics/SS.spef
 handoff_phy_views := views/slink_phy.lef $(foreach corner,$(handoff_corners),views/slink_phy_$(corner).lib)
@@ -44,28 +45,30 @@ handoff-views:
 	echo "handoff: views written in $$(( $$(date +%s) - start )) s"
 	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(SIGNOFF_OUT)/parasitics/SS.spef $(HANDOFF_DIR)/$(TOP).spef
-	cp $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP).sdc
-	cp constraints/utena_spm_shift.sdc $(HANDOFF_DIR)/$(TOP)_shift.sdc
+	python3 scripts/flatten_sdc.py $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP).sdc
+	python3 scripts/flatten_sdc.py $(HANDOFF_SHIFT_SDC) $(HANDOFF_DIR)/$(TOP)_shift.sdc
 	cp $(handoff_phy_views) $(HANDOFF_DIR)/
 	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 
+# The SDCs of the hand-off stand alone, with the project's sourced
+# constraint files inlined, and the budgets are read from them.
 # The check must first reject the SS model given as the FF one, an abstract
 # that is 1 um smaller than the die with the clk pin 1 um off its place, and
 # m_axis output budgets 20 ps late, each for its own reason.
-	@if $(call handoff_check,check_bad,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_ss.lib,$(FUNC_SDC)); then \
+	@if $(call handoff_check,check_bad,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_ss.lib,$(HANDOFF_DIR)/$(TOP).sdc); then \
 	  echo "check_handoff passed the SS model as FF"; exit 1; fi
 	@grep -q 'FF model is no faster' $(HANDOFF_DIR)/logs/check_bad.log \
 	  || { cat $(HANDOFF_DIR)/logs/check_bad.log; echo "check_handoff failed the SS model as FF for another reason"; exit 1; }
 	@echo "check_handoff rejects the SS model as FF"
 	@python3 scripts/handoff_damage.py abstract $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/logs/moved_pin.lef \
 	  --pin clk --move 1 --shrink 1
-	@if $(call handoff_check,check_moved_pin,$(HANDOFF_DIR)/logs/moved_pin.lef,$(HANDOFF_DIR)/$(TOP)_ff.lib,$(FUNC_SDC)); then \
+	@if $(call handoff_check,check_moved_pin,$(HANDOFF_DIR)/logs/moved_pin.lef,$(HANDOFF_DIR)/$(TOP)_ff.lib,$(HANDOFF_DIR)/$(TOP).sdc); then \
 	  echo "check_handoff passed an abstract unlike the DEF"; exit 1; fi
 	@grep -q "lef-def: size .*the DEF's die" $(HANDOFF_DIR)/logs/check_moved_pin.log \
 	  && grep -q 'lef-def: pin clk lacks' $(HANDOFF_DIR)/logs/check_moved_pin.log \
 	  || { cat $(HANDOFF_DIR)/logs/check_moved_pin.log; echo "check_handoff missed the size or the clk pin"; exit 1; }
 	@echo "check_handoff rejects an abstract unlike the DEF"
-	@python3 scripts/handoff_damage.py budgets $(FUNC_SDC) $(HANDOFF_DIR)/logs/late_outputs.sdc \
+	@python3 scripts/handoff_damage.py budgets $(HANDOFF_DIR)/$(TOP).sdc $(HANDOFF_DIR)/logs/late_outputs.sdc \
 	  --ports m_axis_tdata --shift 20
 	@if $(call handoff_check,check_late_outputs,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_ff.lib,$(HANDOFF_DIR)/logs/late_outputs.sdc); then \
 	  echo "check_handoff passed m_axis outputs 20 ps off sign-off"; exit 1; fi
@@ -73,7 +76,7 @@ handoff-views:
 	  && grep -q 'ports FF m_axis outputs: .* centred' $(HANDOFF_DIR)/logs/check_late_outputs.log \
 	  || { cat $(HANDOFF_DIR)/logs/check_late_outputs.log; echo "check_handoff missed the m_axis outputs"; exit 1; }
 	@echo "check_handoff rejects m_axis outputs 20 ps off sign-off"
-	@$(call handoff_check,check,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_ff.lib,$(FUNC_SDC)); \
+	@$(call handoff_check,check,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_DIR)/$(TOP)_ff.lib,$(HANDOFF_DIR)/$(TOP).sdc); \
 	  status=$$?; cat $(HANDOFF_DIR)/logs/check.log; exit $$status
 
 	@sha256sum --quiet -c $(HANDOFF_DIR)/logs/sources.sha256 \

@@ -2,34 +2,28 @@ include = ["signoff/utena_spm_fast.limits.toml", "signoff/bumps.toml", "signoff/
   "signoff/utena_spm_fast_layout.toml"]
 
 # Targets of the speed grade
-# Standard cells without taps, fill and spares, their area with spares, setup
-# at SS, hold at FF in both modes, register skew and the power on the
-# workload. The static drop is judged in the drop run
-# (signoff/utena_spm_fast_drop.toml), and hold buffers, the SLVT share and
-# the insertion by the project's metrics.
+# Standard cells without taps, fill and spares, their area with spares,
+# register skew and the power on the workload. The static drop is judged in
+# the drop run (signoff/utena_spm_fast_drop.toml), and hold buffers, the SLVT
+# share and the insertion by the project's metrics.
 
-# Sign-off counts the 462 spare cells (33 groups of 14, from the layout
-# settings) among the placed cells, so the goal for 72,000 standard cells
-# without taps, fill and spares is 72,000 + 462 = 72,462.
+# Sign-off counts the grade's spare cells among the placed cells. The spare
+# placement gives the grade 32 groups of 14, 448 cells (the base has 33), so
+# the goal for 72,000 standard cells without taps, fill and spares is
+# 72,000 + 448 = 72,448.
 [[goal]]
 figure = "placed_cells"
-max = 72462
+max = 72448
 
 [[goal]]
 figure = "cell_area_um2"
 max = 11800
 
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.030
-
-[[goal]]
-figure = "hold_slack_func_FF_ns"
-min = 0.0087
-
-[[goal]]
-figure = "hold_slack_shift_FF_ns"
-min = 0.0087
+# Setup at SS and hold at FF are held to sign-off's own bars, without the
+# 30 ps and 8.7 ps margins of release 1.2. At 889 ps the window between setup
+# at SS and hold at FF on a PHY input pin is 52 ps narrower than at 941 ps,
+# 5.7 to 16.7 ps on the left PHY's pins and -1.5 to 10.7 ps on the right
+# PHY's on the released base, so no pin could hold both margins.
 
 [[goal]]
 figure = "clock_skew_ns"
