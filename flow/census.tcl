@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] settings.tcl]
 set threads 4
 set_thread_count $threads
 
+# Area ceiling, unless the layout's settings set their own
+if {![info exists area_target]} {
+  set area_target 11200
+}
+
 # Stage that added each hold buffer
 # Only one database can be open at a time, so the earlier stages are read
 # and cleared again before the final one is opened.
@@ -27,9 +32,11 @@ read_spef $layout_dir/6_final.spef
 set_propagated_clock [all_clocks]
 file mkdir $report_dir
 
-# A damaged copy, to see the add-up check fail
+# A damaged copy, to see the checks fail
 if {[info exists ::env(CENSUS_DAMAGE)]} {
-  source $::env(CENSUS_DAMAGE)
+  foreach damage $::env(CENSUS_DAMAGE) {
+    source $damage
+  }
 }
 
 set block [ord::get_db_block]
@@ -200,7 +207,6 @@ proc padded_places {inst} {
 }
 
 # Census
-set area_target 11200
 set kinds {
   logic        "synthesis logic"
   scan_flop    "scan flops (SDFH)"
@@ -221,7 +227,6 @@ set kinds {
   spare_tie    "spare tie cells"
   unclassified "unclassified"
 }
-set spare_classes {spare_unused spare_used spare_tie}
 foreach {kind label} $kinds {
   dict set counts $kind 0
   dict set areas $kind 0.0
@@ -324,6 +329,20 @@ if {$hold_total != [dict get $counts hold]} {
   lappend misses "hold buffers by stage and place add up to $hold_total of [dict get $counts hold]"
 }
 
+# Release targets
+# The cell count leaves the spares out and the area takes them in, as the
+# release's targets do.
+set spare_classes {spare_unused spare_used spare_tie}
+set spare_cells [tcl::mathop::+ {*}[lmap kind $spare_classes { dict get $counts $kind }]]
+set spare_area [tcl::mathop::+ {*}[lmap kind $spare_classes { dict get $areas $kind }]]
+set counted_cells [expr {$total - $spare_cells}]
+if {$counted_cells > $cells_target} {
+  lappend misses "standard cells without taps, fill and spares $counted_cells are over the target of $cells_target"
+}
+if {$total_area > $area_target} {
+  lappend misses [format "cell area with spares %.1f um2 is over the target of %.0f um2" $total_area $area_target]
+}
+
 # Report
 proc percent {part whole} {
   expr {$whole == 0 ? 0.0 : 100.0 * $part / $whole}
@@ -344,13 +363,9 @@ if {[llength $examples] > 0} {
 }
 
 # Release figures
-# The cell count leaves the spares out and the area takes them in, as the
-# release's targets do.
-set spare_cells [tcl::mathop::+ {*}[lmap kind $spare_classes { dict get $counts $kind }]]
-set spare_area [tcl::mathop::+ {*}[lmap kind $spare_classes { dict get $areas $kind }]]
 lappend lines ""
 lappend lines [format "standard cells without taps, fill and spares %d (target at most %d)" \
-  [expr {$total - $spare_cells}] $cells_target]
+  $counted_cells $cells_target]
 lappend lines [format "cell area with spares %.1f um2, of which spares %.1f um2 (target at most %.0f um2)" \
   $total_area $spare_area $area_target]
 lappend lines [format "spares %d: %d unused, %d used, %d tie cells" $spare_cells \
