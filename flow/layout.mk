@@ -205,22 +205,34 @@ global-route-picture: $(LAYOUT_DIR)/5_1_global_route.odb
 
 # Targets of the routed block that sign-off does not measure
 # The check must first fail on a damaged copy, with each miss that the damage
-# was made to show, before its verdict on the real block counts.
+# was made to show, before its verdict on the real block counts. A layout
+# whose settings set other targets names misses of its own, and a speed grade
+# adds a damaged copy whose clk insertion lies between its own limit and the
+# base's.
 metrics_damage := tests/cases/metrics_damage.tcl tests/cases/metrics_damage_spares.tcl
-metrics_bad_misses := tests/cases/metrics_bad.misses tests/cases/metrics_spares_bad.misses
+METRICS_BAD_MISSES ?= tests/cases/metrics_bad.misses tests/cases/metrics_spares_bad.misses
+METRICS_PERIOD_DAMAGE ?=
+METRICS_PERIOD_MISSES ?=
+
+# $(call metrics_damaged,REPORT,DAMAGE,MISSES,LABEL)
+define metrics_damaged
+@[ -n "$(strip $(3))" ] || { echo "metrics: no misses named for the damaged copy$(4)"; exit 1; }
+@if $(layout_env) METRICS_DAMAGE="$(2)" METRICS_REPORT=$(LAYOUT_DIR)/reports/$(1).rpt \
+  $(PNR) $(PNR_FLAGS) flow/metrics.tcl > $(LAYOUT_DIR)/logs/$(1).log 2>&1; then \
+  echo "metrics passed the damaged copy$(4)"; exit 1; fi
+@cat $(3) | while read -r miss; do \
+  grep -qF -- "$$miss" $(LAYOUT_DIR)/reports/$(1).rpt 2>/dev/null \
+    || { echo "metrics missed in the damaged copy$(4): $$miss"; tail -n 5 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }; \
+done
+@echo "metrics rejects the damaged copy$(4)"
+endef
 
 .PHONY: metrics
 metrics:
-	$(call need,$(addprefix $(LAYOUT_DIR)/6_final.,odb spef) $(metrics_damage) $(metrics_bad_misses))
+	$(call need,$(addprefix $(LAYOUT_DIR)/6_final.,odb spef) $(metrics_damage) $(METRICS_BAD_MISSES) $(METRICS_PERIOD_DAMAGE) $(METRICS_PERIOD_MISSES))
 	@mkdir -p $(LAYOUT_DIR)/reports $(LAYOUT_DIR)/logs
-	@rm -f $(LAYOUT_DIR)/reports/metrics_bad.rpt $(LAYOUT_DIR)/reports/metrics.rpt
-	@if $(layout_env) METRICS_DAMAGE="$(metrics_damage)" METRICS_REPORT=$(LAYOUT_DIR)/reports/metrics_bad.rpt \
-	  $(PNR) $(PNR_FLAGS) flow/metrics.tcl > $(LAYOUT_DIR)/logs/metrics_bad.log 2>&1; then \
-	  echo "metrics passed the damaged copy"; exit 1; fi
-	@cat $(metrics_bad_misses) | while read -r miss; do \
-	  grep -qF -- "$$miss" $(LAYOUT_DIR)/reports/metrics_bad.rpt 2>/dev/null \
-	    || { echo "metrics missed in the damaged copy: $$miss"; tail -n 5 $(LAYOUT_DIR)/logs/metrics_bad.log; exit 1; }; \
-	done
-	@echo "metrics rejects the damaged copy"
+	@rm -f $(LAYOUT_DIR)/reports/metrics_bad.rpt $(LAYOUT_DIR)/reports/metrics_period_bad.rpt $(LAYOUT_DIR)/reports/metrics.rpt
+	$(call metrics_damaged,metrics_bad,$(metrics_damage),$(METRICS_BAD_MISSES))
+	$(if $(METRICS_PERIOD_DAMAGE),$(call metrics_damaged,metrics_period_bad,$(METRICS_PERIOD_DAMAGE),$(METRICS_PERIOD_MISSES), at the layout's period))
 	@$(layout_env) PENDING_KEY=metrics$(PENDING_SUFFIX) $(PNR) $(PNR_FLAGS) flow/metrics.tcl > $(LAYOUT_DIR)/logs/metrics.log 2>&1; \
 	  status=$$?; cat $(LAYOUT_DIR)/reports/metrics.rpt 2>/dev/null || tail -n 20 $(LAYOUT_DIR)/logs/metrics.log; exit $$status

@@ -24,16 +24,30 @@ set lines {}
 # SLVT is the specification's 32% of cells. Skew and insertion are the
 # specification's clock tree figures at SS, over the registers of each clock,
 # with the SRAM and PHY clock pins left out because they are offset on purpose.
+# They are a tenth and half of the core clock period that the layout's
+# constraints set, rounded down to whole ps as the specification gives them
+# (94 and 470 ps at 941 ps).
 set slvt_max_pct 32.0
-set skew_max_ps 94.0
-set insertion_max_ps 470.0
+set core_period [get_property [get_clocks $core_clock] period]
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  error "no period of $core_clock in $constraints"
+}
+set skew_max_ps [expr {floor($core_period / 10.0)}]
+set insertion_max_ps [expr {floor($core_period / 2.0)}]
 
 # Targets of release 1.1, over the same figures, and the hold buffers that the
-# clock step, global route and the ECO add
-set hold_buffers_max 3000
-set slvt_target_pct 12.0
-set insertion_target_ps 380.0
-set skew_target_ps 60.0
+# clock step, global route and the ECO add, unless the layout's settings set
+# their own
+foreach {name value} {
+  hold_buffers_max    3000
+  slvt_target_pct     12.0
+  insertion_target_ps 380.0
+  skew_target_ps      60.0
+} {
+  if {![info exists $name]} {
+    set $name $value
+  }
+}
 set targets_missed {}
 
 # Utilization
