@@ -4,6 +4,7 @@ ESTIMATE_DIR = $(CHECK_DIR)/estimate
 SRAM_BASELINE ?= runs/r31_sram_power.json
 SRAM_POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 sram_power_bad := tests/cases/sram_power_bad
+sram_power_window_bad := tests/cases/sram_power_window_bad
 
 .PHONY: sram-estimate sram-power
 
@@ -22,11 +23,21 @@ sram-estimate:
 	  echo "simulation: $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
 	@grep -qx 'BENCH PASS' $(ESTIMATE_DIR)/run.log || { tail -n 20 $(ESTIMATE_DIR)/run.log; exit 1; }
 
-	@python3 scripts/sram_power.py estimate $(ESTIMATE_DIR)/run.log $(SRAM_BASELINE) $(ESTIMATE_DIR)
+	@python3 scripts/sram_power.py estimate $(ESTIMATE_DIR)/run.log $(SRAM_BASELINE) $(ESTIMATE_DIR) --design $(DESIGN_FILE)
 
 # Each SRAM's power in a sign-off run within 10% of its estimate. The check
-# must first fail the bad case with exactly the misses written for it.
+# must first fail the bad cases with exactly the misses written for them: a
+# power table off its estimate, and the counts of a run at 941 ps given as one
+# at 889 ps, whose window is then longer than the baseline's in cycles.
 sram-power: sram-estimate
+	@test -s $(sram_power_window_bad).misses || { echo "$(sram_power_window_bad).misses is missing or empty"; echo 'SRAM POWER FAIL'; exit 1; }
+	@if python3 scripts/sram_power.py estimate $(sram_power_window_bad)/run.log $(SRAM_BASELINE) $(ESTIMATE_DIR)/window_bad \
+	    --design $(sram_power_window_bad)/design.json > $(ESTIMATE_DIR)/sram_power_window_bad.rpt; then \
+	  cat $(ESTIMATE_DIR)/sram_power_window_bad.rpt; echo "sram_power passed a run at 941 ps as one at 889 ps"; \
+	  echo 'SRAM POWER FAIL'; exit 1; fi
+	@diff $(sram_power_window_bad).misses $(ESTIMATE_DIR)/sram_power_window_bad.rpt \
+	  || { echo "sram_power failed the run at 941 ps for another reason"; echo 'SRAM POWER FAIL'; exit 1; }
+	@echo "sram_power rejects a run at 941 ps given as one at 889 ps"
 	@test -s $(sram_power_bad).misses || { echo "$(sram_power_bad).misses is missing or empty"; echo 'SRAM POWER FAIL'; exit 1; }
 	@if python3 scripts/sram_power.py check $(sram_power_bad)/instances.tsv $(sram_power_bad)/sram_estimate.tsv \
 	    > $(ESTIMATE_DIR)/sram_power_bad.rpt; then \

@@ -24,6 +24,12 @@ GATE_CELL = "ICGx5_ASAP7_75t_L"
 GATE_LIBRARY = "asap7sc7p5t_SEQ_LVT_TT_nldm_*.lib*"
 CLOCK_SLEW_PS = 28.2
 
+# Share of the workload's window that the bench times by ring_clk, whose
+# period does not follow clk. That part of the window takes more clk cycles
+# at a shorter period. In the workload run it is about 450 ns of 17460 ns
+# (18555 cycles at 941 ps, 18583 at 889 ps).
+RING_TIMED_SHARE = 0.05
+
 ESTIMATE_COLUMNS = ["instance", "accessed_cycles", "window_cycles", "share", "internal_mw",
                     "switching_mw", "leakage_mw", "total_mw", "edge_internal_mw"]
 
@@ -177,6 +183,13 @@ def gate_power(flow_home, clock_pin_ff, share, period_ns):
             "slew_ps": CLOCK_SLEW_PS, "load_ff": clock_pin_ff}
 
 
+def clock_period(design):
+    periods = [clock["period_ns"] for clock in design.get("clocks", []) if clock.get("port") == "clk"]
+    if len(periods) != 1:
+        raise Failure(f"the design file has {len(periods)} clk entries, not one")
+    return periods[0]
+
+
 # Sign-off configuration
 def load_config(path):
     path = Path(path)
@@ -215,8 +228,7 @@ def plusargs(arguments):
             raise Failure(f"[power] {key} names the figure {value}, which this count cannot follow")
         window.append(f"+access_{key}={float(value)}")
 
-    period = design["clocks"][0]["period_ns"]
-    print(" ".join(chosen.split() + extra + [f"+period_ns={period}"] + window))
+    print(" ".join(chosen.split() + extra + [f"+period_ns={clock_period(design)}"] + window))
 
 
 # Baseline of a free-clocked sign-off run
@@ -270,20 +282,33 @@ def estimate(arguments):
     counts = access_counts(arguments.log)
     with open(arguments.baseline) as file:
         reference = json.load(file)
+    with open(arguments.design) as file:
+        period_ns = clock_period(json.load(file))
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 
     # Window
+    # The workload is counted in clock cycles, so the run and the baseline are
+    # compared in cycles, each at its own period, within one cycle and what
+    # the part timed by ring_clk can add at another period.
     windows = {(count["cycles"], count["from_ns"], count["to_ns"]) for count in counts.values()}
     if len(windows) != 1:
         raise Failure(f"the macros counted over different windows: {sorted(windows)}")
     window_cycles, start_ns, end_ns = windows.pop()
     window_ns = end_ns - start_ns
-    period_ns = reference["period_ns"]
-    if abs(window_ns - reference["workload_ns"]) > period_ns:
-        raise Failure(f"the run's window is {window_ns:.3f} ns and {reference['run']}'s "
-                      f"{reference['workload_ns']:.3f} ns, so the shares would not apply")
+    reference_cycles = reference["workload_ns"] / reference["period_ns"]
+    allowance = 1 + RING_TIMED_SHARE * reference["workload_ns"] * abs(1 / period_ns - 1 / reference["period_ns"])
+    if abs(window_ns / period_ns - reference_cycles) > allowance:
+        raise Failure(f"the run's window is {window_ns / period_ns:.1f} cycles ({window_ns:.3f} ns at "
+                      f"{period_ns} ns) and {reference['run']}'s {reference_cycles:.1f} cycles, more than "
+                      f"{allowance:.0f} apart, so the shares would not apply")
     if abs(window_cycles * period_ns - window_ns) > period_ns:
         raise Failure(f"{window_cycles} clock edges do not fill {window_ns:.3f} ns at {period_ns} ns")
+
+    # Baseline at the run's period
+    # Internal and switching power follow the clock frequency and leakage does
+    # not. The baseline gives no leakage of the block, so the block figure is
+    # scaled whole and comes out a little high.
+    scale = reference["period_ns"] / period_ns
 
     # Macros
     view = sram_view(flow_home)
@@ -291,8 +316,8 @@ def estimate(arguments):
     for name in SRAMS:
         share = counts[name]["accessed"] / window_cycles
         free = reference["sram"][name]
-        internal = free["internal_w"] * 1e3 * share
-        switching = free["switching_w"] * 1e3
+        internal = free["internal_w"] * 1e3 * scale * share
+        switching = free["switching_w"] * 1e3 * scale
         leakage = free["leakage_w"] * 1e3
         edge_internal = 2 * counts[name]["accessed"] * view["edge_pj"] / window_ns
         rows.append([name, counts[name]["accessed"], window_cycles, f"{share:.4f}", f"{internal:.4f}",
@@ -300,13 +325,14 @@ def estimate(arguments):
                      f"{edge_internal:.4f}"])
 
     # Block
-    free_internal = sum(reference["sram"][name]["internal_w"] * 1e3 for name in SRAMS)
+    free_internal = sum(reference["sram"][name]["internal_w"] * 1e3 * scale for name in SRAMS)
+    reference_mw = reference["power_mw"] * scale
     gated_internal = sum(float(row[4]) for row in rows)
     edge_internal = sum(float(row[8]) for row in rows)
     mean_share = sum(float(row[3]) for row in rows) / len(rows)
     gate = gate_power(flow_home, view["clock_pin_ff"], mean_share, period_ns)
     gates_mw = len(SRAMS) * gate["mw"]
-    block = reference["power_mw"] - (free_internal - gated_internal) + gates_mw
+    block = reference_mw - (free_internal - gated_internal) + gates_mw
     unknown = sum(count["unknown"] for count in counts.values())
 
     out = Path(arguments.out)
@@ -319,6 +345,12 @@ def estimate(arguments):
     lines = [
         f"window: {start_ns:.3f} to {end_ns:.3f} ns, {window_cycles} rising clock edges "
         f"({reference['run']}: workload_ns {reference['workload_ns']:.0f})",
+    ]
+    if scale != 1:
+        lines.append(f"{reference['run']}'s internal and switching power and its block figure of "
+                     f"{reference['power_mw']:.3f} mW scaled by {scale:.4f} from {reference['period_ns']} ns "
+                     f"to {period_ns} ns")
+    lines += [
         f"accessed share of the macros: {min(float(row[3]) for row in rows):.4f} to "
         f"{max(float(row[3]) for row in rows):.4f}, mean {mean_share:.4f}; "
         f"edges with ce_in unknown: {unknown}",
@@ -328,7 +360,7 @@ def estimate(arguments):
         f"clock gates: {len(SRAMS)} x {gate['cell']} ({gate['library']}), "
         f"{gate['clock_fj']:.2f} fJ on CLK every cycle and {gate['access_fj']:.2f} fJ on GCLK "
         f"per access, at {gate['slew_ps']} ps slew and {gate['load_ff']:.0f} fF: {gates_mw:.3f} mW",
-        f"block: {reference['power_mw']:.3f} - {free_internal - gated_internal:.3f} + {gates_mw:.3f} "
+        f"block: {reference_mw:.3f} - {free_internal - gated_internal:.3f} + {gates_mw:.3f} "
         f"= {block:.3f} mW",
         "not counted: the clock nets' switching, which moves from the macro pins to the gate inputs",
     ]
@@ -430,6 +462,19 @@ def damage(arguments):
     (out / "sram_estimate.tsv").write_text(Path(arguments.estimate).read_text())
 
 
+def window_damage(arguments):
+    counts = access_counts(arguments.log)
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    source = f"{arguments.log} ({len(counts)} macros)"
+    with open(arguments.log) as file:
+        kept = [line for line in file if line.startswith("SRAM ACCESS ") or line.strip() == "BENCH PASS"]
+    (out / "run.log").write_text(f"# written by scripts/sram_power.py window-damage from {source}\n" + "".join(kept))
+    design = {"generator": f"scripts/sram_power.py window-damage, clk at {arguments.period_ns} ns",
+              "clocks": [{"port": "clk", "period_ns": arguments.period_ns, "target_ns": arguments.period_ns}]}
+    (out / "design.json").write_text(json.dumps(design, indent=1) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -448,6 +493,7 @@ def main():
     command.add_argument("log", help="simulation log with the SRAM ACCESS lines")
     command.add_argument("baseline", help="baseline written by the baseline command")
     command.add_argument("out", help="output folder")
+    command.add_argument("--design", required=True, help="design file of the run, for its clk period")
     command.set_defaults(handler=estimate)
 
     command = commands.add_parser("check", help="sign-off power table against the estimate")
@@ -459,6 +505,12 @@ def main():
     command.add_argument("estimate")
     command.add_argument("out")
     command.set_defaults(handler=damage)
+
+    command = commands.add_parser("window-damage", help="bad case: the counts of a run given at another period")
+    command.add_argument("log", help="simulation log with the SRAM ACCESS lines")
+    command.add_argument("period_ns", type=float, help="clk period that the bad case's design file gives")
+    command.add_argument("out")
+    command.set_defaults(handler=window_damage)
 
     arguments = parser.parse_args()
     try:
