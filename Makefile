@@ -148,7 +148,8 @@ four-state:
 # Latency and rate of builds at DISP_PER_CYCLE 2 and 8
 dpc-builds:
 	SIMULATION_FILES="$(simulation_files)" DPC_DIR=$(CHECK_DIR)/dpc DPC_TOP=$(RTL_DIR)/utena_spm.sv \
-	  DPC_BENCH=$(TB_DIR)/utena_spm_tb.sv LATENCY_PLUSARGS="$(DPC_LATENCY_PLUSARGS)" scripts/dpc_builds.sh
+	  DPC_BENCH=$(TB_DIR)/utena_spm_tb.sv DPC_DESIGN=$(DESIGN_FILE) LATENCY_PLUSARGS="$(DPC_LATENCY_PLUSARGS)" \
+	  scripts/dpc_builds.sh
 
 # PHY keep-outs on the routed layout
 # The check must first reject the bad case before its verdict counts.

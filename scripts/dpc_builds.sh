@@ -7,7 +7,11 @@ cd "$(dirname "$0")/.."
 
 # The simulation sources, PHY and SRAM models included, come from the Makefile.
 # A patched copy names its own top level and bench, and the plusargs that
-# its bench adds to the latency run.
+# its bench adds to the latency run. The bench runs at the clk period of the
+# design file.
+design=${DPC_DESIGN:-design.json}
+period=$(python3 -c 'import json, sys; [period] = [clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"]; print(period)' "$design") \
+  || { echo "DPC: no single clk period in $design"; exit 1; }
 out=${DPC_DIR:-build/dpc}
 top=${DPC_TOP:-rtl/utena_spm.sv}
 bench=${DPC_BENCH:-tb/utena_spm_tb.sv}
@@ -43,7 +47,7 @@ for size in ${DPC_SIZES:-2 8}; do
     extra=""
     [ "$test" = latency ] && extra=$latency_plusargs
     # shellcheck disable=SC2086
-    timeout 600 "$folder/obj/bench" +test=$test +case=${test/latency/latency_slow} $extra +dpc=$size +period_ns=0.941 > "$log" 2>&1 || true
+    timeout 600 "$folder/obj/bench" +test=$test +case=${test/latency/latency_slow} $extra +dpc=$size +period_ns="$period" > "$log" 2>&1 || true
     # The simulator's own report follows the bench's last line
     if ! grep -qx 'BENCH PASS' "$log" || grep -q 'BENCH FAIL' "$log"; then
       echo "DPC $size $test: failed, see $log"

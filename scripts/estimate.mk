@@ -6,6 +6,9 @@ SRAM_POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 sram_power_bad := tests/cases/sram_power_bad
 sram_power_window_bad := tests/cases/sram_power_window_bad
 
+# Clock period of the design file in ns, for the bench runs
+design_period_ns = python3 -c 'import json, sys; [period] = [clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"]; print(period)' $(DESIGN_FILE)
+
 .PHONY: sram-estimate sram-power
 
 # Accessed cycles of each macro in the RTL's workload run, over the window of
@@ -63,12 +66,13 @@ sram_gate_runs = python3 -c 'import json; print("\n".join(json.load(open("$(DESI
 sram-gates:
 	@rm -rf $(GATES_DIR)
 	@mkdir -p $(GATES_DIR)/open $(GATES_DIR)/rtl
+	@$(design_period_ns) > $(GATES_DIR)/period_ns.txt || { echo "sram_gates: no single clk period in $(DESIGN_FILE)"; exit 1; }
 	@sed "s/\.test_enable *(1'b0)/.test_enable (1'b1)/" $(RTL_DIR)/surface_sram.sv > $(GATES_DIR)/open/surface_sram.sv
 	@grep -q "test_enable (1'b1)" $(GATES_DIR)/open/surface_sram.sv || { echo "sram_gates: no test enable to hold open"; exit 1; }
 	@printf '%s\n' $(patsubst $(RTL_DIR)/surface_sram.sv,$(GATES_DIR)/open/surface_sram.sv,$(simulation_files)) \
 	  $(sram_gate_checker) $(TB_DIR)/utena_spm_tb.sv > $(GATES_DIR)/open/files.f
 	@printf '%s\n' $(simulation_files) $(sram_gate_checker) $(TB_DIR)/utena_spm_tb.sv > $(GATES_DIR)/rtl/files.f
-	@if $(call workload_run,$(GATES_DIR)/open/files.f,+test=workload +period_ns=0.941,$(GATES_DIR)/open/run.log); then \
+	@if $(call workload_run,$(GATES_DIR)/open/files.f,+test=workload +period_ns=$$(cat $(GATES_DIR)/period_ns.txt),$(GATES_DIR)/open/run.log); then \
 	  echo "sram_gates: the bench passed with every gate held open"; echo 'SRAM GATES FAIL'; exit 1; fi
 	@grep -q 'macro clock edges at a core edge with access 0' $(GATES_DIR)/open/run.log \
 	  || { tail -n 20 $(GATES_DIR)/open/run.log; echo "sram_gates: the open gates failed for another reason"; echo 'SRAM GATES FAIL'; exit 1; }
@@ -77,7 +81,7 @@ sram-gates:
 	$(sram_gate_runs) > $(GATES_DIR)/runs.txt || exit 1; \
 	while read -r plusargs; do \
 	  run=$$((run + 1)); log=$(GATES_DIR)/rtl/run_$$run.log; \
-	  if $(call workload_run,$(GATES_DIR)/rtl/files.f,$$plusargs +period_ns=0.941,$$log) && grep -qx 'BENCH PASS' $$log; then \
+	  if $(call workload_run,$(GATES_DIR)/rtl/files.f,$$plusargs +period_ns=$$(cat $(GATES_DIR)/period_ns.txt),$$log) && grep -qx 'BENCH PASS' $$log; then \
 	    echo "$$plusargs: $$(grep -c '^REVIEW .* edges' $$log) macros, passed"; \
 	  else echo "$$plusargs: failed, see $$log"; status=1; fi; \
 	done < $(GATES_DIR)/runs.txt; \
