@@ -19,7 +19,7 @@ handoff_check = python3 scripts/check_handoff.py --session "$(PNR) $(PNR_FLAGS)"
   --tech-lef $(layout_lef_dir)/asap7_tech_1x_201209.lef --lef $(2) \
   --ss $(HANDOFF_DIR)/$(TOP)_ss.lib --tt $(HANDOFF_DIR)/$(TOP)_tt.lib --ff $(3) \
   --driver-library '$(handoff_driver_library)' --budgets $(4) \
-  --signoff-timing $(handoff_signoff_timing) --covered $(handoff_covered) > $(HANDOFF_DIR)/logs/$(1).log
+  --signoff-timing $(handoff_signoff_timing) --covered $(handoff_covered) --design $(DESIGN_FILE) > $(HANDOFF_DIR)/logs/$(1).log
 
 .PHONY: handoff-views
 

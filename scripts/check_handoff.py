@@ -3,12 +3,13 @@
 
 Usage: check_handoff.py --session "COMMAND" --work DIR --netlist V --def DEF --tech-lef LEF
          --lef LEF --ss LIB --tt LIB --ff LIB --driver-library PATTERN --budgets SDC
-         --signoff-timing DIR --covered M1 ... M7
+         --signoff-timing DIR --covered M1 ... M7 --design JSON
 """
 
 import argparse
 import fnmatch
 import glob
+import json
 import math
 import re
 import shlex
@@ -20,7 +21,6 @@ TOP = "utena_spm"
 CHIP = "utena_spm_chip"
 SUPPLIES = {"VDD", "VSS"}
 FILL_PATTERN = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(", re.MULTILINE)
-PERIOD = 941.0
 
 # Port groups as the chip sees them: name, direction, clock, ports
 PORT_GROUPS = (
@@ -371,13 +371,15 @@ def chip_wrapper(declarations):
     return "\n".join(lines) + "\n"
 
 
-def chip_budgets(path):
+def chip_budgets(path, period):
     """The budget lines of an SDC that reach the chip, and its -early and -late derates."""
     try:
         text = Path(path).read_text().replace("\\\n", " ")
     except OSError as error:
         return None, None, f"budgets: {error}"
-    kept = []
+    # The core period is set in a file that the constraints read, which does
+    # not reach the chip, so it comes from the design file.
+    kept = [f"set core_period {period:g}"]
     derates = {}
     for line in text.splitlines():
         words = line.split()
@@ -393,7 +395,7 @@ def chip_budgets(path):
                     return None, None, f"budgets: unparsed derate '{line.strip()}'"
                 derates[words[1][1:]] = float(words[2])
             kept.append(line)
-    if not any(line.split()[0] in ("set_input_delay", "set_output_delay") for line in kept):
+    if not any(line.split()[0] in ("set_input_delay", "set_output_delay") for line in kept[1:]):
         return None, None, f"budgets: no port delay in {path}"
     if set(derates) != {"early", "late"}:
         return None, None, f"budgets: no -early and -late derate in {path}"
@@ -509,12 +511,25 @@ def main():
     parser.add_argument("--budgets", required=True)
     parser.add_argument("--signoff-timing", required=True, help="sign-off's timing folder of the mode")
     parser.add_argument("--covered", nargs="+", required=True)
+    parser.add_argument("--design", required=True, help="design file, for the clk period")
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
     session = shlex.split(arguments.session)
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     misses = []
+
+    # Clock period in ps
+    try:
+        with open(arguments.design) as file:
+            periods = [clock["period_ns"] for clock in json.load(file)["clocks"] if clock["port"] == "clk"]
+    except (OSError, ValueError, KeyError, TypeError) as error:
+        print(f"check_handoff: no clocks in {arguments.design}: {error}")
+        return 1
+    if len(periods) != 1:
+        print(f"check_handoff: {len(periods)} clk entries in {arguments.design}, not one")
+        return 1
+    period = round(periods[0] * 1000, 3)
 
     # Netlist
     ports, declarations, text = netlist_ports(arguments.netlist)
@@ -545,7 +560,7 @@ def main():
     for corner in ("ss", "tt", "ff"):
         lib = Path(getattr(arguments, corner)).resolve()
         facts, error = run_session(session, work, corner, LIB_SESSION.format(
-            lib=lib, top=TOP, wrapper=work / "wrapper.v", period=PERIOD), arguments.timeout)
+            lib=lib, top=TOP, wrapper=work / "wrapper.v", period=period), arguments.timeout)
         if error:
             misses.append(error)
             continue
@@ -562,7 +577,7 @@ def main():
         misses.append("no clock-to-output to compare at SS and FF")
 
     # Port timing in a chip against sign-off, one session a corner
-    budgets, derates, error = chip_budgets(arguments.budgets)
+    budgets, derates, error = chip_budgets(arguments.budgets, period)
     groups = group_ports(ports)
     if error:
         misses.append(f"ports: {error}")
