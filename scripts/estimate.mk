@@ -4,6 +4,10 @@ ESTIMATE_DIR = $(CHECK_DIR)/estimate
 SRAM_BASELINE ?= runs/r31_sram_power.json
 SRAM_POWER_SIGNOFF ?= $(SIGNOFF_OUT)
 sram_power_bad := tests/cases/sram_power_bad
+sram_power_window_bad := tests/cases/sram_power_window_bad
+
+# Clock period of the design file in ns, for the bench runs
+design_period_ns = python3 -c 'import json, sys; [period] = [clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"] if clock["port"] == "clk"]; print(period)' $(DESIGN_FILE)
 
 .PHONY: sram-estimate sram-power
 
@@ -22,11 +26,21 @@ sram-estimate:
 	  echo "simulation: $$(( ($$(date +%s%N) - start) / 1000000 )) ms"
 	@grep -qx 'BENCH PASS' $(ESTIMATE_DIR)/run.log || { tail -n 20 $(ESTIMATE_DIR)/run.log; exit 1; }
 
-	@python3 scripts/sram_power.py estimate $(ESTIMATE_DIR)/run.log $(SRAM_BASELINE) $(ESTIMATE_DIR)
+	@python3 scripts/sram_power.py estimate $(ESTIMATE_DIR)/run.log $(SRAM_BASELINE) $(ESTIMATE_DIR) --design $(DESIGN_FILE)
 
 # Each SRAM's power in a sign-off run within 10% of its estimate. The check
-# must first fail the bad case with exactly the misses written for it.
+# must first fail the bad cases with exactly the misses written for them: a
+# power table off its estimate, and the counts of a run at 941 ps given as one
+# at 889 ps, whose window is then longer than the baseline's in cycles.
 sram-power: sram-estimate
+	@test -s $(sram_power_window_bad).misses || { echo "$(sram_power_window_bad).misses is missing or empty"; echo 'SRAM POWER FAIL'; exit 1; }
+	@if python3 scripts/sram_power.py estimate $(sram_power_window_bad)/run.log $(SRAM_BASELINE) $(ESTIMATE_DIR)/window_bad \
+	    --design $(sram_power_window_bad)/design.json > $(ESTIMATE_DIR)/sram_power_window_bad.rpt; then \
+	  cat $(ESTIMATE_DIR)/sram_power_window_bad.rpt; echo "sram_power passed a run at 941 ps as one at 889 ps"; \
+	  echo 'SRAM POWER FAIL'; exit 1; fi
+	@diff $(sram_power_window_bad).misses $(ESTIMATE_DIR)/sram_power_window_bad.rpt \
+	  || { echo "sram_power failed the run at 941 ps for another reason"; echo 'SRAM POWER FAIL'; exit 1; }
+	@echo "sram_power rejects a run at 941 ps given as one at 889 ps"
 	@test -s $(sram_power_bad).misses || { echo "$(sram_power_bad).misses is missing or empty"; echo 'SRAM POWER FAIL'; exit 1; }
 	@if python3 scripts/sram_power.py check $(sram_power_bad)/instances.tsv $(sram_power_bad)/sram_estimate.tsv \
 	    > $(ESTIMATE_DIR)/sram_power_bad.rpt; then \
@@ -52,12 +66,13 @@ sram_gate_runs = python3 -c 'import json; print("\n".join(json.load(open("$(DESI
 sram-gates:
 	@rm -rf $(GATES_DIR)
 	@mkdir -p $(GATES_DIR)/open $(GATES_DIR)/rtl
+	@$(design_period_ns) > $(GATES_DIR)/period_ns.txt || { echo "sram_gates: no single clk period in $(DESIGN_FILE)"; exit 1; }
 	@sed "s/\.test_enable *(1'b0)/.test_enable (1'b1)/" $(RTL_DIR)/surface_sram.sv > $(GATES_DIR)/open/surface_sram.sv
 	@grep -q "test_enable (1'b1)" $(GATES_DIR)/open/surface_sram.sv || { echo "sram_gates: no test enable to hold open"; exit 1; }
 	@printf '%s\n' $(patsubst $(RTL_DIR)/surface_sram.sv,$(GATES_DIR)/open/surface_sram.sv,$(simulation_files)) \
 	  $(sram_gate_checker) $(TB_DIR)/utena_spm_tb.sv > $(GATES_DIR)/open/files.f
 	@printf '%s\n' $(simulation_files) $(sram_gate_checker) $(TB_DIR)/utena_spm_tb.sv > $(GATES_DIR)/rtl/files.f
-	@if $(call workload_run,$(GATES_DIR)/open/files.f,+test=workload +period_ns=0.941,$(GATES_DIR)/open/run.log); then \
+	@if $(call workload_run,$(GATES_DIR)/open/files.f,+test=workload +period_ns=$$(cat $(GATES_DIR)/period_ns.txt),$(GATES_DIR)/open/run.log); then \
 	  echo "sram_gates: the bench passed with every gate held open"; echo 'SRAM GATES FAIL'; exit 1; fi
 	@grep -q 'macro clock edges at a core edge with access 0' $(GATES_DIR)/open/run.log \
 	  || { tail -n 20 $(GATES_DIR)/open/run.log; echo "sram_gates: the open gates failed for another reason"; echo 'SRAM GATES FAIL'; exit 1; }
@@ -66,7 +81,7 @@ sram-gates:
 	$(sram_gate_runs) > $(GATES_DIR)/runs.txt || exit 1; \
 	while read -r plusargs; do \
 	  run=$$((run + 1)); log=$(GATES_DIR)/rtl/run_$$run.log; \
-	  if $(call workload_run,$(GATES_DIR)/rtl/files.f,$$plusargs +period_ns=0.941,$$log) && grep -qx 'BENCH PASS' $$log; then \
+	  if $(call workload_run,$(GATES_DIR)/rtl/files.f,$$plusargs +period_ns=$$(cat $(GATES_DIR)/period_ns.txt),$$log) && grep -qx 'BENCH PASS' $$log; then \
 	    echo "$$plusargs: $$(grep -c '^REVIEW .* edges' $$log) macros, passed"; \
 	  else echo "$$plusargs: failed, see $$log"; status=1; fi; \
 	done < $(GATES_DIR)/runs.txt; \
