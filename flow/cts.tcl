@@ -81,7 +81,27 @@ proc add_macro_buffer {group macro_pins registers} {
     -location [list [expr {$x / $units}] [expr {$y / $units}]]
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $load_pins 0]]] -filter "direction == output"]
   set input [get_full_name [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]]
-  return [list $input $tree_nets]
+  if {$::macro_tap_buffer eq ""} {
+    return [list $input $tree_nets]
+  }
+
+  # A tap buffer beside the tree net's driver feeds the macro buffer, so that
+  # the tree net carries one small input instead of the wire to the macros.
+  set buffer [get_full_name [get_cells -of_objects $driver]]
+  insert_buffer -buffer_cell $::macro_tap_buffer -load_pins [list $input] \
+    -buffer_name ${group}_clock -net_name ${group}_clock_tap \
+    -location [driver_location [lindex $tree_nets 0]]
+  set tap [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $input]] -filter "direction == output"]]
+  return [list [get_full_name [get_pins -of_objects $tap -filter "direction == input"]] $tree_nets $buffer]
+}
+
+# Place of a net's driver, in microns
+proc driver_location {net} {
+  set block [ord::get_db_block]
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  lassign [[$block findITerm [get_full_name $driver]] getAvgXY] found x y
+  set units [$block getDefUnits]
+  return [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
 }
 
 # How far a lead misses its aim, a shortfall counted the given times over
@@ -89,15 +109,24 @@ proc lead_miss {reached lead short_weight} {
   expr {$reached < $lead ? $short_weight * ($lead - $reached) : $reached - $lead}
 }
 
-proc tune_macro_buffer {input tree_nets macro_pins registers lead} {
+proc tune_macro_buffer {input tree_nets macro_pins registers lead {buffer ""}} {
   set short_weight [expr {[bank_of [lindex $macro_pins 0]] ne "" ? $::sram_lead_short_weight : 1.0}]
-  set buffer [get_full_name [get_cells -of_objects [get_pins $input]]]
+  set tap ""
+  if {$buffer eq ""} {
+    set buffer [get_full_name [get_cells -of_objects [get_pins $input]]]
+  } else {
+    set tap [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $input]]]]
+  }
   set on [get_full_name [get_nets -of_objects [get_pins $input]]]
   set best {}
   foreach net $tree_nets {
     disconnect_pin $on $input
     connect_pin $net $input
     set on $net
+    if {$tap ne ""} {
+      lassign [driver_location $net] x y
+      $tap setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    }
     foreach cell $::macro_clock_buffers {
       replace_cell $buffer $cell
       set reached [mean_lead $macro_pins $registers]
@@ -115,6 +144,10 @@ proc tune_macro_buffer {input tree_nets macro_pins registers lead} {
   lassign $best net cell
   disconnect_pin $on $input
   connect_pin $net $input
+  if {$tap ne ""} {
+    lassign [driver_location $net] x y
+    $tap setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  }
   replace_cell $buffer $cell
 }
 
@@ -343,11 +376,11 @@ foreach {group pins registers lead} $macro_groups {
 set phy_groups [lmap inst [block_macros $phy_master] { plain_name [$inst getName] }]
 foreach round {1 2} {
   foreach {group pins registers lead} $macro_groups {
-    lassign [dict get $macro_buffers $group] input tree_nets
+    lassign [dict get $macro_buffers $group] input tree_nets buffer
     if {$group in $phy_groups} {
       set lead [expr {$lead + $phy_lead_allowance}]
     }
-    tune_macro_buffer $input $tree_nets $pins $registers $lead
+    tune_macro_buffer $input $tree_nets $pins $registers $lead $buffer
   }
 }
 estimate_parasitics -placement

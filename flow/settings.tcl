@@ -328,6 +328,9 @@ set sram_lead_short_weight 1.0
 # A buffer below x4 drives two SRAM clock pins with an edge over the 320 ps
 # slew limit at SS, so the lead is set by the tree net it hangs on instead.
 set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# A macro buffer may hang on the tree through a tap buffer beside the tree
+# net's driver, none in the base
+set macro_tap_buffer ""
 
 # SRAM clock gates
 # Each SRAM takes its clock from a gate of its own beside the clock pin. The
