@@ -55,3 +55,37 @@ scan-shift:
 	@$(call scan_shift,$(SCAN_DIR)/final/files.f,$(SCAN_DIR)/final,$(SCAN_DIR)/final/run.log); status=$$?; \
 	  tail -n 40 $(SCAN_DIR)/final/run.log | grep -vx 'SCAN SHIFT [A-Z]*'; \
 	  $(call scan_verdict,$(SCAN_DIR)/final/run.log)
+
+# Shift timing of every scan chain segment on the routed layout, at SS and FF
+# Its verdict counts only after it has failed the damaged copy with every
+# miss listed for it. For the ECO layout, SCAN_TIMING_SDC names the ECO's
+# constraints after the shift ones, as its sign-off does.
+SCAN_TIMING_DIR = $(CHECK_DIR)/scan_timing
+SCAN_TIMING_SDC ?= constraints/utena_spm_shift.sdc
+scan_timing_damage := tests/cases/scan_timing_damage.tcl
+scan_timing_misses := tests/cases/scan_timing_bad.misses
+scan_timing_run = $(layout_env) SCAN_TIMING_SDC="$(SCAN_TIMING_SDC)" $(PNR) $(PNR_FLAGS) flow/scan_timing.tcl
+
+.PHONY: scan-timing
+scan-timing:
+	$(call need,$(addprefix $(LAYOUT_DIR)/6_final.,odb spef) $(SCAN_TIMING_SDC) $(scan_timing_damage) $(scan_timing_misses))
+	@test -s $(scan_timing_misses) || { echo "$(scan_timing_misses) is empty"; echo 'SCAN TIMING FAIL'; exit 1; }
+	@rm -rf $(SCAN_TIMING_DIR)
+	@mkdir -p $(SCAN_TIMING_DIR)
+
+	@if SCAN_TIMING_DAMAGE=$(scan_timing_damage) SCAN_TIMING_REPORT=$(SCAN_TIMING_DIR)/scan_timing_bad.rpt \
+	  $(scan_timing_run) > $(SCAN_TIMING_DIR)/scan_timing_bad.log 2>&1; then \
+	  echo "scan timing passed the damaged copy"; echo 'SCAN TIMING FAIL'; exit 1; fi
+	@while read -r miss; do \
+	  grep -qF -- "$$miss" $(SCAN_TIMING_DIR)/scan_timing_bad.rpt 2>/dev/null \
+	    || { echo "scan timing missed in the damaged copy: $$miss"; tail -n 5 $(SCAN_TIMING_DIR)/scan_timing_bad.log; \
+	         echo 'SCAN TIMING FAIL'; exit 1; }; \
+	done < $(scan_timing_misses)
+	@echo "scan timing rejects the damaged copy with its $$(wc -l < $(scan_timing_misses)) misses"
+
+	@SCAN_TIMING_REPORT=$(SCAN_TIMING_DIR)/scan_timing.rpt $(scan_timing_run) > $(SCAN_TIMING_DIR)/scan_timing.log 2>&1; \
+	  status=$$?; \
+	  if [ -f $(SCAN_TIMING_DIR)/scan_timing.rpt ]; then cat $(SCAN_TIMING_DIR)/scan_timing.rpt; \
+	  else tail -n 20 $(SCAN_TIMING_DIR)/scan_timing.log; fi; \
+	  if [ $$status -ne 0 ] || ! tail -n 1 $(SCAN_TIMING_DIR)/scan_timing.rpt 2>/dev/null | grep -qx 'SCAN TIMING PASS'; then \
+	    tail -n 1 $(SCAN_TIMING_DIR)/scan_timing.rpt 2>/dev/null | grep -qx 'SCAN TIMING FAIL' || echo 'SCAN TIMING FAIL'; exit 1; fi
