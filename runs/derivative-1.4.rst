@@ -37,9 +37,16 @@ with 27 checks passed:
 
 Four causes were found:
 
-- Chain 0 ended on an intake FIFO entry, whose clock gate shift holds shut
-  (``take`` carries ``~scan_en``), and sign-off does not time a path
-  launched behind it. No chain of the derivative ends on a FIFO entry now.
+- Chain 0 ended on an intake FIFO entry, ``u_intake_right/g_entry[8].stored[27]``.
+  In shift the entry's clock gate has its enable at 0 (``take`` carries
+  ``~scan_en``) and its test enable at 1, so the gate passes the clock. The
+  timer that sign-off runs (OpenSTA in OpenROAD) takes a gate's output as 0
+  whenever its enable is 0 and leaves the test enable out, so in shift it
+  holds the clocks of all 1,280 intake entries and times no path from them.
+  The only path into ``scan_out[0]`` started at one. The router's timer
+  passes the clock there and times the path. The base has the same 1,280
+  entries without a clock in sign-off's shift run, but none of its chains
+  ends on one (see Shift timing of the chain segments below).
 - The register skew came from one branch: the registers of the right bank 1
   channel arrived 43 ps after the mean (452.4 ps against 409.2 ps), through a
   BUFx8 that also drove both bank 1 macro clock buffers.
@@ -137,7 +144,12 @@ with its launch 61 ps after the capture on the routed wires. Its whole
 sign-off passed every goal (69,002 placed cells, register skew 46.9 ps,
 setup 33.2 ps, FF hold 9.7 ps, 96.4 mW) but failed ``constrained`` on
 ``scan_out[0]`` again: the chain-end patterns were written in a Tcl list
-whose backslashes the list reading removed, so they matched nothing.
+whose backslashes the list reading removed, so they matched nothing and
+chain 0 still ended on the intake entry. Built again from the current
+flow with the chain-end rule taken out, the derivative gave R49's final DEF
+byte for byte, and sign-off's ``constrained`` check on it failed as in R49
+(``fail endpoints/shift: 1 endpoints are unconstrained: scan_out[0]``,
+47,834 timed endpoints).
 
 Bump rows and the signed-off layout (R50)
 -----------------------------------------
@@ -225,3 +237,78 @@ repeated every figure above for the derivative with the release bars, and
 gave ``SIGNOFF PASS`` for the base and the ECO too, whose DEF and netlist
 kept R45's hashes. It took 88 minutes with the six sign-off runs scheduled
 three at a time and the three layouts' checks side by side.
+
+Shift timing of the chain segments
+----------------------------------
+
+The R49 layout was built again with the chain-end rule taken out of the
+derivative's settings, and timed in shift on its routed netlist and
+parasitics in two sessions: the open timer with sign-off's libraries and
+parasitics, and the router's timer. The entry gate at the end of chain 0
+reads differently in the two:
+
+.. code-block:: text
+
+   open timer     u_intake_right/g_entry[8].u_entry_gate/u_icg  ENA 0, SE 1, GCLK 0
+                  register clock pins held constant: 1,366 (1,280 intake entries, 66 spares, 20 SRAMs)
+                  report_checks -to scan_out[0]: No paths found
+   router's timer same gate  ENA 0, SE 1, GCLK clocked by clk
+                  register clock pins held constant: 86 (66 spares, 20 SRAMs)
+                  scan_out[0] from g_entry[8].stored[27]: setup 4,713.2 ps at SS, hold 64.7 ps at FF
+
+So the chain-end rule only moves the untimed segment from a port, which
+sign-off reports, to a scan input, which it does not. Sign-off's shift run
+still times no segment that starts or ends at an intake entry, in the base
+and the ECO as in the derivative. The rule stays, since the released
+derivative is laid out with it, and ``make scan-timing`` now times every
+segment: the scan_in port to the first flop, each flop to the next and the
+last flop to the scan_out port. It traces the chains on the routed layout,
+checks setup and hold at SS and FF with the router's timer on the shift
+constraints (the ECO's read after them for the ECO), and fails on a segment
+without both checks at both corners or with a negative slack. It fails the
+damaged copy first, with four untimed segments and a hold violation on a fifth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - segments
+     - timed by sign-off's shift run
+     - launched or captured behind an intake entry gate
+     - untimed, ``make scan-timing``
+     - worst hold at FF
+   * - base (R45)
+     - 12,488
+     - 11,194
+     - 1,294
+     - 0
+     - +12.3 ps, entry to entry
+   * - ECO (R45)
+     - 12,491
+     - 11,197
+     - 1,294
+     - 0
+     - +12.3 ps, entry to entry
+   * - derivative (R50, R52)
+     - 12,491
+     - 11,199
+     - 1,292
+     - 0
+     - +12.7 ps, packer entries
+   * - R49 built again
+     - 12,491
+     - 11,199, not ``scan_out[0]``
+     - 1,292
+     - 0
+     - +13.0 ps, entry to entry
+
+The sign-off counts are read from the shift results at SS and FF of the
+last sign-off runs of the released DEFs and of the rebuilt one, as the
+segments that have a setup and a hold slack from their own launch. Holding
+the 32 entry gate enables at 1 in the shift constraints clocked the entries
+in the open timer and timed ``scan_out[0]``, with one STA-1521 warning for
+each gate. That was tried in a session of its own and not through sign-off,
+and no constraint was changed. The rebuilt layout ran only the
+``constrained`` check of sign-off. R46 was not built again, and its cause
+is taken from its own failure, which is the same, and from the end of its
+chain 0 as recorded above.
