@@ -219,11 +219,13 @@ ECO_DROP_OUT := $(BUILD)/signoff/eco_drop
 eco_checks = LAYOUT_DIR=$(ECO_LAYOUT_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG) DROP_CONFIG=$(ECO_DROP_CONFIG) \
   SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) DROP_OUT=$(ECO_DROP_OUT) DESIGN_FILE=$(ECO_DESIGN) \
   RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb CHECK_DIR=$(ECO_DIR) \
+  SCAN_TIMING_SDC="constraints/utena_spm_shift.sdc constraints/utena_spm_eco.sdc" \
   DPC_LATENCY_PLUSARGS="$$(sed -n 's/^+test=latency //p' $(eco_bench_tests))" CENSUS_STAGES=$(BUILD)/layout
 
 # The project's own checks of what sign-off does not measure, on one layout
 layout-checks:
-	$(MAKE) check-keepouts metrics census sram-power sram-gates scan-shift phy-ir phy-ports four-state dpc-builds handoff-views
+	$(MAKE) check-keepouts metrics census sram-power sram-gates scan-shift scan-timing phy-ir phy-ports four-state dpc-builds \
+	  handoff-views
 
 # The same checks on the ECO layout
 eco-layout-checks:

@@ -32,8 +32,11 @@ fast_checks = $(fast_layout) SIGNOFF_CONFIG=$(FAST_CONFIG) DROP_CONFIG=$(FAST_DR
   SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) DROP_OUT=$(FAST_DROP_OUT) EARLY_OUT=$(FAST_EARLY_OUT) DESIGN_FILE=$(FAST_DESIGN) \
   RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb CHECK_DIR=$(FAST_DIR) FUNC_SDC=$(FAST_FUNC_SDC) \
   HANDOFF_SDC=constraints/utena_spm_fast_views.sdc HANDOFF_SHIFT_SDC=constraints/utena_spm_fast_shift.sdc \
+  SCAN_TIMING_SDC=constraints/utena_spm_fast_shift.sdc \
   EQUIV_SYNTH_DIR=$(FAST_SYNTH_DIR) EQUIV_DIR=$(FAST_DIR)/equiv \
   PENDING_SUFFIX=-fast PHY_SETUP_TARGET=0.0 PHY_HOLD_TARGET=0.0 \
+  METRICS_BAD_MISSES="tests/cases/metrics_fast_bad.misses tests/cases/metrics_spares_bad.misses" \
+  METRICS_PERIOD_DAMAGE=tests/cases/metrics_period_damage.tcl METRICS_PERIOD_MISSES=tests/cases/metrics_period_bad.misses \
   DPC_LATENCY_PLUSARGS="$$(sed -n 's/^+test=latency //p' $(eco_bench_tests))"
 
 .PHONY: fast-source fast-synth fast-place fast-ci fast-layout fast-signoff fast-signoff-run fast-drop-run \

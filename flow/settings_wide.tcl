@@ -50,11 +50,15 @@ set cells_target 68645
 set phy_lead_allowance 13
 
 # Scan
-# A FIFO entry of the intakes and the packer is clocked through a gate whose
-# enable shift holds at 0, and sign-off does not time a path launched behind
-# it. The first derivative layout ended chain 0 on an intake entry, and
-# sign-off found scan_out[0] unconstrained in shift, so once the tree's
-# leaves order the chains, no chain ends on one.
+# The timer that sign-off runs takes a clock gate's output as 0 whenever its
+# enable is 0 and leaves the test enable out. In shift the intake FIFO
+# entries' gates have the enable at 0 and the test enable at 1, so the clock
+# passes, but that timer holds all 1,280 entries unclocked and times no path
+# from them. The first derivative layouts ended chain 0 on an intake entry,
+# and sign-off found scan_out[0] unconstrained, so once the tree's leaves
+# order the chains, no chain ends on one. The hops into and out of the
+# entries stay untimed in sign-off (make scan-timing times them), and the
+# packer's entries, which both timers clock in shift, need no exclusion.
 set scan_end_excluded {{*/g_entry\[*\].stored*} {*/g_entry\[*\].entry_*}}
 
 # ECO
