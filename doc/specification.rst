@@ -1054,10 +1054,14 @@ mends a fault seen on its layouts:
   195 ps early.
 
 Scan chains are ordered by the tree's leaves as in the base, and no chain of
-the derivative ends on an intake or packer FIFO entry. Those entries are
-clocked through gates whose enable shift holds at 0, and sign-off does not
-time a path launched behind such a gate, so a chain ending there left its
-``scan_out`` unconstrained in shift.
+the derivative ends on an intake or packer FIFO entry. The entries are
+clocked through gates whose enable shift holds at 0 and whose test enable
+(``scan_en``) it holds at 1, so the clock passes in shift. Sign-off's timer
+leaves the test enable out and takes those gates' outputs as stopped, so it
+times no path launched from an intake entry, and a chain ending there left
+its ``scan_out`` unconstrained in shift. The hops into and out of the
+entries are not timed by sign-off on any layout; ``make scan-timing`` times
+every chain segment in shift instead.
 
 Spare cells and cells
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,60 @@
 # Layout settings of utena_spm_fast, read after the base's
 
-# Census
-# Standard cells without taps, fill and spares
+# Floorplan
+# The base's die, 442.8 x 334.8 um. The grade's synthesis is 2.7% larger in
+# cell area, which at the floorplan's target utilization would widen the
+# core by one 2.16 um step.
+set core_size {434.16 326.16}
+
+# Clock tree
+# Each macro buffer hangs on the tree through a tap buffer beside the tree
+# net's driver. Hung directly, a PHY's buffer took a long wire onto a tree
+# net two levels up, which made every register below it late: the register
+# skew on the routed wires was 56.0 ps on the grade's placement and 81.0 ps
+# on one made at a placement density of 0.61 instead of 0.60. With the taps
+# it was 34.5 and 39.3 ps.
+set macro_tap_buffer BUFx6f_ASAP7_75t_L
+
+# PHY clock lead
+# The lead into a PHY is aimed at 54 ps instead of 68. With the taps the
+# tuning overshot the 68 ps aim to 70 to 77 ps, and a pin that needs no hold
+# cell then keeps its surplus hold and loses the setup: the right PHY's pop
+# came to 11.2 ps of FF hold and -9.9 ps of setup. At 60 and 54 ps every PHY
+# input kept a window of 19 ps or more, and 54 ps left fewer cells in SLVT.
+set phy_clock_lead 54
+
+# ECO aims
+# The grade is held to sign-off's own bars, 0 ps of setup at SS and of hold
+# at FF, with no release margin on top. Sign-off read setup up to 3 ps worse
+# than the flow (run R31) and FF hold up to 3.2 ps worse (run R28), so the
+# last repair aims 12 ps of setup and 4.5 ps of hold, hold padding keeps 8 ps
+# of setup, and threshold recovery keeps 14 ps.
+set eco_setup_margin 12.0
+set eco_setup_keep 8.0
+set eco_hold_margin 4.5
+set recovery_setup_margin 14.0
+
+# Late clock gates
+# The cut gate of right bank 4 clocked its window registers 38.7 ps after
+# the mean register on the routed wires of the grade, where the register
+# skew came to 63.7 ps. The gate hangs high in the tree, 100 ps before its
+# registers, and no leaf within reach arrives earlier than it. Gates whose
+# registers arrive 15 ps after the mean move to the leaf that brings them
+# nearest it, and where there is none, take the stronger size that does.
+set late_gate_margin 15.0
+set late_gate_to_mean 1
+set late_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+
+# PHY input hold
+# Sign-off's bar is 0 ps, and sign-off read the PHY inputs' FF hold up to
+# 1.1 ps worse than the flow (run R28), so the ECO keeps 2.5 ps at each
+# input and gives the rest of the window to setup.
+set phy_input_hold 2.5
+
+# Census and metrics
+# The grade's targets: at most 72,000 standard cells without taps, fill and
+# spares, 11,800 um2 of cell area with spares and 3,500 hold buffers. The
+# register skew target stays at 60 ps.
 set cells_target 72000
+set area_target 11800
+set hold_buffers_max 3500
