@@ -6,6 +6,15 @@
 # core by one 2.16 um step.
 set core_size {434.16 326.16}
 
+# Power grid
+# M5 straps every 5.4 um instead of 10.8. With the base's grid the bank
+# channel of left bank 4, fed through short rows between its two SRAMs,
+# dropped 2.12% of VDD in the grade's whole sign-off and 2.18% in its drop
+# run, with the macro taps' clock buffers in it. With twice the straps the
+# drop run gave 1.53% of VDD and 1.62% of VSS, both at the PHYs. The M8 and
+# M9 mesh and the bumps stay the base's.
+set strap_m5_pitch 5.4
+
 # Clock tree
 # Each macro buffer hangs on the tree through a tap buffer beside the tree
 # net's driver. Hung directly, a PHY's buffer took a long wire onto a tree

@@ -8,12 +8,12 @@ include = ["signoff/utena_spm_fast.limits.toml", "signoff/bumps.toml", "signoff/
 # share and the insertion by the project's metrics.
 
 # Sign-off counts the grade's spare cells among the placed cells. The spare
-# placement gives the grade 32 groups of 14, 448 cells (the base has 33), so
-# the goal for 72,000 standard cells without taps, fill and spares is
-# 72,000 + 448 = 72,448.
+# placement gives the grade's layout 31 groups of 14, 434 cells (the base has
+# 33), so the goal for 72,000 standard cells without taps, fill and spares is
+# 72,000 + 434 = 72,434.
 [[goal]]
 figure = "placed_cells"
-max = 72448
+max = 72434
 
 [[goal]]
 figure = "cell_area_um2"
@@ -23,7 +23,9 @@ max = 11800
 # 30 ps and 8.7 ps margins of release 1.2. At 889 ps the window between setup
 # at SS and hold at FF on a PHY input pin is 52 ps narrower than at 941 ps,
 # 5.7 to 16.7 ps on the left PHY's pins and -1.5 to 10.7 ps on the right
-# PHY's on the released base, so no pin could hold both margins.
+# PHY's on the released base taken to 889 ps, and 9.7 to 26.5 ps on the
+# grade's run R56, so no pin could hold both margins. The worst FF hold in
+# both modes is a PHY input, since sign-off times the PHYs in shift too.
 
 [[goal]]
 figure = "clock_skew_ns"
