@@ -770,10 +770,12 @@ and worked cases through it before the derivative was routed again. Rows
      - The census printed CENSUS PASS under 68,857 cells against its target
        of 68,645, because only its kinds and hold add-ups count as misses.
      - minor
-     - Not changed here. Sign-off's ``placed_cells`` goal holds the
-       derivative to its target, and the census reports the figure beside
-       it.
-     - sign-off's ``goals``
+     - Not changed in release 1.4. From release 1.5 the census fails over
+       its cell and area targets on every layout, and must first fail a
+       damaged copy with 891 more port buffers. Sign-off's ``placed_cells``
+       goal holds each layout to its target as well.
+     - sign-off's ``goals``, ``make census`` with
+       ``tests/cases/census_targets_damage.tcl``
    * - 59
      - The specification's spare count. A group is 13 spares and a tie cell
        (2 + 2 + 2 + 2 + 1 + 1 + 1 + 1 + 1), so 33 groups are 429 spares and
@@ -783,3 +785,174 @@ and worked cases through it before the derivative was routed again. Rows
      - minor
      - The specification's text is corrected.
      - reading
+
+Review of the release 1.5 speed grade
+-------------------------------------
+
+Release 1.5 adds the block at 1.125 GHz (Utena-SPM specification, Speed
+grade at 1.125 GHz). A reading of the plan against the released layouts
+found five faults in it, rows 60 to 64. One reviewer outside the grade's
+layout work then got the requirements, the specification, the grade's
+constraints, settings and floorplan, and its first placed timing, and worked
+cases through them with the grade's first routed layouts of runs R53 to R56
+beside them, before the grade's first sign-off run. Rows 65 to 73 are the
+reviewer's. Row 74 was found while the shift timing of the derivative's
+first layouts was traced again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 60
+     - The plan cleared the left PHY by its best pin. Per input pin, setup at
+       SS plus hold at FF on the released base is 57.7 to 68.7 ps on the
+       left PHY and 50.5 to 62.7 ps on the right, and at 889 ps each loses
+       52 ps, so the left PHY's worst pin keeps 5.7 ps, not 16.7 ps, and the
+       right PHY's worst pins none.
+     - serious
+     - Both PHYs are budgeted pin by pin against sign-off's bars plus the
+       flow's measured spread (3 ps of setup, 1.1 ps of PHY hold), and
+       ``make phy-ports`` lists each input pin's setup, hold and window. The
+       ECO keeps 2.5 ps of hold at each PHY input and gives the rest of the
+       window to setup.
+     - ``make phy-ports`` and sign-off's PHY port paths on the grade
+   * - 61
+     - ``make sram-power`` compared the workload window with its release 1.1
+       baseline in ns at 0.941 ns, so at 889 ps it would have stopped on a
+       window 940 ns shorter.
+     - moderate
+     - Windows are compared in cycles, each at its own period, and the
+       baseline's power is scaled by the period. The check must first fail
+       the base's 941 ps counts given as a run at 889 ps.
+     - ``make sram-power`` with ``tests/cases/sram_power_window_bad``
+   * - 62
+     - The release run stopped at its first failing sign-off run, so one
+       layout's miss left the other layouts unjudged.
+     - moderate
+     - ``make signoff`` runs the eight sign-off and drop runs past a failed
+       one, then every layout's checks and the layer comparison, prints each
+       verdict and fails at the end if any failed.
+     - the release run R62
+   * - 63
+     - The tree limits in ``make metrics`` were fixed at 470 and 94 ps, the
+       specification's half and tenth of 941 ps, so the grade's insertion
+       would have been allowed 26 ps over half of 889 ps.
+     - serious
+     - The limits follow the clk period of the layout's constraints,
+       rounded down to whole ps (444 and 88 ps at 889 ps). The grade's
+       metrics must first fail a damaged copy whose insertion of 457 ps
+       passes at 941 ps.
+     - ``make metrics`` on the grade with
+       ``tests/cases/metrics_period_damage.tcl``
+   * - 64
+     - A rebuild of an earlier release under the new lock fails sign-off's
+       ``lock`` check, since no commit before 1.5 carries the grade's limits
+       file.
+     - minor
+     - The README says so where it says that older releases stay
+       buildable. ``signoff lock`` on a checkout of 5947445 gives "1 of 33
+       locked files are missing or changed".
+     - ``signoff lock`` on 5947445
+   * - 65
+     - The PHY input windows on the grade's routed layouts. On R56 the
+       right PHY's ``pop`` kept 4.6 ps of setup and 3.5 ps of FF hold, a
+       window of 8.1 ps, against the 4.1 ps that sign-off's bars and the
+       measured spreads need, and the spreads come from one run each at
+       941 ps. With the macro taps of R58 the same pin came to 11.2 ps of
+       hold and -9.9 ps of setup, because the PHY lead overshot its aim and
+       a pin that needs no hold cell keeps the surplus.
+     - serious
+     - The grade aims the PHY leads at 54 ps, and the ECO keeps 2.5 ps of
+       hold at each input. In the flow every input kept a window of 19.3 ps
+       or more on R59, and of 6.9 ps or more on R60, whose denser M5 straps
+       moved the placement.
+     - sign-off's PHY port paths and ``make phy-ports`` on the grade
+       (R60, R62)
+   * - 66
+     - The PHY's 612 ps are 69% of 889 ps, and the requirements give them
+       as 65% of the period. The PHY views state no minimum period, so
+       sign-off cannot show whether the macro holds its figures at
+       1.125 GHz.
+     - serious
+     - The specification and the integration notes say that the grade
+       assumes the macro's figures hold at 889 ps, which the PHY's owners
+       must confirm. No check in the project can stand in for that.
+     - reading
+   * - 67
+     - The grade dropped release 1.2's hold margins of 8.7 ps in both
+       modes, although hold does not follow the period.
+     - moderate
+     - Kept as sign-off's bar, with the reason written beside the goals.
+       The worst FF hold in both modes is a PHY input, whose hold the
+       window spends on setup (sign-off times the PHYs in shift too, 2.1 ps
+       in R56). Away from the PHYs sign-off read 4.8 ps in functional mode
+       and 9.6 ps in shift on R56.
+     - sign-off's ``slack`` on the grade
+   * - 68
+     - Figures that follow from the period. The clock, the crossing bounds
+       and the bound on ``scan_en`` and ``test_mode`` follow ``core_period``,
+       and the checks take the period from the layout. The AXI4-Stream
+       budget of 376 ps is the requirements' and stays, so the block's side
+       of each AXI path shrinks from 565 to 513 ps. The power goal, the
+       drop adder and the event rate are written by hand.
+     - minor
+     - The goals carry their arithmetic beside them, and the integration
+       notes give the AXI split at 889 ps.
+     - reading
+   * - 69
+     - Useful skew costs hold. A clock moved earlier by a few ps at SS moves
+       about half as much at FF, and padding the lost hold back costs about
+       as much SS setup on short paths. The late-gate moves of R55 and R56
+       cut right bank 1's SRAM lead from 32.2 to 22.6 ps at SS.
+     - moderate
+     - The late-launch moves stay off in the grade, and the hold buffers
+       stand at 1,435 to 2,240 in the grade's runs against the target of
+       3,500 (1,561 on R60).
+     - ``make metrics`` and ``make census`` on the grade
+   * - 70
+     - The drop run's SRAM adder was a placeholder scaled from the base, and
+       an SRAM's leakage does not scale with the clock.
+     - minor
+     - The adder comes from the grade's own lowest SRAM in run R56,
+       1.6784 mW (1.6785 mW on R60's layout), so 3.18 - 1.6784 = 1.502 mW,
+       and each SRAM carries at least 3.18 mW.
+     - the grade's drop run (R60)
+   * - 71
+     - The grade had no open row for its insertion target, 380 ps, which its
+       routed trees miss (412.2 to 435.1 ps), so its metrics would fail.
+     - minor
+     - ``signoff/pending`` has the row ``metrics-fast:clk_insertion``.
+     - ``make metrics`` on the grade
+   * - 72
+     - The locked limits' outline comment gives a 445.0 x 337.0 um die, and
+       the base's and the grade's die is 442.8 x 334.8 um.
+     - minor
+     - None. The comment is the plan's figure in a locked file, and the
+       limit of 151,000 um2 holds (148,249 um2).
+     - sign-off's ``size``
+   * - 73
+     - The first placed timing of the grade had -49.0 ps of setup, -19.0 ps
+       without the 30 ps tree allowance, on the cost array's group select,
+       whose cells are already SLVT.
+     - minor
+     - None needed. Every routed layout of the grade meets setup in the
+       flow, and sign-off read +7.4 ps on R56.
+     - the run record of the speed grade
+   * - 74
+     - Sign-off's timer takes a clock gate's output as 0 whenever its enable
+       is 0, leaving the test enable out. In shift the 1,280 intake FIFO
+       entries have the enable at 0 and the test enable at 1, so sign-off's
+       shift run leaves the chain segments into and out of them untimed,
+       about 1,290 on every layout, without a failure. In the derivative's
+       first layouts this showed only as an unconstrained ``scan_out[0]``.
+     - moderate
+     - ``make scan-timing`` times every chain segment at SS and FF in shift
+       with the router's timer, which counts the test enable, and a tool row
+       in ``signoff/pending`` keeps the item open. The derivative's
+       chain-end rule stays, since the derivative is released.
+     - ``make scan-timing`` on every layout

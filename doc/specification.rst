@@ -1074,6 +1074,112 @@ sources add at synthesis, counted alike: 59,392 standard cells against
 59,247, so 68,645 cells without taps, fill and spares, and 69,107 placed
 cells in sign-off with the spares.
 
+Speed grade at 1.125 GHz
+------------------------
+
+Release 1.5 adds ``utena_spm_fast``, the block for a chip that runs the core
+clock at 1.125 GHz (889 ps), with the same sensors, neighbours, PHY macro and
+PHY views. It has the release 1.3 function, the patched sources of the
+metal-only change, in base layers of its own, and the base's 4:3 outline,
+die, floorplan, M8 and M9 mesh, bump file and pin places. The released 4:3 layouts and the
+derivative stay as they are. The grade's values stand in
+``flow/settings_fast.tcl``, read after ``flow/settings.tcl``, and every step
+that it adds is off in the base.
+
+Clock and constraints
+~~~~~~~~~~~~~~~~~~~~~
+
+The constraints derive every figure that follows from the core period from
+one value, ``core_period`` (``constraints/utena_spm_period.sdc``, 941 ps
+unless a grade's constraints set it first). The grade's functional, shift,
+flow and view constraints set 889 ps and then read the base's, so ``clk``,
+the one-period bounds on the clock crossings and the bound on ``scan_en`` and
+``test_mode`` all follow it. The port budgets stay: 376 ps outside the block
+on the AXI4-Stream ports each way, 5 ns on the register ring and in scan
+shift, and scan shift at 10 ns. The block's side of an AXI4-Stream path is
+therefore 513 ps at 889 ps. The grade's design file is the patched copy's
+with ``clk`` at 0.889 ns, so the bench runs at the grade's clock: 17 cycles
+of latency and 280.9 M events/s on each sensor, one event every four
+cycles as at 941 ps.
+
+Synthesis
+~~~~~~~~~
+
+The patched sources are synthesized again at 889 ps (``make fast-synth``).
+That gives 61,502 standard cells and 9,188 um2, 2,110 cells and 235 um2 more
+than at 941 ps, with an estimated setup slack of +2.2 ps. The grade's
+targets allow it: at most 72,000 standard cells without taps, fill and
+spares, and 11,800 um2 of cell area with spares.
+
+PHY window
+~~~~~~~~~~
+
+The PHY's views are used as they stand: 612 ps of setup and of
+clock-to-output each way and 90 ps of hold. At 889 ps the 612 ps are 69% of
+the period instead of 65%, and the views state no minimum period, so the
+grade assumes that the macro keeps these figures at 889 ps. With the terms of
+PHY port timing above:
+
+* setup into the PHY (SS): 889 - 28 - 52 - d - 612 - o, so 197 - o - d;
+* setup from the PHY (SS): 889 - 28 - 20 - 673 + o - d, so 168 + o - d;
+* hold into the PHY (FF): o + d - 74, as at 941 ps;
+* hold from the PHY (FF): 63 - o + d, as at 941 ps.
+
+The lead and the path delays are not the same at both corners, though. A
+PHY lead made of tree buffers reads about twice as long at SS as at FF, and
+so does a hold cell, so each picosecond of FF hold that a PHY input keeps
+costs about two of SS setup. What counts is the window of each input pin,
+its setup at SS plus its hold at FF, which is 52 ps narrower than at 941 ps.
+On the released base the window was 50.5 to 68.7 ps per pin, so 1.5 ps
+short to 16.7 ps to spare at 889 ps. The grade therefore keeps no release
+margin on the PHY inputs. Each pin is budgeted against sign-off's bars, 0 ps
+of setup and of hold, plus the flow's measured spread to sign-off (3 ps of
+setup, 1.1 ps of PHY hold), and the ECO keeps 2.5 ps of FF hold at each input
+and gives the rest of the window to setup. The leads are aimed at 54 ps
+instead of 68, so that a pin that needs no hold cell does not keep surplus
+hold. In the flow every PHY input of the grade keeps a window of 19.3 ps or
+more. Setup and hold at sign-off are held to the bars alone, in both modes,
+because the worst FF hold in each mode is a PHY input, whose hold the window
+spends on setup.
+
+Clock tree
+~~~~~~~~~~
+
+The specification's limits at 889 ps are 444.5 ps of insertion at SS and
+88.9 ps of skew, half and a tenth of the period (``make metrics`` takes 444
+and 88 ps, rounded down from the layout's period). The register skew target
+is 60 ps. The tree is the base's, with two changes that hold the skew:
+
+- Each macro buffer (the SRAM gates' and the PHYs' clock buffers) hangs on
+  the tree through a tap buffer beside the tree net's driver. Hung directly,
+  a macro buffer can take a long wire onto a tree net well above the
+  leaves, and every register below that net arrives late. On the grade's
+  first placements this gave 56.0 ps of register skew, and 81.0 ps on a
+  placement at a density of 0.61 instead of 0.60. With the taps it was 34.5
+  and 39.3 ps.
+- The ECO moves a clock gate whose registers arrive 15 ps after the mean to
+  the leaf that brings them nearest the mean, and a gate high in the tree,
+  with no earlier leaf within reach, takes the stronger size that does.
+
+The kept layout (run R60) has 35.7 ps of register skew and 376.5 to
+412.2 ps of insertion in the flow. The same settings on a placement at a
+density of 0.61 are recorded in the run record of the speed grade.
+
+Spare cells, drop and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M5 straps stand every 5.4 um instead of 10.8 um. With the base's grid
+the bank channel of left bank 4, whose short rows between its two SRAMs are
+fed from M5, dropped 2.18% of VDD in the drop run, and 1.53% with twice the
+straps. The M8 and M9 mesh is the base's, so the bumps are the base's too.
+The spare cells follow the base's kinds and rules, and the cover places 31
+groups (434 cells) for the grade's placement. Sign-off's placed-cell goal is
+72,000 + 434 = 72,434. The drop is judged with each SRAM at
+3 x 941 / 889 = 3.18 mW, the specification's condition scaled to the clock,
+in a run of its own (``signoff/utena_spm_fast_drop.toml``), within 2% on
+each rail. The power target on the workload is 104 mW, the PHYs' fixed 42 mW
+plus the rest of release 1.2's 100 mW scaled by 941/889.
+
 Unit boundaries
 ---------------
 

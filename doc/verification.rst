@@ -406,6 +406,12 @@ built or committed for it, before its verdict on the real design counts.
        the traced inversion parity (zero delay, no capture)
      - a copy with two chains crossed, one scan enable tied off and one
        extra inverter, which must fail on exactly the broken chains
+   * - ``make scan-timing``
+     - every scan chain segment (``scan_in`` to the first flop, flop to
+       flop, the last flop to ``scan_out``) traced on the routed layout and
+       timed in shift at SS and FF, with setup and hold checked on each
+     - a damaged copy with four untimed segments and a hold violation on a
+       fifth (``tests/cases/scan_timing_damage.tcl``)
    * - ``make metrics``
      - utilization, SLVT share, clock insertion and skew at the registers
        of each clock at SS, and the spare groups and their reach, on the
@@ -450,6 +456,14 @@ those points are covered by a proof (verdict EQUIVALENT on the base's and
 the patched synthesis in this release's work). ``make equiv`` in CI proves
 each layout's placed netlist the same way, and sign-off's ``equiv`` proves
 each final netlist equal to its synthesized one.
+
+Sign-off's timer takes a clock gate's output as stopped whenever the gate's
+enable is 0, leaving its test enable out. In shift the gates of the 1,280
+intake FIFO entries have the enable at 0 and the test enable at 1, so the
+clock passes, but sign-off's shift run times no path from those entries and
+reports no failure for it. ``make scan-timing`` times those segments with the
+router's timer, which counts the test enable, and the item stays open in
+``signoff/pending`` as a fault of the sign-off command.
 
 The scan shift run does not check capture, and runs without timing. The
 static checks of scan (no chain ends on a synchronizer's first stage, eight
