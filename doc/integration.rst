@@ -489,6 +489,31 @@ reaches down to M8 must follow the derivative's DEF. The derivative carries
 the same kinds of spare cells, in 33 groups (462 cells) within 50 um of
 every register, for a metal-only change of its own.
 
+The 1.125 GHz speed grade
+-------------------------
+
+A chip that runs the core clock at 1.125 GHz (889 ps) takes
+``utena_spm_fast`` instead of the 4:3 block. It has the release 1.3
+function, ``STATUS`` bits 2 and 3 included, in base layers of its own, with
+the 4:3 block's die (442.8 x 334.8 um), pin places, PHY places and keep-outs,
+bump array and M8 and M9 mesh, so the chip's floorplan and grid are those of
+the 4:3 block. Only ``clk`` differs: 1.125 GHz at the north edge. The port
+budgets are the same, 376 ps outside the block on the AXI4-Stream ports each
+way and 5 ns on the register ring, so the block's side of an AXI4-Stream
+path is 513 ps. Its LEF abstract, timing models and constraints are its own,
+written by ``make handoff-views`` with the grade's variables, and its SDCs
+in the hand-off set ``core_period`` to 889 ps.
+
+The grade uses the same PHY macro and views, 612 ps of setup and of
+clock-to-output each way and 90 ps of hold. The views state no minimum
+period, and at 889 ps the 612 ps are 69% of the period instead of the 65%
+that the requirements give, so the grade assumes that the macro keeps these
+figures at 1.125 GHz. The PHY's owners must confirm that before a chip takes
+the grade. The window between setup at SS and hold at FF on each PHY input
+is 52 ps narrower than at 941 ps, and the grade spends it all on sign-off's
+bars, so a chip that times the block's PHY ports again at its own corners
+will find little room on them.
+
 Hand-off views
 --------------
 
