@@ -541,6 +541,96 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      - 68,928, 68,928 and 69,007 cells with spares
      - derivative-1.4
+   * - R53
+     - ef1aa93, speed grade with the base's settings
+     - routed: die 444.96 x 336.96 um, PHY windows 1.9 to 26.3 ps, register skew 59.9 ps, 70,606 cells without spares
+     - -16.4 (flow, right PHY ``lane_ctrl[7]``)
+     - -59
+     - +10.1 (FF, flow)
+     - none
+     - 0 router violations
+     - 71,068 cells with spares
+     - speed-grade-1.5
+   * - R54
+     - base's die, 2.5 ps of PHY input hold
+     - routed: PHY windows 8.3 to 30.5 ps; 72,170 cells without spares, over 72,000; register skew 64.2 ps; ``-max_skew`` 40 gave the same DEF
+     - +4.9 (flow, PHY), +10.6 elsewhere
+     - 0
+     - +1.5 (FF, flow, PHY)
+     - none
+     - 0 router violations
+     - 72,632 cells with spares
+     - speed-grade-1.5
+   * - R55
+     - ECO aims at sign-off's bars, late gates from 15 ps
+     - routed: 71,740 cells without spares, 1,435 hold buffers, register skew 63.7 ps
+     - +4.5 (flow)
+     - 0
+     - +2.4 (FF, flow)
+     - none
+     - 0 router violations
+     - 72,202 cells with spares
+     - speed-grade-1.5
+   * - R56
+     - late gates resized
+     - whole sign-off: all but ``record`` passed; register skew 53.1 ps (sign-off), 99.36 mW
+     - +7.4
+     - 0
+     - +2.1 (FF, both modes, PHY input)
+     - none
+     - 0 beyond stock rules
+     - 71,614 cells with spares, 11,138
+     - speed-grade-1.5
+   * - R57
+     - R56 at placement density 0.61
+     - routed: register skew 81.0 ps, insertion 459.9 ps, over 444 ps
+     -
+     -
+     -
+     - none
+     - 0 router violations
+     - 71,123 cells with spares
+     - speed-grade-1.5
+   * - R58
+     - macro taps, at densities 0.60 and 0.61
+     - routed: register skew 34.5 and 39.3 ps; right PHY ``pop`` -9.9 ps of setup with 11.2 ps of hold
+     - -9.9 (flow, PHY)
+     -
+     -
+     - none
+     - 0 router violations
+     - 71,767 and 71,344 cells with spares
+     - speed-grade-1.5
+   * - R59
+     - 8ccd08f, PHY leads aimed at 60 and 54 ps
+     - routed: PHY windows 20.3 and 19.3 ps or more; whole sign-off of the 54 ps layout: all but ``ir`` passed, 2.12% of VDD in the left bank 4 channel; its drop run 2.18%
+     - +12.4 (flow, PHY)
+     - 0
+     - +3.3 (FF, flow, PHY)
+     - none
+     - 0 beyond stock rules
+     - 71,370 cells with spares
+     - speed-grade-1.5
+   * - R60
+     - 1603513, M5 straps every 5.4 um
+     - whole sign-off of ``utena_spm_fast`` with ``--record``: SIGNOFF PASS, 29 passed; register skew 32.9 ps (sign-off), 99.19 mW; drop run of the same DEF 1.53% VDD, 1.62% VSS; 70,208 cells without spares
+     - +4.4
+     - 0
+     - +20.4 (SS), +2.4 (FF), both modes
+     - none
+     - 0 beyond stock rules
+     - 70,642 cells with spares, 11,001
+     - speed-grade-1.5
+   * - R61
+     - R60 at placement density 0.61
+     - routed: register skew 31.7 ps, insertion 374.0 to 405.7 ps; left PHY ``lane_ctrl[4]`` -5.5 ps of setup in the flow; not signed off
+     - -5.5 (flow, PHY)
+     -
+     -
+     - none
+     - 0 router violations
+     - 71,403 cells with spares
+     - speed-grade-1.5
 
 Sign-off's timed endpoints fell from 58,220 (R30) to 47,822 (R34 to R36),
 because the SRAM clock gates of release 1.2 stop the SRAMs in shift. A

@@ -31,6 +31,22 @@ utena_spm_eco,setup_slack_ns,0.033266
 utena_spm_eco,synth_cells,59392
 utena_spm_eco,timed_endpoints,47832
 utena_spm_eco,wire_length_um,765563
+utena_spm_fast,bench_latency_cycles,17
+utena_spm_fast,bench_left_meps,280.9
+utena_spm_fast,bench_right_meps,280.9
+utena_spm_fast,cell_area_um2,11001.5
+utena_spm_fast,core_area_um2,141606
+utena_spm_fast,die_area_um2,148249
+utena_spm_fast,excepted_endpoints,220
+utena_spm_fast,exceptions,41
+utena_spm_fast,hold_slack_ns,0.002366
+utena_spm_fast,max_delays_ns,5.889
+utena_spm_fast,period_ns,0.889
+utena_spm_fast,power_mw,99.1917
+utena_spm_fast,setup_slack_ns,0.004351
+utena_spm_fast,synth_cells,61502
+utena_spm_fast,timed_endpoints,47830
+utena_spm_fast,wire_length_um,774123
 utena_spm_wide,bench_latency_cycles,17
 utena_spm_wide,bench_left_meps,265.3
 utena_spm_wide,bench_right_meps,265.3

@@ -221,3 +221,39 @@ layout of R60 is that of the drop run, the same DEF
    * - narrowest PHY input window
      - 50.5 ps
      - 6.9 ps (right ``pop``)
+
+The tree a second time (R61)
+----------------------------
+
+R61 is R60's settings on a placement at a density of 0.61 instead of 0.60,
+to see whether the skew follows the placement, as the derivative's did (47
+to 80 ps between placements a few microns apart). It does not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - placement density
+     - register skew ps
+     - ``clk`` insertion at SS ps
+     - hold buffers
+   * - R60
+     - 0.60
+     - 35.7
+     - 376.5 to 412.2
+     - 1,561
+   * - R61
+     - 0.61
+     - 31.7
+     - 374.0 to 405.7
+     - 1,592
+
+What holds it is the macro taps: the macro buffers no longer load the tree
+nets they hang on, so the builder's balance (26.6 to 31.8 ps at the tree
+step on each placement) reaches the routed wires, and the late clock gates
+are moved or resized by the ECO. The PHY inputs did follow the placement,
+though. On R61 the PHY leads came to 41.6 and 34.2 ps against the 54 ps
+aim, and the left PHY's ``lane_ctrl[4]`` kept 11.0 ps of FF hold and
+-5.5 ps of setup in the flow. The grade's PHY windows are therefore signed
+off for the layout of R60 alone, and any change to its placement needs its
+PHY ports timed again. R61 was not taken through sign-off.
