@@ -178,7 +178,10 @@ the early sign-off on the placed DEF, the builds at DPC 2 and 8, the
 four-state run of the base and of the ECO's patched copy, and the SRAM gate
 checker on every bench run. The ECO's
 patched copy of the sources is synthesized too, and its testbench is run
-under sign-off with `signoff/utena_spm_eco.toml`. The derivative is placed, its floorplan checked, its placed netlist proved equal to the patched sources and its early sign-off run (`make wide-ci`). It took 11 minutes 2 seconds on 15 cores for commit 2004991.
+under sign-off with `signoff/utena_spm_eco.toml`. The derivative and the
+speed grade are placed side by side, and each has its floorplan checked, its
+placed netlist proved equal to the patched sources in a folder of its own and
+its early sign-off run (`make wide-ci`, `make fast-ci`).
 
 | target | what it does |
 |---|---|
@@ -197,23 +200,26 @@ under sign-off with `signoff/utena_spm_eco.toml`. The derivative is placed, its 
 | `make check-keepouts` | PHY keep-outs of the routed layout |
 | `make metrics` | utilization, SLVT share, clock insertion and skew of the routed layout |
 | `make scan-shift` | flush and pattern through every scan chain of the routed netlist |
+| `make scan-timing` | setup and hold of every scan chain segment at SS and FF in shift, on the routed layout |
 | `make phy-ir` | static drop at the PHY supply pins, from the drop run's files |
 | `make sram-estimate`, `make sram-power` | each SRAM's expected power from the RTL's workload run, and a sign-off power table held within 10% of it |
 | `make sram-gates` | all 12 bench runs with a checker of the SRAM clock gates bound in |
 | `make census` | the routed cells by cause, and the hold buffers by stage and pin |
-| `make phy-ports` | worst setup and hold of each PHY pin group at SS and FF, from the whole sign-off run's files |
+| `make phy-ports` | worst setup and hold of each PHY pin group at SS and FF, and each PHY input pin's window, from the whole sign-off run's files |
 | `make phy-views` | the PHY views written again, which sign-off compares with the committed ones |
 | `make handoff-views` | the block's LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS and the PHY views in `build/handoff/`, read back |
 | `make handoff` | the hand-off views of the ECO layout, in `build/eco/handoff/` |
-| `make layout-checks`, `make eco-layout-checks` | the project's checks of one layout: keep-outs, metrics, census, SRAM power and gates, scan shift, PHY drop and ports, four-state, DPC builds and the hand-off views |
+| `make layout-checks`, `make eco-layout-checks` | the project's checks of one layout: keep-outs, metrics, census, SRAM power and gates, scan shift and timing, PHY drop and ports, four-state, DPC builds and the hand-off views |
 | `make layer-compare` | the base and ECO GDS compared layer by layer, with M8, M9, V7, V8 and every supply shape held unchanged |
-| `make equiv-synth` | proves the base's and the patched copy's synthesized netlists equal to their sources |
-| `make released-base`, `make released-eco` | hold the base's and the ECO's final DEF and netlist to the hashes of release run R45, after rejecting a changed netlist |
+| `make equiv-synth` | proves the synthesized netlists of the base, the patched copy and the speed grade equal to their sources |
+| `make released-base`, `make released-eco`, `make released-wide` | hold the base's, the ECO's and the derivative's final DEF and netlist to their released hashes, after rejecting a changed netlist |
 | `make floorplan-drop` | static drop of a floorplan's grid with the macro loads alone, fed at the bump file's points |
 | `make wide-place`, `make wide-ci` | the derivative through placement, and its floorplan check, equivalence proof and early sign-off |
 | `make wide-layout`, `make wide-signoff`, `make wide-layout-checks` | the derivative to GDS with its bump file, its sign-off and drop run, and the project's checks on it |
 | `make wide-pictures`, `make global-route-picture` | the routed layout and the global route stage's congestion estimate as pictures |
-| `make signoff` | the base and the ECO layout to GDS, each held to its release hashes, and the derivative; the whole sign-off and the drop run of each, three runs at a time; then the three layouts' checks side by side and `make layer-compare` |
+| `make fast-synth`, `make fast-place`, `make fast-ci` | the speed grade's synthesis at 889 ps, its placement, and its floorplan check, equivalence proof and early sign-off |
+| `make fast-layout`, `make fast-signoff`, `make fast-layout-checks`, `make fast-pictures` | the speed grade to GDS, its sign-off and drop run, the project's checks on it and its pictures |
+| `make signoff` | the base, the ECO and the derivative to GDS, each held to its release hashes, and the speed grade; the whole sign-off and the drop run of each, three runs at a time and past a failed one; then the four layouts' checks side by side and `make layer-compare`, and a table of every verdict; it fails at the end if any failed |
 | `make release` | `make signoff` with the release bars, under which nothing may be open |
 | `make doc-pictures`, `make routed-picture` | the pictures in `doc/images/` |
 
@@ -230,11 +236,22 @@ variables are gathered in `flow/wide.mk`: its settings file
 `flow/settings_wide.tcl`, its layout in `build/wide/layout/`, its runs in
 `build/signoff/wide/` and `build/signoff/wide_drop/`, its bump file
 `signoff/bumps_wide.toml` and its pending rows under `metrics-wide` and
-`phy-ports-wide`. A layout folder refuses a stage called with another
-settings file or netlist than it was laid out with.
+`phy-ports-wide`. The speed grade's are in `flow/fast.mk`: its settings file
+`flow/settings_fast.tcl`, its constraints `constraints/utena_spm_fast_*.sdc`,
+its design file `build/fast/design.json`, its synthesis in
+`build/fast/synth/`, its layout in `build/fast/layout/`, its runs in
+`build/signoff/fast/` and `build/signoff/fast_drop/`, the base's bump file
+and its pending rows under `metrics-fast`. A layout folder refuses a stage
+called with another settings file or netlist than it was laid out with.
 
 The installed `signoff` command is the project's sign-off, and only its
-SIGNOFF PASS counts as signed off. Open items stand in `signoff/pending`. The
+SIGNOFF PASS counts as signed off. Open items stand in `signoff/pending`.
+One row there, `scan-timing:signoff_gated_entries`, is a fault of the
+sign-off command itself: its timer takes a clock gate's output as stopped
+whenever the gate's enable is 0, leaving the test enable out, so its shift
+run leaves the chain segments into and out of the intake FIFO entries
+untimed (about 1,290 on each layout) without a failure. `make scan-timing`
+stands in for it and times every chain segment. The
 block is a single flat level, so there is no hierarchy and no flat timing
 across levels to add.
 
