@@ -1,6 +1,99 @@
 Utena-SPM release notes
 =======================
 
+Release 1.5
+-----------
+
+Release 1.5 adds the speed grade ``utena_spm_fast``, the release 1.3
+function in base layers of its own in the base's 4:3 die at an 889 ps core
+clock (1.125 GHz), beside the released layouts, which stay as they are.
+The grade's whole sign-off R60, with ``--record`` on the layout of commit
+1603513, gave ``SIGNOFF PASS utena_spm_fast: 29 passed``, and the drop run
+of the same DEF passed at 1.53% of VDD and 1.62% of VSS. The grade against
+the released base is in the run record speed-grade-1.5.
+
+.. list-table:: The grade against the base
+   :header-rows: 1
+
+   * - figure
+     - base (R45)
+     - grade (R60)
+   * - clock period
+     - 941 ps
+     - 889 ps
+   * - setup at SS, hold at FF (both modes)
+     - +33.3 ps, +9.9 ps
+     - +4.4 ps, +2.4 ps
+   * - PHY input windows, left and right
+     - 57.2 to 69.3 ps, 50.5 to 62.7 ps
+     - 20.1 to 27.3 ps, 7.1 to 16.8 ps
+   * - rate per sensor, latency
+     - 265.3 M events/s, 17 cycles
+     - 280.9 M events/s, 17 cycles
+   * - power on the workload
+     - 95.98 mW (target 100)
+     - 99.19 mW (target 104)
+   * - static drop, VDD and VSS
+     - 1.76%, 1.62% (SRAMs at 3 mW)
+     - 1.53%, 1.62% (SRAMs at 3.18 mW)
+   * - cells without taps, fill and spares; area with spares
+     - 68,466, 10,815 um2
+     - 70,208, 11,001 um2
+   * - register skew (metrics, sign-off)
+     - 58.2, 55.8 ps
+     - 35.7, 32.9 ps
+   * - clk insertion at SS
+     - 368.9 to 427.1 ps
+     - 376.5 to 412.2 ps
+   * - hold buffers, SLVT
+     - 2,664, 6.6%
+     - 1,561, 4.9%
+   * - spares
+     - 462 in 33 groups
+     - 434 in 31 groups
+
+What changed, besides the grade:
+
+- The constraints derive the clock and every one-period bound from one
+  value, ``core_period``, and a grade's constraints set it before they read
+  the base's. The base's netlists and layouts came out byte for byte as
+  before.
+- ``make metrics`` takes its insertion and skew limits from the layout's
+  period and its targets from the layout's settings, ``make sram-power``
+  compares windows in cycles, and ``make sram-gates``, ``make dpc-builds``
+  and the hand-off check run at the design file's period. The hand-off SDCs
+  stand alone, with the project's sourced constraint files inlined.
+- The census fails over its cell and area targets on every layout (design
+  review row 58).
+- The derivative is held to its release 1.4 hashes, as the base and the ECO
+  are (``make released-wide``).
+- ``make signoff`` runs every layout's sign-off, drop run and checks to the
+  end, prints each verdict and fails at the end if any failed.
+- ``make scan-timing`` times every scan chain segment in shift. Sign-off's
+  timer leaves the segments into and out of the intake FIFO entries untimed
+  in shift on every layout, because it takes a clock gate's output as
+  stopped when the enable is 0 and leaves the test enable out. This, and not
+  a gate held shut, is what left ``scan_out[0]`` unconstrained in the
+  derivative's first layouts. The item stands open in ``signoff/pending`` as
+  a fault of the sign-off command.
+
+Known limits of 1.5:
+
+- The grade assumes that the PHY macro keeps its 612 ps and 90 ps at
+  889 ps, where they are 69% of the period. Its views state no minimum
+  period, and nothing in the project can show it.
+- The grade's PHY input windows follow the placement. On the signed-off
+  layout the narrowest is 6.9 ps in the flow (right ``pop``), but the same
+  settings on a placement at a density of 0.61 left the left PHY's
+  ``lane_ctrl[4]`` at -5.5 ps of setup in the flow (run R61). Any change to
+  the grade's placement needs its PHY ports signed off again.
+- The grade's ``clk`` insertion (412.2 ps) misses release 1.1's 380 ps
+  target, as the base's does, and stands open in ``signoff/pending``.
+- Setup and hold of the grade are held to sign-off's bars alone, without
+  release 1.2's 30 ps and 8.7 ps margins, because the PHY windows cannot
+  hold them.
+- ``make metrics`` rounds the grade's limits down to 444 and 88 ps.
+
 Release 1.4
 -----------
 

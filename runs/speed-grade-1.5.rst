@@ -257,3 +257,37 @@ aim, and the left PHY's ``lane_ctrl[4]`` kept 11.0 ps of FF hold and
 -5.5 ps of setup in the flow. The grade's PHY windows are therefore signed
 off for the layout of R60 alone, and any change to its placement needs its
 PHY ports timed again. R61 was not taken through sign-off.
+
+Sign-off of the grade (R60)
+---------------------------
+
+R60's whole sign-off, with ``--record``, passed every check:
+
+.. code-block:: text
+
+   SIGNOFF PASS utena_spm_fast: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   setup +4.4 ps (SS, u_intake_right/pop to u_phy_right), hold +2.4 ps (FF, both modes, right PHY lane_ctrl[1])
+   clock_skew_ns 0.0329, power 99.19 mW, placed cells 70,642, area 11,001 um2
+   bench 17 cycles, 280.9 M events/s per sensor
+
+Per PHY input pin, as ``make phy-ports`` reads sign-off's tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - PHY
+     - setup at SS ps
+     - hold at FF ps
+     - window ps
+   * - ``u_phy_left``
+     - 12.5 to 22.0
+     - 3.3 to 8.1
+     - 20.1 to 27.3
+   * - ``u_phy_right``
+     - 4.4 to 14.0
+     - 2.4 to 5.0
+     - 7.1 to 16.8
+
+The right ``pop`` read 4.4 ps of setup and 2.7 ps of hold at sign-off
+against 2.6 and 4.3 ps in the flow, and ``lane_ctrl[1]`` 2.4 ps of hold
+against the flow's 2.5 ps aim, within the spreads that the budget allows.

@@ -167,6 +167,42 @@ finished base. Three mutants survive (6, 91 and 107 of the sign-off draw),
 each with its argument in `doc/verification.rst`. What the release leaves to
 the chip or to a later release is listed in `doc/release_notes.rst`.
 
+## Release 1.5: the 1.125 GHz speed grade
+
+Release 1.5 adds `utena_spm_fast`, the release 1.3 function in base layers
+of its own in the base's 4:3 die, at an 889 ps core clock for a chip that
+runs at 1.125 GHz (`make fast-layout`, `signoff/utena_spm_fast.toml`;
+Utena-SPM specification, Speed grade at 1.125 GHz). The base, the ECO and the
+derivative are held to their released DEF and netlist hashes
+(`signoff/released_layouts.sha256`), so the released layouts are unchanged.
+The grade takes the PHY macro's figures at 889 ps as given, which its views
+do not state (Utena-SPM integration notes, The 1.125 GHz speed grade).
+
+Run R60 is the grade's whole sign-off with `--record` on the layout of
+commit 1603513: `SIGNOFF PASS utena_spm_fast: 29 passed`, with the lock
+passed, and the drop run of the same DEF passed `ir` at 1.53% of VDD and
+1.62% of VSS. These project scripts passed on it: keep-outs, metrics (its
+insertion target open under `metrics-fast`), census, SRAM power and gates,
+scan shift and timing, PHY drop and ports, four-state and the floorplan
+check. The release run R62, `make release` in a fresh clone of commit
+70141d1, was started after it; its outcome is in `runs/README.rst`.
+
+![Routed speed grade, run R60](doc/images/routed_fast.png)
+
+| target | limit | grade R60 | base R45 |
+|---|---|---|---|
+| core clock setup at SS | 889 ps | +4.4 ps (right PHY `pop`) | +33.3 ps at 941 ps |
+| hold at SS and FF, both modes | no violation | +20.4 ps SS, +2.4 ps FF (right PHY `lane_ctrl[1]`) | +27.3, +9.9 ps |
+| PHY input windows, setup at SS plus hold at FF | both bars met on each pin | left 20.1 to 27.3 ps, right 7.1 to 16.8 ps | left 57.2 to 69.3, right 50.5 to 62.7 ps |
+| rate per sensor, latency | at least 280 M events/s, at most 21 cycles | 280.9 left and right, 17 cycles | 265.3, 17 |
+| power on the workload at TT | at most 104 mW | 99.19 mW | 95.98 mW |
+| static drop, PHY pins included | at most 2%, each SRAM at 3.18 mW | 1.53% VDD, 1.62% VSS | 1.76%, 1.62% at 3 mW |
+| cells without taps, fill and spares; area with spares | at most 72,000; 11,800 um2 | 70,208; 11,001 um2 | 68,466; 10,815 um2 |
+| `clk` register skew | at most 60 ps | 35.7 ps (sign-off 32.9) | 58.2 ps (55.8) |
+| `clk` insertion at SS | at most 444.5 ps (target 380) | 376.5 to 412.2 ps (target open) | 368.9 to 427.1 ps |
+| hold buffers, SLVT | at most 3,500, 32% | 1,561, 4.9% | 2,664, 6.6% |
+| DRC, LVS | clean | clean | clean |
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
