@@ -795,7 +795,8 @@ found five faults in it, rows 60 to 64. One reviewer outside the grade's
 layout work then got the requirements, the specification, the grade's
 constraints, settings and floorplan, and its first placed timing, and worked
 cases through them with the grade's first routed layouts of runs R53 to R56
-beside them, before the grade's first sign-off run. Rows 65 to 73 are the
+beside them, while the grade's first sign-off run (R56) was under way and
+after its first routed runs, not before them. Rows 65 to 73 are the
 reviewer's. Row 74 was found while the shift timing of the derivative's
 first layouts was traced again.
 
