@@ -9,7 +9,13 @@ function in base layers of its own in the base's 4:3 die at an 889 ps core
 clock (1.125 GHz), beside the released layouts, which stay as they are.
 The grade's whole sign-off R60, with ``--record`` on the layout of commit
 1603513, gave ``SIGNOFF PASS utena_spm_fast: 29 passed``, and the drop run
-of the same DEF passed at 1.53% of VDD and 1.62% of VSS. The grade against
+of the same DEF passed at 1.53% of VDD and 1.62% of VSS. The release run
+R62 is ``make release`` in a fresh clone of commit 70141d1 placed where the
+lock is compared: ``SIGNOFF PASS`` for the base (30 passed), the ECO (31),
+the derivative (30) and the grade (30), with the lock, the record and the
+release bars, four drop runs within their goals (1.76%, 1.76%, 1.63% and
+1.62%), every project script passed on each layout, and the released
+layouts and the grade's R60 layout rebuilt byte for byte. The grade against
 the released base is in the run record speed-grade-1.5.
 
 .. list-table:: The grade against the base
@@ -93,6 +99,11 @@ Known limits of 1.5:
   release 1.2's 30 ps and 8.7 ps margins, because the PHY windows cannot
   hold them.
 - ``make metrics`` rounds the grade's limits down to 444 and 88 ps.
+- The floorplan check on the grade's placed DEF fails on chain 4, which
+  stops after ``u_store/win_now[3]`` until the tree step restitches the
+  chains. CI holds it as a listed miss (``tests/cases/floorplan_fast_placed.misses``);
+  the cause was not found. Scan shift and scan timing pass on the routed
+  grade.
 
 Release 1.4
 -----------

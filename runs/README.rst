@@ -631,6 +631,16 @@ flow itself, not by sign-off.
      - 0 router violations
      - 71,403 cells with spares
      - speed-grade-1.5
+   * - R62
+     - 70141d1, ``make release`` from a clean checkout
+     - release 1.5: SIGNOFF PASS for the base (30 passed), the ECO (31), the derivative (30) and the speed grade (30) with the release bars, lock and record; four drop runs passed ``ir`` and goals (1.76%, 1.76%, 1.63%, 1.62%); base, ECO and derivative held their released hashes, the grade its R60 DEF; every project script and the layer comparison passed; 104 minutes
+     - +33.3, +33.3, +32.9, +4.4
+     - 0
+     - +9.9, +9.9, +10.3, +2.4 (FF)
+     - none
+     - 0 beyond stock rules
+     - 68,928, 68,928, 69,007 and 70,642 cells with spares
+     - speed-grade-1.5
 
 Sign-off's timed endpoints fell from 58,220 (R30) to 47,822 (R34 to R36),
 because the SRAM clock gates of release 1.2 stop the SRAMs in shift. A

@@ -184,8 +184,16 @@ passed, and the drop run of the same DEF passed `ir` at 1.53% of VDD and
 1.62% of VSS. These project scripts passed on it: keep-outs, metrics (its
 insertion target open under `metrics-fast`), census, SRAM power and gates,
 scan shift and timing, PHY drop and ports, four-state and the floorplan
-check. The release run R62, `make release` in a fresh clone of commit
-70141d1, was started after it; its outcome is in `runs/README.rst`.
+check. The release run R62 is `make release` in a fresh clone of commit
+70141d1 placed where the lock is compared (104 minutes, from its log's
+creation at 11:42:29 to its last line at 13:26:47). It gave `SIGNOFF PASS`
+for the base (30 passed), the ECO (31), the derivative (30) and the grade
+(30 passed), each with the lock and the record passed and the release bars.
+The four drop runs passed `ir` and their goals (1.76%, 1.76%, 1.63% and
+1.62% at worst), every project script passed on each layout, and the layer
+comparison passed. The base, the ECO and the derivative rebuilt with their
+released hashes, and the grade with R60's DEF (91e28725...), so the figures
+below are R62's as well.
 
 ![Routed speed grade, run R60](doc/images/routed_fast.png)
 
