@@ -72,8 +72,9 @@ fast-place: fast-synth
 	$(MAKE) place $(fast_layout)
 
 # Listed miss: on the grade's placed DEF, chain 4 stops after
-# u_store/win_now[3], whose scan hop the placement's repair left behind
-# cells that the check does not follow, so 280 flops read as on no chain.
+# u_store/win_now[3], from whose output no scan input could be reached
+# through buffers, inverters or other cells, so 280 flops read as on no
+# chain. The cause was not found.
 # The tree step restitches the chains, and scan shift and scan timing pass on
 # the routed layout. Until the cause is mended, the check must fail with
 # exactly the misses listed in tests/cases/floorplan_fast_placed.misses and
