@@ -77,9 +77,9 @@ set_false_path -hold -from [get_cells u_registers/ring_settings*] -to [get_pins 
 set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_registers/settings_ack$*}] -to [get_pins u_registers/u_ack_sync/stage1*/D]
 set_false_path -hold -from [get_cells {u_registers/settings_ack$*}] -to [get_pins u_registers/u_ack_sync/stage1*/D]
 
-# Core out of reset, core to ring
-set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_registers/core_active$*}] -to [get_pins u_registers/u_active_sync/stage1*/D]
-set_false_path -hold -from [get_cells {u_registers/core_active$*}] -to [get_pins u_registers/u_active_sync/stage1*/D]
+# Copy wanted by the core, core to ring
+set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_registers/copy_wanted$*}] -to [get_pins u_registers/u_wanted_sync/stage1*/D]
+set_false_path -hold -from [get_cells {u_registers/copy_wanted$*}] -to [get_pins u_registers/u_wanted_sync/stage1*/D]
 
 # Snapshot request, ring to core
 set_max_delay $core_period -ignore_clock_latency -from [get_cells {u_registers/snapshot_request$*}] -to [get_pins u_registers/u_snapshot_request_sync/stage1*/D]

@@ -1,6 +1,6 @@
 --- a/tb/utena_spm_tb.sv
 +++ b/tb/utena_spm_tb.sv
-@@ -91,6 +91,8 @@
+@@ -92,6 +92,8 @@
    int seed = 1;
    real period_ns = 0.0;
    bit random_ready = 1'b0;
@@ -9,7 +9,7 @@
    longint shift_cycles = 0;
    logic [31:0] random_state = 32'h1;
  
-@@ -339,6 +341,7 @@
+@@ -340,6 +342,7 @@
    logic [7:0] idle_pattern = 8'h35;
    longint ring_cycle = 0;
    longint ring_releases = 0;
@@ -17,7 +17,7 @@
    longint ring_rise_at = 40;
    bit ring_fall_request = 1'b0;
    bit sync_first = 1'b1;
-@@ -394,8 +397,10 @@
+@@ -395,8 +398,10 @@
        sync_second = 1'b1;
        low_edges++;
      end else begin
@@ -29,7 +29,7 @@
        sync_second = sync_first;
        sync_first = 1'b0;
        low_edges = 0;
-@@ -622,6 +627,8 @@
+@@ -626,6 +631,8 @@
      output_value.push_back(value);
      output_shown.push_back(shown);
      transfers_since_reset++;
@@ -38,7 +38,7 @@
      if (next_expected < expected_value.size() && expected_segment[next_expected] == segment) begin
        if (value !== expected_value[next_expected])
          fail($sformatf("depth event %0d: got %s, expected %s", next_expected,
-@@ -994,7 +1001,7 @@
+@@ -998,7 +1005,7 @@
      longint expected_drops;
  
      repeat (SNAPSHOT_CYCLES) @(posedge clk);
@@ -47,7 +47,7 @@
      expected_drops = drops_since_reset > 255 ? 255 : drops_since_reset;
      ring_read(REG_STATUS, status);
      ring_read(REG_EVENT_COUNT_LO, count_low);
-@@ -1021,6 +1028,8 @@
+@@ -1025,6 +1032,8 @@
  
      if (dropped[side][index])
        return 1'b1;
@@ -56,7 +56,7 @@
      if (!word.value[31])
        return 1'b0;
      for (int k = 0; k < reset_fall.size(); k++)
-@@ -1033,6 +1042,8 @@
+@@ -1037,6 +1046,8 @@
      return cycle < other_cycle || (cycle == other_cycle && side == RIGHT);
    endfunction
  
@@ -65,7 +65,7 @@
    function automatic void check_order();
      int late = 0;
      int reordered = 0;
-@@ -1041,7 +1052,7 @@
+@@ -1045,7 +1056,7 @@
        int other = 1 - side;
        int first = 0;
  
@@ -74,7 +74,7 @@
          feed_word_t word = words[side][i];
  
          if (word.shown < 0) begin
-@@ -1154,6 +1165,335 @@
+@@ -1158,6 +1169,335 @@
      end
    endfunction
  
@@ -410,7 +410,7 @@
    // Main sequence
    initial begin
      bit known_test;
-@@ -1166,6 +1506,7 @@
+@@ -1170,6 +1510,7 @@
      known_test = test_name inside {"workload", "latency", "stalls", "core_reset", "ring_reset",
                                     "ring", "borders", "time", "links", "random", "scrub", "scan_reset"};
      scan_reset_run = test_name == "scan_reset";
@@ -418,7 +418,7 @@
      case_name = test_name == "random" ? $sformatf("random_%0d", seed) : test_name;
      void'($value$plusargs("case=%s", case_name));
      random_ready = test_name == "stalls";
-@@ -1204,6 +1545,8 @@
+@@ -1208,6 +1549,8 @@
          $display("depth events %0d (expected %0d, %0d dropped by resets), words left %0d, right %0d",
                   output_value.size(), expected_value.size(), skipped_expected, words[LEFT].size(), words[RIGHT].size());
          $display("cycles with a depth event waiting for m_axis_tready: %0d", ready_waits);

@@ -7,7 +7,7 @@
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_DESIGN := $(ECO_DIR)/design.json
-eco_patches := $(sort $(wildcard eco/*.patch))
+eco_patches := eco/tb.patch
 eco_bench_tests := eco/bench_tests.txt
 eco_source_inputs := $(RTL) $(wildcard tb/*.sv tb/cells/*.sv) design.json $(eco_patches) $(eco_bench_tests) scripts/eco_design.py
 eco_source_hash := $(call content_hash,$(eco_source_inputs))

@@ -9,7 +9,7 @@ module cost_array #(
 ) (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
+  input  logic         scan_shift,
   input  logic         lane_valid,
   input  logic [199:0] lane_left_value,
   input  logic [799:0] lane_right_value,
@@ -125,7 +125,7 @@ module cost_array #(
   clock_gate u_sum_gate (
     .clk         (clk),
     .enable      (sum_active),
-    .test_enable (scan_en),
+    .test_enable (scan_shift),
     .gated_clk   (sum_clk)
   );
 
@@ -204,7 +204,7 @@ module cost_array #(
   clock_gate u_search_gate (
     .clk         (clk),
     .enable      (search_valid),
-    .test_enable (scan_en),
+    .test_enable (scan_shift),
     .gated_clk   (search_clk)
   );
 

@@ -7,6 +7,7 @@ module event_intake (
   input  logic        clk,
   input  logic        rst,
   input  logic        scan_en,
+  input  logic        scan_shift,
   input  logic        engine_run,
   input  logic [7:0]  arrival_count,
   input  logic [31:0] rx_word,
@@ -110,7 +111,7 @@ module event_intake (
     clock_gate u_entry_gate (
       .clk         (clk),
       .enable      (write && write_pointer == 4'(index)),
-      .test_enable (scan_en),
+      .test_enable (scan_shift),
       .gated_clk   (entry_clk[index])
     );
 
@@ -158,7 +159,7 @@ module event_intake (
   clock_gate u_head_gate (
     .clk         (clk),
     .enable      (read),
-    .test_enable (scan_en),
+    .test_enable (scan_shift),
     .gated_clk   (head_clk)
   );
 

@@ -7,7 +7,7 @@
 module lane_decay (
   input  logic         clk,
   input  logic         rst,
-  input  logic         scan_en,
+  input  logic         scan_shift,
   input  logic         win_valid,
   input  logic [199:0] win_left,
   input  logic [799:0] win_right,
@@ -52,7 +52,7 @@ module lane_decay (
   clock_gate u_lane_gate (
     .clk         (clk),
     .enable      (win_valid),
-    .test_enable (scan_en),
+    .test_enable (scan_shift),
     .gated_clk   (lane_clk)
   );
 

@@ -7,7 +7,7 @@
 module output_packer (
   input  logic        clk,
   input  logic        rst,
-  input  logic        scan_en,
+  input  logic        scan_shift,
   input  logic        fit_valid,
   input  logic [63:0] fit_event,
   input  logic        left_slot_start,
@@ -52,7 +52,7 @@ module output_packer (
     clock_gate u_entry_gate (
       .clk         (clk),
       .enable      (push && write_index == INDEX_WIDTH'(entry)),
-      .test_enable (scan_en),
+      .test_enable (scan_shift),
       .gated_clk   (queue_clk[entry])
     );
 
@@ -90,7 +90,7 @@ module output_packer (
   clock_gate u_output_gate (
     .clk         (clk),
     .enable      (load_output),
-    .test_enable (scan_en),
+    .test_enable (scan_shift),
     .gated_clk   (output_clk)
   );
 

@@ -1,7 +1,7 @@
 // Ring register file and its crossings to the core. The settings live in the
 // ring domain and are copied to the core by a four-phase request and
-// acknowledge, after every settings write and whenever either domain leaves
-// reset. The core's status and counters come back the same way as a snapshot
+// acknowledge, after every settings write, after a ring reset and while the
+// core holds no valid copy. The core's status and counters come back the same way as a snapshot
 // that the ring side requests continuously.
 module ring_registers #(
   parameter int DISP_PER_CYCLE = 4
@@ -20,6 +20,7 @@ module ring_registers #(
   output logic        cfg_valid,
   output logic        cfg_load,
   input  logic [1:0]  stat_link_up,
+  input  logic        stat_ready,
   input  logic        stat_running,
   input  logic [15:0] stat_event_count,
   input  logic [7:0]  stat_drop_count
@@ -27,7 +28,7 @@ module ring_registers #(
 
   localparam logic [7:0] IDENT = 8'h5A;
   localparam int SETTINGS_WIDTH = 20;
-  localparam int SNAPSHOT_WIDTH = 27;
+  localparam int SNAPSHOT_WIDTH = 28;
 
   // Ring domain
   logic [3:0]  tick_shift;
@@ -37,8 +38,7 @@ module ring_registers #(
   logic        settings_request;
   logic        settings_ack_synced;
   logic        copy_pending;
-  logic        core_active_synced;
-  logic        core_active_seen;
+  logic        copy_wanted_synced;
   logic        snapshot_request;
   logic        snapshot_ack_synced;
   logic [SNAPSHOT_WIDTH-1:0] ring_snapshot;
@@ -48,7 +48,7 @@ module ring_registers #(
   logic        settings_ack;
   logic        settings_take;
   logic [SETTINGS_WIDTH-1:0] core_settings;
-  logic        core_active;
+  logic        copy_wanted;
   logic        snapshot_request_synced;
   logic        snapshot_ack;
   logic        snapshot_take;
@@ -86,7 +86,7 @@ module ring_registers #(
       8'h01: register_read_data = {4'd0, tick_shift};
       8'h02: register_read_data = lane_ctrl_left;
       8'h03: register_read_data = lane_ctrl_right;
-      8'h04: register_read_data = {5'd0, ring_snapshot[26:24]};
+      8'h04: register_read_data = {4'd0, ring_snapshot[27:24]};
       8'h05: register_read_data = ring_snapshot[15:8];
       8'h06: register_read_data = ring_snapshot[23:16];
       8'h07: register_read_data = ring_snapshot[7:0];
@@ -96,26 +96,21 @@ module ring_registers #(
   end
 
   // Copy requests
-  sync_2ff u_active_sync (
+  // The core asks for a copy as a level, from its reset until it holds a
+  // valid copy. A core reset shorter than a ring_clk period can fall between
+  // two ring_clk samples, so an edge of the core's state could be missed.
+  sync_2ff u_wanted_sync (
     .clk (ring_clk),
-    .d   (core_active),
-    .q   (core_active_synced)
+    .d   (copy_wanted),
+    .q   (copy_wanted_synced)
   );
-
-  always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      core_active_seen <= 1'b0;
-    end else begin
-      core_active_seen <= core_active_synced;
-    end
-  end
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
       copy_pending <= 1'b1;
     end else if (register_write && register_address >= 8'h01 && register_address <= 8'h03) begin
       copy_pending <= 1'b1;
-    end else if (core_active_synced && !core_active_seen) begin
+    end else if (copy_wanted_synced && !copy_pending && !settings_request && !settings_ack_synced) begin
       copy_pending <= 1'b1;
     end else if (!settings_request && !settings_ack_synced) begin
       copy_pending <= 1'b0;
@@ -177,11 +172,11 @@ module ring_registers #(
     if (rst) begin
       cfg_valid <= 1'b0;
       cfg_load <= 1'b0;
-      core_active <= 1'b0;
+      copy_wanted <= 1'b1;
     end else begin
       cfg_valid <= cfg_valid | settings_take;
       cfg_load <= settings_take;
-      core_active <= 1'b1;
+      copy_wanted <= ~cfg_valid & ~settings_take;
     end
   end
 
@@ -204,9 +199,10 @@ module ring_registers #(
     snapshot_ack <= snapshot_request_synced & (snapshot_ack | ~rst);
   end
 
+  // The merge holds pops where the engine is ready but not running.
   always_ff @(posedge clk) begin
     if (snapshot_take) begin
-      core_snapshot <= {stat_running, stat_link_up, stat_event_count, stat_drop_count};
+      core_snapshot <= {stat_ready & ~stat_running, stat_ready, stat_link_up, stat_event_count, stat_drop_count};
     end
   end
 

@@ -2,8 +2,8 @@
 // The word that reached its port register first goes first, the right one on
 // a tie, and a slot also takes the other sensor's head when that one is next
 // in order. Before a word goes, the time rules are checked against the
-// scrubber time; a large time step, a tick_shift change and a core reset drain
-// the slots and clear both surfaces.
+// scrubber time; a large time step either way, a tick_shift change and a core
+// reset drain the slots and clear both surfaces.
 module slot_scheduler #(
   parameter int DISP_PER_CYCLE = 4
 ) (
@@ -25,6 +25,7 @@ module slot_scheduler #(
   output logic        right_head_take,
   output logic [7:0]  arrival_count,
   output logic        engine_run,
+  output logic        engine_ready,
   input  logic [3:0]  cfg_tick_shift,
   input  logic        cfg_valid,
   input  logic        cfg_load,
@@ -35,11 +36,12 @@ module slot_scheduler #(
   input  logic [31:0] time_move_threshold,
   input  logic [31:0] time_jump_threshold,
   input  logic [31:0] time_late_threshold,
-  input  logic        time_stall,
+  input  logic [31:0] time_back_threshold,
   output logic        time_update,
   output logic [31:0] time_value,
   output logic [31:0] time_value_move,
   output logic [31:0] time_value_jump,
+  output logic [31:0] time_value_back,
   output logic        clear_active,
   output logic [7:0]  clear_address,
   output logic        clear_done,
@@ -107,22 +109,30 @@ module slot_scheduler #(
   logic [31:0] tick_mask;
   logic [31:0] tick_step;
   logic [31:0] jump_step;
+  logic [31:0] back_step;
   logic [31:0] left_aligned;
   logic [31:0] right_aligned;
   logic [31:0] left_move_value;
   logic [31:0] right_move_value;
   logic [31:0] left_jump_value;
   logic [31:0] right_jump_value;
+  logic [31:0] left_back_value;
+  logic [31:0] right_back_value;
   logic        left_jump;
   logic        right_jump;
+  logic        left_behind;
+  logic        right_behind;
+  logic        left_step;
+  logic        right_step;
   logic        left_ahead;
   logic        right_ahead;
   logic        left_late;
   logic        right_late;
-  logic        first_jump;
+  logic        first_step;
   logic        first_ahead;
   logic        first_late;
   logic        rule_clear;
+  logic        rule_wait;
   logic        rules_pass;
 
   logic [3:0]  busy_count;
@@ -219,6 +229,15 @@ module slot_scheduler #(
     end
   end
 
+  // Ready for status: the same terms without the hold
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      engine_ready <= 1'b0;
+    end else begin
+      engine_ready <= (cleared || clear_last) && cfg_valid;
+    end
+  end
+
   assign run = cleared && cfg_valid && !clear_pending && !clear_running && !cfg_load && tick_shift == tick_pending;
 
   // Merged order
@@ -261,27 +280,38 @@ module slot_scheduler #(
 
   // Time rules
   // The scrubber keeps its time as a timestamp on a tick boundary, and each
-  // rule is one signed 32-bit comparison of a head's time with a threshold,
-  // which keeps the rules right across the timestamp wrap.
+  // rule is a signed 32-bit comparison of a head's time with a threshold,
+  // which keeps the rules right across the timestamp wrap. A head 112 ticks
+  // or more behind S is a step as well. Allowed traffic is never more than 16
+  // ticks behind, and a head more than 2^31 us ahead reads as behind.
   assign tick_mask = ~((32'd1 << tick_shift) - 32'd1);
   assign tick_step = 32'd1 << tick_shift;
   assign jump_step = 32'(utena_pkg::STALE_AGE) << tick_shift;
+  assign back_step = 32'(utena_pkg::STALE_AGE - 1) << tick_shift;
   assign left_aligned = left_head_time & tick_mask;
   assign right_aligned = right_head_time & tick_mask;
 
   assign left_jump = reached(left_head_time, time_jump_threshold);
   assign right_jump = reached(right_head_time, time_jump_threshold);
+  assign left_behind = !reached(left_head_time, time_back_threshold);
+  assign right_behind = !reached(right_head_time, time_back_threshold);
+  assign left_step = left_jump || left_behind;
+  assign right_step = right_jump || right_behind;
   assign left_ahead = reached(left_head_time, time_move_threshold);
   assign right_ahead = reached(right_head_time, time_move_threshold);
   assign left_late = reached(left_head_time, time_late_threshold);
   assign right_late = reached(right_head_time, time_late_threshold);
 
-  assign first_jump = left_first ? left_jump : right_jump;
+  assign first_step = left_first ? left_step : right_step;
   assign first_ahead = left_first ? left_ahead : right_ahead;
   assign first_late = left_first ? left_late : right_late;
 
-  assign rule_clear = run && first_valid && time_valid && first_jump;
-  assign rules_pass = !time_valid || (!first_jump && !first_late && !time_stall);
+  // Rule 2 holds a head, and S with it, until a pass that started at the
+  // present S has finished, so S never runs more than 128 ticks ahead of
+  // P_done and every entry stays less than 240 ticks older than S.
+  assign rule_clear = run && first_valid && time_valid && first_step;
+  assign rule_wait = time_valid && first_valid && !first_step && first_late;
+  assign rules_pass = !time_valid || (!first_step && !first_late);
 
   // Both heads' next thresholds are formed before the order is known, so the
   // adders stay off the path through the arrival comparison.
@@ -289,11 +319,14 @@ module slot_scheduler #(
   assign right_move_value = right_aligned + tick_step;
   assign left_jump_value = left_aligned + jump_step;
   assign right_jump_value = right_aligned + jump_step;
+  assign left_back_value = left_aligned - back_step;
+  assign right_back_value = right_aligned - back_step;
 
-  assign time_update = run && first_valid && (!time_valid || (!first_jump && first_ahead));
+  assign time_update = run && first_valid && (!time_valid || (!first_step && !first_late && first_ahead));
   assign time_value = left_first ? left_aligned : right_aligned;
   assign time_value_move = left_first ? left_move_value : right_move_value;
   assign time_value_jump = left_first ? left_jump_value : right_jump_value;
+  assign time_value_back = left_first ? left_back_value : right_back_value;
 
   // Slot start
   // The other head joins a slot only when no word of the first one's sensor
@@ -303,9 +336,9 @@ module slot_scheduler #(
   assign overlap_open = overlap_allowed && busy_count != 4'd0;
 
   assign pair_right = left_event_first && right_head_valid && !right_head_marker
-                   && right_gap < 8'd4 && time_valid && !right_ahead;
+                   && right_gap < 8'd4 && time_valid && !right_ahead && !right_behind;
   assign pair_left = right_event_first && left_head_valid && !left_head_marker
-                  && left_gap < 8'd3 && time_valid && !left_ahead
+                  && left_gap < 8'd3 && time_valid && !left_ahead && !left_behind
                   && out_room;
 
   assign start_normal = run && slot_free && rules_pass && ((left_event_first && out_room) || right_event_first);
@@ -366,7 +399,7 @@ module slot_scheduler #(
   // The scrubber keeps off the macro that a right head could read next edge.
   // This must cover every right start, and must let go while rule 2 holds the
   // slots, because the scrubber then has to finish a pass alone.
-  assign right_avoid = run && slot_free && right_head_valid && !right_head_marker && !time_stall;
+  assign right_avoid = run && slot_free && right_head_valid && !right_head_marker && !rule_wait;
   assign right_avoid_macro = right_head_x[5];
 
   // Slot records

@@ -13,6 +13,7 @@ module surface_bank #(
   input  logic                clk,
   input  logic                rst,
   input  logic                scan_en,
+  input  logic                scan_shift,
   input  logic [7:0]          stale_base,
   input  logic                clear,
   input  logic [7:0]          clear_address,
@@ -232,14 +233,14 @@ module surface_bank #(
   clock_gate u_even_gate (
     .clk         (clk),
     .enable      (fill[0]),
-    .test_enable (scan_en),
+    .test_enable (scan_shift),
     .gated_clk   (half_clk[0])
   );
 
   clock_gate u_odd_gate (
     .clk         (clk),
     .enable      (fill[1]),
-    .test_enable (scan_en),
+    .test_enable (scan_shift),
     .gated_clk   (half_clk[1])
   );
 
@@ -274,7 +275,7 @@ module surface_bank #(
     clock_gate u_hold_gate (
       .clk         (clk),
       .enable      (hold_fill),
-      .test_enable (scan_en),
+      .test_enable (scan_shift),
       .gated_clk   (hold_clk)
     );
 
@@ -346,7 +347,7 @@ module surface_bank #(
   clock_gate u_cut_gate (
     .clk         (clk),
     .enable      (cut_load),
-    .test_enable (scan_en),
+    .test_enable (scan_shift),
     .gated_clk   (cut_clk)
   );
 

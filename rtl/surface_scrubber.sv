@@ -14,11 +14,12 @@ module surface_scrubber (
   input  logic [31:0] time_value,
   input  logic [31:0] time_value_move,
   input  logic [31:0] time_value_jump,
+  input  logic [31:0] time_value_back,
   output logic        time_valid,
   output logic [31:0] time_move_threshold,
   output logic [31:0] time_jump_threshold,
   output logic [31:0] time_late_threshold,
-  output logic        time_stall,
+  output logic [31:0] time_back_threshold,
   output logic [7:0]  stale_base,
   input  logic        left_busy,
   input  logic        left_update,
@@ -79,10 +80,9 @@ module surface_scrubber (
   logic [1:0]  right_free;
 
   // Scrubber time and thresholds
-  // The stall flag trails S by a cycle. The head that moved S has passed or
-  // failed the late rule itself, so the stale flag never lets a slot through
-  // that should wait. Right after S is set, S + 112 ticks stands in for the
-  // late threshold, which rule 1 covers exactly.
+  // The late threshold is P_done + 129 ticks. A head at or past it waits, and
+  // S stays, until P_done has caught up. Right after S is set, S + 112 ticks
+  // stands in for it, which rule 1 covers exactly.
   assign late_step = 32'(utena_pkg::PASS_LAG_LIMIT + 1) << tick_shift;
 
   always_ff @(posedge clk) begin
@@ -91,16 +91,17 @@ module surface_scrubber (
       time_now <= 32'd0;
       time_move_threshold <= 32'd0;
       time_jump_threshold <= 32'd0;
+      time_back_threshold <= 32'd0;
       pass_start <= 32'd0;
       pass_done <= 32'd0;
       time_late_threshold <= 32'd0;
-      time_stall <= 1'b0;
       stale_base <= 8'd0;
     end else begin
       if (time_update) begin
         time_now <= time_value;
         time_move_threshold <= time_value_move;
         time_jump_threshold <= time_value_jump;
+        time_back_threshold <= time_value_back;
       end
 
       if (time_update && !time_valid) begin
@@ -124,7 +125,6 @@ module surface_scrubber (
         time_late_threshold <= (pass_end ? pass_start : pass_done) + late_step;
       end
 
-      time_stall <= time_valid && signed'(time_now - pass_done - late_step) >= 0 && !(time_update && !time_valid);
       stale_base <= 8'(utena_pkg::STALE_AGE - 1) - 8'(time_now >> tick_shift);
     end
   end

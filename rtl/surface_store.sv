@@ -9,6 +9,7 @@ module surface_store #(
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
+  input  logic         scan_shift,
   input  logic         left_head_valid,
   input  logic         left_head_marker,
   input  logic [8:0]   left_head_x,
@@ -25,6 +26,7 @@ module surface_store #(
   output logic         right_head_take,
   output logic [7:0]   arrival_count,
   output logic         engine_run,
+  output logic         engine_ready,
   input  logic [3:0]   cfg_tick_shift,
   input  logic         cfg_valid,
   input  logic         cfg_load,
@@ -47,11 +49,12 @@ module surface_store #(
   logic [31:0] time_move_threshold;
   logic [31:0] time_jump_threshold;
   logic [31:0] time_late_threshold;
-  logic        time_stall;
+  logic [31:0] time_back_threshold;
   logic        time_update;
   logic [31:0] time_value;
   logic [31:0] time_value_move;
   logic [31:0] time_value_jump;
+  logic [31:0] time_value_back;
   logic [7:0]  stale_base;
   logic        clear_active;
   logic [7:0]  clear_address;
@@ -131,6 +134,7 @@ module surface_store #(
     .right_head_take        (right_head_take),
     .arrival_count          (arrival_count),
     .engine_run             (engine_run),
+    .engine_ready           (engine_ready),
     .cfg_tick_shift         (cfg_tick_shift),
     .cfg_valid              (cfg_valid),
     .cfg_load               (cfg_load),
@@ -141,11 +145,12 @@ module surface_store #(
     .time_move_threshold    (time_move_threshold),
     .time_jump_threshold    (time_jump_threshold),
     .time_late_threshold    (time_late_threshold),
-    .time_stall             (time_stall),
+    .time_back_threshold    (time_back_threshold),
     .time_update            (time_update),
     .time_value             (time_value),
     .time_value_move        (time_value_move),
     .time_value_jump        (time_value_jump),
+    .time_value_back        (time_value_back),
     .clear_active           (clear_active),
     .clear_address          (clear_address),
     .clear_done             (clear_done),
@@ -192,11 +197,12 @@ module surface_store #(
     .time_value              (time_value),
     .time_value_move         (time_value_move),
     .time_value_jump         (time_value_jump),
+    .time_value_back         (time_value_back),
     .time_valid              (time_valid),
     .time_move_threshold     (time_move_threshold),
     .time_jump_threshold     (time_jump_threshold),
     .time_late_threshold     (time_late_threshold),
-    .time_stall              (time_stall),
+    .time_back_threshold     (time_back_threshold),
     .stale_base              (stale_base),
     .left_busy               (left_busy),
     .left_update             (left_update_next),
@@ -252,6 +258,7 @@ module surface_store #(
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
+    .scan_shift        (scan_shift),
     .stale_base        (stale_base),
     .clear             (clear_active),
     .clear_address     (clear_address),
@@ -292,6 +299,7 @@ module surface_store #(
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
+    .scan_shift        (scan_shift),
     .stale_base        (stale_base),
     .clear             (clear_active),
     .clear_address     (clear_address),
@@ -332,6 +340,7 @@ module surface_store #(
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
+    .scan_shift        (scan_shift),
     .stale_base        (stale_base),
     .clear             (clear_active),
     .clear_address     (clear_address),
@@ -372,6 +381,7 @@ module surface_store #(
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
+    .scan_shift        (scan_shift),
     .stale_base        (stale_base),
     .clear             (clear_active),
     .clear_address     (clear_address),
@@ -412,6 +422,7 @@ module surface_store #(
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
+    .scan_shift        (scan_shift),
     .stale_base        (stale_base),
     .clear             (clear_active),
     .clear_address     (clear_address),
@@ -452,6 +463,7 @@ module surface_store #(
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
+    .scan_shift        (scan_shift),
     .stale_base        (stale_base),
     .clear             (clear_active),
     .clear_address     (clear_address),
@@ -492,6 +504,7 @@ module surface_store #(
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
+    .scan_shift        (scan_shift),
     .stale_base        (stale_base),
     .clear             (clear_active),
     .clear_address     (clear_address),
@@ -532,6 +545,7 @@ module surface_store #(
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
+    .scan_shift        (scan_shift),
     .stale_base        (stale_base),
     .clear             (clear_active),
     .clear_address     (clear_address),
@@ -572,6 +586,7 @@ module surface_store #(
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
+    .scan_shift        (scan_shift),
     .stale_base        (stale_base),
     .clear             (clear_active),
     .clear_address     (clear_address),
@@ -612,6 +627,7 @@ module surface_store #(
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
+    .scan_shift        (scan_shift),
     .stale_base        (stale_base),
     .clear             (clear_active),
     .clear_address     (clear_address),

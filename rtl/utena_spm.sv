@@ -66,6 +66,7 @@ module utena_spm #(
   logic        right_link_status;
   logic [7:0]  arrival_count;
   logic        engine_run;
+  logic        engine_ready;
 
   // Window, lanes, costs
   logic         win_valid;
@@ -106,6 +107,7 @@ module utena_spm #(
   logic        register_write;
   logic [7:0]  register_write_data;
   logic [7:0]  register_read_data;
+  logic        scan_shift;
 
   // Reset synchronizers
   sync_2ff u_core_reset_sync (
@@ -122,6 +124,11 @@ module utena_spm #(
 
   assign rst = ~core_rst_synced_n;
   assign ring_rst = ~ring_rst_synced_n;
+
+  // Clock gate test enable
+  // The gates open for shift alone. With test_mode low they keep to their
+  // enables while scan_en is high, so every gated register holds its state.
+  assign scan_shift = scan_en & test_mode;
 
   // Sensor links
   slink_phy u_phy_left (
@@ -154,6 +161,7 @@ module utena_spm #(
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
+    .scan_shift        (scan_shift),
     .engine_run        (engine_run),
     .arrival_count     (arrival_count),
     .rx_word           (left_rx_word),
@@ -177,6 +185,7 @@ module utena_spm #(
     .clk               (clk),
     .rst               (rst),
     .scan_en           (scan_en),
+    .scan_shift        (scan_shift),
     .engine_run        (engine_run),
     .arrival_count     (arrival_count),
     .rx_word           (right_rx_word),
@@ -203,6 +212,7 @@ module utena_spm #(
     .clk                (clk),
     .rst                (rst),
     .scan_en            (scan_en),
+    .scan_shift         (scan_shift),
     .left_head_valid    (left_head_valid),
     .left_head_marker   (left_head_marker),
     .left_head_x        (left_head_x),
@@ -219,6 +229,7 @@ module utena_spm #(
     .right_head_take    (right_head_take),
     .arrival_count      (arrival_count),
     .engine_run         (engine_run),
+    .engine_ready       (engine_ready),
     .cfg_tick_shift     (cfg_tick_shift),
     .cfg_valid          (cfg_valid),
     .cfg_load           (cfg_load),
@@ -237,7 +248,7 @@ module utena_spm #(
   lane_decay u_lanes (
     .clk              (clk),
     .rst              (rst),
-    .scan_en          (scan_en),
+    .scan_shift       (scan_shift),
     .win_valid        (win_valid),
     .win_left         (win_left),
     .win_right        (win_right),
@@ -258,7 +269,7 @@ module utena_spm #(
   ) u_cost (
     .clk              (clk),
     .rst              (rst),
-    .scan_en          (scan_en),
+    .scan_shift       (scan_shift),
     .lane_valid       (lane_valid),
     .lane_left_value  (lane_left_value),
     .lane_right_value (lane_right_value),
@@ -294,7 +305,7 @@ module utena_spm #(
   output_packer u_packer (
     .clk             (clk),
     .rst             (rst),
-    .scan_en         (scan_en),
+    .scan_shift      (scan_shift),
     .fit_valid       (fit_valid),
     .fit_event       (fit_event),
     .left_slot_start (left_slot_start),
@@ -349,6 +360,7 @@ module utena_spm #(
     .cfg_valid           (cfg_valid),
     .cfg_load            (cfg_load),
     .stat_link_up        ({right_link_status, left_link_status}),
+    .stat_ready          (engine_ready),
     .stat_running        (engine_run),
     .stat_event_count    (event_count),
     .stat_drop_count     (drop_count)
@@ -359,7 +371,7 @@ module utena_spm #(
   // and the other scan ports are left unread.
   logic unused_scan;
 
-  assign unused_scan = ^{scan_in, test_mode};
+  assign unused_scan = ^scan_in;
   assign scan_out = 9'd0;
 
 endmodule

@@ -39,7 +39,7 @@ reason = "asynchronous reset pins, each into a two-stage synchronizer of its own
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers/settings_request*", "u_registers/settings_ack*", "u_registers/core_active*", "u_registers/snapshot_request*", "u_registers/snapshot_ack*"]
+from = ["u_registers/settings_request*", "u_registers/settings_ack*", "u_registers/copy_wanted*", "u_registers/snapshot_request*", "u_registers/snapshot_ack*"]
 reason = "request, acknowledge and core-active flags of the four-phase handshakes between clk and ring_clk"
 
 [[crossing]]

@@ -33,6 +33,7 @@ module utena_spm_tb;
   localparam int COMMAND_RING_RESET = 5;
   localparam int COMMAND_HOLD_READY = 6;
   localparam int COMMAND_SEGMENT = 7;
+  localparam int COMMAND_CORE_RESET_ALONE = 8;
 
   // Design ports
   logic        clk = 1'b0;
@@ -211,7 +212,7 @@ module utena_spm_tb;
         command.cycle = cycle;
         command.code = int'(value[31:24]);
         command.argument = longint'(value[23:0]);
-        if (command.code < COMMAND_TICK_SHIFT || command.code > COMMAND_SEGMENT)
+        if (command.code < COMMAND_TICK_SHIFT || command.code > COMMAND_CORE_RESET_ALONE)
           fail($sformatf("%s line %0d has the unknown command %02h", path, line_number, value[31:24]));
         if (command.code == COMMAND_SEGMENT)
           segment_marks++;
@@ -549,7 +550,7 @@ module utena_spm_tb;
   longint last_event_taken[2] = '{-1, -1};
   longint events_taken[2] = '{0, 0};
 
-  function automatic void start_core_reset(longint cycle, longint length);
+  function automatic void start_core_reset(longint cycle, longint length, bit ring_frame);
     core_rst_n = 1'b0;
     core_rise_at = cycle + length;
     reset_fall.push_back(cycle);
@@ -558,7 +559,8 @@ module utena_spm_tb;
     first_pop_after[RIGHT].push_back(-1);
     holding = 1'b0;
     core_resets++;
-    void'(ring_push_frame(1'b1, NODE, REG_LANE_CTRL_LEFT, 8'h96 ^ 8'(core_resets)));
+    if (ring_frame)
+      void'(ring_push_frame(1'b1, NODE, REG_LANE_CTRL_LEFT, 8'h96 ^ 8'(core_resets)));
   endfunction
 
   function automatic void end_core_reset(longint cycle);
@@ -586,7 +588,7 @@ module utena_spm_tb;
   // results still leaving in between count as the old segment's.
   function automatic bit reset_follows();
     for (int i = command_index + 1; i < commands.size(); i++) begin
-      if (commands[i].code == COMMAND_CORE_RESET)
+      if (commands[i].code == COMMAND_CORE_RESET || commands[i].code == COMMAND_CORE_RESET_ALONE)
         return 1'b1;
       if (commands[i].code == COMMAND_SEGMENT)
         return 1'b0;
@@ -599,7 +601,9 @@ module utena_spm_tb;
       COMMAND_TICK_SHIFT:
         void'(ring_push_frame(1'b1, NODE, REG_TICK_SHIFT, command.argument[7:0]));
       COMMAND_CORE_RESET:
-        start_core_reset(cycle, command.argument);
+        start_core_reset(cycle, command.argument, 1'b1);
+      COMMAND_CORE_RESET_ALONE:
+        start_core_reset(cycle, command.argument, 1'b0);
       COMMAND_RING_RESET: begin
         ring_fall_request = 1'b1;
         ring_rise_at = cycle + command.argument;
