@@ -14,15 +14,17 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 # Layout under check
 # The project's checks take the layout, its sign-off runs, its design file
 # and its sources from these, and write under CHECK_DIR. The base is the
-# default; make signoff runs the checks again with the ECO's (eco_checks).
+# default, with the source copy that carries the bench change (make
+# eco-source); the derivative and the speed grade set their own.
 LAYOUT_DIR ?= $(BUILD)/layout
 SIGNOFF_CONFIG ?= signoff/utena_spm.toml
 DROP_CONFIG ?= signoff/utena_spm_drop.toml
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 DROP_OUT ?= $(BUILD)/signoff/drop
-DESIGN_FILE ?= design.json
-RTL_DIR ?= rtl
-TB_DIR ?= tb
+DESIGN_FILE ?= $(ECO_DESIGN)
+RTL_DIR ?= $(ECO_SRC)/rtl
+TB_DIR ?= $(ECO_SRC)/tb
+DPC_LATENCY_PLUSARGS ?= $$(sed -n 's/^+test=latency //p' $(eco_bench_tests))
 CHECK_DIR ?= $(BUILD)
 PLACED_NETLIST := $(LAYOUT_DIR)/4_place.v
 PLACED_DEF := $(LAYOUT_DIR)/4_place.def
@@ -47,14 +49,13 @@ include flow/handoff.mk
 include scripts/scan.mk
 include scripts/phy_ports.mk
 include scripts/estimate.mk
-include flow/metal_eco.mk
-include scripts/layer_compare.mk
+include flow/sources.mk
 include flow/floorplan_drop.mk
 include flow/wide.mk
 include flow/fast.mk
 
 .PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth \
-  bench eco-signoff-bench phy-views phy-ports layout-checks eco-layout-checks handoff signoff release FORCE
+  bench phy-views phy-ports layout-checks handoff signoff release FORCE
 .DEFAULT_GOAL := all
 
 all: synth
@@ -96,12 +97,11 @@ $(EQUIV_DIR)/passed: $(call stale,$(EQUIV_DIR)/passed,$(equiv_hash)) | $(equiv_n
 # Synthesized netlists against their sources
 # Sign-off's own comparison of a synthesized netlist with its sources leaves
 # some points of the cost array's sums to random cycles. The synthesized
-# netlists of the base, the patched copy and the speed grade are proved equal
-# to their sources in full here, each in a folder of its own.
+# netlists of the base and the speed grade are proved equal to their sources
+# in full here, each in a folder of its own.
 .PHONY: equiv-synth
 equiv-synth:
 	$(MAKE) equiv EQUIV_PLACED= EQUIV_DIR=$(BUILD)/equiv_synth
-	$(MAKE) equiv EQUIV_PLACED= EQUIV_DIR=$(ECO_DIR)/equiv_synth DESIGN_FILE=$(ECO_DESIGN) EQUIV_SYNTH_DIR=$(ECO_SYNTH_DIR)
 	$(MAKE) equiv EQUIV_PLACED= EQUIV_DIR=$(FAST_DIR)/equiv_synth DESIGN_FILE=$(FAST_DESIGN) EQUIV_SYNTH_DIR=$(FAST_SYNTH_DIR)
 
 # Reference model self-check, including every committed case against the model
@@ -177,12 +177,8 @@ early: $(PLACED_DEF)
 early-synth: $(SYNTH_NETLIST)
 	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(SYNTH_DIR)/early
 
-bench:
+bench: $(ECO_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/bench
-
-# Sign-off's bench checks on the patched copy, with its own design file
-eco-signoff-bench:
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j 4 --out $(BUILD)/signoff/eco_bench
 
 # Static drop at the PHY supply pins, from the drop run's files
 # The check must first reject a damaged copy of those files.
@@ -207,40 +203,21 @@ phy-views:
 	mkdir -p $(BUILD)/phy_views
 	python3 scripts/make_phy_views.py $(BUILD)/phy_views
 
-# ECO layout and its runs
-# Every sign-off run empties its folder first, so each has one of its own.
-# The timing run is made by the ECO stage on its first routed layout.
-ECO_DROP_CONFIG := signoff/utena_spm_eco_drop.toml
-ECO_SIGNOFF_OUT := $(BUILD)/signoff/eco
-ECO_DROP_OUT := $(BUILD)/signoff/eco_drop
-
-# The ECO's checks simulate the patched copy. The census takes its hold
-# buffers by stage from the base, whose stages the ECO layout keeps.
-eco_checks = LAYOUT_DIR=$(ECO_LAYOUT_DIR) SIGNOFF_CONFIG=$(ECO_CONFIG) DROP_CONFIG=$(ECO_DROP_CONFIG) \
-  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) DROP_OUT=$(ECO_DROP_OUT) DESIGN_FILE=$(ECO_DESIGN) \
-  RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb CHECK_DIR=$(ECO_DIR) \
-  SCAN_TIMING_SDC="constraints/utena_spm_shift.sdc constraints/utena_spm_eco.sdc" \
-  DPC_LATENCY_PLUSARGS="$$(sed -n 's/^+test=latency //p' $(eco_bench_tests))" CENSUS_STAGES=$(BUILD)/layout
-
 # The project's own checks of what sign-off does not measure, on one layout
 layout-checks:
 	$(MAKE) check-keepouts metrics census sram-power sram-gates scan-shift scan-timing phy-ir phy-ports four-state dpc-builds \
 	  handoff-views
 
-# The same checks on the ECO layout
-eco-layout-checks:
-	$(MAKE) layout-checks $(eco_checks)
-
-# The release's hand-off views are the ECO layout's
+# The release's hand-off views are the base's
 handoff:
-	$(MAKE) handoff-views $(eco_checks)
+	$(MAKE) handoff-views
 
 # Released layouts
-# The metal-only change was made for the masks of the released base, so the
-# base and the change must rebuild exactly as in release run R45, and the
-# derivative as in release 1.4. Their final DEF and netlist are held to the
-# hashes of those runs, and the check must first reject a copy of the netlist
-# with one line added.
+# The base, the derivative and the speed grade must rebuild exactly as the
+# layouts that were signed off for the release. Their final DEF and netlist
+# are held to the hashes of those layouts, and the check must first reject a
+# copy of the netlist with one line added.
+BASE_LAYOUT_DIR := $(BUILD)/layout
 RELEASED_HASHES := signoff/released_layouts.sha256
 released_dir = $(BUILD)/released
 
@@ -257,36 +234,33 @@ define check_released
 @sha256sum --strict -c $(released_dir)/$(1).sha256 || { echo "$(1) no longer rebuilds as released"; exit 1; }
 endef
 
-.PHONY: released-base released-eco released-wide
+.PHONY: released-base released-wide released-fast
 
 released-base: $(BASE_LAYOUT_DIR)/6_final.odb
 	$(call check_released,base,$(BASE_LAYOUT_DIR))
 
-released-eco: $(ECO_LAYOUT_DIR)/6_final.odb
-	$(call check_released,eco,$(ECO_LAYOUT_DIR))
-
 released-wide: $(WIDE_LAYOUT_DIR)/6_final.odb
 	$(call check_released,wide,$(WIDE_LAYOUT_DIR))
 
+released-fast: $(FAST_LAYOUT_DIR)/6_final.odb
+	$(call check_released,fast,$(FAST_LAYOUT_DIR))
+
 # The whole sign-off
-# The base is built to GDS and held to its released hashes, the ECO layout
-# is built on it and held to its own, and the derivative is held to its own.
-# Each layout, the speed grade included, then has its whole sign-off and its
-# drop run at the specification's condition, with each SRAM at 3 mW (with the
+# The base, the derivative and the speed grade are built to GDS and held to
+# their released hashes. Each layout then has its whole sign-off and its drop
+# run at the specification's condition, with each SRAM at 3 mW (with the
 # bench and placement, whose figures the locked goals need). make runs these
-# eight runs three at a time, each as soon as its layout stands, and goes on
-# past a failed one. Then the project's checks run on each layout, and the
-# base's and the ECO's GDS are compared layer by layer. Every step runs to
-# its end, each run's and each layout's verdict is printed, and make fails at
-# the end if any of them failed. The release run adds the release bars to the
+# six runs three at a time, each as soon as its layout stands, and goes on
+# past a failed one. Then the project's checks run on each layout. Every step
+# runs to its end, each run's and each layout's verdict is printed, and make
+# fails at the end if any of them failed. The release run adds the release bars to the
 # main runs, under which nothing may be open. The drop runs take no release
 # bars, since sign-off refuses them on a run of chosen checks.
 drop_checks := --only lock,bench,placement,power,ir,goals
 SIGNOFF_JOBS ?= 5
 signoff_logs = $(BUILD)/signoff/logs
-signoff_runs := base-signoff-run base-drop-run eco-signoff-run eco-drop-run wide-signoff-run wide-drop-run \
-  fast-signoff-run fast-drop-run
-check_layouts := base eco wide fast
+signoff_runs := base-signoff-run base-drop-run wide-signoff-run wide-drop-run fast-signoff-run fast-drop-run
+check_layouts := base wide fast
 
 # $(call signoff_run,NAME,CONFIG,OUT,FLAGS): one run with its log in
 # $(signoff_logs), its verdict line printed
@@ -304,7 +278,7 @@ endef
 checks_logs = $(BUILD)/checks
 
 signoff:
-	$(MAKE) synth eco-source eco-synth fast-synth phy-views
+	$(MAKE) synth eco-source fast-synth phy-views
 	$(MAKE) equiv-synth
 	@mkdir -p $(checks_logs) $(signoff_logs)
 	@rm -f $(signoff_logs)/runs.log $(checks_logs)/*.log
@@ -316,8 +290,6 @@ signoff:
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for name in $(check_layouts); do echo "== $$name layout checks"; cat $(checks_logs)/$$name.log; done; \
-	$(MAKE) layer-compare > $(checks_logs)/layer_compare.log 2>&1 || status=1; \
-	echo "== layer comparison"; cat $(checks_logs)/layer_compare.log; \
 	echo "== verdicts"; \
 	for run in $(signoff_runs); do \
 	  if [ -s $(signoff_logs)/$$run.log ]; then echo "$$run: $$(tail -n 1 $(signoff_logs)/$$run.log)"; \
@@ -327,19 +299,13 @@ signoff:
 	  if grep -q 'layout checks passed$$' $(checks_logs)/$$name.log; then echo "$$name layout checks: passed"; \
 	  else echo "$$name layout checks: failed"; status=1; fi; \
 	done; \
-	if grep -qx 'LAYERS PASS' $(checks_logs)/layer_compare.log; then echo "layer comparison: passed"; \
-	else echo "layer comparison: failed"; status=1; fi; \
 	exit $$status
 
 # Each layout's checks, ending in one line that says they passed
-.PHONY: base-checks eco-checks wide-checks fast-checks
+.PHONY: base-checks wide-checks fast-checks
 base-checks:
 	$(MAKE) layout-checks
 	@echo "base layout checks passed"
-
-eco-checks:
-	$(MAKE) eco-layout-checks
-	@echo "eco layout checks passed"
 
 wide-checks:
 	$(MAKE) wide-layout-checks
@@ -349,7 +315,7 @@ fast-checks:
 	$(MAKE) fast-layout-checks
 	@echo "fast layout checks passed"
 
-.PHONY: signoff-runs released-layout released-eco-layout released-wide-layout $(signoff_runs)
+.PHONY: signoff-runs released-layout released-wide-layout released-fast-layout $(signoff_runs)
 
 signoff-runs: $(signoff_runs)
 
@@ -357,25 +323,19 @@ released-layout:
 	$(MAKE) finish gds bumps
 	$(MAKE) released-base
 
-released-eco-layout: released-layout
-	$(MAKE) eco-layout
-	$(MAKE) released-eco
-
 released-wide-layout:
 	$(MAKE) wide-layout
 	$(MAKE) released-wide
+
+released-fast-layout:
+	$(MAKE) fast-layout
+	$(MAKE) released-fast
 
 base-signoff-run: released-layout
 	$(call signoff_run,$@,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(SIGNOFF_FLAGS))
 
 base-drop-run: released-layout
 	$(call signoff_run,$@,$(DROP_CONFIG),$(DROP_OUT),$(drop_checks))
-
-eco-signoff-run: released-eco-layout
-	$(call signoff_run,$@,$(ECO_CONFIG),$(ECO_SIGNOFF_OUT),$(SIGNOFF_FLAGS))
-
-eco-drop-run: released-eco-layout
-	$(call signoff_run,$@,$(ECO_DROP_CONFIG),$(ECO_DROP_OUT),$(drop_checks))
 
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
@@ -384,13 +344,10 @@ release:
 ci:
 	$(MAKE) check-tools
 	$(MAKE) model-check
-	$(MAKE) synth
+	$(MAKE) synth eco-source
 	$(MAKE) bench
-	$(MAKE) eco-source eco-synth
-	$(MAKE) eco-signoff-bench
 	$(MAKE) dpc-builds
 	$(MAKE) four-state
-	$(MAKE) four-state $(eco_checks)
 	$(MAKE) sram-gates
 	$(MAKE) floorplan
 	$(MAKE) place

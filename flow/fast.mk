@@ -1,10 +1,9 @@
 # Speed grade at 1.125 GHz, included by the top Makefile
 #
-# utena_spm_fast takes the patched sources of the metal-only change (make
-# eco-source) into the base's outline at an 889 ps core clock. Its
-# constraints set the period and read the base's, its design file is the
-# patched copy's at that period, and its settings file is read after the
-# base's. Synthesis, layout, sign-off runs and checks each have a folder of
+# utena_spm_fast takes the source copy (make eco-source) into the base's
+# outline at an 889 ps core clock. Its constraints set the period and read
+# the base's, its design file is the copy's at that period, and its settings
+# file is read after the base's. Synthesis, layout, sign-off runs and checks each have a folder of
 # their own. The PHY inputs are held to sign-off's own bars, 0 ps of setup
 # at SS and of hold at FF, since the window between them is 52 ps narrower
 # than at 941 ps.
@@ -31,7 +30,7 @@ fast_layout = LAYOUT_DIR=$(FAST_LAYOUT_DIR) LAYOUT_SETTINGS=$(FAST_SETTINGS) LAY
 fast_checks = $(fast_layout) SIGNOFF_CONFIG=$(FAST_CONFIG) DROP_CONFIG=$(FAST_DROP_CONFIG) \
   SIGNOFF_OUT=$(FAST_SIGNOFF_OUT) DROP_OUT=$(FAST_DROP_OUT) EARLY_OUT=$(FAST_EARLY_OUT) DESIGN_FILE=$(FAST_DESIGN) \
   RTL_DIR=$(ECO_SRC)/rtl TB_DIR=$(ECO_SRC)/tb CHECK_DIR=$(FAST_DIR) FUNC_SDC=$(FAST_FUNC_SDC) \
-  HANDOFF_SDC=constraints/utena_spm_fast_views.sdc HANDOFF_SHIFT_SDC=constraints/utena_spm_fast_shift.sdc \
+  HANDOFF_SDC=constraints/utena_spm_fast_views.sdc \
   SCAN_TIMING_SDC=constraints/utena_spm_fast_shift.sdc \
   EQUIV_SYNTH_DIR=$(FAST_SYNTH_DIR) EQUIV_DIR=$(FAST_DIR)/equiv \
   PENDING_SUFFIX=-fast PHY_SETUP_TARGET=0.0 PHY_HOLD_TARGET=0.0 \
@@ -53,7 +52,7 @@ $(FAST_DESIGN): $(call stale,$(FAST_DESIGN),$(fast_design_hash))
 	python3 scripts/grade_design.py $(ECO_DESIGN) $(FAST_FUNC_SDC) $@ $(FAST_SETTINGS) $(FAST_FLOW_SDC)
 	echo $(fast_design_hash) > $@.sha256
 
-# Synthesis of the patched sources at the grade's period
+# Synthesis of the sources at the grade's period
 fast_synth_hash = $(call content_hash,$(eco_source_inputs) $(FAST_FUNC_SDC) constraints/utena_spm_func.sdc \
   constraints/utena_spm_period.sdc tools/synth.tcl views/slink_phy_ss.lib views/slink_phy.lef)
 
@@ -100,13 +99,13 @@ fast-layout: fast-synth
 	@echo "the grade's bumps are those of $(FAST_BUMPS)"
 
 # Sign-off and the drop run at the specification's condition, scaled to the
-# grade's clock
+# grade's clock, on the layout held to its released hashes
 fast-signoff: fast-signoff-run fast-drop-run
 
-fast-signoff-run: fast-layout
+fast-signoff-run: released-fast-layout
 	$(call signoff_run,$@,$(FAST_CONFIG),$(FAST_SIGNOFF_OUT),$(SIGNOFF_FLAGS))
 
-fast-drop-run: fast-layout
+fast-drop-run: released-fast-layout
 	$(call signoff_run,$@,$(FAST_DROP_CONFIG),$(FAST_DROP_OUT),$(drop_checks))
 
 # The project's checks on the grade

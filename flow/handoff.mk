@@ -2,7 +2,6 @@
 
 HANDOFF_DIR ?= $(CHECK_DIR)/handoff
 HANDOFF_SDC ?= constraints/utena_spm_views.sdc
-HANDOFF_SHIFT_SDC ?= constraints/utena_spm_shift.sdc
 handoff_corners := ss tt ff
 handoff_sources = $(addprefix $(LAYOUT_DIR)/6_final.,odb def v gds) $(SIGNOFF_OUT)/parasitics/SS.spef
 handoff_phy_views := views/slink_phy.lef $(foreach corner,$(handoff_corners),views/slink_phy_$(corner).lib)
@@ -45,13 +44,14 @@ handoff-views:
 	echo "handoff: views written in $$(( $$(date +%s) - start )) s"
 	cp $(LAYOUT_DIR)/6_final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(SIGNOFF_OUT)/parasitics/SS.spef $(HANDOFF_DIR)/$(TOP).spef
-	python3 scripts/flatten_sdc.py $(FUNC_SDC) $(HANDOFF_DIR)/$(TOP).sdc
-	python3 scripts/flatten_sdc.py $(HANDOFF_SHIFT_SDC) $(HANDOFF_DIR)/$(TOP)_shift.sdc
+	python3 scripts/flatten_sdc.py --config $(SIGNOFF_CONFIG) --mode func $(HANDOFF_DIR)/$(TOP).sdc
+	python3 scripts/flatten_sdc.py --config $(SIGNOFF_CONFIG) --mode shift $(HANDOFF_DIR)/$(TOP)_shift.sdc
 	cp $(handoff_phy_views) $(HANDOFF_DIR)/
 	cp $(LAYOUT_DIR)/6_final.gds $(HANDOFF_DIR)/$(TOP).gds
 
-# The SDCs of the hand-off stand alone, with the project's sourced
-# constraint files inlined, and the budgets are read from them.
+# The SDCs of the hand-off are those that the layout's sign-off gives each
+# mode, standing alone with the project's sourced constraint files inlined,
+# and the budgets are read from them.
 # The check must first reject the SS model given as the FF one, an abstract
 # that is 1 um smaller than the die with the clk pin 1 um off its place, and
 # m_axis output budgets 20 ps late, each for its own reason.

@@ -1,49 +1,9 @@
-# Metal-only change on the base layout, included by the top Makefile
+# Metal-only change of release 1.3 on the base layout
 #
-# rtl/, tb/ and tests/cases/ hold the base, whose layout make rebuilds as it
-# is. The change is a set of patches in eco/, applied here to a copy of the
-# sources under build/eco/src, whose own design file names the copy.
-
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_DESIGN := $(ECO_DIR)/design.json
-eco_patches := eco/tb.patch
-eco_bench_tests := eco/bench_tests.txt
-eco_source_inputs := $(RTL) $(wildcard tb/*.sv tb/cells/*.sv) design.json $(eco_patches) $(eco_bench_tests) scripts/eco_design.py
-eco_source_hash := $(call content_hash,$(eco_source_inputs))
-
-.PHONY: eco-source eco-synth
-
-eco-source: $(ECO_DESIGN)
-
-# The patches must apply exactly, with no offset or fuzz, so that a change to
-# the base sources cannot move one silently.
-$(ECO_DESIGN): $(call stale,$(ECO_DESIGN),$(eco_source_hash))
-	rm -rf $(ECO_SRC) $@ $@.sha256
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb $(ECO_SRC)/
-	for patch in $(eco_patches); do \
-	  patch -p1 -F 0 -N --no-backup-if-mismatch -d $(ECO_SRC) -i $(CURDIR)/$$patch > $(ECO_DIR)/patch.log 2>&1 \
-	    || { cat $(ECO_DIR)/patch.log; echo "$$patch does not apply"; exit 1; }; \
-	  if grep -q 'offset\|fuzz' $(ECO_DIR)/patch.log; then cat $(ECO_DIR)/patch.log; echo "$$patch applies only with an offset"; exit 1; fi; \
-	done
-	python3 scripts/eco_design.py design.json $(ECO_SRC) $@ $(eco_bench_tests)
-	echo $(eco_source_hash) > $@.sha256
-
-# Synthesis of the changed sources
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-eco_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
-eco_synth_hash := $(call content_hash,$(eco_source_inputs) $(FUNC_SDC) constraints/utena_spm_period.sdc tools/synth.tcl views/slink_phy_ss.lib views/slink_phy.lef)
-
-eco-synth: $(ECO_SYNTH_NETLIST)
-	@cat $(ECO_SYNTH_DIR)/summary.txt
-
-$(ECO_SYNTH_NETLIST): $(call stale,$(ECO_SYNTH_NETLIST),$(eco_synth_hash)) $(ECO_DESIGN)
-	rm -rf $(ECO_SYNTH_DIR)
-	mkdir -p $(ECO_SYNTH_DIR)
-	$(call synthesize,$(ECO_SYNTH_DIR),$(FUNC_SDC),$(eco_rtl))
-	echo $(eco_synth_hash) > $@.sha256
+# The top Makefile does not include this file. The change of release 1.3 is
+# part of rtl/ and is laid out with the rest. These rules, and the scripts
+# they call, build it as a metal-only change on the release 1.3 base with the
+# Makefile of commit 48693ae (make eco-layout there).
 
 # Change derivation
 # The spare cells to build and the base pins to reconnect, from the routed base
@@ -74,27 +34,6 @@ eco-diff-bad: $(ECO_CHANGE)
 	  grep -q 'self-check failed' $(ECO_DIR)/check_$$damage.log || { cat $(ECO_DIR)/check_$$damage.log; exit 1; }; \
 	  grep 'self-check failed' $(ECO_DIR)/check_$$damage.log; \
 	done
-
-# Bench of the changed sources
-# Every run of the copy's design file must pass, and each mutant of the new
-# STATUS logic must fail the runs that the patched bench changes. The DPC 2
-# and 8 builds take what the change adds to the latency run.
-eco_simulation_files = $(ECO_SRC)/tb/slink_phy_feed_pkg.sv $(ECO_SRC)/tb/cells/ICGx1_ASAP7_75t_L.sv \
-  views/fakeram7_256x256_model.sv views/slink_phy_model.sv \
-  $(filter-out %/slink_phy.sv,$(eco_rtl))
-
-.PHONY: eco-bench eco-dpc-builds eco-status-mutants eco-status-check
-
-eco-bench: $(ECO_DESIGN)
-	scripts/bench_runs.sh $(ECO_DESIGN) $(ECO_DIR)/bench
-
-eco-dpc-builds: $(ECO_DESIGN)
-	SIMULATION_FILES="$(eco_simulation_files)" DPC_DIR=$(ECO_DIR)/dpc \
-	  DPC_TOP=$(ECO_SRC)/rtl/utena_spm.sv DPC_BENCH=$(ECO_SRC)/tb/utena_spm_tb.sv \
-	  LATENCY_PLUSARGS="$(shell sed -n 's/^+test=latency //p' $(eco_bench_tests))" scripts/dpc_builds.sh
-
-eco-status-mutants: $(ECO_DESIGN)
-	scripts/status_mutants.sh $(ECO_SRC) $(ECO_DIR)/mutants $(eco_bench_tests)
 
 # ECO layout
 # The change is built from spares on the routed base and routed, then timed by
@@ -145,10 +84,6 @@ $(ECO_LAYOUT_DIR)/6_final.gds: $(ECO_LAYOUT_DIR)/6_final.odb FORCE
 	  --lef $(layout_lefs) --gds $(layout_cell_gds) --black-box fakeram7_256x256 slink_phy \
 	  --routing-layers M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 --top $(TOP) \
 	  --report $(ECO_LAYOUT_DIR)/reports/gds.rpt --output $@,$(eco_gds_inputs))
-
-# The STATUS checker in every run of the copy, and a copy that it must fail
-eco-status-check: $(ECO_DESIGN)
-	scripts/status_check.sh $(ECO_SRC) $(ECO_DIR)/status_check
 
 # Picture of the change for the documents: the rerouted nets and the spares
 # taken, over the placed cells

@@ -1,4 +1,6 @@
-# Routing of the base and ECO layouts compared layer by layer, included by the top Makefile
+# Routing of the base and ECO layouts of release 1.3 compared layer by layer.
+# The top Makefile does not include this file; it runs with the Makefile of
+# commit 48693ae (make layer-compare there).
 
 LAYER_COMPARE_DIR = $(BUILD)/layer_compare
 BASE_GDS = $(BUILD)/layout/6_final.gds

@@ -1,6 +1,6 @@
-# Base layout, with its spare cells
+# Base layout, with its spare cells, and the source copy under build/eco/src
 
-design = "design.json"
+design = "build/eco/design.json"
 
 [files]
 synth = "build/synth/utena_spm.v"

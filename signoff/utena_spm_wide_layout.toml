@@ -1,9 +1,10 @@
-# Derivative in a 2:1 outline, from the patched sources under build/eco/src
+# Derivative in a 2:1 outline, from the base's synthesis and the source copy
+# under build/eco/src
 
 design = "build/eco/design.json"
 
 [files]
-synth = "build/eco/synth/utena_spm.v"
+synth = "build/synth/utena_spm.v"
 def = "build/wide/layout/6_final.def"
 gds = "build/wide/layout/6_final.gds"
 
