@@ -249,9 +249,9 @@ Modes and scan
      - ``func``, normal operation
    * - 1
      - 0
-     - intakes and SRAMs held, the engine's clock gates open and the SRAM
-       clocks stopped, no chain shifts; the block goes on without a reset
-       once ``scan_en`` falls
+     - intakes and SRAMs held, the engine's clock gates following their
+       enables and the SRAM clocks stopped, no chain shifts; the block goes
+       on without a reset once ``scan_en`` falls
    * - 0
      - 1
      - capture: normal operation, each ``scan_out`` shows its chain's end

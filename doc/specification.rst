@@ -99,8 +99,8 @@ Modes
       * - 1
         - 0
         - intakes take no word, ``pop``, ``lane_ctrl`` and every SRAM chip
-          enable are inactive, the engine's clock gates are open and the SRAM
-          clocks are stopped. Every flop takes
+          enable are inactive, the engine's clock gates follow their enables
+          and the SRAM clocks are stopped. Every flop takes
           its D input, as in the RTL, so the block goes on from its state
           once ``scan_en`` falls, with no reset. ``scan_out`` is 0.
       * - 0
@@ -116,7 +116,9 @@ Modes
           of both domains that outlast it make the block usable again.
 
 Clock gates sit at each bank channel, at the cost array and at the intakes,
-behind the ``clock_gate`` wrapper, whose test enable is ``scan_en``. Each SRAM
+behind the ``clock_gate`` wrapper. Their test enable is ``scan_en & test_mode``,
+so they open for shift alone, and with ``test_mode`` low every gated register
+keeps its state while ``scan_en`` is high. Each SRAM
 has a gate of its own in its wrapper, whose test enable is tied low (see SRAM
 clocks).
 
@@ -228,15 +230,21 @@ Scrub passes and the time rules
    order, with tick count N, obeys two rules before it may start a slot or, for
    a time-high word, leave the queue:
 
-   1. If ``N - S`` is 112 or more (a single step of 112 ticks or more, after an
-      idle link, a link loss or lost words), the slots drain and both surfaces
-      are cleared to 0 as after a reset. S and P_done are then set to N.
-   2. Otherwise S moves to N, and if ``S - P_done`` is more than 128, the
-      slots wait while the scrubber runs alone until a pass that started after
-      the move has finished.
+   1. If ``N - S`` or ``S - N`` is 112 or more (a single step of 112 ticks or
+      more either way, after an idle link, a link loss or lost words), the
+      slots drain and both surfaces are cleared to 0 as after a reset. S and
+      P_done are then set to N. Allowed traffic is never more than F = 16
+      ticks behind S, and a head more than 2^31 us after S reads as behind
+      it in the signed difference, so a silence that long is a step too.
+   2. Otherwise, if ``N - P_done`` is more than 128, the head waits, and S
+      stays, while the scrubber runs alone until a pass that started at the
+      present S has finished. Then the head is judged again. Else S moves to
+      the larger of S and N.
 
-   Under both rules every entry is less than 128 + 112 = 240 ticks older than
-   S at any gather, so no entry wraps into the newer-than-now band. With
+   S is therefore never more than 128 ticks ahead of P_done, so every entry
+   is less than 128 + 112 = 240 ticks older than S at any gather and at any
+   scrub read, however S moves and however the words are spaced, and no
+   entry wraps into the newer-than-now band. With
    ``tick_shift`` 7 or more, one time-high period is at most 64 ticks, so rule 1
    fires only after lost words, link loss or more than 112 ticks of silence on
    both links, when every entry reads 0 anyway. A scrub pass takes about 1,200
@@ -582,9 +590,11 @@ Settings crossing
    domain and reach the core by a four-phase request and acknowledge: the ring
    side holds the 20 bits stable, raises a request, and the core loads them
    when its synchronized request is high and its acknowledge low. The ring side
-   copies again after every settings write and after either domain leaves
-   reset; it learns the core's reset through a synchronized ``core_active``
-   flag.
+   copies again after every settings write, after a ring reset, and whenever
+   it sees the core's ``copy_wanted`` flag high with no handshake running. The
+   core holds that flag high from its reset until it has taken a copy. It is
+   a level, so the ring side cannot miss a core reset shorter than a
+   ``ring_clk`` period.
 
 Counter snapshots
    The core's status and counters reach the ring the same way, as a snapshot
@@ -1056,7 +1066,7 @@ mends a fault seen on its layouts:
 Scan chains are ordered by the tree's leaves as in the base, and no chain of
 the derivative ends on an intake or packer FIFO entry. The entries are
 clocked through gates whose enable shift holds at 0 and whose test enable
-(``scan_en``) it holds at 1, so the clock passes in shift. Sign-off's timer
+(``scan_en & test_mode``) it holds at 1, so the clock passes in shift. Sign-off's timer
 leaves the test enable out and takes those gates' outputs as stopped, so it
 times no path launched from an intake entry, and a chain ending there left
 its ``scan_out`` unconstrained in shift. The hops into and out of the
