@@ -111,8 +111,10 @@ until the transfer. ``m_axis_tready`` may be low for any time; the engine then
 stops starting left slots once its eight-entry output FIFO would overflow, and
 its PHYs wait. Depth events leave in merged arrival order, and their content
 does not depend on ``m_axis_tready`` as long as the PHYs present each word
-within the cycle they would have without back-pressure. ``m_axis_tvalid`` is 0
-during a core reset and until the first result after it.
+within the cycle they would have without back-pressure. A core reset takes
+effect at the third ``clk`` edge after ``core_rst_n`` falls, which clears
+``m_axis_tvalid``, and ends at the third after it rises. ``m_axis_tvalid``
+then stays 0 until the first result.
 
 The depth event format is in the specification (Depth event).
 
@@ -245,8 +247,11 @@ Frames
 A write takes effect when byte 2 is taken; a read of the same register in the
 next frame returns the new value. A frame strobe on byte 1 or 2 abandons the
 frame in progress and starts a new one. Bytes after byte 2 pass unchanged.
-While ``ring_rst_n`` is low or its synchronized reset lasts,
-``ring_out_data`` and ``ring_out_frame`` are 0 and incoming bytes are ignored.
+A ring reset takes effect at the third ``ring_clk`` edge after ``ring_rst_n``
+falls and ends at the third after it rises, the first edge that passes a byte
+again. While it lasts, ``ring_out_data`` and ``ring_out_frame`` are 0 and
+incoming bytes are ignored. The two edges after the fall still pass bytes and
+act on them, writes included.
 
 Where requests meet
 -------------------

@@ -54,12 +54,15 @@ The two clocks are asynchronous. Each domain has its own active-low reset pin
 (``core_rst_n``, ``ring_rst_n``). The pin is asynchronous and passes a
 two-stage synchronizer (``sync_2ff``) in its own domain. Every flop of the
 domain then resets synchronously from the synchronizer's output, so a reset
-lasts at least two cycles of its clock after the pin rises.
+takes effect at the third edge of its clock after the pin falls and ends at
+the third after it rises, the first edge that works normally again. The two
+edges after the fall still work as before.
 
 Core reset alone
    The intakes, FIFOs, scheduler, store pipeline, cost array and output packer
-   return to their reset state. ``pop`` and ``m_axis_tvalid`` are low and
-   ``lane_ctrl`` of both PHYs is 0 while it lasts. The ring node keeps working,
+   return to their reset state. The third ``clk`` edge after ``core_rst_n``
+   falls sets ``pop`` and ``m_axis_tvalid`` low and ``lane_ctrl`` of both PHYs
+   to 0, and they stay so while the reset lasts. The ring node keeps working,
    and reads of core counters return the last snapshot taken before the reset.
    When the reset ends, the store writes 0 to addresses 0 to 239 of all 20
    macros, one address per cycle (240 cycles), and the core asks the ring node
