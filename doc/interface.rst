@@ -156,8 +156,8 @@ listed read 0 and ignore writes.
      - ``TICK_SHIFT``
      - read, write
      - 0x0A
-     - 3:0 ``tick_shift``; a value below 7 is stored as 7 and one above 12 as
-       12; bits 7:4 read 0
+     - 3:0 ``tick_shift``; a written byte below 7 is stored as 7 and one
+       above 12 as 12; bits 7:4 read 0
    * - 0x02
      - ``LANE_CTRL_LEFT``
      - read, write
@@ -212,10 +212,12 @@ snapshot as bits 1:0 and the counters.
 Release 1.2 and earlier have no bit 3, and their bit 2 reads 1 only when the
 block is ready and not holding, which is bit 2 and not bit 3 of release 1.3.
 
-Snapshots are refreshed continuously while both domains are out of reset; a
-read returns a snapshot at most about 1 us old. During and after a core reset
-alone the snapshot registers keep their last values until the core delivers a
-new snapshot, whose counters then start again from 0.
+Snapshots are refreshed continuously while both domains are out of reset,
+and a read then returns a snapshot at most 1 us old. During and after a core
+reset alone the snapshot registers keep their last values until the core
+delivers a new snapshot, whose counters then start again from 0. After a ring
+reset the snapshot registers read 0 until the core delivers a snapshot, also
+while the core is in reset.
 
 Frames
 ------
