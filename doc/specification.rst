@@ -394,13 +394,17 @@ V: for disparity z from 0 to 15,
 
 ``C(z) = sum over u, v from -2 to 2 of | VL(x+u, y+v) - VR(x+u+z, y+v) |``
 
+The sum runs over the whole 5x5 window, as the reference describes in section
+4.3.1 (The similarity parameter module). Its equation 1 prints ``y + u`` in both
+image terms, which is a misprint for ``y + v``.
+
 C fits in 13 bits (at most 25 x 255 = 6,375). The minimum cost wins, and equal
 costs go to the smaller disparity. Let d be the winner. For d from 1 to 14,
 with ``a = C(d-1) - C(d)`` (at least 1) and ``b = C(d+1) - C(d)`` (at least 0),
 the fraction is ``q = trunc(8 * (a - b) / (a + b))``, from -7 to 8, truncated
 toward zero. For d = 0 and d = 15 the fraction is 0. A flat cost gives d = 0
 and fraction 0. The disparity is reported in 4.4 format as ``16 * d + q``
-(0 to 232).
+(0 to 240).
 
 Depth event
 -----------
