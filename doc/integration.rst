@@ -363,7 +363,7 @@ The block is node 1 of the daisy-chained ring and delays every byte by one
 ``ring_clk`` cycle. A read returns its data in byte 2 of the same frame.
 ``tick_shift`` sets the coarse-stamp unit. Choosing it, the chip sets the
 longest age that a time surface remembers: 96 ticks of ``2^tick_shift`` us,
-from 86 ms at 7 to 2.9 s at 12. A change clears both surfaces.
+from 12.3 ms at 7 to 393 ms at 12. A change clears both surfaces.
 
 From release 1.3, ``STATUS`` bit 2 reads ``ready`` and bit 3 ``holding``
 (Utena-SPM interface, Registers). After a core reset, software waits for
