@@ -252,7 +252,9 @@ Modes and scan
      - 0
      - intakes and SRAMs held, the engine's clock gates following their
        enables and the SRAM clocks stopped, no chain shifts; the block goes
-       on without a reset once ``scan_en`` falls
+       on without a reset once ``scan_en`` falls. ``scan_en`` may rise only
+       while the engine is idle and ready, because SRAM accesses asked for
+       meanwhile are lost (see the specification's Clocks, resets and modes)
    * - 0
      - 1
      - capture: normal operation, each ``scan_out`` shows its chain's end

@@ -105,7 +105,13 @@ Modes
           enable are inactive, the engine's clock gates follow their enables
           and the SRAM clocks are stopped. Every flop takes
           its D input, as in the RTL, so the block goes on from its state
-          once ``scan_en`` falls, with no reset. ``scan_out`` is 0.
+          once ``scan_en`` falls, with no reset. ``scan_out`` is 0. An SRAM
+          access asked for while ``scan_en`` is high, a clear's included, is
+          lost, and a read returns the macro's previous output. ``scan_en``
+          must therefore rise only while the engine is idle and ready
+          (``STATUS`` bit 2 set, no word in the intakes and no slot, scrub
+          pass or clear running), and fall before a core reset ends or a
+          changed ``tick_shift`` reaches the core.
       * - 0
         - 1
         - normal operation, and each ``scan_out`` shows its chain's last
