@@ -234,7 +234,8 @@ the block. A pulse that no rising edge of its clock samples may be missed, and
 any other resets the whole domain. After ``core_rst_n`` rises the engine
 clears its SRAMs for 240 cycles and loads its settings from the ring before it
 takes the first word from the PHYs, so the links must tolerate about 0.3 us of
-back-pressure after every core reset. Settings written during a core reset are applied after it.
+back-pressure after every core reset. Settings written during a core reset
+are applied after it.
 
 Modes and scan
 --------------
