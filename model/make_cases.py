@@ -6,8 +6,9 @@ from collections import deque
 from pathlib import Path
 
 from utena_model import (
-    COMMAND, CORE_RESET, HEIGHT, HOLD_READY, LEFT, LEFT_LINK_DOWN, RIGHT, RIGHT_LINK_DOWN,
-    RING_RESET, SEGMENT, SEGMENT_MARK, SET_TICK_SHIFT, STALE_AGE, TICK_SHIFT_RESET, WIDTH,
+    COMMAND, CORE_RESET, CORE_RESET_ALONE, HEIGHT, HOLD_READY, LEFT, LEFT_LINK_DOWN, RIGHT,
+    RIGHT_LINK_DOWN, RING_RESET, SEGMENT, SEGMENT_MARK, SET_TICK_SHIFT, STALE_AGE,
+    TICK_SHIFT_RESET, WIDTH,
     UtenaModel, command_word, event_word, expected_lines, format_expect, format_stim,
     is_time_high, parse_expect, parse_stim, tick_difference, time_high_word,
 )
@@ -51,7 +52,7 @@ class PlanError(Exception):
 
 # Timing rules of a case
 
-def check_plan(items, skew_exempt=(), lag_exempt=()):
+def check_plan(items, skew_exempt=(), lag_exempt=(), wait_exempt=(), hold_exempt=()):
     """Return every way in which a case breaks the planning rules (empty when it keeps them).
 
     skew_exempt holds the (cycle, side) of events planned beyond the skew bound
@@ -59,6 +60,12 @@ def check_plan(items, skew_exempt=(), lag_exempt=()):
     lag_exempt holds the (cycle, side) of events planned more than
     PASS_LAG_LIMIT ticks past the last pass on purpose; both sides then stay
     quiet while the slots wait for a scrub pass.
+    wait_exempt holds the (cycle, side) of time-high words planned on purpose
+    in the quiet time after a step of LARGE_STEP ticks or more, whose rule 2
+    waits the case plans; such a word waits in its intake and nothing else of
+    its side comes until every wait has ended.
+    hold_exempt holds the (cycle, side) of words planned on purpose late in an
+    output stall, at most one a side, each shown on time and taken after it.
     """
     problems = []
 
@@ -97,7 +104,8 @@ def check_plan(items, skew_exempt=(), lag_exempt=()):
 
     # The first time-high word of a side after a core reset may be taken late.
     exempt = set()
-    core_resets = [(cycle, argument) for cycle, code, argument in commands if code == CORE_RESET]
+    core_resets = [(cycle, argument) for cycle, code, argument in commands
+                   if code in (CORE_RESET, CORE_RESET_ALONE)]
     for reset_cycle, _ in core_resets:
         for side in (LEFT, RIGHT):
             following = [(index, value) for index, cycle, word_side, value in words
@@ -107,6 +115,7 @@ def check_plan(items, skew_exempt=(), lag_exempt=()):
 
     # Quiet windows: (first cycle, end cycle, sides, reason)
     quiet = []
+    step_quiet = []
     both = (LEFT, RIGHT)
     for cycle, code, argument in commands:
         settle = cycle - COMMAND_SETTLE
@@ -117,7 +126,7 @@ def check_plan(items, skew_exempt=(), lag_exempt=()):
             quiet.append((settle, cycle + CLEAR_QUIET, both, "tick_shift write"))
         elif code == RING_RESET:
             quiet.append((settle, cycle + argument + CLEAR_QUIET, both, "ring reset"))
-        elif code == CORE_RESET:
+        elif code in (CORE_RESET, CORE_RESET_ALONE):
             quiet.append((cycle - WORD_SPACING, cycle + argument + CLEAR_QUIET, both, "core reset"))
         elif code in (LEFT_LINK_DOWN, RIGHT_LINK_DOWN):
             side = LEFT if code == LEFT_LINK_DOWN else RIGHT
@@ -131,8 +140,12 @@ def check_plan(items, skew_exempt=(), lag_exempt=()):
             # Words planned in the first STALL_TAKEN cycles of a stall are still
             # taken on time, because the intakes hold their pops only once the
             # oldest waiting word is 126 cycles old and each FIFO has 16 places.
-            late = [word_cycle for _, word_cycle, _, _ in words
+            late = [(word_cycle, side) for _, word_cycle, side, _ in words
                     if cycle + STALL_TAKEN <= word_cycle < cycle + argument + STALL_QUIET]
+            excused = [side for word_cycle, side in late if (word_cycle, side) in hold_exempt]
+            if len(excused) != len(set(excused)):
+                problem(cycle, "more than one excused word of a side late in an output stall")
+            late = [word for word in late if word not in hold_exempt]
             if len(sides) > 1 and left_events and (late or len(left_events) > 16):
                 problem(cycle, "both sides and left events during or after an output stall")
 
@@ -147,7 +160,7 @@ def check_plan(items, skew_exempt=(), lag_exempt=()):
         if side == COMMAND:
             code = value >> 24
             model.item(side, value)
-            if code == CORE_RESET or model.clear_count != clears:
+            if code in (CORE_RESET, CORE_RESET_ALONE) or model.clear_count != clears:
                 last_tick = [None, None]
             elif code in (LEFT_LINK_DOWN, RIGHT_LINK_DOWN):
                 last_tick[LEFT if code == LEFT_LINK_DOWN else RIGHT] = None
@@ -169,12 +182,13 @@ def check_plan(items, skew_exempt=(), lag_exempt=()):
             previous = None
             last_tick = [None, None]
 
+        tick_shift = model.tick_shift
         if before is not None:
-            step = tick_difference(tick, before)
-            if step >= STALE_AGE:
+            step = tick_difference(tick, before, tick_shift)
+            if abs(step) >= STALE_AGE:
                 quiet.append((cycle + 1, cycle + CLEAR_QUIET, both, f"step of {step} ticks"))
             elif step >= LARGE_STEP:
-                quiet.append((cycle + 1, cycle + LARGE_STEP_QUIET, both, f"step of {step} ticks"))
+                step_quiet.append((cycle + 1, cycle + LARGE_STEP_QUIET, both, f"step of {step} ticks"))
             if not is_time_high(value) and step < -SKEW_LIMIT:
                 problem(cycle, f"event {-step} ticks behind the scrubber time")
 
@@ -182,11 +196,12 @@ def check_plan(items, skew_exempt=(), lag_exempt=()):
         # period that the word starts.
         other = last_tick[1 - side]
         if not is_time_high(value) and other is not None:
-            apart = max(tick_difference(other[0], tick), tick_difference(tick, other[1]), 0)
+            apart = max(tick_difference(other[0], tick, tick_shift),
+                        tick_difference(tick, other[1], tick_shift), 0)
             if apart > SKEW_LIMIT and (cycle, side) not in skew_exempt:
                 problem(cycle, f"side {side} event at tick {tick} is {apart} ticks "
                                "from the other stream")
-        latest = tick if last_tick[side] is None else max_tick(last_tick[side][0], tick)
+        latest = tick if last_tick[side] is None else max_tick(last_tick[side][0], tick, tick_shift)
         if is_time_high(value) and latest == tick:
             last_tick[side] = (tick, tick + (1 << (13 - model.tick_shift)) - 1)
         else:
@@ -197,28 +212,30 @@ def check_plan(items, skew_exempt=(), lag_exempt=()):
         if anchor is None:
             anchor = now
         if previous is not None and cycle - previous[0] >= LARGE_STEP_QUIET:
-            anchor = max_tick(anchor, previous[1])
+            anchor = max_tick(anchor, previous[1], tick_shift)
         while history and history[0][0] <= cycle - TWO_PASS_CYCLES:
-            anchor = max_tick(anchor, history.popleft()[1])
+            anchor = max_tick(anchor, history.popleft()[1], tick_shift)
         history.append((cycle, now))
         previous = (cycle, now)
-        if not is_time_high(value) and tick_difference(now, anchor) > PASS_LAG_LIMIT:
+        lag = tick_difference(now, anchor, tick_shift)
+        if not is_time_high(value) and lag > PASS_LAG_LIMIT:
             if (cycle, side) in lag_exempt:
                 quiet.append((cycle + 1, cycle + CLEAR_QUIET, both, "wait for a scrub pass"))
             else:
-                problem(cycle, f"scrubber time {tick_difference(now, anchor)} ticks past the last pass")
+                problem(cycle, f"scrubber time {lag} ticks past the last pass")
 
     for index, cycle, side, value in words:
         if index in exempt:
             continue
-        for first, end, sides, reason in quiet:
+        waits = (cycle, side) in wait_exempt and is_time_high(value)
+        for first, end, sides, reason in quiet + ([] if waits else step_quiet):
             if first <= cycle < end and side in sides:
                 problem(cycle, f"side {side} word inside the quiet time after a {reason}")
     return problems
 
 
-def max_tick(a, b):
-    return a if tick_difference(a, b) >= 0 else b
+def max_tick(a, b, tick_shift):
+    return a if tick_difference(a, b, tick_shift) >= 0 else b
 
 
 # Case building
@@ -254,6 +271,8 @@ class Case:
         self.recent = (deque(maxlen=RATE_WORDS), deque(maxlen=RATE_WORDS))
         self.skew_exempt = set()
         self.lag_exempt = set()
+        self.wait_exempt = set()
+        self.hold_exempt = set()
 
     # Placement
 
@@ -324,6 +343,10 @@ class Case:
 
     def sorted_items(self):
         return sorted(self.items, key=lambda item: (item[0], RANK[item[1]]))
+
+    def exemptions(self):
+        return {"skew_exempt": self.skew_exempt, "lag_exempt": self.lag_exempt,
+                "wait_exempt": self.wait_exempt, "hold_exempt": self.hold_exempt}
 
 
 def at_tick(tick, tick_shift, offset=0):
@@ -1128,7 +1151,7 @@ CASES = [workload, latency, stalls, core_reset, ring_reset, ring, borders, time_
 
 def build(case):
     items = case.sorted_items()
-    problems = check_plan(items, case.skew_exempt, case.lag_exempt)
+    problems = check_plan(items, **case.exemptions())
     if problems:
         shown = "\n  ".join(problems[:20])
         raise PlanError(f"{case.name}: {len(problems)} planning problems\n  {shown}")

@@ -9,8 +9,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from make_cases import CASE_DIR, CASES, check_plan  # noqa: E402
 from utena_model import (  # noqa: E402
-    CORE_RESET, HOLD_READY, LEFT, LEFT_LINK_DOWN, RIGHT, RING_RESET, SEGMENT, SEGMENT_MARK,
-    SET_TICK_SHIFT, UtenaModel, command_word, decay, event_word, expected_lines, fit_disparity,
+    CORE_RESET, CORE_RESET_ALONE, HOLD_READY, LEFT, LEFT_LINK_DOWN, RIGHT, RING_RESET, SEGMENT, SEGMENT_MARK,
+    SET_TICK_SHIFT, STALE_AGE, UtenaModel, command_word, decay, event_word, expected_lines, fit_disparity,
     format_expect, format_stim, pack_depth_event, parse_expect, parse_stim, surface_value,
     time_high_word, unpack_depth_event,
 )
@@ -174,6 +174,28 @@ class TimeRuleTest(unittest.TestCase):
         event = unpack_depth_event(model.word(LEFT, event_word(100, 50, zero + (96 << 9))))
         self.assertEqual(event["cost"], 255)
 
+    def test_step_back_clears(self):
+        model, time = started(0x1000 << 10)
+        model.set_tick_shift(7)
+        for side in (RIGHT, LEFT):
+            model.word(side, time_high_word(time))
+        model.word(RIGHT, event_word(103, 50, time))
+        later = (time + 2_159_251_298) & ~0x1FFF
+        model.word(RIGHT, time_high_word(later))
+        self.assertLess(model.tick_difference(model.tick(later), model.tick(time)), -STALE_AGE)
+        self.assertEqual((model.surfaces[RIGHT], model.scrubber_time), ({}, model.tick(later)))
+
+    def test_time_wrap_is_a_small_step(self):
+        time = (1 << 32) - (2 << 10)
+        model, _ = started(time)
+        model.word(RIGHT, event_word(103, 50, time))
+        after = (time + (8 << 10)) % (1 << 32)
+        model.word(RIGHT, time_high_word(after))
+        model.word(LEFT, time_high_word(after))
+        self.assertIn((103, 50), model.surfaces[RIGHT])
+        event = unpack_depth_event(model.word(LEFT, event_word(100, 50, after)))
+        self.assertEqual(event["disparity"], 48)
+
     def test_smaller_step_keeps(self):
         model, time = started()
         model.word(RIGHT, event_word(103, 50, time))
@@ -239,7 +261,13 @@ class CommandTest(unittest.TestCase):
         self.assertEqual(model.command(SEGMENT_MARK, 0), SEGMENT)
         self.assertIsNone(model.command(HOLD_READY, 400))
         with self.assertRaises(ValueError):
-            model.command(0x08, 0)
+            model.command(0x09, 0)
+
+    def test_core_reset_alone(self):
+        model, time = started()
+        model.word(RIGHT, event_word(10, 10, time))
+        self.assertIsNone(model.command(CORE_RESET_ALONE, 1))
+        self.assertEqual((model.surfaces[RIGHT], model.time_high), ({}, [None, None]))
 
 
 def small_case():
@@ -335,7 +363,7 @@ class CommittedCaseTest(unittest.TestCase):
                 expect = Path(CASE_DIR, f"{name}.expect").read_text()
                 items = parse_stim(stim)
                 case = cases[name]
-                self.assertEqual(check_plan(items, case.skew_exempt, case.lag_exempt), [])
+                self.assertEqual(check_plan(items, **case.exemptions()), [])
                 model_lines = format_expect(expected_lines(items)).splitlines()
                 case_lines = expect.splitlines()
                 self.assertEqual(len(model_lines), len(case_lines), f"{name}.expect length")

@@ -15,7 +15,7 @@ TICK_SHIFT_MAX = 12
 NEWER_BAND = 16
 DECAY_ZERO_AGE = 96
 STALE_AGE = 112
-TICK_BITS = 24
+TIME_BITS = 32
 TIME_HIGH_SHIFT = 13
 
 # Stimulus sides and command codes
@@ -30,6 +30,7 @@ CORE_RESET = 0x04
 RING_RESET = 0x05
 HOLD_READY = 0x06
 SEGMENT_MARK = 0x07
+CORE_RESET_ALONE = 0x08
 
 SEGMENT = "SEGMENT"
 
@@ -75,10 +76,14 @@ def unpack_depth_event(event):
 
 
 # Time arithmetic
+# The design compares tick-aligned timestamps as signed 32-bit differences, so
+# tick counts wrap at 2^(32 - tick_shift) and a step of more than 2^31 us reads
+# as a step back.
 
-def tick_difference(a, b):
-    half = 1 << (TICK_BITS - 1)
-    return ((a - b + half) % (1 << TICK_BITS)) - half
+def tick_difference(a, b, tick_shift):
+    bits = TIME_BITS - tick_shift
+    half = 1 << (bits - 1)
+    return ((a - b + half) % (1 << bits)) - half
 
 
 def decay(age):
@@ -141,20 +146,26 @@ class UtenaModel:
         self.clear_count += 1
 
     def tick(self, time):
-        return (time >> self.tick_shift) % (1 << TICK_BITS)
+        return (time % (1 << TIME_BITS)) >> self.tick_shift
+
+    def tick_difference(self, a, b):
+        return tick_difference(a, b, self.tick_shift)
 
     def coarse(self, time):
         return (time >> self.tick_shift) & 0xFF
 
     # Head of the merged order
+    # A head 112 ticks or more behind S clears like one 112 ticks ahead. Traffic
+    # within the skew bound is never that far behind, so only a step of more
+    # than 2^31 us, which reads as a step back, gets there.
 
     def reach_head(self, tick):
         self.head_tick = tick
         if self.scrubber_time is None:
             self.scrubber_time = tick
             return
-        step = tick_difference(tick, self.scrubber_time)
-        if step >= STALE_AGE:
+        step = self.tick_difference(tick, self.scrubber_time)
+        if abs(step) >= STALE_AGE:
             self.clear_surfaces()
             self.scrubber_time = tick
         elif step > 0:
@@ -171,7 +182,7 @@ class UtenaModel:
         if entry is None:
             return 0
         stored, tick = entry
-        if tick_difference(now_tick, tick) >= STALE_AGE:
+        if self.tick_difference(now_tick, tick) >= STALE_AGE:
             return 0
         return surface_value(stored, now)
 
@@ -230,7 +241,7 @@ class UtenaModel:
             self.time_high[LEFT] = None
         elif code == RIGHT_LINK_DOWN:
             self.time_high[RIGHT] = None
-        elif code == CORE_RESET:
+        elif code in (CORE_RESET, CORE_RESET_ALONE):
             self.clear_surfaces()
             self.time_high = [None, None]
             self.drop_count = 0
