@@ -13,9 +13,11 @@ module slink_phy (
 );
 
   int side = -1;
+  logic [31:0] idle_word = 32'h0;
 
   initial begin
     side = slink_phy_feed_pkg::attach($sformatf("%m"));
+    idle_word = side == slink_phy_feed_pkg::RIGHT ? 32'hC2B2_AE35 : 32'h2545_F491;
     rx_word = 32'h0;
     rx_valid = 1'b0;
     link_up = 1'b0;
@@ -23,12 +25,18 @@ module slink_phy (
 
   // Outputs change at the falling edge, which lies inside the PHY's output
   // window after the rising edge and keeps them clear of the intake's sampling.
+  // With rx_valid low the port promises nothing about rx_word, so the model
+  // shows a new pseudo-random word in every such cycle, with bit 31 set about
+  // half the time, instead of holding the last word shown.
   always @(negedge clk) begin
     slink_phy_feed_pkg::phy_outputs_t outputs;
 
     if (side >= 0) begin
       outputs = slink_phy_feed_pkg::step(side, pop, lane_ctrl, {lane_p, lane_n, lclk_p, lclk_n});
-      rx_word <= outputs.word;
+      idle_word ^= idle_word << 13;
+      idle_word ^= idle_word >> 17;
+      idle_word ^= idle_word << 5;
+      rx_word <= outputs.valid ? outputs.word : idle_word;
       rx_valid <= outputs.valid;
       link_up <= outputs.up;
     end
