@@ -42,6 +42,19 @@ SCAN_RING_RESET = 600
 SCRUB_GAP = 2600
 PACE_STEPS = 150
 PACE_CYCLES = 41
+# Short core resets: RESET_BLOCK is 339.4 ring_clk periods
+SHORT_RESETS = 18
+RESET_BLOCK = 3607
+# Quiet gaps for 500 and 3,500 cycles of scan_en
+SCAN_GAP_SHORT = 1500
+SCAN_GAP_LONG = 4000
+# Link outage longer than 2^31 us
+OUTAGE = 2_159_251_298
+LINK_OUTAGE = 300
+# Time-high steps of 64 ticks closer than a scrub pass, and room for the two
+# passes that the last waits take
+RULE_WAIT_STEP = 400
+RULE_WAIT_QUIET = 5000
 
 RANK = {RIGHT: 0, LEFT: 1, COMMAND: 2}
 
@@ -1143,10 +1156,171 @@ def scan_reset():
     return case
 
 
+def core_reset_short():
+    """Core resets alone of 1 to 6 cycles, with no ring frame during them.
+
+    The resets lie RESET_BLOCK cycles apart, 339.4 ring_clk periods, so each
+    one falls at another point of the ring_clk period, and a pulse this short
+    can fall between two ring_clk samples of the core's state. Each is
+    followed by traffic whose depth events must come out.
+    """
+    case = Case("core_reset_short", 37)
+    clock = Clock(0, at_tick(0x5A3, TICK_SHIFT_RESET), 3.0)
+    open_case(case, clock)
+    region = Region(100, 120, 40, 30)
+    x, y = region.centre()
+    traffic(case, FIRST_EVENT_CYCLE, 600, clock, region)
+
+    cycle = 800
+    for index in range(SHORT_RESETS):
+        length = 1 + index % 6
+        case.command(cycle, CORE_RESET_ALONE, length)
+        for side in (RIGHT, LEFT):
+            case.time_high(cycle + length, side, case.next_time(side, clock(cycle + length)))
+        restart = cycle + length + CLEAR_QUIET
+        restart = case.lead_event(restart, LEFT, x, y, case.next_time(LEFT, clock(restart)))
+        traffic(case, restart + 4, restart + 400, clock, region)
+        cycle += RESET_BLOCK
+    return case
+
+
+def scan_gap():
+    """scan_en with test_mode low in one of two quiet gaps.
+
+    The bench raises scan_en in the first gap long enough for its
+    +shift_cycles, so a run with 500 takes the first gap and one with 3,500
+    the second. In the first the engine is idle, and the words behind the gap
+    are events of the same time-high period, shown while scan_en is still
+    high. In the second an output stall holds depth events in the output FIFO
+    and words in both intake FIFOs across the gap, and ends after it. The
+    whole case lies in one tick, so S never moves after the first word and no
+    scrub pass runs into a gap, where scan_en would cut its SRAM accesses.
+    """
+    case = Case("scan_gap", 41)
+    clock = Clock(0, at_tick(0x7E4, TICK_SHIFT_RESET, 16), 0.05)
+    open_case(case, clock)
+    region = Region(200, 60, 30, 20)
+    traffic(case, FIRST_EVENT_CYCLE, 800, clock, region, jitter=20)
+
+    # Idle gap, then one event a side while scan_en is still high. The right
+    # one lies outside the left one's window, so their order is free.
+    cycle = 800 + SCAN_GAP_SHORT
+    x, y = region.centre()
+    case.event(cycle, RIGHT, x + 4, y + 6, case.next_time(RIGHT, clock(cycle), 20))
+    case.event(cycle, LEFT, x, y, case.next_time(LEFT, clock(cycle), 20))
+    cycle += SHIFT_HOLD
+    traffic(case, cycle, cycle + 600, clock, region, jitter=20)
+    cycle += 800
+
+    # Output stall over the second gap
+    stall = cycle
+    case.command(stall, HOLD_READY, SCAN_GAP_LONG + SHIFT_HOLD + 300)
+    traffic(case, stall + 4, stall + 52, clock, region, jitter=20)
+    cycle = stall + 48 + SCAN_GAP_LONG
+    for side, u, v in ((RIGHT, 4, 6), (LEFT, 0, 0)):
+        case.event(cycle, side, x + u, y + v, case.next_time(side, clock(cycle), 20))
+        case.hold_exempt.add((cycle, side))
+    cycle = stall + SCAN_GAP_LONG + SHIFT_HOLD + 300 + STALL_QUIET
+    traffic(case, cycle, cycle + 600, clock, region, jitter=20)
+    return case
+
+
+def time_gap():
+    """Both links silent for more than 2^31 us, at tick_shift 7 and 12.
+
+    Each sensor's first time-high word after the outage lies OUTAGE us after
+    its last one, which a signed 32-bit difference reads as about 2^31 us
+    back. At these two tick_shift values the outage is 30 and 56 ticks past a
+    whole number of 256 ticks, so the old entries' coarse stamps would read
+    young. The second outage wraps the timestamp. Last, an outage of 2^30 us
+    at tick_shift 9, a plain rule 1 step.
+    """
+    case = Case("time_gap", 43)
+    clock = Clock(0, at_tick(0x3C1, TICK_SHIFT_RESET), 3.0)
+    open_case(case, clock)
+    region = Region(150, 110, 12, 6)
+    cycle = 120
+    for tick_shift, outage in ((7, OUTAGE), (12, OUTAGE), (9, 1 << 30)):
+        case.command(cycle, SET_TICK_SHIFT, tick_shift)
+        cycle += CLEAR_QUIET
+        clock.jump(cycle, max(case.latest))
+        cycle = case.sync(cycle, clock(cycle)) + 8
+        traffic(case, cycle, cycle + 400, clock, region, jitter=20)
+        cycle += 400 + COMMAND_SETTLE
+
+        case.command(cycle, RIGHT_LINK_DOWN, LINK_OUTAGE)
+        case.command(cycle + 1, LEFT_LINK_DOWN, LINK_OUTAGE)
+        cycle += 1 + LINK_OUTAGE + LINK_QUIET
+
+        # A time that passes 2^32 starts the sides' planning time afresh
+        for side in (RIGHT, LEFT):
+            time = (case.high[side] << 13) + outage
+            if time >= 1 << 32:
+                time -= 1 << 32
+                case.latest[side] = 0
+            case.time_high(cycle, side, time)
+            cycle += CLEAR_QUIET
+        clock = Clock(cycle, max(case.latest), 3.0)
+        cycle = case.sync(cycle, clock(cycle)) + 8
+        traffic(case, cycle, cycle + 400, clock, region, jitter=20)
+        cycle += 400 + COMMAND_SETTLE
+    return case
+
+
+def rule_wait():
+    """A rule 2 wait must last until a pass started at the present S has ended.
+
+    Entries at tick T0 in every row group, then time-high words 64 ticks
+    apart up to T0 + 256, RULE_WAIT_STEP cycles apart, which is less than a
+    pass. The words at T0 + 192 and T0 + 256 wait at the head. Then events at
+    T0 + 313 beside the old entries, which are 313 ticks old and read 0.
+    """
+    case = Case("rule_wait", 47)
+    clock = Clock(0, at_tick(0x2B7, TICK_SHIFT_RESET), 3.0)
+    open_case(case, clock)
+    tick_shift = 7
+    case.command(120, SET_TICK_SHIFT, tick_shift)
+    cycle = 120 + CLEAR_QUIET
+    base = ((max(case.latest) >> tick_shift >> 6) + 1) << 6
+
+    def both_time_high(cycle, tick):
+        for side in (RIGHT, LEFT):
+            case.time_high(cycle, side, at_tick(tick, tick_shift))
+
+    # One left and one right entry in each of the 48 row groups, in every bank
+    # and word column
+    both_time_high(cycle, base)
+    cycle += 40
+    positions = []
+    for group in range(HEIGHT // 5):
+        x, y = 32 * (3 * group % 10) + 12, 5 * group + group % 5
+        positions.append((x, y))
+        case.event(cycle, RIGHT, x + 3, y, at_tick(base, tick_shift, group))
+        case.event(cycle, LEFT, x, y, at_tick(base, tick_shift, group))
+        cycle += 4
+
+    cycle += 40
+    for step in range(1, 5):
+        both_time_high(cycle, base + 64 * step)
+        if step > 1:
+            case.wait_exempt.update({(cycle, RIGHT), (cycle, LEFT)})
+        cycle += RULE_WAIT_STEP
+
+    # A right event on each probe's own pixel first, so a correct window costs 0
+    cycle += RULE_WAIT_QUIET
+    for index, (x, y) in enumerate(positions):
+        time = at_tick(base + 313, tick_shift, index)
+        case.event(cycle, RIGHT, x + 1, y, time)
+        case.event(cycle, LEFT, x + 1, y, time)
+        cycle += 4
+    return case
+
+
 # latency_slow has its warm-up traffic at one event per 8 cycles, which a build
 # at DISP_PER_CYCLE 2 sustains.
 CASES = [workload, latency, stalls, core_reset, ring_reset, ring, borders, time_rules, links,
-         lambda: random_traffic(1), lambda: latency("latency_slow", 8), scrub, scan_reset]
+         lambda: random_traffic(1), lambda: latency("latency_slow", 8), scrub, scan_reset,
+         core_reset_short, scan_gap, time_gap, rule_wait]
 
 
 def build(case):
@@ -1172,7 +1346,7 @@ def summary(name, items, lines):
     commands = len(items) - words
     events = sum(line != SEGMENT for line in lines)
     segments = lines.count(SEGMENT) + 1
-    return (f"{name:<11} {items[-1][0] + 1:6d} cycles {words:6d} words {commands:2d} commands "
+    return (f"{name:<16} {items[-1][0] + 1:6d} cycles {words:6d} words {commands:2d} commands "
             f"{events:5d} depth events {segments} segment{'s' if segments > 1 else ''}")
 
 

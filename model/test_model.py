@@ -16,7 +16,8 @@ from utena_model import (  # noqa: E402
 )
 
 CASE_NAMES = ["workload", "latency", "stalls", "core_reset", "ring_reset", "ring", "borders",
-              "time", "links", "random_1", "latency_slow", "scrub", "scan_reset"]
+              "time", "links", "random_1", "latency_slow", "scrub", "scan_reset",
+              "core_reset_short", "scan_gap", "time_gap", "rule_wait"]
 
 
 def started(time=0x1000 << 10):
@@ -330,6 +331,33 @@ class PlanTest(unittest.TestCase):
         items.append((probe[0] + 100, RIGHT, event_word(5, 5, (0x900 + 136) << 10)))
         problems = check_plan(items, lag_exempt={probe})
         self.assertTrue(any("wait for a scrub pass" in problem for problem in problems))
+
+    def test_planned_wait_needs_time_high_words(self):
+        items = small_case()
+        time = 0x900 << 10
+        for cycle, ticks in ((400, 64), (800, 128)):
+            for side in (RIGHT, LEFT):
+                items.append((cycle, side, time_high_word(time + (ticks << 10))))
+        waiting = {(800, RIGHT), (800, LEFT)}
+        self.assertTrue(any("step of 64" in problem for problem in check_plan(items)))
+        self.assertEqual(check_plan(items, wait_exempt=waiting), [])
+        items.append((804, LEFT, event_word(5, 5, time + (128 << 10))))
+        self.assertTrue(check_plan(items, wait_exempt=waiting | {(804, LEFT)}))
+
+    def test_stall_excuses_one_word_a_side(self):
+        items = small_case()
+        time = 0x900 << 10
+        items.append((300, 2, command_word(HOLD_READY, 1000)))
+        for cycle in range(304, 352, 4):
+            items.append((cycle, RIGHT, event_word(150, 20, time)))
+            items.append((cycle, LEFT, event_word(140, 20, time)))
+        late = [(1200, RIGHT, event_word(150, 30, time)), (1200, LEFT, event_word(140, 30, time))]
+        excused = {(1200, RIGHT), (1200, LEFT)}
+        self.assertTrue(any("stall" in problem for problem in check_plan(items + late)))
+        self.assertEqual(check_plan(items + late, hold_exempt=excused), [])
+        late.append((1210, LEFT, event_word(141, 30, time)))
+        problems = check_plan(items + late, hold_exempt=excused | {(1210, LEFT)})
+        self.assertTrue(any("more than one excused word" in problem for problem in problems))
 
     def test_both_sides_during_stall_fails(self):
         items = small_case()
