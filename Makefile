@@ -52,6 +52,7 @@ include scripts/layer_compare.mk
 include flow/floorplan_drop.mk
 include flow/wide.mk
 include flow/fast.mk
+include scripts/fault_runs.mk
 
 .PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth \
   bench eco-signoff-bench phy-views phy-ports layout-checks eco-layout-checks handoff signoff release FORCE
@@ -388,6 +389,7 @@ ci:
 	$(MAKE) bench
 	$(MAKE) eco-source eco-synth
 	$(MAKE) eco-signoff-bench
+	$(MAKE) fault-runs
 	$(MAKE) dpc-builds
 	$(MAKE) four-state
 	$(MAKE) four-state $(eco_checks)
