@@ -23,9 +23,13 @@ its full tick count, and an entry 112 or more ticks older than the event that
 gathers it reads as empty, which is what the scrubber guarantees. For an
 event that moves S more than 128 ticks past the last finished pass, rule 2
 keeps this true by holding the event until a pass has cleared such entries,
-and the ``time`` run checks that case. Time rule 1 is modelled, because an
-entry written at coarse stamp 0 is stored as 1, and after a step of 112 ticks
-it could otherwise still read a small value.
+and the ``time`` and ``rule_wait`` runs check that case. Time rule 1 is
+modelled, because an entry written at coarse stamp 0 is stored as 1, and after
+a step of 112 ticks it could otherwise still read a small value. Ticks are
+compared as the design compares them, by the signed 32-bit difference of their
+timestamps, so a step of more than 2^31 us reads as a step back. A head 112
+ticks or more behind S is a rule 1 step as well, which only such a step can
+give within the skew bound.
 
 The model also follows ``tick_shift`` commands (which clear both surfaces),
 core resets (which clear everything, including the time-high state of both
@@ -74,6 +78,9 @@ files, committed with their generator). A case ``NAME`` has two files.
       * - 0x07
         - segment mark: outputs up to here are checked as a prefix only
         - 0
+      * - 0x08
+        - core reset with no ring frame during it
+        - cycles
 
 ``NAME.expect``
    One line per depth event, 16 hexadecimal digits, in output order. A line
@@ -85,9 +92,10 @@ files, committed with their generator). A case ``NAME`` has two files.
 A word is on time when the PHY model presents it in its planned cycle. Each
 side's words are planned at least three cycles apart, and the cases keep the
 average rate within one word per four cycles per side and leave gaps after
-resets, clears, ``tick_shift`` changes and the one planned rule 2 wait, so
+resets, clears, ``tick_shift`` changes and the planned rule 2 waits, so
 that in a correct design every word is on time and the merged order is the
-planned order. The testbench
+planned order. A case may also plan one word a side late in an output stall,
+which the PHY shows on time and the intake takes after the stall. The testbench
 fails a run in which a word that the model's order depends on is presented
 late.
 
@@ -155,6 +163,62 @@ Runs
 
 Every run fails when a word is presented later than planned, except the first
 time-high word of each side after a core reset.
+
+While ``rx_valid`` is low, the PHY model shows a new pseudo-random word on
+``rx_word`` in every cycle, with bit 31 set about half the time, as the PHY
+port allows. A register that takes ``rx_word`` without a pop then loads junk
+instead of the last word shown.
+
+Fault runs
+----------
+
+Four faults of the release 1.5 RTL are mended in ``rtl/``, each with a case
+of its own. Sign-off's twelve runs are all in use, so ``make fault-runs``
+(also in ``make ci``) makes these runs on the source copy of ``make
+eco-source``. Each new run must first fail on a copy of the sources with its
+fault put back by ``tests/cases/unmended_NAME.patch``, applied exactly. The
+release 1.5 RTL itself fails the same five runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it shows
+     - with the fault put back
+   * - ``test=core_reset +case=core_reset_short``
+     - 18 core resets alone (command 0x08) of 1 to 6 cycles, 3,607 cycles
+       (339.4 ``ring_clk`` periods) apart, so that they fall at spread
+       ``ring_clk`` phases, each followed by traffic
+     - the first reset, of one cycle, falls between two ``ring_clk``
+       samples, so no settings copy is asked for and the engine stays not
+       ready until the next reset; its words are taken late and depth
+       event 145 differs
+   * - ``test=scrub +case=scan_gap +shift_cycles=500``
+     - ``scan_en`` with ``test_mode`` low for 500 cycles over an idle gap,
+       with one event a side of the same time-high period shown in its last
+       100 cycles
+     - the intakes take junk under ``scan_en``; depth event 190 carries
+       time ``2d89091`` instead of ``01f9091`` and reads an empty window
+   * - ``test=scrub +case=scan_gap +shift_cycles=3500``
+     - 3,500 cycles over an output stall, with depth events in the output
+       FIFO and words in both intake FIFOs
+     - ``m_axis_tdata`` changes while ``m_axis_tready`` is low
+   * - ``test=time +case=time_gap``
+     - both links down for 300 cycles, then each side's time-high word
+       2,159,251,298 us after its last one, at ``tick_shift`` 7 and 12, and
+       2^30 us after it at 9; every old entry reads 0 after the outage
+     - old entries read young after the first outage, and depth event 100
+       costs 1,127 instead of 2
+   * - ``test=time +case=rule_wait``
+     - entries at tick T0 in all 48 row groups, time-high words for T0 + 64
+       to T0 + 256 400 cycles apart, so that the last two wait under rule 2,
+       then events at T0 + 313 beside the old entries, which read 0
+     - depth event 49 costs 208 instead of 0, from entries 313 ticks old
+   * - ``test=scrub +shift_cycles=3000``
+     - the ``scrub`` run with the PHY model's changing word
+     - none; the run passes with the ``scan_gap`` fault put back, because
+       its gap ends with time-high words shown on ``rx_word``, which leave
+       the intakes' time-high registers right
 
 The bench cannot see the SRAM clock gates, because the macro model ignores an
 edge with ``ce_in`` low. ``make sram-gates`` therefore runs all 12 runs again
