@@ -53,6 +53,7 @@ include flow/sources.mk
 include flow/floorplan_drop.mk
 include flow/wide.mk
 include flow/fast.mk
+include scripts/fault_runs.mk
 
 .PHONY: all ci check-tools model-check four-state dpc-builds bumps check-keepouts phy-ir synth equiv early early-synth \
   bench phy-views phy-ports layout-checks handoff signoff release FORCE
@@ -346,6 +347,7 @@ ci:
 	$(MAKE) model-check
 	$(MAKE) synth eco-source
 	$(MAKE) bench
+	$(MAKE) fault-runs
 	$(MAKE) dpc-builds
 	$(MAKE) four-state
 	$(MAKE) sram-gates

@@ -9,14 +9,15 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from make_cases import CASE_DIR, CASES, check_plan  # noqa: E402
 from utena_model import (  # noqa: E402
-    CORE_RESET, HOLD_READY, LEFT, LEFT_LINK_DOWN, RIGHT, RING_RESET, SEGMENT, SEGMENT_MARK,
-    SET_TICK_SHIFT, UtenaModel, command_word, decay, event_word, expected_lines, fit_disparity,
+    CORE_RESET, CORE_RESET_ALONE, HOLD_READY, LEFT, LEFT_LINK_DOWN, RIGHT, RING_RESET, SEGMENT, SEGMENT_MARK,
+    SET_TICK_SHIFT, STALE_AGE, UtenaModel, command_word, decay, event_word, expected_lines, fit_disparity,
     format_expect, format_stim, pack_depth_event, parse_expect, parse_stim, surface_value,
     time_high_word, unpack_depth_event,
 )
 
 CASE_NAMES = ["workload", "latency", "stalls", "core_reset", "ring_reset", "ring", "borders",
-              "time", "links", "random_1", "latency_slow", "scrub", "scan_reset"]
+              "time", "links", "random_1", "latency_slow", "scrub", "scan_reset",
+              "core_reset_short", "scan_gap", "time_gap", "rule_wait"]
 
 
 def started(time=0x1000 << 10):
@@ -174,6 +175,28 @@ class TimeRuleTest(unittest.TestCase):
         event = unpack_depth_event(model.word(LEFT, event_word(100, 50, zero + (96 << 9))))
         self.assertEqual(event["cost"], 255)
 
+    def test_step_back_clears(self):
+        model, time = started(0x1000 << 10)
+        model.set_tick_shift(7)
+        for side in (RIGHT, LEFT):
+            model.word(side, time_high_word(time))
+        model.word(RIGHT, event_word(103, 50, time))
+        later = (time + 2_159_251_298) & ~0x1FFF
+        model.word(RIGHT, time_high_word(later))
+        self.assertLess(model.tick_difference(model.tick(later), model.tick(time)), -STALE_AGE)
+        self.assertEqual((model.surfaces[RIGHT], model.scrubber_time), ({}, model.tick(later)))
+
+    def test_time_wrap_is_a_small_step(self):
+        time = (1 << 32) - (2 << 10)
+        model, _ = started(time)
+        model.word(RIGHT, event_word(103, 50, time))
+        after = (time + (8 << 10)) % (1 << 32)
+        model.word(RIGHT, time_high_word(after))
+        model.word(LEFT, time_high_word(after))
+        self.assertIn((103, 50), model.surfaces[RIGHT])
+        event = unpack_depth_event(model.word(LEFT, event_word(100, 50, after)))
+        self.assertEqual(event["disparity"], 48)
+
     def test_smaller_step_keeps(self):
         model, time = started()
         model.word(RIGHT, event_word(103, 50, time))
@@ -239,7 +262,13 @@ class CommandTest(unittest.TestCase):
         self.assertEqual(model.command(SEGMENT_MARK, 0), SEGMENT)
         self.assertIsNone(model.command(HOLD_READY, 400))
         with self.assertRaises(ValueError):
-            model.command(0x08, 0)
+            model.command(0x09, 0)
+
+    def test_core_reset_alone(self):
+        model, time = started()
+        model.word(RIGHT, event_word(10, 10, time))
+        self.assertIsNone(model.command(CORE_RESET_ALONE, 1))
+        self.assertEqual((model.surfaces[RIGHT], model.time_high), ({}, [None, None]))
 
 
 def small_case():
@@ -303,6 +332,33 @@ class PlanTest(unittest.TestCase):
         problems = check_plan(items, lag_exempt={probe})
         self.assertTrue(any("wait for a scrub pass" in problem for problem in problems))
 
+    def test_planned_wait_needs_time_high_words(self):
+        items = small_case()
+        time = 0x900 << 10
+        for cycle, ticks in ((400, 64), (800, 128)):
+            for side in (RIGHT, LEFT):
+                items.append((cycle, side, time_high_word(time + (ticks << 10))))
+        waiting = {(800, RIGHT), (800, LEFT)}
+        self.assertTrue(any("step of 64" in problem for problem in check_plan(items)))
+        self.assertEqual(check_plan(items, wait_exempt=waiting), [])
+        items.append((804, LEFT, event_word(5, 5, time + (128 << 10))))
+        self.assertTrue(check_plan(items, wait_exempt=waiting | {(804, LEFT)}))
+
+    def test_stall_excuses_one_word_a_side(self):
+        items = small_case()
+        time = 0x900 << 10
+        items.append((300, 2, command_word(HOLD_READY, 1000)))
+        for cycle in range(304, 352, 4):
+            items.append((cycle, RIGHT, event_word(150, 20, time)))
+            items.append((cycle, LEFT, event_word(140, 20, time)))
+        late = [(1200, RIGHT, event_word(150, 30, time)), (1200, LEFT, event_word(140, 30, time))]
+        excused = {(1200, RIGHT), (1200, LEFT)}
+        self.assertTrue(any("stall" in problem for problem in check_plan(items + late)))
+        self.assertEqual(check_plan(items + late, hold_exempt=excused), [])
+        late.append((1210, LEFT, event_word(141, 30, time)))
+        problems = check_plan(items + late, hold_exempt=excused | {(1210, LEFT)})
+        self.assertTrue(any("more than one excused word" in problem for problem in problems))
+
     def test_both_sides_during_stall_fails(self):
         items = small_case()
         items.insert(2, (20, 2, command_word(HOLD_READY, 400)))
@@ -335,7 +391,7 @@ class CommittedCaseTest(unittest.TestCase):
                 expect = Path(CASE_DIR, f"{name}.expect").read_text()
                 items = parse_stim(stim)
                 case = cases[name]
-                self.assertEqual(check_plan(items, case.skew_exempt, case.lag_exempt), [])
+                self.assertEqual(check_plan(items, **case.exemptions()), [])
                 model_lines = format_expect(expected_lines(items)).splitlines()
                 case_lines = expect.splitlines()
                 self.assertEqual(len(model_lines), len(case_lines), f"{name}.expect length")
