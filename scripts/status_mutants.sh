@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Mutants of the STATUS logic, each applied to its own copy of the patched
 # sources, must fail the runs that the patched bench changes, which the
-# unmutated copy passes. The base RTL under the patched bench is the first.
+# unmutated copy passes. The first is the RTL with the STATUS change of
+# release 1.3 (eco/rtl.patch) taken out again, under the patched bench.
 # Usage: status_mutants.sh SOURCE_DIR OUT_DIR TESTS_FILE
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -35,8 +36,13 @@ for mutant in base $mutants; do
   name=$(basename "$mutant" .patch)
   mkdir -p "$out/$name/src"
   if [ "$mutant" = base ]; then
-    cp -r rtl "$out/$name/src/"
-    cp -r "$source_dir/tb" "$out/$name/src/"
+    cp -r "$source_dir/rtl" "$source_dir/tb" "$out/$name/src/"
+    if ! patch -R -p1 -F 0 -N --no-backup-if-mismatch -d "$out/$name/src" -i "$PWD/eco/rtl.patch" > "$out/$name/patch.log" 2>&1; then
+      cat "$out/$name/patch.log"
+      echo "$name: eco/rtl.patch does not come out of the sources"
+      status=1
+      continue
+    fi
   else
     cp -r "$source_dir/rtl" "$source_dir/tb" "$out/$name/src/"
     if ! patch -p1 -F 0 -N --no-backup-if-mismatch -d "$out/$name/src" -i "$PWD/$mutant" > "$out/$name/patch.log" 2>&1 \
