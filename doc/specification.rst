@@ -126,8 +126,8 @@ Modes
 
 Clock gates sit at each bank channel, at the cost array and at the intakes,
 behind the ``clock_gate`` wrapper. Their test enable is ``scan_en & test_mode``,
-so they open for shift alone, and with ``test_mode`` low every gated register
-keeps its state while ``scan_en`` is high. Each SRAM
+so they open for shift alone, and with ``test_mode`` low they follow their own
+enables while ``scan_en`` is high, as in ``func``. Each SRAM
 has a gate of its own in its wrapper, whose test enable is tied low (see SRAM
 clocks).
 
@@ -339,7 +339,8 @@ Slot start
    word of the first event's sensor can still arrive between the two: a right
    event stamped at most three cycles after a left one, or a left event at
    most two cycles after a right one, since pops on one side are three cycles
-   apart. The second event must also not move the scrubber time.
+   apart. Neither event may move the scrubber time, since the second is
+   judged against S as it stands before the slot.
    A slot that carries a left event starts only when the output packer has room
    for its result, counting results still in the pipeline. Nothing behind a
    waiting left event overtakes it, so right traffic then waits and

@@ -331,14 +331,15 @@ module slot_scheduler #(
   // Slot start
   // The other head joins a slot only when no word of the first one's sensor
   // can lie between them: pops on one side are at least three cycles apart,
-  // and a right word wins a tie. It must also leave the scrubber time alone.
+  // and a right word wins a tie. Neither head may move the scrubber time,
+  // because the second is judged against S before the first one's move.
   assign slot_free = busy_count == 4'd0;
   assign overlap_open = overlap_allowed && busy_count != 4'd0;
 
   assign pair_right = left_event_first && right_head_valid && !right_head_marker
-                   && right_gap < 8'd4 && time_valid && !right_ahead && !right_behind;
+                   && right_gap < 8'd4 && time_valid && !first_ahead && !right_ahead && !right_behind;
   assign pair_left = right_event_first && left_head_valid && !left_head_marker
-                  && left_gap < 8'd3 && time_valid && !left_ahead && !left_behind
+                  && left_gap < 8'd3 && time_valid && !first_ahead && !left_ahead && !left_behind
                   && out_room;
 
   assign start_normal = run && slot_free && rules_pass && ((left_event_first && out_room) || right_event_first);

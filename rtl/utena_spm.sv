@@ -126,8 +126,8 @@ module utena_spm #(
   assign ring_rst = ~ring_rst_synced_n;
 
   // Clock gate test enable
-  // The gates open for shift alone. With test_mode low they keep to their
-  // enables while scan_en is high, so every gated register holds its state.
+  // The gates open for shift alone. With test_mode low they follow their own
+  // enables while scan_en is high, as in func.
   assign scan_shift = scan_en & test_mode;
 
   // Sensor links
