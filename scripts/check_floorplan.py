@@ -533,8 +533,11 @@ def check_scan(design, macros, settings, misses):
                     driver[net_name] = (owner, pin)
 
     # Cells that a trace passes, by what it follows
+    # Placement repair may put a clock inverter (CKINVDC) or a hold buffer on
+    # a scan hop, so data traces pass them too, as the tree step's restitch
+    # and the scan shift trace do.
     passes = {
-        "data": ("BUF", "INV"),
+        "data": ("BUF", "INV", "CKINV", "HB"),
         "clock": ("BUF", "INV", "ICG", "CKINV", "CKBUF"),
         "enable": ("BUF", "INV", "CKINV", "CKBUF", "HB"),
     }
