@@ -71,20 +71,8 @@ $(FAST_SYNTH_NETLIST): $(call stale,$(FAST_SYNTH_NETLIST),$(fast_synth_hash))
 fast-place: fast-synth
 	$(MAKE) place $(fast_layout)
 
-# Listed miss: on the grade's placed DEF, chain 4 stops after
-# u_store/win_now[3], from whose output no scan input could be reached
-# through buffers, inverters or other cells, so 280 flops read as on no
-# chain. The cause was not found.
-# The tree step restitches the chains, and scan shift and scan timing pass on
-# the routed layout. Until the cause is mended, the check must fail with
-# exactly the misses listed in tests/cases/floorplan_fast_placed.misses and
-# no other.
 fast-ci: fast-place
-	@rm -f $(FAST_LAYOUT_DIR)/reports/floorplan_check.rpt
-	@$(MAKE) check-floorplan $(fast_checks) || { \
-	  test -f $(FAST_LAYOUT_DIR)/reports/floorplan_check.rpt \
-	    && grep '^FAIL' $(FAST_LAYOUT_DIR)/reports/floorplan_check.rpt | diff tests/cases/floorplan_fast_placed.misses - \
-	    && echo "check-floorplan on the grade: listed miss, exactly tests/cases/floorplan_fast_placed.misses"; }
+	$(MAKE) check-floorplan $(fast_checks)
 	$(MAKE) equiv $(fast_checks)
 	$(MAKE) early $(fast_checks)
 
