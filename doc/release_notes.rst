@@ -99,11 +99,13 @@ Known limits of 1.5:
   release 1.2's 30 ps and 8.7 ps margins, because the PHY windows cannot
   hold them.
 - ``make metrics`` rounds the grade's limits down to 444 and 88 ps.
-- The floorplan check on the grade's placed DEF fails on chain 4, which
-  stops after ``u_store/win_now[3]`` until the tree step restitches the
-  chains. CI holds it as a listed miss (``tests/cases/floorplan_fast_placed.misses``);
-  the cause was not found. Scan shift and scan timing pass on the routed
-  grade.
+- The floorplan check on the grade's placed DEF failed on chain 4, which
+  it read as stopping after ``u_store/win_now[3]``, and CI held this as a
+  listed miss. The chain was whole. Placement repair had put a clock
+  inverter (``CKINVDCx5p33``) on the hop to ``u_store/win_now[0]``, and the
+  check's trace of a scan input stopped at it. The check now passes clock
+  inverters and hold buffers, as the tree step's restitch and the scan shift
+  trace do, and the listed miss is gone (run record grade-placed-scan-check).
 
 Release 1.4
 -----------
