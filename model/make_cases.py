@@ -65,11 +65,13 @@ class PlanError(Exception):
 
 # Timing rules of a case
 
-def check_plan(items, skew_exempt=(), lag_exempt=(), wait_exempt=(), hold_exempt=()):
+def check_plan(items, skew_exempt=(), lag_exempt=(), wait_exempt=(), hold_exempt=(),
+               clear_exempt=()):
     """Return every way in which a case breaks the planning rules (empty when it keeps them).
 
     skew_exempt holds the (cycle, side) of events planned beyond the skew bound
-    on purpose, whose case shows that no later result depends on them.
+    on purpose, from the other stream or behind the scrubber time, whose case
+    shows that no later result depends on them.
     lag_exempt holds the (cycle, side) of events planned more than
     PASS_LAG_LIMIT ticks past the last pass on purpose; both sides then stay
     quiet while the slots wait for a scrub pass.
@@ -79,6 +81,10 @@ def check_plan(items, skew_exempt=(), lag_exempt=(), wait_exempt=(), hold_exempt
     its side comes until every wait has ended.
     hold_exempt holds the (cycle, side) of words planned on purpose late in an
     output stall, at most one a side, each shown on time and taken after it.
+    clear_exempt holds the (cycle, side) of words planned on purpose less than
+    STALL_TAKEN cycles after a head that starts a rule 1 clear. The intake
+    still takes them on time, because it holds its pops only once the oldest
+    waiting word is 126 cycles old.
     """
     problems = []
 
@@ -129,6 +135,7 @@ def check_plan(items, skew_exempt=(), lag_exempt=(), wait_exempt=(), hold_exempt
     # Quiet windows: (first cycle, end cycle, sides, reason)
     quiet = []
     step_quiet = []
+    clear_quiet = []
     both = (LEFT, RIGHT)
     for cycle, code, argument in commands:
         settle = cycle - COMMAND_SETTLE
@@ -199,10 +206,10 @@ def check_plan(items, skew_exempt=(), lag_exempt=(), wait_exempt=(), hold_exempt
         if before is not None:
             step = tick_difference(tick, before, tick_shift)
             if abs(step) >= STALE_AGE:
-                quiet.append((cycle + 1, cycle + CLEAR_QUIET, both, f"step of {step} ticks"))
+                clear_quiet.append((cycle + 1, cycle + CLEAR_QUIET, both, f"step of {step} ticks"))
             elif step >= LARGE_STEP:
                 step_quiet.append((cycle + 1, cycle + LARGE_STEP_QUIET, both, f"step of {step} ticks"))
-            if not is_time_high(value) and step < -SKEW_LIMIT:
+            if not is_time_high(value) and step < -SKEW_LIMIT and (cycle, side) not in skew_exempt:
                 problem(cycle, f"event {-step} ticks behind the scrubber time")
 
         # After a time-high word a stream's time is only known to lie in the
@@ -241,7 +248,10 @@ def check_plan(items, skew_exempt=(), lag_exempt=(), wait_exempt=(), hold_exempt
         if index in exempt:
             continue
         waits = (cycle, side) in wait_exempt and is_time_high(value)
-        for first, end, sides, reason in quiet + ([] if waits else step_quiet):
+        clear_windows = clear_quiet
+        if (cycle, side) in clear_exempt:
+            clear_windows = [window for window in clear_quiet if cycle >= window[0] + STALL_TAKEN]
+        for first, end, sides, reason in quiet + clear_windows + ([] if waits else step_quiet):
             if first <= cycle < end and side in sides:
                 problem(cycle, f"side {side} word inside the quiet time after a {reason}")
     return problems
@@ -286,6 +296,7 @@ class Case:
         self.lag_exempt = set()
         self.wait_exempt = set()
         self.hold_exempt = set()
+        self.clear_exempt = set()
 
     # Placement
 
@@ -359,7 +370,8 @@ class Case:
 
     def exemptions(self):
         return {"skew_exempt": self.skew_exempt, "lag_exempt": self.lag_exempt,
-                "wait_exempt": self.wait_exempt, "hold_exempt": self.hold_exempt}
+                "wait_exempt": self.wait_exempt, "hold_exempt": self.hold_exempt,
+                "clear_exempt": self.clear_exempt}
 
 
 def at_tick(tick, tick_shift, offset=0):

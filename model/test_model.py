@@ -359,6 +359,29 @@ class PlanTest(unittest.TestCase):
         problems = check_plan(items + late, hold_exempt=excused | {(1210, LEFT)})
         self.assertTrue(any("more than one excused word" in problem for problem in problems))
 
+    def test_words_close_after_a_clear_can_be_excused(self):
+        items = small_case()
+        time = 0x900 << 10
+        later = time + (120 << 10)
+        items.append((400, RIGHT, time_high_word(later)))
+        items.append((420, LEFT, time_high_word(later)))
+        items.append((430, LEFT, event_word(5, 5, later)))
+        excused = {(420, LEFT), (430, LEFT)}
+        self.assertTrue(any("step of 120" in problem for problem in check_plan(items)))
+        self.assertEqual(check_plan(items, clear_exempt=excused), [])
+        items.append((520, LEFT, event_word(6, 5, later)))
+        problems = check_plan(items, clear_exempt=excused | {(520, LEFT)})
+        self.assertEqual(problems, ["cycle 520: side 0 word inside the quiet time after a step of 120 ticks"])
+
+    def test_skew_exempt_covers_an_event_behind_the_scrubber_time(self):
+        items = small_case()
+        time = 0x900 << 10
+        items.append((400, RIGHT, time_high_word(time + (24 << 10))))
+        items.append((404, LEFT, event_word(5, 5, time + (1 << 10))))
+        problems = check_plan(items)
+        self.assertTrue(any("23 ticks behind the scrubber time" in problem for problem in problems))
+        self.assertEqual(check_plan(items, skew_exempt={(404, LEFT)}), [])
+
     def test_both_sides_during_stall_fails(self):
         items = small_case()
         items.insert(2, (20, 2, command_word(HOLD_READY, 400)))
