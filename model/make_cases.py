@@ -55,6 +55,11 @@ LINK_OUTAGE = 300
 # passes that the last waits take
 RULE_WAIT_STEP = 400
 RULE_WAIT_QUIET = 5000
+# Pairs of (ticks ahead, ticks behind, left pixel, right pixel)
+RACE_PAIRS = (
+    (40, 80, (10, 2), (200, 100)),
+    (60, 90, (20, 3), (220, 120)),
+)
 
 RANK = {RIGHT: 0, LEFT: 1, COMMAND: 2}
 
@@ -1328,11 +1333,57 @@ def rule_wait():
     return case
 
 
+def pair_race():
+    """A left and a right event taken in one cycle, far apart in time.
+
+    With S = P_done and no pass running, a right event AHEAD ticks past S and
+    a left event BEHIND ticks before S arrive in the same cycle. Once the right
+    one has moved S, the left one lies 112 or more ticks behind it, a rule 1
+    step that clears both surfaces. A left event 128 ticks past the right one
+    then gathers a window over the first left pixel, which must read empty.
+    That pixel lies at address 0 of macro 0, the first word of a pass, so a
+    pass started by the right event would read it just before the left update
+    and drop its write-back. Were the two taken in one slot, the old entry
+    would read in the newer-than-now band in the first pair and at age 22 in
+    the second.
+    """
+    case = Case("pair_race", 53)
+    clock = Clock(0, at_tick(0x1F8, TICK_SHIFT_RESET), 3.0)
+    open_case(case, clock)
+    tick_shift = 7
+    case.command(120, SET_TICK_SHIFT, tick_shift)
+    cycle = 120 + CLEAR_QUIET
+    base = ((max(case.latest) >> tick_shift >> 6) + 1) << 6
+
+    for ahead, behind, (x, y), right_pixel in RACE_PAIRS:
+        for side in (RIGHT, LEFT):
+            case.time_high(cycle, side, at_tick(base, tick_shift))
+        cycle += CLEAR_QUIET
+
+        # The right stream climbs alone to base + 128, with a pass after each step
+        for step in (64, 128):
+            case.time_high(cycle, RIGHT, at_tick(base + step, tick_shift))
+            cycle += SCRUB_GAP
+
+        # The pair, then a left event as far past the right one as rule 2 allows
+        right_tick = base + 128 + ahead
+        case.event(cycle, RIGHT, *right_pixel, at_tick(right_tick, tick_shift))
+        case.event(cycle, LEFT, x, y, at_tick(base + 128 - behind, tick_shift))
+        case.skew_exempt.update({(cycle, RIGHT), (cycle, LEFT)})
+        late_tick = right_tick + PASS_LAG_LIMIT
+        case.time_high(cycle + 20, LEFT, at_tick(late_tick >> 6 << 6, tick_shift))
+        case.event(cycle + 30, LEFT, x + 1, y, at_tick(late_tick, tick_shift))
+        case.clear_exempt.update({(cycle + 20, LEFT), (cycle + 30, LEFT)})
+        cycle += 30 + CLEAR_QUIET
+        base += 512
+    return case
+
+
 # latency_slow has its warm-up traffic at one event per 8 cycles, which a build
 # at DISP_PER_CYCLE 2 sustains.
 CASES = [workload, latency, stalls, core_reset, ring_reset, ring, borders, time_rules, links,
          lambda: random_traffic(1), lambda: latency("latency_slow", 8), scrub, scan_reset,
-         core_reset_short, scan_gap, time_gap, rule_wait]
+         core_reset_short, scan_gap, time_gap, rule_wait, pair_race]
 
 
 def build(case):

@@ -17,7 +17,7 @@ from utena_model import (  # noqa: E402
 
 CASE_NAMES = ["workload", "latency", "stalls", "core_reset", "ring_reset", "ring", "borders",
               "time", "links", "random_1", "latency_slow", "scrub", "scan_reset",
-              "core_reset_short", "scan_gap", "time_gap", "rule_wait"]
+              "core_reset_short", "scan_gap", "time_gap", "rule_wait", "pair_race"]
 
 
 def started(time=0x1000 << 10):
