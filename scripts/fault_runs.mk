@@ -1,4 +1,4 @@
-# Runs of the four faults mended after release 1.5, included by the top Makefile
+# Runs of the five faults mended after release 1.5, included by the top Makefile
 #
 # Sign-off's bench takes twelve runs at most and all twelve are in use, so
 # these runs are made here, on the source copy of make eco-source. Each run
@@ -14,6 +14,7 @@ fault_runs := \
   "scan_gap +test=scrub +case=scan_gap +shift_cycles=3500" \
   "time_gap +test=time +case=time_gap" \
   "rule_wait +test=time +case=rule_wait" \
+  "pair_race +test=time +case=pair_race" \
   "none +test=scrub +shift_cycles=3000"
 
 .PHONY: fault-runs
