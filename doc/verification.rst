@@ -18,8 +18,11 @@ surface. This sequential order is exactly what the slots, forwarding and the
 left-during-right overlap implement. The scrubber and time rule 2 are absent
 from the model, because the specification shows that they never change a
 result while the two streams stay within F = 16 ticks of each other in merged
-order; every case keeps to that bound. In their place each stored entry keeps
-its full tick count, and an entry 112 or more ticks older than the event that
+order. The cases keep to that bound, apart from a few events planned beyond it
+on purpose. In ``pair_race`` the left event of each pair becomes a rule 1 step
+once the right one has moved S, and the model clears as the design does. In
+place of the scrubber and rule 2 each stored entry keeps its full tick count,
+and an entry 112 or more ticks older than the event that
 gathers it reads as empty, which is what the scrubber guarantees. For an
 event that moves S more than 128 ticks past the last finished pass, rule 2
 keeps this true by holding the event until a pass has cleared such entries,
@@ -95,9 +98,10 @@ average rate within one word per four cycles per side and leave gaps after
 resets, clears, ``tick_shift`` changes and the planned rule 2 waits, so
 that in a correct design every word is on time and the merged order is the
 planned order. A case may also plan one word a side late in an output stall,
-which the PHY shows on time and the intake takes after the stall. The testbench
-fails a run in which a word that the model's order depends on is presented
-late.
+which the PHY shows on time and the intake takes after the stall, and words
+less than 100 cycles after a head that starts a rule 1 clear, which the intake
+takes before it holds its pops. The testbench fails a run in which a word that
+the model's order depends on is presented late.
 
 Runs
 ----
@@ -172,12 +176,12 @@ instead of the last word shown.
 Fault runs
 ----------
 
-Four faults of the release 1.5 RTL are mended in ``rtl/``, each with a case
+Five faults of the release 1.5 RTL are mended in ``rtl/``, each with a case
 of its own. Sign-off's twelve runs are all in use, so ``make fault-runs``
 (also in ``make ci``) makes these runs on the source copy of ``make
 eco-source``. Each new run must first fail on a copy of the sources with its
 fault put back by ``tests/cases/unmended_NAME.patch``, applied exactly. The
-release 1.5 RTL itself fails the same five runs.
+release 1.5 RTL itself fails the same six runs.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +218,14 @@ release 1.5 RTL itself fails the same five runs.
        to T0 + 256 400 cycles apart, so that the last two wait under rule 2,
        then events at T0 + 313 beside the old entries, which read 0
      - depth event 49 costs 208 instead of 0, from entries 313 ticks old
+   * - ``test=time +case=pair_race``
+     - a right event 40 ticks past S = P_done and a left event 80 ticks
+       before it in one cycle, then a left event 128 ticks past the right
+       one over the first left pixel, at address 0 of macro 0, and the same
+       at 60 and 90 ticks
+     - the two share a slot, so the left one escapes rule 1 and its entry
+       survives the pass that the right one starts. Depth events 1 and 3
+       cost 510 and 452 instead of 255
    * - ``test=scrub +shift_cycles=3000``
      - the ``scrub`` run with the PHY model's changing word
      - none; the run passes with the ``scan_gap`` fault put back, because
