@@ -957,3 +957,98 @@ first layouts was traced again.
        in ``signoff/pending`` keeps the item open. The derivative's
        chain-end rule stays, since the derivative is released.
      - ``make scan-timing`` on every layout
+
+Faults of the release 1.5 function
+----------------------------------
+
+Simulation through the block's ports, with the PHY ports driven as the
+interface allows, found the four faults of rows 75 to 78 in the release 1.5
+function. Their mends were then given to one reviewer outside the RTL work
+with the requirements, the specification and the RTL, who worked cases
+through them cycle by cycle and found rows 79 and 80. Rows 81 and 82 concern
+the hand-off and CI. The faults of rows 75 to 79 each have a case in
+``tests/cases/`` and a run in ``make fault-runs``, which first fails the run
+on a copy with the fault put back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 75
+     - A core reset of 1 to 6 cycles, with no ring frame during it, left the
+       engine never ready: the ring side started a copy only on a rising
+       edge of the synchronized ``core_active``, which a reset shorter than a
+       ``ring_clk`` period can hide, and only a copy sets ``cfg_valid``.
+     - serious
+     - The core holds ``copy_wanted`` high from its reset until it has taken
+       a copy, and the ring side starts a copy whenever it sees that level
+       with no handshake running.
+     - ``core_reset_short`` (case command 0x08)
+   * - 76
+     - ``scan_en`` high with ``test_mode`` low opened every clock gate, so
+       the intake FIFO entries and head registers loaded ``rx_word`` each
+       cycle, and the next depth events carried the time-high bits of no word
+       that was sent.
+     - serious
+     - Every ``clock_gate`` takes ``scan_en & test_mode`` as test enable, so
+       the gates open for shift alone and otherwise follow their enables.
+       The PHY model shows a changing word while ``rx_valid`` is low.
+     - ``scan_gap`` at 500 and 3,500 cycles
+   * - 77
+     - With both links silent for more than 2^31 us, a time-high word read
+       as before S in the signed difference, so rule 1 did not fire, old
+       entries read young and S stayed behind.
+     - moderate
+     - A head 112 ticks or more behind S is a rule 1 step too.
+     - ``time_gap``
+   * - 78
+     - A rule 2 wait ended when any pass ended, also one that started before
+       the move, so S could move again during the next pass and entries 256
+       ticks old read as 0 ticks old.
+     - serious
+     - A head more than 128 ticks past P_done waits, and S stays, until
+       P_done has caught up, so S is never more than 128 ticks ahead of
+       P_done.
+     - ``rule_wait``
+   * - 79
+     - A slot paired two heads and judged the second against S from before
+       the first one moved it. With the streams 49 ticks or more apart, a
+       left event 112 ticks or more behind the new S escaped rule 1, and its
+       entry later read in the newer-than-now band (cost 510 where 255 was
+       due).
+     - moderate
+     - No pair when the first head moves S.
+     - ``pair_race``
+   * - 80
+     - The specification said that with ``test_mode`` low every gated
+       register holds its state under ``scan_en``. The gates follow their
+       enables, so a register whose enable fires still loads, and a read
+       asked for under ``scan_en`` loads the macro's previous output.
+     - minor
+     - The specification says the gates follow their own enables, and the
+       Modes table says when ``scan_en`` may rise.
+     - documents only
+   * - 81
+     - The hand-off SDCs of the ECO layout were flattened from the base's
+       constraints alone and left out the ECO's own constraint on the
+       snapshot bit 27 flops, with which that layout was signed off.
+     - moderate
+     - The hand-off SDCs are flattened from the modes of the layout's own
+       sign-off configuration. The layouts of this release carry the
+       release 1.3 change in ``rtl/``, so there is no ECO layout.
+     - ``make handoff``
+   * - 82
+     - ``make fast-ci`` passed when the floorplan check failed on the
+       grade's placed DEF with a listed miss whose cause was not known.
+     - moderate
+     - The check traced scan hops through buffers and inverters only, and
+       placement repair had put a clock inverter on one hop. It now passes
+       clock inverters and hold buffers as the tree step's restitch does,
+       and the listed miss is gone.
+     - ``make fast-ci``, ``make wide-ci``; run record
+       grade-placed-scan-check

@@ -246,9 +246,9 @@ Scrub passes and the time rules
       ticks behind S, and a head more than 2^31 us after S reads as behind
       it in the signed difference, so a silence that long is a step too.
    2. Otherwise, if ``N - P_done`` is more than 128, the head waits, and S
-      stays, while the scrubber runs alone until a pass that started at the
-      present S has finished. Then the head is judged again. Else S moves to
-      the larger of S and N.
+      stays, while the scrubber runs alone, until P_done is within 128 ticks
+      of N. That happens at the latest when a pass that started at the
+      present S has finished. Else S moves to the larger of S and N.
 
    S is therefore never more than 128 ticks ahead of P_done, so every entry
    is less than 128 + 112 = 240 ticks older than S at any gather and at any

@@ -94,6 +94,9 @@ set chain_balance 2
 # output is left open. No later stage may size, move, connect or remove them.
 set spare_prefix spare_
 set spare_reach 50.0
+# The groups are planned on the registers of the global placement, which
+# later stages move a little. The base plans them at the full reach.
+set spare_plan_margin 0.0
 # Kinds of a group as {kind master count}
 set spare_kinds {
   flop  SDFHx1_ASAP7_75t_L  2
@@ -311,7 +314,13 @@ set clock_row_end_clearance 3.0
 set clock_cluster_size 24
 set clock_cluster_diameter 30
 set clock_wire_layer M5
-set clock_max_skew 60
+# The tree is built to 30 ps of skew instead of 60. The cost array's gated
+# row sums share little clock path with the ungated group select and results
+# that launch into and take from them, so OCV takes about 5% of both
+# insertions from those paths and the tree's own skew comes on top. On the
+# layouts of the release 1.6 RTL a 60 ps tree left the select path at 17 ps
+# of setup after the ECO (run R65) and a 30 ps tree at 33 ps (run R67).
+set clock_max_skew 30
 set sram_clock_lead 40
 # Registers that may move to an earlier leaf after the tree, none in the base
 set late_launch_moves 0
@@ -328,9 +337,12 @@ set sram_lead_short_weight 1.0
 # A buffer below x4 drives two SRAM clock pins with an edge over the 320 ps
 # slew limit at SS, so the lead is set by the tree net it hangs on instead.
 set macro_clock_buffers {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-# A macro buffer may hang on the tree through a tap buffer beside the tree
-# net's driver, none in the base
-set macro_tap_buffer ""
+# Each macro buffer hangs on the tree through a tap buffer beside the tree
+# net's driver. Hung directly, a PHY's buffer can take a long wire onto a tree
+# net two levels up, which makes every register below it late: the base of
+# the release 1.6 RTL came to 82.4 ps of register skew that way (run R64),
+# and to 46.5 ps with the taps (run R65).
+set macro_tap_buffer BUFx6f_ASAP7_75t_L
 
 # SRAM clock gates
 # Each SRAM takes its clock from a gate of its own beside the clock pin. The
@@ -586,14 +598,13 @@ set clock_min_layer M4
 # padding may not take setup below 20 ps, because without that bound it once
 # took the worst setup from 27.1 to 4.4 ps for 5 ps of hold.
 set eco_setup_margin 33.0
-# The ECO moves a clock gate whose registers arrive this much after the mean
-# register to the earliest leaf within reach in the base, or to the leaf that
-# brings its registers nearest the mean
-set late_gate_margin 25.0
-set late_gate_to_mean 0
-# Clock gate sizes that a late gate with no earlier leaf within reach may
-# take, none in the base
-set late_gate_sizes {}
+# The ECO moves a clock gate whose registers arrive 15 ps after the mean
+# register to the leaf within reach that brings them nearest the mean, and
+# where there is none, gives it the stronger size that does, as in the speed
+# grade of release 1.5
+set late_gate_margin 15.0
+set late_gate_to_mean 1
+set late_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 set eco_setup_keep 20.0
 set eco_hold_margin 12.5
 set hold_uncertainty 8

@@ -23,6 +23,9 @@ set strap_m5_pitch 5.4
 # on one made at a placement density of 0.61 instead of 0.60. With the taps
 # it was 34.5 and 39.3 ps.
 set macro_tap_buffer BUFx6f_ASAP7_75t_L
+# The grade's tree keeps 60 ps of skew. Its macro taps and late gates hold
+# the register skew near 36 ps, and its timing was closed on that tree.
+set clock_max_skew 60
 
 # PHY clock lead
 # The lead into a PHY is aimed at 54 ps instead of 68. With the taps the
@@ -59,6 +62,12 @@ set late_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5
 # 1.1 ps worse than the flow (run R28), so the ECO keeps 2.5 ps at each
 # input and gives the rest of the window to setup.
 set phy_input_hold 2.5
+
+# Spares
+# The groups are planned 4 um inside the reach, since on the grade of the
+# release 1.6 RTL two scrubber registers ended 53 um from a spare of each
+# kind after the later stages had moved them (run R64).
+set spare_plan_margin 4.0
 
 # Census and metrics
 # The grade's targets: at most 72,000 standard cells without taps, fill and

@@ -37,7 +37,7 @@ set cluster_width [expr {$cluster_width / $cluster_rows + 8 * $site_width}]
 # touches a keep-out edge.
 set plan_file $report_dir/spare_plan.txt
 set plan [open $plan_file w]
-puts $plan "reach $spare_reach"
+puts $plan "reach [expr {$spare_reach - $spare_plan_margin}]"
 puts $plan "cluster_width [um $cluster_width]"
 puts $plan "cluster_height [um [expr {$cluster_rows * $row_height}]]"
 puts $plan "step 4.0"

@@ -306,9 +306,10 @@ module slot_scheduler #(
   assign first_ahead = left_first ? left_ahead : right_ahead;
   assign first_late = left_first ? left_late : right_late;
 
-  // Rule 2 holds a head, and S with it, until a pass that started at the
-  // present S has finished, so S never runs more than 128 ticks ahead of
-  // P_done and every entry stays less than 240 ticks older than S.
+  // Rule 2 holds a head, and S with it, while the head is more than 128
+  // ticks past P_done, at the latest until a pass that started at the
+  // present S has finished. S then never runs more than 128 ticks ahead of
+  // P_done, and every entry stays less than 240 ticks older than S.
   assign rule_clear = run && first_valid && time_valid && first_step;
   assign rule_wait = time_valid && first_valid && !first_step && first_late;
   assign rules_pass = !time_valid || (!first_step && !first_late);
