@@ -287,9 +287,22 @@ proc restitch_chains {} {
       }
       set previous_leaf $leaf
     }
-    set tail [expr {[llength $tail_buffers] > 0 ? [[lindex $tail_buffers 0] findITerm A] : $end_pin}]
+    # The old tail moves to the new last flop only where its cells drive
+    # nothing but the tail. A synthesized inverter can lie on the tail and
+    # also drive functional loads, which must stay on their own flop, so the
+    # end pin then takes the last flop directly and the old tail cells stay.
+    set shared 0
+    foreach cell $tail_buffers {
+      if {[llength [[[$cell findITerm Y] getNet] getITerms]] > 2} {
+        set shared 1
+      }
+    }
+    set tail [expr {[llength $tail_buffers] > 0 && !$shared ? [[lindex $tail_buffers 0] findITerm A] : $end_pin}]
     $tail disconnect
     $tail connect $previous
+    if {$shared} {
+      lappend buffers {*}$tail_buffers
+    }
     puts [format "Chain %d: %d flops" $chain [llength $order]]
   }
 

@@ -34,6 +34,10 @@ set mesh_m8_offset 2.26
 # Clock tree
 # Launching registers that may move to an earlier leaf after the tree
 set late_launch_moves 4
+# The derivative's tree keeps 60 ps of skew. Built to 30 ps, its late-launch
+# moves hung a bank register on a tree net 100 ps before the mean, and the
+# register skew came to 122.4 ps (run R68); at 60 ps it was 34.5 ps.
+set clock_max_skew 60
 
 # Census
 # The base's ceiling plus what the patched sources add at synthesis, counted
