@@ -966,7 +966,8 @@ interface allows, found the four faults of rows 75 to 78 in the release 1.5
 function. Their mends were then given to one reviewer outside the RTL work
 with the requirements, the specification and the RTL, who worked cases
 through them cycle by cycle and found rows 79 and 80. Rows 81 and 82 concern
-the hand-off and CI. The faults of rows 75 to 79 each have a case in
+the hand-off and CI, and row 83 the layouts of this release. The faults of
+rows 75 to 79 each have a case in
 ``tests/cases/`` and a run in ``make fault-runs``, which first fails the run
 on a copy with the fault put back.
 
@@ -1052,3 +1053,15 @@ on a copy with the fault put back.
        and the listed miss is gone.
      - ``make fast-ci``, ``make wide-ci``; run record
        grade-placed-scan-check
+   * - 83
+     - The tree step's restitch moved a chain's old tail to the new last
+       flop, and on the grade a synthesized inverter on chain 0's tail also
+       drove bit 15 of all 16 right intake entries, which then took
+       ``port_word[0]`` instead of ``port_word[7]``. Placement's
+       equivalence proof could not see it, since the restitch comes after.
+     - serious
+     - The tail moves only where its cells drive nothing else; otherwise
+       the end pin takes the last flop directly. Sign-off's equivalence
+       check and its workload on the final netlist found the fault (run
+       record release-1.6).
+     - sign-off's ``equiv`` and ``gatesim`` on every layout

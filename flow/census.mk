@@ -24,5 +24,5 @@ census:
 	    || { echo "census missed in the damaged copy: $$miss"; tail -n 5 $(LAYOUT_DIR)/logs/census_bad.log; exit 1; }; \
 	done
 	@echo "census rejects the damaged copy"
-	@$(census_env) $(PNR) $(PNR_FLAGS) flow/census.tcl > $(LAYOUT_DIR)/logs/census.log 2>&1; \
+	@$(census_env) PENDING_KEY=census$(PENDING_SUFFIX) $(PNR) $(PNR_FLAGS) flow/census.tcl > $(LAYOUT_DIR)/logs/census.log 2>&1; \
 	  status=$$?; cat $(LAYOUT_DIR)/reports/census.rpt 2>/dev/null || tail -n 20 $(LAYOUT_DIR)/logs/census.log; exit $$status

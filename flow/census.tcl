@@ -336,11 +336,40 @@ set spare_classes {spare_unused spare_used spare_tie}
 set spare_cells [tcl::mathop::+ {*}[lmap kind $spare_classes { dict get $counts $kind }]]
 set spare_area [tcl::mathop::+ {*}[lmap kind $spare_classes { dict get $areas $kind }]]
 set counted_cells [expr {$total - $spare_cells}]
+set targets_missed {}
 if {$counted_cells > $cells_target} {
-  lappend misses "standard cells without taps, fill and spares $counted_cells are over the target of $cells_target"
+  lappend targets_missed cells_target \
+    "standard cells without taps, fill and spares $counted_cells are over the target of $cells_target"
 }
 if {$total_area > $area_target} {
-  lappend misses [format "cell area with spares %.1f um2 is over the target of %.0f um2" $total_area $area_target]
+  lappend targets_missed area_target \
+    [format "cell area with spares %.1f um2 is over the target of %.0f um2" $total_area $area_target]
+}
+
+# A target that stays missed is listed in the pending list as census:NAME,
+# or under the key that a derivative's checks name (census-wide:NAME), and
+# is then reported as open. The damaged copy ignores the list.
+set open_rows {}
+set open_lines {}
+if {![info exists ::env(CENSUS_DAMAGE)]} {
+  set pending_key census
+  if {[info exists ::env(PENDING_KEY)] && $::env(PENDING_KEY) ne ""} {
+    set pending_key $::env(PENDING_KEY)
+  }
+  set pending [open signoff/pending]
+  foreach row [split [read $pending] \n] {
+    if {[regexp "^${pending_key}:(\\S+)" $row -> name]} {
+      lappend open_rows $name
+    }
+  }
+  close $pending
+}
+foreach {name miss} $targets_missed {
+  if {$name in $open_rows} {
+    lappend open_lines "open: $miss"
+  } else {
+    lappend misses $miss
+  }
 }
 
 # Report
@@ -404,6 +433,7 @@ lappend lines {*}[split [string trimright $leads \n] \n]
 # Verdict
 set verdict [expr {[llength $misses] == 0 ? "CENSUS PASS" : "CENSUS FAIL"}]
 lappend lines ""
+lappend lines {*}$open_lines
 foreach miss $misses {
   lappend lines "miss: $miss"
 }

@@ -64,10 +64,11 @@ set late_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5
 set phy_input_hold 2.5
 
 # Spares
-# The groups are planned 4 um inside the reach, since on the grade of the
-# release 1.6 RTL two scrubber registers ended 53 um from a spare of each
-# kind after the later stages had moved them (run R64).
-set spare_plan_margin 4.0
+# The groups are planned 10 um inside the reach. On the grade of the release
+# 1.6 RTL two scrubber registers ended 53 um from a spare of each kind after
+# the later stages had moved them (run R64), and with 4 um one store
+# register still ended 54 um away (run R70).
+set spare_plan_margin 10.0
 
 # Census and metrics
 # The grade's targets: at most 72,000 standard cells without taps, fill and

@@ -8,12 +8,12 @@ include = ["signoff/utena_spm_fast.limits.toml", "signoff/bumps.toml", "signoff/
 # share and the insertion by the project's metrics.
 
 # Sign-off counts the grade's spare cells among the placed cells. The spare
-# placement gives the grade's layout 31 groups of 14, 434 cells (the base has
-# 33), so the goal for 72,000 standard cells without taps, fill and spares is
-# 72,000 + 434 = 72,434.
+# placement, planned 10 um inside the reach, gives the grade's layout 45
+# groups of 14, 630 cells (the base has 33), so the goal for 72,000 standard
+# cells without taps, fill and spares is 72,000 + 630 = 72,630.
 [[goal]]
 figure = "placed_cells"
-max = 72434
+max = 72630
 
 [[goal]]
 figure = "cell_area_um2"
