@@ -251,8 +251,9 @@ released-fast: $(FAST_LAYOUT_DIR)/6_final.odb
 # their released hashes. Each layout then has its whole sign-off and its drop
 # run at the specification's condition, with each SRAM at 3 mW (with the
 # bench and placement, whose figures the locked goals need). make runs these
-# six runs three at a time, each as soon as its layout stands, and goes on
-# past a failed one. Then the project's checks run on each layout. Every step
+# six runs two at a time, each as soon as its layout stands, and goes on
+# past a failed one. A whole run of the derivative takes up to 16 GB, and
+# three runs side by side ran out of memory on a 47 GB machine. Then the project's checks run on each layout. Every step
 # runs to its end, each run's and each layout's verdict is printed, and make
 # fails at the end if any of them failed. The release run adds the release bars to the
 # main runs, under which nothing may be open. The drop runs take no release
@@ -284,7 +285,7 @@ signoff:
 	@mkdir -p $(checks_logs) $(signoff_logs)
 	@rm -f $(signoff_logs)/runs.log $(checks_logs)/*.log
 	@status=0; \
-	$(MAKE) -k -j 3 $(signoff_runs) > $(signoff_logs)/runs.log 2>&1 || status=1; \
+	$(MAKE) -k -j 2 $(signoff_runs) > $(signoff_logs)/runs.log 2>&1 || status=1; \
 	cat $(signoff_logs)/runs.log; \
 	pids=; for name in $(check_layouts); do \
 	  $(MAKE) $$name-checks > $(checks_logs)/$$name.log 2>&1 & pids="$$pids $$!"; \

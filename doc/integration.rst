@@ -521,9 +521,10 @@ will find little room on them.
 Hand-off views
 --------------
 
-``make handoff-views`` writes the views of the block into
-``build/handoff/``. From release 1.3, ``make handoff`` writes those of the
-ECO layout into ``build/eco/handoff/`` in the same way. The target takes
+``make handoff-views`` (and ``make handoff``) writes the views of the
+base layout into ``build/handoff/``. Its two SDCs are those of the layout's
+own sign-off configuration, one for each mode, with every constraint file
+that a mode lists and every file that they source inlined. The target takes
 them from the final layout as ``make finish gds`` left it and does not
 rebuild that layout, so the views describe the run that made them. The first
 line of ``manifest.txt`` names the commit of that run, and the other lines give
@@ -657,7 +658,10 @@ fuzz, and the bench patch should carry a run that shows the new behaviour.
 Or the chip team can describe the change in terms of the block's ports and
 registers, and both patches are written from that.
 
-The change is then run as follows:
+These steps are those of commit 48693ae, which ran them on the release 1.3
+base. From release 1.6 the layouts carry the release 1.3 change in ``rtl/``
+and the Makefile leaves these steps out, so a change to a release 1.6 layout
+takes them back into the build first. The change is then run as follows:
 
 .. list-table::
    :header-rows: 1

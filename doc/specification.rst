@@ -883,8 +883,12 @@ the base is the routed layout of ``rtl/``, and a change is a pair of
 patches in ``eco/``, one to the RTL (``rtl.patch``) and one to the
 testbench (``tb.patch``), with the bench runs that the change adds or
 extends listed in ``bench_tests.txt`` (for release 1.3, the latency run
-with ``+status=1``, since sign-off allows a bench twelve runs). Each step below is a make target, and ``make signoff``
-runs them in order.
+with ``+status=1``, since sign-off allows a bench twelve runs). Each step
+below is a make target of commit 48693ae, whose ``make signoff`` runs them in
+order on the release 1.3 base. From release 1.6 ``rtl/`` holds the release
+1.3 change and every layout is made from it, so these steps are out of the
+build and their scripts stay in the tree for a later change. The bench patch
+stays in the build, since the testbench is locked.
 
 1. ``make eco-source`` copies ``rtl/`` and ``tb/`` to ``build/eco/src`` and
    applies the patches there. A patch must apply exactly, with no offset or
@@ -967,10 +971,9 @@ Derivative in a 2:1 outline
 ---------------------------
 
 Release 1.4 adds ``utena_spm_wide``, the same block for a chip that places it
-in a slot at most 280 um high along its sensor edge. It has the release 1.3
-function, that is the base RTL with the STATUS change of the metal-only
-change, here in base layers of its own: the patched sources and their
-synthesis (``make eco-source eco-synth``). The neighbours are those of the
+in a slot at most 280 um high along its sensor edge, in base layers of its
+own. From release 1.6 it takes the base's synthesis of ``rtl/`` and the
+source copy (``make synth eco-source``). The neighbours are those of the
 base. The PHY lanes arrive from the west, the fabric bridge sits on the east,
 and the register ring, reset and test come from the south, so the pin sides
 are the base's. The released 4:3 layouts stay as they are. The derivative's

@@ -144,7 +144,7 @@ run (`make wide-ci`, `make fast-ci`).
 | `make wide-pictures`, `make global-route-picture` | the routed layout and the global route stage's congestion estimate as pictures |
 | `make fast-synth`, `make fast-place`, `make fast-ci` | the speed grade's synthesis at 889 ps, its placement, and its floorplan check, equivalence proof and early sign-off |
 | `make fast-layout`, `make fast-signoff`, `make fast-layout-checks`, `make fast-pictures` | the speed grade to GDS, its sign-off and drop run, the project's checks on it and its pictures |
-| `make signoff` | the base, the derivative and the speed grade to GDS, each held to its released hashes; the whole sign-off and the drop run of each, three runs at a time and past a failed one; then the three layouts' checks side by side, and a table of every verdict; it fails at the end if any failed |
+| `make signoff` | the base, the derivative and the speed grade to GDS, each held to its released hashes; the whole sign-off and the drop run of each, two runs at a time (a whole run of the derivative takes up to 16 GB) and past a failed one; then the three layouts' checks side by side, and a table of every verdict; it fails at the end if any failed |
 | `make release` | `make signoff` with the release bars, under which nothing may be open |
 | `make doc-pictures`, `make routed-picture` | the pictures in `doc/images/` |
 
