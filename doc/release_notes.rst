@@ -1,6 +1,53 @@
 Utena-SPM release notes
 =======================
 
+Release 1.6
+-----------
+
+Release 1.6 mends five faults of the release 1.5 function and lays out the
+base, the 2:1 derivative and the 1.125 GHz speed grade again from ``rtl/``,
+which now holds the release 1.3 ``STATUS`` change (Utena-SPM design review,
+Faults of the release 1.5 function):
+
+- The core asks the ring side for a settings copy as a level, from its reset
+  until it holds a valid copy, so a core reset shorter than a ``ring_clk``
+  period no longer leaves the engine never ready.
+- The clock gates' test enable is ``scan_en & test_mode``. With ``test_mode``
+  low they follow their enables under ``scan_en``, so the intakes no longer
+  load ``rx_word`` while ``scan_en`` is high.
+- A head 112 ticks or more behind the scrubber time is a rule 1 step, so a
+  silence of more than 2^31 us clears the surfaces.
+- Rule 2 holds the head and the scrubber time while the head is more than
+  128 ticks past the last finished pass, so the scrubber time is never more
+  than 128 ticks ahead of it.
+- No slot pairs two events when the first one moves the scrubber time.
+
+Each fault has a case in ``tests/cases/`` and a run in ``make fault-runs``,
+which first fails the run on a copy with the fault put back. The PHY model
+shows a changing word on ``rx_word`` while ``rx_valid`` is low, and the
+testbench takes case command 0x08, a core reset with no ring frame during it.
+
+What changed besides:
+
+- The metal-only change is out of the build. Its scripts and
+  ``eco/rtl.patch`` stay in the tree and run with the Makefile of commit
+  48693ae. ``eco/tb.patch``, the release 1.3 change to the locked
+  testbench, stays in the build.
+- The hand-off views are the base's, and their SDCs are flattened from the
+  modes of the layout's own sign-off configuration.
+- The floorplan check traces scan hops through clock inverters and hold
+  buffers, and the grade's listed miss in CI is gone.
+- The tree step's restitch no longer moves a chain's old tail when a cell on
+  it drives functional loads (design review row 83).
+- The base and the derivative take the grade's macro taps and late-gate
+  moves, and the base builds its tree to 30 ps of skew (run record
+  release-1.6).
+- The census reports a missed target that the pending list holds as open,
+  as the metrics do.
+- ``make signoff`` runs two sign-off runs at a time.
+
+@@KNOWN16@@
+
 Release 1.5
 -----------
 

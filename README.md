@@ -50,7 +50,30 @@ the tree (`flow/metal_eco*.tcl`, `flow/metal_eco.mk`, `scripts/eco_diff.py`,
 commit 48693ae. The hand-off views are the base's, and their SDCs are
 flattened from the modes of the layout's own sign-off configuration.
 
-@@SIGNOFF@@
+Run R70 is the whole sign-off of each layout of commit 8871150's flow
+(`--record`, which writes `runs/signoff.csv`), with its drop run at the
+specification's condition. Every sign-off check but `goals` passes on all
+three, `goals` fails on the base and the derivative on the rows below, and
+every project script passes on each layout, with the rows of
+`signoff/pending` reported as open:
+
+| level | sign-off verdict | open goals of earlier releases |
+|---|---|---|
+| base `utena_spm` | `SIGNOFF FAIL utena_spm: 28 passed; failed: goals`, OPEN with the pending rows | placed cells 69,896 against 68,962 |
+| derivative `utena_spm_wide` | `SIGNOFF FAIL utena_spm_wide: 28 passed; failed: goals`, OPEN with the pending rows | placed cells 70,978 against 69,107; setup +24.5 ps and FF hold +5.4 ps against +30 and +8.7 ps (left PHY `lane_ctrl`) |
+| speed grade `utena_spm_fast` | `SIGNOFF PASS utena_spm_fast: 29 passed` | none |
+
+So the speed grade is signed off, and the base and the derivative are not:
+they meet the specification's locked limits and every sign-off bar, but miss
+targets that releases 1.3 and 1.4 set on their cell count, hold buffers and,
+for the derivative, its setup and hold margins. The mended RTL has 237 more
+cells than release 1.2's at synthesis, where release 1.3 left 34 cells of
+headroom, and the tree that holds the base's +30 ps of setup costs hold
+cells at two SRAM banks (run record release-1.6, with the tries). The drop
+runs passed `ir` and their goals: 1.75% (base), @@WIDE_DROP@@ (derivative)
+and 1.62% (grade). No `make release` run was made of this release, so the
+release bars were not run either; with the open rows they would fail the
+base and the derivative.
 
 ## Targets and results
 
@@ -58,7 +81,26 @@ Timing is at SS (0.63 V, 100 C) with 5% OCV, 28 ps setup and 8 ps hold
 uncertainty; hold also at FF. The figures are those of run R70 on the base,
 from sign-off unless a project script is named.
 
-@@BASE_TABLE@@
+| target | specification's limit or release target | measured (R70) |
+|---|---|---|
+| core clock setup at SS | 941 ps; +30 ps (release 1.3) | +35.6 ps (`u_store/win_now[1]` to `u_lanes/lane_left_value[118]`) |
+| hold, both modes | no violation; +8.7 ps at FF (release 1.3) | +24.4 ps at SS, +9.0 ps at FF |
+| PHY port paths | 612 ps each way at SS and FF | met; setup into the PHYs 39.1 ps (right `lane_ctrl[6]`) and 49.2 ps (left), FF hold 9.0 ps; target 60 ps open (`make phy-ports`) |
+| port skew, clock slew | sign-off's clock limits | 15.8 ps, 31.9 ps; clocks check passes |
+| `clk` register skew | at most 60 ps | 42.0 ps (sign-off), 38.0 ps (`make metrics`) |
+| `clk` insertion at SS | at most 470 ps; target 380 ps | 394.1 to 432.1 ps; target open (`make metrics`) |
+| sustained rate per sensor, latency | at least 265 M events/s, at most 21 cycles | 265.3 M events/s each, 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 (`make dpc-builds`) |
+| power on the workload at TT | at most 100 mW (release 1.3) | 96.75 mW |
+| static drop, each SRAM at 3 mW or more, PHY pins included | at most 2%; 1.91% (release 1.3) | 1.75% VDD, 1.62% VSS; at the PHY pins 1.53% VDD, 1.02% VSS (`make phy-ir`) |
+| standard cells without taps, fill and spares; area with spares | 68,500, 11,200 um2 (release 1.3) | 69,434 (open, `census:cells_target`), 10,873 um2; 59,484 by synthesis |
+| placed cells in sign-off, spares included | at most 68,962 (release 1.3) | 69,896 (open, `utena_spm:goals:placed_cells`) |
+| hold buffers, SLVT share | at most 3,000, 12% (release 1.3); SLVT at most 32% | 3,053 (open, `metrics:hold_buffers`), 8.4% |
+| outline | about 4:3 at 53% starting utilization, die at most 151,000 um2 | die 442.8 x 334.8 um (148,249 um2), 54.4% placed |
+| spare cells | every register within 50 um of each kind | 462 in 33 groups, worst 45.1 um |
+| router violations, DRC, LVS | clean | 0; 0 beyond the rules stock blocks break; LVS passes |
+| PHY keep-outs | no cell or foreign wire in a PHY or its halo | none (`make check-keepouts`) |
+| gate-level simulation, coverage, mutants | every run on both netlists; 90%; 85% of 30, 70% of 20 | passed; passed; 29 of 30, 18 of 20 |
+| scan shift, four-state | every chain; no control output unknown | 8 chains of 1,551 or 1,552 and one of 100; passed (`make scan-shift`, `make four-state`) |
 
 ## The 2:1 derivative
 
@@ -82,7 +124,19 @@ The 1.125 GHz speed grade).
 
 ![Routed speed grade, run R70](doc/images/routed_fast.png)
 
-@@FAST_TABLE@@
+| target | limit | grade (R70) |
+|---|---|---|
+| core clock setup at SS | 889 ps | +10.0 ps (right PHY `pop`) |
+| hold, both modes | no violation | +21.3 ps SS, +0.8 ps FF |
+| rate per sensor, latency | at least 280 M events/s, at most 21 cycles | 280.9 M events/s each, 17 cycles |
+| power on the workload at TT | at most 104 mW | 99.77 mW |
+| static drop, PHY pins included | at most 2%, each SRAM at 3.18 mW | 1.53% VDD, 1.62% VSS |
+| cells without taps, fill and spares; area with spares | at most 72,000; 11,800 um2 | 70,450; 11,054 um2 |
+| `clk` register skew | at most 60 ps | 32.1 ps (sign-off), 33.1 ps (`make metrics`) |
+| `clk` insertion at SS | at most 444.5 ps (target 380) | 397.4 to 430.5 ps (target open) |
+| hold buffers, SLVT | at most 3,500, 32% | 2,353, 6.2% |
+| spare cells | every register within 50 um of each kind | 630 in 45 groups |
+| DRC, LVS | clean | clean |
 
 The scan flops shift only while `scan_en` and `test_mode` are both high,
 through one AND gate that the layout adds, and the clock gates' test enable
