@@ -11,14 +11,15 @@ interface).
 Acceptance
 ----------
 
-The requirements close the block on five exit criteria. All five hold in the
-release run R45 of release 1.3, ``make release`` in a fresh clone of commit
-b4cdba2, which built every figure and view below and gave ``SIGNOFF PASS``
-under the release bars for the base and for the ECO layout, with the lock
-compared, and whose two drop runs and every project script passed
-(Utena-SPM release notes, Release 1.3). The hand-off views are those of the
-ECO layout, and the figures below are the ECO layout's, which equal the
-base's at the PHYs, since the change touches none of their paths.
+The requirements close the block on five exit criteria. In release 1.6
+they are shown by run R70, the whole sign-off and drop run of the base
+layout of the mended RTL, and by the project's checks on that layout
+(Utena-SPM release notes, Release 1.6). Sign-off's checks pass on it except
+``goals``, which holds the base to targets of release 1.3 that it misses
+(its cell count), so the base is not signed off; the five criteria below
+hold. The hand-off views are those of the base layout. No release run of
+1.6 was made, so the views come from the build that was signed off, not
+from a fresh clone.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +35,8 @@ base's at the PHYs, since the change touches none of their paths.
        and ``routing``
    * - PHY port paths meet 612 ps both ways at SS and FF, against the PHY
        views of the project
-     - worst setup +36.1 ps (SS, ``lane_ctrl``), worst hold +9.9 ps (FF,
-       ``lane_ctrl``); the tables below
+     - worst setup +39.1 ps (SS, right ``lane_ctrl[6]``), worst hold +9.0 ps
+       (FF, right ``pop``); the tables below are those of release 1.3
      - sign-off's ``slack``; ``make phy-ports``
    * - static drop at each PHY's supply pins within 2%, with 30 mA each
      - left PHY 1.26% VDD and 1.62% VSS, right PHY 1.53% VDD and 1.02% VSS,
@@ -46,14 +47,16 @@ base's at the PHYs, since the change touches none of their paths.
      - sign-off's ``bench`` and ``goals``
    * - GDS, abstract, timing model, PHY views and run records, from one clean
        run
-     - ``build/eco/handoff/`` with its manifest, and ``runs/`` with the
-       record of the release run
+     - ``build/handoff/`` with its manifest, and ``runs/`` with the record
+       of run R70
      - ``make handoff``, sign-off's ``rebuilt``
 
 The PHY port paths are timed by sign-off against the PHY views that the
 project wrote (Utena-SPM specification, PHY port timing), whose 612 ps arcs
 hold the budget of each direction. ``make phy-ports`` takes the worst slack of
-each pin group from sign-off's timing tables of the release run:
+each pin group from sign-off's timing tables. The tables below are those of
+release run R45 of release 1.3; run R70's are in ``build/phy_ports/`` after
+``make phy-ports``, with the figures above:
 
 .. list-table:: ``u_phy_left``, worst slack in ps, mode ``func``
    :header-rows: 1

@@ -46,7 +46,30 @@ What changed besides:
   as the metrics do.
 - ``make signoff`` runs two sign-off runs at a time.
 
-@@KNOWN16@@
+Known limits of 1.6:
+
+- The base and the derivative are not signed off. Both meet the
+  specification's locked limits and every sign-off bar, but miss targets of
+  releases 1.3 and 1.4: the base's cells without spares (69,434 against
+  68,500) and hold buffers (3,053 against 3,000), and the derivative's cells
+  (70,530 against 68,645), hold buffers (3,129) and its setup and hold
+  margins at the left PHY's ``lane_ctrl`` (+24.5 and +5.4 ps against +30
+  and +8.7 ps). Each stands in ``signoff/pending`` with its tries. The speed
+  grade is signed off.
+- The cell targets of release 1.3 were set with 34 cells of headroom, and
+  the mended RTL synthesizes to 237 more cells than release 1.2's, so the
+  base cannot meet its cell target without taking cells elsewhere.
+- No ``make release`` run was made of this release, so the release bars and
+  the rebuild of every layout from a fresh clone were not run. The
+  sign-off runs (R70) were made on the layouts that the build folder held,
+  from the flow of commit 8871150.
+- Sign-off's timer still leaves the intake FIFO entries untimed in shift
+  (``scan-timing:signoff_gated_entries``); ``make scan-timing`` times them.
+- The scrubber's accesses under ``scan_en`` are lost as every SRAM access is,
+  so ``scan_en`` may rise only while the engine is idle and ready, with no
+  scrub pass running (Utena-SPM specification, Modes).
+- The derivative's and the grade's PHY windows follow their placement and
+  tree, as in releases 1.4 and 1.5.
 
 Release 1.5
 -----------

@@ -248,7 +248,10 @@ Mutants
 The sign-off run of bench, mutants and coverage on commit 35afce0 (and again
 in run R32 of release 1.2, on the RTL with the SRAM clock gates) catches 29
 of the 30 mutants drawn over all modules and 18 of the 20 in control logic,
-and its runs reach 99.7% of the RTL's lines and 98.7% of its branches. The
+and its runs reach 99.7% of the RTL's lines and 98.7% of its branches. On
+the release 1.6 RTL (run R70) it again catches 29 of 30 and 18 of 20, the
+same three survivors, and the runs reach 100% of the lines (669 of 669) and
+99.4% of the branches (312 of 314). The
 rule 2 threshold update in ``surface_scrubber.sv``, which survived before, is
 now caught by the ``time`` run. Without it, the event 152 ticks past the last
 pass gathers at once and reads the two old entries at age 0. Sign-off sets

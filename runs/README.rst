@@ -642,6 +642,47 @@ flow itself, not by sign-off.
      - 68,928, 68,928, 69,007 and 70,642 cells with spares
      - speed-grade-1.5
 
+   * - R63
+     - 4195081, the first mended RTL, release 1.5 settings
+     - base, derivative and grade routed; sign-off of the base and the grade stopped after ``slack`` for the next RTL, the derivative's run killed for memory
+     - +29.5 (base), +4.6 (grade)
+     -
+     - +10.4, +1.4 (FF)
+     - none
+     - 0 router violations
+     -
+     - release-1.6
+   * - R64
+     - d20460a, the pair mend, release 1.5 settings
+     - routed: base register skew 82.4 ps and insertion 480.1 ps; derivative -8.4 ps in the flow; grade spare reach 53.4 um
+     - +19.0, -8.4, +6.1 (flow)
+     -
+     -
+     - none
+     - 0 router violations
+     -
+     - release-1.6
+   * - R65 to R69
+     - trials on R64's placements: macro taps and late gates, the router's repair options, tree skew of 30 and 40 ps, stronger taps, gate, register and leaf moves
+     - routed; base +33.2 ps with a 30 ps tree and taps, the derivative at most +17.2 ps
+     - +33.2 best (base), +17.2 best (derivative), flow
+     -
+     -
+     - none
+     - 0 router violations
+     -
+     - release-1.6
+   * - R70
+     - 8871150's flow (30 ps tree and taps in the base, 60 ps with taps in the derivative, grade spares 10 um inside the reach, restitch mend)
+     - whole sign-off with ``--record`` and drop runs: SIGNOFF PASS for the grade (29 passed); base and derivative fail ``goals`` alone, on the rows of ``signoff/pending``; drops 1.75%, 1.63%, 1.62%
+     - +35.6, +24.5, +10.0
+     - 0
+     - +9.0, +5.4, +0.8 (FF)
+     - none
+     - 0 beyond stock rules
+     - 69,896, 70,978 and 71,080 placed cells
+     - release-1.6
+
 Sign-off's timed endpoints fell from 58,220 (R30) to 47,822 (R34 to R36),
 because the SRAM clock gates of release 1.2 stop the SRAMs in shift. A
 sign-off timing run of R36's layout counts them by mode and category in the

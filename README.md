@@ -70,7 +70,7 @@ for the derivative, its setup and hold margins. The mended RTL has 237 more
 cells than release 1.2's at synthesis, where release 1.3 left 34 cells of
 headroom, and the tree that holds the base's +30 ps of setup costs hold
 cells at two SRAM banks (run record release-1.6, with the tries). The drop
-runs passed `ir` and their goals: 1.75% (base), @@WIDE_DROP@@ (derivative)
+runs passed `ir` and their goals: 1.75% (base), 1.63% (derivative)
 and 1.62% (grade). No `make release` run was made of this release, so the
 release bars were not run either; with the open rows they would fail the
 base and the derivative.
@@ -111,7 +111,18 @@ Derivative in a 2:1 outline).
 
 ![Routed derivative, run R70](doc/images/routed_wide.png)
 
-@@WIDE_TABLE@@
+| target | limit or release target | derivative (R70) |
+|---|---|---|
+| setup at SS / hold at FF, both modes | met; +30 / +8.7 ps (release 1.4) | +24.5 / +5.4 ps at the left PHY's `lane_ctrl` (open) |
+| placed cells in sign-off (without spares) | at most 69,107 (68,645) (release 1.4) | 70,978 (70,530) (open) |
+| cell area with spares | at most 11,200 um2 | 10,978 um2 |
+| `clk` register skew | at most 60 ps | 28.4 ps (sign-off), 34.5 ps (`make metrics`) |
+| power on the workload at TT | at most 100 mW | 96.95 mW |
+| static drop, each SRAM at 3 mW or more, PHY pins included | at most 1.91% | 1.49% VDD, 1.63% VSS (at the right PHY) |
+| hold buffers, SLVT share | at most 3,000, 12% | 3,129 (open), 6.7% |
+| latency, rate | 21 cycles, 265 M events/s | 17 cycles, 265.3 M events/s |
+| `clk` insertion | 380 ps | 387.9 to 422.4 ps (open) |
+| DRC, LVS | clean | clean |
 
 ## The 1.125 GHz speed grade
 
