@@ -134,3 +134,70 @@ one stage of the cost array and gave the next one away. In the derivative
 the 30 ps tree let its late-launch moves hang one bank register on a tree
 net 100 ps before the mean, and 60 ps with the taps kept the skew at
 34.5 ps, so the derivative keeps its 60 ps tree and the grade its own.
+
+A tail that moved functional loads
+----------------------------------
+
+The first whole sign-off of the grade on these settings failed ``equiv``:
+bit 15 of all 16 right intake FIFO entries had a next state unlike the
+synthesized netlist's, and the workload on the final netlist failed at
+depth event 753. In the synthesized netlist those 16 flops take
+``port_word[7]`` through an inverter; in the final one the inverter hung on
+``port_word[0]``. The inverter also lay on chain 0's tail to its
+``scan_out`` gate, and the tree step's restitch had moved the tail's first
+cell onto the new last flop of the chain. Placement's equivalence proof could
+not see this, since the restitch comes after it. The tail now moves only
+where its cells drive nothing but the tail, else the end pin takes the last
+flop directly; the grade's final netlist was then proved equal to its
+sources by the equivalence checker before sign-off ran again. The base's
+layout came out the same with the mend.
+
+Sign-off (R70)
+--------------
+
+Each layout had its whole sign-off with ``--record`` and its drop run. Two
+whole runs at a time fit in memory; with three, the kernel killed the
+derivative's run twice, at 9 and 16 GB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base
+     - derivative
+     - grade
+   * - verdict
+     - FAIL, ``goals`` alone (28 passed)
+     - FAIL, ``goals`` alone (28 passed)
+     - PASS (29 passed)
+   * - setup at SS, hold at FF
+     - +35.6, +9.0 ps
+     - +24.5, +5.4 ps (left PHY ``lane_ctrl``)
+     - +10.0, +0.8 ps
+   * - placed cells (goal)
+     - 69,896 (68,962)
+     - 70,978 (69,107)
+     - 71,080 (72,630)
+   * - register skew, sign-off and metrics
+     - 42.0, 38.0 ps
+     - 28.4, 34.5 ps
+     - 32.1, 33.1 ps
+   * - power on the workload
+     - 96.75 mW
+     - 96.95 mW
+     - 99.77 mW
+   * - static drop (drop run)
+     - 1.75% VDD, 1.62% VSS
+     - 1.49% VDD, 1.63% VSS
+     - 1.53% VDD, 1.62% VSS
+   * - hold buffers, SLVT
+     - 3,053, 8.4%
+     - 3,129, 6.7%
+     - 2,353, 6.2%
+
+The goals that fail are targets of releases 1.3 and 1.4, each in
+``signoff/pending`` with its tries. The derivative's setup and hold misses
+are at the left PHY's ``lane_ctrl`` inputs, whose window the taps' PHY lead
+left narrower. The project's checks passed on the base and the grade, with
+the pending rows reported open; the derivative's are in its checks log of
+R70. Not run: ``make release`` in a fresh clone, and the release bars.

@@ -59,8 +59,8 @@ every project script passes on each layout, with the rows of
 
 | level | sign-off verdict | open goals of earlier releases |
 |---|---|---|
-| base `utena_spm` | `SIGNOFF FAIL utena_spm: 28 passed; failed: goals`, OPEN with the pending rows | placed cells 69,896 against 68,962 |
-| derivative `utena_spm_wide` | `SIGNOFF FAIL utena_spm_wide: 28 passed; failed: goals`, OPEN with the pending rows | placed cells 70,978 against 69,107; setup +24.5 ps and FF hold +5.4 ps against +30 and +8.7 ps (left PHY `lane_ctrl`) |
+| base `utena_spm` | `SIGNOFF FAIL utena_spm: 28 passed; failed: goals` | placed cells 69,896 against 68,962 |
+| derivative `utena_spm_wide` | `SIGNOFF FAIL utena_spm_wide: 28 passed; failed: goals` | placed cells 70,978 against 69,107; setup +24.5 ps and FF hold +5.4 ps against +30 and +8.7 ps (left PHY `lane_ctrl`) |
 | speed grade `utena_spm_fast` | `SIGNOFF PASS utena_spm_fast: 29 passed` | none |
 
 So the speed grade is signed off, and the base and the derivative are not:
@@ -72,8 +72,9 @@ headroom, and the tree that holds the base's +30 ps of setup costs hold
 cells at two SRAM banks (run record release-1.6, with the tries). The drop
 runs passed `ir` and their goals: 1.75% (base), 1.63% (derivative)
 and 1.62% (grade). No `make release` run was made of this release, so the
-release bars were not run either; with the open rows they would fail the
-base and the derivative.
+release bars were not run either. The failed goals were written into
+`signoff/pending` after the runs, and no run has been made with those rows
+in the list.
 
 ## Targets and results
 
@@ -91,7 +92,7 @@ from sign-off unless a project script is named.
 | `clk` insertion at SS | at most 470 ps; target 380 ps | 394.1 to 432.1 ps; target open (`make metrics`) |
 | sustained rate per sensor, latency | at least 265 M events/s, at most 21 cycles | 265.3 M events/s each, 17 cycles (DPC 4); 21 at DPC 2, 15 at DPC 8 (`make dpc-builds`) |
 | power on the workload at TT | at most 100 mW (release 1.3) | 96.75 mW |
-| static drop, each SRAM at 3 mW or more, PHY pins included | at most 2%; 1.91% (release 1.3) | 1.75% VDD, 1.62% VSS; at the PHY pins 1.53% VDD, 1.02% VSS (`make phy-ir`) |
+| static drop, each SRAM at 3 mW or more, PHY pins included | at most 2%; 1.91% (release 1.3) | 1.75% VDD, 1.62% VSS; at the PHY pins at most 1.53% VDD and 1.62% VSS (`make phy-ir`) |
 | standard cells without taps, fill and spares; area with spares | 68,500, 11,200 um2 (release 1.3) | 69,434 (open, `census:cells_target`), 10,873 um2; 59,484 by synthesis |
 | placed cells in sign-off, spares included | at most 68,962 (release 1.3) | 69,896 (open, `utena_spm:goals:placed_cells`) |
 | hold buffers, SLVT share | at most 3,000, 12% (release 1.3); SLVT at most 32% | 3,053 (open, `metrics:hold_buffers`), 8.4% |
