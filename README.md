@@ -262,8 +262,8 @@ The team's tools, their versions and which one runs each step are in
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog of the base, one module per file |
-| `eco/` | the change of release 1.3: patches to the RTL and the bench, and the bench runs it changes |
+| `rtl/` | SystemVerilog of the block, one module per file |
+| `eco/` | the change of release 1.3: the bench patch that the build applies and the bench runs it changes, and the RTL patch, now part of `rtl/` |
 | `tb/` | the testbench and the package that feeds the PHY models |
 | `views/` | PHY abstract, timing views and simulation model, SRAM model |
 | `model/` | reference model and the generator of `tests/cases/` |
