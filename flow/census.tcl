@@ -346,23 +346,13 @@ if {$total_area > $area_target} {
     [format "cell area with spares %.1f um2 is over the target of %.0f um2" $total_area $area_target]
 }
 
-# A target that stays missed is listed in the pending list as census:NAME,
-# or under the key that a derivative's checks name (census-wide:NAME), and
-# is then reported as open. The damaged copy ignores the list.
+# A target listed in the pending list (census:NAME) is reported as open.
+# The damaged copy ignores the list.
+source [file join [file dirname [info script]] pending.tcl]
 set open_rows {}
 set open_lines {}
 if {![info exists ::env(CENSUS_DAMAGE)]} {
-  set pending_key census
-  if {[info exists ::env(PENDING_KEY)] && $::env(PENDING_KEY) ne ""} {
-    set pending_key $::env(PENDING_KEY)
-  }
-  set pending [open signoff/pending]
-  foreach row [split [read $pending] \n] {
-    if {[regexp "^${pending_key}:(\\S+)" $row -> name]} {
-      lappend open_rows $name
-    }
-  }
-  close $pending
+  set open_rows [pending_open_names census]
 }
 foreach {name miss} $targets_missed {
   if {$name in $open_rows} {

@@ -392,24 +392,12 @@ foreach line $out_of_reach {
 }
 
 # Targets listed as open
-# A target that stays missed is listed in the pending list as
-# metrics:NAME with its reason, or under the key that a derivative's checks
-# name (metrics-wide:NAME), and is then reported as open. Sign-off leaves
-# rows under other names than its own to the project. The damaged copy
-# ignores the list, so that every target is seen to fail.
+# A target listed in the pending list (metrics:NAME) is reported as open.
+# The damaged copy ignores the list, so that every target is seen to fail.
+source [file join [file dirname [info script]] pending.tcl]
 set open_rows {}
-set pending_key metrics
-if {[info exists ::env(PENDING_KEY)] && $::env(PENDING_KEY) ne ""} {
-  set pending_key $::env(PENDING_KEY)
-}
 if {![info exists ::env(METRICS_DAMAGE)]} {
-  set pending [open signoff/pending]
-  foreach row [split [read $pending] \n] {
-    if {[regexp "^${pending_key}:(\\S+)" $row -> name]} {
-      lappend open_rows $name
-    }
-  }
-  close $pending
+  set open_rows [pending_open_names metrics]
 }
 foreach {name miss} $targets_missed {
   if {$name in $open_rows} {

@@ -16,15 +16,9 @@ set core_size {434.16 326.16}
 set strap_m5_pitch 5.4
 
 # Clock tree
-# Each macro buffer hangs on the tree through a tap buffer beside the tree
-# net's driver. Hung directly, a PHY's buffer took a long wire onto a tree
-# net two levels up, which made every register below it late: the register
-# skew on the routed wires was 56.0 ps on the grade's placement and 81.0 ps
-# on one made at a placement density of 0.61 instead of 0.60. With the taps
-# it was 34.5 and 39.3 ps.
-set macro_tap_buffer BUFx6f_ASAP7_75t_L
-# The grade's tree keeps 60 ps of skew. Its macro taps and late gates hold
-# the register skew near 36 ps, and its timing was closed on that tree.
+# The grade keeps 60 ps of tree skew. The base's macro taps and late gates,
+# which came from the grade, hold its register skew near 36 ps, and its
+# timing was closed on that tree.
 set clock_max_skew 60
 
 # PHY clock lead
@@ -45,17 +39,6 @@ set eco_setup_margin 12.0
 set eco_setup_keep 8.0
 set eco_hold_margin 4.5
 set recovery_setup_margin 14.0
-
-# Late clock gates
-# The cut gate of right bank 4 clocked its window registers 38.7 ps after
-# the mean register on the routed wires of the grade, where the register
-# skew came to 63.7 ps. The gate hangs high in the tree, 100 ps before its
-# registers, and no leaf within reach arrives earlier than it. Gates whose
-# registers arrive 15 ps after the mean move to the leaf that brings them
-# nearest it, and where there is none, take the stronger size that does.
-set late_gate_margin 15.0
-set late_gate_to_mean 1
-set late_gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
 
 # PHY input hold
 # Sign-off's bar is 0 ps, and sign-off read the PHY inputs' FF hold up to
