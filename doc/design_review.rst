@@ -141,9 +141,10 @@ Second review
      - After a long output stall or link loss the scrubber's time stood still
        while entries aged past 256 ticks and looked young again.
      - serious
-     - The scrubber keeps a 24-bit time. A step of 112 ticks or more clears
-       both surfaces, and more than 128 ticks since the last finished pass
-       holds the slots for a pass at the new time.
+     - The scrubber keeps its own time S, a 32-bit timestamp compared by
+       signed difference, and time rules 1 and 2 (Utena-SPM specification,
+       Scrub passes and the time rules) keep every entry less than 240 ticks
+       older than S.
      - ``test=time`` (long output stall, large step), ``test=links``
    * - 15
      - The scrubber followed the newest time on either stream, so a right

@@ -293,10 +293,12 @@ Where requests meet
      - handled normally; written settings reach the core after its reset
    * - a PHY word during a core reset or the clear after it
      - not popped; taken once the clear and the settings copy are done
-   * - a time step of 112 ticks or more at the head
+   * - a step of 112 ticks or more either way between the head and the
+       scrubber time
      - the slots drain and both surfaces are cleared before the word proceeds
-   * - more than 128 ticks since the last finished scrub pass
-     - the slots wait for a scrub pass at the new time
+   * - a head more than 128 ticks past the last finished scrub pass
+     - the head waits, and the scrubber time with it, until that pass is
+       within 128 ticks of it
    * - an event word before the first time-high word, or outside 320x240
      - discarded and counted in ``DROP_COUNT``
    * - ``link_up`` low

@@ -23,10 +23,10 @@ on purpose. In ``pair_race`` the left event of each pair becomes a rule 1 step
 once the right one has moved S, and the model clears as the design does. In
 place of the scrubber and rule 2 each stored entry keeps its full tick count,
 and an entry 112 or more ticks older than the event that
-gathers it reads as empty, which is what the scrubber guarantees. For an
-event that moves S more than 128 ticks past the last finished pass, rule 2
-keeps this true by holding the event until a pass has cleared such entries,
-and the ``time`` and ``rule_wait`` runs check that case. Time rule 1 is
+gathers it reads as empty, which is what the scrubber guarantees. For a
+head more than 128 ticks past the last finished pass, rule 2 keeps this true
+by holding the head, and S with it, until that pass is within 128 ticks of
+it, and the ``time`` and ``rule_wait`` runs check that case. Time rule 1 is
 modelled, because an entry written at coarse stamp 0 is stored as 1, and after
 a step of 112 ticks it could otherwise still read a small value. Ticks are
 compared as the design compares them, by the signed 32-bit difference of their
