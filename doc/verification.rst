@@ -22,17 +22,16 @@ order. The cases keep to that bound, apart from a few events planned beyond it
 on purpose. In ``pair_race`` the left event of each pair becomes a rule 1 step
 once the right one has moved S, and the model clears as the design does. In
 place of the scrubber and rule 2 each stored entry keeps its full tick count,
-and an entry 112 or more ticks older than the event that
-gathers it reads as empty, which is what the scrubber guarantees. For a
-head more than 128 ticks past the last finished pass, rule 2 keeps this true
-by holding the head, and S with it, until that pass is within 128 ticks of
-it, and the ``time`` and ``rule_wait`` runs check that case. Time rule 1 is
-modelled, because an entry written at coarse stamp 0 is stored as 1, and after
-a step of 112 ticks it could otherwise still read a small value. Ticks are
-compared as the design compares them, by the signed 32-bit difference of their
-timestamps, so a step of more than 2^31 us reads as a step back. A head 112
-ticks or more behind S is a rule 1 step as well, which only such a step can
-give within the skew bound.
+and an entry 112 or more ticks older than the event that gathers it reads as
+empty, which is what the scrubber guarantees. For a head more than 128 ticks
+past the last finished pass, rule 2 keeps this true (Utena-SPM specification,
+Scrub passes and the time rules), and the ``time`` and ``rule_wait`` runs
+check that case. Time rule 1 is modelled, because an entry written at coarse
+stamp 0 is stored as 1, and after a step of 112 ticks it could otherwise still
+read a small value. Ticks are compared as the design compares them, by the
+signed 32-bit difference of their timestamps, so a step of more than 2^31 us
+reads as a step back. A head 112 ticks or more behind S is a rule 1 step as
+well, which only such a step can give within the skew bound.
 
 The model also follows ``tick_shift`` commands (which clear both surfaces),
 core resets (which clear everything, including the time-high state of both
