@@ -682,6 +682,16 @@ flow itself, not by sign-off.
      - 0 beyond stock rules
      - 69,896, 70,978 and 71,080 placed cells
      - release-1.6
+   * - R71
+     - ef44d7d, on R70's base layout
+     - sign-off's timing groups alone (``--only timing``, signoff 1.6d), to try the ``tool:`` row of ``signoff/pending`` again: its shift run at SS again holds no slack for the 1,280 intake FIFO entry flops, against 5,120 in func (setup and hold at D and SI), so the row stays
+     - +35.6
+     -
+     - +9.0 (FF)
+     -
+     -
+     -
+     - ``signoff/pending``
 
 Sign-off's timed endpoints fell from 58,220 (R30) to 47,822 (R34 to R36),
 because the SRAM clock gates of release 1.2 stop the SRAMs in shift. A
