@@ -349,18 +349,8 @@ if {$total_area > $area_target} {
 # A target listed in the pending list (census:NAME) is reported as open.
 # The damaged copy ignores the list.
 source [file join [file dirname [info script]] pending.tcl]
-set open_rows {}
-set open_lines {}
-if {![info exists ::env(CENSUS_DAMAGE)]} {
-  set open_rows [pending_open_names census]
-}
-foreach {name miss} $targets_missed {
-  if {$name in $open_rows} {
-    lappend open_lines "open: $miss"
-  } else {
-    lappend misses $miss
-  }
-}
+lassign [split_open_targets census $targets_missed [info exists ::env(CENSUS_DAMAGE)]] open_lines target_misses
+lappend misses {*}$target_misses
 
 # Report
 proc percent {part whole} {

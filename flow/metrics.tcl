@@ -395,17 +395,9 @@ foreach line $out_of_reach {
 # A target listed in the pending list (metrics:NAME) is reported as open.
 # The damaged copy ignores the list, so that every target is seen to fail.
 source [file join [file dirname [info script]] pending.tcl]
-set open_rows {}
-if {![info exists ::env(METRICS_DAMAGE)]} {
-  set open_rows [pending_open_names metrics]
-}
-foreach {name miss} $targets_missed {
-  if {$name in $open_rows} {
-    lappend lines "open: $miss"
-  } else {
-    lappend misses $miss
-  }
-}
+lassign [split_open_targets metrics $targets_missed [info exists ::env(METRICS_DAMAGE)]] open_lines target_misses
+lappend lines {*}$open_lines
+lappend misses {*}$target_misses
 
 # Verdict
 set report_file $report_dir/metrics.rpt

@@ -19,3 +19,23 @@ proc pending_open_names {default_key} {
   close $pending
   return $names
 }
+
+# Missed targets, given as {name text ...}, split into report lines for those
+# listed open and misses for the rest; returns {open_lines misses}. A damaged
+# copy passes ignore_list 1, so that every target is seen to fail.
+proc split_open_targets {default_key targets_missed ignore_list} {
+  set open_rows {}
+  if {!$ignore_list} {
+    set open_rows [pending_open_names $default_key]
+  }
+  set open_lines {}
+  set misses {}
+  foreach {name miss} $targets_missed {
+    if {$name in $open_rows} {
+      lappend open_lines "open: $miss"
+    } else {
+      lappend misses $miss
+    }
+  }
+  return [list $open_lines $misses]
+}
