@@ -256,8 +256,9 @@ released-fast: $(FAST_LAYOUT_DIR)/6_final.odb
 # three runs side by side ran out of memory on a 47 GB machine. Then the
 # project's checks run on each layout. Every step runs to its end, each run's
 # and each layout's verdict is printed, and make fails at the end if any of
-# them failed. The release run adds the release bars to the main runs, under which nothing may be open. The drop runs take no release
-# bars, since sign-off refuses them on a run of chosen checks.
+# them failed. The release run adds the release bars to the main runs, under
+# which nothing may be open. The drop runs take no release bars, since
+# sign-off refuses them on a run of chosen checks.
 drop_checks := --only lock,bench,placement,power,ir,goals
 SIGNOFF_JOBS ?= 5
 signoff_logs = $(BUILD)/signoff/logs

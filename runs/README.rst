@@ -691,7 +691,7 @@ flow itself, not by sign-off.
      -
      -
      -
-     - ``signoff/pending``
+     - release-1.6
    * - R72
      - ef44d7d, base, with global placement given ``-keep_resize_below_overflow 0``
      - global route: the placer's timing-driven steps keep none of their buffers, to see whether they are what puts the base over its cell target (5,358 of the base's 6,445 setup repair buffers come from them); 68,352 standard cells at global route (spares included, taps left out) against 68,862 on R70, but the flow's setup at -61.2 ps against +11.2 ps, so the placer keeps them
@@ -701,7 +701,7 @@ flow itself, not by sign-off.
      -
      -
      -
-     -
+     - release-1.6
 
 Sign-off's timed endpoints fell from 58,220 (R30) to 47,822 (R34 to R36),
 because the SRAM clock gates of release 1.2 stop the SRAMs in shift. A

@@ -201,3 +201,21 @@ are at the left PHY's ``lane_ctrl`` inputs, whose window the taps' PHY lead
 left narrower. The project's checks passed on the base and the grade, with
 the pending rows reported open; the derivative's are in its checks log of
 R70. Not run: ``make release`` in a fresh clone, and the release bars.
+
+Later runs on the R70 layouts (R71, R72)
+----------------------------------------
+
+R71 ran sign-off's timing groups alone (``--only timing``, signoff 1.6d) on
+the R70 base, to try the ``tool:`` row of ``signoff/pending`` again. The
+shift run at SS again holds no slack for any of the 1,280 intake FIFO entry
+flops, against 5,120 slacks (setup and hold at D and SI) in func, so the row
+stays. The timing groups passed, with +35.6 ps of setup at SS and +9.0 ps
+of hold at FF.
+
+R72 asked whether global placement's own buffers put the base over its cell
+target: its timing-driven steps keep 5,358 of the base's 6,445 setup repair
+buffers. With ``-keep_resize_below_overflow 0`` they keep none. At global
+route the base then had 68,352 standard cells (spares included, taps left
+out) against R70's 68,862, but the flow's worst setup was -61.2 ps, into
+``u_cost/cost_before``, against R70's +11.2 ps at that stage. The setting
+was not kept, and no later stage was run.
